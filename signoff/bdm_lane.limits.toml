@@ -1,0 +1,23 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 0.6
+
+[routing]
+top_layer = "TopMetal1"
+top_supply_layer = "TopMetal1"
+
+# core clock
+[[timing.clock]]
+name = "clk"
+modes = ["func", "capture"]
+period_ns = 7.142
+uncertainty_ns = [0.05, 0.21]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
