@@ -1,0 +1,182 @@
+=============
+Design review
+=============
+
+The plan was reviewed before design work started, in passes that were given
+only the statement of work and the plan. The passes worked concrete cases
+through it and recomputed its budgets from the LEF and Liberty files of the
+kit. Rows 1 to 12 are their findings. Rows 13 to 17 were found on
+a second reading of the plan. Every fix is part of the specification. The last
+column names the bench run or check that covers the case, or the later step
+that adds it. It records what covers a case, not a result.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 9 30 27
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A five-stage phase loop (lookup, multiply, detector, loop filter and NCO
+       update in separate registers) lets a correction from point n act first
+       on point n+3, so the loop gain differs from the reference model.
+     - serious
+     - Four stages, with the loop filter and the NCO update in one.
+     - Lane assertion on the four-cycle NCO-to-NCO latency. ``+test=workload``
+       compares the records with the model.
+   * - 2
+     - With no definition, points counted over elapsed time give 254 Msym/s
+       for 512-symbol bursts with preamble and guard, against a limit of
+       280.0 and a ceiling of 280.03 Msym/s at 7.142 ns.
+     - serious
+     - Figure defined as 4 x 0.5 x f x (1 - lost / sent) over a full-rate
+       window of back-to-back bursts.
+     - ``+test=workload`` prints the figure. ``+test=drop`` withholds input
+       and shows that the figure falls.
+   * - 3
+     - A 12-bit APB address reaches 4 KiB, while the statistics banks alone
+       take 4 KiB and the plan another 1 KiB, besides the registers.
+     - serious
+     - ``apb_paddr`` widened to 16 bits.
+     - ``+test=apb_map`` reads every statistics word and writes and reads
+       back every plan word.
+   * - 4
+     - The testbench cannot see inside the lane, so neither fixed latency (the
+       four-cycle loop and the 40 cycles to estimates) can be checked.
+     - minor
+     - Concurrent assertions in the lane RTL.
+     - Lane assertions, exercised by every bench run, with a mutant or
+       deliberate fault that makes each one fire.
+   * - 5
+     - A standard falling-edge ``tdo`` at 25 MHz has 20 - 20 - 1.0 = -1.0 ns
+       against the 20 ns output budget, before clock-to-output.
+     - serious
+     - ``tdo`` launched from a rising-edge register, with the deviation
+       documented.
+     - Sign-off timing of ``tdo`` in every mode. ``+test=tap`` samples
+       ``tdo`` at the documented edge.
+   * - 6
+     - The SRAMs are never cleared. Started from all ones, every histogram
+       counter is saturated and the statistics counts wrap, and the unwritten
+       plan is unknown in a four-state run.
+     - serious
+     - Parallel 256-cycle clear of the histogram and statistics banks after
+       every core reset and MBIST run. The scheduler waits for an enable bit
+       that resets to 0.
+     - Sign-off netlist bench runs from all-ones and random SRAM contents.
+       ``+test=reset_each``. Own four-state simulation in which no control
+       output is unknown after reset.
+   * - 7
+     - An MBIST start from the TAP in mid-frame takes all 15 macros away from
+       live traffic for 2,560 cycles, overwriting the plan, corrupting the
+       histograms and losing records. A start during core reset is undefined,
+       and ``A_BIST_EN`` switches without a timing check.
+     - serious
+     - A start is accepted only with the scheduler stopped and every lane
+       idle, and is otherwise refused with a status bit. The banks are cleared
+       after the run. ``A_BIST_EN`` changes only while the macro is disabled.
+     - ``+test=mbist`` (start during traffic and during core reset refused,
+       idle start passes). Routed-netlist MBIST run, added with the first
+       routed database.
+   * - 8
+     - The IR split assumed the workload power is the larger. All-macro MBIST
+       draws about 70 mW of SRAM power against 33 mW, so a grid that just
+       meets 1.6% at workload reaches about 2.3% at 1.25 times the MBIST power,
+       which sign-off does not measure.
+     - serious
+     - Own IR run on the MBIST activity at 1.25 times the power, with the same
+       shares. The grid is sized for the larger case.
+     - Own IR script on the routed top and lane, added in the next step, which
+       fails when a case is over. A run record with both cases.
+   * - 9
+     - Histogram banks rotated to face inward put their Metal4 supply bars east
+       to west, parallel to the horizontal Metal5 straps, so no strap crosses
+       them.
+     - serious
+     - Every macro in R0, MX, MY or R180. The two banks stacked against the
+       east edge of the lane, facing each other.
+     - Placement-stage check of macro orientations in CI. Sign-off macro and
+       grid checks.
+   * - 10
+     - A clock budget of 3.0 + 1.8 ns left 0.06 ns after the 5% derate, and
+       the skew came to 0.94 ns with derate against 0.7 ns.
+     - minor
+     - Insertion judged with derate at the slow corner, skew as the spread of
+       arrival at each corner. Trunk 2.7 ns, lane 1.7 ns, lane skew 0.3 ns and
+       lane pin spread 0.3 ns.
+     - Own clock insertion and skew script on flat timing of the routed
+       design, added in a later step.
+   * - 11
+     - The lane area left out about 7,300 um2 of hold cells for about 450 SRAM
+       inputs that need 0.5 to 1.4 ns of hold.
+     - minor
+     - Included, which makes the lane about 740 x 1,590 um.
+     - Utilization in the CI floorplan check. Own hold-buffer area script,
+       added in a later step.
+   * - 12
+     - The plan called the locked ``cells`` values ceilings, but the sign-off
+       size check allows 1.5 times them.
+     - minor
+     - Wording corrected.
+     - Sign-off size check.
+   * - 13
+     - A stream output must be at its pin 3.54 ns after the clock edge. From
+       registers balanced to the lanes, whose clock arrives at 4.62 ns with
+       derate, that is -1.08 ns before clock-to-output.
+     - serious
+     - The stream port registers form a module of their own on a dedicated
+       early clock branch of about 2.5 ns with derate, fed from the balanced
+       domain by a plain register-to-register transfer.
+     - Sign-off port timing of ``m_axis_*`` at both corners. Own clock
+       insertion and skew script, added in a later step, which reports the
+       arrival on the early branch.
+   * - 14
+     - A core reset alone lets the scheduler restart during the clear sweep,
+       on a plan that the reset may have damaged.
+     - serious
+     - A clk-domain run flag is cleared by the core reset and set only by an
+       enable write after the clear ends. Software rewrites the plan after
+       every core reset.
+     - ``+test=reset_each`` (core reset in mid-traffic, with no window until
+       the new enable). ``+test=reset_min``.
+   * - 15
+     - A histogram dump that a burst pauses holds the stream in the middle of
+       a packet, so the records of other lanes back up and are lost.
+     - serious
+     - Dumps go out in 16-bin packets that carry lane, slot and first bin.
+       Each packet is sent only after its bins are read, records go between
+       packets, and the record queue covers the records that can arrive while
+       one packet is sent.
+     - ``+test=dump`` (dump against counting in the same bank, with the stream
+       stalled). ``+test=collide``.
+   * - 16
+     - Nothing keeps APB accesses and the scheduler enable away from the SRAMs
+       during MBIST, so a plan write or an enable can disturb the macros under
+       test.
+     - serious
+     - A start that meets a pending APB SRAM access or a clear sweep is
+       refused, so neither is cut off. During the run and its final clear the
+       SRAM windows answer with ``apb_pslverr``, and an enable is refused with
+       a status bit.
+     - ``+test=mbist_apb`` (plan access and enable during a run).
+       ``+test=mbist``.
+   * - 17
+     - The behaviour when ``sample_valid`` drops was undefined, so a gap could
+       shift a loop correction, stall the buffer reader at burst end or stretch
+       a window.
+     - serious
+     - Corrections apply by point count, the buffer drains after input stops,
+       and scheduler windows count clock cycles while lane processing counts
+       valid samples.
+     - ``+test=gaps`` (gaps inside a burst and at its end, compared with the
+       model). Lane assertions.
+
+The review also recomputed the following and found them sound: the histogram
+read-modify-write at one point every two cycles, the depth of the burst
+buffer, the 27-cycle acquisition split, the SRAM read margin of about 1.0 ns,
+the statistics drain of four records against the shortest burst spacing, the
+pin counts of each edge, and the hold-buffer share of about 2% in a lane and 4%
+at the top.

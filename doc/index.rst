@@ -1,0 +1,31 @@
+=============
+Cocklebur-BDM
+=============
+
+Cocklebur-BDM is a four-lane burst-mode TDMA demodulator and constellation
+analyzer for IHP SG13G2 at 140 MHz. Its documents are the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document
+     - Content
+   * - `Specification <specification.rst>`_
+     - Architecture, pipeline, memories, clocks, resets, test, floorplan,
+       clocking, power grid, and the derivation of sizes and margins
+   * - `Interface <interface.rst>`_
+     - Ports, registers, packet formats, protocols, reset behaviour and the
+       outcome of concurrent requests
+   * - `Acquisition <acquisition.rst>`_
+     - Correlator and estimator
+   * - `Tracking <tracking.rst>`_
+     - Burst buffer, tracker, histogram and burst record of the lane
+   * - `Top Units <top_units.rst>`_
+     - Sample input, scheduler, statistics, stream output, APB, MBIST and TAP
+   * - `Integration <integration.rst>`_
+     - Notes for chip integration and the hand-off views
+   * - `Verification <verification.rst>`_
+     - Test plan
+   * - `Design Review <design_review.rst>`_
+     - Findings of the plan review, their fixes and what covers them

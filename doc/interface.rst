@@ -1,0 +1,1052 @@
+=========
+Interface
+=========
+
+``bdm_top`` has four interfaces besides its clocks and resets. Samples enter on
+the west edge, burst records and histogram dumps leave on a 64-bit AXI4-Stream
+port on the east edge, and software reaches the registers and memories over
+APB3 on the south edge, where the TAP and the scan ports also lie. The lane
+partition ``bdm_lane`` has an interface of its own toward the top, which is
+given at the end of this chapter.
+
+Top ports
+=========
+
+Budgets are external delays relative to the clock at the block pin. Inputs are
+given as the latest arrival after the clock edge (the earliest is 0 ns) and
+outputs as the time that the receiver needs before the next edge. Every input
+is driven by ``sg13g2_buf_4``, every output drives 10 fF, and the clock pins
+are driven by ``sg13g2_buf_8``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 10 13 41
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Budget
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     -
+     -
+     - Core clock, 140 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - async
+     -
+     - Core reset, active low
+   * - ``sample_valid``
+     - in
+     - 4
+     - ``clk``
+     - in 3.2 ns
+     - Sample valid of lane n in bit n
+   * - ``sample_i``
+     - in
+     - 32
+     - ``clk``
+     - in 3.2 ns
+     - In-phase sample of lane n in bits 8n+7:8n, two's complement
+   * - ``sample_q``
+     - in
+     - 32
+     - ``clk``
+     - in 3.2 ns
+     - Quadrature sample of lane n in bits 8n+7:8n, two's complement
+   * - ``frame_sync``
+     - in
+     - 1
+     - ``clk``
+     - in 2.9 ns
+     - One-cycle pulse at the start of a TDMA frame
+   * - ``m_axis_tdata``
+     - out
+     - 64
+     - ``clk``
+     - out 3.6 ns
+     - Stream data
+   * - ``m_axis_tvalid``
+     - out
+     - 1
+     - ``clk``
+     - out 3.6 ns
+     - Stream valid
+   * - ``m_axis_tlast``
+     - out
+     - 1
+     - ``clk``
+     - out 3.6 ns
+     - Last word of a packet
+   * - ``m_axis_tuser``
+     - out
+     - 2
+     - ``clk``
+     - out 3.6 ns
+     - Packet type, 0 for a burst record and 1 for a dump packet
+   * - ``m_axis_tready``
+     - in
+     - 1
+     - ``clk``
+     - in 3.2 ns
+     - Stream ready
+   * - ``pclk``
+     - in
+     - 1
+     -
+     -
+     - APB clock, 50 MHz
+   * - ``presetn``
+     - in
+     - 1
+     - async
+     -
+     - APB reset, active low
+   * - ``apb_paddr``
+     - in
+     - 16
+     - ``pclk``
+     - in 8 ns
+     - Byte address
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1
+     - ``pclk``
+     - in 8 ns
+     - APB3 control
+   * - ``apb_pwdata``
+     - in
+     - 32
+     - ``pclk``
+     - in 8 ns
+     - Write data
+   * - ``apb_prdata``
+     - out
+     - 32
+     - ``pclk``
+     - out 9 ns
+     - Read data
+   * - ``apb_pready``
+     - out
+     - 1
+     - ``pclk``
+     - out 9 ns
+     - Ends the access phase
+   * - ``apb_pslverr``
+     - out
+     - 1
+     - ``pclk``
+     - out 9 ns
+     - Error response, valid with ``apb_pready``
+   * - ``tck``
+     - in
+     - 1
+     -
+     -
+     - Test clock, 25 MHz
+   * - ``trst_n``
+     - in
+     - 1
+     - async
+     -
+     - TAP reset, active low
+   * - ``tms``, ``tdi``
+     - in
+     - 1
+     - ``tck``
+     - in 16 ns
+     - TAP mode select and data in, sampled on the rising edge
+   * - ``tdo``
+     - out
+     - 1
+     - ``tck``
+     - out 20 ns
+     - TAP data out, launched on the rising edge
+   * - ``scan_en``
+     - in
+     - 1
+     - shift
+     - in 16 ns
+     - Scan enable, 0 in ``func`` and ``capture``
+   * - ``scan_mode``
+     - in
+     - 1
+     - static
+     -
+     - 0 in ``func``, 1 in ``shift`` and ``capture``
+   * - ``scan_in``
+     - in
+     - 20
+     - shift
+     - in 16 ns
+     - Scan chain inputs, timed in ``shift`` only
+   * - ``scan_out``
+     - out
+     - 20
+     - shift
+     - out 20 ns
+     - Scan chain outputs, tied low in the RTL until the chains are inserted
+
+In ``shift`` all three clock ports are driven from one 25 MHz source, and the
+scan ports are timed against it.
+
+Samples and frame timing
+========================
+
+Each lane receives one 8-bit I and Q sample per cycle at two samples per symbol,
+marked by its bit of ``sample_valid``. There is no backpressure. A sample with
+its valid low is ignored, and the valid may drop at any time, including inside a
+burst.
+
+All lane processing counts valid samples, not cycles. A phase correction
+computed from point n acts on point n+2 by point count, also when points arrive
+with gaps, so a burst with gaps gives the same record and histogram counts as
+the same samples without gaps. After the last payload sample of a burst has
+arrived, the lane finishes the burst and posts its record whether or not input
+continues. The exceptions are the scheduler and the acquisition window, which
+count clock cycles. A gap inside the preamble does not disturb detection, but
+it can make the preamble end after the window has closed.
+
+A plan entry with start offset S opens the window of its lane for the sample
+that arrived at the sample ports S cycles after the ``frame_sync`` pulse
+arrived at its port. The window stays open for WINDOW clock cycles, and a burst
+can be detected while it is open and no burst has yet been found in it. The
+Acquisition chapter gives the preamble pattern, the detection rule and what
+happens to a peak that is in the pipeline when the window closes. The Tracking
+chapter covers the payload.
+
+Burst plan
+==========
+
+The burst plan is a 256-word SRAM written over APB. At each ``frame_sync`` the
+scheduler walks it from address 0 and opens each entry's window at its start
+cycle. The plan ends at the first entry with zero payload symbols, or after
+address 255.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 15:0
+     - start
+     - Start cycle S after ``frame_sync``
+   * - 27:16
+     - symbols
+     - Payload symbols of the burst, 1 to 4095. Zero ends the plan.
+   * - 29:28
+     - slot
+     - Carrier slot, which selects the histogram and statistics entry
+   * - 31:30
+     - lane
+     - Lane that receives the burst
+
+Start cycles must increase strictly from one entry to the next. The scheduler
+runs only while its run flag (``CTRL.ENABLE``) is set, and the first
+``frame_sync`` after the flag is set starts the first frame. The Top Units
+chapter gives the exact latency from the ports to the window pulse at the lane,
+and what the scheduler does with a plan whose start cycles do not increase or
+that is still being walked when the next ``frame_sync`` arrives.
+
+Stream output
+=============
+
+The stream carries two packet types, told apart by ``m_axis_tuser``, which is
+constant over a packet. ``m_axis_tlast`` marks the last word of every packet.
+Values 2 and 3 of ``m_axis_tuser`` are not used.
+
+Burst record
+------------
+
+A burst record (``m_axis_tuser`` = 0) is two words long.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:56
+     - 0xB0
+   * - 0
+     - 55:54
+     - Lane
+   * - 0
+     - 53:52
+     - Slot
+   * - 0
+     - 51:50
+     - Status (table below)
+   * - 0
+     - 49:48
+     - 0
+   * - 0
+     - 47:32
+     - Frame number, a count of ``frame_sync`` pulses that wraps at 16 bits
+   * - 0
+     - 31:16
+     - 0
+   * - 0
+     - 15:0
+     - Points counted into the histogram for this burst
+   * - 1
+     - 63:32
+     - Sum over the burst of the squared error magnitude
+   * - 1
+     - 31:16
+     - Final loop frequency, signed, 2\ :sup:`16` is one turn per symbol
+   * - 1
+     - 15:0
+     - Final NCO phase, 2\ :sup:`16` is one turn
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Status
+     - Meaning
+   * - 0
+     - Burst tracked
+   * - 1
+     - No preamble found in the window
+   * - 2
+     - One or more earlier records of this lane were dropped. The lane sends
+       this status in place of 0 or 1 on its next record.
+   * - 3
+     - Reserved
+
+The scaling of the error sum, the fields of a record with status 1 and the
+histogram bin scaling are given in the Tracking chapter. The Top Units chapter
+states which frame a record's frame number refers to.
+
+Histogram dump packet
+---------------------
+
+A dump packet (``m_axis_tuser`` = 1) is five words long and carries 16 bins.
+A dump of one slot sends 16 packets with first bins 0, 16, ..., 240 in
+ascending order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 15 73
+
+   * - Word
+     - Bits
+     - Field
+   * - 0
+     - 63:56
+     - 0xD0
+   * - 0
+     - 55:54
+     - Lane
+   * - 0
+     - 53:52
+     - Slot
+   * - 0
+     - 51:40
+     - 0
+   * - 0
+     - 39:32
+     - First bin F of the packet
+   * - 0
+     - 31:0
+     - 0
+   * - w = 1 to 4
+     - 16j+15:16j
+     - Count of bin F + 4(w-1) + j, for j = 0 to 3
+
+Bin b holds the points whose derotated I has its top four bits in b[7:4] and
+whose Q has its top four bits in b[3:0]. Each count is a 16-bit saturating
+count of the points of the slot since its last dump or clear. The dump reads
+and clears each bin.
+
+Order and queueing
+------------------
+
+Packets are never interleaved. Between packets, queued records go first and a
+waiting dump packet follows. Records of one lane leave in the order in which the
+lane posted them. Records of different lanes posted close together can leave in
+any order.
+
+Every record is accumulated into the statistics and then queued. The record
+queue holds 8 records. When it is full the top stops acknowledging records, and
+each lane holds its record. A lane that ends another burst while it still holds
+a record drops the new record, and its next record carries status 2. The top
+counts every record that arrives with status 2 in LOST_RECORDS. The points of a
+dropped record are still in the histogram, but they are missing from the
+statistics.
+
+APB registers
+=============
+
+The APB3 slave runs on ``pclk``. Addresses are byte addresses, registers are
+32 bits wide and ``apb_paddr[1:0]`` is ignored. Accesses to the clk-domain
+registers and to the SRAM windows cross to ``clk`` through a four-phase request
+and acknowledge handshake with the address and data held, and are wait-stated
+(``apb_pready`` low) until the clk side has answered. An access that ends with
+``apb_pslverr`` = 1 returns read data 0 and changes nothing, except where a
+register below says otherwise. Unused bits read 0. The Top Units chapter states
+whether a write to a read-only register ends with ``apb_pslverr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 17 13 20 35
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Content
+   * - 0x0000
+     - ID
+     - RO, pclk
+     - 0x42444D01
+     - Block identifier
+   * - 0x0004
+     - STATUS
+     - RO, pclk
+     - 0x00000000
+     - Synchronized view of the core state
+   * - 0x0008
+     - CTRL
+     - RW, clk
+     - 0x00000000
+     - Scheduler enable
+   * - 0x000C
+     - WINDOW
+     - RW, clk
+     - 0x00000100
+     - [15:0] acquisition window length in clk cycles
+   * - 0x0010
+     - THRESHOLD
+     - RW, clk
+     - Acquisition chapter
+     - [15:0] detection threshold, format given in the Acquisition chapter
+   * - 0x0014
+     - LOOP
+     - RW, clk
+     - 0x00000062
+     - [3:0] proportional gain shift kp, [7:4] integral gain shift ki
+   * - 0x0018
+     - DUMP
+     - W starts, R busy, clk
+     - 0x00000000
+     - Histogram dump request
+   * - 0x001C
+     - LOST_RECORDS
+     - RO, clk
+     - 0x00000000
+     - [15:0] count of records received with status 2, saturating
+   * - 0x0020
+     - FRAME
+     - RO, clk
+     - 0x00000000
+     - [15:0] frame number
+   * - 0x0024
+     - MBIST_FAIL
+     - RO, clk
+     - 0x00000000
+     - [14:0] fail map of the last MBIST run
+   * - 0x0400 to 0x07FF
+     - PLAN
+     - RW, clk, SRAM
+     - Not cleared
+     - 256 plan words, word a at 0x0400 + 4a
+   * - 0x1000 to 0x17FF
+     - STATS0
+     - RW, clk, SRAM
+     - Cleared by the sweep
+     - Statistics bank 0, 256 words of 64 bits
+   * - 0x1800 to 0x1FFF
+     - STATS1
+     - RW, clk, SRAM
+     - Cleared by the sweep
+     - Statistics bank 1, 256 words of 64 bits
+   * - Any other
+     -
+     -
+     -
+     - ``apb_pslverr`` = 1
+
+Clk-domain registers take their reset values from ``rst_n`` and pclk-side
+registers from ``presetn``. The loop gains are applied as shifts, so the loop
+filter uses 2\ :sup:`-kp` and 2\ :sup:`-ki`.
+
+STATUS
+------
+
+STATUS is a copy of clk-domain state through two-flop synchronizers, so it
+follows the core with a delay of a few pclk cycles. Reads of STATUS always
+complete, in any core state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - CORE_READY
+     - Core out of reset and its clear sweep has ended
+   * - 1
+     - RUN
+     - Scheduler run flag
+   * - 2
+     - MBIST_BUSY
+     - MBIST run in progress
+   * - 3
+     - MBIST_DONE
+     - Last MBIST run has ended, set until the next accepted start
+   * - 4
+     - MBIST_PASS
+     - Fail map of the last run is all zero, valid while MBIST_DONE is set
+   * - 5
+     - ENABLE_REFUSED
+     - An enable write was refused. Sticky, cleared by a write of 1 to CTRL
+       bit 8.
+   * - 6
+     - DUMP_BUSY
+     - A histogram dump is in progress
+   * - 7
+     - SRAM_LOCKED
+     - MBIST owns the SRAMs, from an accepted start until the clear after the
+       run has ended
+
+CTRL
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bit
+     - Name
+     - Meaning
+   * - 0
+     - ENABLE
+     - Reads the scheduler run flag. A write of 0 clears the flag. A write of 1
+       sets it only if the clear sweep has ended and no MBIST run is active.
+       Otherwise the write ends with ``apb_pslverr``, sets
+       STATUS.ENABLE_REFUSED and leaves the flag at 0.
+   * - 8
+     -
+     - A write of 1 clears STATUS.ENABLE_REFUSED. Reads 0.
+
+The run flag is also cleared by a core reset and by an accepted MBIST start.
+It is set only by an enable write. Software must write the burst plan after
+every core reset and every MBIST run before it sets ENABLE. WINDOW, THRESHOLD
+and LOOP must be written only while RUN is 0. A write while RUN is 1 is carried
+out, but a window or burst in progress can then use either value.
+
+DUMP
+----
+
+A write starts a read-and-clear dump of one slot of one lane, which the stream
+sends as 16 dump packets. Only one dump runs at a time. A write while a dump is
+busy ends with ``apb_pslverr`` and starts nothing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - Bits
+     - Access
+     - Meaning
+   * - 1:0
+     - W
+     - Lane
+   * - 5:4
+     - W
+     - Slot
+   * - 0
+     - R
+     - Busy, as STATUS.DUMP_BUSY
+
+MBIST_FAIL
+----------
+
+A set bit marks a macro that failed the last MBIST run. The same order is used
+in the TAP status register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bit
+     - Macro
+   * - 0, 1, 2
+     - Lane 0 burst buffer, histogram bank 0, histogram bank 1
+   * - 3, 4, 5
+     - Lane 1, same order
+   * - 6, 7, 8
+     - Lane 2, same order
+   * - 9, 10, 11
+     - Lane 3, same order
+   * - 12
+     - Burst plan
+   * - 13
+     - Statistics bank 0
+   * - 14
+     - Statistics bank 1
+
+Statistics windows
+------------------
+
+Each lane and slot has an entry of four 64-bit words. Lanes 0 and 2 use bank 0
+and lanes 1 and 3 bank 1. Within its bank the entry of lane L and slot S starts
+at word 16 x L[1] + 4 x S, so only words 0 to 31 are used. The other words are
+cleared by the sweep and can be read and written. Word a of a bank has its low
+half at byte offset 8a and its high half at 8a + 4. For example, word 1 of lane
+3, slot 2 is word 25 of bank 1, at 0x18C8 (low half) and 0x18CC (high half).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Word
+     - Bits
+     - Content
+   * - 0
+     - 63:32
+     - Burst count
+   * - 0
+     - 31:0
+     - Total points
+   * - 1
+     - 63:0
+     - Sum of the record error sums
+   * - 2
+     - 63:32
+     - Sum of the record frequencies, sign-extended
+   * - 2
+     - 31:0
+     - Sum of the record phases, as unsigned
+   * - 3
+     - 63:48
+     - Frequency of the last record
+   * - 3
+     - 47:32
+     - Phase of the last record
+   * - 3
+     - 31:0
+     - Error sum of the last record
+
+A write to the low half of a word is held. A write to the high half writes the
+whole word, with its low half from the most recent low-half write. A read
+returns the half addressed. The two halves are read by separate accesses, so a
+record accumulated between them can leave them from different updates. The Top
+Units chapter states whether the sums wrap or saturate.
+
+TAP
+===
+
+The TAP follows the IEEE 1149.1 state machine on ``tck``, with ``trst_n`` as an
+asynchronous reset. The instruction register is 4 bits long, captures 0b0001
+and holds IDCODE after reset. Registers shift least significant bit first. The
+block has no pads, so it has no boundary-scan register, and every instruction
+not in the table selects BYPASS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - IR
+     - Instruction
+     - Data register
+   * - 0b0001
+     - IDCODE
+     - 32 bits, captures 0x1BD01001
+   * - 0b1111
+     - BYPASS
+     - 1 bit, captures 0
+   * - 0b1000
+     - MBIST_START
+     - 1 bit. An Update-DR with 1 in the register requests an MBIST start, and
+       0 does nothing. The bit shifted out carries no information.
+   * - 0b1001
+     - MBIST_STATUS
+     - 20 bits, captured as in the table below
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 0
+     - busy
+     - MBIST run in progress
+   * - 1
+     - done
+     - Last run has ended, set until the next accepted start
+   * - 2
+     - pass
+     - Fail map all zero, valid while done is set
+   * - 3
+     - refused
+     - The last start request was refused, cleared by the next accepted start
+   * - 4
+     -
+     - 0
+   * - 19:5
+     - fail
+     - Fail map, bit 5+i holding MBIST_FAIL bit i
+
+tdo timing
+----------
+
+``tdo`` is launched from a register on the rising edge of ``tck``, not on the
+falling edge that the standard prescribes. A falling-edge launch would leave
+no time within the 20 ns output budget at 25 MHz. In Shift-IR and Shift-DR,
+the rising edge that shifts a bit out of the selected register also loads it
+into the ``tdo`` register. The bit is therefore on ``tdo`` from that edge to
+the next rising edge, and the host must sample it on that next rising edge, one
+period later than with a standard TAP. To read an n-bit register, the host
+samples ``tdo`` on the n rising edges that each follow a shift edge, the last
+of them being the edge that leaves Exit1-IR or Exit1-DR. Outside the shift
+states ``tdo`` carries no data.
+
+Running MBIST
+-------------
+
+Software stops the scheduler and any dump, then loads MBIST_START into the
+instruction register, shifts 1 into its data register and passes Update-DR.
+The start is accepted only while the scheduler run flag is 0, every lane is
+idle, no APB access to an SRAM window and no clear sweep is in progress, no run
+is active and the core is out of reset. Otherwise it is refused and refused
+is set in MBIST_STATUS. A run tests all 15 macros with March C- and then clears
+the histogram and statistics banks, about 2,800 clk cycles in all. Software
+polls MBIST_STATUS until done is set and reads pass and the fail map. The same
+state is visible in STATUS and MBIST_FAIL over APB. The burst plan must be
+written again before the scheduler is enabled.
+
+Resets
+======
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, so the first two rising edges of the domain
+clock after the reset pin rises still lie inside the reset. In ``shift`` and
+``capture`` the synchronizers are bypassed. Each reset clears only its own
+domain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 58
+
+   * - Reset
+     - Minimum length
+     - Rule
+   * - ``rst_n``
+     - 300 ns
+     - 40 clk periods, and at least 6 tck and 4 pclk periods when those clocks
+       run, so that the pclk side and the TAP side see the core reset
+   * - ``presetn``
+     - 80 ns
+     - 4 pclk periods and 2 clk periods
+   * - ``trst_n``
+     - 100 ns
+     - 2 tck periods plus 2 clk periods (94.3 ns), rounded up
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Ports
+     - ``rst_n`` low
+     - ``presetn`` low
+     - ``trst_n`` low
+   * - ``sample_*``, ``frame_sync``
+     - Ignored
+     - Normal
+     - Normal
+   * - ``m_axis_*``
+     - ``m_axis_tvalid`` = 0, a packet in progress is cut off, and
+       ``m_axis_tready`` is ignored
+     - Normal
+     - Normal
+   * - ``apb_*``
+     - Accesses to clk-domain registers and SRAM windows end with
+       ``apb_pslverr`` = 1 and read data 0. ID and STATUS work.
+     - ``apb_pready`` = 0 and no access is accepted
+     - Normal
+   * - ``tms``, ``tdi``, ``tdo``
+     - TAP works. An MBIST start is refused.
+     - Normal
+     - Held in Test-Logic-Reset, ``tdo`` carries no data
+
+During scan the three resets are held high, because the synchronizers are
+bypassed and a reset pin then reaches its flops directly.
+
+After ``rst_n`` is released the core clears the histogram and statistics banks
+in a sweep of 256 cycles plus a few cycles of pipeline, and STATUS.CORE_READY
+stays 0 until the sweep ends. During the sweep, accesses to the statistics
+windows are wait-stated until it ends, while other accesses to clk-domain
+registers and to the plan window end with ``apb_pslverr``. An access that starts
+before STATUS.CORE_READY reads 1 can still end with ``apb_pslverr``. All
+clk-domain registers, the record queue, LOST_RECORDS, FRAME and the MBIST state
+restart from their reset values. The scheduler stays stopped until ENABLE is
+written after the sweep.
+
+After ``presetn`` is released, the pclk side waits until the acknowledge from
+the clk side is low before it sends a new request. An access that is already in
+progress when the pclk side leaves reset is wait-stated and then carried out
+normally. A request that had reached the clk side before ``presetn`` was
+asserted is completed there, so an interrupted write is either done in full or
+not at all, and the master must repeat it.
+
+After ``trst_n`` is released the TAP stays in Test-Logic-Reset for the first
+two ``tck`` rising edges, whatever ``tms`` is. An MBIST start request that was
+on its way to the clk domain when ``trst_n`` was asserted is either delivered
+once or dropped. An MBIST run in progress continues.
+
+Concurrent requests
+===================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Requests that meet
+     - Outcome
+   * - Four lanes post records in one cycle
+     - All four are accepted and accumulated, and none is dropped. Bank 0
+       serves lanes 0 and 2 and bank 1 serves lanes 1 and 3, in parallel. The
+       stream order of records from different lanes is free.
+   * - A lane ends a burst while the record queue is full and the stream is
+       stalled
+     - The top does not acknowledge, so the lane holds its record. A second
+       record ending meanwhile is dropped in the lane, its next record carries
+       status 2 and LOST_RECORDS counts it. No record already accepted is lost.
+   * - A histogram dump meets counting of a burst in the same bank
+     - The dump pauses between bin reads while the burst is counted. A point
+       counted before its bin is read is in the dump, and a point counted after
+       is kept for the next dump. The other slot of the bank is not changed.
+   * - A dump packet and a record are both ready for the stream
+     - Queued records go first, then the dump packet. A packet is sent only
+       once all its bins have been read, so the stream never waits on a
+       partial packet and records flow between packets.
+   * - A DUMP write while a dump is busy
+     - ``apb_pslverr``, and no dump starts.
+   * - APB access to the plan while the scheduler reads it
+     - The APB access is wait-stated until the macro is free and then carried
+       out. A plan entry written while RUN is 1 is used from the next time the
+       scheduler reads it, and the order of a write and a read of the same
+       entry in the same frame is free.
+   * - APB access to a statistics word while a record updates the bank
+     - The APB access is wait-stated until the macro is free. It never sees a
+       half-updated word. The order of an APB write and a record update of the
+       same word is free.
+   * - APB access to a statistics window during the clear sweep
+     - Wait-stated until the sweep ends.
+   * - MBIST start while a run is active
+     - Refused. The run continues.
+   * - MBIST start during a core reset or the clear sweep
+     - Refused.
+   * - MBIST start while the scheduler runs, a lane is not idle (window open,
+       burst tracked, record held, dump) or an APB SRAM access is in progress
+     - Refused, so a pending APB access is never cut off. Records already
+       queued are still sent on the stream.
+   * - APB access to the PLAN or STATS windows during an MBIST run
+     - ``apb_pslverr`` and no effect, until SRAM_LOCKED falls after the final
+       clear.
+   * - CTRL.ENABLE = 1 written during an MBIST run or during the clear sweep
+     - ``apb_pslverr``, STATUS.ENABLE_REFUSED is set and the run flag stays 0.
+   * - DUMP write during an MBIST run
+     - ``apb_pslverr``, and no dump starts.
+   * - ``frame_sync`` in the cycle in which the run flag is set
+     - Free. The frame starts at this pulse or at the next one.
+   * - ``sample_valid`` drops inside a burst or at its end
+     - The burst is processed by valid samples and gives the same record and
+       histogram counts as without gaps. After the last payload sample the lane
+       finishes the burst without further input. Windows and plan start cycles
+       still count clock cycles.
+   * - A window opens on a lane that is still tracking a burst
+     - Given in the Tracking chapter.
+   * - ``rst_n`` asserted during an APB access to the clk domain
+     - The access ends with ``apb_pslverr``. A plan write may or may not have
+       reached the macro.
+
+Lane interface
+==============
+
+Every lane port is in the ``clk`` domain and is registered on both sides, by a
+flop inside the lane and a flop in the top. The lane's ``rst_n`` comes from the
+top's reset synchronizer. Configuration inputs change only while the scheduler
+is stopped.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 7 7 64
+
+   * - Port
+     - Dir
+     - Width
+     - Function
+   * - ``clk``
+     - in
+     - 1
+     - Core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset, already synchronized
+   * - ``scan_en``, ``scan_mode``
+     - in
+     - 1
+     - Scan controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 5
+     - Five chain segments, outputs tied low in the RTL
+   * - ``smp_valid``
+     - in
+     - 1
+     - Sample valid
+   * - ``smp_i``, ``smp_q``
+     - in
+     - 8
+     - Sample, two's complement
+   * - ``win_start``
+     - in
+     - 1
+     - One-cycle pulse that opens the acquisition window
+   * - ``win_slot``
+     - in
+     - 2
+     - Slot, valid with ``win_start``
+   * - ``win_symbols``
+     - in
+     - 12
+     - Payload symbols of the burst, 1 to 4095, valid with ``win_start``
+   * - ``cfg_window``
+     - in
+     - 16
+     - Acquisition window length in clk cycles
+   * - ``cfg_threshold``
+     - in
+     - 16
+     - Detection threshold
+   * - ``cfg_kp_shift``, ``cfg_ki_shift``
+     - in
+     - 4
+     - Loop gains 2\ :sup:`-kp` and 2\ :sup:`-ki`
+   * - ``rec_valid``
+     - out
+     - 1
+     - Record held, with the fields below stable while it is high
+   * - ``rec_ack``
+     - in
+     - 1
+     - One-cycle pulse when the top has taken the record
+   * - ``rec_slot``
+     - out
+     - 2
+     - Slot
+   * - ``rec_status``
+     - out
+     - 2
+     - Status, as in the stream record
+   * - ``rec_points``
+     - out
+     - 16
+     - Points counted into the histogram
+   * - ``rec_evm``
+     - out
+     - 32
+     - Sum of the squared error magnitude
+   * - ``rec_freq``
+     - out
+     - 16
+     - Final loop frequency
+   * - ``rec_phase``
+     - out
+     - 16
+     - Final NCO phase
+   * - ``dump_start``
+     - in
+     - 1
+     - One-cycle pulse that starts a dump
+   * - ``dump_slot``
+     - in
+     - 2
+     - Slot to dump, valid with ``dump_start``
+   * - ``dump_grant``
+     - in
+     - 1
+     - One-cycle pulse, room for one packet in the top
+   * - ``dump_valid``
+     - out
+     - 1
+     - High for exactly 4 consecutive cycles per packet
+   * - ``dump_data``
+     - out
+     - 64
+     - Bins F + 4w to F + 4w + 3 in word w (0 to 3), bin b in bits
+       16(b mod 4)+15:16(b mod 4)
+   * - ``dump_first_bin``
+     - out
+     - 8
+     - First bin F of the packet, valid with ``dump_valid``
+   * - ``dump_busy``
+     - out
+     - 1
+     - From ``dump_start`` until the last packet has been sent
+   * - ``lane_idle``
+     - out
+     - 1
+     - No window open, no burst tracked, no record held, no dump and no clear
+   * - ``lane_ready``
+     - out
+     - 1
+     - 0 during the clear sweep after reset and after MBIST
+   * - ``bist_start``
+     - in
+     - 1
+     - One-cycle pulse, sent only while ``lane_idle`` is high
+   * - ``bist_busy``
+     - out
+     - 1
+     - Lane MBIST run in progress
+   * - ``bist_done``
+     - out
+     - 1
+     - Set at the end of a run, cleared by the next start
+   * - ``bist_fail``
+     - out
+     - 3
+     - Bit 0 burst buffer, bit 1 histogram bank 0, bit 2 histogram bank 1
+
+Record handshake
+----------------
+
+The lane raises ``rec_valid`` with the record fields stable. In cycle t the top
+sees its registered copy of ``rec_valid`` high and pulses ``rec_ack``. The
+lane's input register holds the pulse in cycle t+1, and ``rec_valid`` is low
+from cycle t+2 for at least one cycle. The top ignores its registered copy of
+``rec_valid`` in cycles t+1 to t+3, so a new record is seen no earlier than
+cycle t+4. A lane that ends a burst while it still holds an unacknowledged
+record keeps the held record, drops the new one and sends status 2 on its next
+record.
+
+Dump handshake
+--------------
+
+After ``dump_start`` the lane reads the 256 bins of the slot, with read and
+clear, in 16 packets of 16 bins in ascending order. For each packet it first
+reads the 16 bins into a packet buffer. It then waits for a ``dump_grant``
+pulse and drives ``dump_valid`` for 4 consecutive cycles with the 4 words. The
+lane counts at most one outstanding grant, so a grant may arrive before the
+lane needs it. The top sends a grant only when it has room for a whole packet
+and has no grant outstanding for that lane. Bins are read only while their bank
+is idle, that is while no point of a tracked burst of a slot in that bank is
+being counted.

@@ -1,0 +1,624 @@
+=============
+Specification
+=============
+
+Cocklebur-BDM is a four-lane burst-mode TDMA demodulator and constellation
+analyzer for IHP SG13G2, clocked at 140 MHz. It serves as the return-link test
+set for satellite terminals. Each lane demodulates one channelized QPSK carrier
+and counts every derotated point into a per-slot histogram. The top schedules
+the TDMA frame, keeps per-slot statistics, and sends burst records and histogram
+dumps out on a 64-bit AXI4-Stream port. Software controls the block over APB3,
+and memory BIST runs from an IEEE 1149.1 TAP.
+
+The design is built in two levels. The lane (``bdm_lane``) is hardened once and
+placed four times as ``u_lane0`` (west) to ``u_lane3`` (east). The top
+(``bdm_top``) holds the four lane instances, its own logic and three SRAMs. The
+whole block is about 76,000 cells and 15 SRAMs. Where this specification and
+the statement of work disagree, the statement of work stands.
+
+The ports, registers and protocols are specified in the Interface chapter. The
+units are described in detail in the Acquisition, Tracking and Top Units
+chapters.
+
+Lane
+====
+
+A lane takes one sample per cycle (8-bit I and Q, two samples per symbol, with
+a valid and without backpressure) and produces one derotated point every two
+cycles while a burst is tracked. It contains five units, listed here in
+data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Unit
+     - Function
+     - Main resources
+   * - Correlator
+     - Correlates the last ``CORR_SYMBOLS`` symbol-spaced samples with the fixed
+       QPSK preamble at every sample, as two half sums. An energy-normalized
+       threshold and a peak pick detect the burst and give the symbol timing
+       (sample phase and fractional offset).
+     - Delay line of 2 x ``CORR_SYMBOLS`` x 16 bits, adder trees
+   * - Estimator
+     - Takes the frequency from the angle of the second half sum times the
+       conjugate of the first, and the phase from the angle of the full sum,
+       referred to the first payload symbol.
+     - Two pipelined vectoring CORDICs
+   * - Burst buffer
+     - Circular buffer of one word per symbol (two I/Q samples), written every
+       second cycle. The read pointer trails the write pointer by the
+       acquisition latency, so payload leaves the buffer when the estimates are
+       valid.
+     - One ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+   * - Tracker
+     - Interpolator for the fractional timing, derotator (NCO phase, sine and
+       cosine table, complex multiply), QPSK decision-directed phase detector
+       and proportional-integral loop filter.
+     - Four real multipliers, table
+   * - Histogram
+     - Forms a 16 x 16 bin index from the top four bits of I and Q of each
+       derotated point and increments a 16-bit saturating counter by
+       read-modify-write. Bank is slot bit 1, half word is slot bit 0, written
+       with the bit mask. Back-to-back hits on one bin are forwarded. Dumps read
+       and clear one slot while its bank is idle.
+     - Two ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+
+The lane sums each burst's squared error magnitudes and counts its points,
+keeps the final loop frequency and NCO phase, and posts them to the top as one
+burst record. It contains its own March C- engines for its three SRAMs.
+
+Top
+===
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - Sample input
+     - Registers ``sample_*`` and ``frame_sync`` at the west edge and carries
+       them to the four lanes in two more register stages, equal in depth for
+       every lane, so that each lane sees frame timing aligned to its samples.
+   * - Frame scheduler
+     - Counts clock cycles from ``frame_sync``, walks the burst plan (one
+       ``RM_IHPSG13_1P_256x32_c2_bm_bist`` written over APB) and opens each
+       lane's acquisition window with its slot and burst length. It runs only
+       while its run flag is set.
+   * - Statistics
+     - Accepts burst records from all four lanes, accumulates them per lane
+       and slot in two ``RM_IHPSG13_1P_256x64_c2_bm_bist`` banks, and queues
+       them for the stream.
+   * - Stream output
+     - Sends records and histogram dump packets on ``m_axis_*``. Its output
+       registers and ``tready`` capture form a module of their own
+       (``bdm_stream_port``) that is clocked from an early branch of the clock
+       tree.
+   * - APB3 registers
+     - Control and status in the ``pclk`` domain, with wait-stated access to
+       the clk-domain registers and to the plan and statistics SRAMs through a
+       four-phase request and acknowledge handshake.
+   * - MBIST controller
+     - Starts the 15 March C- engines together at speed, collects the 15-bit
+       fail map and clears the histogram and statistics banks afterwards.
+   * - TAP
+     - IEEE 1149.1 controller on ``tck`` with IDCODE, BYPASS and MBIST control
+       and status. The block has no pads, so boundary scan belongs to the chip.
+
+Pipeline and fixed latencies
+============================
+
+Every lane port is registered on both sides, so every path between the top and
+a lane is a single flop-to-flop wire. The samples reach the farthest lane over
+about 2.8 mm, which is why the top carries them in two register stages after
+the west-edge register. The depth is the same for every lane.
+
+Phase loop
+----------
+
+The phase loop closes in exactly four cycles, from the NCO phase register back
+to itself. While samples arrive without gaps a point is produced every two
+cycles, so a correction computed from point n first acts on point n+2. The
+reference model uses the same delay, and the loop gain depends on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Operation
+   * - 1
+     - Sine and cosine lookup of the NCO phase
+   * - 2
+     - Complex multiply (10 by 10 bits, then an add), the longest planned
+       logic path
+   * - 3
+     - QPSK decision and phase detector
+   * - 4
+     - Loop filter and NCO update together. The next phase is the phase plus
+       the frequency, the integrator and the proportional term, with both
+       gains applied as shifts.
+
+Acquisition latency
+-------------------
+
+Valid estimates must follow the last preamble sample at the lane port within
+40 cycles. This limit sets the guard time between bursts, and the Tracking
+chapter gives the shortest guard that a lane accepts. The planned split uses
+27 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Lane input register
+     - 1
+   * - Correlator adder trees
+     - 3
+   * - Normalization and threshold
+     - 2
+   * - Peak confirmation
+     - 2
+   * - Conjugate product of the half sums
+     - 2
+   * - CORDIC
+     - 14
+   * - Scaling
+     - 3
+   * - Total
+     - 27
+   * - Reserve against the 40-cycle limit
+     - 13
+
+Both fixed latencies lie inside the lane, where the testbench cannot observe
+them. They are checked by concurrent assertions in the lane RTL, which every
+bench run exercises.
+
+Burst buffer and records
+------------------------
+
+The burst buffer holds 256 symbols (512 samples). The lane counts valid samples
+with a 9-bit counter that wraps at 512, the depth of the buffer in samples. The
+reader starts when the estimates arrive and drains
+the rest of the burst whether or not input continues. It never reads a word
+that has not been written.
+
+A record is posted when a burst ends. The statistics unit updates a record in
+four words at two cycles a word, and lanes 0 and 2 share bank 0 while lanes 1
+and 3 share bank 1. Four records posted in one cycle are therefore all
+accumulated within about 16 cycles. That is far inside the shortest spacing
+of records from one lane, which is at least one preamble (2 x ``CORR_SYMBOLS``
+cycles, 64 at 32 symbols).
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 20 14
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Count
+   * - Lane burst buffer
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - 4
+   * - Lane histogram banks
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 8
+   * - Top burst plan
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - 1
+   * - Top statistics banks
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 2
+
+Every macro is instantiated through a wrapper (``bdm_sram_2p_256x32``,
+``bdm_sram_1p_256x32`` or ``bdm_sram_1p_256x64``). The wrapper ties ``A_DLY``
+and ``B_DLY`` to 1, drives the functional and BIST clocks from the same clock,
+and brings the BIST port out to the March engine of the macro. ``A_BIST_EN``
+has no timing arc in the Liberty model. It must change only while the macro is
+disabled, with an idle cycle before and after the change.
+
+Read data leaves the macro pins 5.25 ns after the clock at the slow corner, or
+5.51 ns with the 5% derate. Of the 7.142 ns period, 1.42 ns remains after the
+0.21 ns setup uncertainty, and about 1.0 ns after setup and the clock derate.
+Every ``DOUT`` bit therefore goes straight into a register placed at its pin,
+with no logic in between.
+
+The macros need 0.9 to 1.4 ns of hold on the address and 0.5 to 1.2 ns on data
+and mask at the slow corner, depending on slew. About 450 functional and BIST
+inputs per lane need a delay cell. At 16.3 um2 for ``sg13g2_dlygate4sd3_1``
+this comes to about 7,300 um2 per lane.
+
+The SRAMs hold no defined value after power-up. After every core reset and
+after every MBIST run the histogram and statistics banks are cleared in one
+parallel 256-cycle sweep. The burst plan is never cleared and is valid only
+after software has written it.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 14 26 30
+
+   * - Clock
+     - Func and capture
+     - Shift
+     - Uncertainty setup / hold
+     - Loads
+   * - ``clk``
+     - 7.142 ns (140 MHz)
+     - 40 ns
+     - 0.21 / 0.05 ns
+     - Lanes, sample input, scheduler, statistics, stream, MBIST, clk side of
+       the APB bridge
+   * - ``pclk``
+     - 20 ns (50 MHz)
+     - 40 ns
+     - 0.6 / 0.05 ns
+     - APB state machine and pclk-side registers
+   * - ``tck``
+     - 40 ns (25 MHz)
+     - 40 ns
+     - 1.0 / 0.05 ns
+     - TAP
+
+The three clocks are asynchronous in ``func`` and ``capture``. In ``shift`` the
+tester drives all three clock ports from one 25 MHz source, and they are timed
+together so that the lockup latches are checked. Every crossing goes through a
+synchronizer wrapper or a handshake whose data is held stable. Each crossing
+has a ``set_max_delay -ignore_clock_latency`` bound and a
+``set_false_path -hold``, with its reason written beside it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 18 18 48
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Use
+   * - ``func``
+     - 0
+     - 0
+     - Normal operation, including MBIST at speed
+   * - ``shift``
+     - 1
+     - Timed input
+     - Scan shift at 25 MHz through all flops
+   * - ``capture``
+     - 1
+     - 0
+     - Scan capture on the functional clocks
+
+``scan_mode`` is held by case analysis in every mode and bypasses the reset
+synchronizers in ``shift`` and ``capture``.
+
+Resets
+======
+
+The three resets are active low, asserted asynchronously and released through
+a two-flop synchronizer (``bdm_reset_sync``) in their own domain. Each reset
+clears only its own domain. The synchronized ``rst_n`` drives the lanes'
+``rst_n`` pins as a timed recovery path.
+
+The minimum lengths cover the synchronizers of the domains that must see the
+reset. A core reset must reach the pclk side and the TAP side through their
+two-flop synchronizers, which takes 4 pclk and 6 tck periods, and the core
+itself needs 40 clk periods, so the minimum is 300 ns. An APB reset needs 4
+pclk periods, and 2 clk periods so that the clk side of the bridge sees the
+request withdrawn, which comes to 80 ns. A TAP reset needs 2 tck periods plus 2
+clk periods for a pending MBIST start request to be withdrawn, which rounds up
+to 100 ns. The Interface chapter states the same lengths with the behaviour of
+every port.
+
+A core reset alone stops the scheduler (the run flag is cleared), closes every
+window, drops held records, the record queue and any dump, aborts an MBIST run
+and returns the clk-domain registers to their reset values. A packet on the
+stream is cut off. After the reset the clear sweep runs, and the pclk side
+reports the core as not ready until it ends. The burst plan keeps its contents
+but may have been damaged by an access that the reset cut off, so software
+rewrites it after every core reset before it enables the scheduler.
+
+An APB reset alone returns the APB state machine and the pclk-side registers to
+their reset values. The core keeps running with its registers unchanged. A
+request that had already reached the clk side is completed there.
+
+A TAP reset alone puts the TAP into Test-Logic-Reset. An MBIST run in progress
+continues, and its result stays readable.
+
+Test
+====
+
+Scan
+----
+
+The block has twenty scan chains. Each lane has five chain segments of equal
+length on ``scan_in[4:0]`` and ``scan_out[4:0]``. Chain n enters at top port
+``scan_in[n]``, runs through segment n mod 5 of lane n div 5, passes a lockup
+latch at the lane boundary, and ends through top segment n at ``scan_out[n]``.
+The top segments are balanced so that all twenty chains lie within 5% of one
+another in length. Segments are stitched by location after the first global
+placement. A lockup latch (``sg13g2_dllrq_1`` with its reset tied inactive) is
+placed wherever a chain crosses a clock domain or the lane boundary.
+
+With scan flops at about a fifth of the cells, a lane holds about 3,200 flops
+(640 a segment) and the top about 2,400 (120 a segment), so a chain is about
+760 flops long. This is the plan's estimate and changes with the trial
+synthesis.
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind the ``bdm_clock_gate`` wrapper,
+with ``scan_en`` on the test enable, so every gate is open during shift. The
+scan ports stand in the RTL with their outputs tied low and are connected when
+the chains are inserted.
+
+Memory BIST
+-----------
+
+MBIST runs March C- on all 15 macros at once, at 140 MHz in ``func`` mode. At
+ten operations per address it takes 2,560 cycles, then the histogram and
+statistics banks are cleared in 256 cycles, about 20 us in all. The run is
+started from the TAP. The controller accepts a start only while the scheduler
+is stopped, every lane is idle, no APB SRAM access or clear sweep is in
+progress and the core is out of reset. It refuses any other start with a status
+bit. During the run the APB SRAM windows return an error and the scheduler
+cannot be enabled. The TAP reads back busy, done, pass and the 15-bit fail map.
+A TAP-driven MBIST run is one of the testbench runs, and it must pass on the
+routed netlist. The burst plan must be written again after a run.
+
+Floorplan
+=========
+
+The floorplan figures below are the plan's estimate and will be replaced by the
+trial synthesis count. The top outline is a 3:2 rectangle, about 3,090 x
+2,060 um. The four lanes stand in a row along the north edge in the order of
+their sample bits, each about 740 x 1,590 um, with 30 um channels between them
+and 20 um margins at the die edges. The scheduler, the top SRAMs and the test
+logic occupy the south region, about 430 um high.
+
+Lane
+----
+
+The burst buffer lies along the north edge of the lane with its pins facing
+south, and the tracker lies just south of it. The two histogram banks do not
+fit side by side in the lane width, so they stand one above the other against
+the east edge, facing each other across the histogram unit. The correlator and
+estimator fill the south half next to the sample ports.
+
+All 258 lane pins, the clock included, are on the south edge. Samples and slot
+timing are in the west half, records and dumps in the east half, configuration
+and test in the middle, and the clock pin at the middle.
+
+Top
+---
+
+A corridor runs east along the south edges of the lanes for the sample buses
+and the record posts. The burst plan SRAM stands near the west end beside the
+scheduler, and the two statistics banks toward the east end beside the stream
+output. All three stand on the south edge with their pins facing north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Macro
+     - Orientation
+     - Position
+   * - Burst buffer
+     - R0
+     - Lane north edge, pins south
+   * - Upper histogram bank
+     - R0
+     - Lane east edge, pins south
+   * - Lower histogram bank
+     - MX
+     - Lane east edge, pins north
+   * - Burst plan
+     - MX
+     - Top south edge near the west end, pins north
+   * - Statistics banks
+     - MX
+     - Top south edge toward the east end, pins north
+
+Every macro is placed in R0, MX, MY or R180, which keep its Metal4 supply bars
+vertical so that the horizontal Metal5 straps cross them. All signal pins of a
+macro are on its bottom edge in R0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Edge
+     - Top ports
+   * - West
+     - ``sample_valid[3:0]``, ``sample_i[31:0]``, ``sample_q[31:0]``,
+       ``frame_sync``, at the height of the sample corridor
+   * - East
+     - ``m_axis_tdata[63:0]``, ``m_axis_tvalid``, ``m_axis_tlast``,
+       ``m_axis_tuser[1:0]``, ``m_axis_tready``
+   * - South
+     - APB (``apb_*``, ``pclk``, ``presetn``), TAP (``tck``, ``tms``, ``tdi``,
+       ``tdo``, ``trst_n``) and scan (``scan_en``, ``scan_mode``,
+       ``scan_in[19:0]``, ``scan_out[19:0]``), in the western third and clear
+       of the SRAMs
+   * - Southwest corner
+     - ``clk``, ``rst_n``
+
+The west and east edges carry 69 ports each and the south edge 134.
+
+Clock distribution
+==================
+
+The chip's clock pad lies to the southwest, so ``clk`` enters at the southwest
+corner, a block width away from the far lane. A buffered trunk runs to a tap
+point at the middle of the south edge of the lane row and branches in two
+levels, with equal wire length, to the four lane clock pins.
+
+Insertion delay is judged at the slow corner with the 5% late derate. Cross-lane
+skew is the spread of clock arrival over all lane registers at each corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Budget
+     - Value
+     - Limit
+   * - Top trunk to the lane clock pins
+     - 2.7 ns
+     -
+   * - Tree inside a lane
+     - 1.7 ns
+     -
+   * - Insertion, 4.4 ns with 5% derate
+     - 4.62 ns
+     - 5.1 ns
+   * - Insertion reserve
+     - 0.48 ns
+     -
+   * - Spread of arrival at the four lane pins
+     - 0.3 ns
+     -
+   * - Skew inside one lane
+     - 0.3 ns
+     -
+   * - Cross-lane skew
+     - 0.6 ns
+     - 0.7 ns
+
+The registers of the top are balanced to the register arrival of the lanes,
+which the lane timing views give, with one exception. A stream output must be
+valid at its pin no later than 7.142 - 3.6 = 3.54 ns after the clock edge at
+the ``clk`` pin, which a register clocked at 4.62 ns cannot meet. The
+registers of ``bdm_stream_port`` are therefore placed at the east pins and
+clocked from a dedicated early branch that reaches them at about 2.5 ns with
+derate. This leaves about 1.0 ns for
+clock-to-output and the wire to the pins. The core feeds the port through a
+plain register-to-register stage, which has about 7.142 - 2.1 - 0.21 = 4.8 ns
+because the launch clock is about 2.1 ns later than the capture clock. The few
+signals that return from the port registers into the balanced domain must be
+delayed by about that difference to meet hold, which the hold repair does.
+
+Power grid
+==========
+
+The lane grid consists of Metal1 rails, Metal5 straps across the Metal4 supply
+pins of the SRAMs, and TopMetal1 straps that are the supply pins of the lane.
+Lanes route on Metal1 to Metal5 and TopMetal1. The top adds TopMetal2 straps
+over the whole die, joined to every lane TopMetal1 strap they cross, and a full
+grid of its own in the south region, the channels and the margins. Supply
+enters at six TopMetal2 taps per rail, three on the north edge and three on the
+south, which are the power sources for sign-off. The TopMetal2 spacing rule
+TM2.bR (5 um beside a line wider than 5 um over a run of more than 50 um)
+applies to the straps and rings, and the project measures it.
+
+The static drop may reach 2% per rail at 1.25 times the larger of the
+sustained-workload power and the all-macro MBIST power. Drop scales with
+current, so this is 1.6% at the larger power itself. The top and the lane
+drops add, and the 1.6% is shared as 1.0% for the top and 0.6% for a lane.
+
+Sign-off measures the drop at workload power only. The Liberty energies put the
+all-macro MBIST case at about 70 mW of SRAM power against about 33 mW in the
+workload, and the whole block in MBIST at 1.1 to 1.25 times the workload power
+(a rough estimate), so the MBIST case probably binds. A grid that just met 1.6%
+at workload power would reach about 2.3% at 1.25 times the MBIST power. The
+project's own IR run therefore repeats the analysis with the MBIST run's
+activity scaled by 1.25, against 1.25% for the top and 0.75% for a lane, which
+is the same as 1.0% and 0.6% at unscaled power. The grid is sized for the
+larger case.
+
+Sizes and margins
+=================
+
+The following figures are the plan's estimates. The trial synthesis replaces
+the cell counts and, with them, the outline.
+
+Lane area
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Item
+     - Area
+   * - Logic, 16,000 cells at an average 21.8 um2 (scan flops 63.5 um2,
+       about a fifth of the cells)
+     - 348,800 um2
+   * - Clock tree and repair buffers, 20% of logic
+     - 69,800 um2
+   * - Hold delay cells at the SRAM inputs
+     - 7,300 um2
+   * - Standard cells
+     - 425,900 um2
+   * - Burst buffer and two histogram banks
+     - 195,200 um2
+   * - Cells and macros
+     - 621,100 um2
+   * - Lane core at 53% utilization
+     - 1.17 mm2
+
+The burst buffer is 703 um wide and sets the lane width at about 740 um, so
+the lane is about 740 x 1,590 um. A narrower lane would need a rotated buffer,
+which the supply bars rule out. A wider lane grows the die with the square of
+its width through the 3:2 outline.
+
+Top outline
+-----------
+
+Four lanes of 740 um, three channels of 30 um and two margins of 20 um give a
+top width of 4 x 740 + 3 x 30 + 2 x 20 = 3,090 um. The 3:2 outline makes the
+top 2,060 um high and 6.37 mm2 in area. After the lanes and a 20 um margin at
+the north and south edges, the south region is 2,060 - 1,590 - 40 = 430 um
+high. It holds about 314,000 um2 of top cells (12,000 cells with 20% for tree
+and repair buffers) and 235,800 um2 of SRAMs, about 42% of its 1.31 mm2, which
+leaves room for the corridor.
+
+Hold buffers
+------------
+
+Hold cells must stay under 10% of the cell area in every mode. The SRAM inputs
+account for about 7,300 of 425,900 um2 in a lane, or 1.7%. The top is
+estimated at about 4%.
+
+Throughput
+----------
+
+The throughput figure is measured in the workload run, over a window in which
+every lane receives a valid sample on every cycle as back-to-back bursts at the
+shortest guard time. It is defined as
+
+   4 x 0.5 x f\ :sub:`clk` x (1 - lost / sent)
+
+where sent is the number of payload symbols in the window and lost is the
+number missing from the point counts of the burst records. At 7.142 ns a
+block that keeps up reads 4 x 0.5 x 140.02 MHz = 280.03 Msym/s. The limit is
+280 Msym/s, so one lost symbol in a thousand (279.75 Msym/s) already fails.
+The bench prints the figure as ``FIGURE msym_per_s N``.
+
+Correlator length
+-----------------
+
+``CORR_SYMBOLS`` is planned at 32 and may be set from 24 to 48. The correlator
+delay line and adder trees move the lane by about 170 cells per symbol, so 680
+cells per symbol for the block. After the first synthesis at 32 symbols, with
+a total of C cells, the default is set to
+
+   ``CORR_SYMBOLS`` = 32 + (76,000 - C) / 680
+
+rounded to the nearest integer and kept within 24 to 48. The range covers trial
+totals from about 65,100 to 81,400 cells. The locked ``cells`` values of the
+sign-off limits are twice the estimates (32,000 for the lane and 24,000 for
+the top), and the sign-off size check allows 1.5 times those values in the
+synthesized netlist.
