@@ -1,0 +1,47 @@
+module bdm_record_queue (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         push,
+  input  logic [101:0] push_record,
+  output logic         head_valid,
+  output logic [101:0] head_record,
+  input  logic         pop
+);
+
+  localparam int DEPTH = 8;
+
+  logic [101:0] entry [DEPTH];
+  logic [2:0]   write_index;
+  logic [2:0]   read_index;
+  logic [3:0]   count;
+
+  assign head_valid = (count != 4'd0);
+  assign head_record = entry[read_index];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_index <= '0;
+      read_index <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_index <= write_index + 3'd1;
+      end
+      if (pop) begin
+        read_index <= read_index + 3'd1;
+      end
+      if (push && !pop) begin
+        count <= count + 4'd1;
+      end else if (pop && !push) begin
+        count <= count - 4'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_record;
+    end
+  end
+
+endmodule

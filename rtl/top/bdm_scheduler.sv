@@ -1,0 +1,278 @@
+module bdm_scheduler (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        run,
+  input  logic        frame_pulse,
+  output logic [15:0] frame_number,
+  output logic [3:0]  win_start,
+  output logic [1:0]  win_slot,
+  output logic [11:0] win_symbols,
+  input  logic        plan_req,
+  input  logic        plan_write,
+  input  logic [7:0]  plan_addr,
+  input  logic [31:0] plan_wdata,
+  output logic        plan_done,
+  output logic [31:0] plan_rdata,
+  input  logic        bist_start,
+  output logic        bist_busy,
+  output logic        bist_done,
+  output logic        bist_fail
+);
+
+  localparam int FIFO_DEPTH = 4;
+
+  logic        sram_men;
+  logic        sram_wen;
+  logic        sram_ren;
+  logic [7:0]  sram_addr;
+  logic [31:0] sram_din;
+  logic [31:0] sram_dout;
+  logic [31:0] read_data;
+
+  logic        bist_en;
+  logic        bist_men;
+  logic        bist_wen;
+  logic        bist_ren;
+  logic [7:0]  bist_addr;
+  logic [31:0] bist_din;
+  logic [31:0] bist_bm;
+
+  logic [7:0]  fetch_addr;
+  logic        fetch_pins;
+  logic        fetch_pins_end;
+  logic        fetch_out;
+  logic        fetch_out_end;
+  logic        fetch_ready;
+  logic        fetch_ready_end;
+  logic [2:0]  in_flight;
+  logic        fetch_issue;
+  logic        access_issue;
+  logic        access_busy;
+  logic        access_pins;
+  logic        access_out;
+
+  logic [31:0] fifo_entry [FIFO_DEPTH];
+  logic        fifo_end [FIFO_DEPTH];
+  logic [1:0]  fifo_write;
+  logic [1:0]  fifo_read;
+  logic [2:0]  fifo_count;
+  logic [31:0] head_entry;
+  logic        head_end;
+  logic        head_terminator;
+  logic        head_due;
+  logic        push;
+  logic        redirect;
+  logic        pop;
+  logic        open;
+  logic        flush;
+
+  logic [15:0] frame_cycle;
+  logic        in_frame;
+
+  // plan memory and its test engine
+  bdm_sram_1p_256x32 u_plan (
+    .clk       (clk),
+    .men       (sram_men),
+    .wen       (sram_wen),
+    .ren       (sram_ren),
+    .addr      (sram_addr),
+    .din       (sram_din),
+    .bm        ({32{1'b1}}),
+    .dout      (sram_dout),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm)
+  );
+
+  bdm_march #(
+    .WIDTH (32),
+    .DEPTH (256)
+  ) u_march (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (bist_start),
+    .busy      (bist_busy),
+    .done      (bist_done),
+    .fail      (bist_fail),
+    .bist_en   (bist_en),
+    .bist_men  (bist_men),
+    .bist_wen  (bist_wen),
+    .bist_ren  (bist_ren),
+    .bist_addr (bist_addr),
+    .bist_din  (bist_din),
+    .bist_bm   (bist_bm),
+    .bist_dout (sram_dout)
+  );
+
+  always_ff @(posedge clk) begin
+    read_data <= sram_dout;
+  end
+
+  assign plan_rdata = read_data;
+
+  // entry queue
+  assign head_entry = fifo_entry[fifo_read];
+  assign head_end = fifo_end[fifo_read];
+  assign head_terminator = (head_entry[27:16] == 12'd0);
+  assign head_due = head_terminator || (head_entry[15:0] <= frame_cycle);
+
+  assign flush = !run || (frame_pulse && in_frame);
+  assign push = fetch_ready && !flush;
+  assign redirect = push && (read_data[27:16] == 12'd0);
+  assign pop = run && in_frame && !frame_pulse && (fifo_count != 3'd0) && head_due;
+  assign open = pop && !head_terminator;
+
+  assign in_flight = {2'b00, fetch_pins} + {2'b00, fetch_out} + {2'b00, fetch_ready};
+  assign fetch_issue = !flush && !redirect && ((fifo_count + in_flight) < 3'd4);
+  assign access_issue = plan_req && !access_busy && !fetch_issue;
+
+  // memory port, fetches first
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_men <= 1'b0;
+      sram_wen <= 1'b0;
+      sram_ren <= 1'b0;
+      sram_addr <= '0;
+      sram_din <= '0;
+    end else begin
+      sram_men <= fetch_issue || access_issue;
+      sram_wen <= access_issue && plan_write;
+      sram_ren <= fetch_issue || (access_issue && !plan_write);
+      if (fetch_issue) begin
+        sram_addr <= fetch_addr;
+      end else begin
+        sram_addr <= plan_addr;
+      end
+      sram_din <= plan_wdata;
+    end
+  end
+
+  // register access track
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_busy <= 1'b0;
+      access_pins <= 1'b0;
+      access_out <= 1'b0;
+      plan_done <= 1'b0;
+    end else begin
+      access_pins <= access_issue;
+      access_out <= access_pins;
+      plan_done <= access_out;
+      if (access_issue) begin
+        access_busy <= 1'b1;
+      end else if (plan_done) begin
+        access_busy <= 1'b0;
+      end
+    end
+  end
+
+  // fetch track
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fetch_addr <= '0;
+      fetch_pins <= 1'b0;
+      fetch_pins_end <= 1'b0;
+      fetch_out <= 1'b0;
+      fetch_out_end <= 1'b0;
+      fetch_ready <= 1'b0;
+      fetch_ready_end <= 1'b0;
+    end else begin
+      fetch_pins_end <= (fetch_addr == 8'hFF);
+      fetch_out_end <= fetch_pins_end;
+      fetch_ready_end <= fetch_out_end;
+      if (flush || redirect) begin
+        fetch_addr <= '0;
+        fetch_pins <= 1'b0;
+        fetch_out <= 1'b0;
+        fetch_ready <= 1'b0;
+      end else begin
+        fetch_pins <= fetch_issue;
+        fetch_out <= fetch_pins;
+        fetch_ready <= fetch_out;
+        if (fetch_issue) begin
+          fetch_addr <= fetch_addr + 8'd1;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else if (flush) begin
+      fifo_write <= '0;
+      fifo_read <= '0;
+      fifo_count <= '0;
+    end else begin
+      if (push) begin
+        fifo_write <= fifo_write + 2'd1;
+      end
+      if (pop) begin
+        fifo_read <= fifo_read + 2'd1;
+      end
+      if (push && !pop) begin
+        fifo_count <= fifo_count + 3'd1;
+      end else if (pop && !push) begin
+        fifo_count <= fifo_count - 3'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo_entry[fifo_write] <= read_data;
+      fifo_end[fifo_write] <= fetch_ready_end;
+    end
+  end
+
+  // frame timing
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= '0;
+      frame_cycle <= '0;
+      in_frame <= 1'b0;
+    end else begin
+      if (frame_pulse) begin
+        frame_number <= frame_number + 16'd1;
+      end
+
+      // count starts at 2 so that the window lines up with the sample pipeline
+      if (frame_pulse) begin
+        frame_cycle <= 16'd2;
+      end else if (frame_cycle != 16'hFFFF) begin
+        frame_cycle <= frame_cycle + 16'd1;
+      end
+
+      if (!run) begin
+        in_frame <= 1'b0;
+      end else if (frame_pulse) begin
+        in_frame <= 1'b1;
+      end else if (pop && (head_terminator || head_end)) begin
+        in_frame <= 1'b0;
+      end
+    end
+  end
+
+  // window pulses
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_start <= '0;
+    end else begin
+      for (int lane = 0; lane < 4; lane++) begin
+        win_start[lane] <= open && (head_entry[31:30] == 2'(lane));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    win_slot <= head_entry[29:28];
+    win_symbols <= head_entry[27:16];
+  end
+
+endmodule
