@@ -1,0 +1,101 @@
+module bdm_lane_mbist (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  output logic             busy,
+  output logic             done,
+  output logic [2:0]       fail,
+  output logic             buffer_bist_en,
+  output logic             buffer_a_men,
+  output logic             buffer_a_wen,
+  output logic             buffer_a_ren,
+  output logic [7:0]       buffer_a_addr,
+  output logic [31:0]      buffer_a_din,
+  output logic [31:0]      buffer_a_bm,
+  output logic             buffer_b_men,
+  output logic             buffer_b_wen,
+  output logic             buffer_b_ren,
+  output logic [7:0]       buffer_b_addr,
+  output logic [31:0]      buffer_b_din,
+  output logic [31:0]      buffer_b_bm,
+  input  logic [31:0]      buffer_dout,
+  output logic [1:0]       bank_bist_en,
+  output logic [1:0]       bank_men,
+  output logic [1:0]       bank_wen,
+  output logic [1:0]       bank_ren,
+  output logic [1:0][7:0]  bank_addr,
+  output logic [1:0][31:0] bank_din,
+  output logic [1:0][31:0] bank_bm,
+  input  logic [1:0][31:0] bank_dout
+);
+
+  logic [2:0]  engine_busy;
+  logic [2:0]  engine_done;
+  logic        buffer_men;
+  logic        buffer_wen;
+  logic        buffer_ren;
+  logic [7:0]  buffer_addr;
+  logic [31:0] buffer_din;
+  logic [31:0] buffer_bm;
+
+  assign busy = |engine_busy;
+  assign done = &engine_done;
+
+  // burst buffer: march writes go to port a, reads to port b
+  bdm_march #(
+    .WIDTH (32),
+    .DEPTH (256)
+  ) u_march_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .start     (start),
+    .busy      (engine_busy[0]),
+    .done      (engine_done[0]),
+    .fail      (fail[0]),
+    .bist_en   (buffer_bist_en),
+    .bist_men  (buffer_men),
+    .bist_wen  (buffer_wen),
+    .bist_ren  (buffer_ren),
+    .bist_addr (buffer_addr),
+    .bist_din  (buffer_din),
+    .bist_bm   (buffer_bm),
+    .bist_dout (buffer_dout)
+  );
+
+  assign buffer_a_men = buffer_men && buffer_wen;
+  assign buffer_a_wen = buffer_wen;
+  assign buffer_a_ren = 1'b0;
+  assign buffer_a_addr = buffer_addr;
+  assign buffer_a_din = buffer_din;
+  assign buffer_a_bm = buffer_bm;
+  assign buffer_b_men = buffer_men && buffer_ren;
+  assign buffer_b_wen = 1'b0;
+  assign buffer_b_ren = buffer_ren;
+  assign buffer_b_addr = buffer_addr;
+  assign buffer_b_din = '0;
+  assign buffer_b_bm = '0;
+
+  // histogram banks
+  for (genvar b = 0; b < 2; b++) begin : g_bank
+    bdm_march #(
+      .WIDTH (32),
+      .DEPTH (256)
+    ) u_march (
+      .clk       (clk),
+      .rst_n     (rst_n),
+      .start     (start),
+      .busy      (engine_busy[b+1]),
+      .done      (engine_done[b+1]),
+      .fail      (fail[b+1]),
+      .bist_en   (bank_bist_en[b]),
+      .bist_men  (bank_men[b]),
+      .bist_wen  (bank_wen[b]),
+      .bist_ren  (bank_ren[b]),
+      .bist_addr (bank_addr[b]),
+      .bist_din  (bank_din[b]),
+      .bist_bm   (bank_bm[b]),
+      .bist_dout (bank_dout[b])
+    );
+  end
+
+endmodule
