@@ -1,0 +1,322 @@
+============
+Verification
+============
+
+The top testbench ``bdm_tb`` drives one instance of ``bdm_top`` (``dut``) through
+its ports only and checks what comes out against the specification and against
+the reference model. It is written from the Interface and Top Units chapters,
+not from the RTL. One build serves every run. A run is chosen with
+``+test=NAME``, seeded with ``+seed=N``, and takes the period of ``clk`` from
+``+period_ns``, which sign-off appends. The last line of a run is
+``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run after 3 ms of
+simulated time with ``BENCH FAIL``.
+
+The bench runs in Verilator 5 (``--binary --timing``) with the kit's SRAM models
+compiled with ``FUNCTIONAL``. It reads its cases from ``tests/cases`` and writes
+no file.
+
+Testbench
+=========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Module
+     - Function
+   * - ``bdm_tb``
+     - Clocks, resets, the runs and the verdict. ``clk`` has the period of
+       ``+period_ns``, ``pclk`` 20 ns and ``tck`` 40 ns. They start at 1.3, 4.1
+       and 9.7 ns so that their edges drift against each other.
+   * - ``bdm_tb_source``
+     - Plays the sample stream of a case on ``sample_*`` and ``frame_sync``,
+       one word per ``clk`` cycle, and can drive a single pulse in the cycle
+       after a reset.
+   * - ``bdm_tb_stream``
+     - AXI4-Stream sink with random stalls (a percentage of cycles) and a forced
+       stall. It checks that an offered beat is held unchanged until taken,
+       that ``m_axis_tvalid`` is 0 in core reset, and the length, ``tuser``,
+       tag, zero fields and first bin of every packet. It collects records per
+       lane and dump bins per lane and slot, and keeps the order of packets.
+   * - ``bdm_tb_apb``
+     - APB3 master with a time-out. A transfer is abandoned when ``presetn``
+       falls. It checks that ``apb_pready`` is 0 during an APB reset.
+   * - ``bdm_tb_tap``
+     - TAP driver. It drives ``tms`` and ``tdi`` on the falling edge of ``tck``
+       and samples ``tdo`` on the rising edge after each shift edge, as the
+       Interface chapter (TAP, tdo timing) documents. It ends a sequence when
+       ``trst_n`` falls, and checks that ``tdo`` moves only at a rising edge of
+       ``tck`` or in a TAP reset.
+   * - ``bdm_tb_checker``
+     - Loads the expectations of a case and compares records, statistics words
+       and histogram bins with them.
+   * - ``bdm_tb_pkg``
+     - Register map, status bits, TAP instructions and the layout of the case
+       configuration.
+
+Records are compared per lane and in order, because the stream order of
+records of different lanes is free. The frame number field is masked in that
+comparison, since the model leaves it at 0. Each case holds one frame, so the
+bench checks instead that FRAME reads 1 after it and that every record carries
+that value.
+
+Cases
+=====
+
+``tests/gen_cases.py`` builds the stimulus with ``bdm_model.stimulus`` and
+computes the expectations with ``bdm_model.top.run_top``. It must be run again
+(``PYTHONPATH=model python3 tests/gen_cases.py``) whenever the model, its reset
+threshold or ``CORR_SYMBOLS`` changes. The cases are built for 32 preamble
+symbols.
+
+A burst is the preamble of ``bdm_model.acquisition`` followed by random QPSK
+payload, shaped by a raised-cosine pulse (roll-off 0.5, four symbols each side)
+at two samples per symbol. Each burst has its own fractional timing offset
+(0 to 0.45 sample), frequency offset (up to 0.004 turn per symbol) and carrier
+phase. Noise is added at 20 dB Es/N0, and the samples are scaled to 40 per axis
+and rounded to 8 bits. Between bursts the lanes carry noise with valid high.
+
+A window opens 8 cycles before its preamble arrives. Start cycles must
+increase, so the entries of lanes 0 to 3 for one round open one cycle apart,
+and their preambles are placed to arrive in the same cycle on every lane. The
+cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 60 28
+
+   * - Case
+     - Content
+     - Runs
+   * - workload
+     - Five bursts of 400 symbols on every lane, each preamble directly after
+       the previous payload, valid in every cycle, slots rotating (4,536
+       cycles, 8,000 payload symbols)
+     - workload, collide
+   * - drop
+     - Three bursts of 200 symbols on every lane. Lane 2 loses the 64 samples
+       of its second preamble.
+     - drop
+   * - gaps
+     - Three bursts of 150 symbols on every lane with valid gaps in four
+       patterns: in the preamble, inside the payload, around the last payload
+       sample and after it. The guard after a burst is shortened by its gaps, so
+       later bursts keep their timing.
+     - gaps
+   * - dump
+     - Lane 1 takes two bursts of 120 symbols in slot 0 and then one of 900
+       symbols in slot 1, the same bank. Lanes 0, 2 and 3 take five bursts of
+       120 symbols.
+     - dump
+   * - short
+     - One burst of 100 symbols on every lane, slot equal to the lane
+     - reset_each, reset_min, mbist, mbist_apb, collide, apb_map
+
+Every file starts with a comment line that names its generator.
+``$readmemh`` reads them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - File
+     - Bits
+     - Content
+   * - ``NAME.samples.hex``
+     - 72
+     - One word per ``clk`` cycle: ``frame_sync`` in bit 68,
+       ``sample_valid`` in 67:64, ``sample_i`` in 63:32, ``sample_q`` in 31:0
+   * - ``NAME.plan.hex``
+     - 32
+     - Plan words, ending with an entry of zero symbols
+   * - ``NAME.config.hex``
+     - 32
+     - Configuration words, below
+   * - ``NAME.records.hex``
+     - 128
+     - Stream words of each record (word 0 above word 1), lane 0 first, frame
+       number 0
+   * - ``NAME.stats.hex``
+     - 64
+     - Statistics bank 0 words 0 to 255, then bank 1
+   * - ``NAME.histogram.hex``
+     - 16
+     - 256 bins for each lane and slot, lane 0 slot 0 first
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Word
+     - Content
+   * - 0
+     - Cycles in the sample file
+   * - 1
+     - Plan words, the final zero entry included
+   * - 2, 3, 4
+     - WINDOW, THRESHOLD and LOOP values
+   * - 5
+     - Payload symbols sent, the sum over the plan
+   * - 6 to 9
+     - Expected records of lanes 0 to 3
+   * - 10
+     - Frame pulses
+   * - 11, 12, 13
+     - Cycle, lane and slot of the run's event (collide: the end of the second
+       round, drop: the lost preamble, dump: the dump request)
+   * - 14
+     - Cycle of the last burst sample
+   * - 15
+     - THRESHOLD reset value of the acquisition model
+
+Runs
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 36 22
+
+   * - Run
+     - Drives
+     - Checks
+     - Covers
+   * - workload
+     - Case workload at full rate on all four lanes, stream stalled at random
+       in 10% of cycles
+     - Records and frame numbers, LOST_RECORDS = 0, the statistics entries of
+       every used slot, and a dump of every used slot against the model and
+       against the points of its records. Prints ``FIGURE msym_per_s``, and
+       ``FIGURE workload_start_ns`` and ``FIGURE workload_end_ns`` around the
+       full-rate window for the power activity.
+     - Review 1 and 2
+   * - drop
+     - Case drop
+     - Records and statistics equal the model, and the figure is below 280
+     - Review 2
+   * - collide
+     - Case workload with the stream stalled until 300 cycles after the second
+       round has ended, so that eight records posted in two groups of four
+       wait. Then the workload again with the stream stalled throughout,
+       followed by case short.
+     - No record lost or marked with status 2 in the first part, and records
+       and statistics equal the model. In the second part every lane keeps a
+       prefix of its records (at least two), a lane that dropped records marks
+       its next record with status 2, and LOST_RECORDS counts those records.
+     - Interface, concurrent requests: four records in one cycle, a burst ending
+       while the queue is full. Review 15
+   * - dump
+     - Case dump with a dump of lane 1, slot 0 requested after its bursts, while
+       lane 1 counts its 900-symbol burst in slot 1. The stream is stalled for
+       150 cycles after the request and at random in 20% of cycles.
+     - DUMP reads busy, STATUS.DUMP_BUSY is set, a second DUMP write ends with
+       ``apb_pslverr`` and sends nothing. The dump equals the model, at least
+       one record leaves between its packets, records and statistics equal the
+       model. The other used slots are dumped and compared, and slot 0 of lane 1
+       dumps as zero.
+     - Interface, concurrent requests: dump against counting in the same bank,
+       dump packet and record both ready, DUMP write while busy. Review 15
+   * - gaps
+     - Case gaps, stream stalled at random in 20% of cycles
+     - Records, statistics and every used slot's histogram equal the model
+     - Interface, concurrent requests: ``sample_valid`` drops. Review 17
+   * - apb_map
+     - APB only
+     - Reset values of every register, field widths of WINDOW, THRESHOLD and
+       LOOP with four patterns, ``apb_paddr[1:0]`` ignored, read-only registers
+       unchanged by writes, all 256 plan words written and read back, all 512
+       statistics words read as cleared, written and read back, a held low half,
+       and 12 unmapped addresses answering reads and writes with
+       ``apb_pslverr``
+     - Review 3 and 6
+   * - reset_each
+     - Each reset alone during traffic. Core reset in the middle of the
+       workload with the TAP in BYPASS, then a frame pulse and samples in the
+       first cycle after it and a statistics read in the clear sweep. APB reset
+       in the middle of a statistics write during case short, a write attempt
+       during it and a WINDOW read from the first ``pclk`` cycle after it. TAP
+       reset in the middle of an IDCODE scan during case short, then an IDCODE
+       read from the first ``tck`` cycle after it.
+     - In core reset: ``apb_pslverr`` with read data 0 for WINDOW, CTRL and the
+       plan, ID readable, CORE_READY 0, ``m_axis_tvalid`` 0, the TAP still in
+       BYPASS. After it: a statistics read in the clear sweep answers 0 without error, FRAME 0, CTRL 0, WINDOW
+       at reset, no record without a new enable, then case short equal to the
+       model. APB reset: ``apb_pready`` 0, the cut write done in full or not at
+       all, nothing accepted during the reset, traffic equal to the model. TAP
+       reset: IDCODE, traffic equal to the model.
+     - Interface, Resets. Review 6 and 14
+   * - reset_min (seeds 1 and 2)
+     - Each reset at its minimum length (300, 80 and 100 ns) alone and all
+       three together, from a random cycle of case short and a random phase.
+       Then the core reset, the APB reset and both in each ``pclk`` cycle of a
+       WINDOW write.
+     - Each domain recovers: IDCODE, CORE_READY and WINDOW at reset, ID and
+       ENABLE_REFUSED cleared, and case short equal to the model. A core reset
+       more than three ``pclk`` periods before the end of a write ends it with
+       ``apb_pslverr``. After an APB reset WINDOW holds the old or the new value
+       and the next write and read work.
+     - Interface, Resets. Review 14
+   * - mbist
+     - MBIST from the TAP when idle, during case short, in core reset and in
+       the clear sweep after it
+     - The idle run passes: busy then done, pass, fail map 0 in MBIST_STATUS
+       and MBIST_FAIL, STATUS bits, statistics cleared. The other three starts
+       are refused, and the traffic equals the model. Case short after the
+       plan is written again.
+     - Review 7
+   * - mbist_apb
+     - APB accesses during an MBIST run, and MBIST starts that meet 32 plan
+       writes and an enable write
+     - During the run: SRAM_LOCKED and MBIST_BUSY, plan and statistics
+       accesses, enable and DUMP end with ``apb_pslverr``, ENABLE_REFUSED set
+       and cleared by CTRL bit 8, a second start refused without stopping the
+       run. A start that meets plan writes is either refused with every write
+       done, or accepted with the later writes refused. A start and an enable
+       are never both accepted.
+     - Review 16. Interface, concurrent requests: MBIST start against APB SRAM
+       access and enable
+   * - tap
+     - TAP only
+     - IDCODE after reset, after IR IDCODE (shifted through 40 bits) and after
+       five ``tms`` ones, the IR capture value, BYPASS for 0b1111 and four
+       unused codes, MBIST_STATUS 0 before any run, a start of 0 ignored, IDCODE
+       after ``trst_n``, ``tdo`` moving only at rising edges
+     - Review 5
+
+The throughput figure is 4 x 0.5 x (1000 / ``period_ns``) x (1 - lost / sent)
+Msym/s. Sent is word 5 of the case configuration and lost is sent minus the
+points of the received records. The whole workload case is the full-rate window,
+because every lane has a valid sample in every cycle of it.
+
+Each check was seen to fail once on a bad input: a record of the workload case
+with one changed hex digit, and one histogram bin of the workload case, each
+gave ``BENCH FAIL`` and passed again when restored.
+
+Running the bench
+=================
+
+Outside sign-off the bench is built and run by ``tb/run_bench.sh``, which takes
+run names (with an optional seed as ``reset_min:2``) and runs all twelve
+without them. ``CELL_MODELS`` must name a simulation model of
+``sg13g2_slgcp_1``, and ``BUILD_DIR`` may move the build folder. The script uses
+this command::
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+     --top-module bdm_tb -o bdm_tb -j 4 \
+     SRAM_MODELS CELL_MODELS rtl/common/*.sv rtl/lane/*.sv rtl/top/*.sv \
+     tb/bdm_tb_pkg.sv tb/bdm_tb_apb.sv tb/bdm_tb_tap.sv tb/bdm_tb_stream.sv \
+     tb/bdm_tb_source.sv tb/bdm_tb_checker.sv tb/bdm_tb.sv
+
+where ``SRAM_MODELS`` are the kit's behavioural cores and the three macro files
+of ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
+``RM_IHPSG13_2P_256x32_c2_bm_bist``. Misses that the bench has found stand in
+``tb/pending`` until they are mended.
+
+Limits
+======
+
+The bench does not check the order of records of different lanes, which the
+Interface chapter leaves free. The two fixed latencies of the lane are left to
+its assertions. In mbist_apb the race between an MBIST start and an enable write
+is checked for a consistent outcome, but only the outcome that the timing of the
+run produces is exercised. The minimum TAP reset is applied as 100 ns, the
+Specification and Interface value.

@@ -1,0 +1,50 @@
+include = "signoff/bdm_lane.limits.toml"
+design = "designs/bdm_lane.json"
+patience = 3
+
+[files]
+synth = "build/bdm_lane/synth/synth.v"
+def = "build/bdm_lane/final/bdm_lane.def"
+gds = "build/bdm_lane/final/bdm_lane.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/bdm_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/bdm_lane.shift.sdc"]
+
+[[mode]]
+name = "capture"
+sdc = ["flow/bdm_lane.capture.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# every lane port is registered, so the lane's own budgets leave the rest
+# of the period to the top's flop and the wire between them
+[[timing.port]]
+name = ["*"]
+modes = ["func", "capture"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 20.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
