@@ -50,6 +50,8 @@ module bdm_apb_regs (
   logic        finish;
   logic        finish_error;
   logic        held_ctrl;
+  logic [1:0]  settle;
+  logic        settled;
 
   bdm_sync #(
     .WIDTH  (9),
@@ -61,13 +63,25 @@ module bdm_apb_regs (
     .q     (seen)
   );
 
+  // the synchronized view of the core is refilled two pclk edges after
+  // presetn rises, so accesses are wait-stated until then
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+    end else if (!settled) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  assign settled = settle[1];
+
   assign ack_seen = seen[8];
   assign alive_seen = seen[7];
   assign status_seen = seen[6:0];
   assign status_word = {24'd0, status_seen[6:5], enable_refused, status_seen[4:0]};
 
   // address map
-  assign access = psel && penable && !pready;
+  assign access = psel && penable && !pready && settled;
   assign is_id = (paddr[15:2] == 14'd0);
   assign is_status = (paddr[15:2] == 14'd1);
   assign is_register = (paddr[15:6] == 10'd0) && (paddr[5:2] >= 4'd2) && (paddr[5:2] <= 4'd9);
