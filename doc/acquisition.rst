@@ -61,8 +61,8 @@ CORDIC x, y                signed, 11 + clog2(H) bits              15
 internal angles            18 bits, 2^18 to a turn                 18
 =========================  ======================================  =================================
 
-Magnitudes are max(|a|, |b|) + floor(min(|a|, |b|) / 2). For samples, a negative part is taken as its
-one's complement (|a| becomes -a - 1) to keep a carry chain off the input path. For the metric M of
+Magnitudes are max(\|a\|, \|b\|) + floor(min(\|a\|, \|b\|) / 2). For samples, a negative part is taken as its
+one's complement (\|a\| becomes -a - 1) to keep a carry chain off the input path. For the metric M of
 the full sum C the absolute values are exact. The approximation is invariant under quarter-turn
 rotations and is additive for vectors of equal angle, so a clean preamble gives M equal to E1 + E2.
 

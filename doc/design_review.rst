@@ -75,9 +75,13 @@ that adds it. It records what covers a case, not a result.
        histograms and losing records. A start during core reset is undefined,
        and ``A_BIST_EN`` switches without a timing check.
      - serious
-     - A start is accepted only with the scheduler stopped and every lane
-       idle, and is otherwise refused with a status bit. The banks are cleared
-       after the run. ``A_BIST_EN`` changes only while the macro is disabled.
+     - A start is accepted only once the first clear after reset has ended,
+       with the scheduler stopped, every lane idle, both statistics banks idle
+       and no APB access on the clk side. Any other start is refused with a
+       status bit. The lanes report neither ready nor idle from the start until
+       the histogram and statistics banks have been cleared after the run.
+       ``A_BIST_EN`` changes only while the macro is disabled, with an idle
+       cycle on each side.
      - ``+test=mbist`` (start during traffic and during core reset refused,
        idle start passes). Routed-netlist MBIST run, added with the first
        routed database.
@@ -147,9 +151,10 @@ that adds it. It records what covers a case, not a result.
        a packet, so the records of other lanes back up and are lost.
      - serious
      - Dumps go out in 16-bin packets that carry lane, slot and first bin.
-       Each packet is sent only after its bins are read, records go between
-       packets, and the record queue covers the records that can arrive while
-       one packet is sent.
+       Each packet is sent only after its bins are read, and queued records go
+       between packets. The record queue holds 8 records and the output stage
+       one more, which covers the records that can arrive while one packet is
+       sent.
      - ``+test=dump`` (dump against counting in the same bank, with the stream
        stalled). ``+test=collide``.
    * - 16
@@ -157,10 +162,12 @@ that adds it. It records what covers a case, not a result.
        during MBIST, so a plan write or an enable can disturb the macros under
        test.
      - serious
-     - A start that meets a pending APB SRAM access or a clear sweep is
-       refused, so neither is cut off. During the run and its final clear the
-       SRAM windows answer with ``apb_pslverr``, and an enable is refused with
-       a status bit.
+     - A start that meets an APB access on the clk side, a record update or a
+       clear sweep is refused, so none is cut off. During the run and its final
+       clear the SRAM windows and DUMP answer with ``apb_pslverr``, and an
+       enable is refused with ``apb_pslverr`` and the pclk-side
+       STATUS.ENABLE_REFUSED. Plan and configuration writes are refused while
+       the scheduler runs.
      - ``+test=mbist_apb`` (plan access and enable during a run).
        ``+test=mbist``.
    * - 17
@@ -176,7 +183,8 @@ that adds it. It records what covers a case, not a result.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst
-buffer, the 27-cycle acquisition split, the SRAM read margin of about 1.0 ns,
+buffer, the planned 27-cycle acquisition split (the unit as built takes 22 or
+23 cycles), the SRAM read margin of about 1.0 ns,
 the statistics drain of four records against the shortest burst spacing, the
 pin counts of each edge, and the hold-buffer share of about 2% in a lane and 4%
 at the top.

@@ -18,7 +18,7 @@ analyzer for IHP SG13G2 at 140 MHz. Its documents are the following.
      - Ports, registers, packet formats, protocols, reset behaviour and the
        outcome of concurrent requests
    * - `Acquisition <acquisition.rst>`_
-     - Correlator and estimator
+     - Preamble, correlator, detection and estimator
    * - `Tracking <tracking.rst>`_
      - Burst buffer, tracker, histogram and burst record of the lane
    * - `Top Units <top_units.rst>`_
@@ -28,4 +28,4 @@ analyzer for IHP SG13G2 at 140 MHz. Its documents are the following.
    * - `Verification <verification.rst>`_
      - Test plan
    * - `Design Review <design_review.rst>`_
-     - Findings of the plan review, their fixes and what covers them
+     - Findings of the plan review, their fixes as built and what covers them

@@ -41,6 +41,8 @@ bypassed.
 
 After a power-up or a core reset, software waits until STATUS.CORE_READY reads
 1, writes the burst plan and the configuration registers, and then sets
+CTRL.ENABLE. The plan and the configuration registers accept writes only while
+the scheduler is stopped, so a change of either starts with a write of 0 to
 CTRL.ENABLE.
 
 Port timing
@@ -85,10 +87,10 @@ MBIST and TAP
 =============
 
 MBIST runs March C- on all 15 SRAMs at once, at speed in functional mode, and
-is controlled from the TAP. The sequence and the status register are given in
-the Interface chapter. A run takes about 20 us. The scheduler must be stopped
-and no dump may run, or the start is refused, and the burst plan must be
-rewritten afterwards.
+is controlled from the TAP. The sequence, the start conditions and the status
+register are given in the Interface chapter. A run takes about 20 us. The
+scheduler must be stopped, and no burst, dump or APB access may be in progress,
+or the start is refused. The burst plan must be rewritten afterwards.
 
 The TAP has IDCODE, BYPASS and the two MBIST instructions, and no boundary-scan
 register, since the block has no pads. ``tdo`` is launched on the rising edge

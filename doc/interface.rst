@@ -209,15 +209,21 @@ the same samples without gaps. After the last payload sample of a burst has
 arrived, the lane finishes the burst and posts its record whether or not input
 continues. The exceptions are the scheduler and the acquisition window, which
 count clock cycles. A gap inside the preamble does not disturb detection, but
-it can make the preamble end after the window has closed.
+it can make the preamble end after the window has closed. A long gap directly
+after the preamble can delay the estimates beyond the acquisition latency limit
+of the Specification.
 
-A plan entry with start offset S opens the window of its lane for the sample
-that arrived at the sample ports S cycles after the ``frame_sync`` pulse
-arrived at its port. The window stays open for WINDOW clock cycles, and a burst
-can be detected while it is open and no burst has yet been found in it. The
-Acquisition chapter gives the preamble pattern, the detection rule and what
-happens to a peak that is in the pipeline when the window closes. The Tracking
-chapter covers the payload.
+A plan entry with start cycle S opens the acquisition window of its lane. The
+window searches the samples that arrived at the sample ports S + 1 to
+S + WINDOW cycles after the ``frame_sync`` pulse arrived at its port, and a
+burst can be detected while the window is open and no burst has yet been found
+in it. The smallest start that the scheduler can meet is 2, and an entry with a
+start of 0 or 1 opens as if its start were 2. The Top Units chapter gives the
+pipeline behind this alignment. The Acquisition chapter gives the preamble,
+which is a PRBS9 sequence, the detection rule and what happens to a peak that
+is in the pipeline when the window closes. The Tracking chapter covers the
+payload, the end of a window and the shortest spacing of two windows of one
+lane.
 
 Burst plan
 ==========
@@ -247,12 +253,13 @@ address 255.
      - lane
      - Lane that receives the burst
 
-Start cycles must increase strictly from one entry to the next. The scheduler
-runs only while its run flag (``CTRL.ENABLE``) is set, and the first
-``frame_sync`` after the flag is set starts the first frame. The Top Units
-chapter gives the exact latency from the ports to the window pulse at the lane,
-and what the scheduler does with a plan whose start cycles do not increase or
-that is still being walked when the next ``frame_sync`` arrives.
+Start cycles must increase strictly from one entry to the next. An entry whose
+start is not above that of the entry before it opens one cycle after that
+entry. The scheduler runs only while its run flag (``CTRL.ENABLE``) is set, and
+the first ``frame_sync`` after the enable write has completed starts the first
+frame. The plan can be written only while the run flag is 0. The Top Units
+chapter states what the scheduler does when the next ``frame_sync`` arrives
+before the plan of the current frame has ended.
 
 Stream output
 =============
@@ -299,13 +306,15 @@ A burst record (``m_axis_tuser`` = 0) is two words long.
      - Points counted into the histogram for this burst
    * - 1
      - 63:32
-     - Sum over the burst of the squared error magnitude
+     - Error sum, the sum over the burst of the squared distance of each
+       derotated point from its ideal point
    * - 1
      - 31:16
-     - Final loop frequency, signed, 2\ :sup:`16` is one turn per symbol
+     - Loop frequency at the end of the burst, signed, 2\ :sup:`16` is one
+       turn per symbol
    * - 1
      - 15:0
-     - Final NCO phase, 2\ :sup:`16` is one turn
+     - NCO phase used for the last point, 2\ :sup:`16` is one turn
 
 .. list-table::
    :header-rows: 1
@@ -323,9 +332,10 @@ A burst record (``m_axis_tuser`` = 0) is two words long.
    * - 3
      - Reserved
 
-The scaling of the error sum, the fields of a record with status 1 and the
-histogram bin scaling are given in the Tracking chapter. The Top Units chapter
-states which frame a record's frame number refers to.
+The Tracking chapter defines the scale of the derotated point, the error sum,
+the loop frequency and phase, and the fields of a record with status 1, which
+are 0. The frame number is the FRAME value in the cycle in which the top takes
+the record from the lane.
 
 Histogram dump packet
 ---------------------
@@ -363,8 +373,9 @@ ascending order.
      - 16j+15:16j
      - Count of bin F + 4(w-1) + j, for j = 0 to 3
 
-Bin b holds the points whose derotated I has its top four bits in b[7:4] and
-whose Q has its top four bits in b[3:0]. Each count is a 16-bit saturating
+Bin b counts the points whose derotated I coordinate is b[7:4] and whose Q
+coordinate is b[3:0], both taken as 4-bit two's complement values. The Tracking
+chapter gives the scaling of the coordinates. Each count is a 16-bit saturating
 count of the points of the slot since its last dump or clear. The dump reads
 and clears each bin.
 
@@ -372,16 +383,19 @@ Order and queueing
 ------------------
 
 Packets are never interleaved. Between packets, queued records go first and a
-waiting dump packet follows. Records of one lane leave in the order in which the
-lane posted them. Records of different lanes posted close together can leave in
-any order.
+complete dump packet goes only when no record is queued. Records of one lane
+leave in the order in which the lane posted them. Records of different lanes
+leave in the order in which their statistics updates end, which the Top Units
+chapter gives.
 
 Every record is accumulated into the statistics and then queued. The record
-queue holds 8 records. When it is full the top stops acknowledging records, and
-each lane holds its record. A lane that ends another burst while it still holds
-a record drops the new record, and its next record carries status 2. The top
-counts every record that arrives with status 2 in LOST_RECORDS. The points of a
-dropped record are still in the histogram, but they are missing from the
+queue holds 8 records, and one more record can be held in the output stage.
+While the stream is stalled the top therefore takes 9 records and then stops
+acknowledging, and each lane holds one more record itself. A lane that ends
+another burst while it still holds a record drops the new record, and its next
+record carries status 2. The top counts every record that arrives with status 2
+in LOST_RECORDS, so one count can stand for several dropped records. The points
+of a dropped record are still in the histogram, but they are missing from the
 statistics.
 
 APB registers
@@ -393,8 +407,9 @@ registers and to the SRAM windows cross to ``clk`` through a four-phase request
 and acknowledge handshake with the address and data held, and are wait-stated
 (``apb_pready`` low) until the clk side has answered. An access that ends with
 ``apb_pslverr`` = 1 returns read data 0 and changes nothing, except where a
-register below says otherwise. Unused bits read 0. The Top Units chapter states
-whether a write to a read-only register ends with ``apb_pslverr``.
+register below says otherwise. Unused bits read 0. The Top Units chapter lists
+every case in which an access ends with ``apb_pslverr``, including writes to
+read-only registers.
 
 .. list-table::
    :header-rows: 1
@@ -428,8 +443,8 @@ whether a write to a read-only register ends with ``apb_pslverr``.
    * - 0x0010
      - THRESHOLD
      - RW, clk
-     - Acquisition chapter
-     - [15:0] detection threshold, format given in the Acquisition chapter
+     - 0x0000A020
+     - [15:0] detection threshold
    * - 0x0014
      - LOOP
      - RW, clk
@@ -480,12 +495,19 @@ Clk-domain registers take their reset values from ``rst_n`` and pclk-side
 registers from ``presetn``. The loop gains are applied as shifts, so the loop
 filter uses 2\ :sup:`-kp` and 2\ :sup:`-ki`.
 
+WINDOW, THRESHOLD, LOOP and the PLAN window can be written only while RUN is 0.
+A write while RUN is 1 ends with ``apb_pslverr`` and is not carried out. Reads
+are served in any run state. Note that clearing RUN does not stop the windows
+and bursts that are in progress in the lanes, so a write soon after RUN falls
+can reach a lane in the middle of a window or a burst.
+
 STATUS
 ------
 
-STATUS is a copy of clk-domain state through two-flop synchronizers, so it
-follows the core with a delay of a few pclk cycles. Reads of STATUS always
-complete, in any core state.
+STATUS is answered on the pclk side. ENABLE_REFUSED is a pclk-side register,
+and the other bits are clk-domain levels seen through two-flop synchronizers,
+so they follow the core with a delay of a few pclk cycles. Reads of STATUS
+always complete, in any core state.
 
 .. list-table::
    :header-rows: 1
@@ -511,8 +533,9 @@ complete, in any core state.
      - Fail map of the last run is all zero, valid while MBIST_DONE is set
    * - 5
      - ENABLE_REFUSED
-     - An enable write was refused. Sticky, cleared by a write of 1 to CTRL
-       bit 8.
+     - A CTRL write with ENABLE = 1 ended with ``apb_pslverr``. Sticky, held
+       on the pclk side and cleared by ``presetn`` or by a CTRL write with
+       bit 8 set.
    * - 6
      - DUMP_BUSY
      - A histogram dump is in progress
@@ -534,25 +557,51 @@ CTRL
    * - 0
      - ENABLE
      - Reads the scheduler run flag. A write of 0 clears the flag. A write of 1
-       sets it only if the clear sweep has ended and no MBIST run is active.
-       Otherwise the write ends with ``apb_pslverr``, sets
-       STATUS.ENABLE_REFUSED and leaves the flag at 0.
+       sets it only if the core is out of reset, the clear sweep after reset
+       has ended and SRAM_LOCKED is 0. Otherwise the write ends with
+       ``apb_pslverr``, sets STATUS.ENABLE_REFUSED and leaves the flag at 0.
    * - 8
      -
      - A write of 1 clears STATUS.ENABLE_REFUSED. Reads 0.
 
-The run flag is also cleared by a core reset and by an accepted MBIST start.
-It is set only by an enable write. Software must write the burst plan after
-every core reset and every MBIST run before it sets ENABLE. WINDOW, THRESHOLD
-and LOOP must be written only while RUN is 0. A write while RUN is 1 is carried
-out, but a window or burst in progress can then use either value.
+The run flag is also cleared by a core reset, and it is set only by an enable
+write. An MBIST start is accepted only while the flag is 0. Software must write
+the burst plan after every core reset and every MBIST run before it sets
+ENABLE.
+
+Because ENABLE_REFUSED is held on the pclk side, a write of 1 to bit 8 clears it
+even when the write itself ends with ``apb_pslverr``. A write that sets both
+bits and is refused leaves ENABLE_REFUSED set.
+
+THRESHOLD
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 70
+
+   * - Bits
+     - Name
+     - Meaning
+   * - 15:12
+     - L
+     - Normalized correlation threshold in units of 1/16
+   * - 11:8
+     -
+     - Stored and read back, not used
+   * - 7:0
+     - F
+     - Floor of the correlation metric in units of 16
+
+The Acquisition chapter gives the detection rule in which L and F are used and
+the burst amplitudes that the reset value suits.
 
 DUMP
 ----
 
 A write starts a read-and-clear dump of one slot of one lane, which the stream
 sends as 16 dump packets. Only one dump runs at a time. A write while a dump is
-busy ends with ``apb_pslverr`` and starts nothing.
+busy or while SRAM_LOCKED is set ends with ``apb_pslverr`` and starts nothing.
 
 .. list-table::
    :header-rows: 1
@@ -640,9 +689,10 @@ half at byte offset 8a and its high half at 8a + 4. For example, word 1 of lane
      - 31:0
      - Error sum of the last record
 
-A write to the low half of a word is held. A write to the high half writes the
-whole word, with its low half from the most recent low-half write. A read
-returns the half addressed. The two halves are read by separate accesses, so a
+A write to the low half of a word is held in a register of its bank and not
+written to the SRAM. A write to the high half writes the whole word, with its
+low half from the most recent low-half write to the same bank. A read returns
+the half addressed. The two halves are read by separate accesses, so a
 record accumulated between them can leave them from different updates. The Top
 Units chapter states whether the sums wrap or saturate.
 
@@ -685,7 +735,8 @@ not in the table selects BYPASS.
      - Meaning
    * - 0
      - busy
-     - MBIST run in progress
+     - MBIST run in progress, or a start request that the core has not yet
+       answered
    * - 1
      - done
      - Last run has ended, set until the next accepted start
@@ -694,7 +745,8 @@ not in the table selects BYPASS.
      - Fail map all zero, valid while done is set
    * - 3
      - refused
-     - The last start request was refused, cleared by the next accepted start
+     - The answer to the most recent start request was a refusal. Cleared by
+       the next accepted start and by ``trst_n``.
    * - 4
      -
      - 0
@@ -713,22 +765,32 @@ into the ``tdo`` register. The bit is therefore on ``tdo`` from that edge to
 the next rising edge, and the host must sample it on that next rising edge, one
 period later than with a standard TAP. To read an n-bit register, the host
 samples ``tdo`` on the n rising edges that each follow a shift edge, the last
-of them being the edge that leaves Exit1-IR or Exit1-DR. Outside the shift
-states ``tdo`` carries no data.
+of them being the edge that leaves Exit1-IR or Exit1-DR. At all other times
+``tdo`` is 0.
 
 Running MBIST
 -------------
 
-Software stops the scheduler and any dump, then loads MBIST_START into the
-instruction register, shifts 1 into its data register and passes Update-DR.
-The start is accepted only while the scheduler run flag is 0, every lane is
-idle, no APB access to an SRAM window and no clear sweep is in progress, no run
-is active and the core is out of reset. Otherwise it is refused and refused
-is set in MBIST_STATUS. A run tests all 15 macros with March C- and then clears
-the histogram and statistics banks, about 2,800 clk cycles in all. Software
-polls MBIST_STATUS until done is set and reads pass and the fail map. The same
-state is visible in STATUS and MBIST_FAIL over APB. The burst plan must be
-written again before the scheduler is enabled.
+Software stops the scheduler, waits for any dump and any burst in progress to
+end, then loads MBIST_START into the instruction register, shifts 1 into its
+data register and passes Update-DR. The start is accepted only if all of the
+following hold in the cycle in which the clk side sees the request:
+
+* the core is out of reset and the clear sweep after reset has ended,
+* the scheduler run flag is 0,
+* every lane reports ``lane_idle`` (see Lane interface),
+* neither statistics bank is updating a record or sweeping,
+* no APB access is being served on the clk side,
+* no MBIST run is active.
+
+Otherwise the start is refused, and refused is set in MBIST_STATUS. A start
+request made while the core is in reset is refused by the TAP itself. A start
+request made while the previous one is still unanswered is ignored.
+
+A run tests all 15 macros with March C- and then clears the histogram and
+statistics banks. Software polls MBIST_STATUS until done is set and reads pass
+and the fail map. The same state is visible in STATUS and MBIST_FAIL over APB.
+The burst plan must be written again before the scheduler is enabled.
 
 Resets
 ======
@@ -782,7 +844,7 @@ domain.
    * - ``tms``, ``tdi``, ``tdo``
      - TAP works. An MBIST start is refused.
      - Normal
-     - Held in Test-Logic-Reset, ``tdo`` carries no data
+     - Held in Test-Logic-Reset, ``tdo`` = 0
 
 During scan the three resets are held high, because the synchronizers are
 bypassed and a reset pin then reaches its flops directly.
@@ -800,14 +862,16 @@ written after the sweep.
 After ``presetn`` is released, the pclk side waits until the acknowledge from
 the clk side is low before it sends a new request. An access that is already in
 progress when the pclk side leaves reset is wait-stated and then carried out
-normally. A request that had reached the clk side before ``presetn`` was
-asserted is completed there, so an interrupted write is either done in full or
-not at all, and the master must repeat it.
+normally. When ``presetn`` cuts off a request, the clk side drops it if it is
+still waiting there, and an access that the clk side has already carried out
+stays done. An interrupted write is therefore done in full or not at all, and
+the master must repeat it.
 
 After ``trst_n`` is released the TAP stays in Test-Logic-Reset for the first
 two ``tck`` rising edges, whatever ``tms`` is. An MBIST start request that was
 on its way to the clk domain when ``trst_n`` was asserted is either delivered
-once or dropped. An MBIST run in progress continues.
+once or dropped. An MBIST run in progress continues, and its result stays
+readable. The refused bit of MBIST_STATUS is cleared.
 
 Concurrent requests
 ===================
@@ -819,14 +883,15 @@ Concurrent requests
    * - Requests that meet
      - Outcome
    * - Four lanes post records in one cycle
-     - All four are accepted and accumulated, and none is dropped. Bank 0
-       serves lanes 0 and 2 and bank 1 serves lanes 1 and 3, in parallel. The
-       stream order of records from different lanes is free.
+     - All four are taken and accumulated, and none is dropped. Bank 0 serves
+       lanes 0 and 2 and bank 1 serves lanes 1 and 3, so the records are taken
+       in two pairs (lanes 0 and 1, then lanes 2 and 3). They leave the stream
+       in lane order.
    * - A lane ends a burst while the record queue is full and the stream is
        stalled
      - The top does not acknowledge, so the lane holds its record. A second
        record ending meanwhile is dropped in the lane, its next record carries
-       status 2 and LOST_RECORDS counts it. No record already accepted is lost.
+       status 2 and LOST_RECORDS counts it. No record already taken is lost.
    * - A histogram dump meets counting of a burst in the same bank
      - The dump pauses between bin reads while the burst is counted. A point
        counted before its bin is read is in the dump, and a point counted after
@@ -836,34 +901,37 @@ Concurrent requests
        once all its bins have been read, so the stream never waits on a
        partial packet and records flow between packets.
    * - A DUMP write while a dump is busy
-     - ``apb_pslverr``, and no dump starts.
-   * - APB access to the plan while the scheduler reads it
-     - The APB access is wait-stated until the macro is free and then carried
-       out. A plan entry written while RUN is 1 is used from the next time the
-       scheduler reads it, and the order of a write and a read of the same
-       entry in the same frame is free.
+     - ``apb_pslverr``, and no dump starts. The running dump continues.
+   * - APB read of the plan while the scheduler reads it
+     - The scheduler goes first, and the APB read is wait-stated until the
+       macro is free.
+   * - APB write of the plan, WINDOW, THRESHOLD or LOOP while RUN is 1
+     - ``apb_pslverr``, and nothing is written.
    * - APB access to a statistics word while a record updates the bank
-     - The APB access is wait-stated until the macro is free. It never sees a
-       half-updated word. The order of an APB write and a record update of the
-       same word is free.
-   * - APB access to a statistics window during the clear sweep
+     - The update ends first and the APB access is served next, before the
+       bank takes another record. Neither sees a half-updated word.
+   * - APB access to a statistics window during the clear sweep after reset
      - Wait-stated until the sweep ends.
    * - MBIST start while a run is active
      - Refused. The run continues.
-   * - MBIST start during a core reset or the clear sweep
+   * - MBIST start during a core reset or the clear sweep after reset
      - Refused.
-   * - MBIST start while the scheduler runs, a lane is not idle (window open,
-       burst tracked, record held, dump) or an APB SRAM access is in progress
+   * - MBIST start while the scheduler runs, a lane is not idle, a statistics
+       bank is busy or an APB access is being served on the clk side
      - Refused, so a pending APB access is never cut off. Records already
        queued are still sent on the stream.
+   * - MBIST start in the cycle in which an APB access reaches the clk side
+     - Either the start is refused, or it is accepted and the access is then
+       served as during a run. The Top Units chapter gives the rule.
    * - APB access to the PLAN or STATS windows during an MBIST run
      - ``apb_pslverr`` and no effect, until SRAM_LOCKED falls after the final
        clear.
-   * - CTRL.ENABLE = 1 written during an MBIST run or during the clear sweep
+   * - CTRL.ENABLE = 1 written during a core reset, the clear sweep after
+       reset or an MBIST run
      - ``apb_pslverr``, STATUS.ENABLE_REFUSED is set and the run flag stays 0.
    * - DUMP write during an MBIST run
      - ``apb_pslverr``, and no dump starts.
-   * - ``frame_sync`` in the cycle in which the run flag is set
+   * - ``frame_sync`` while the enable write is still in progress
      - Free. The frame starts at this pulse or at the next one.
    * - ``sample_valid`` drops inside a burst or at its end
      - The burst is processed by valid samples and gives the same record and
@@ -881,8 +949,10 @@ Lane interface
 
 Every lane port is in the ``clk`` domain and is registered on both sides, by a
 flop inside the lane and a flop in the top. The lane's ``rst_n`` comes from the
-top's reset synchronizer. Configuration inputs change only while the scheduler
-is stopped.
+top's reset synchronizer. The top changes the configuration inputs only while
+the scheduler run flag is 0. The lane needs them stable while a window is open
+or a burst is tracked, which the run flag alone does not ensure (see APB
+registers). The Tracking chapter describes the lane side of every port.
 
 .. list-table::
    :header-rows: 1
@@ -1004,11 +1074,14 @@ is stopped.
    * - ``lane_idle``
      - out
      - 1
-     - No window open, no burst tracked, no record held, no dump and no clear
+     - Lane ready, with no window open or closing, no candidate peak in the
+       acquisition pipeline, no burst tracked, no record pending or held and no
+       dump requested or in progress
    * - ``lane_ready``
      - out
      - 1
-     - 0 during the clear sweep after reset and after MBIST
+     - 0 during the clear sweep after reset, and from ``bist_start`` until the
+       clear sweep after the memory test has ended
    * - ``bist_start``
      - in
      - 1
@@ -1029,14 +1102,14 @@ is stopped.
 Record handshake
 ----------------
 
-The lane raises ``rec_valid`` with the record fields stable. In cycle t the top
-sees its registered copy of ``rec_valid`` high and pulses ``rec_ack``. The
-lane's input register holds the pulse in cycle t+1, and ``rec_valid`` is low
-from cycle t+2 for at least one cycle. The top ignores its registered copy of
-``rec_valid`` in cycles t+1 to t+3, so a new record is seen no earlier than
-cycle t+4. A lane that ends a burst while it still holds an unacknowledged
-record keeps the held record, drops the new one and sends status 2 on its next
-record.
+The lane raises ``rec_valid`` with the record fields stable. The top takes the
+record in cycle t, in which its registered copy of ``rec_valid`` is high, and
+its port register drives ``rec_ack`` high at the lane port in cycle t+1. The
+lane drives ``rec_valid`` low at the port from cycle t+3 for at least one
+cycle. The top ignores its registered copy of ``rec_valid`` in cycles t+1 to
+t+4, so a new record is taken no earlier than cycle t+5. A lane that ends a
+burst while it still holds an unacknowledged record keeps the held record,
+drops the new one and sends status 2 on its next record.
 
 Dump handshake
 --------------
@@ -1048,5 +1121,5 @@ pulse and drives ``dump_valid`` for 4 consecutive cycles with the 4 words. The
 lane counts at most one outstanding grant, so a grant may arrive before the
 lane needs it. The top sends a grant only when it has room for a whole packet
 and has no grant outstanding for that lane. Bins are read only while their bank
-is idle, that is while no point of a tracked burst of a slot in that bank is
-being counted.
+is idle. A bank is busy from the acceptance of a peak for a slot in that bank
+until the last point of the burst has been counted.

@@ -36,21 +36,21 @@ data-flow order.
      - Function
      - Main resources
    * - Correlator
-     - Correlates the last ``CORR_SYMBOLS`` symbol-spaced samples with the fixed
-       QPSK preamble at every sample, as two half sums. An energy-normalized
-       threshold and a peak pick detect the burst and give the symbol timing
-       (sample phase and fractional offset).
+     - Correlates the last ``CORR_SYMBOLS`` symbol-spaced samples with the
+       fixed QPSK preamble (a PRBS9 sequence) at every valid sample, as two
+       half sums. An energy-normalized threshold with an absolute floor and a
+       peak pick detect the burst and give the symbol timing (sample phase and
+       fractional offset).
      - Delay line of 2 x ``CORR_SYMBOLS`` x 16 bits, adder trees
    * - Estimator
-     - Takes the frequency from the angle of the second half sum times the
-       conjugate of the first, and the phase from the angle of the full sum,
-       referred to the first payload symbol.
-     - Two pipelined vectoring CORDICs
+     - Takes the frequency from the angle difference of the two half sums and
+       the phase from the angle of the full sum, referred to the first payload
+       symbol.
+     - Three iterative vectoring CORDICs
    * - Burst buffer
      - Circular buffer of one word per symbol (two I/Q samples), written every
-       second cycle. The read pointer trails the write pointer by the
-       acquisition latency, so payload leaves the buffer when the estimates are
-       valid.
+       second cycle. When the estimates arrive, the reader starts at the first
+       payload symbol and follows the writer.
      - One ``RM_IHPSG13_2P_256x32_c2_bm_bist``
    * - Tracker
      - Interpolator for the fractional timing, derotator (NCO phase, sine and
@@ -113,7 +113,10 @@ Pipeline and fixed latencies
 Every lane port is registered on both sides, so every path between the top and
 a lane is a single flop-to-flop wire. The samples reach the farthest lane over
 about 2.8 mm, which is why the top carries them in two register stages after
-the west-edge register. The depth is the same for every lane.
+the west-edge register. The depth is the same for every lane, and the window
+pulses from the scheduler pass the same number of stages, so a plan start
+refers to the samples at the top ports. The Interface chapter states the
+alignment, and the Top Units chapter the stages behind it.
 
 Phase loop
 ----------
@@ -146,33 +149,16 @@ Acquisition latency
 
 Valid estimates must follow the last preamble sample at the lane port within
 40 cycles. This limit sets the guard time between bursts, and the Tracking
-chapter gives the shortest guard that a lane accepts. The planned split uses
-27 cycles.
+chapter gives the shortest spacing of windows that a lane accepts.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 70 30
-
-   * - Step
-     - Cycles
-   * - Lane input register
-     - 1
-   * - Correlator adder trees
-     - 3
-   * - Normalization and threshold
-     - 2
-   * - Peak confirmation
-     - 2
-   * - Conjugate product of the half sums
-     - 2
-   * - CORDIC
-     - 14
-   * - Scaling
-     - 3
-   * - Total
-     - 27
-   * - Reserve against the 40-cycle limit
-     - 13
+The acquisition unit confirms a peak on the valid sample after it and delivers
+its estimates a fixed number of cycles after that confirming sample, so in
+steady input they follow the last preamble sample by 22 or 23 cycles. This
+leaves at least 17 cycles in reserve. The Acquisition chapter gives the stages.
+The confirming sample is the first payload sample when the fractional timing
+offset is half a sample or more. A gap of more than 18 cycles between the last
+preamble sample and the first payload sample therefore delays the estimates
+beyond the limit, although the input is otherwise legal.
 
 Both fixed latencies lie inside the lane, where the testbench cannot observe
 them. They are checked by concurrent assertions in the lane RTL, which every
@@ -187,12 +173,15 @@ reader starts when the estimates arrive and drains
 the rest of the burst whether or not input continues. It never reads a word
 that has not been written.
 
-A record is posted when a burst ends. The statistics unit updates a record in
-four words at two cycles a word, and lanes 0 and 2 share bank 0 while lanes 1
-and 3 share bank 1. Four records posted in one cycle are therefore all
-accumulated within about 16 cycles. That is far inside the shortest spacing
-of records from one lane, which is at least one preamble (2 x ``CORR_SYMBOLS``
-cycles, 64 at 32 symbols).
+A record is posted when a burst ends. Lanes 0 and 2 share statistics bank 0
+and lanes 1 and 3 share bank 1. Each bank takes one record at a time and needs
+10 cycles for its read-modify-write, so four records posted in one cycle are
+taken as two pairs about 10 cycles apart and are all accumulated within about
+20 cycles. That is inside the shortest spacing of records from one lane, which
+is at least one preamble (2 x ``CORR_SYMBOLS`` cycles, at least 48). The record
+queue holds 8 records and the stream output stage one more, and the stream
+sends a record in two cycles, so the queue fills only while the stream is
+stalled.
 
 Memories
 ========
@@ -332,11 +321,12 @@ but may have been damaged by an access that the reset cut off, so software
 rewrites it after every core reset before it enables the scheduler.
 
 An APB reset alone returns the APB state machine and the pclk-side registers to
-their reset values. The core keeps running with its registers unchanged. A
-request that had already reached the clk side is completed there.
+their reset values, ENABLE_REFUSED included. The core keeps running with its
+registers unchanged. A request that is still waiting on the clk side is
+dropped, and one that has been carried out stays done.
 
-A TAP reset alone puts the TAP into Test-Logic-Reset. An MBIST run in progress
-continues, and its result stays readable.
+A TAP reset alone puts the TAP into Test-Logic-Reset and clears its refused
+bit. An MBIST run in progress continues, and its result stays readable.
 
 Test
 ====
@@ -368,14 +358,15 @@ Memory BIST
 
 MBIST runs March C- on all 15 macros at once, at 140 MHz in ``func`` mode. At
 ten operations per address it takes 2,560 cycles, then the histogram and
-statistics banks are cleared in 256 cycles, about 20 us in all. The run is
-started from the TAP. The controller accepts a start only while the scheduler
-is stopped, every lane is idle, no APB SRAM access or clear sweep is in
-progress and the core is out of reset. It refuses any other start with a status
-bit. During the run the APB SRAM windows return an error and the scheduler
-cannot be enabled. The TAP reads back busy, done, pass and the 15-bit fail map.
-A TAP-driven MBIST run is one of the testbench runs, and it must pass on the
-routed netlist. The burst plan must be written again after a run.
+statistics banks are cleared in 256 cycles. With the handshakes to the lanes,
+an RTL simulation of the top held the SRAMs for 2,829 cycles, about 20 us. The
+run is started from the TAP. The controller accepts a start only while the
+block is quiet, under the conditions that the Interface chapter lists, and
+refuses any other start with a status bit. During the run the APB SRAM windows
+return an error and the scheduler cannot be enabled. The TAP reads back busy,
+done, pass and the 15-bit fail map. A TAP-driven MBIST run is one of the
+testbench runs, and it must pass on the routed netlist. The burst plan must be
+written again after a run.
 
 Floorplan
 =========
@@ -610,15 +601,16 @@ The bench prints the figure as ``FIGURE msym_per_s N``.
 Correlator length
 -----------------
 
-``CORR_SYMBOLS`` is planned at 32 and may be set from 24 to 48. The correlator
-delay line and adder trees move the lane by about 170 cells per symbol, so 680
-cells per symbol for the block. After the first synthesis at 32 symbols, with
-a total of C cells, the default is set to
+``CORR_SYMBOLS`` may be set from 24 to 48, and the RTL default stays at the
+planned 32 until the trial synthesis fixes it. Synthesis of the acquisition
+unit alone at 24, 32 and 48 symbols gave about 125 cells per symbol in a lane,
+so 500 cells per symbol for the block. After the first synthesis of the block
+at 32 symbols, with a total of C cells, the default is set to
 
-   ``CORR_SYMBOLS`` = 32 + (76,000 - C) / 680
+   ``CORR_SYMBOLS`` = 32 + (76,000 - C) / 500
 
 rounded to the nearest integer and kept within 24 to 48. The range covers trial
-totals from about 65,100 to 81,400 cells. The locked ``cells`` values of the
+totals from 68,000 to 80,000 cells. The locked ``cells`` values of the
 sign-off limits are twice the estimates (32,000 for the lane and 24,000 for
 the top), and the sign-off size check allows 1.5 times those values in the
 synthesized netlist.

@@ -25,8 +25,9 @@ is in reset, so samples and frame pulses are ignored then.
 Window alignment
 ----------------
 
-A plan entry with start cycle S opens its window for the sample that was on the
-sample ports S cycles after the ``frame_sync`` pulse was on its port. The window
+A plan entry with start cycle S opens its window after the sample that was on
+the sample ports S cycles after the ``frame_sync`` pulse was on its port, so the
+first sample searched is the one that arrived S + 1 cycles after it. The window
 pulse (``win_start`` with ``win_slot`` and ``win_symbols``) leaves a scheduler
 register, passes two register stages in ``bdm_lane_port`` and reaches the lane's
 input register in the same cycle as that sample, which is cycle f + S + 4 when
@@ -318,8 +319,8 @@ the ``pclk`` side. All other addresses reach the ``clk`` domain.
 
 Unused bits read as 0. A statistics write of a low half (address bit 2 = 0) is
 held in a register and not written to the SRAM. A write of a high half writes
-the whole word, with the held low half below it. The held value is shared by both
-banks and all addresses. A read returns the half that is addressed.
+the whole word, with the held low half below it. Each bank holds its own low
+half, which is shared by all addresses of that bank. A read returns the half that is addressed.
 
 Transfers and wait states
 -------------------------
@@ -395,7 +396,7 @@ clock. The synchronized ``rst_n`` also drives the lanes.
      - 4 pclk cycles (80 ns) and 2 clk cycles
      - The ``clk`` side must see the request fall and drop it
    * - ``trst_n``
-     - 2 tck cycles (80 ns) and 2 clk cycles
+     - 100 ns (2.5 tck cycles) and 2 clk cycles
      - The ``clk`` side must see the MBIST start request fall
 
 .. list-table::
@@ -445,7 +446,7 @@ down r1 w0; up r0) with solid backgrounds, 2,560 accesses, 2,564 cycles from sta
 to done. When all engines are done the fail map is captured, the statistics
 banks are swept and the lanes clear their histogram banks. When those clears have
 ended, SRAM_LOCKED and MBIST_BUSY fall, and DONE is set with PASS = 1 if the fail
-map is zero. A run takes about 2,900 cycles (about 21 us).
+map is zero. A run takes 2,829 cycles (about 20.2 us) in simulation.
 
 .. list-table::
    :header-rows: 1
