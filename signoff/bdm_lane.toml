@@ -25,6 +25,14 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# the reset reaches every lane flop, so it gets more of the period inside
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func", "capture"]
+input_ns = [0.0, 4.0]
+driver = "sg13g2_buf_4"
+load_ff = 10.0
+
 # every lane port is registered, so the lane's own budgets leave the rest
 # of the period to the top's flop and the wire between them
 [[timing.port]]

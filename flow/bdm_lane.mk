@@ -1,0 +1,50 @@
+export DESIGN_NAME = bdm_lane
+export DESIGN_NICKNAME = bdm_lane
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/bdm_lane/synth/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(DESIGN_DIR)/bdm_lane.func.sdc
+
+# memories
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+LANE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lef/$(m).lef)
+export ADDITIONAL_GDS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(LANE_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+# the burst buffer (702.83 um) sets the width. The first synthesis gave 358,700 um2 of cells after the
+# scan swap and 195,200 um2 of SRAM; with 18% more cells for the clock tree, repair and hold the core
+# needs 1.167 mm2 for 53% utilization, so 724.8 x 1610.28 um inside a 740.16 x 1625.4 um outline.
+export DIE_AREA = 0 0 740.16 1625.4
+export CORE_AREA = 7.68 7.56 732.48 1617.84
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_DIR)/layers.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_lane.macros.tcl
+export PDN_TCL = $(DESIGN_DIR)/bdm_lane.pdn.tcl
+export TAPCELL_TCL = $(DESIGN_DIR)/rows.tcl
+export MACRO_PLACE_HALO = 0 0
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_lane.pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# placement
+export PLACE_DENSITY = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export CTS_CLUSTER_SIZE = 8
+export SKIP_REPORT_METRICS = 1

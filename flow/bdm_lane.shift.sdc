@@ -1,0 +1,44 @@
+# shift clock
+create_clock -name clk -period 40.0 [get_ports clk]
+set_clock_uncertainty -setup 0.21 [get_clocks clk]
+set_clock_uncertainty -hold 0.05 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# shift mode
+# scan_mode high, with scan_en free as a timed input.
+set_case_analysis 1 [get_ports scan_mode]
+
+# reset held inactive
+# the top holds the lane reset high while the chains shift, so the reset tree is not timed in this mode.
+set_case_analysis 1 [get_ports rst_n]
+
+# drivers and loads
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {clk rst_n scan_en scan_mode scan_in[*] smp_* win_* cfg_* rec_ack dump_start dump_slot[*] dump_grant bist_start}]
+set_load 0.010 [all_outputs]
+set_max_fanout 8 [current_design]
+
+source /opt/signoff/sdc.tcl
+
+# lane ports
+set core_edge [at_mean_arrival clk]
+set_input_delay {*}$core_edge -max 16.0 [get_ports {smp_* win_* cfg_* rec_ack dump_start dump_slot[*] dump_grant bist_start}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {smp_* win_* cfg_* rec_ack dump_start dump_slot[*] dump_grant bist_start}]
+set_output_delay {*}$core_edge -max 20.0 [get_ports {rec_valid rec_slot[*] rec_status[*] rec_points[*] rec_evm[*] rec_freq[*] rec_phase[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {rec_valid rec_slot[*] rec_status[*] rec_points[*] rec_evm[*] rec_freq[*] rec_phase[*]}]
+set_output_delay {*}$core_edge -max 20.0 [get_ports {dump_valid dump_data[*] dump_first_bin[*] dump_busy lane_idle lane_ready bist_busy bist_done bist_fail[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {dump_valid dump_data[*] dump_first_bin[*] dump_busy lane_idle lane_ready bist_busy bist_done bist_fail[*]}]
+
+# scan ports
+# scan_en reaches the lane over the top's own buffer tree after the 16 ns outside the top, so it
+# gets 24 ns outside the lane.
+set_input_delay {*}$core_edge -max 24.0 [get_ports scan_en]
+set_input_delay {*}$core_edge -min 0.0 [get_ports scan_en]
+set_input_delay {*}$core_edge -max 20.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]

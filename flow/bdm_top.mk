@@ -1,0 +1,51 @@
+export DESIGN_NAME = bdm_top
+export DESIGN_NICKNAME = bdm_top
+export PLATFORM = ihp-sg13g2
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(BUILD_DIR)/bdm_top/synth/synth.v
+export VERILOG_FILES = $(SYNTH_NETLIST_FILES)
+export SDC_FILE = $(DESIGN_DIR)/bdm_top.func.sdc
+
+# memories and the placed lane
+SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+TOP_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+LANE_VIEWS ?= $(BUILD_DIR)/bdm_lane/views
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef
+export ADDITIONAL_GDS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(LANE_VIEWS)/bdm_lane_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(LANE_VIEWS)/bdm_lane_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(LANE_VIEWS)/bdm_lane_typ.lib
+export CORNERS = slow fast
+
+# floorplan
+# four lanes of 740.16 um with three 30 um channels and 20 um margins set the width, and the 3:2
+# outline sets the height, which leaves the south region for the top logic and its SRAMs.
+export DIE_AREA = 0 0 3090.72 2060.1
+export CORE_AREA = 7.68 7.56 3083.04 2052.54
+export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(DESIGN_DIR)/layers.tcl
+export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_top.macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export TAPCELL_TCL = $(DESIGN_DIR)/rows.tcl
+export PDN_TCL = $(DESIGN_DIR)/bdm_top.pdn.tcl
+export POST_PDN_TCL = $(DESIGN_DIR)/bdm_top.taps.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# pins
+export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_top.pins.tcl
+export IO_PLACER_V = Metal2
+export IO_PLACER_H = Metal3
+
+# placement
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# clock tree and repair
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.0
+export CTS_CLUSTER_SIZE = 8
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,44 @@
+# supply taps
+# each rail enters at six TopMetal2 taps, three on its northmost strap and three on its southmost,
+# at a sixth, a half and five sixths of the die width. These pins are the power sources of the grid.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tech [ord::get_db_tech]
+set layer [$tech findLayer TopMetal2]
+set die [$block getDieArea]
+set width [expr {[$die xMax] - [$die xMin]}]
+set tap_length [expr {int(20.0 * $dbu)}]
+
+foreach name {VDD VSS} {
+  set net [$block findNet $name]
+  set straps {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+        continue
+      }
+      if {[$box xMax] - [$box xMin] > $width / 2} {
+        lappend straps [list [$box yMin] [$box yMax]]
+      }
+    }
+  }
+  if {![llength $straps]} {
+    error "no TopMetal2 strap on $name"
+  }
+  set straps [lsort -integer -index 0 $straps]
+  set bterm [odb::dbBTerm_create $net $name]
+  $bterm setSigType [$net getSigType]
+  $bterm setIoType INOUT
+  set index 0
+  foreach strap [list [lindex $straps 0] [lindex $straps end]] {
+    lassign $strap low high
+    foreach share {0.1667 0.5 0.8333} {
+      set middle [expr {[$die xMin] + int($share * $width)}]
+      set pin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $pin $layer [expr {$middle - $tap_length / 2}] $low [expr {$middle + $tap_length / 2}] $high
+      $pin setPlacementStatus FIRM
+      incr index
+    }
+  }
+  puts "supply taps: $index on $name"
+}
