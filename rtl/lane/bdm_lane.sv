@@ -1,5 +1,5 @@
 module bdm_lane #(
-  parameter int CORR_SYMBOLS = 32
+  parameter int CORR_SYMBOLS = 24
 ) (
   input  logic        clk,
   input  logic        rst_n,
