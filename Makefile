@@ -1,0 +1,52 @@
+# stages of both levels; flow/stages.mk holds synthesis, placement and their checks
+include flow/stages.mk
+
+PYTHON ?= /usr/bin/python3
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 6
+
+.PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures
+
+all: flow-lane flow-top
+
+# test cases from the reference model
+cases:
+	PYTHONPATH=model $(PYTHON) tests/gen_cases.py
+
+# acquisition unit bench against the model
+unit:
+	PYTHONPATH=model $(PYTHON) tests/unit/acquisition/run.py --build $(BUILD_DIR)/unit/acquisition
+
+# testbench, lock and design at both levels
+bench:
+	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane
+	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top
+
+# mutants and coverage at both levels
+mutants:
+	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_lane
+	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_top
+
+# lane through placement, with its gate, floorplan check, early sign-off and equivalence
+flow-lane: synth-lane place-lane check-lane equiv-lane timing-lane
+
+# top on the lane's placed abstract
+flow-top: views-lane synth-top place-top check-top timing-top early-top
+
+early-top:
+	$(SIGNOFF) run signoff/bdm_top.toml --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_top
+
+# the checks that every landing runs
+test: bench mutants flow-lane views-lane synth-top
+	$(SIGNOFF) run signoff/bdm_top.toml --early $(TOP_DIR)/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_top_netlist
+
+# layout pictures for the documents, from the placed DEFs
+SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
+PICTURE_BASE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+pictures:
+	PICTURE_DEF=$(LANE_DIR)/placed.def PICTURE_PNG=doc/images/bdm_lane_placed.png PICTURE_RESOLUTION=2.0 \
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(LANE_MACROS),$(SRAM_LEF_DIR)/$(m).lef)" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(TOP_DIR)/placed.def PICTURE_PNG=doc/images/bdm_top_placed.png PICTURE_RESOLUTION=2.0 \
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_DIR)/views/bdm_lane.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1

@@ -1,0 +1,86 @@
+====
+Runs
+====
+
+One row per run that decided something. Slack is at the slow corner
+(1.08 V, 125 C) with 5% derates and the specification's uncertainty. Runs
+before the clock tree use ideal clocks and placement-estimated wires, so their
+hold figures are not yet meaningful. Overflow and DRC count are given once a
+run reaches global and detailed routing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - trial synthesis, 32 symbols
+     - 00807b0
+     - bdm_lane
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 16,631 cells
+   * - trial synthesis, 32 symbols
+     - 00807b0
+     - bdm_top
+     - synthesis
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 13,518 cells
+   * - placement 1, 32 symbols
+     - 00807b0
+     - bdm_lane
+     - detailed placement
+     - +0.176
+     - 0.000
+     - -0.665
+     - n/a
+     - n/a
+     - 48.1% of core
+   * - placement 1, 32 symbols
+     - 00807b0
+     - bdm_top
+     - detailed placement
+     - +0.939
+     - 0.000
+     - -0.581
+     - n/a
+     - n/a
+     - n/a
+   * - placement 2, 24 symbols
+     - c08799f
+     - bdm_lane
+     - detailed placement
+     - +0.329
+     - 0.000
+     - -0.665
+     - n/a
+     - n/a
+     - 536,821 (46.6% of core)
+   * - placement 2, 24 symbols
+     - c08799f
+     - bdm_top
+     - detailed placement
+     - +1.047
+     - 0.000
+     - -0.552
+     - n/a
+     - n/a
+     - 5,457,402 (87% of core, lanes included)
+
+Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
+`Placement 2 <placement_2.rst>`_.
