@@ -25,6 +25,11 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
+# only the top's statistics banks use it, but the lane is tested where it
+# stands in the top's bench, which builds them
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
 # the reset reaches every lane flop, so it gets more of the period inside
 [[timing.port]]
 name = ["rst_n"]
@@ -56,3 +61,20 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+# each fixed latency of the lane has an assertion, and each is seen to fire
+[[fault]]
+patch = "tests/faults/nco_loop_five_cycles.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/nco_wrong_phase_register.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/acquisition_late_handoff.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/estimator_extra_step.patch"
+fails = "bench:run/test=workload"
