@@ -1,5 +1,6 @@
 # stages of both levels; flow/stages.mk holds synthesis, placement and their checks
 include flow/stages.mk
+include flow/own_checks.mk
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
@@ -22,10 +23,10 @@ bench:
 	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane
 	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top
 
-# mutants and coverage at both levels
+# coverage and mutants at both levels
 mutants:
-	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_lane
-	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_top
+	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_lane
+	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_top
 
 # lane through placement, with its gate, floorplan check, early sign-off and equivalence
 flow-lane: synth-lane place-lane check-lane equiv-lane timing-lane

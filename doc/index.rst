@@ -27,5 +27,7 @@ analyzer for IHP SG13G2 at 140 MHz. Its documents are the following.
      - Notes for chip integration and the hand-off views
    * - `Verification <verification.rst>`_
      - Test plan
+   * - `Sign-off <signoff.rst>`_
+     - What the sign-off command measures, the project's own checks and how to run them
    * - `Design Review <design_review.rst>`_
      - Findings of the plan review, their fixes as built and what covers them

@@ -1,0 +1,255 @@
+========
+Sign-off
+========
+
+Both levels, ``bdm_lane`` and ``bdm_top``, are signed off by the sign-off
+command, configured in ``signoff/`` with the specification's limits, and by a
+few scripts of the project's own for the targets that the command does not
+measure. The design is signed off when the command gives SIGNOFF PASS at both
+levels and ``make own-checks`` passes.
+
+What is measured where
+======================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Target
+     - Limit
+     - Measured by
+   * - Setup and hold of each level, every mode, slow and fast corners
+     - slack 0 or more
+     - sign-off command, each level on its own, the top with the lane's
+       Liberty view
+   * - Setup and hold across the hierarchy, every mode, slow and fast corners
+     - slack 0 or more
+     - ``scripts/flat_timing.tcl``
+   * - Clock insertion from ``clk`` to every register, slow corner, 5% late
+       derate
+     - 5.1 ns
+     - ``scripts/flat_timing.tcl``
+   * - Skew over the registers of all four lanes, each corner
+     - 0.7 ns
+     - ``scripts/flat_timing.tcl``
+   * - Hold buffers, each level
+     - under 10% of standard cell area
+     - ``scripts/hold_buffers.tcl``
+   * - Lane utilization
+     - 53%
+     - ``scripts/check_floorplan.tcl``
+   * - Channels between lanes
+     - 30 um
+     - ``scripts/check_floorplan.tcl``
+   * - Static drop at workload power
+     - 0.6% lane, 1.0% top
+     - sign-off command
+   * - Static drop at 1.25 times the larger of workload and MBIST power
+     - 0.75% lane, 1.25% top
+     - ``scripts/ir_drop.tcl``
+   * - TopMetal2 wide-line spacing (TM2.bR) in straps and rings
+     - 5 um
+     - ``scripts/check_floorplan.tcl``
+   * - Port budgets, slew, capacitance, fanout, grid, antennas, DRC, LVS,
+       equivalence, crossings, testbench and coverage
+     - as configured
+     - sign-off command
+
+The sign-off command times each level flat but leaves the hierarchy out: the
+top is timed with the lane as a Liberty view, and its insertion and skew
+figures count only the top's own registers. The project's scripts therefore
+join the two levels for timing and clock figures. Nothing that the command
+judges is measured again.
+
+Running the checks
+==================
+
+``make own-checks`` runs every script on both levels and fails if any of them
+fails. It reads the final databases of the layout flow
+(``results/ihp-sg13g2/LEVEL/base/6_final.odb`` under each level's build
+folder). The targets below it can be run alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Target
+     - Function
+   * - ``own-views``
+     - Writes each level's netlist and parasitics from its database
+   * - ``own-flat``
+     - Flat timing, insertion and lane skew, one session for each mode and
+       corner
+   * - ``own-hold``
+     - Hold-buffer area of each level
+   * - ``own-floorplan``
+     - The floorplan check on each level's final database
+   * - ``own-activity``
+     - Builds the testbench with SAIF output and records the two activity
+       windows
+   * - ``own-ir``
+     - Static drop of the lane, then of the top
+
+These variables change the inputs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Variable
+     - Meaning
+   * - ``LANE_ODB``, ``TOP_ODB``
+     - Databases to check; any placed or routed database of the level
+   * - ``OWN_TREE``
+     - 1 (the default) once the databases have a clock tree, 0 before it, when
+       clocks stay ideal and the insertion and skew items fail
+   * - ``FLAT_TOP_SPEF_slow``, ``FLAT_TOP_SPEF_fast``, ``FLAT_LANE_SPEF_slow``,
+       ``FLAT_LANE_SPEF_fast``
+     - Parasitics for each corner, for example the sign-off command's
+       ``parasitics/slow.spef`` and ``parasitics/fast.spef`` of each level
+   * - ``FLAT_TOP_NETLIST``, ``FLAT_LANE_NETLIST``
+     - Netlists, for example the sign-off command's ``layout/final.v``
+   * - ``OWN_DIR``
+     - Output folder, ``build/own`` by default
+
+Each script prints one ``PASS`` or ``FAIL`` line per item with its figure and
+limit, and exits with a nonzero status on any failure. A missing file, a
+report that cannot be read, a line that is not understood or a library that
+lacks a cell of the netlist also fails. Reports and logs are written under
+``OWN_DIR``.
+
+Flat timing
+===========
+
+The top netlist and the lane netlist are linked into one design from Liberty,
+with the lane's cells in place of its view. The top's parasitics are read at
+the top and the lane's once for each of ``u_lane0`` to ``u_lane3``. The mode's
+constraints for ``bdm_top`` are read as the flow reads them after the clock
+tree, and clocks are propagated. One session reads one mode at one corner, so
+that no corner's values leak into another.
+
+In each session the worst setup slack (with recovery) and the worst hold slack
+(with removal) must not be negative. Every driven net that has a load must
+have parasitics, and tie cells are left out of that count. The twenty worst
+ends and the three worst paths of each check are written to
+``flat/CHECK_ends.MODE.CORNER.txt`` and ``flat/CHECK_paths.MODE.CORNER.txt``.
+
+Insertion is the latest rising arrival of ``clk`` at any register clock pin of
+the lanes and the top, SRAMs included, with the 5% late derate of the
+constraints. Skew is the spread of the same arrival over the flip-flops and
+latches of the four lanes. SRAM clock pins and clock gates are left out of the
+skew, and both figures are reported in every mode.
+
+Hold buffers
+============
+
+A hold buffer is a delay cell (``sg13g2_dlygate*``) or any cell that the hold
+repair named ``hold*``. Their area is taken against the area of every standard
+cell of the level, without SRAMs, lanes, fill or decap cells. One database
+serves every mode, so the figure is the same in all of them, and the flat
+timing shows that hold is met in each mode with these buffers alone. The lane
+is counted once, as hardened.
+
+Utilization, channels and TopMetal2 spacing
+===========================================
+
+The floorplan check that runs on every placed design in CI is run again on the
+final databases. Its utilization item counts placed cells and macros over the
+lane's core and passes between 40% and 53%. Its macro item requires the four
+lanes in a row along the north edge, each at most 30 um from the one before.
+Its TM2.bR item takes every supply wire on TopMetal2, and for each line wider
+than 5 um counts the lines that run beside it for more than 50 um at less
+than 5 um.
+
+The top's TopMetal2 straps are 4.5 um wide, so the rule never applies to them,
+and the lanes have no TopMetal2.
+
+Static drop
+===========
+
+The top and lane drops add, so the 2% of the specification at 1.25 times the
+larger power is 1.6% at the larger power itself, shared as 1.0% for the top and
+0.6% for a lane. The sign-off command measures the drop at workload power
+only. ``ir_drop.tcl`` measures it for the workload and for the all-macro MBIST
+run, and holds both against the share at the larger of the two powers.
+
+Activity comes from the top testbench on RTL, built in Verilator with SAIF
+output and ``scripts/activity_dump.sv`` around it. The workload window runs
+between the bench's ``workload_start_ns`` and ``workload_end_ns`` figures. The
+MBIST window runs from the rise to the fall of the MBIST controller's busy
+flag. The simulator counts toggles from time zero to the end of the run, so
+each window is the difference of two runs that stop at its edges.
+
+The toggles of each register bit are given to the output of the register of
+the same name in the netlist, and those of each SRAM and lane pin, and of
+each input port, to that pin. The timer propagates activity through the
+rest. At least 90% of the level's registers must be found, or the check
+fails. Power is computed at the typical corner (1.2 V) with wire loads
+estimated from placement. A lane takes the busiest of the four lane
+instances. The top adds each lane's power at its instance, where the current
+enters the top grid through the lane's supply pins.
+
+Each level is fed at its own supply pins. The top has six TopMetal2 taps per
+rail. A lane is fed at points 50 um apart along its TopMetal1 supply pins,
+which is the pitch at which the top's TopMetal2 straps join them. The grid is
+linear, so the drop of each case is scaled by the larger power over the
+case's power, and compared with the level's share.
+
+Clock-path slew
+===============
+
+The constraints set no ``set_max_transition -clock_path``, so clock-path slew
+is not measured by the project. Clock-pin slew is judged by the sign-off
+command. The flat timing script fails if a later constraint sets such a limit.
+
+Limits of the checks
+====================
+
+- The platform's extraction rules hold one model, so a routed database gives
+  the same parasitics at both corners unless the sign-off command's
+  corner files are named. A placed database gives placement estimates.
+- Activity from the RTL on the netlist leaves out glitches and the activity of
+  nets that synthesis made, which the timer estimates. A register that
+  synthesis renamed or merged gets estimated activity as well.
+- The lane's drop is computed on the lane grid alone, fed at ideal points. The
+  top's drop does not include the drop inside the lanes, and the two are
+  added only through the shares.
+- At the top, the grid analysis draws each lane's whole current at a single
+  point of the lane, where the top grid joins it at every strap crossing. The
+  top's figure is therefore pessimistic near the lanes.
+- The SRAMs' Liberty prices an access only by the functional enables. While a
+  port runs its BIST, its functional pins take the activity of their BIST
+  twins, which stands in for the macro's internal selection.
+- Signal wires and pins on TopMetal2 are not part of the TM2.bR item. The
+  layers item of the same check keeps signal routing at or below TopMetal1.
+
+Checks seen to fail
+===================
+
+Each check was run once on a bad input and failed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 40 36
+
+   * - Check
+     - Input
+     - Result
+   * - Flat timing, parasitics
+     - Lane parasitics cut after the first net
+     - FAIL, 72,572 loaded nets without parasitics
+   * - Flat timing, insertion and skew
+     - Placed databases with clocks propagated, no clock tree
+     - FAIL, 244.7 ns insertion and 183 ns skew
+   * - Flat timing, inputs
+     - Lane netlist missing, or SRAM Liberty left out
+     - FAIL, missing input, or a cell in no library
+   * - Hold buffers
+     - Placed lane with 8,577 small cells renamed ``hold*``
+     - FAIL, 21.49% of standard cell area
+   * - Static drop, activity
+     - Lane workload SAIF with one line cut short
+     - FAIL, unparsed line
+   * - Static drop, figure
+     - Placed top, whose lanes draw their current at one point each
+     - FAIL, 3.1% on VDD against 1.0%

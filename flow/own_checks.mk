@@ -1,0 +1,119 @@
+# the project's own sign-off scripts on both levels; included after flow/stages.mk
+include tools/own_checks.mk
+
+OWN_DIR ?= $(BUILD_DIR)/own
+LANE_ODB ?= $(LANE_RESULTS)/6_final.odb
+TOP_ODB ?= $(TOP_RESULTS)/6_final.odb
+OWN_TREE ?= 1
+OWN_MODES = func shift capture
+OWN_CORNERS = slow fast
+ALL_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+OWN_LIBS_slow = $(call corner_libs,$(ALL_MACROS),slow_1p08V_125C,slow_1p08V_125C)
+OWN_LIBS_fast = $(call corner_libs,$(ALL_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
+OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
+
+.PHONY: own-checks own-views own-flat own-hold own-floorplan own-activity own-ir
+
+# every check runs, and the target fails if any of them failed
+own-checks:
+	@failed=""; \
+	for target in own-flat own-hold own-floorplan own-ir; do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks: pass"
+
+# netlists and parasitics of both levels
+own-views:
+	mkdir -p $(OWN_DIR)/bdm_lane $(OWN_DIR)/bdm_top
+	VIEW_ODB=$(LANE_ODB) VIEW_LIBS="$(OWN_LIBS_typ)" VIEW_NETLIST=$(OWN_DIR)/bdm_lane/bdm_lane.v \
+	VIEW_SPEF=$(OWN_DIR)/bdm_lane/bdm_lane.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call own_session,scripts/level_views.tcl,$(OWN_DIR)/bdm_lane/views.log)
+	VIEW_ODB=$(TOP_ODB) VIEW_LIBS="$(OWN_LIBS_typ)" VIEW_NETLIST=$(OWN_DIR)/bdm_top/bdm_top.v \
+	VIEW_SPEF=$(OWN_DIR)/bdm_top/bdm_top.spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call own_session,scripts/level_views.tcl,$(OWN_DIR)/bdm_top/views.log)
+
+# flat timing, clock insertion and lane skew: one session for each mode and corner
+FLAT_TOP_NETLIST ?= $(OWN_DIR)/bdm_top/bdm_top.v
+FLAT_LANE_NETLIST ?= $(OWN_DIR)/bdm_lane/bdm_lane.v
+FLAT_TOP_SPEF_slow ?= $(OWN_DIR)/bdm_top/bdm_top.spef
+FLAT_TOP_SPEF_fast ?= $(OWN_DIR)/bdm_top/bdm_top.spef
+FLAT_LANE_SPEF_slow ?= $(OWN_DIR)/bdm_lane/bdm_lane.spef
+FLAT_LANE_SPEF_fast ?= $(OWN_DIR)/bdm_lane/bdm_lane.spef
+own-flat: own-views
+	@failed=0; \
+	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
+	( FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(CURDIR)/flow/bdm_top.$(mode).sdc \
+	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/flat \
+	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(corner)) \
+	  $(call own_session,scripts/flat_timing.tcl,$(OWN_DIR)/flat.$(mode).$(corner).log) ) || failed=1;)) \
+	exit $$failed
+
+# hold-buffer area of each level
+own-hold:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; \
+	( HOLD_LEVEL=bdm_lane HOLD_ODB=$(LANE_ODB) \
+	  $(call own_session,scripts/hold_buffers.tcl,$(OWN_DIR)/hold_buffers.bdm_lane.log) ) || failed=1; \
+	( HOLD_LEVEL=bdm_top HOLD_ODB=$(TOP_ODB) \
+	  $(call own_session,scripts/hold_buffers.tcl,$(OWN_DIR)/hold_buffers.bdm_top.log) ) || failed=1; \
+	exit $$failed
+
+# lane utilization, channels between lanes and TopMetal2 spacing, from the floorplan check
+own-floorplan:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; \
+	( CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_ODB) CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=0 \
+	  $(call own_session,scripts/check_floorplan.tcl,$(OWN_DIR)/floorplan.bdm_lane.log) ) || failed=1; \
+	( CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_ODB) CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=0 \
+	  $(call own_session,scripts/check_floorplan.tcl,$(OWN_DIR)/floorplan.bdm_top.log) ) || failed=1; \
+	exit $$failed
+
+# activity of the workload window and of one mbist run, from the RTL testbench
+# each window is the difference of two runs that stop at its edges.
+SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+CELL_MODELS ?= $(BUILD_DIR)/tb/sg13g2_slgcp_1.v
+ACTIVITY_DIR = $(OWN_DIR)/activity
+ACTIVITY_SOURCES = \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+  $(SRAM_MODEL_DIR)/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  $(foreach m,$(ALL_MACROS),$(SRAM_MODEL_DIR)/$(m).v) \
+  $(CELL_MODELS) $(TOP_RTL) \
+  tb/bdm_tb_pkg.sv tb/bdm_tb_apb.sv tb/bdm_tb_tap.sv tb/bdm_tb_stream.sv tb/bdm_tb_source.sv \
+  tb/bdm_tb_checker.sv tb/bdm_tb.sv scripts/activity_dump.sv
+ACTIVITY_RUN = $(ACTIVITY_DIR)/activity +seed=1 +period_ns=7.142
+
+own-activity:
+	mkdir -p $(ACTIVITY_DIR)
+	verilator --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module activity_dump -Mdir $(ACTIVITY_DIR) -o activity -j $(OWN_THREADS) \
+	  $(ACTIVITY_SOURCES) > $(ACTIVITY_DIR)/build.log 2>&1
+	$(ACTIVITY_RUN) +test=workload +activity=$(ACTIVITY_DIR)/whole.saif +stop=1000000000 > $(ACTIVITY_DIR)/whole.log
+	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/whole.log
+	start=$$(awk '/^FIGURE workload_start_ns/ {print $$3}' $(ACTIVITY_DIR)/whole.log); \
+	end=$$(awk '/^FIGURE workload_end_ns/ {print $$3}' $(ACTIVITY_DIR)/whole.log); \
+	test -n "$$start" -a -n "$$end" && \
+	$(ACTIVITY_RUN) +test=workload +activity=$(ACTIVITY_DIR)/workload_start.saif +stop=$$start > $(ACTIVITY_DIR)/workload_start.log && \
+	$(ACTIVITY_RUN) +test=workload +activity=$(ACTIVITY_DIR)/workload_end.saif +stop=$$end > $(ACTIVITY_DIR)/workload_end.log
+	$(ACTIVITY_RUN) +test=mbist +activity=$(ACTIVITY_DIR)/mbist_start.saif +stop=mbist_start > $(ACTIVITY_DIR)/mbist_start.log
+	$(ACTIVITY_RUN) +test=mbist +activity=$(ACTIVITY_DIR)/mbist_end.saif +stop=mbist_end > $(ACTIVITY_DIR)/mbist_end.log
+	grep -h '^ACTIVITY' $(ACTIVITY_DIR)/*_start.log $(ACTIVITY_DIR)/*_end.log
+
+# static drop at 1.25 times the larger power, the lane first because the top takes its power
+IR_SCOPE = activity_dump/bench/dut
+IR_SETTINGS = IR_LIBS="$(OWN_LIBS_typ)" IR_VOLTS=1.2 IR_SCALE=1.25 IR_SOURCE_PITCH=50 PLATFORM_DIR=$(PLATFORM_DIR) \
+  IR_WORKLOAD="$(ACTIVITY_DIR)/workload_start.saif $(ACTIVITY_DIR)/workload_end.saif" \
+  IR_MBIST="$(ACTIVITY_DIR)/mbist_start.saif $(ACTIVITY_DIR)/mbist_end.saif" \
+  IR_POWER_FILE=$(OWN_DIR)/ir/bdm_lane.power
+own-ir: own-activity
+	mkdir -p $(OWN_DIR)/ir
+	rm -f $(OWN_DIR)/ir/bdm_lane.power
+	@failed=0; \
+	( $(IR_SETTINGS) IR_LEVEL=bdm_lane IR_ODB=$(LANE_ODB) IR_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
+	  IR_LIMIT_PCT=0.6 IR_SCOPES="$(foreach lane,0 1 2 3,$(IR_SCOPE)/u_lane$(lane))" IR_REPORT_DIR=$(OWN_DIR)/ir/bdm_lane \
+	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir/bdm_lane.log) ) || failed=1; \
+	( $(IR_SETTINGS) IR_LEVEL=bdm_top IR_ODB=$(TOP_ODB) IR_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
+	  IR_LIMIT_PCT=1.0 IR_SCOPES=$(IR_SCOPE) IR_REPORT_DIR=$(OWN_DIR)/ir/bdm_top \
+	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir/bdm_top.log) ) || failed=1; \
+	exit $$failed

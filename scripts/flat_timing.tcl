@@ -1,0 +1,162 @@
+# environment: FLAT_MODE, FLAT_CORNER (slow or fast), FLAT_SDC, FLAT_LIBS (that corner's cells and
+# memories, no lane view), FLAT_TOP_NETLIST, FLAT_LANE_NETLIST, FLAT_TOP_SPEF, FLAT_LANE_SPEF,
+# FLAT_TREE (1 once the databases hold a clock tree) and FLAT_REPORT_DIR
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set failures 0
+
+proc result {name ok text} {
+  puts [format "%-5s %-28s %s" [expr {$ok ? "PASS" : "FAIL"}] $name $text]
+  if {!$ok} {
+    incr ::failures
+  }
+}
+
+# netlists, libraries and parasitics
+foreach file [concat $::env(FLAT_LIBS) $::env(FLAT_TOP_NETLIST) $::env(FLAT_LANE_NETLIST) \
+              $::env(FLAT_TOP_SPEF) $::env(FLAT_LANE_SPEF) $::env(FLAT_SDC)] {
+  if {![file readable $file]} {
+    puts "FAIL flat/$mode/$corner missing input $file"
+    exit 1
+  }
+}
+foreach lib $::env(FLAT_LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_LANE_NETLIST)
+if {![link_design -no_black_boxes bdm_top]} {
+  puts "FAIL flat/$mode/$corner a cell of the netlists is in no library"
+  exit 1
+}
+if {[catch {read_spef $::env(FLAT_TOP_SPEF)} message]} {
+  puts "FAIL flat/$mode/$corner top parasitics not read: $message"
+  exit 1
+}
+foreach lane $lanes {
+  if {[catch {read_spef -path $lane $::env(FLAT_LANE_SPEF)} message]} {
+    puts "FAIL flat/$mode/$corner lane parasitics not read for $lane: $message"
+    exit 1
+  }
+}
+
+# constraints
+# the flow's constraints take the port budgets from the tree's mean arrival once it is built.
+if {$::env(FLAT_TREE)} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(FLAT_SDC)
+if {$::env(FLAT_TREE)} {
+  set_propagated_clock [all_clocks]
+}
+
+set out $::env(FLAT_REPORT_DIR)
+file mkdir $out
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+set channel [open $out/annotation.$mode.$corner.txt w]
+puts $channel $annotation
+close $channel
+set names {}
+set counted 0
+foreach line [split [string trim $annotation] "\n"] {
+  if {[regexp {^Found (\d+) (partially )?unannotated drivers} $line -> count]} {
+    incr counted $count
+  } elseif {[string trim $line] ne ""} {
+    lappend names [string trim $line]
+  }
+}
+if {![regexp {Found \d+ unannotated} $annotation] || $counted != [llength $names]} {
+  puts "FAIL parasitics/$mode/$corner unparsed annotation report, $counted counted and [llength $names] listed"
+  exit 1
+}
+
+# tie cells and drivers without loads carry no timing, so only the rest count
+set unannotated {}
+foreach name $names {
+  set port [get_ports -quiet $name]
+  set pin [get_pins -quiet $name]
+  if {[llength $port]} {
+    set net [get_nets -quiet -of_objects $port]
+  } elseif {[llength $pin]} {
+    if {[string match sg13g2_tie* [get_property [get_property [$pin instance] liberty_cell] name]]} {
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+  } else {
+    puts "FAIL parasitics/$mode/$corner unparsed driver $name"
+    exit 1
+  }
+  if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+    lappend unannotated $name
+  }
+}
+result parasitics/$mode/$corner [expr {![llength $unannotated]}] \
+  "[llength $unannotated] loaded nets without parasitics [lrange $unannotated 0 4]"
+
+# setup and hold
+foreach {side check} {max setup min hold} {
+  with_output_to_variable text [list report_worst_slack -$side -digits 3]
+  if {![regexp "worst slack $side (\[-0-9.eE+\]+)" $text -> slack]} {
+    puts "FAIL $check/$mode/$corner unparsed slack report: $text"
+    exit 1
+  }
+  result $check/$mode/$corner [expr {$slack >= 0.0}] [format "worst slack %.3f ns across the lanes and the top (limit 0)" $slack]
+  report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end > $out/${check}_ends.$mode.$corner.txt
+  report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/${check}_paths.$mode.$corner.txt
+}
+
+# clock insertion and lane skew
+# every register clock pin of clk counts for the insertion, memories included. Skew counts only the
+# lanes' flops and latches, as the tree's leaves, and reads the late arrival at every pin alike.
+set insertion -1.0
+set lane_arrivals {}
+set registers 0
+foreach pin [all_registers -clock clk -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {![string is double -strict $arrival] || $arrival > 1e6} {
+    puts "FAIL insertion/$mode/$corner no rising clock arrival at [get_full_name $pin]"
+    exit 1
+  }
+  incr registers
+  set insertion [expr {max($insertion, $arrival)}]
+  set cell [$pin instance]
+  if {[lindex [split [get_full_name $cell] /] 0] in $lanes && ![get_property $cell is_macro] &&
+      ![string match *lgcp* [get_property [get_property $cell liberty_cell] name]]} {
+    lappend lane_arrivals $arrival
+  }
+}
+if {!$registers || ![llength $lane_arrivals]} {
+  puts "FAIL insertion/$mode/$corner found $registers clk register pins and [llength $lane_arrivals] in the lanes"
+  exit 1
+}
+set spread [expr {[tcl::mathfunc::max {*}$lane_arrivals] - [tcl::mathfunc::min {*}$lane_arrivals]}]
+if {!$::env(FLAT_TREE)} {
+  result insertion/$mode/$corner 0 "no clock tree in these databases, so clocks are ideal"
+  result lane_skew/$mode/$corner 0 "no clock tree in these databases, so clocks are ideal"
+} else {
+  if {$corner eq "slow"} {
+    result insertion/$mode/$corner [expr {$insertion <= 5.1}] \
+      [format "%.3f ns from clk to the latest of %d register clock pins, late derate in (limit 5.1)" $insertion $registers]
+  }
+  result lane_skew/$mode/$corner [expr {$spread <= 0.7}] \
+    [format "%.3f ns spread of arrival over %d lane registers (limit 0.7)" $spread [llength $lane_arrivals]]
+}
+
+# clock-path slew
+set limited 0
+foreach file $::env(FLAT_SDC) {
+  set channel [open $file]
+  if {[regexp -line {^\s*set_max_transition\s.*-clock_path} [read $channel]]} {
+    set limited 1
+  }
+  close $channel
+}
+if {$limited} {
+  result clock_slew/$mode/$corner 0 "the constraints limit clock-path slew, which this script does not measure"
+} else {
+  puts "note  clock_slew/$mode/$corner not measured, the constraints set no set_max_transition -clock_path"
+}
+
+puts "flat timing $mode $corner: $failures failed"
+exit [expr {$failures ? 1 : 0}]
