@@ -72,7 +72,7 @@ symbols.
 A burst is the preamble of ``bdm_model.acquisition`` followed by random QPSK
 payload, shaped by a raised-cosine pulse (roll-off 0.5, four symbols each side)
 at two samples per symbol. Each burst has its own fractional timing offset
-(0 to 0.45 sample), frequency offset (up to 0.004 turn per symbol) and carrier
+(0 to 0.45 sample, and 0 to 0.95 sample in case drop), frequency offset (up to 0.004 turn per symbol) and carrier
 phase. Noise is added at 20 dB Es/N0, and the samples are scaled to 40 per axis
 and rounded to 8 bits. Between bursts the lanes carry noise with valid high.
 
@@ -94,15 +94,22 @@ cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
        cycles, 8,000 payload symbols)
      - workload, collide
    * - drop
-     - Three bursts of 200 symbols on every lane. Lane 2 loses the 64 samples
-       of its second preamble.
+     - A quiet input of constant value (0, -2) for the first 464 cycles, then
+       three bursts of 200 symbols on every lane. Lane 2 loses the 64 samples
+       of its second preamble. The preambles of the third round start 24 cycles
+       into their windows, so their estimates arrive after the windows have
+       closed. A fourth round of windows receives no burst.
      - drop
    * - gaps
      - Three bursts of 150 symbols on every lane with valid gaps in four
        patterns: in the preamble, inside the payload, around the last payload
        sample and after it. The guard after a burst is shortened by its gaps, so
-       later bursts keep their timing.
-     - gaps
+       later bursts keep their timing. Then two rounds of bursts of 40 symbols
+       whose payload is only the noise floor, one in each histogram bank of
+       every lane, so that the bins next to the origin count. Every lane's last
+       burst starts on an odd sample, and its input stops after the last
+       payload sample.
+     - gaps, mbist
    * - dump
      - Lane 1 takes two bursts of 120 symbols in slot 0 and then one of 900
        symbols in slot 1, the same bank. Lanes 0, 2 and 3 take five bursts of
@@ -111,6 +118,13 @@ cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
    * - short
      - One burst of 100 symbols on every lane, slot equal to the lane
      - reset_each, reset_min, mbist, mbist_apb, collide, apb_map
+   * - frames
+     - Two frames 340 cycles apart that walk one plan. Its entries open lanes 0
+       to 3 at start cycles 2 to 5, and its end entry has a start field of
+       0xFFFF. In both frames each lane receives a burst of 100 symbols whose
+       last preamble on-time sample is the third sample that its window
+       searches.
+     - drop
 
 Every file starts with a comment line that names its generator.
 ``$readmemh`` reads them.
@@ -190,9 +204,13 @@ Runs
        full-rate window for the power activity.
      - Review 1 and 2
    * - drop
-     - Case drop
-     - Records and statistics equal the model, and the figure is below 280
-     - Review 2
+     - Case drop, then a core reset and case frames
+     - Records and statistics equal the model, and the figure is below 280.
+       In case frames, FRAME reads 2 and the record of frame n of every lane
+       carries frame number n.
+     - Review 2. Interface, burst plan: the end entry, a window opened at
+       its start cycle in a later frame, and an estimate that arrives after
+       its window has closed
    * - collide
      - Case workload with the stream stalled until 300 cycles after the second
        round has ended, so that eight records posted in two groups of four
@@ -256,12 +274,17 @@ Runs
        and the next write and read work.
      - Interface, Resets. Review 14
    * - mbist
-     - MBIST from the TAP when idle, during case short, in core reset and in
-       the clear sweep after it
+     - MBIST from the TAP when idle, during case short, in core reset, in
+       the clear sweep after it and during a dump, and again after case gaps
      - The idle run passes: busy then done, pass, fail map 0 in MBIST_STATUS
        and MBIST_FAIL, STATUS bits, statistics cleared. The other three starts
        are refused, and the traffic equals the model. Case short after the
-       plan is written again.
+       plan is written again, and a start refused while a dump of lane 0 is
+       held by a stalled stream. Then case gaps, after which every memory holds
+       data, and a second run that clears DONE and PASS while busy, passes,
+       and leaves the used statistics entries and histogram slots at 0. A
+       third run follows the second at once and clears its pass in the same
+       way.
      - Review 7
    * - mbist_apb
      - APB accesses during an MBIST run, and MBIST starts that meet 32 plan
@@ -289,7 +312,10 @@ because every lane has a valid sample in every cycle of it.
 
 Each check was seen to fail once on a bad input: a record of the workload case
 with one changed hex digit, and one histogram bin of the workload case, each
-gave ``BENCH FAIL`` and passed again when restored.
+gave ``BENCH FAIL`` and passed again when restored. The checks of the frames
+case, the late estimates, the empty windows, the quiet input, the drained
+last burst and the second memory test were seen to fail on the sign-off
+mutants that they were written against.
 
 Running the bench
 =================
@@ -320,3 +346,12 @@ its assertions. In mbist_apb the race between an MBIST start and an enable write
 is checked for a consistent outcome, but only the outcome that the timing of the
 run produces is exercised. The minimum TAP reset is applied as 100 ns, the
 Specification and Interface value.
+
+Some changes cannot be seen at the ports with the specified resets and
+fault-free memories. A memory test engine that finds fewer faults still
+passes on a good macro, and the bench cannot supply a faulty one. A register
+without a reset whose input is itself held at 0 in reset, such as a lane
+status copy in the top or a synchronizer stage behind the TAP's start
+request, has settled long before the minimum reset of 300 ns ends. The top's
+four-cycle hold-off after a record is taken is covered by the ten cycles
+that a statistics bank needs for every update.

@@ -161,7 +161,9 @@ module bdm_tb;
   endtask
 
   // resets
+  // the resets fall between pclk edges, so that the apb monitor never sees them race a transfer's last edge
   task automatic reset_all();
+    @(negedge pclk);
     rst_n = 1'b0;
     presetn = 1'b0;
     trst_n = 1'b0;
@@ -416,6 +418,28 @@ module bdm_tb;
     if (figure >= 280.0) fail($sformatf("figure %0.2f with dropped samples is not below 280", figure));
     check_lost(0);
     check_stats();
+    run_frames();
+  endtask
+
+  // two frames walk one plan, and each preamble ends just after its window opens
+  task automatic run_frames();
+    logic [31:0] frame;
+    start_up();
+    configure("frames");
+    play(0);
+    check_records();
+    check_stats();
+    u_apb.read_ok(REG_FRAME, frame);
+    if (frame[15:0] != 16'(u_check.value(CFG_FRAMES))) fail($sformatf("FRAME is %0d after %0d frame pulses", frame[15:0], u_check.value(CFG_FRAMES)));
+
+    // every lane posts one record in each frame, taken before the next pulse
+    for (int lane = 0; lane < 4; lane++) begin
+      foreach (u_stream.records[lane][k]) begin
+        if (u_stream.records[lane][k][111:96] != 16'(k + 1)) begin
+          fail($sformatf("lane %0d record %0d has frame %0d", lane, k, u_stream.records[lane][k][111:96]));
+        end
+      end
+    end
   endtask
 
   // collide: four records in one cycle, twice, with the stream stalled
@@ -709,6 +733,25 @@ module bdm_tb;
     previous_count = u_stream.record_count();
     clk_wait(400);
     if (u_stream.record_count() != previous_count) fail("records after core reset without a plan");
+
+    // enable during the clear sweep after a core reset alone is refused, and a later one is taken
+    @(negedge clk);
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    @(negedge clk);
+    rst_n = 1'b1;
+    clk_wait(60);
+    u_apb.write(REG_CTRL, 32'h1, error);
+    if (!error) fail("enable write in the clear sweep had no pslverr");
+    read_status(data);
+    if (data[ST_RUN] || !data[5]) fail($sformatf("enable in the clear sweep: STATUS %h", data));
+    if (data[ST_CORE_READY]) fail("clear sweep ended before the enable write could meet it");
+    wait_status(ST_CORE_READY, 1'b1);
+    u_apb.write_ok(REG_CTRL, 32'h100);
+    u_apb.write_ok(REG_CTRL, 32'h1);
+    read_status(data);
+    if (!data[ST_RUN] || data[5]) fail($sformatf("enable after the clear sweep: STATUS %h", data));
+    u_apb.write_ok(REG_CTRL, 32'h0);
     replay_short();
 
     // apb reset alone during traffic, with a write to an unused statistics word cut off
@@ -976,6 +1019,57 @@ module bdm_tb;
     // the plan must be written again, then traffic works
     u_apb.write_ok(REG_CTRL, 32'h0);
     replay_short();
+
+    // a dump held by a stalled stream keeps its lane busy
+    u_apb.write_ok(REG_CTRL, 32'h0);
+    u_stream.force_stall = 1'b1;
+    start_dump(0, 0);
+    mbist_start();
+    expect_refused("during a dump");
+    u_stream.force_stall = 1'b0;
+    wait_dump(0, 0, 16);
+    void'(u_check.compare_bins(0, 0, u_stream.counts[0][0], 1'b0));
+
+    // a second run, over memories that hold counts in both histogram banks of every lane
+    u_stream.clear();
+    configure("gaps");
+    play(0);
+    check_records();
+    u_apb.write_ok(REG_CTRL, 32'h0);
+    mbist_start();
+    check_mbist_restart();
+    check_mbist_pass();
+    check_stats_cleared(u_check.used_slots());
+    check_histograms(u_check.used_slots(), u_check.used_slots());
+
+    // a third run straight after a pass, with no core reset between
+    mbist_start();
+    check_mbist_restart();
+    check_mbist_pass();
+  endtask
+
+  // an accepted start clears the result of the run before it
+  task automatic check_mbist_restart();
+    logic [31:0] data;
+    logic [19:0] status;
+    wait_status(ST_MBIST_BUSY, 1'b1, 20);
+    u_apb.read_ok(REG_STATUS, data);
+    if (data[ST_MBIST_DONE] || data[ST_MBIST_PASS]) fail($sformatf("STATUS %h in a new run keeps the last result", data));
+    mbist_status(status);
+    if (status[0] !== 1'b1 || status[1] || status[2]) fail($sformatf("MBIST status %h in a new run", status));
+  endtask
+
+  task automatic check_stats_cleared(input logic [15:0] slots);
+    for (int lane = 0; lane < 4; lane++) begin
+      for (int slot = 0; slot < 4; slot++) begin
+        if (!slots[4 * lane + slot]) continue;
+        for (int word = 0; word < 4; word++) begin
+          int index = stats_index(lane, slot, word);
+          u_apb.expect_read(stats_address(lane % 2, index, 1'b0), 32'h0);
+          u_apb.expect_read(stats_address(lane % 2, index, 1'b1), 32'h0);
+        end
+      end
+    end
   endtask
 
   // apb plan, statistics, enable and dump accesses against an MBIST run

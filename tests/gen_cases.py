@@ -34,6 +34,11 @@ PREAMBLE_SAMPLES = 2 * CORR_SYMBOLS
 FRAME_PULSE = 16
 # cycles from a window's opening to its preamble
 LEAD = 8
+# a preamble that ends late in its window, so that its estimate comes after the window has closed
+LATE_LEAD = 24
+# a preamble whose last on-time sample is the third sample that its window searches
+EARLY_LEAD = 3 - (PREAMBLE_SAMPLES - 2)
+EARLIEST_START = 2
 GUARD = 16
 FIRST_START = 40
 WINDOW = 96
@@ -63,12 +68,12 @@ def offsets(rng):
                 timing=float(rng.uniform(0.0, 0.45)))
 
 
-def add(stream, rng, lane, slot, start, symbols, **channel):
+def add(stream, rng, lane, slot, start, symbols, lead=LEAD, **channel):
     """Open lane n's window n cycles after start, so that plan entries differ, with the
     preamble arriving at the same cycle on every lane."""
     settings = offsets(rng)
     settings.update(channel)
-    return stream.add_burst(lane, slot, 0, start + lane, symbols, LEAD - lane, **settings)
+    return stream.add_burst(lane, slot, 0, start + lane, symbols, lead - lane, **settings)
 
 
 def next_start(end, guard=GUARD):
@@ -96,28 +101,61 @@ def case_workload(rng):
 
 
 def case_drop(rng):
-    # lane 2 loses its second preamble, so that burst finds nothing
+    # lane 2 loses its second preamble, so that window finds nothing, and timing offsets
+    # cover the whole sample
     bursts = 3
     symbols = 200
-    cycles = FRAME_PULSE + bursts * (PREAMBLE_SAMPLES + 2 * symbols + GUARD) + 200
+    quiet = 400
+    cycles = FRAME_PULSE + quiet + bursts * (PREAMBLE_SAMPLES + 2 * symbols + GUARD) + 2 * WINDOW + 200
     stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS)
     stream.add_frame(FRAME_PULSE)
-    start = FIRST_START
+
+    # an idle receiver with a DC offset ahead of the first burst
+    for lane in range(4):
+        stream.level(lane, 0, FRAME_PULSE + FIRST_START + quiet + LEAD, 0, -2)
+
+    # the last round's preambles end late in their windows
+    start = FIRST_START + quiet
     for k in range(bursts):
+        lead = LATE_LEAD if k == bursts - 1 else LEAD
         for lane in range(4):
-            end = add(stream, rng, lane, k % 4, start, symbols)
+            end = add(stream, rng, lane, k % 4, start, symbols, lead=lead,
+                      timing=float(rng.uniform(0.0, 0.95)))
         start = next_start(end)
     lost = [b for b in stream.bursts if b["lane"] == 2][1]
     stream.drop(2, lost["first"], PREAMBLE_SAMPLES)
+
+    # every lane ends the plan with a window that receives nothing
+    for lane in range(4):
+        stream.add_empty(lane, 3, start + lane, symbols)
     stream.end_plan()
     return stream, dict(event_cycle=lost["first"], event_lane=2)
+
+
+def case_frames(rng):
+    # two frames walk the same plan, whose end entry has a start field of all ones
+    symbols = 100
+    first_frame = 80
+    frame_gap = 340
+    cycles = first_frame + 2 * frame_gap + 100
+    stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS)
+    stream.add_frame(first_frame)
+    stream.add_frame(first_frame + frame_gap)
+    for frame in range(2):
+        for lane in range(4):
+            stream.add_burst(lane, lane, frame, EARLIEST_START + lane, symbols, EARLY_LEAD,
+                             entry=frame == 0, **offsets(rng))
+    stream.end_plan(0xFFFF)
+    return stream, dict()
 
 
 def case_gaps(rng):
     # valid gaps in the preamble, in the payload and around the last sample of each burst
     symbols = 150
+    short_symbols = 40
     slack = 40
-    cycles = FRAME_PULSE + 3 * (PREAMBLE_SAMPLES + 2 * symbols + GUARD + slack) + 200
+    cycles = FRAME_PULSE + 3 * (PREAMBLE_SAMPLES + 2 * symbols + GUARD + slack) \
+        + 2 * (PREAMBLE_SAMPLES + 2 * short_symbols + GUARD) + 200
     stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS)
     stream.add_frame(FRAME_PULSE)
     start = FIRST_START
@@ -144,6 +182,22 @@ def case_gaps(rng):
             stream.hold(lane, cycle, count)
             shift += count
         stream.cut(lane, last + shift + 2, shift)
+
+    # two rounds of preambles whose payload is only the noise floor, one in each histogram
+    # bank of every lane, so that the bins around the origin count; lanes 1 and 3 shift the
+    # last round by a sample so that every lane's last burst starts on an odd sample
+    ends = []
+    for bank in range(2):
+        ends = []
+        for lane in range(4):
+            lead = LEAD + bank * (lane % 2)
+            ends.append(add(stream, rng, lane, 2 * bank + lane % 2, start, short_symbols, lead=lead))
+            stream.quiet(lane, ends[lane] - 2 * short_symbols, 2 * short_symbols)
+        start = next_start(max(ends))
+
+    # the input stops after the last payload sample
+    for lane in range(4):
+        stream.drop(lane, ends[lane], stream.cycles - ends[lane])
     stream.end_plan()
     return stream, dict()
 
@@ -189,6 +243,7 @@ CASE_LIST = [
     ("gaps", case_gaps, 13),
     ("dump", case_dump, 14),
     ("short", case_short, 15),
+    ("frames", case_frames, 16),
 ]
 
 

@@ -109,22 +109,42 @@ class Stream:
     def add_frame(self, cycle):
         self.frame_sync.append(cycle)
 
-    def add_burst(self, lane, slot, frame, start, symbols, lead, freq, phase, timing):
-        """Open the window start cycles after the frame pulse and send the preamble lead cycles later."""
+    def add_burst(self, lane, slot, frame, start, symbols, lead, freq, phase, timing, entry=True):
+        """Open the window start cycles after the frame pulse and send the preamble lead cycles later.
+
+        entry=False sends a burst for an entry that the plan already holds from an earlier frame.
+        """
         samples, _ = burst(self.rng, self.corr_symbols, symbols, freq=freq, phase=phase,
                            timing=timing, snr_db=self.snr_db, amplitude=self.amplitude)
         first = self.frame_sync[frame] + start + lead
-        if first + len(samples) > self.cycles:
-            raise ValueError("burst runs past the end of the stream")
+        if first < 0 or first + len(samples) > self.cycles:
+            raise ValueError("burst lies outside the stream")
         for offset, (i, q) in enumerate(samples):
             self.lanes[lane][first + offset] = [1, i, q]
-        self.plan.append(plan_word(start, symbols, slot, lane))
+        if entry:
+            self.plan.append(plan_word(start, symbols, slot, lane))
         self.bursts.append(dict(lane=lane, slot=slot, frame=frame, start=start, symbols=symbols,
                                 first=first, last=first + len(samples) - 1))
         return first + len(samples)
 
-    def end_plan(self):
-        self.plan.append(0)
+    def add_empty(self, lane, slot, start, symbols):
+        """A plan entry whose window receives no burst."""
+        self.plan.append(plan_word(start, symbols, slot, lane))
+
+    def end_plan(self, start=0):
+        """The entry of zero payload symbols; its start field has no meaning."""
+        self.plan.append(plan_word(start, 0, 0, 0))
+
+    def quiet(self, lane, first, count):
+        """Replace samples with the noise floor, as when a transmitter stops early."""
+        floor = noise_floor(self.rng, count, 10.0 ** (-self.snr_db / 20.0), self.amplitude)
+        for offset, (i, q) in enumerate(floor):
+            self.lanes[lane][first + offset] = [1, i, q]
+
+    def level(self, lane, first, count, i, q):
+        """A quiet channel that carries a constant value, as from a receiver's DC offset."""
+        for cycle in range(first, first + count):
+            self.lanes[lane][cycle] = [1, i, q]
 
     def hold(self, lane, first, count):
         """Deassert valid for count cycles from first and delay the rest of the lane's stream.
