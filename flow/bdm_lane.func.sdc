@@ -35,3 +35,10 @@ set_output_delay {*}$core_edge -max 5.0 [get_ports {rec_valid rec_slot[*] rec_st
 set_output_delay {*}$core_edge -min 0.0 [get_ports {rec_valid rec_slot[*] rec_status[*] rec_points[*] rec_evm[*] rec_freq[*] rec_phase[*]}]
 set_output_delay {*}$core_edge -max 5.0 [get_ports {dump_valid dump_data[*] dump_first_bin[*] dump_busy lane_idle lane_ready bist_busy bist_done bist_fail[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {dump_valid dump_data[*] dump_first_bin[*] dump_busy lane_idle lane_ready bist_busy bist_done bist_fail[*]}]
+
+# scan ports
+# scan_en is low, so the chains carry no data, and the ports keep the lane's own budgets.
+set_input_delay {*}$core_edge -max 5.0 [get_ports {scan_in[*]}]
+set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_in[*]}]
+set_output_delay {*}$core_edge -max 5.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]

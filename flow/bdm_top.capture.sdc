@@ -67,6 +67,13 @@ set_input_delay {*}$tap_edge -min 0.0 [get_ports {tms tdi}]
 set_output_delay {*}$tap_edge -max 20.0 [get_ports tdo]
 set_output_delay {*}$tap_edge -min 0.0 [get_ports tdo]
 
+# scan outputs
+# the tester reads scan_out only while the chains shift, so outside shift the setup check to it is false
+# and only its hold check stays.
+set_output_delay {*}$core_edge -max 20.0 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
+set_false_path -setup -to [get_ports {scan_out[*]}]
+
 # asynchronous resets
 # scan_mode bypasses the synchronizers, so each reset port reaches its registers directly. The tester releases
 # resets well apart from any capture edge, so the whole tree is bounded to one clk period and hold is not checked.

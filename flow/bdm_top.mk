@@ -40,6 +40,7 @@ export IO_PLACER_V = Metal2
 export IO_PLACER_H = Metal3
 
 # placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1

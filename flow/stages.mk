@@ -13,7 +13,8 @@ LANE_RESULTS = $(call orfs_results,bdm_lane)
 TOP_RESULTS = $(call orfs_results,bdm_top)
 LANE_SLOW_LIBS = $(call corner_libs,$(LANE_MACROS),slow_1p08V_125C,slow_1p08V_125C)
 TOP_SLOW_LIBS = $(call corner_libs,$(TOP_MACROS),slow_1p08V_125C,slow_1p08V_125C) $(LANE_DIR)/views/bdm_lane_slow.lib
-CHAINS ?= unstitched
+CHAINS ?= stitched
+lane_segment = $(shell awk '/^chain 0 /{print $$4}' $(LANE_DIR)/scan/chains.txt 2>/dev/null)
 
 .PHONY: synth-lane place-lane check-lane equiv-lane timing-lane views-lane
 .PHONY: synth-top place-top check-top equiv-top timing-top
@@ -32,7 +33,7 @@ check-lane:
 	CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
 	CHECK_LIBS="$(LANE_SLOW_LIBS)" CHECK_DEF=$(LANE_DIR)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_session,flow/check_placed.tcl,$(LANE_DIR)/check_placed.log)
-	CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=0 \
+	CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=$(lane_segment) \
 	  $(call layout_session,scripts/check_floorplan.tcl,$(LANE_DIR)/check_floorplan.log)
 	signoff run signoff/bdm_lane.toml --early $(LANE_DIR)/placed.def
 
@@ -77,7 +78,7 @@ check-top:
 	CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
 	CHECK_LIBS="$(TOP_SLOW_LIBS)" CHECK_DEF=$(TOP_DIR)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_session,flow/check_placed.tcl,$(TOP_DIR)/check_placed.log)
-	CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=0 \
+	CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=$(lane_segment) \
 	  $(call layout_session,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
 
 # top netlist against the RTL, lanes compared at their pins

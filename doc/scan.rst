@@ -1,0 +1,136 @@
+Scan
+====
+
+Every flip-flop of both levels is a scan flop on one of twenty chains. Chain n enters at the top's
+``scan_in[n]``, runs through segment n mod 5 of lane n div 5, passes a lockup latch at the lane's
+scan output and ends through top segment n at ``scan_out[n]``. The chains shift with
+``scan_mode`` = 1 and ``scan_en`` = 1, with ``clk``, ``pclk`` and ``tck`` driven from one 25 MHz
+source.
+
+Insertion
+---------
+
+The flops are swapped for their scan twins after the floorplan (``flow/scan_swap.tcl``). The chains
+are stitched by ``flow/scan_stitch.tcl`` at each level, right after the first global placement and
+before the pins are placed, so that the pin placer and the final global placement see the scan
+nets. The script finds each flop's clock by tracing back through clock gates and buffers to a clock
+port, so gated branches of ``clk`` count as ``clk``.
+
+In the lane, the flops are sorted by x and cut into five bands of equal count, west to east, for
+segments 0 to 4. Each band is stitched as a U: north through its western half and back south through
+its eastern half, each half in rows of 18.9 um taken in alternate directions, so that both ends of
+the segment lie near the lane's south edge, where the scan pins are.
+
+In the top, each chain takes as many of the top's flops as bring its total to an even share of all
+flops, so that lane segments that differ by one flop are evened out. The ``clk`` flops are sorted by
+x and cut into twenty bands, chain 0 westmost, each stitched from north to south. The ``pclk`` flops
+and the ``tck`` flops each stay in one piece in the chain whose band lies nearest to them, between
+two lockup latches, so that every top segment starts and ends on ``clk``. A synchronizer's first
+stage never ends a segment or precedes a lockup latch, because it may feed nothing but its second
+stage.
+
+The top reads the lane's segment lengths from the lane's chain file. Set ``SCAN_LANE_CHAINS`` to
+read them from elsewhere.
+
+Chain order
+-----------
+
+Each level writes its chain order to ``scan/chains.txt`` in its build folder. Each chain starts with
+a line ``chain N length L``, followed by its flops and lockup latches in shift order from the scan
+input. The top's file also gives the top and lane shares of each chain. This file is the hand-off
+of the chain order and is written afresh by every placement.
+
+Lengths
+-------
+
+Lane segments, from the placement of the current lane (3,253 scan flops):
+
+=======  ======
+Segment  Flops
+=======  ======
+0        651
+1        651
+2        651
+3        650
+4        650
+=======  ======
+
+Chains, from the placement of the current top (4,638 scan flops: 4,442 on ``clk``, 107 on ``pclk``
+and 89 on ``tck``):
+
+===========  ============  ==========  =====  ==============
+Chains       Lane segment  Top flops   Total  Lockup latches
+===========  ============  ==========  =====  ==============
+0, 1         651           232         883    1
+2            651           232         883    3 (``pclk`` group)
+3            650           233         883    3 (``tck`` group)
+4            650           233         883    1
+5 to 7       651           232         883    1
+8, 9         650           233         883    1
+10 to 12     651           231         882    1
+13, 14       650           232         882    1
+15 to 17     651           231         882    1
+18, 19       650           232         882    1
+===========  ============  ==========  =====  ==============
+
+All 17,650 flops are on a chain. The longest chain is 883 flops and the shortest 882, against the
+specification's 5% limit.
+
+Lockup latches
+--------------
+
+A lockup latch is an ``sg13g2_dllrq_1``, open while its clock is low, with ``RESET_B`` tied high
+by its own tie cell. It takes the clock of the flop that feeds it, so the data it passes on changes
+half a shift cycle after that flop's edge. This covers any skew up to half a cycle between the
+launching and the capturing clock.
+
+The lane has one clock and contains no lockup latch. Its scan outputs are driven from the last flop
+of each segment through a buffer, so they meet the lane's port budgets like any other output. The
+lane-boundary latch stands in the top at the start of each top segment and is clocked from the
+``clk`` net at the lane's clock pin. The top has 24 lockup latches: 20 at the lane boundaries and
+four where chains 2 and 3 pass into and out of the ``pclk`` and ``tck`` groups. They are named
+``scan_lockup_*``. A latch adds no shift cycle.
+
+Constraints
+-----------
+
+In ``shift`` the scan ports have the specification's budgets (16 ns in, 20 ns out at the top) and
+the three clocks are timed together, so every lockup latch is checked. The lane keeps 20 ns inside
+for ``scan_in`` and ``scan_out``.
+
+In ``func`` and ``capture`` ``scan_en`` is 0, so no flop takes its scan input. The lane's scan
+ports then keep the 5 ns budgets of every lane port. At the top ``scan_in`` is held at 0, and the
+setup check to ``scan_out`` is a false path because the tester reads it only while the chains
+shift. Its hold check stays.
+
+Shift test
+----------
+
+The shift test runs the placed netlists in Verilator, with cell models made from the kit's typical
+Liberty, empty shells for the SRAM macros, and a model of the clock gate cell, which the Liberty
+models leave out (``tests/scan``). It starts from a random state, holds every reset released, and
+shifts two patterns through all chains at once: a flush (0011 repeated) and a random pattern, each
+for the longest chain's length plus 64 cycles. Each chain's output must equal its input delayed by
+the chain's length from the chain file. The random pattern also gives each chain's measured length.
+The last line is ``SCAN SHIFT PASS`` or ``SCAN SHIFT FAIL``.
+
+::
+
+   make -f tools/scan.mk scan-shift-lane scan-shift
+   make -f tools/scan.mk scan-shift SCAN_STAGE=6_final
+   make -f tools/scan.mk scan-shift SCAN_BREAK_CHAIN=7 SCAN_DIR=build/scan_broken
+
+``SCAN_BREAK_CHAIN`` ties the scan input of one flop of that top segment (flop 100 by default,
+``SCAN_BREAK_POSITION``) to its own output before the run, which must make that chain, and no other,
+fail.
+
+=========================  ======  ===================================================
+Run (placed netlists)      Chains  Result
+=========================  ======  ===================================================
+lane alone                 5       pass, measured 651, 651, 651, 650, 650
+top with four lanes        20      pass, every measured length equal to its chain file
+top, chain 7 cut at flop   20      fail on chain 7 only (flush and random)
+=========================  ======  ===================================================
+
+The test was run on the placed netlists only. It has not yet been run on the routed netlists, and it
+runs in two states, so an unknown value in a chain would not show.
