@@ -18,7 +18,9 @@ mkdir -p "$work"
 work=$(cd "$work" && pwd -P)
 rm -rf "$work/in"
 mkdir -p "$work/in"
-cp "$netlist" "$work/in/net.v"
+# stitched scan outputs have no counterpart in the RTL, which ties them low, so they leave both designs
+sed -e '1,/;/{/^ *scan_out,$/d;s/, *scan_out)/)/}' -e 's/^ *output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' \
+  "$netlist" > "$work/in/net.v"
 cp -r "$stages" "$work/in/stages"
 
 lib_args=""
@@ -29,7 +31,7 @@ box_args=""
 for module in ${BLACKBOXES:-}; do
   box_args="$box_args --blackbox $module"
 done
-gatesyn ref --top "$top" $lib_args $box_args --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
+gatesyn ref --top "$top" $lib_args $box_args --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" "$@"
 
 # several clocks need the pulse rule off, so glitches and crossings are left to the crossing check
 control_rule=on
