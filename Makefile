@@ -1,6 +1,7 @@
 # stages of both levels; flow/stages.mk holds synthesis, placement and their checks
 include flow/stages.mk
 include flow/own_checks.mk
+include flow/lane_backend.mk
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
@@ -9,6 +10,8 @@ SIGNOFF_JOBS ?= 6
 .PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures
 
 all: flow-lane flow-top
+
+backend-lane: cts-lane route-lane final-lane views-lane-final
 
 # test cases from the reference model
 cases:
@@ -38,8 +41,7 @@ early-top:
 	$(SIGNOFF) run signoff/bdm_top.toml --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_top
 
 # the checks that every landing runs
-test: bench mutants flow-lane views-lane synth-top
-	$(SIGNOFF) run signoff/bdm_top.toml --early $(TOP_DIR)/synth/synth.v -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_top_netlist
+test: bench mutants flow-lane views-lane synth-top place-top check-top early-top
 
 # layout pictures for the documents, from the placed DEFs
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

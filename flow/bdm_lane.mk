@@ -44,8 +44,30 @@ export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# clock tree and repair
-export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.0
+# clock tree
+# the Liberty fanout limit of 8 binds the tree too, and the skew bound keeps the tree builder from
+# spending skew on data paths. Repeaters every 300 um bring the far registers in at about 1.6 ns, where
+# 150 um gave 2.0 ns over twice the levels.
 export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 300
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -repair_clock_nets
+export SKIP_CTS_REPAIR_TIMING = 1
+export LANE_FLOW_SDC = $(DESIGN_DIR)/bdm_lane.flow.sdc
+export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl
+
+# repair
+# the hold margin covers the SRAM inputs. The setup margin covers the read data of the lower histogram
+# bank, whose registers stand south of it while its pins face north, so each bit runs round the macro
+# by a way that estimates miss by about 0.2 ns.
+export HOLD_SLACK_MARGIN = 0.1
+export SETUP_SLACK_MARGIN = 0.3
 export SKIP_REPORT_METRICS = 1
+
+# routing
+# the layer adjustments of the global router stand in FASTROUTE_TCL. Antennas are repaired after global
+# and detailed routing.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/bdm_lane.grt.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/bdm_lane.route.tcl

@@ -81,6 +81,27 @@ run reaches global and detailed routing.
      - n/a
      - n/a
      - 5,457,402 (87% of core, lanes included)
+   * - lane route 1, unstitched
+     - 0955047 (settings of the record)
+     - bdm_lane
+     - GDS
+     - +0.751
+     - 0.000
+     - +0.075
+     - 0
+     - 0
+     - 367,646 (53.09%)
+   * - lane route 2, chains stitched, margin 0.3, 300 um tree
+     - 0955047
+     - bdm_lane
+     - GDS
+     - +0.418
+     - 0.000
+     - +0.059
+     - 4 Metal2 edges over reserved capacity
+     - 0
+     - 369,884 (53.30%)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
-`Placement 2 <placement_2.rst>`_.
+`Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
+`Lane route 2 <lane_route_2.rst>`_.
