@@ -101,7 +101,17 @@ run reaches global and detailed routing.
      - 4 Metal2 edges over reserved capacity
      - 0
      - 369,884 (53.30%)
+   * - top back end 1, early stream branch, scan unstitched
+     - b367f2c (settings of the record)
+     - bdm_top
+     - GDS, lanes and SRAMs merged
+     - +0.656
+     - 0.000
+     - +0.106 (func, fast); -0.120 (shift, scan_en)
+     - 12 tracks on 11 edges over adjusted capacity
+     - 0
+     - 457,051 (cells)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_.

@@ -1,0 +1,192 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set driver [$db findMaster sg13g2_buf_16]
+
+proc microns {value} {
+  expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
+}
+
+# One buffer at each point, each driving the next; returns the last buffer's output net.
+proc clock_chain {name input points} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set net $input
+  set index 0
+  foreach point $points {
+    lassign $point x y
+    set label [expr {[llength $points] > 1 ? "${name}_$index" : $name}]
+    set buffer [odb::dbInst_create $block $::clock_driver $label]
+    $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block $label]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    lappend ::clock_structure $buffer
+    incr index
+  }
+  return $net
+}
+
+# Points at an even pitch along a path of corners, from its start to its end.
+proc points_along {corners step} {
+  set length 0.0
+  foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+    set length [expr {$length + abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+  }
+  set count [expr {max(1, int(ceil($length / $step)))}]
+  set pitch [expr {$length / $count}]
+  set points {}
+  for {set i 0} {$i <= $count} {incr i} {
+    set left [expr {$i * $pitch}]
+    foreach a [lrange $corners 0 end-1] b [lrange $corners 1 end] {
+      set span [expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}]
+      if {$left <= $span + 1e-6} {
+        set share [expr {$span > 0 ? $left / $span : 0}]
+        lappend points [list [expr {[lindex $a 0] + $share * ([lindex $b 0] - [lindex $a 0])}] \
+          [expr {[lindex $a 1] + $share * ([lindex $b 1] - [lindex $a 1])}]]
+        break
+      }
+      set left [expr {$left - $span}]
+    }
+  }
+  return $points
+}
+
+set ::clock_driver $driver
+set ::clock_structure {}
+
+# clock entry and lane pins
+set clock_net [[$block findBTerm clk] getNet]
+set entry [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set entry_x [microns [expr {([$entry xMin] + [$entry xMax]) / 2}]]
+
+set lane_pins {}
+set lane_bottom 1e9
+foreach name {u_lane0 u_lane1 u_lane2 u_lane3} {
+  set lane [$block findInst $name]
+  set pin [$lane findITerm clk]
+  set box [$pin getBBox]
+  lappend lane_pins $pin [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set lane_bottom [expr {min($lane_bottom, [microns [[$lane getBBox] yMin]])}]
+}
+
+# rows of the south region
+set row_height 3.78
+set first_row 1e9
+set last_row 0
+foreach row [$block getRows] {
+  set low [microns [[$row getBBox] yMin]]
+  set first_row [expr {min($first_row, $low)}]
+  if {[microns [[$row getBBox] yMax]] < $lane_bottom - 10.0} {
+    set last_row [expr {max($last_row, $low)}]
+  }
+}
+
+# trunk
+# the trunk climbs the west margin to the top row of the south region and runs east under the lanes to a
+# tap halfway between the inner lane pins.
+set tap_x [expr {([lindex $lane_pins 3] + [lindex $lane_pins 5]) / 2}]
+set tap_y $last_row
+set trunk_points [points_along [list [list $entry_x $first_row] [list $entry_x $tap_y] [list $tap_x $tap_y]] 240.0]
+set trunk [clock_chain clock_trunk $clock_net [lrange $trunk_points 0 end-1]]
+set tap [clock_chain clock_tap $trunk [list [lindex $trunk_points end]]]
+
+# lane branches
+# both levels are mirror images about their branch point, so every lane pin sees the same wire length and
+# the same number of buffers.
+set west_x [expr {([lindex $lane_pins 1] + [lindex $lane_pins 3]) / 2}]
+set east_x [expr {([lindex $lane_pins 5] + [lindex $lane_pins 7]) / 2}]
+set level_one_step [expr {($tap_x - $west_x) / 3.0}]
+set level_two_step [expr {($west_x - [lindex $lane_pins 1]) / 2.0}]
+foreach side {west east} middle [list $west_x $east_x] sign {-1 1} {
+  set points {}
+  foreach k {1 2 3} {
+    lappend points [list [expr {$tap_x + $sign * $k * $level_one_step}] $tap_y]
+  }
+  set branch($side) [clock_chain clock_$side $tap $points]
+}
+foreach {pin pin_x} $lane_pins {
+  set side [expr {$pin_x < $tap_x ? "west" : "east"}]
+  set middle [expr {$side eq "west" ? $west_x : $east_x}]
+  set sign [expr {$pin_x < $middle ? -1 : 1}]
+  set points {}
+  foreach k {1 2} {
+    lappend points [list [expr {$middle + $sign * $k * $level_two_step}] $tap_y]
+  }
+  set lane [string range [[$pin getInst] getName] 2 end]
+  set net [clock_chain clock_$lane $branch($side) $points]
+  $pin disconnect
+  $pin connect $net
+}
+
+# core registers
+# the top's own registers and SRAMs hang on one root at the tap. The tree builder grows their tree, and
+# the step after it delays the root until they meet the lane registers.
+set core [clock_chain clock_core_root $tap [list [list $tap_x [expr {$tap_y - $row_height}]]]]
+
+# early branch
+# bdm_stream_port's registers take their own trunk along the south region, clear of the SRAM keep-outs,
+# so that they are clocked about 2 ns ahead of the balanced registers.
+set stream_sinks {}
+set sum_x 0.0
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match u_stream_port.* [$inst getName]]} {
+    lappend stream_sinks $iterm
+    set sum_x [expr {$sum_x + [microns [[$inst getBBox] xMin]]}]
+  }
+}
+if {![llength $stream_sinks]} {
+  error "no bdm_stream_port register on the clock net"
+}
+set stream_x [expr {$sum_x / [llength $stream_sinks]}]
+set stream_y [expr {$first_row + 35 * $row_height}]
+set stream_points [points_along [list [list $entry_x $first_row] [list $entry_x $stream_y] [list $stream_x $stream_y]] 300.0]
+set stream [clock_chain clock_stream $clock_net [lrange $stream_points 0 end-1]]
+set stream [clock_chain clock_stream_root $stream [list [lindex $stream_points end]]]
+
+# apb and test clocks
+# each gets a root buffer at its port, so that the step after the tree builder can delay it to the core
+# registers. In shift the three clocks come from one source, and the crossings between them must then
+# hold.
+foreach port {pclk tck} name {clock_apb_root clock_test_root} {
+  set net [[$block findBTerm $port] getNet]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set sinks [$net getITerms]
+  set root [clock_chain $name $net [list [list [microns [$box xMin]] $first_row]]]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $root
+  }
+  lappend roots [$root getName]
+}
+
+# sinks to their roots
+foreach iterm [$clock_net getITerms] {
+  set inst [$iterm getInst]
+  if {[lsearch -exact $::clock_structure $inst] >= 0} {
+    continue
+  }
+  $iterm disconnect
+  if {[lsearch -exact $stream_sinks $iterm] >= 0} {
+    $iterm connect $stream
+  } else {
+    $iterm connect $core
+  }
+}
+global_connect
+
+# the trunk and branches are kept as placed; the two roots stay free until they are delayed
+foreach inst $::clock_structure {
+  if {[$inst getName] ni {clock_core_root clock_stream_root clock_apb_root clock_test_root}} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+puts "clock structure: [llength $::clock_structure] buffers, tap at $tap_x $tap_y, early branch to $stream_x"
+
+# tree builder
+# only the roots below the hand-built buffers get trees. The IHP fanout limit of 8 binds the leaves.
+set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] [$stream getName] $roots] \
+  -sink_clustering_size 8 -max_skew 0.15]
