@@ -40,6 +40,7 @@ export IO_PLACER_H = Metal3
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/bdm_lane.place.tcl
 export PLACE_DENSITY = 0.62
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
@@ -56,11 +57,9 @@ export LANE_FLOW_SDC = $(DESIGN_DIR)/bdm_lane.flow.sdc
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl
 
 # repair
-# the hold margin covers the SRAM inputs. The setup margin covers the read data of the lower histogram
-# bank, whose registers stand south of it while its pins face north, so each bit runs round the macro
-# by a way that estimates miss by about 0.2 ns.
+# the hold margin covers the SRAM inputs. Repair needs no setup margin once the read-data registers
+# stand at the bank pins.
 export HOLD_SLACK_MARGIN = 0.1
-export SETUP_SLACK_MARGIN = 0.3
 export SKIP_REPORT_METRICS = 1
 
 # routing

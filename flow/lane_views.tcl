@@ -38,7 +38,8 @@ write_timing_model -library_name bdm_lane_$corner -cell_name bdm_lane $dir/bdm_l
 
 # abstract and netlist, once
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $dir/bdm_lane.lef
+  # a whole-layer blockage would cover the south-edge pins, so the edge keeps its detail
+  write_abstract_lef -edge_detail 10 $dir/bdm_lane.lef
   if {[info exists ::env(VIEW_RULES)]} {
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $dir/bdm_lane.v
   }

@@ -111,7 +111,17 @@ run reaches global and detailed routing.
      - 12 tracks on 11 edges over adjusted capacity
      - 0
      - 457,051 (cells)
+   * - lane route 3, read-data registers at the bank pins, no setup margin
+     - see record
+     - bdm_lane
+     - GDS
+     - +0.384
+     - 0.000
+     - +0.043
+     - 32 gcell edges over reserved capacity (50 tracks, all with free tracks)
+     - 0
+     - 366,199 (52.95%)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_.

@@ -318,9 +318,9 @@ foreach bterm [$block getBTerms] {
     } elseif {$master eq "bdm_lane"} {
       incr length $::env(LANE_SEGMENT)
       set net [[$inst findITerm [string map {scan_out scan_in} [[$driver getMTerm] getName]]] getNet]
-    } elseif {[string match sg13g2_dl* $master]} {
+    } elseif {[string match sg13g2_dllrq* $master]} {
       set net [[$inst findITerm D] getNet]
-    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master]} {
+    } elseif {[string match sg13g2_buf* $master] || [string match sg13g2_inv* $master] || [string match sg13g2_dlygate* $master]} {
       set net [[$inst findITerm A] getNet]
     } else {
       set net NULL

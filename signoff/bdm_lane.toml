@@ -78,3 +78,13 @@ fails = "bench:run/test=workload"
 [[fault]]
 patch = "tests/faults/estimator_extra_step.patch"
 fails = "bench:run/test=workload"
+
+[[allow]]
+what = "unread_input"
+names = ["cfg_threshold[8]", "cfg_threshold[9]", "cfg_threshold[10]", "cfg_threshold[11]"]
+reason = "THRESHOLD bits 11:8 are stored and read back over APB but unused by the detector, as the interface chapter gives them"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "the lane has no reset synchronizer or test mux of its own; the port keeps the lane's scan interface equal to the plan's"
