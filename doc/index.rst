@@ -27,6 +27,10 @@ analyzer for IHP SG13G2 at 140 MHz. Its documents are the following.
      - Notes for chip integration and the hand-off views
    * - `Verification <verification.rst>`_
      - Test plan
+   * - `Scan <scan.rst>`_
+     - Scan chains, lockup latches and the shift test
+   * - `Gate-Level Simulation <gate_level.rst>`_
+     - MBIST and TAP runs on the netlists
    * - `Sign-off <signoff.rst>`_
      - What the sign-off command measures, the project's own checks and how to run them
    * - `Design Review <design_review.rst>`_
