@@ -131,12 +131,15 @@ that adds it. It records what covers a case, not a result.
        registers balanced to the lanes, whose clock arrives at 4.62 ns with
        derate, that is -1.08 ns before clock-to-output.
      - serious
-     - The stream port registers form a module of their own on a dedicated
-       early clock branch of about 2.5 ns with derate, fed from the balanced
-       domain by a plain register-to-register transfer.
-     - Sign-off port timing of ``m_axis_*`` at both corners. Own clock
-       insertion and skew script, added in a later step, which reports the
-       arrival on the early branch.
+     - The port budgets count from the mean clock arrival at the registers,
+       to which the chip balances its tree, so the stream output has 3.54 ns
+       from its register's clock. The stream port registers form a module of
+       their own at the east pins, fed from the core by a plain register
+       stage and clocked from the balanced tree. An early branch gains
+       nothing against that reference.
+     - Sign-off port timing of ``m_axis_*`` at every corner, and the port-skew
+       item of its clock check, which fails a port register clocked more than
+       0.5 ns from the mean arrival.
    * - 14
      - A core reset alone lets the scheduler restart during the clear sweep,
        on a plan that the reset may have damaged.

@@ -21,10 +21,8 @@ built from the southwest corner, where the chip's clock pad lies.
 The insertion delay from the ``clk`` pin to the core registers is about 4.4 ns
 at the slow corner (at most 5.1 ns with the 5% derate). The chip clock tree
 balances to this latency, which the Liberty view of the block gives. The stream
-port registers are the exception. They sit on an early branch that reaches
-them at about 2.5 ns with derate, so the stream outputs change about 2 ns
-earlier in the cycle than they would from a balanced register. This helps the
-setup of the capture buffer and must be allowed for in its hold check.
+port registers are balanced like every other register, so the stream outputs
+change at the same point in the cycle as the rest of the block's outputs.
 
 In scan shift the tester drives all three clock pins from one 25 MHz source.
 

@@ -94,8 +94,8 @@ Top
    * - Stream output
      - Sends records and histogram dump packets on ``m_axis_*``. Its output
        registers and ``tready`` capture form a module of their own
-       (``bdm_stream_port``) that is clocked from an early branch of the clock
-       tree.
+       (``bdm_stream_port``) at the east pins, fed from the core by a plain
+       register stage.
    * - APB3 registers
      - Control and status in the ``pclk`` domain, with wait-stated access to
        the clk-domain registers and to the plan and statistics SRAMs through a
@@ -488,18 +488,15 @@ skew is the spread of clock arrival over all lane registers at each corner.
      - 0.6 ns
      - 0.7 ns
 
-The registers of the top are balanced to the register arrival of the lanes,
-which the lane timing views give, with one exception. A stream output must be
-valid at its pin no later than 7.142 - 3.6 = 3.54 ns after the clock edge at
-the ``clk`` pin, which a register clocked at 4.62 ns cannot meet. The
-registers of ``bdm_stream_port`` are therefore placed at the east pins and
-clocked from a dedicated early branch that reaches them at about 2.5 ns with
-derate. This leaves about 1.0 ns for
-clock-to-output and the wire to the pins. The core feeds the port through a
-plain register-to-register stage, which has about 7.142 - 2.1 - 0.21 = 4.8 ns
-because the launch clock is about 2.1 ns later than the capture clock. The few
-signals that return from the port registers into the balanced domain must be
-delayed by about that difference to meet hold, which the hold repair does.
+The registers of the top, the stream port's included, are balanced to the
+register arrival of the lanes, which the lane timing views give. The port
+budgets count from the mean clock arrival at the registers, so a stream output
+must be at its pin within 7.142 - 3.6 = 3.54 ns of its register's clock edge.
+The registers of ``bdm_stream_port`` stand at the east pins and are fed from
+the core through a plain register stage, so that only clock-to-output and the
+short wire to the pins fall in that budget. An earlier clock on them would gain
+nothing against the mean arrival, and would take them out of the 0.5 ns window
+around it that sign-off allows port registers.
 
 Power grid
 ==========

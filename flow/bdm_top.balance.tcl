@@ -71,14 +71,8 @@ set lane_mean [expr {[tcl::mathop::+ {*}$lanes] / 4.0}]
 puts [format "clock balance: lane pins %s ns, %.3f ns inside the lane" [lmap t $lanes {format %.3f $t}] $inside]
 
 # core registers to the lanes
-set core_offset [expr {[register_arrival clk u_stream_port.* 0] - [clock_arrival clock_core_root/A slow]}]
+set core_offset [expr {[register_arrival clk - 0] - [clock_arrival clock_core_root/A slow]}]
 delay_root clock_core_root $core_offset $lane_mean
-
-# early branch
-# the stream port registers are aimed at 2.38 ns between early and late, which is 2.5 ns at the slow
-# corner with the late derate.
-set stream_offset [expr {[register_arrival clk u_stream_port.* 1] - [clock_arrival clock_stream_root/A slow]}]
-delay_root clock_stream_root $stream_offset 2.38
 
 # apb and test clocks
 # both are delayed to the core registers, so that shift, which runs the three clocks from one source,
@@ -90,10 +84,37 @@ foreach clock {pclk tck} root {clock_apb_root clock_test_root} {
 detailed_placement
 estimate_parasitics -placement
 
-# repair against the balanced tree
-# the SDC is read again once the tree stands, so that the port delays follow the mean register arrival.
-read_sdc $::env(FUNC_SDC_FILE)
+# flow constraints
+# placement ran on the functional constraints, which hold scan_en and scan_in at 0. The flow constraints
+# leave them free from here on, so that the shift paths get hold repair, and their port budgets now count
+# from the registers' mean clock arrival.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_in[*]}]
+read_sdc $::env(TOP_FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# scan port buffers
+# the placer's port buffering skips inputs under case analysis, so scan_en and scan_in get theirs here,
+# at the port. The repair below then grows the scan_en tree from its buffer.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set ports [list scan_en]
+for {set n 0} {$n < 20} {incr n} {
+  lappend ports "scan_in\[$n\]"
+}
+foreach port $ports {
+  set bterm [$block findBTerm $port]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {[$box yMax] / double($dbu) + 5.0}]
+  set name [string map {[ _ ] ""} $port]_port
+  insert_buffer -buffer_cell [expr {$port eq "scan_en" ? "sg13g2_buf_8" : "sg13g2_buf_2"}] \
+    -net [[$bterm getNet] getName] -location [list $x $y] -buffer_name $name -net_name $name
+}
+estimate_parasitics -placement
+
+# repair against the balanced tree
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -84,6 +84,12 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
+# lane resets
+# with the synchronizer bypassed, rst_n reaches the lanes' rst_n pins, which the lane view times as data
+# against clk. The timer leaves those checks unconstrained while the port has no clock, so rst_n gets clk
+# here, with no reference pin, so that the bound above still counts from the port. Hold stays unchecked.
+set_input_delay 0.0 -clock clk [get_ports rst_n]
+
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
 # the whole handshake, so each crossing only needs a wire shorter than one clk period.

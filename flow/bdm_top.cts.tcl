@@ -7,7 +7,8 @@ proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }
 
-# One buffer at each point, each driving the next; returns the last buffer's output net.
+# One buffer at each point, each driving the next; returns the last buffer's output net. Nets take a
+# suffix, because a netlist reader refuses a net and an instance of one name.
 proc clock_chain {name input points} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -20,7 +21,7 @@ proc clock_chain {name input points} {
     $buffer setLocation [expr {int($x * $dbu)}] [expr {int($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $block $label]
+    set net [odb::dbNet_create $block ${label}_net]
     $net setSigType CLOCK
     [$buffer findITerm X] connect $net
     lappend ::clock_structure $buffer
@@ -122,30 +123,9 @@ foreach {pin pin_x} $lane_pins {
 }
 
 # core registers
-# the top's own registers and SRAMs hang on one root at the tap. The tree builder grows their tree, and
-# the step after it delays the root until they meet the lane registers.
+# the top's own registers and SRAMs, the stream port's among them, hang on one root at the tap. The tree
+# builder grows their tree, and the step after it delays the root until they meet the lane registers.
 set core [clock_chain clock_core_root $tap [list [list $tap_x [expr {$tap_y - $row_height}]]]]
-
-# early branch
-# bdm_stream_port's registers take their own trunk along the south region, clear of the SRAM keep-outs,
-# so that they are clocked about 2 ns ahead of the balanced registers.
-set stream_sinks {}
-set sum_x 0.0
-foreach iterm [$clock_net getITerms] {
-  set inst [$iterm getInst]
-  if {[string match u_stream_port.* [$inst getName]]} {
-    lappend stream_sinks $iterm
-    set sum_x [expr {$sum_x + [microns [[$inst getBBox] xMin]]}]
-  }
-}
-if {![llength $stream_sinks]} {
-  error "no bdm_stream_port register on the clock net"
-}
-set stream_x [expr {$sum_x / [llength $stream_sinks]}]
-set stream_y [expr {$first_row + 35 * $row_height}]
-set stream_points [points_along [list [list $entry_x $first_row] [list $entry_x $stream_y] [list $stream_x $stream_y]] 300.0]
-set stream [clock_chain clock_stream $clock_net [lrange $stream_points 0 end-1]]
-set stream [clock_chain clock_stream_root $stream [list [lindex $stream_points end]]]
 
 # apb and test clocks
 # each gets a root buffer at its port, so that the step after the tree builder can delay it to the core
@@ -170,23 +150,19 @@ foreach iterm [$clock_net getITerms] {
     continue
   }
   $iterm disconnect
-  if {[lsearch -exact $stream_sinks $iterm] >= 0} {
-    $iterm connect $stream
-  } else {
-    $iterm connect $core
-  }
+  $iterm connect $core
 }
 global_connect
 
-# the trunk and branches are kept as placed; the two roots stay free until they are delayed
+# the trunk and branches are kept as placed; the roots stay free until they are delayed
 foreach inst $::clock_structure {
-  if {[$inst getName] ni {clock_core_root clock_stream_root clock_apb_root clock_test_root}} {
+  if {[$inst getName] ni {clock_core_root clock_apb_root clock_test_root}} {
     set_dont_touch [get_cells [$inst getName]]
   }
 }
-puts "clock structure: [llength $::clock_structure] buffers, tap at $tap_x $tap_y, early branch to $stream_x"
+puts "clock structure: [llength $::clock_structure] buffers, tap at $tap_x $tap_y"
 
 # tree builder
 # only the roots below the hand-built buffers get trees. The IHP fanout limit of 8 binds the leaves.
-set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] [$stream getName] $roots] \
+set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] $roots] \
   -sink_clustering_size 8 -max_skew 0.15]

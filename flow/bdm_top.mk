@@ -11,7 +11,8 @@ export SDC_FILE = $(DESIGN_DIR)/bdm_top.func.sdc
 SRAM_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 TOP_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 export LANE_VIEWS ?= $(BUILD_DIR)/bdm_lane/views
-export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef
+export LANE_ABSTRACT ?= $(LANE_VIEWS)/bdm_lane.lef
+export ADDITIONAL_LEFS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lef/$(m).lef) $(LANE_ABSTRACT)
 LANE_GDS ?= $(BUILD_DIR)/bdm_lane/final/bdm_lane.gds
 export ADDITIONAL_GDS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/gds/$(m).gds) $(LANE_GDS)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(TOP_MACROS),$(SRAM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(LANE_VIEWS)/bdm_lane_slow.lib
@@ -47,17 +48,17 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # clock tree and repair
-# the trunk, lane branches and early branch are built by script ahead of the tree builder, and the core
-# root is delayed to the lane registers before timing is repaired against the re-read constraints.
-# The hold margin is wider than the lane's, because extraction at sign-off's fast corner took up to
-# 0.13 ns of it at the statistics SRAM data inputs.
+# the trunk and lane branches are built by script ahead of the tree builder, and the core root is delayed
+# to the lane registers before timing is repaired against the flow constraints, which leave the scan
+# ports free. The hold margin is wider than the lane's, because extraction at sign-off's fast corner took
+# up to 0.13 ns of it at the statistics SRAM data inputs.
 export HOLD_SLACK_MARGIN = 0.2
 export SETUP_SLACK_MARGIN = 0.0
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(DESIGN_DIR)/bdm_top.cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_top.balance.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export FUNC_SDC_FILE = $(DESIGN_DIR)/bdm_top.func.sdc
+export TOP_FLOW_SDC = $(DESIGN_DIR)/bdm_top.flow.sdc
 export SKIP_REPORT_METRICS = 1
 
 # routing

@@ -15,8 +15,9 @@ foreach inst [$block getInsts] {
 }
 
 # clock and reset at the southwest corner
-place_pin -pin_name clk -layer Metal2 -location {30.24 0} -pin_size {0.2 1.0}
-place_pin -pin_name rst_n -layer Metal2 -location {40.32 0} -pin_size {0.2 1.0}
+# place_pin takes the pin's centre, so it stands half its length above the die edge.
+place_pin -pin_name clk -layer Metal2 -location {30.24 0.5} -pin_size {0.2 1.0}
+place_pin -pin_name rst_n -layer Metal2 -location {40.32 0.5} -pin_size {0.2 1.0}
 
 # samples and frame sync, west edge at the height of the sample corridor
 set corridor_low [expr {round($lane_bottom - 130)}]

@@ -19,9 +19,9 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -fields {slew cap fanout} -digits 3 > ${out}_hold.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${out}_drv.txt
 
-# clock arrival at the lane pins and on the early branch, with the late derate
+# clock arrival at the lane pins, with the late derate
 set channel [open $out.txt a]
-foreach pin [concat [get_pins u_lane*/clk] [get_pins -of_objects [get_cells u_stream_port.*] -filter "name == CLK"]] {
+foreach pin [get_pins u_lane*/clk] {
   with_output_to_variable text [list report_arrival -digits 3 $pin]
   if {[regexp {\(clk \^\) r ([-0-9.e]+):([-0-9.e]+)} $text -> early late]} {
     puts $channel "clock arrival [get_full_name $pin] $early $late"

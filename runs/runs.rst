@@ -121,7 +121,17 @@ run reaches global and detailed routing.
      - 32 gcell edges over reserved capacity (50 tracks, all with free tracks)
      - 0
      - 366,199 (52.95%)
+   * - top back end 2, balanced stream port, chains stitched, scan ports free in the flow
+     - see record
+     - bdm_top
+     - GDS, lanes and SRAMs merged, views
+     - +0.355
+     - 0.000
+     - +0.062 (func, fast); +0.012 (shift, fast)
+     - 9 tracks on 9 edges over adjusted capacity
+     - 0
+     - 459,999 (cells)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_.

@@ -30,9 +30,9 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 
 [[macro]]
 name = "bdm_lane"
-lef = "build/bdm_lane/views/bdm_lane.lef"
+lef = "build/bdm_lane/final/views/bdm_lane.lef"
 gds = "build/bdm_lane/final/bdm_lane.gds"
-lib = { slow = "build/bdm_lane/views/bdm_lane_slow.lib", typical = "build/bdm_lane/views/bdm_lane_typ.lib", fast = "build/bdm_lane/views/bdm_lane_fast.lib" }
+lib = { slow = "build/bdm_lane/final/views/bdm_lane_slow.lib", typical = "build/bdm_lane/final/views/bdm_lane_typ.lib", fast = "build/bdm_lane/final/views/bdm_lane_fast.lib" }
 report = "build/signoff/bdm_lane/report.json"
 
 [[inserted]]
@@ -45,3 +45,8 @@ reason = "scan flops are swapped in after the floorplan and stitched after the f
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches of the scan chains, at each lane boundary and where a chain passes between clk, pclk and tck flops"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers are 32 bits wide and word aligned, so the byte address bits are not decoded"
