@@ -50,3 +50,54 @@ reason = "lockup latches of the scan chains, at each lane boundary and where a c
 what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers are 32 bits wide and word aligned, so the byte address bits are not decoded"
+
+# test modes drive every register's reset straight from its port
+[[crossing]]
+scheme = "other"
+modes = ["shift", "capture"]
+from = ["presetn", "rst_n", "trst_n"]
+reason = "scan_mode bypasses the reset synchronizers, and the tester changes the resets only with the clocks stopped"
+
+# resets
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rst_n"]
+to = ["u_core_reset.held", "u_core_reset.meta"]
+reason = "core reset, released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["presetn"]
+to = ["u_apb_reset.held", "u_apb_reset.meta"]
+reason = "APB reset, released through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["trst_n"]
+to = ["u_tap_reset.held", "u_tap_reset.meta"]
+reason = "TAP reset, released through its own two-flop synchronizer"
+
+# status and handshake flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack", "u_apb_bridge.core_alive", "u_apb_regs.req", "u_core_regs.core_ready", "u_core_regs.run", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail_map", "u_mbist_ctrl.locked", "u_mbist_ctrl.pass", "u_mbist_ctrl.start_ack", "u_stream_out.dump_active", "u_tap.start_req"]
+reason = "request and acknowledge of the APB and TAP handshakes, and status levels read by software or the TAP; each passes a two-flop synchronizer"
+
+# data held across the handshakes
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.req_write", "u_apb_regs.req_addr", "u_apb_regs.req_wdata"]
+reason = "the APB side holds the access while its request is high, and the core side takes it only after the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.resp_rdata", "u_apb_bridge.resp_error"]
+reason = "the core side holds the response while its acknowledge is high, and the APB side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.start_refused"]
+reason = "the controller holds its answer while the start acknowledge is high, and the TAP takes it only after the synchronized acknowledge"
