@@ -47,10 +47,12 @@ Port timing
 ===========
 
 The port budgets are listed with the ports in the Interface chapter. They are
-external delays relative to the clock at the block pin, with an earliest input
-arrival of 0 ns, inputs driven by ``sg13g2_buf_4`` and outputs loaded with
-10 fF. Hold at the input registers is repaired inside the block against the
-0 ns earliest arrival.
+external delays relative to the mean clock arrival at the block's registers
+(about 3.4 ns after the ``clk`` pin at the slow corner), not to the ``clk`` pin
+itself, so chip integration must give the external logic the same clock
+latency. The earliest input arrival is 0 ns, inputs are driven by
+``sg13g2_buf_4`` and outputs are loaded with 10 fF. Hold at the input registers
+is repaired inside the block against the 0 ns earliest arrival.
 
 The sample bus and ``frame_sync`` come from the channelizer and enter at the
 height of the sample corridor on the west edge. ``sample_valid[n]``,

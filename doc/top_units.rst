@@ -215,8 +215,8 @@ records that arrive with status 2. It saturates at 65,535.
 
 ``m_axis_tvalid`` is 0 while the core is in reset and until the first packet.
 The output registers and the capture of ``m_axis_tready`` sit in their own module
-(``bdm_stream_port``), fed by a register stage, so that the layout can give them
-an early clock branch.
+(``bdm_stream_port``), fed by a plain register stage. They are clocked from the
+balanced tree like the rest of the core, as the Integration chapter explains.
 
 Histogram dump
 --------------
