@@ -8,11 +8,24 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures
+.PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff
 
 all: flow-lane flow-top
 
 backend-lane: cts-lane route-lane final-lane views-lane-final
+
+backend-top: cts-top route-top final-top views-top
+
+# every level from the RTL to GDS, the sign-off runs and the own checks; each make call
+# reads the views that the one before it wrote
+signoff:
+	$(MAKE) flow-lane
+	$(MAKE) backend-lane
+	$(SIGNOFF) run signoff/bdm_lane.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) views-lane synth-top place-top check-top
+	$(MAKE) backend-top
+	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) own-checks
 
 # test cases from the reference model
 cases:

@@ -9,10 +9,14 @@ LANE_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
 LANE_DIR = $(BUILD_DIR)/bdm_lane
 TOP_DIR = $(BUILD_DIR)/bdm_top
+
+# the top stands on the routed lane's views once they exist, else on the placed lane's
+LANE_VIEWS ?= $(if $(wildcard $(LANE_DIR)/final/views/bdm_lane.lef),$(LANE_DIR)/final/views,$(LANE_DIR)/views)
+export LANE_VIEWS
 LANE_RESULTS = $(call orfs_results,bdm_lane)
 TOP_RESULTS = $(call orfs_results,bdm_top)
 LANE_SLOW_LIBS = $(call corner_libs,$(LANE_MACROS),slow_1p08V_125C,slow_1p08V_125C)
-TOP_SLOW_LIBS = $(call corner_libs,$(TOP_MACROS),slow_1p08V_125C,slow_1p08V_125C) $(LANE_DIR)/views/bdm_lane_slow.lib
+TOP_SLOW_LIBS = $(call corner_libs,$(TOP_MACROS),slow_1p08V_125C,slow_1p08V_125C) $(LANE_VIEWS)/bdm_lane_slow.lib
 CHAINS ?= stitched
 lane_segment = $(shell awk '/^chain 0 /{print $$4}' $(LANE_DIR)/scan/chains.txt 2>/dev/null)
 
@@ -65,9 +69,9 @@ views-lane:
 
 # top synthesis against the lane views
 synth-top: $(TOP_DIR)/synth/synth.v
-$(TOP_DIR)/synth/synth.v: SYNTH_ENV = BLACKBOXES=bdm_lane LIBERTY_VIEWS=$(LANE_DIR)/views/bdm_lane_slow.lib \
-  LEF_VIEWS=$(LANE_DIR)/views/bdm_lane.lef
-$(TOP_DIR)/synth/synth.v: $(TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl $(LANE_DIR)/views/bdm_lane_slow.lib
+$(TOP_DIR)/synth/synth.v: SYNTH_ENV = BLACKBOXES=bdm_lane LIBERTY_VIEWS=$(LANE_VIEWS)/bdm_lane_slow.lib \
+  LEF_VIEWS=$(LANE_VIEWS)/bdm_lane.lef
+$(TOP_DIR)/synth/synth.v: $(TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl $(LANE_VIEWS)/bdm_lane_slow.lib
 	$(call synthesize,bdm_top,$(TOP_DIR)/synth,$(CURDIR)/flow/bdm_top.func.sdc,$(TOP_RTL))
 
 # top floorplan, grid and placement
@@ -84,7 +88,7 @@ check-top:
 # top netlist against the RTL, lanes compared at their pins
 equiv-top:
 	$(call layout_netlist,$(TOP_RESULTS)/3_place.odb,$(TOP_DIR)/placed.v)
-	BLACKBOXES=bdm_lane LIBERTY_VIEWS=$(LANE_DIR)/views/bdm_lane_slow.lib \
+	BLACKBOXES=bdm_lane LIBERTY_VIEWS=$(LANE_VIEWS)/bdm_lane_slow.lib \
 	  $(call equivalence,bdm_top,$(TOP_DIR)/equiv,$(TOP_DIR)/placed.v,$(TOP_DIR)/synth/stages,clk pclk tck,$(TOP_RTL))
 
 timing-top:

@@ -3,12 +3,9 @@
 # lane views and layout
 # the top is placed on the routed lane's views once they exist, and on the placed lane's before that.
 # A top placed on the placed lane's views must be placed again when the routed ones appear.
-export LANE_VIEWS ?= $(if $(wildcard $(LANE_DIR)/final/views/bdm_lane.lef),$(LANE_DIR)/final/views,$(LANE_DIR)/views)
 export LANE_GDS ?= $(LANE_DIR)/final/bdm_lane.gds
 
-# the routed lane's own abstract covers its pins with obstructions, which stops pin access in the detailed
-# router. Until its view script is mended, LANE_ABSTRACT names an abstract of the routed lane written with
-# -edge_detail 10 in its place.
+# the lane's abstract keeps the detail of its edge, so the top reaches its pins
 export LANE_ABSTRACT ?= $(LANE_VIEWS)/bdm_lane.lef
 TOP_CORNER_LIBS = $(call corner_libs,$(TOP_MACROS),$(2),$(3)) $(LANE_VIEWS)/bdm_lane_$(1).lib
 
