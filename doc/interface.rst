@@ -189,7 +189,9 @@ are driven by ``sg13g2_buf_8``.
      - 20
      - shift
      - out 20 ns
-     - Scan chain outputs, tied low in the RTL until the chains are inserted
+     - Scan chain outputs, tied low in the RTL. Once the chains are inserted
+       they show the last flop of each chain, whose value outside ``shift``
+       is not specified
 
 In ``shift`` all three clock ports are driven from one 25 MHz source, and the
 scan ports are timed against it.
@@ -977,7 +979,8 @@ registers). The Tracking chapter describes the lane side of every port.
    * - ``scan_in``, ``scan_out``
      - in, out
      - 5
-     - Five chain segments, outputs tied low in the RTL
+     - Five chain segments, outputs tied low in the RTL and driven by the
+       last flop of each segment once the chains are inserted
    * - ``smp_valid``
      - in
      - 1

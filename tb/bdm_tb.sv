@@ -143,13 +143,8 @@ module bdm_tb;
 
   bdm_tb_checker u_check ();
 
-  // scan outputs are tied low in RTL
-  always @(posedge clk) begin
-    if (rst_n && scan_out !== 20'd0) begin
-      $display("ERROR scan_out is %h", scan_out);
-      errors++;
-    end
-  end
+  // scan_out is not checked: once the chains are inserted it shows the last flop of each chain,
+  // whose value outside shift the interface leaves open
 
   function automatic void fail(input string message);
     $display("ERROR %s", message);

@@ -55,9 +55,11 @@ module bdm_correlator #(
   logic              line_clk;
   logic [15:0]       line [LINE_LENGTH];
 
+  // the line also runs in reset so that its flops see a clock edge while the reset is low;
+  // a simulator that starts them at random only clears them on an edge
   bdm_clock_gate u_line_gate (
     .clk     (clk),
-    .enable  (sample_valid),
+    .enable  (sample_valid || !rst_n),
     .scan_en (scan_en),
     .gclk    (line_clk)
   );
