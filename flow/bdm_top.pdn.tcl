@@ -11,10 +11,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # TopMetal2 straps run east-west over the whole die, with 4.5 um width and at least 10 um between
 # neighbours, so that the TopMetal2 wide-line spacing rule (TM2.bR) never applies. TopMetal1 straps
 # feed the rails of the south region and are cut where the lanes stand.
+# the offset puts the northmost strap of both rails across the lanes' TopMetal1 pins, which end 7 um
+# below the lane's north edge. A strap in the north margin joins the lanes only through the channel
+# straps, which leaves that rail's north taps almost unused.
 define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width 6.0 -spacing 6.0 -pitch 50.0 -offset 12.0
-add_pdn_stripe -grid core -layer TopMetal2 -width 4.5 -spacing 20.5 -pitch 50.0 -offset 10.0
+add_pdn_stripe -grid core -layer TopMetal2 -width 4.5 -spacing 20.5 -pitch 50.0 -offset 21.0
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 

@@ -8,13 +8,22 @@ set layer [$tech findLayer TopMetal2]
 set die [$block getDieArea]
 set width [expr {[$die xMax] - [$die xMin]}]
 set tap_length [expr {int(20.0 * $dbu)}]
+set lanes [lmap inst [$block getInsts] {expr {[[$inst getMaster] getName] eq "bdm_lane" ? [$inst getBBox] : [continue]}}]
 
 foreach name {VDD VSS} {
   set net [$block findNet $name]
   set straps {}
+  set joints {}
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [$box getTechLayer] ne $layer} {
+      if {[$box isVia]} {
+        set via [$box getBlockVia]
+        if {$via ne "NULL" && [$via getTopLayer] eq $layer} {
+          lappend joints [list [$box xCenter] [$box yCenter]]
+        }
+        continue
+      }
+      if {[$box getTechLayer] ne $layer} {
         continue
       }
       if {[$box xMax] - [$box xMin] > $width / 2} {
@@ -26,6 +35,28 @@ foreach name {VDD VSS} {
     error "no TopMetal2 strap on $name"
   }
   set straps [lsort -integer -index 0 $straps]
+
+  # north strap on the lanes
+  # the north taps feed the lanes only if their strap crosses the lanes' TopMetal1 pins. Through the
+  # channel straps alone the rail's static drop doubles, so the flow stops here instead.
+  lassign [lindex $straps end] low high
+  set joined 0
+  foreach joint $joints {
+    lassign $joint x y
+    if {$y < $low || $y > $high} {
+      continue
+    }
+    foreach lane $lanes {
+      if {$x > [$lane xMin] && $x < [$lane xMax] && $y > [$lane yMin] && $y < [$lane yMax]} {
+        incr joined
+      }
+    }
+  }
+  if {[llength $lanes] && !$joined} {
+    error "the northmost TopMetal2 strap of $name joins no lane"
+  }
+  puts "supply taps: northmost strap of $name joins the lanes at $joined vias"
+
   set bterm [odb::dbBTerm_create $net $name]
   $bterm setSigType [$net getSigType]
   $bterm setIoType INOUT

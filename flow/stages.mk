@@ -29,7 +29,9 @@ $(LANE_DIR)/synth/synth.v: $(LANE_RTL) flow/bdm_lane.func.sdc tools/synth.tcl
 	$(call synthesize,bdm_lane,$(LANE_DIR)/synth,$(CURDIR)/flow/bdm_lane.func.sdc,$(LANE_RTL))
 
 # lane floorplan, scan swap, grid and placement
+# every later stage of the flow is redone, since it marks the copied netlist as old
 place-lane: $(LANE_DIR)/synth/synth.v
+	rm -rf $(LANE_RESULTS)
 	$(call orfs,bdm_lane,3_place.odb)
 
 # lane gate: constraints, macros, supplies, floorplan targets and the early sign-off run
@@ -76,6 +78,7 @@ $(TOP_DIR)/synth/synth.v: $(TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl $(LAN
 
 # top floorplan, grid and placement
 place-top: $(TOP_DIR)/synth/synth.v
+	rm -rf $(TOP_RESULTS)
 	$(call orfs,bdm_top,3_place.odb)
 
 check-top:
