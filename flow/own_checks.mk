@@ -66,7 +66,7 @@ own-floorplan:
 	@failed=0; \
 	( CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_ODB) CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=0 \
 	  $(call own_session,scripts/check_floorplan.tcl,$(OWN_DIR)/floorplan.bdm_lane.log) ) || failed=1; \
-	( CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_ODB) CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=0 \
+	( CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_ODB) CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=$(lane_segment) \
 	  $(call own_session,scripts/check_floorplan.tcl,$(OWN_DIR)/floorplan.bdm_top.log) ) || failed=1; \
 	exit $$failed
 

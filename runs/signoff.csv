@@ -2,15 +2,15 @@ name,figure,value
 bdm_lane,bench_msym_per_s,280.03
 bdm_lane,bench_workload_end_ns,39393
 bdm_lane,bench_workload_start_ns,7554
-bdm_lane,cell_area_um2,366199
+bdm_lane,cell_area_um2,364723
 bdm_lane,core_area_um2,1.06028e+06
 bdm_lane,die_area_um2,1.20306e+06
 bdm_lane,excepted_endpoints,0
 bdm_lane,exceptions,6
-bdm_lane,hold_slack_ns,0.042692
+bdm_lane,hold_slack_ns,0.054993
 bdm_lane,period_ns,7.142
-bdm_lane,power_mw,24.71
-bdm_lane,setup_slack_ns,0.3841
-bdm_lane,synth_cells,16712
+bdm_lane,power_mw,24.624
+bdm_lane,setup_slack_ns,0.34637
+bdm_lane,synth_cells,16646
 bdm_lane,timed_endpoints,28792
-bdm_lane,wire_length_um,977862
+bdm_lane,wire_length_um,986074

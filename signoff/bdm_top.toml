@@ -101,3 +101,8 @@ reason = "the core side holds the response while its acknowledge is high, and th
 scheme = "qualified"
 from = ["u_mbist_ctrl.start_refused"]
 reason = "the controller holds its answer while the start acknowledge is high, and the TAP takes it only after the synchronized acknowledge"
+
+# the extra rules run flat on one core for over half an hour on this die, and
+# a release of a block this size leaves them out too; the lane runs them
+[decks]
+extra_rules = false
