@@ -95,10 +95,11 @@ set_propagated_clock [all_clocks]
 
 # scan port buffers
 # the placer's port buffering skips inputs under case analysis, so scan_en and scan_in get theirs here,
-# at the port. The repair below then grows the scan_en tree from its buffer.
+# at the port, and so does trst_n, which it also left bare. The repair below then grows the scan_en tree
+# from its buffer.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ports [list scan_en]
+set ports [list scan_en trst_n]
 for {set n 0} {$n < 20} {incr n} {
   lappend ports "scan_in\[$n\]"
 }

@@ -82,11 +82,11 @@ set_false_path -hold -from [get_ports trst_n]
 
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
-# the whole handshake, so each crossing only needs a wire shorter than one clk period.
+# the whole handshake, so each crossing only needs a wire shorter than one clk period. Hold stays checked
+# here, unlike in the functional constraints, because shift times the three clocks together and the
+# repair must give these paths their hold there too.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # scan enable into the apb and tap domains
 # scan_en is timed on clk, so its paths to the pclk and tck flops fall under the clk crossing bounds, which
@@ -98,6 +98,4 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_cloc
 # the start request and its acknowledge pass through two-flop synchronizers, and the status word
 # changes only at the start and end of a run, so the bound is one clk period here too.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]
