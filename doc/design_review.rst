@@ -148,7 +148,8 @@ that adds it. It records what covers a case, not a result.
        enable write after the clear ends. Software rewrites the plan after
        every core reset.
      - ``+test=reset_each`` (core reset in mid-traffic, with no window until
-       the new enable). ``+test=reset_min``.
+       the new enable, and an enable write inside the clear sweep that must be
+       refused). ``+test=reset_min``.
    * - 15
      - A histogram dump that a burst pauses holds the stream in the middle of
        a packet, so the records of other lanes back up and are lost.
