@@ -112,6 +112,9 @@ foreach port $ports {
   insert_buffer -buffer_cell [expr {$port eq "scan_en" ? "sg13g2_buf_8" : "sg13g2_buf_2"}] \
     -net [[$bterm getNet] getName] -location [list $x $y] -buffer_name $name -net_name $name
 }
+
+# the later repairs took the trst_n buffer out again and hung the tap reset synchronizer on the bare port
+set_dont_touch [get_cells trst_n_port*]
 estimate_parasitics -placement
 
 # repair against the balanced tree

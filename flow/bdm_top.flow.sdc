@@ -82,11 +82,16 @@ set_false_path -hold -from [get_ports trst_n]
 
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
-# the whole handshake, so each crossing only needs a wire shorter than one clk period. Hold stays checked
-# here, unlike in the functional constraints, because shift times the three clocks together and the
-# repair must give these paths their hold there too.
+# the whole handshake, so each crossing only needs a wire shorter than one clk period. Shift times the three
+# clocks together with their edges aligned, so the functional constraints' hold cut, which this flow
+# reads first, is lifted here and a minimum delay stands in for the shift hold check, which the repair
+# then meets with its margin.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_min_delay 0.3 -from [get_clocks pclk] -to [get_clocks clk]
+set_min_delay 0.3 -from [get_clocks clk] -to [get_clocks pclk]
 
 # scan enable into the apb and tap domains
 # scan_en is timed on clk, so its paths to the pclk and tck flops fall under the clk crossing bounds, which
@@ -99,3 +104,7 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_cloc
 # changes only at the start and end of a run, so the bound is one clk period here too.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks tck]
+set_min_delay 0.3 -from [get_clocks tck] -to [get_clocks clk]
+set_min_delay 0.3 -from [get_clocks clk] -to [get_clocks tck]

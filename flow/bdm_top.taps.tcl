@@ -64,7 +64,8 @@ foreach name {VDD VSS} {
   foreach strap [list [lindex $straps 0] [lindex $straps end]] {
     lassign $strap low high
     foreach share {0.1667 0.5 0.8333} {
-      set middle [expr {[$die xMin] + int($share * $width)}]
+      # on the 5 nm manufacturing grid, else the pin shapes break the deck's grid rule
+      set middle [expr {[$die xMin] + 10 * int($share * $width / 10)}]
       set pin [odb::dbBPin_create $bterm]
       odb::dbBox_create $pin $layer [expr {$middle - $tap_length / 2}] $low [expr {$middle + $tap_length / 2}] $high
       $pin setPlacementStatus FIRM
