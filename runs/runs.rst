@@ -131,7 +131,27 @@ run reaches global and detailed routing.
      - 9 tracks on 9 edges over adjusted capacity
      - 0
      - 459,999 (cells)
+   * - lane route 4, delay line clocked in reset
+     - 060fbbe
+     - bdm_lane
+     - GDS, full sign-off PASS
+     - +0.346
+     - 0.000
+     - +0.055
+     - see lane route 3
+     - 0
+     - 364,723 (about 52.7%)
+   * - top back end 3, crossing hold, trst_n buffer, tap grid
+     - 93489a7
+     - bdm_top
+     - GDS, full sign-off
+     - +0.309
+     - 0.000
+     - +0.122
+     - see top back end 2
+     - 0
+     - 456,541 (cells)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_.
