@@ -8,7 +8,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff
+.PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff handoff
 
 all: flow-lane flow-top
 
@@ -26,6 +26,7 @@ signoff:
 	$(MAKE) backend-top
 	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+	$(MAKE) handoff
 
 # test cases from the reference model
 cases:
@@ -67,3 +68,15 @@ pictures:
 	PICTURE_DEF=$(TOP_DIR)/final/bdm_top.def PICTURE_PNG=doc/images/bdm_top_routed.png PICTURE_RESOLUTION=2.0 \
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+
+# hand-off views of both levels, from the routed layouts
+HANDOFF_DIR = $(BUILD_DIR)/handoff
+handoff:
+	mkdir -p $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
+	cp $(LANE_DIR)/final/bdm_lane.gds $(LANE_DIR)/final/views/bdm_lane.lef $(LANE_DIR)/final/views/bdm_lane_*.lib \
+	  $(LANE_DIR)/final/views/bdm_lane.v $(LANE_DIR)/final/views/*.spef $(LANE_DIR)/final/views/bdm_lane.*.sdc \
+	  $(LANE_DIR)/scan/chains.txt $(HANDOFF_DIR)/bdm_lane/
+	cp $(TOP_DIR)/final/bdm_top.gds $(TOP_DIR)/final/bdm_top.lef $(TOP_DIR)/final/bdm_top_*.lib \
+	  $(TOP_DIR)/final/bdm_top.v $(TOP_DIR)/final/bdm_top_*.spef $(TOP_DIR)/final/bdm_top.*.sdc \
+	  $(TOP_DIR)/scan/chains.txt $(HANDOFF_DIR)/bdm_top/
+	ls $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top

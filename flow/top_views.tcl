@@ -1,5 +1,5 @@
-# environment: VIEW_ODB, VIEW_DIR, VIEW_LIBS, and VIEW_CORNER with VIEW_RULES for parasitics, or VIEW_MODE
-# for the constraints of one mode
+# environment: VIEW_ODB, VIEW_DIR, VIEW_LIBS, and VIEW_CORNER with VIEW_RULES for parasitics and the
+# timing view, or VIEW_MODE for the constraints of one mode
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
@@ -37,7 +37,13 @@ puts -nonewline $channel $text
 close $channel
 file delete $dir/bdm_top_$corner.nominal.spef
 
-# netlist, once
+# timing view of this corner alone
+read_sdc [file dirname [info script]]/bdm_top.func.sdc
+set_propagated_clock [all_clocks]
+write_timing_model -library_name bdm_top_$corner -cell_name bdm_top $dir/bdm_top_$corner.lib
+
+# netlist and abstract, once
 if {$corner eq "slow"} {
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $dir/bdm_top.v
+  write_abstract_lef -edge_detail 10 $dir/bdm_top.lef
 }

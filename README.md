@@ -80,6 +80,7 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make flow-lane flow-top` | synthesis and placement of both levels with their checks |
 | `make backend-lane backend-top` | clock tree, routing, GDS and views of each level |
 | `make own-checks` | the project's own checks on the routed levels |
+| `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and scan chain order |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | acquisition unit bench against the model |
 | `make pictures` | layout pictures in `doc/images` |
