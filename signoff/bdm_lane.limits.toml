@@ -21,3 +21,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# lane outline at 53% utilization: 740.16 x 1625.4 um
+[[goal]]
+figure = "die_area_um2"
+max = 1203100.0

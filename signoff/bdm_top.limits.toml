@@ -97,3 +97,8 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_msym_per_s"
 min = 280.0
+
+# top outline, 3:2, four lanes in a row with 29.76 um channels: 3090.72 x 2060.1 um
+[[goal]]
+figure = "die_area_um2"
+max = 6367200.0
