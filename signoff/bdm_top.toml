@@ -83,7 +83,7 @@ reason = "TAP reset, released through its own two-flop synchronizer"
 # status and handshake flags
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_bridge.ack", "u_apb_bridge.core_alive", "u_apb_regs.req", "u_core_regs.core_ready", "u_core_regs.run", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.fail_map", "u_mbist_ctrl.locked", "u_mbist_ctrl.pass", "u_mbist_ctrl.start_ack", "u_stream_out.dump_active", "u_tap.start_req"]
+from = ["u_apb_bridge.ack", "u_apb_bridge.core_alive", "u_apb_regs.req", "u_core_regs.core_ready", "u_core_regs.run", "u_mbist_ctrl.busy", "u_mbist_ctrl.done", "u_mbist_ctrl.locked", "u_mbist_ctrl.start_ack", "u_stream_out.dump_active", "u_tap.start_req"]
 reason = "request and acknowledge of the APB and TAP handshakes, and status levels read by software or the TAP; each passes a two-flop synchronizer"
 
 # data held across the handshakes
@@ -96,6 +96,11 @@ reason = "the APB side holds the access while its request is high, and the core 
 scheme = "qualified"
 from = ["u_apb_bridge.resp_rdata", "u_apb_bridge.resp_error"]
 reason = "the core side holds the response while its acknowledge is high, and the APB side takes it only after the synchronized acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_mbist_ctrl.pass", "u_mbist_ctrl.fail_map"]
+reason = "the MBIST result settles a whole clear before done rises and holds until a settle count after it falls; the TAP and the pclk side take it only while their synchronized done is high"
 
 [[crossing]]
 scheme = "qualified"

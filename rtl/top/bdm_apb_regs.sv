@@ -35,10 +35,12 @@ module bdm_apb_regs (
   } state_t;
 
   state_t      state;
-  logic [8:0]  seen;
+  logic [7:0]  seen;
   logic        ack_seen;
   logic        alive_seen;
-  logic [6:0]  status_seen;
+  logic [5:0]  status_seen;
+  logic        done_held;
+  logic        pass_held;
   logic        enable_refused;
   logic [31:0] status_word;
   logic        access;
@@ -54,16 +56,31 @@ module bdm_apb_regs (
   logic        settled;
 
   bdm_sync #(
-    .WIDTH  (9),
+    .WIDTH  (8),
     .STAGES (2)
   ) u_sync (
     .clk   (pclk),
     .rst_n (rst_n),
-    .d     ({ack, core_alive, sram_locked, dump_busy, mbist_pass, mbist_done, mbist_busy, run, core_ready}),
+    .d     ({ack, core_alive, sram_locked, dump_busy, mbist_done, mbist_busy, run, core_ready}),
     .q     (seen)
   );
 
-  // the synchronized view of the core is refilled two pclk edges after
+  // the MBIST pass flag settles a whole clear before done rises and holds until a settle
+  // count after it falls, so it is taken unsynchronized while the synchronized done is
+  // high, and done shows one edge later
+  always_ff @(posedge pclk or negedge rst_n) begin
+    if (!rst_n) begin
+      done_held <= 1'b0;
+      pass_held <= 1'b0;
+    end else begin
+      done_held <= status_seen[3];
+      if (status_seen[3]) begin
+        pass_held <= mbist_pass;
+      end
+    end
+  end
+
+  // the synchronized view of the core is refilled three pclk edges after
   // presetn rises, so accesses are wait-stated until then
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -73,12 +90,12 @@ module bdm_apb_regs (
     end
   end
 
-  assign settled = settle[1];
+  assign settled = &settle;
 
-  assign ack_seen = seen[8];
-  assign alive_seen = seen[7];
-  assign status_seen = seen[6:0];
-  assign status_word = {24'd0, status_seen[6:5], enable_refused, status_seen[4:0]};
+  assign ack_seen = seen[7];
+  assign alive_seen = seen[6];
+  assign status_seen = seen[5:0];
+  assign status_word = {24'd0, status_seen[5:4], enable_refused, done_held && pass_held, done_held, status_seen[2:0]};
 
   // address map
   assign access = psel && penable && !pready && settled;

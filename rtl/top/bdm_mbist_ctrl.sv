@@ -30,11 +30,13 @@ module bdm_mbist_ctrl (
   input  logic            stats_clearing
 );
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     IDLE,
+    OPEN,
     LAUNCH,
     TEST,
-    CLEAR
+    CLEAR,
+    PUBLISH
   } state_t;
 
   state_t     state;
@@ -96,8 +98,17 @@ module bdm_mbist_ctrl (
         IDLE: begin
           if (start_seen && !start_ack && allowed) begin
             locked <= 1'b1;
-            busy <= 1'b1;
             done <= 1'b0;
+            settle <= '0;
+            state <= OPEN;
+          end
+        end
+
+        // done and busy are read through synchronizers, so one falls a settle count before
+        // the other rises and no status read shows both
+        OPEN: begin
+          if (settled) begin
+            busy <= 1'b1;
             pass <= 1'b0;
             fail_map <= '0;
             state <= LAUNCH;
@@ -111,9 +122,11 @@ module bdm_mbist_ctrl (
           state <= TEST;
         end
 
+        // the result is taken here, a whole clear ahead of done
         TEST: begin
           if (settled && engines_done) begin
             fail_map <= {stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]};
+            pass <= !(|{stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]});
             clear_start <= 1'b1;
             settle <= '0;
             state <= CLEAR;
@@ -124,8 +137,14 @@ module bdm_mbist_ctrl (
           if (settled && !stats_clearing && (&lane_ready)) begin
             locked <= 1'b0;
             busy <= 1'b0;
+            settle <= '0;
+            state <= PUBLISH;
+          end
+        end
+
+        PUBLISH: begin
+          if (settled) begin
             done <= 1'b1;
-            pass <= (fail_map == 15'd0);
             state <= IDLE;
           end
         end
@@ -136,5 +155,21 @@ module bdm_mbist_ctrl (
       endcase
     end
   end
+
+  // pass and the fail map cross to tck and pclk qualified by done, so they must be steady for
+  // two periods of the slowest reader (tck at 25 MHz, 12 cycles) before done rises
+  result_settled: assert property (@(posedge clk) disable iff (!rst_n)
+    $rose(done) |-> {pass, fail_map} == $past({pass, fail_map}, 1) && {pass, fail_map} == $past({pass, fail_map}, 2)
+      && {pass, fail_map} == $past({pass, fail_map}, 3) && {pass, fail_map} == $past({pass, fail_map}, 4)
+      && {pass, fail_map} == $past({pass, fail_map}, 5) && {pass, fail_map} == $past({pass, fail_map}, 6)
+      && {pass, fail_map} == $past({pass, fail_map}, 7) && {pass, fail_map} == $past({pass, fail_map}, 8)
+      && {pass, fail_map} == $past({pass, fail_map}, 9) && {pass, fail_map} == $past({pass, fail_map}, 10)
+      && {pass, fail_map} == $past({pass, fail_map}, 11) && {pass, fail_map} == $past({pass, fail_map}, 12));
+
+  // and they change only after done has been low for as long
+  result_held: assert property (@(posedge clk) disable iff (!rst_n)
+    {pass, fail_map} != $past({pass, fail_map}) |-> !$past(done, 1) && !$past(done, 2) && !$past(done, 3)
+      && !$past(done, 4) && !$past(done, 5) && !$past(done, 6) && !$past(done, 7) && !$past(done, 8)
+      && !$past(done, 9) && !$past(done, 10) && !$past(done, 11) && !$past(done, 12));
 
 endmodule

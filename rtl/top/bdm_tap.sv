@@ -43,27 +43,49 @@ module bdm_tap (
   logic [3:0]  instruction;
   logic [3:0]  ir_shift;
   logic [31:0] dr_shift;
-  logic [19:0] seen;
+  logic [3:0]  seen;
   logic        ack_seen;
   logic        alive_seen;
+  logic        done_seen;
+  logic        done_held;
+  logic        pass_held;
+  logic [14:0] fail_held;
   logic        refused;
   logic [19:0] status_value;
 
   bdm_sync #(
-    .WIDTH  (20),
+    .WIDTH  (4),
     .STAGES (2)
   ) u_sync (
     .clk   (tck),
     .rst_n (rst_n),
-    .d     ({mbist_fail, mbist_pass, mbist_done, mbist_busy, core_alive, start_ack}),
+    .d     ({mbist_done, mbist_busy, core_alive, start_ack}),
     .q     (seen)
   );
 
   assign ack_seen = seen[0];
   assign alive_seen = seen[1];
+  assign done_seen = seen[3];
+
+  // pass and the fail map settle a whole clear before done rises and hold until a settle
+  // count after it falls, so they are taken unsynchronized while the synchronized done is
+  // high, and done shows one edge later
+  always_ff @(posedge tck or negedge rst_n) begin
+    if (!rst_n) begin
+      done_held <= 1'b0;
+      pass_held <= 1'b0;
+      fail_held <= '0;
+    end else begin
+      done_held <= done_seen;
+      if (done_seen) begin
+        pass_held <= mbist_pass;
+        fail_held <= mbist_fail;
+      end
+    end
+  end
 
   // busy also covers a start that the core has not yet answered
-  assign status_value = {seen[19:5], 1'b0, refused, seen[4], seen[3], seen[2] || start_req || ack_seen};
+  assign status_value = {done_held ? fail_held : 15'd0, 1'b0, refused, done_held && pass_held, done_held, seen[2] || start_req || ack_seen};
 
   always_comb begin
     case (state)
