@@ -19,7 +19,9 @@ module bdm_scheduler (
   output logic        bist_fail
 );
 
-  localparam int FIFO_DEPTH = 4;
+  // a fetch takes five cycles from issue to a free entry, so five entries or more let
+  // entries that are due in consecutive cycles open windows in consecutive cycles
+  localparam int FIFO_DEPTH = 8;
 
   logic        sram_men;
   logic        sram_wen;
@@ -44,7 +46,7 @@ module bdm_scheduler (
   logic        fetch_out_end;
   logic        fetch_ready;
   logic        fetch_ready_end;
-  logic [2:0]  in_flight;
+  logic [3:0]  in_flight;
   logic        fetch_issue;
   logic        access_issue;
   logic        access_busy;
@@ -53,9 +55,9 @@ module bdm_scheduler (
 
   logic [31:0] fifo_entry [FIFO_DEPTH];
   logic        fifo_end [FIFO_DEPTH];
-  logic [1:0]  fifo_write;
-  logic [1:0]  fifo_read;
-  logic [2:0]  fifo_count;
+  logic [2:0]  fifo_write;
+  logic [2:0]  fifo_read;
+  logic [3:0]  fifo_count;
   logic [31:0] head_entry;
   logic        head_end;
   logic        head_terminator;
@@ -123,11 +125,11 @@ module bdm_scheduler (
   assign flush = !run || (frame_pulse && in_frame);
   assign push = fetch_ready && !flush;
   assign redirect = push && (read_data[27:16] == 12'd0);
-  assign pop = run && in_frame && !frame_pulse && (fifo_count != 3'd0) && head_due;
+  assign pop = run && in_frame && !frame_pulse && (fifo_count != 4'd0) && head_due;
   assign open = pop && !head_terminator;
 
-  assign in_flight = {2'b00, fetch_pins} + {2'b00, fetch_out} + {2'b00, fetch_ready};
-  assign fetch_issue = !flush && !redirect && ((fifo_count + in_flight) < 3'd4);
+  assign in_flight = {3'b000, fetch_pins} + {3'b000, fetch_out} + {3'b000, fetch_ready};
+  assign fetch_issue = !flush && !redirect && ((fifo_count + in_flight) < 4'(FIFO_DEPTH));
   assign access_issue = plan_req && !access_busy && !fetch_issue;
 
   // memory port, fetches first
@@ -211,15 +213,15 @@ module bdm_scheduler (
       fifo_count <= '0;
     end else begin
       if (push) begin
-        fifo_write <= fifo_write + 2'd1;
+        fifo_write <= fifo_write + 3'd1;
       end
       if (pop) begin
-        fifo_read <= fifo_read + 2'd1;
+        fifo_read <= fifo_read + 3'd1;
       end
       if (push && !pop) begin
-        fifo_count <= fifo_count + 3'd1;
+        fifo_count <= fifo_count + 4'd1;
       end else if (pop && !push) begin
-        fifo_count <= fifo_count - 3'd1;
+        fifo_count <= fifo_count - 4'd1;
       end
     end
   end
