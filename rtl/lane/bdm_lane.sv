@@ -415,8 +415,9 @@ module bdm_lane #(
     end
   end
 
-  // acquisition latency check: acq_valid within 40 cycles of the sample two counts
-  // before acq_sample (the on-time sample of the last preamble symbol)
+  // acquisition latency check: acq_valid within 40 cycles of the last preamble sample (two counts
+  // before acq_sample), not counting the cycles without a sample that follow it; that is, within
+  // 40 cycles of the last preamble sample or 39 cycles of the first payload sample
   logic [40:1] recent_valid;
   logic [8:0]  recent_count [1:40];
   logic        recent_hit;
@@ -437,9 +438,12 @@ module bdm_lane #(
   end
 
   always_comb begin
-    recent_hit = sample_valid && sample_count == acq_sample - 9'd2;
+    recent_hit = sample_valid && (sample_count == acq_sample - 9'd2 || sample_count == acq_sample - 9'd1);
     for (int d = 1; d <= 40; d++) begin
       if (recent_valid[d] && recent_count[d] == acq_sample - 9'd2) begin
+        recent_hit = 1'b1;
+      end
+      if (d <= 39 && recent_valid[d] && recent_count[d] == acq_sample - 9'd1) begin
         recent_hit = 1'b1;
       end
     end
