@@ -156,9 +156,16 @@ module bdm_mbist_ctrl (
     end
   end
 
+  // a simulation may start from any state, so the result checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(negedge rst_n) begin
+    checking <= 1'b1;
+  end
+
   // pass and the fail map cross to tck and pclk qualified by done, so they must be steady for
   // two periods of the slowest reader (tck at 25 MHz, 12 cycles) before done rises
-  result_settled: assert property (@(posedge clk) disable iff (!rst_n)
+  result_settled: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     $rose(done) |-> {pass, fail_map} == $past({pass, fail_map}, 1) && {pass, fail_map} == $past({pass, fail_map}, 2)
       && {pass, fail_map} == $past({pass, fail_map}, 3) && {pass, fail_map} == $past({pass, fail_map}, 4)
       && {pass, fail_map} == $past({pass, fail_map}, 5) && {pass, fail_map} == $past({pass, fail_map}, 6)
@@ -167,7 +174,7 @@ module bdm_mbist_ctrl (
       && {pass, fail_map} == $past({pass, fail_map}, 11) && {pass, fail_map} == $past({pass, fail_map}, 12));
 
   // and they change only after done has been low for as long
-  result_held: assert property (@(posedge clk) disable iff (!rst_n)
+  result_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     {pass, fail_map} != $past({pass, fail_map}) |-> !$past(done, 1) && !$past(done, 2) && !$past(done, 3)
       && !$past(done, 4) && !$past(done, 5) && !$past(done, 6) && !$past(done, 7) && !$past(done, 8)
       && !$past(done, 9) && !$past(done, 10) && !$past(done, 11) && !$past(done, 12));
