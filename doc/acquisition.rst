@@ -153,8 +153,9 @@ rounding into the output registers                     1            21
 ``bdm_acquisition`` checks that ``acq_valid`` follows each confirmation by exactly 17 cycles.
 The confirming sample is the last preamble sample when the fractional timing offset is under half a
 sample, and the first payload sample otherwise. The latency from the last preamble sample is
-therefore 22 or 23 cycles in steady input. It stays within the specification's 40 cycles as long as
-the first payload sample arrives within 18 cycles of the last preamble sample.
+therefore 22 or 23 cycles in steady input. When the input stops after the last preamble sample,
+the estimates follow the first payload sample by 22 cycles, which the specification's 40-cycle bound
+allows because it does not count the cycles without a sample that follow the preamble.
 
 ``acq_pending`` is high while the estimator is busy and while any sample that arrived with ``search``
 high is still on its way to the decision stage.

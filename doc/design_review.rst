@@ -6,7 +6,8 @@ The plan was reviewed before design work started, in passes that were given
 only the statement of work and the plan. The passes worked concrete cases
 through it and recomputed its budgets from the LEF and Liberty files of the
 kit. Rows 1 to 12 are their findings. Rows 13 to 17 were found on
-a second reading of the plan. Every fix is part of the specification. The last
+a second reading of the plan, and rows 18 to 20 on a reading of the RTL and
+documents after both levels were routed. Every fix is part of the specification. The last
 column names the bench run or check that covers the case, or the later step
 that adds it. It records what covers a case, not a result.
 
@@ -184,6 +185,46 @@ that adds it. It records what covers a case, not a result.
        valid samples.
      - ``+test=gaps`` (gaps inside a burst and at its end, compared with the
        model). Lane assertions.
+   * - 18
+     - ``u_mbist_ctrl`` changed DONE, PASS and BUSY in one clk cycle, and all
+       three crossed to ``tck`` and ``pclk`` on parallel two-flop
+       synchronizers. At the first ``tck`` edge after that cycle DONE could
+       resolve to 1 and PASS to its old 0, so the TAP captured done with pass 0
+       and an empty fail map, a false MBIST fail on the tester. No zero-delay
+       simulation shows it.
+     - serious
+     - PASS is taken with the fail map at the end of the march, a whole clear
+       before DONE rises, and both hold until sixteen cycles after DONE falls.
+       The TAP and the APB STATUS take them only while their synchronized DONE
+       is high, and show DONE one edge later, so the sign-off configuration
+       lists them as qualified by DONE. BUSY and DONE change sixteen cycles
+       apart. The other status words that cross were checked: STATUS holds
+       independent flags (CORE_READY, RUN, DUMP_BUSY, SRAM_LOCKED), and
+       MBIST_FAIL and the other registers are read in the clk domain through
+       the APB handshake.
+     - Controller assertions ``result_settled`` and ``result_held`` (twelve
+       cycles, two ``tck`` periods, on each side of a change of DONE), which
+       failed on the previous RTL in ``+test=mbist``. ``+test=mbist``,
+       ``+test=tap``, ``+test=mbist_apb``. Sign-off crossings.
+   * - 19
+     - The scheduler opened at most four windows in five cycles when more than
+       four plan entries were due in consecutive cycles, while the Top Units
+       chapter and the model open one a cycle.
+     - minor
+     - The entry queue has eight places. An entry holds its place for five
+       cycles, so five places or more sustain one window a cycle.
+     - A plan with more than four entries due in consecutive cycles, compared
+       with the model in the bench.
+   * - 20
+     - The lane's acquisition-latency assertion fired on legal input when
+       ``sample_valid`` dropped for more than about 18 cycles right after a
+       preamble, since the estimates then follow the first payload sample.
+     - minor
+     - The Specification states that the cycles without a sample that follow
+       the last preamble sample are not counted, in the bound and in the guard
+       time, and the assertion checks exactly that.
+     - ``+test=gaps`` (a gap of 30 cycles after a preamble). Lane assertion
+       ``acquisition_latency``.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

@@ -526,13 +526,14 @@ always complete, in any core state.
      - Scheduler run flag
    * - 2
      - MBIST_BUSY
-     - MBIST run in progress
+     - MBIST run in progress. Falls sixteen cycles before MBIST_DONE rises,
+       and rises sixteen cycles after it falls, so a read never shows both
    * - 3
      - MBIST_DONE
      - Last MBIST run has ended, set until the next accepted start
    * - 4
      - MBIST_PASS
-     - Fail map of the last run is all zero, valid while MBIST_DONE is set
+     - Fail map of the last run is all zero. Reads 0 while MBIST_DONE is 0
    * - 5
      - ENABLE_REFUSED
      - A CTRL write with ENABLE = 1 ended with ``apb_pslverr``. Sticky, held
@@ -744,7 +745,7 @@ not in the table selects BYPASS.
      - Last run has ended, set until the next accepted start
    * - 2
      - pass
-     - Fail map all zero, valid while done is set
+     - Fail map all zero. Reads 0 while done is 0
    * - 3
      - refused
      - The answer to the most recent start request was a refusal. Cleared by
@@ -754,7 +755,7 @@ not in the table selects BYPASS.
      - 0
    * - 19:5
      - fail
-     - Fail map, bit 5+i holding MBIST_FAIL bit i
+     - Fail map, bit 5+i holding MBIST_FAIL bit i. Reads 0 while done is 0
 
 tdo timing
 ----------
@@ -791,7 +792,11 @@ request made while the previous one is still unanswered is ignored.
 
 A run tests all 15 macros with March C- and then clears the histogram and
 statistics banks. Software polls MBIST_STATUS until done is set and reads pass
-and the fail map. The same state is visible in STATUS and MBIST_FAIL over APB.
+and the fail map from the same capture. Busy falls sixteen clk cycles before done
+rises, so a read between them shows neither, and software must wait for done
+rather than for busy to fall. The same state is visible in STATUS and MBIST_FAIL
+over APB. MBIST_FAIL is read in the clk domain and shows the new map from the end
+of the march, a whole clear before done rises.
 The burst plan must be written again before the scheduler is enabled.
 
 Resets

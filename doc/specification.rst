@@ -148,17 +148,21 @@ Acquisition latency
 -------------------
 
 Valid estimates must follow the last preamble sample at the lane port within
-40 cycles. This limit sets the guard time between bursts, and the Tracking
-chapter gives the shortest spacing of windows that a lane accepts.
+40 cycles. The cycles without a valid sample that directly follow the last
+preamble sample are not counted, because the peak may be confirmed only by the
+first payload sample. Counted so, the bound holds for every legal input, and
+the estimates arrive within 40 cycles of the last preamble sample or within 39
+cycles of the first payload sample, whichever is later. The guard time between
+bursts is counted the same way, and the Tracking chapter gives the shortest
+spacing of windows that a lane accepts.
 
 The acquisition unit confirms a peak on the valid sample after it and delivers
 its estimates a fixed number of cycles after that confirming sample, so in
 steady input they follow the last preamble sample by 22 or 23 cycles. This
 leaves at least 17 cycles in reserve. The Acquisition chapter gives the stages.
 The confirming sample is the first payload sample when the fractional timing
-offset is half a sample or more. A gap of more than 18 cycles between the last
-preamble sample and the first payload sample therefore delays the estimates
-beyond the limit, although the input is otherwise legal.
+offset is half a sample or more. When the input stops after the last preamble
+sample, the estimates then follow the first payload sample by 22 cycles.
 
 Both fixed latencies lie inside the lane, where the testbench cannot observe
 them. They are checked by concurrent assertions in the lane RTL, which every
@@ -359,7 +363,8 @@ Memory BIST
 MBIST runs March C- on all 15 macros at once, at 140 MHz in ``func`` mode. At
 ten operations per address it takes 2,560 cycles, then the histogram and
 statistics banks are cleared in 256 cycles. With the handshakes to the lanes,
-an RTL simulation of the top held the SRAMs for 2,829 cycles, about 20 us. The
+an RTL simulation of the top held the SRAMs for 2,829 cycles, and the status
+steps added since (Top Units, MBIST) bring a run to 2,861 cycles, about 20.4 us. The
 run is started from the TAP. The controller accepts a start only while the
 block is quiet, under the conditions that the Interface chapter lists, and
 refuses any other start with a status bit. During the run the APB SRAM windows

@@ -56,8 +56,9 @@ entry.
      - Lane
 
 The scheduler walks the entries from address 0 in every frame. It reads them
-ahead into a queue of four entries, so consecutive entries can open their windows
-in consecutive cycles. The head entry opens when the frame cycle count has reached
+ahead into a queue of eight entries, so consecutive entries can open their windows
+in consecutive cycles. An entry holds its place for five cycles from the read to
+the cycle after it opens, so a queue of five or more sustains one window a cycle. The head entry opens when the frame cycle count has reached
 its start. The comparison is "start not above the count", so an entry whose start
 is not above that of the entry before it opens one cycle after that entry. The
 plan ends at the first entry with zero payload symbols, or after entry 255, which
@@ -438,15 +439,27 @@ Otherwise the start is refused, and MBIST_STATUS.REFUSED is set. REFUSED gives
 the answer to the most recent start request, so an accepted start clears it. A
 start request made while the previous one is still unanswered is ignored.
 
-An accepted run sets SRAM_LOCKED and MBIST_BUSY and clears DONE, PASS and the fail
-map. It starts the three top engines and the lanes' own engines together. Each
-engine switches ``A_BIST_EN`` only with the macro disabled, with one idle cycle on
-each side of the switch, and runs March C- (up w0; up r0 w1; up r1 w0; down r0 w1;
-down r1 w0; up r0) with solid backgrounds, 2,560 accesses, 2,564 cycles from start
-to done. When all engines are done the fail map is captured, the statistics
-banks are swept and the lanes clear their histogram banks. When those clears have
-ended, SRAM_LOCKED and MBIST_BUSY fall, and DONE is set with PASS = 1 if the fail
-map is zero. A run takes 2,829 cycles (about 20.2 us) in simulation.
+An accepted run sets SRAM_LOCKED and clears DONE at once. Sixteen cycles later it
+sets MBIST_BUSY, clears PASS and the fail map, and starts the three top engines
+and the lanes' own engines together. Each engine switches ``A_BIST_EN`` only with
+the macro disabled, with one idle cycle on each side of the switch, and runs
+March C- (up w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; up r0) with solid
+backgrounds, 2,560 accesses, 2,564 cycles from start to done. When all engines
+are done, the fail map and PASS (1 if the map is zero) are taken, the statistics
+banks are swept and the lanes clear their histogram banks. When those clears
+have ended, SRAM_LOCKED and MBIST_BUSY fall, and DONE is set sixteen cycles
+later. A run takes 2,861 cycles (about 20.4 us): 2,829 cycles were measured in
+simulation before the two sixteen-cycle steps were added.
+
+The status reaches the TAP and the APB STATUS register through two-flop
+synchronizers, one for each flag. Because MBIST_BUSY and DONE change sixteen
+cycles apart, no read shows both set, and a read between them shows neither.
+PASS and the fail map are not synchronized. They settle with the capture, a
+whole clear before DONE rises, and hold until sixteen cycles after DONE falls,
+so the TAP and the pclk side take them only while their synchronized DONE is
+high and show DONE one edge after it. They read 0 while DONE is 0. Two
+assertions in the controller check that PASS and the fail map are steady for
+twelve cycles (two ``tck`` periods) on each side of a change of DONE.
 
 .. list-table::
    :header-rows: 1

@@ -104,7 +104,9 @@ The window ends in one of three ways:
 A peak reported while the previous burst is still tracked is ignored, and the window goes on
 searching. This never happens when every burst's preamble follows the previous burst's payload on the
 same lane. A peak that is still in the acquisition pipeline when a new window opens is counted for the
-new window, so windows of one lane should start at least 40 cycles after the previous window has ended.
+new window, so windows of one lane should start at least 40 cycles after the previous window has ended,
+not counting the cycles without a sample that follow the last preamble sample (see Acquisition latency
+in the Specification).
 
 Burst buffer
 ------------
