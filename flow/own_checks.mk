@@ -12,12 +12,12 @@ OWN_LIBS_slow = $(call corner_libs,$(ALL_MACROS),slow_1p08V_125C,slow_1p08V_125C
 OWN_LIBS_fast = $(call corner_libs,$(ALL_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
 OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 
-.PHONY: own-checks own-views own-flat own-hold own-floorplan own-activity own-ir
+.PHONY: own-checks own-views own-flat own-hold own-floorplan own-activity own-ir own-latency
 
 # every check runs, and the target fails if any of them failed
 own-checks:
 	@failed=""; \
-	for target in own-flat own-hold own-floorplan own-ir; do \
+	for target in own-flat own-hold own-floorplan own-ir own-latency; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
@@ -116,4 +116,20 @@ own-ir: own-activity
 	( $(IR_SETTINGS) IR_LEVEL=bdm_top IR_ODB=$(TOP_ODB) IR_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
 	  IR_LIMIT_PCT=1.0 IR_SCOPES=$(IR_SCOPE) IR_REPORT_DIR=$(OWN_DIR)/ir/bdm_top \
 	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir/bdm_top.log) ) || failed=1; \
+	exit $$failed
+
+# clock arrival at the lane pins, memories and port registers of the routed top, for the
+# integration notes; one session a corner
+own-latency:
+	@mkdir -p $(OWN_DIR)
+	@failed=0; \
+	( LATENCY_CORNER=slow LATENCY_LIBS="$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C)" \
+	  LATENCY_NETLIST=$(TOP_DIR)/final/bdm_top.v LATENCY_SPEF=$(TOP_DIR)/final/bdm_top_slow.spef \
+	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.slow.txt \
+	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.slow.log) ) || failed=1; \
+	( LATENCY_CORNER=fast LATENCY_LIBS="$(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)" \
+	  LATENCY_NETLIST=$(TOP_DIR)/final/bdm_top.v LATENCY_SPEF=$(TOP_DIR)/final/bdm_top_fast.spef \
+	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.fast.txt \
+	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.fast.log) ) || failed=1; \
+	cat $(OWN_DIR)/clock_latency.slow.txt $(OWN_DIR)/clock_latency.fast.txt; \
 	exit $$failed
