@@ -80,6 +80,12 @@ set_false_path -hold -from [get_ports presetn]
 set_max_delay 7.0 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
+# core reset distribution
+# with scan_mode high, rst_n drives the registers straight through the bypass mux, and capture mode bounds
+# the port to every reset pin at 7.0 ns. These constraints hold scan_mode low, so the net behind the mux
+# gets its own bound here, which leaves about 2 ns for the wire from the port to the mux.
+set_max_delay 4.8 -ignore_clock_latency -from [get_cells u_core_reset.held*]
+
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
 # the whole handshake, so each crossing only needs a wire shorter than one clk period. Shift times the three

@@ -53,7 +53,7 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # ports free. The hold margin is wider than the lane's, because extraction at sign-off's fast corner took
 # up to 0.13 ns of it at the statistics SRAM data inputs.
 export HOLD_SLACK_MARGIN = 0.2
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.35
 export CTS_CLUSTER_SIZE = 8
 export PRE_CTS_TCL = $(DESIGN_DIR)/bdm_top.cts.tcl
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_top.balance.tcl

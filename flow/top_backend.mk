@@ -11,14 +11,17 @@ TOP_CORNER_LIBS = $(call corner_libs,$(TOP_MACROS),$(2),$(3)) $(LANE_VIEWS)/bdm_
 
 # top clock tree and timing repair
 cts-top:
+	rm -f $(TOP_RESULTS)/4_*.odb $(TOP_RESULTS)/4_cts.sdc
 	$(call orfs,bdm_top,4_cts.odb)
 
 # top global and detailed routing
 route-top:
+	rm -f $(TOP_RESULTS)/5_*.odb $(TOP_RESULTS)/5_*.sdc
 	$(call orfs,bdm_top,5_route.odb)
 
 # top fill, final report and the GDS with lanes and SRAMs merged
 final-top:
+	rm -f $(TOP_RESULTS)/6_*
 	$(call orfs,bdm_top,6_final.gds)
 	mkdir -p $(TOP_DIR)/final
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/bdm_top.gds
