@@ -151,7 +151,17 @@ run reaches global and detailed routing.
      - see top back end 2
      - 0
      - 456,541 (cells)
+   * - closure 1, first clean rebuild after the RTL fixes
+     - d12ee8c
+     - bdm_top
+     - GDS, full sign-off FAIL (slack)
+     - -0.289 (capture recovery -0.492)
+     - n/a
+     - +0.120
+     - n/a
+     - 0
+     - 471,110 (cells)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_.
