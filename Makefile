@@ -9,6 +9,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
 .PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff handoff
+.PHONY: handoff-scan handoff-mbist handoff-sdc handoff-timing
 
 all: flow-lane flow-top
 
@@ -69,14 +70,86 @@ pictures:
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
-# hand-off views of both levels, from the routed layouts
+# hand-off views of both levels, from the routed layouts, with their checks
 HANDOFF_DIR = $(BUILD_DIR)/handoff
+HANDOFF_MODES = func shift capture
+HANDOFF_CORNERS = slow typ fast
+LANE_CHAIN_ORDER = $(LANE_DIR)/final/bdm_lane.scan_chains.txt
+TOP_CHAIN_ORDER = $(TOP_DIR)/final/bdm_top.scan_chains.txt
+STA ?= sta
+TCLSH ?= tclsh
 handoff:
+	$(MAKE) handoff-scan handoff-mbist
+	rm -rf $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
 	mkdir -p $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
-	cp $(LANE_DIR)/final/bdm_lane.gds $(LANE_DIR)/final/views/bdm_lane.lef $(LANE_DIR)/final/views/bdm_lane_*.lib \
-	  $(LANE_DIR)/final/views/bdm_lane.v $(LANE_DIR)/final/views/*.spef $(LANE_DIR)/final/views/bdm_lane.*.sdc \
-	  $(LANE_DIR)/scan/chains.txt $(HANDOFF_DIR)/bdm_lane/
-	cp $(TOP_DIR)/final/bdm_top.gds $(TOP_DIR)/final/bdm_top.lef $(TOP_DIR)/final/bdm_top_*.lib \
-	  $(TOP_DIR)/final/bdm_top.v $(TOP_DIR)/final/bdm_top_*.spef $(TOP_DIR)/final/bdm_top.*.sdc \
-	  $(TOP_DIR)/scan/chains.txt $(HANDOFF_DIR)/bdm_top/
-	ls $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
+	cp $(LANE_DIR)/final/bdm_lane.gds $(LANE_VIEW_DIR)/bdm_lane.lef $(LANE_VIEW_DIR)/bdm_lane.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEW_DIR)/bdm_lane_$(corner).lib $(LANE_VIEW_DIR)/bdm_lane_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(LANE_VIEW_DIR)/bdm_lane.$(mode).sdc) \
+	  $(LANE_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_lane/
+	cp $(TOP_DIR)/final/bdm_top.gds $(TOP_VIEW_DIR)/bdm_top.lef $(TOP_VIEW_DIR)/bdm_top.v \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/bdm_top_$(corner).lib $(TOP_VIEW_DIR)/bdm_top_$(corner).spef) \
+	  $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEW_DIR)/bdm_top.$(mode).sdc) \
+	  $(TOP_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_top/
+	@failed=""; \
+	$(MAKE) --no-print-directory handoff-sdc || failed="$$failed handoff-sdc"; \
+	$(MAKE) --no-print-directory handoff-timing || failed="$$failed handoff-timing"; \
+	ls $(HANDOFF_DIR) $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top; \
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi
+
+# scan chain order of each level, traced in its routed database; the top expands the lane's file
+handoff-scan:
+	mkdir -p $(dir $(LANE_CHAIN_ORDER)) $(dir $(TOP_CHAIN_ORDER))
+	CHAINS_ODB=$(LANE_RESULTS)/6_final.odb CHAINS_PLAN=$(LANE_DIR)/scan/chains.txt CHAINS_OUT=$(LANE_CHAIN_ORDER) \
+	  $(call layout_session,scripts/handoff_scan_chains.tcl,$(LANE_CHAIN_ORDER:.txt=.log))
+	CHAINS_ODB=$(TOP_RESULTS)/6_final.odb CHAINS_PLAN=$(TOP_DIR)/scan/chains.txt CHAINS_LANE=$(LANE_CHAIN_ORDER) \
+	CHAINS_OUT=$(TOP_CHAIN_ORDER) \
+	  $(call layout_session,scripts/handoff_scan_chains.tcl,$(TOP_CHAIN_ORDER:.txt=.log))
+
+# memory test from the TAP on the routed netlists: the pass run and a fault in each of the 15 macros,
+# then the results document
+HANDOFF_GATE = GATE_DIR=$(HANDOFF_DIR)/gate_sim SCAN_DIR=$(HANDOFF_DIR)/gate_models \
+  GATE_LANE_NETLIST=$(LANE_VIEW_DIR)/bdm_lane.v GATE_TOP_NETLIST=$(TOP_VIEW_DIR)/bdm_top.v GATE_SEED=1 GATE_INIT=2
+handoff-mbist:
+	rm -f $(HANDOFF_DIR)/gate_sim/*.log
+	@failed=0; \
+	$(MAKE) --no-print-directory -f tools/gate_sim.mk gate-mbist $(HANDOFF_GATE) || failed=1; \
+	for macro in $$(seq 0 14); do \
+	  $(MAKE) --no-print-directory -f tools/gate_sim.mk gate-mbist-fault GATE_FAULT=$$macro $(HANDOFF_GATE) || failed=1; \
+	done; \
+	MBIST_RUNS=$(HANDOFF_DIR)/gate_sim MBIST_NETLISTS="$(LANE_VIEW_DIR)/bdm_lane.v $(TOP_VIEW_DIR)/bdm_top.v" \
+	MBIST_SEED=1 MBIST_INIT=2 MBIST_OUT=$(HANDOFF_DIR)/mbist_tap_results.rst \
+	  $(TCLSH) scripts/handoff_mbist.tcl || failed=1; \
+	exit $$failed
+
+# hand-off constraints hold standard SDC commands only
+handoff-sdc:
+	$(TCLSH) scripts/handoff_sdc.tcl $(foreach level,bdm_lane bdm_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc)) \
+	  > $(HANDOFF_DIR)/sdc_check.txt; status=$$?; cat $(HANDOFF_DIR)/sdc_check.txt; exit $$status
+
+# each level's hand-off set alone in a timing session of one mode and one corner, against its sign-off
+HANDOFF_CORNER_slow = slow_1p08V_125C
+HANDOFF_CORNER_typ = typ_1p20V_25C
+HANDOFF_CORNER_fast = fast_1p32V_m40C
+HANDOFF_SRAM_slow = slow_1p08V_125C
+HANDOFF_SRAM_typ = typ_1p20V_25C
+HANDOFF_SRAM_fast = fast_1p32V_m55C
+handoff_libs_bdm_lane = $(call corner_libs,$(LANE_MACROS),$(HANDOFF_CORNER_$(1)),$(HANDOFF_SRAM_$(1)))
+handoff_libs_bdm_top = $(call corner_libs,$(TOP_MACROS),$(HANDOFF_CORNER_$(1)),$(HANDOFF_SRAM_$(1))) \
+  $(HANDOFF_DIR)/bdm_lane/bdm_lane_$(1).lib
+# $(call handoff_timing,LEVEL,MODE,CORNER)
+handoff_timing = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) \
+  HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc \
+  HANDOFF_REPORT=$(BUILD_DIR)/signoff/$(1)/report.json HANDOFF_MODES="$(HANDOFF_MODES)" \
+  HANDOFF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_$(corner)))" \
+  $(STA) -no_init -no_splash -threads 4 -exit scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log >> $(HANDOFF_DIR)/timing_check.txt; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log; then \
+    echo "FAIL $(1) session/$(2)/$(3) ended with status $$status, see timing/$(1).$(2).$(3).log" >> $(HANDOFF_DIR)/timing_check.txt; \
+  fi;
+handoff-timing:
+	mkdir -p $(HANDOFF_DIR)/timing
+	rm -f $(HANDOFF_DIR)/timing_check.txt
+	@$(foreach level,bdm_lane bdm_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+	  $(call handoff_timing,$(level),$(mode),$(corner))))) \
+	cat $(HANDOFF_DIR)/timing_check.txt; ! grep -q '^FAIL' $(HANDOFF_DIR)/timing_check.txt

@@ -20,21 +20,38 @@ final-lane:
 	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL_DIR)/bdm_lane.def
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_DIR)/bdm_lane.gds
 
-# lane views of the routed layout for the top, one session a corner
+# lane views of the routed layout: parasitics of each corner from the final DEF, a timing view a
+# corner in a session of its own, then the constraints of each mode
 LANE_VIEW_DIR = $(LANE_FINAL_DIR)/views
 LANE_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+KIT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+macro_lefs = $(foreach m,$(1),$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/$(m).lef)
+OPENROAD ?= openroad
+VIEW_THREADS ?= 4
+LANE_LIBS_typ = $(call corner_libs,$(LANE_MACROS),typ_1p20V_25C,typ_1p20V_25C)
+LANE_LIBS_fast = $(call corner_libs,$(LANE_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
+LANE_MODE_LIBS = VIEW_LIBS_slow="$(LANE_SLOW_LIBS)" VIEW_LIBS_typ="$(LANE_LIBS_typ)" VIEW_LIBS_fast="$(LANE_LIBS_fast)"
 views-lane-final:
 	mkdir -p $(LANE_VIEW_DIR)
-	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=fast VIEW_DIR=$(LANE_VIEW_DIR) VIEW_RULES=$(LANE_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIBS="$(call corner_libs,$(LANE_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)" \
+	EXTRACT_DEF=$(LANE_FINAL_DIR)/bdm_lane.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
+	EXTRACT_RULES=$(LANE_RULES) EXTRACT_NAME=bdm_lane EXTRACT_DIR=$(LANE_VIEW_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/handoff_parasitics.tcl > $(LANE_VIEW_DIR)/parasitics.log 2>&1 \
+	  || { tail -5 $(LANE_VIEW_DIR)/parasitics.log; exit 1; }
+	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=fast VIEW_DIR=$(LANE_VIEW_DIR) VIEW_SPEF=$(LANE_VIEW_DIR)/bdm_lane_fast.spef \
+	VIEW_LIBS="$(LANE_LIBS_fast)" \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/fast.log)
-	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=typ VIEW_DIR=$(LANE_VIEW_DIR) VIEW_RULES=$(LANE_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
-	VIEW_LIBS="$(call corner_libs,$(LANE_MACROS),typ_1p20V_25C,typ_1p20V_25C)" \
+	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=typ VIEW_DIR=$(LANE_VIEW_DIR) VIEW_SPEF=$(LANE_VIEW_DIR)/bdm_lane_typ.spef \
+	VIEW_LIBS="$(LANE_LIBS_typ)" \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/typ.log)
-	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_DIR=$(LANE_VIEW_DIR) VIEW_RULES=$(LANE_RULES) PLATFORM_DIR=$(PLATFORM_DIR) \
+	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_DIR=$(LANE_VIEW_DIR) VIEW_SPEF=$(LANE_VIEW_DIR)/bdm_lane_slow.spef \
 	VIEW_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/slow.log)
-	cp flow/bdm_lane.func.sdc flow/bdm_lane.shift.sdc flow/bdm_lane.capture.sdc $(LANE_VIEW_DIR)/
+	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=func VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
+	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/func.log)
+	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=shift VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
+	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/shift.log)
+	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=capture VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
+	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/capture.log)
 
 # picture of the routed lane
 picture-lane-final:

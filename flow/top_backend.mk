@@ -27,19 +27,29 @@ final-top:
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/bdm_top.gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/bdm_top.def
 
-# top hand-off views: netlist, SPEF a corner, SDC a mode
-# $(call top_view,LIBS,SETTINGS,LOG) runs one session of flow/top_views.tcl on the final layout.
-top_view = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_DIR)/final VIEW_LIBS="$(1)" $(2) \
-  $(call layout_session,flow/top_views.tcl,$(TOP_DIR)/final/$(3).log)
-TOP_RULES = VIEW_RULES=$(PLATFORM_DIR)/rcx_patterns.rules
+# top hand-off views: parasitics of each corner from the final DEF, then a timing view a corner, the
+# netlist and the abstract, and the constraints of each mode
+# $(call top_view,SETTINGS,LOG) runs one session of flow/top_views.tcl on the final layout.
+TOP_VIEW_DIR = $(TOP_DIR)/final
+top_view = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) $(1) \
+  $(call layout_session,flow/top_views.tcl,$(TOP_VIEW_DIR)/$(2).log)
+TOP_LIBS_slow = $(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C)
+TOP_LIBS_typ = $(call TOP_CORNER_LIBS,typ,typ_1p20V_25C,typ_1p20V_25C)
+TOP_LIBS_fast = $(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+top_corner_view = VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_LIBS_$(1))" VIEW_SPEF=$(TOP_VIEW_DIR)/bdm_top_$(1).spef
+top_mode_view = VIEW_MODE=$(1) VIEW_LIBS_slow="$(TOP_LIBS_slow)" VIEW_LIBS_typ="$(TOP_LIBS_typ)" VIEW_LIBS_fast="$(TOP_LIBS_fast)"
 views-top:
-	mkdir -p $(TOP_DIR)/final
-	$(call top_view,$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C),VIEW_CORNER=slow $(TOP_RULES),slow)
-	$(call top_view,$(call TOP_CORNER_LIBS,typ,typ_1p20V_25C,typ_1p20V_25C),VIEW_CORNER=typ $(TOP_RULES),typ)
-	$(call top_view,$(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C),VIEW_CORNER=fast $(TOP_RULES),fast)
-	$(call top_view,$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C),VIEW_MODE=func,func)
-	$(call top_view,$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C),VIEW_MODE=shift,shift)
-	$(call top_view,$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C),VIEW_MODE=capture,capture)
+	mkdir -p $(TOP_VIEW_DIR)
+	EXTRACT_DEF=$(TOP_DIR)/final/bdm_top.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_ABSTRACT)" \
+	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_NAME=bdm_top EXTRACT_DIR=$(TOP_VIEW_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/handoff_parasitics.tcl > $(TOP_VIEW_DIR)/parasitics.log 2>&1 \
+	  || { tail -5 $(TOP_VIEW_DIR)/parasitics.log; exit 1; }
+	$(call top_view,$(call top_corner_view,slow),slow)
+	$(call top_view,$(call top_corner_view,typ),typ)
+	$(call top_view,$(call top_corner_view,fast),fast)
+	$(call top_view,$(call top_mode_view,func),func)
+	$(call top_view,$(call top_mode_view,shift),shift)
+	$(call top_view,$(call top_mode_view,capture),capture)
 
 # routed timing of the top, one session a corner, with the nominal extraction rules
 timing-top-routed:

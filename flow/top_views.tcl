@@ -1,41 +1,48 @@
-# environment: VIEW_ODB, VIEW_DIR, VIEW_LIBS, and VIEW_CORNER with VIEW_RULES for parasitics and the
-# timing view, or VIEW_MODE for the constraints of one mode
+# environment: VIEW_ODB, VIEW_DIR, and either VIEW_CORNER with VIEW_LIBS (that corner alone) and VIEW_SPEF
+# for the timing view, or VIEW_MODE with VIEW_LIBS_slow, VIEW_LIBS_typ and VIEW_LIBS_fast for the
+# constraints of one mode, which read VIEW_DIR/bdm_top_CORNER.spef
+set dir $::env(VIEW_DIR)
+
+# constraints of one mode
+# the port delays follow the routed tree and refer to the register nearest its mean arrival. With all
+# three corners loaded, that is the register nearest the mean at each of them, and it is named in the
+# written constraints.
+if {[info exists ::env(VIEW_MODE)]} {
+  set corners {slow typ fast}
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $::env(VIEW_LIBS_$corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  read_db $::env(VIEW_ODB)
+  foreach corner $corners {
+    read_spef -corner $corner $dir/bdm_top_$corner.spef
+  }
+  set ::clock_tree_built 1
+  read_sdc [file dirname [info script]]/bdm_top.$::env(VIEW_MODE).sdc
+  set_propagated_clock [all_clocks]
+  set file $dir/bdm_top.$::env(VIEW_MODE).sdc
+  write_sdc $file
+
+  # with several corners loaded, each driving cell is written with the slow corner's library, which a
+  # session of another corner cannot find, so the library is left out.
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  regsub -all {(set_driving_cell) -library \S+} $text {\1} text
+  set channel [open $file w]
+  puts -nonewline $channel $text
+  close $channel
+  exit
+}
+
 foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_ODB)
-set dir $::env(VIEW_DIR)
-
-# constraints of one mode
-# the port delays follow the routed tree, so the reference register is resolved here, on the slow
-# corner's parasitics, and written out.
-if {[info exists ::env(VIEW_MODE)]} {
-  read_spef $dir/bdm_top_slow.spef
-  set ::clock_tree_built 1
-  read_sdc [file dirname [info script]]/bdm_top.$::env(VIEW_MODE).sdc
-  set_propagated_clock [all_clocks]
-  write_sdc $dir/bdm_top.$::env(VIEW_MODE).sdc
-  exit
-}
-
-# parasitics of one corner
-# the kit's extraction rules are nominal. The slow and fast corners take the capacitance spread of its
-# other rule sets (1.12 and 0.88), written into the unit line of each corner's SPEF.
 set corner $::env(VIEW_CORNER)
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RULES)
-write_spef $dir/bdm_top_$corner.nominal.spef
-set channel [open $dir/bdm_top_$corner.nominal.spef]
-set text [read $channel]
-close $channel
-set scale [dict get {slow 1.12 typ 1 fast 0.88} $corner]
-if {![regsub {\*C_UNIT 1 PF} $text "*C_UNIT $scale PF" text]} {
-  error "no capacitance unit line in the extracted SPEF"
-}
-set channel [open $dir/bdm_top_$corner.spef w]
-puts -nonewline $channel $text
-close $channel
-file delete $dir/bdm_top_$corner.nominal.spef
+read_spef $::env(VIEW_SPEF)
 
 # timing view of this corner alone
 read_sdc [file dirname [info script]]/bdm_top.func.sdc
