@@ -136,11 +136,12 @@ same result on both. In every run the core was ready at 2.31 us, IDCODE read
      - 0x0000
      - fail (map, pass, STATUS, MBIST_FAIL)
 
-The routed top's netlist as written gives 26 clock buffers of the top (the
-trunk, tap, branch and root buffers) the names of their output nets, which
-Verilator rejects, so ``gate-sim`` fails on it at the build. The routed runs
-above used a copy in which those 26 nets were renamed and nothing else was
-changed. The make include does not rename them.
+In the runs above, the routed top's netlist as then written gave 26 clock
+buffers of the top (the trunk, tap, branch and root buffers) the names of their
+output nets, which Verilator rejects, so those runs used a copy in which the 26
+nets were renamed and nothing else was changed. The hand-off runs
+(``make handoff-mbist``) build the netlists of the hand-off views as written,
+and their results document names the netlists and the commit.
 
 Not covered
 -----------

@@ -35,10 +35,13 @@ read them from elsewhere.
 Chain order
 -----------
 
-Each level writes its chain order to ``scan/chains.txt`` in its build folder. Each chain starts with
-a line ``chain N length L``, followed by its flops and lockup latches in shift order from the scan
-input. The top's file also gives the top and lane shares of each chain. This file is the hand-off
-of the chain order and is written afresh by every placement.
+Each level writes its stitch plan to ``scan/chains.txt`` in its build folder, afresh at every
+placement. The hand-off file, ``bdm_lane.scan_chains.txt`` or ``bdm_top.scan_chains.txt``, is traced
+from the routed database instead. It gives each chain's scan input and output ports and its length,
+then every flop and lockup latch in shift order from the scan input, each with the clock port that
+clocks it. The top's file expands each lane segment with its instance name, so every chain is
+complete. The trace follows buffers and inverter pairs that repair placed in a link, and fails on a
+broken chain, a length that differs from the plan or a cell without a clock.
 
 Lengths
 -------
