@@ -73,7 +73,7 @@ own-floorplan:
 # activity of the workload window and of one mbist run, from the RTL testbench
 # each window is the difference of two runs that stop at its edges.
 SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_MODELS ?= $(BUILD_DIR)/tb/sg13g2_slgcp_1.v
+CELL_MODELS ?= tests/scan/sg13g2_slgcp_1.v
 ACTIVITY_DIR = $(OWN_DIR)/activity
 ACTIVITY_SOURCES = \
   $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
