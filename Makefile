@@ -27,6 +27,8 @@ signoff:
 	$(MAKE) backend-top
 	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
+	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
+	$(MAKE) -f tools/four_state.mk four-state
 	$(MAKE) handoff
 
 # test cases from the reference model

@@ -3,106 +3,241 @@ Integration
 ===========
 
 ``bdm_top`` is delivered as a hard block for IHP SG13G2 with its own power grid
-up to TopMetal2. The outline is a 3:2 rectangle, planned at about 3,090 x
-2,060 um, with samples on the west edge, the stream on the east edge, APB, TAP
-and scan on the south edge, and ``clk`` and ``rst_n`` at the southwest corner.
-The block uses every routing layer of the kit, so chip wiring must pass around
-it. The outline and the timing figures in this chapter are the plan's estimates
-until the layout is signed off.
+up to TopMetal2. The die is 3,090.72 x 2,060.1 um. Samples enter on the west
+edge, the stream leaves on the east edge, and APB, TAP and scan sit on the
+south edge, with ``clk`` and ``rst_n`` at the southwest corner. Signals are
+routed up to TopMetal1 and the grid uses TopMetal2, so chip wiring must pass
+around the block. The figures in this chapter come from the layouts and the
+sign-off run named in the README's targets table. Those at the typical corner
+(power and IR drop) rest on the kit's typical models and are estimates.
 
 Clocks
 ======
 
 The block has three clocks, asynchronous to one another in functional use:
-``clk`` at 140 MHz, ``pclk`` at 50 MHz and ``tck`` at 25 MHz. The clock pins
-are timed with an ``sg13g2_buf_8`` driver. The core clock tree of the block is
-built from the southwest corner, where the chip's clock pad lies.
+``clk`` at 140 MHz, ``pclk`` at 50 MHz and ``tck`` at 25 MHz. Each enters at
+its pin with an ``sg13g2_buf_8`` assumed as the driver. The ``clk`` tree runs
+from the southwest corner along a buffered trunk to a tap under the lane row,
+then in two mirrored levels to the four lane clock pins and to the top's own
+tree. Each lane has its own tree from its pin. The ``pclk`` and ``tck`` trees
+are delayed to the same arrival as the core registers, so that shift, which
+runs the three clocks from one source, holds across their crossings.
 
-The insertion delay from the ``clk`` pin to the core registers is about 4.4 ns
-at the slow corner (at most 5.1 ns with the 5% derate). The chip clock tree
-balances to this latency, which the Liberty view of the block gives. The stream
-port registers are balanced like every other register, so the stream outputs
-change at the same point in the cycle as the rest of the block's outputs.
+The arrival of the rising edge at each group of sinks, counted from the clock
+pin with the late derate, is given below (``make own-latency``, routed top
+with its hand-off views).
 
-In scan shift the tester drives all three clock pins from one 25 MHz source.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 25 25
+
+   * - Clock
+     - Sinks
+     - Slow corner (ns)
+     - Fast corner (ns)
+   * - ``clk``
+     - Lane clock pins (4)
+     - 1.75 to 1.77
+     - 0.75 to 0.76
+   * - ``clk``
+     - Lane registers, through the lane's own tree
+     - about 3.0
+     - about 1.3
+   * - ``clk``
+     - Top registers next to the ports (207)
+     - 2.93 to 3.07, mean 2.99
+     - 1.26 to 1.29
+   * - ``clk``
+     - Other top registers (4,393) and the three top SRAMs
+     - 2.91 to 3.10, mean 3.02
+     - 1.23 to 1.30
+   * - ``pclk``
+     - APB registers (108)
+     - 2.94 to 2.95
+     - 1.27
+   * - ``tck``
+     - TAP registers (75)
+     - 2.93 to 2.94
+     - 1.27
+
+The latest ``clk`` arrival at any register of the block is 3.04 ns at the
+slow corner, against the 5.1 ns that the specification allows, and the lane
+registers of all four lanes lie within 0.18 ns of one another.
+
+Port timing
+===========
+
+The port budgets are listed with the ports in the Interface chapter. They are
+external delays counted from the mean clock arrival at the block's registers
+(about 3.0 ns after the clock pin at the slow corner and 1.3 ns at the fast
+corner), not from the clock pin. The chip's clock tree must therefore deliver
+the clock to the logic that drives and receives these ports about that much
+later than to the block's clock pin, or the external logic gets less time by
+the difference. The hand-off SDCs state the resolved reference for each mode,
+and the Liberty views give the clock-to-output and setup arcs at the pins. The
+earliest input arrival is 0 ns, inputs are driven by ``sg13g2_buf_4`` and
+outputs are loaded with 10 fF. Hold at the input registers is repaired inside
+the block against the 0 ns earliest arrival.
+
+The sample bus and ``frame_sync`` enter at the height of the sample corridor
+on the west edge. ``sample_valid[n]``, ``sample_i[8n+7:8n]`` and
+``sample_q[8n+7:8n]`` belong to lane n, which is the nth lane from the west.
+The stream goes to the capture buffer on the east edge.
 
 Resets
 ======
 
 ``rst_n``, ``presetn`` and ``trst_n`` are active low. They may be asserted at
 any time without a clock and are released inside the block through two-flop
-synchronizers, so no timing is required of their release. Each clears only its
-own domain, and they can be applied in any order. The minimum lengths and the
-behaviour of the ports in each reset are given in the Interface chapter. All
-three must be held high during scan, because the synchronizers are then
-bypassed.
+synchronizers, so their release needs no timing. Each clears only its own
+domain, and they can be applied in any order.
 
-After a power-up or a core reset, software waits until STATUS.CORE_READY reads
-1, writes the burst plan and the configuration registers, and then sets
-CTRL.ENABLE. The plan and the configuration registers accept writes only while
-the scheduler is stopped, so a change of either starts with a write of 0 to
-CTRL.ENABLE.
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
 
-Port timing
-===========
+   * - Reset
+     - Minimum length
+     - Covers
+   * - ``rst_n``
+     - 300 ns
+     - 40 ``clk`` periods, and at least 6 ``tck`` and 4 ``pclk`` periods
+       when those clocks run
+   * - ``presetn``
+     - 80 ns
+     - 4 ``pclk`` periods and 2 ``clk`` periods
+   * - ``trst_n``
+     - 100 ns
+     - 2 ``tck`` periods and 2 ``clk`` periods
 
-The port budgets are listed with the ports in the Interface chapter. They are
-external delays relative to the mean clock arrival at the block's registers
-(about 3.4 ns after the ``clk`` pin at the slow corner), not to the ``clk`` pin
-itself, so chip integration must give the external logic the same clock
-latency. The earliest input arrival is 0 ns, inputs are driven by
-``sg13g2_buf_4`` and outputs are loaded with 10 fF. Hold at the input registers
-is repaired inside the block against the 0 ns earliest arrival.
-
-The sample bus and ``frame_sync`` come from the channelizer and enter at the
-height of the sample corridor on the west edge. ``sample_valid[n]``,
-``sample_i[8n+7:8n]`` and ``sample_q[8n+7:8n]`` belong to lane n, which is the
-nth lane from the west. The stream goes to the capture buffer on the east edge.
+After power-up all three are asserted together. After a core reset, software
+waits until STATUS.CORE_READY reads 1 (the clear sweep takes about 260
+``clk`` cycles), writes the burst plan and the configuration registers, and
+then sets CTRL.ENABLE. The plan and the configuration registers accept writes
+only while the scheduler is stopped. The behaviour of every port in each reset
+is given in the Interface chapter. All three resets must be held high during
+``shift`` and ``capture``, because the synchronizers are then bypassed.
 
 Power
 =====
 
-Supply enters at six TopMetal2 taps per rail, three on the north edge and three
-on the south. These taps are the sources for the block's IR-drop analysis, so
-the chip grid must hold each tap at the supply voltage. Within the block the
-static drop stays within 1.6% at the larger of the workload and MBIST power,
-shared as 1.0% for the top and 0.6% for a lane. All-macro MBIST is expected to
-draw the most power, with about 70 mW in the SRAMs against about 33 mW in the
-workload. The TopMetal2 straps of the block follow the TM2.bR spacing rule,
-and a chip ring or strap that runs beside them must keep 5 um where either
-line is wider than 5 um.
+Each rail enters at six TopMetal2 taps, three on its northmost strap and three
+on its southmost, at a sixth, a half and five sixths of the die width. The
+taps are the sources of the block's IR-drop analysis, so the chip grid must
+hold each of them at the supply voltage.
 
-Scan
+At the typical corner the workload draws about 226 mW in all (50.6 mW in each
+lane), and an MBIST run about 171 mW, so the workload sets the supply current:
+about 190 mA at 1.2 V, or about 31 mA a tap if the taps share it equally. The
+static drop is analysed at 1.25 times the larger power against shares of
+0.75% for a lane and 1.25% for the top (0.6% and 1.0% at the power itself).
+The drops at 1.25 times the workload are 0.69% (VDD) and 0.50% (VSS) in a
+lane, and 1.03% (VDD) and 1.14% (VSS) at the top, where each lane's current
+is drawn at one point, which overstates it. The chip grid's own drop to the
+taps adds to these.
+
+The TopMetal2 straps are 4.5 um wide with at least 10 um between them, so the
+kit's TM2.bR rule never applies inside the block. A chip ring or strap that
+runs beside them for over 50 um must keep 5 um where either line is wider
+than 5 um.
+
+Test
 ====
 
-The block has twenty scan chains from ``scan_in[n]`` to ``scan_out[n]``, all of
-lengths within 5% of one another, stitched in placement order with lockup
-latches at every domain and lane crossing. Shift runs at 25 MHz with
-``scan_mode`` = 1 and ``scan_en`` = 1. Capture runs on the functional clocks
-with ``scan_mode`` = 1 and ``scan_en`` = 0. In functional use both are 0. Every
-clock gate is open while ``scan_en`` is 1. The chain order is delivered with
-the netlist.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 14 56
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Setup
+   * - ``func``
+     - 0
+     - 0
+     - ``scan_in`` tied to 0. ``scan_out`` is not specified and is left
+       open or ignored.
+   * - ``shift``
+     - 1
+     - 1
+     - ``clk``, ``pclk`` and ``tck`` driven from one 25 MHz source. Resets
+       held high. Every clock gate is open.
+   * - ``capture``
+     - 1
+     - 0
+     - Functional clocks, one or more edges. Resets held high, or changed
+       only with the clocks stopped.
+
+The block has twenty scan chains from ``scan_in[n]`` to ``scan_out[n]``, of
+882 or 883 flops each, stitched in placement order with 24 lockup latches
+where a chain crosses a clock domain or a lane boundary. The chain order file
+of each level lists every flop and latch in shift order with its clock. A
+shift test through all twenty chains on the routed netlists passes
+(``make scan-shift``).
 
 MBIST and TAP
 =============
 
 MBIST runs March C- on all 15 SRAMs at once, at speed in functional mode, and
-is controlled from the TAP. The sequence, the start conditions and the status
-register are given in the Interface chapter. A run takes about 20 us. The
-scheduler must be stopped, and no burst, dump or APB access may be in progress,
-or the start is refused. The burst plan must be rewritten afterwards.
+is controlled from the TAP:
 
-The TAP has IDCODE, BYPASS and the two MBIST instructions, and no boundary-scan
-register, since the block has no pads. ``tdo`` is launched on the rising edge
-of ``tck`` and is always driven. A chip that links this TAP with others must
-sample it one ``tck`` edge later than a standard TAP, as the Interface chapter
-describes, and generate any pad enable itself.
+#. Stop the scheduler (CTRL.ENABLE = 0) and wait until no dump or burst is in
+   progress.
+#. Load MBIST_START (``0b1000``) into the instruction register, shift 1 into
+   its data register and pass Update-DR.
+#. Load MBIST_STATUS (``0b1001``) and read its 20 bits until done (bit 1) is
+   set. Bit 3 set instead means that the start was refused.
+#. Read pass (bit 2) and the fail map (bits 19 to 5, one bit a macro).
+#. Write the burst plan again before the scheduler is enabled.
+
+A run takes 2,861 ``clk`` cycles (about 20.4 us), and done was captured
+21.4 us after the start in the netlist runs, which poll at 25 MHz. The
+results document of the hand-off gives the expected status word for a pass
+and for a stuck cell in each macro, and the results of those runs on the
+routed netlists. Busy falls sixteen cycles before done rises, so software
+waits for done and not for busy.
+
+The TAP has IDCODE, BYPASS and the two MBIST instructions, and no
+boundary-scan register, since the block has no pads. ``tdo`` is launched on
+the rising edge of ``tck`` and is always driven. A chip that links this TAP
+with others must sample it one ``tck`` edge later than a standard TAP, as the
+Interface chapter describes, and generate any pad enable itself.
+
+Known limitations
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Limitation
+     - Figure and effect
+   * - ``tdo`` launched on the rising edge
+     - Sampled one ``tck`` period later than a standard TAP (Interface
+       chapter, tdo timing).
+   * - Port budgets from the mean register arrival
+     - About 3.0 ns after the clock pin at the slow corner; the chip tree
+       must match it (Port timing above).
+   * - Acquisition bound and guard time
+     - 40 cycles from the last preamble sample, not counting the cycles
+       without a sample that follow it. Windows of one lane must start at
+       least that long after the previous window ends.
+   * - LOST_RECORDS
+     - Counts records of status 2, not records dropped by a full queue,
+       which the queue's sizing rules out with the stream running.
+   * - Top IR figure
+     - Each lane's current is drawn at one point, so the top's 1.14% at 1.25
+       times the workload overstates the drop.
+   * - Top DRC
+     - The kit's extra rules are left out of the top's sign-off run, as a
+       release of a block of this size leaves them out. They were run once
+       on the release GDS, as the README records.
 
 Hand-off views
 ==============
 
-The Makefile builds the views that are handed to chip integration from the
-routed database of each level.
+``make handoff`` collects the views of both levels from their routed
+databases into ``build/handoff`` and checks them.
 
 .. list-table::
    :header-rows: 1
@@ -111,20 +246,30 @@ routed database of each level.
    * - View
      - Content
    * - GDS
-     - Layout of the top, with the four lane instances merged in
+     - Layout of each level. The top's has the four lanes and the SRAMs merged
+       in.
    * - LEF
-     - Abstract with pins, obstructions and the TopMetal2 supply taps
+     - Abstract with pins, obstructions and the supply taps
    * - Liberty
-     - Timing views at the slow and fast corners, with the clock latency to
-       the port registers
+     - Timing views at the slow, typical and fast corners, each written in a
+       session with that corner alone, with the clock latency to the port
+       registers
    * - Netlist
-     - Gate-level Verilog of the top and the lane, with scan inserted
+     - Routed gate-level Verilog, with scan inserted
    * - SPEF
-     - Extracted parasitics of the top and the lane
+     - Parasitics at each corner, from the extraction that sign-off times
+       with
    * - SDC
-     - Constraints for ``func``, ``shift`` and ``capture``
+     - Stand-alone constraints for ``func``, ``shift`` and ``capture``, with
+       the port reference resolved and nothing outside the SDC standard
    * - Scan chain order
-     - Order of the flops in each of the twenty chains
+     - ``bdm_lane.scan_chains.txt`` and ``bdm_top.scan_chains.txt``, traced
+       from the routed databases
+   * - MBIST and TAP results
+     - ``mbist_tap_results.rst``: the procedure, the expected status words
+       and the results of the netlist runs, with the commit and the netlists
 
-The routed-netlist MBIST and TAP simulation results are delivered with the
-views.
+The hand-off check reads each level's set alone (netlist, Liberty, SPEF and
+SDC, and the lane's Liberty under the top) into a fresh timing session for
+each mode and corner, and compares its worst setup and hold slack with the
+sign-off run's, within 5 ps.
