@@ -99,7 +99,7 @@
       "+test=reset_each",
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
-      "+test=mbist",
+      "+test=mbist +stuck=u_scheduler.u_plan,200,31,0,u_lane2.*g_bank[1],77,31,0",
       "+test=mbist_apb",
       "+test=tap"
     ]

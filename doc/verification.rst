@@ -11,9 +11,9 @@ not from the RTL. One build serves every run. A run is chosen with
 ``BENCH PASS`` or ``BENCH FAIL``, and a watchdog ends a run after 3 ms of
 simulated time with ``BENCH FAIL``.
 
-The bench runs in Verilator 5 (``--binary --timing``) with the kit's SRAM models
-compiled with ``FUNCTIONAL``. It reads its cases from ``tests/cases`` and writes
-no file.
+The bench runs in Verilator 5 (``--binary --timing``) with its own models of the
+three SRAM macros (see Memory models). It reads its cases from ``tests/cases``
+and writes no file.
 
 Testbench
 =========
@@ -60,14 +60,35 @@ comparison, since the model leaves it at 0. Each case holds one frame, so the
 bench checks instead that FRAME reads 1 after it and that every record carries
 that value.
 
+Memory models
+-------------
+
+``tests/models`` holds a model of each SRAM macro with the ports of the kit's
+wrapper. Each instantiates the kit's behavioural core from the PDK and behaves
+exactly like the kit's wrapper compiled with ``FUNCTIONAL``, unless the plusarg
+``+stuck`` names its instance. ``+stuck=PATH,ADDRESS,BIT,VALUE`` gives a cell
+stuck at VALUE in a macro whose instance path contains PATH, in which ``*``
+matches any text, and more groups of four may follow after further commas (for
+example ``+stuck=u_scheduler.u_plan,200,31,0``). The ``*`` keeps a path valid in
+a netlist, whose flattened instance names gain a prefix (``u_u_histogram``). The fault is placed at the cell. The
+model sets the cell back to its stuck value at every clock edge, so every read
+returns it whichever port wrote the word, while a write with read-through shows
+the written data as the kit's core does. A group that cannot be read gives an
+error. Sign-off takes the same files from the ``model`` keys of the macros in
+both configurations.
+
+The bench reads ``+stuck`` too and expects exactly the fail map bits of the
+macros that it names (Top Units, MBIST). A path that names no single macro
+fails the run.
+
 Cases
 =====
 
 ``tests/gen_cases.py`` builds the stimulus with ``bdm_model.stimulus`` and
 computes the expectations with ``bdm_model.top.run_top``. It must be run again
 (``PYTHONPATH=model python3 tests/gen_cases.py``) whenever the model, its reset
-threshold or ``CORR_SYMBOLS`` changes. The cases are built for 32 preamble
-symbols.
+threshold or ``CORR_SYMBOLS`` changes. The cases are built for the
+correlator length of the lane RTL (24 symbols, 48 preamble samples).
 
 A burst is the preamble of ``bdm_model.acquisition`` followed by random QPSK
 payload, shaped by a raised-cosine pulse (roll-off 0.5, four symbols each side)
@@ -90,12 +111,12 @@ cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
      - Runs
    * - workload
      - Five bursts of 400 symbols on every lane, each preamble directly after
-       the previous payload, valid in every cycle, slots rotating (4,536
+       the previous payload, valid in every cycle, slots rotating (4,456
        cycles, 8,000 payload symbols)
      - workload, collide
    * - drop
      - A quiet input of constant value (0, -2) for the first 464 cycles, then
-       three bursts of 200 symbols on every lane. Lane 2 loses the 64 samples
+       three bursts of 200 symbols on every lane. Lane 2 loses the 48 samples
        of its second preamble. The preambles of the third round start 24 cycles
        into their windows, so their estimates arrive after the windows have
        closed. A fourth round of windows receives no burst.
@@ -103,10 +124,18 @@ cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
    * - gaps
      - Three bursts of 150 symbols on every lane with valid gaps in four
        patterns: in the preamble, inside the payload, around the last payload
-       sample and after it. The guard after a burst is shortened by its gaps, so
-       later bursts keep their timing. Then two rounds of bursts of 40 symbols
-       whose payload is only the noise floor, one in each histogram bank of
-       every lane, so that the bins next to the origin count. Every lane's last
+       sample and after it. One burst of every lane also pauses for 30 cycles
+       directly after the on-time sample of its last preamble symbol, so that
+       its estimates come more than 40 cycles after that sample and within 39
+       cycles of the next one. These bursts have a timing offset of 0.25
+       sample, which keeps the correlation peak on that sample, except the
+       two of the third round, whose offset of -0.1 sample puts the peak a
+       sample earlier, so that the estimates report the other on-time
+       sample. The guard after
+       a burst is shortened by its gaps, so later bursts keep their timing.
+       Then two rounds of bursts of 40 symbols whose payload is only the noise
+       floor, one in each histogram bank of every lane, so that the bins next
+       to the origin count. Every lane's last
        burst starts on an odd sample, and its input stops after the last
        payload sample.
      - gaps, mbist
@@ -119,11 +148,14 @@ cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
      - One burst of 100 symbols on every lane, slot equal to the lane
      - reset_each, reset_min, mbist, mbist_apb, collide, apb_map
    * - frames
-     - Two frames 340 cycles apart that walk one plan. Its entries open lanes 0
-       to 3 at start cycles 2 to 5, and its end entry has a start field of
-       0xFFFF. In both frames each lane receives a burst of 100 symbols whose
-       last preamble on-time sample is the third sample that its window
-       searches.
+     - Two frames 340 cycles apart that walk one plan. Its six entries are due
+       in consecutive cycles (start cycles 2 to 7). Lanes 0 and 1 open at 2
+       and 3 a window that their next entry closes empty, then lanes 0 to 3
+       open at 4 to 7. The end entry has a start field of 0xFFFF. In both
+       frames lanes 0 and 1 receive a burst of 100 symbols whose last preamble
+       on-time sample is the third sample that its window searches, and lanes
+       2 and 3 one whose last preamble on-time sample is the first sample
+       searched, so that a window opened one cycle late misses it.
      - drop
 
 Every file starts with a comment line that names its generator.
@@ -206,11 +238,13 @@ Runs
    * - drop
      - Case drop, then a core reset and case frames
      - Records and statistics equal the model, and the figure is below 280.
-       In case frames, FRAME reads 2 and the record of frame n of every lane
-       carries frame number n.
+       In case frames, records (status 1 for the empty windows) and statistics
+       equal the model, FRAME reads 2 and the records of frame n of every lane
+       carry frame number n.
      - Review 2. Interface, burst plan: the end entry, a window opened at
-       its start cycle in a later frame, and an estimate that arrives after
-       its window has closed
+       its start cycle in a later frame, an estimate that arrives after
+       its window has closed, and entries due in consecutive cycles
+       (Top Units, Frame scheduler)
    * - collide
      - Case workload with the stream stalled until 300 cycles after the second
        round has ended, so that eight records posted in two groups of four
@@ -235,8 +269,11 @@ Runs
        dump packet and record both ready, DUMP write while busy. Review 15
    * - gaps
      - Case gaps, stream stalled at random in 20% of cycles
-     - Records, statistics and every used slot's histogram equal the model
-     - Interface, concurrent requests: ``sample_valid`` drops. Review 17
+     - Records, statistics and every used slot's histogram equal the model.
+       The lane's ``acquisition_latency`` assertion holds across the gap after
+       the preamble.
+     - Interface, concurrent requests: ``sample_valid`` drops. Specification,
+       Acquisition latency. Review 17
    * - apb_map
      - APB only
      - Reset values of every register, field widths of WINDOW, THRESHOLD and
@@ -274,18 +311,23 @@ Runs
        and the next write and read work.
      - Interface, Resets. Review 14
    * - mbist
-     - MBIST from the TAP when idle, during case short, in core reset, in
-       the clear sweep after it and during a dump, and again after case gaps
-     - The idle run passes: busy then done, pass, fail map 0 in MBIST_STATUS
-       and MBIST_FAIL, STATUS bits, statistics cleared. The other three starts
-       are refused, and the traffic equals the model. Case short after the
-       plan is written again, and a start refused while a dump of lane 0 is
-       held by a stalled stream. Then case gaps, after which every memory holds
-       data, and a second run that clears DONE and PASS while busy, passes,
-       and leaves the used statistics entries and histogram slots at 0. A
-       third run follows the second at once and clears its pass in the same
-       way.
-     - Review 7
+     - Stuck cells at 0 in bit 31 of plan word 200 and of word 77 of histogram
+       bank 1 of lane 2 (``+stuck``), cells that the traffic of the run leaves
+       at 0.
+       MBIST from the TAP when idle, during case short, in core reset, in the
+       clear sweep after it and during a dump, and again after case gaps.
+     - The idle run finds exactly the two faulty macros: busy then done, pass
+       0 and fail map 0x1100 (bits 8 and 12) in MBIST_STATUS, MBIST_FAIL
+       0x1100, STATUS with MBIST_DONE set and MBIST_PASS clear, statistics
+       cleared. The other three starts are refused, and the traffic equals the
+       model. Case short after the plan is written again, and a start refused
+       while a dump of lane 0 is held by a stalled stream. Then case gaps,
+       after which every memory holds data, and a second run that clears DONE
+       and PASS while busy, shows a fail map of 0 at the TAP until done, gives
+       the same result, and leaves the used statistics entries and histogram
+       slots at 0. A third run follows the second at once and behaves the same
+       way. Without ``+stuck`` every run must pass.
+     - Review 7. Top Units, MBIST
    * - mbist_apb
      - APB accesses during an MBIST run, and MBIST starts that meet 32 plan
        writes and an enable write
@@ -315,16 +357,26 @@ with one changed hex digit, and one histogram bin of the workload case, each
 gave ``BENCH FAIL`` and passed again when restored. The checks of the frames
 case, the late estimates, the empty windows, the quiet input, the drained
 last burst and the second memory test were seen to fail on the sign-off
-mutants that they were written against.
+mutants that they were written against. The stuck-cell checks of mbist failed
+with the kit's own macro models, which inject no fault, and with every memory
+test engine's BIST write enable held at 1. The fail map check during a new run
+failed on a TAP that shows its held fail map while done is 0, and the frame
+number check of case frames failed on a configuration that gave one frame. The
+plan of case frames failed on the earlier scheduler with a queue of four
+entries, whose fifth and sixth windows opened a cycle late and missed their
+preambles. The gap after the preamble in case gaps made the earlier form of the
+latency assertion, which counted every cycle from the last preamble sample,
+fire.
 
 Running the bench
 =================
 
 Outside sign-off the bench is built and run by ``tb/run_bench.sh``, which takes
-run names (with an optional seed as ``reset_min:2``) and runs all twelve
-without them. ``CELL_MODELS`` must name a simulation model of
-``sg13g2_slgcp_1``, and ``BUILD_DIR`` may move the build folder. The script uses
-this command::
+run names (with an optional seed as ``reset_min:2``) and runs every entry of
+the bench plusargs in ``design.json`` without them. A run also gets the other
+plusargs of its entry there, such as ``+stuck``. ``CELL_MODELS`` must name a
+simulation model of ``sg13g2_slgcp_1``, and ``BUILD_DIR`` may move the build
+folder. The script uses this command::
 
    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
      --top-module bdm_tb -o bdm_tb -j 4 \
@@ -332,9 +384,10 @@ this command::
      tb/bdm_tb_pkg.sv tb/bdm_tb_apb.sv tb/bdm_tb_tap.sv tb/bdm_tb_stream.sv \
      tb/bdm_tb_source.sv tb/bdm_tb_checker.sv tb/bdm_tb.sv
 
-where ``SRAM_MODELS`` are the kit's behavioural cores and the three macro files
-of ``RM_IHPSG13_1P_256x32_c2_bm_bist``, ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and
-``RM_IHPSG13_2P_256x32_c2_bm_bist``. Misses that the bench has found stand in
+where ``SRAM_MODELS`` are the kit's behavioural cores
+(``RM_IHPSG13_1P_core_behavioral_bm_bist.v`` and
+``RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v``) and the files in
+``tests/models``. Misses that the bench has found stand in
 ``tb/pending`` until they are mended.
 
 Limits
@@ -347,11 +400,30 @@ is checked for a consistent outcome, but only the outcome that the timing of the
 run produces is exercised. The minimum TAP reset is applied as 100 ns, the
 Specification and Interface value.
 
-Some changes cannot be seen at the ports with the specified resets and
-fault-free memories. A memory test engine that finds fewer faults still
-passes on a good macro, and the bench cannot supply a faulty one. A register
-without a reset whose input is itself held at 0 in reset, such as a lane
-status copy in the top or a synchronizer stage behind the TAP's start
-request, has settled long before the minimum reset of 300 ns ends. The top's
-four-cycle hold-off after a record is taken is covered by the ten cycles
-that a statistics bank needs for every update.
+Some changes cannot be seen at the ports with the specified resets. Each
+reset is asserted at once and released two clock edges after its pin rises,
+and the lanes share the synchronized core reset. A register without a reset
+whose input is itself held at 0 in reset, and whose readers are all cleared by
+the same reset (the lane status copy ``core_lane_idle`` in ``bdm_lane_port``,
+``point_last`` in the interpolator), therefore differs only until the first
+``clk`` edge after the reset is asserted. It is 0 from that edge on, at least
+one edge before any reader leaves reset. The first stage behind the TAP's start
+request in the MBIST controller is the same case, because the TAP drops its
+request within three ``tck`` edges of a core reset (120 ns), and the stage is 0
+two ``clk`` edges later, well inside the minimum reset of 300 ns. The top's
+four-cycle hold-off after a record is taken is covered by the bank update. A
+bank that takes a record in cycle t leaves its idle state until cycle t + 10,
+and it takes no record while it is busy. The lane port's copy of ``rec_valid``
+is low from cycle t + 4, so the hold-off never decides.
+
+A memory test engine whose fail flag is not cleared by a new start is seen
+only on a macro that fails one run and passes the next, which a stuck cell
+cannot give. A macro whose BIST clock is inverted acts half a period early on
+the same commands. Its read data then reaches the compare one cycle early, but
+every read of the first four March elements is followed by a write that leaves
+the read data in place, and the reads of the last element all expect the same
+background, so a good macro still passes and a stuck cell is still found.
+The last point of a burst whose last payload sample is even and followed by a
+gap can leave the burst buffer a cycle or two earlier when its low half is
+written on every idle cycle. The record is the same, and the
+Interface chapter fixes no cycle for it.

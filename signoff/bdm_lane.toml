@@ -21,14 +21,17 @@ sdc = ["flow/bdm_lane.capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tests/models/bdm_stuck_cell.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tests/models/bdm_stuck_cell.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 # only the top's statistics banks use it, but the lane is tested where it
 # stands in the top's bench, which builds them
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tests/models/bdm_stuck_cell.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 # the reset reaches every lane flop, so it gets more of the period inside
 [[timing.port]]

@@ -21,12 +21,15 @@ sdc = ["flow/bdm_top.capture.sdc"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x32_c2_bm_bist.sv", "tests/models/bdm_stuck_cell.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_2P_256x32_c2_bm_bist.sv", "tests/models/bdm_stuck_cell.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v"]
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tests/models/RM_IHPSG13_1P_256x64_c2_bm_bist.sv", "tests/models/bdm_stuck_cell.sv", "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
 
 [[macro]]
 name = "bdm_lane"

@@ -427,10 +427,11 @@ module bdm_tb;
     u_apb.read_ok(REG_FRAME, frame);
     if (frame[15:0] != 16'(u_check.value(CFG_FRAMES))) fail($sformatf("FRAME is %0d after %0d frame pulses", frame[15:0], u_check.value(CFG_FRAMES)));
 
-    // every lane posts one record in each frame, taken before the next pulse
+    // every lane posts the same number of records in each frame, taken before the next pulse
     for (int lane = 0; lane < 4; lane++) begin
+      int per_frame = u_check.record_count(lane) / u_check.value(CFG_FRAMES);
       foreach (u_stream.records[lane][k]) begin
-        if (u_stream.records[lane][k][111:96] != 16'(k + 1)) begin
+        if (per_frame == 0 || u_stream.records[lane][k][111:96] != 16'(k / per_frame + 1)) begin
           fail($sformatf("lane %0d record %0d has frame %0d", lane, k, u_stream.records[lane][k][111:96]));
         end
       end
@@ -946,6 +947,49 @@ module bdm_tb;
     replay_short();
   endtask
 
+  // macros with a stuck cell, from +stuck=PATH,ADDRESS,BIT,VALUE[,...] as the memory models read it
+  logic [14:0] stuck_map = '0;
+
+  function automatic bit contains(input string text, input string part);
+    for (int k = 0; k + part.len() <= text.len(); k++) begin
+      if (text.substr(k, k + part.len() - 1) == part) return 1'b1;
+    end
+    return 1'b0;
+  endfunction
+
+  function automatic int fail_bit(input string path);
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!contains(path, $sformatf("u_lane%0d.", lane))) continue;
+      if (contains(path, "burst_buffer")) return 3 * lane;
+      if (contains(path, "g_bank[0]")) return 3 * lane + 1;
+      if (contains(path, "g_bank[1]")) return 3 * lane + 2;
+    end
+    if (contains(path, "u_plan")) return 12;
+    if (contains(path, "u_bank0")) return 13;
+    if (contains(path, "u_bank1")) return 14;
+    return -1;
+  endfunction
+
+  function automatic void read_stuck_cells();
+    string text;
+    int first = 0;
+    int field = 0;
+    if (!$value$plusargs("stuck=%s", text)) return;
+    for (int k = 0; k <= text.len(); k++) begin
+      if (k == text.len() || text.getc(k) == ",") begin
+        if (field % 4 == 0) begin
+          int index = fail_bit(text.substr(first, k - 1));
+          if (index < 0) fail($sformatf("+stuck names no single macro in %s", text.substr(first, k - 1)));
+          else stuck_map[index] = 1'b1;
+        end
+        field++;
+        first = k + 1;
+      end
+    end
+    if (field % 4 != 0) fail($sformatf("+stuck=%s is not in groups of four", text));
+    $display("stuck cells give fail map %h", stuck_map);
+  endfunction
+
   task automatic wait_mbist_done(output logic [19:0] status);
     for (int k = 0; k < 200; k++) begin
       mbist_status(status);
@@ -960,15 +1004,18 @@ module bdm_tb;
     if (status[3] !== 1'b1 || status[0] !== 1'b0) fail($sformatf("MBIST start %s not refused, status %h", when, status));
   endtask
 
-  task automatic check_mbist_pass(input bit refused = 1'b0);
+  // the result must show exactly the macros that +stuck names, at the tap and over apb
+  task automatic check_mbist_result(input bit refused = 1'b0);
     logic [19:0] status;
+    logic passed;
+    passed = (stuck_map == 15'h0);
     wait_mbist_done(status);
-    if (status[0] || !status[2] || status[3] !== refused || status[4] || status[19:5] != 15'h0) begin
-      fail($sformatf("MBIST status %h, expected a pass", status));
+    if (status[0] || status[2] !== passed || status[3] !== refused || status[4] || status[19:5] !== stuck_map) begin
+      fail($sformatf("MBIST status %h, expected pass %0d and fail map %h", status, passed, stuck_map));
     end
     wait_status(ST_SRAM_LOCKED, 1'b0);
-    u_apb.expect_read(REG_MBIST_FAIL, 32'h0);
-    u_apb.expect_read(REG_STATUS, 32'h19, 32'hDF);
+    u_apb.expect_read(REG_MBIST_FAIL, {17'h0, stuck_map});
+    u_apb.expect_read(REG_STATUS, passed ? 32'h19 : 32'h09, 32'hDF);
   endtask
 
   task automatic run_mbist();
@@ -977,13 +1024,13 @@ module bdm_tb;
     start_up();
     u_tap.idle(2);
 
-    // idle: accepted, runs and passes
+    // idle: accepted, runs and reports the stuck cells
     u_apb.write_ok(stats_address(1, 40, 1'b0), 32'h1234_5678);
     u_apb.write_ok(stats_address(1, 40, 1'b1), 32'h9ABC_DEF0);
     mbist_start();
     mbist_status(status);
     if (status[0] !== 1'b1 || status[1] !== 1'b0) fail($sformatf("MBIST not busy after its start, status %h", status));
-    check_mbist_pass();
+    check_mbist_result();
     u_apb.expect_read(stats_address(1, 40, 1'b0), 32'h0);
     u_apb.expect_read(stats_address(1, 40, 1'b1), 32'h0);
 
@@ -1033,14 +1080,14 @@ module bdm_tb;
     u_apb.write_ok(REG_CTRL, 32'h0);
     mbist_start();
     check_mbist_restart();
-    check_mbist_pass();
+    check_mbist_result();
     check_stats_cleared(u_check.used_slots());
     check_histograms(u_check.used_slots(), u_check.used_slots());
 
     // a third run straight after a pass, with no core reset between
     mbist_start();
     check_mbist_restart();
-    check_mbist_pass();
+    check_mbist_result();
   endtask
 
   // an accepted start clears the result of the run before it
@@ -1051,7 +1098,7 @@ module bdm_tb;
     u_apb.read_ok(REG_STATUS, data);
     if (data[ST_MBIST_DONE] || data[ST_MBIST_PASS]) fail($sformatf("STATUS %h in a new run keeps the last result", data));
     mbist_status(status);
-    if (status[0] !== 1'b1 || status[1] || status[2]) fail($sformatf("MBIST status %h in a new run", status));
+    if (status[0] !== 1'b1 || status[1] || status[2] || status[19:5] != 15'h0) fail($sformatf("MBIST status %h in a new run", status));
   endtask
 
   task automatic check_stats_cleared(input logic [15:0] slots);
@@ -1096,7 +1143,7 @@ module bdm_tb;
     mbist_start();
     mbist_status(status);
     if (status[0] !== 1'b1 || status[3] !== 1'b1) fail($sformatf("second start during a run, status %h", status));
-    check_mbist_pass(1'b1);
+    check_mbist_result(1'b1);
     u_apb.write_ok(REG_CTRL, 32'h100);
     u_apb.expect_read(REG_STATUS, 32'h0, 32'h20);
 
@@ -1120,7 +1167,7 @@ module bdm_tb;
              refused ? "refused" : "accepted", plan_errors);
     if (refused && plan_errors != 0) fail("plan writes failed although MBIST was refused");
     if (!refused && plan_errors == 0) fail("MBIST accepted but no plan write failed");
-    if (!refused) check_mbist_pass();
+    if (!refused) check_mbist_result();
 
     // the same against an enable write
     u_apb.write_ok(REG_CTRL, 32'h100);
@@ -1132,7 +1179,7 @@ module bdm_tb;
     u_apb.read_ok(REG_STATUS, data);
     $display("MBIST start against an enable write: %s", status[3] ? "refused" : "accepted");
     if (status[3] === 1'b0 && !error) fail("MBIST accepted while the enable was also accepted");
-    if (status[3] === 1'b0) check_mbist_pass();
+    if (status[3] === 1'b0) check_mbist_result();
     if (status[3] === 1'b1 && (error || !data[ST_RUN])) fail("enable refused although MBIST was refused");
 
     u_apb.write_ok(REG_CTRL, 32'h0);
@@ -1197,6 +1244,7 @@ module bdm_tb;
     if (!$value$plusargs("test=%s", test)) test = "workload";
     if ($value$plusargs("seed=%d", seed)) void'($urandom(seed));
     $display("run %s seed %0d clk %0.3f ns", test, seed, clk_period);
+    read_stuck_cells();
 
     case (test)
       "workload": run_workload();

@@ -38,8 +38,16 @@ LEAD = 8
 LATE_LEAD = 24
 # a preamble whose last on-time sample is the third sample that its window searches
 EARLY_LEAD = 3 - (PREAMBLE_SAMPLES - 2)
+# and one whose last on-time sample is the first sample searched
+EDGE_LEAD = 1 - (PREAMBLE_SAMPLES - 2)
 EARLIEST_START = 2
 GUARD = 16
+# a gap after the last preamble sample that pushes the estimates past 40 cycles from it, and a
+# timing offset that keeps the correlation peak on that sample
+PREAMBLE_GAP = 30
+LATE_PEAK_TIMING = 0.25
+# and one that puts the peak a sample earlier, so that the estimates report the other on-time sample
+EARLY_PEAK_TIMING = -0.1
 FIRST_START = 40
 WINDOW = 96
 THRESHOLD = acquisition.THRESHOLD_RESET
@@ -133,7 +141,8 @@ def case_drop(rng):
 
 
 def case_frames(rng):
-    # two frames walk the same plan, whose end entry has a start field of all ones
+    # two frames walk the same plan, whose end entry has a start field of all ones and whose
+    # six entries are due in consecutive cycles
     symbols = 100
     first_frame = 80
     frame_gap = 340
@@ -141,16 +150,27 @@ def case_frames(rng):
     stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS)
     stream.add_frame(first_frame)
     stream.add_frame(first_frame + frame_gap)
+
+    # lanes 0 and 1 first open a window that the next entry of the lane closes empty, so that
+    # lanes 2 and 3 open theirs fifth and sixth, each on a preamble that ends on its first sample
+    for lane in range(2):
+        stream.add_empty(lane, lane, EARLIEST_START + lane, symbols)
     for frame in range(2):
         for lane in range(4):
-            stream.add_burst(lane, lane, frame, EARLIEST_START + lane, symbols, EARLY_LEAD,
-                             entry=frame == 0, **offsets(rng))
+            channel = offsets(rng)
+            lead = EARLY_LEAD
+            if lane >= 2:
+                channel["timing"] = LATE_PEAK_TIMING
+                lead = EDGE_LEAD
+            stream.add_burst(lane, lane, frame, EARLIEST_START + 2 + lane, symbols, lead,
+                             entry=frame == 0, **channel)
     stream.end_plan(0xFFFF)
     return stream, dict()
 
 
 def case_gaps(rng):
-    # valid gaps in the preamble, in the payload and around the last sample of each burst
+    # valid gaps in the preamble, right after it, in the payload and around the last sample of
+    # each burst
     symbols = 150
     short_symbols = 40
     slack = 40
@@ -161,7 +181,11 @@ def case_gaps(rng):
     start = FIRST_START
     for k in range(3):
         for lane in range(4):
-            end = add(stream, rng, lane, (k + lane) % 4, start, symbols)
+            slot = (k + lane) % 4
+            channel = dict()
+            if (lane + slot) % 4 == 2:
+                channel = dict(timing=LATE_PEAK_TIMING if k < 2 else EARLY_PEAK_TIMING)
+            end = add(stream, rng, lane, slot, start, symbols, **channel)
         start = next_start(end, GUARD + slack)
     for burst in stream.bursts:
         lane = burst["lane"]
@@ -174,7 +198,8 @@ def case_gaps(rng):
         elif pattern == 1:
             holes = [(first + PREAMBLE_SAMPLES + 1, 1), (first + PREAMBLE_SAMPLES + 60, 12)]
         elif pattern == 2:
-            holes = [(last + 1, 9), (last - 1, 2)]
+            # the peak is confirmed only by the sample after the gap
+            holes = [(first + PREAMBLE_SAMPLES - 1, PREAMBLE_GAP), (last + 1, 9), (last - 1, 2)]
         else:
             holes = [(first + PREAMBLE_SAMPLES + 2 * step + 31, 1) for step in range(0, 60, 6)]
         shift = 0
