@@ -415,9 +415,9 @@ module bdm_lane #(
     end
   end
 
-  // acquisition latency check: acq_valid within 40 cycles of the last preamble sample (two counts
-  // before acq_sample), not counting the cycles without a sample that follow it; that is, within
-  // 40 cycles of the last preamble sample or 39 cycles of the first payload sample
+  // acquisition latency check: acq_valid within 40 cycles of the last preamble sample, not counting
+  // the cycles without a sample that follow it. That sample is acq_sample - 2 or acq_sample - 1,
+  // by the fractional timing, so the check takes either, and the sample after it within 39 cycles.
   logic [40:1] recent_valid;
   logic [8:0]  recent_count [1:40];
   logic        recent_hit;
@@ -438,12 +438,13 @@ module bdm_lane #(
   end
 
   always_comb begin
-    recent_hit = sample_valid && (sample_count == acq_sample - 9'd2 || sample_count == acq_sample - 9'd1);
+    recent_hit = sample_valid && (sample_count == acq_sample - 9'd2 || sample_count == acq_sample - 9'd1
+                                  || sample_count == acq_sample);
     for (int d = 1; d <= 40; d++) begin
-      if (recent_valid[d] && recent_count[d] == acq_sample - 9'd2) begin
+      if (recent_valid[d] && (recent_count[d] == acq_sample - 9'd2 || recent_count[d] == acq_sample - 9'd1)) begin
         recent_hit = 1'b1;
       end
-      if (d <= 39 && recent_valid[d] && recent_count[d] == acq_sample - 9'd1) begin
+      if (d <= 39 && recent_valid[d] && recent_count[d] == acq_sample) begin
         recent_hit = 1'b1;
       end
     end
