@@ -6,7 +6,7 @@ The plan was reviewed before design work started, in passes that were given
 only the statement of work and the plan. The passes worked concrete cases
 through it and recomputed its budgets from the LEF and Liberty files of the
 kit. Rows 1 to 12 are their findings. Rows 13 to 17 were found on
-a second reading of the plan, and rows 18 to 20 on a reading of the RTL and
+a second reading of the plan, and rows 18 to 21 on a reading of the RTL and
 documents after both levels were routed. Every fix is part of the specification. The last
 column names the bench run or check that covers the case, or the later step
 that adds it. It records what covers a case, not a result.
@@ -213,8 +213,9 @@ that adds it. It records what covers a case, not a result.
      - minor
      - The entry queue has eight places. An entry holds its place for five
        cycles, so five places or more sustain one window a cycle.
-     - A plan with more than four entries due in consecutive cycles, compared
-       with the model in the bench.
+     - ``+test=drop``, whose case frames has six plan entries due in
+       consecutive cycles and compares records and statistics with the model.
+       It failed on the four-place queue.
    * - 20
      - The lane's acquisition-latency assertion fired on legal input when
        ``sample_valid`` dropped for more than about 18 cycles right after a
@@ -223,8 +224,28 @@ that adds it. It records what covers a case, not a result.
      - The Specification states that the cycles without a sample that follow
        the last preamble sample are not counted, in the bound and in the guard
        time, and the assertion checks exactly that.
-     - ``+test=gaps`` (a gap of 30 cycles after a preamble). Lane assertion
-       ``acquisition_latency``.
+     - ``+test=gaps`` (a gap of 30 cycles after a preamble, at timing offsets
+       of 0.25 and -0.1 sample), on which the previous forms of the assertion
+       fired. Lane assertion ``acquisition_latency``.
+   * - 21
+     - Mutants of the top that survive every run: ``point_last`` in a lane
+       interpolator never reset, the first stage of ``u_mbist_ctrl``'s start
+       synchronizer never reset and the statistics hold-off test stuck at true
+       (the final draw), and ``core_lane_idle`` in ``u_port0`` never reset (an
+       earlier draw). The case asked whether a port, cycle or reset order
+       shows any of them.
+     - none
+     - No change, since none can show. The two registers take 0 at the first
+       ``clk`` edge after their reset asserts, because their inputs are reset
+       to 0 asynchronously, and every reader is cleared by the same reset and
+       leaves it no earlier than the second edge, for any reset length. The
+       synchronizer stage is 0 two ``clk`` edges after the TAP drops its
+       request, which it does within three ``tck`` edges (120 ns) of the core
+       reset, well inside the 300 ns minimum. A bank that starts an update in
+       cycle t keeps its accept low through t+9, while the lane's copy of
+       ``rec_valid`` falls from t+4, so the hold-off never decides.
+     - Sign-off mutants, which list them as survivors within the bar (27 of
+       30 at the top). Verification, Limits.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst
