@@ -19,19 +19,17 @@ backend-top: cts-top route-top final-top views-top
 
 # every level from the RTL to GDS, the sign-off runs and the own checks; each make call
 # reads the views that the one before it wrote
-# this make exports the lane views that it found when it started, before the routed lane's existed,
-# so the later steps are told where they are
 signoff:
 	$(MAKE) flow-lane
 	$(MAKE) backend-lane
 	$(SIGNOFF) run signoff/bdm_lane.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) views-lane synth-top place-top check-top LANE_VIEWS=$(LANE_DIR)/final/views
-	$(MAKE) backend-top LANE_VIEWS=$(LANE_DIR)/final/views
+	$(MAKE) views-lane synth-top place-top check-top
+	$(MAKE) backend-top
 	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
-	$(MAKE) own-checks LANE_VIEWS=$(LANE_DIR)/final/views
-	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final LANE_VIEWS=$(LANE_DIR)/final/views
+	$(MAKE) own-checks
+	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
 	$(MAKE) -f tools/four_state.mk four-state
-	$(MAKE) handoff LANE_VIEWS=$(LANE_DIR)/final/views
+	$(MAKE) handoff
 
 # test cases from the reference model
 cases:

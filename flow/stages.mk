@@ -11,7 +11,7 @@ LANE_DIR = $(BUILD_DIR)/bdm_lane
 TOP_DIR = $(BUILD_DIR)/bdm_top
 
 # the top stands on the routed lane's views once they exist, else on the placed lane's
-LANE_VIEWS ?= $(if $(wildcard $(LANE_DIR)/final/views/bdm_lane.lef),$(LANE_DIR)/final/views,$(LANE_DIR)/views)
+LANE_VIEWS = $(if $(wildcard $(LANE_DIR)/final/views/bdm_lane.lef),$(LANE_DIR)/final/views,$(LANE_DIR)/views)
 export LANE_VIEWS
 LANE_RESULTS = $(call orfs_results,bdm_lane)
 TOP_RESULTS = $(call orfs_results,bdm_top)

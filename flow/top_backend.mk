@@ -6,7 +6,7 @@
 export LANE_GDS ?= $(LANE_DIR)/final/bdm_lane.gds
 
 # the lane's abstract keeps the detail of its edge, so the top reaches its pins
-export LANE_ABSTRACT ?= $(LANE_VIEWS)/bdm_lane.lef
+export LANE_ABSTRACT = $(LANE_VIEWS)/bdm_lane.lef
 TOP_CORNER_LIBS = $(call corner_libs,$(TOP_MACROS),$(2),$(3)) $(LANE_VIEWS)/bdm_lane_$(1).lib
 
 # top clock tree and timing repair
