@@ -15,18 +15,18 @@ bdm_lane,synth_cells,16646
 bdm_lane,timed_endpoints,28792
 bdm_lane,wire_length_um,986074
 bdm_top,bench_msym_per_s,280.03
-bdm_top,bench_workload_end_ns,39393
-bdm_top,bench_workload_start_ns,7554
-bdm_top,cell_area_um2,456541
+bdm_top,bench_workload_end_ns,39493
+bdm_top,bench_workload_start_ns,7654
+bdm_top,cell_area_um2,470225
 bdm_top,core_area_um2,1.23224e+06
 bdm_top,die_area_um2,6.36719e+06
-bdm_top,excepted_endpoints,2844
+bdm_top,excepted_endpoints,2822
 bdm_top,exceptions,40
-bdm_top,hold_slack_ns,0.121865
+bdm_top,hold_slack_ns,0.127123
 bdm_top,max_delays_ns,7
 bdm_top,period_ns,7.142
-bdm_top,power_mw,134.282
-bdm_top,setup_slack_ns,0.308674
-bdm_top,synth_cells,14485
-bdm_top,timed_endpoints,37242
-bdm_top,wire_length_um,2.43383e+06
+bdm_top,power_mw,136.019
+bdm_top,setup_slack_ns,0.443086
+bdm_top,synth_cells,15137
+bdm_top,timed_endpoints,38067
+bdm_top,wire_length_um,2.44006e+06
