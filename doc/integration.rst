@@ -37,30 +37,30 @@ with its hand-off views).
      - Fast corner (ns)
    * - ``clk``
      - Lane clock pins (4)
-     - 1.75 to 1.77
-     - 0.75 to 0.76
+     - 1.80 to 1.83
+     - 0.81 to 0.83
    * - ``clk``
      - Lane registers, through the lane's own tree
      - about 3.0
      - about 1.3
    * - ``clk``
      - Top registers next to the ports (207)
-     - 2.93 to 3.07, mean 2.99
-     - 1.26 to 1.29
+     - 3.03 to 3.10, mean 3.05
+     - 1.33 to 1.37
    * - ``clk``
      - Other top registers (4,393) and the three top SRAMs
-     - 2.91 to 3.10, mean 3.02
-     - 1.23 to 1.30
+     - 2.94 to 3.10, mean 3.06
+     - 1.31 to 1.37
    * - ``pclk``
      - APB registers (108)
-     - 2.94 to 2.95
-     - 1.27
+     - 2.93 to 2.95
+     - 1.27 to 1.29
    * - ``tck``
      - TAP registers (75)
-     - 2.93 to 2.94
-     - 1.27
+     - 3.04 to 3.06
+     - 1.31
 
-The latest ``clk`` arrival at any register of the block is 3.04 ns at the
+The latest ``clk`` arrival at any register of the block is 3.01 ns at the
 slow corner, against the 5.1 ns that the specification allows, and the lane
 registers of all four lanes lie within 0.18 ns of one another.
 
@@ -69,8 +69,8 @@ Port timing
 
 The port budgets are listed with the ports in the Interface chapter. They are
 external delays counted from the mean clock arrival at the block's registers
-(about 3.0 ns after the clock pin at the slow corner and 1.3 ns at the fast
-corner), not from the clock pin. The chip's clock tree must therefore deliver
+(about 3.05 ns after the clock pin at the slow corner and 1.35 ns at the
+fast corner), not from the clock pin. The chip's clock tree must therefore deliver
 the clock to the logic that drives and receives these ports about that much
 later than to the block's clock pin, or the external logic gets less time by
 the difference. The hand-off SDCs state the resolved reference for each mode,
@@ -169,7 +169,7 @@ Test
        only with the clocks stopped.
 
 The block has twenty scan chains from ``scan_in[n]`` to ``scan_out[n]``, of
-882 or 883 flops each, stitched in placement order with 24 lockup latches
+888 or 889 flops each (17,771 in all), stitched in placement order with 24 lockup latches
 where a chain crosses a clock domain or a lane boundary. The chain order file
 of each level lists every flop and latch in shift order with its clock. A
 shift test through all twenty chains on the routed netlists passes
@@ -191,7 +191,8 @@ is controlled from the TAP:
 #. Write the burst plan again before the scheduler is enabled.
 
 A run takes 2,861 ``clk`` cycles (about 20.4 us), and done was captured
-21.4 us after the start in the netlist runs, which poll at 25 MHz. The
+22.4 us after the start request in the netlist runs of the hand-off, which
+poll at 25 MHz. The
 results document of the hand-off gives the expected status word for a pass
 and for a stuck cell in each macro, and the results of those runs on the
 routed netlists. Busy falls sixteen cycles before done rises, so software
@@ -216,7 +217,7 @@ Known limitations
      - Sampled one ``tck`` period later than a standard TAP (Interface
        chapter, tdo timing).
    * - Port budgets from the mean register arrival
-     - About 3.0 ns after the clock pin at the slow corner; the chip tree
+     - About 3.05 ns after the clock pin at the slow corner; the chip tree
        must match it (Port timing above).
    * - Acquisition bound and guard time
      - 40 cycles from the last preamble sample, not counting the cycles
