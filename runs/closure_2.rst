@@ -39,8 +39,8 @@ arguments.
 ===========================  ================  ================  ================
 Figure                       Run 2 (f8c8306)   Run 3 (154b135)   Run 4
 ===========================  ================  ================  ================
-lane inside latency read     0.000 ns          1.154 ns          see closure 3
-top hold, worst              -0.225 ns         passes            see closure 3
-top routing markers          2,643             2,645             see closure 3
+lane inside latency read     0.000 ns          1.154 ns          see release 1.0
+top hold, worst              -0.225 ns         passes            see release 1.0
+top routing markers          2,643             2,645             see release 1.0
 ===========================  ================  ================  ================
 

@@ -161,7 +161,47 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - 471,110 (cells)
+   * - closure 2, first clean make signoff after the bench and view changes
+     - f8c8306
+     - bdm_top
+     - GDS, full sign-off FAIL (hold, routing)
+     - -0.052
+     - n/a
+     - -0.225
+     - n/a
+     - 2,643 routing markers
+     - n/a
+   * - closure 3, lane views given explicitly
+     - 154b135
+     - bdm_top
+     - GDS, full sign-off FAIL (routing)
+     - passes
+     - 0.000
+     - passes
+     - n/a
+     - 2,645 routing markers
+     - n/a
+   * - closure 4, views worked out in each make
+     - efcb642
+     - both
+     - GDS, full sign-off; only the record of the top's figures failed
+     - lane +0.346, top +0.443
+     - 0.000
+     - lane +0.055, top +0.127
+     - n/a
+     - 0
+     - lane 364,723, top 470,230
+   * - release 1.0, clean make signoff and release runs
+     - 0be9f33
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release runs
+     - lane +0.346, top +0.443
+     - 0.000
+     - lane +0.055, top +0.127
+     - n/a
+     - 0
+     - lane 364,723, top 470,230
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_.
