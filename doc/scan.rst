@@ -58,25 +58,25 @@ Segment  Flops
 4        650
 =======  ======
 
-Chains, from the placement of the current top (4,638 scan flops: 4,442 on ``clk``, 107 on ``pclk``
-and 89 on ``tck``):
+Chains, from the placement of the top of release 1.0 (4,759 scan flops: 4,578 on ``clk``, 107 on
+``pclk`` and 74 on ``tck``):
 
 ===========  ============  ==========  =====  ==============
 Chains       Lane segment  Top flops   Total  Lockup latches
 ===========  ============  ==========  =====  ==============
-0, 1         651           232         883    1
-2            651           232         883    3 (``pclk`` group)
-3            650           233         883    3 (``tck`` group)
-4            650           233         883    1
-5 to 7       651           232         883    1
-8, 9         650           233         883    1
-10 to 12     651           231         882    1
-13, 14       650           232         882    1
-15 to 17     651           231         882    1
-18, 19       650           232         882    1
+0 to 2       651           238         889    1
+3            650           239         889    3 (``pclk`` group)
+4            650           239         889    3 (``tck`` group)
+5 to 7       651           238         889    1
+8, 9         650           239         889    1
+10           651           238         889    1
+11, 12       651           237         888    1
+13, 14       650           238         888    1
+15 to 17     651           237         888    1
+18, 19       650           238         888    1
 ===========  ============  ==========  =====  ==============
 
-All 17,650 flops are on a chain. The longest chain is 883 flops and the shortest 882, against the
+All 17,771 flops are on a chain. The longest chain is 889 flops and the shortest 888, against the
 specification's 5% limit.
 
 Lockup latches
