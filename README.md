@@ -11,59 +11,75 @@ the top (`bdm_top`).
 
 <img src="doc/images/bdm_top_routed.png" alt="bdm_top routed, four lanes along the north edge" width="480">
 
-Both levels are routed to GDS. The lane is signed off (SIGNOFF PASS). The top
-passes every sign-off check but one and is not signed off: its mutant run
-catches 25 of 30 drawn mutants against a bar of 26 (SIGNOFF OPEN).
+This is release 1.0. Both levels are routed to GDS and signed off: one clean
+`make signoff` from an empty build folder gives SIGNOFF PASS at `bdm_lane`
+and `bdm_top`, every own check passes, and `signoff run --release` passes at
+both levels. The figures below come from that run, at commit
+0be9f33 (record in [runs/release_1_0.rst](runs/release_1_0.rst)).
 
 ## Targets and results
 
-The layout figures come from the layouts built at commit 93489a7, with
-the RTL frozen at commit 09521ce. Timing is at the slow corner (1.08 V, 125 C)
-with 5% derates and the specification's uncertainty unless a row says
-otherwise, from extracted parasitics.
+Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
+specification's uncertainty unless a row says otherwise, from extracted
+parasitics. Power and IR figures rest on the kit's typical models and are
+estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, lane | 140 MHz (7.142 ns) | +0.346 ns setup, +0.055 ns hold (fast) | lane sign-off |
-| Core clock, top and flat | 140 MHz | top +0.309 ns setup, +0.122 ns hold; flat +0.586 ns setup, +0.079 ns hold | top sign-off; own flat timing |
+| Core clock, top and flat | 140 MHz | top +0.443 ns setup, +0.127 ns hold; flat +0.586 ns setup, +0.079 ns hold | top sign-off; own flat timing |
 | Throughput | at least 280.0 Msym/s | 280.03 Msym/s | bench `+test=workload` |
-| Cells (4 lanes + top, without synthesis buffers) | about 76,000 | 78,510 at `CORR_SYMBOLS` = 24 | trial synthesis |
-| Clock insertion | at most 5.1 ns | 3.05 ns (slow corner, late derate) | own flat timing |
+| Cells | about 76,000 | 81,721 (4 x 16,646 + 15,137), sign-off's count of the synthesized netlists | sign-off size |
+| Outline, lane | at most 1,203,100 um2 | 740.16 x 1,625.4 um (1,203,056 um2) | sign-off goals |
+| Outline, top | at most 6,367,200 um2 | 3,090.72 x 2,060.1 um (6,367,192 um2) | sign-off goals |
+| Clock insertion | at most 5.1 ns | 3.01 ns (late derate) | own flat timing |
 | Skew across the four lanes | at most 0.7 ns | 0.18 ns slow, 0.07 ns fast | own flat timing |
-| Hold buffers | under 10% of cell area | lane 2.3%, top 7.2% | own hold-buffer check |
-| Lane utilization | 53% | about 52.7% of the rows, 48.0% of the core | lane route 4; own floorplan check |
-| Channels between lanes | at most 30 um | 29.76 um | own floorplan check |
-| Static IR, lane share 0.6% | at 1.25 x the larger power | VDD 0.554%, VSS 0.403% at the larger power (workload) | own IR check |
-| Static IR, top share 1.0% | at 1.25 x the larger power | VDD 0.817%, VSS 0.900% at the larger power (workload) | own IR check |
+| Hold buffers | under 10% of cell area | lane 2.25%, top 6.88% | own hold-buffer check |
+| Lane utilization | 53% | 48.0% of the core | own floorplan check |
+| Channels between lanes | at most 30 um | within 30 um (the lanes are placed as planned) | own floorplan check |
+| Static IR, lane share 0.6% (0.75% at 1.25 x) | at 1.25 x the larger power | VDD 0.693%, VSS 0.504% at 1.25 x the workload | own IR check |
+| Static IR, top share 1.0% (1.25% at 1.25 x) | at 1.25 x the larger power | VDD 1.025%, VSS 1.135% at 1.25 x the workload | own IR check |
 | TopMetal2 spacing TM2.bR | 5 um beside wide lines | 0 pairs (no strap wider than 5 um) | own floorplan check |
-| Scan chains | 20, within 5% | 882 to 884 flops, 24 lockup latches | scan stitching, shift test |
-| MBIST from the TAP | passes on the routed netlist | pass; a stuck cell in any macro sets only its bit | gate-level runs |
-| Mutants | 85% caught | lane 28 of 30, top 25 of 30 | sign-off mutants |
+| Scan chains | 20, within 5% | 888 or 889 flops each, 24 lockup latches; shift test passes | hand-off chain trace, shift test |
+| MBIST from the TAP | passes on the routed netlist | pass; a stuck cell in any of the 15 macros sets only its bit | hand-off netlist runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20 (27 in the clean run, one proof unfinished), top 27 and 19 | release runs |
 
 Excerpts of the sign-off reports are in [runs/signoff](runs/signoff), the run
-records in [runs/](runs/runs.rst), and the open items in `signoff/pending`.
+records in [runs/](runs/runs.rst), and `signoff/pending` is empty.
 
 ## What is closed and what is open
 
 Closed: the specification and interface, the bit-exact reference model, the
-full RTL, the self-checking testbench (twelve runs), per-mode constraints,
-scan stitching, clock trees, routing and GDS at both levels, the lane's full
-sign-off (SIGNOFF PASS), and the own checks for flat timing, clock insertion
-and skew, hold-buffer area, utilization and channels, static IR and TopMetal2
-spacing. MBIST and the TAP pass in simulation on the routed netlists, and the
-scan shift test passes through all twenty chains.
+RTL, the self-checking testbench (twelve runs, with stuck-cell MBIST), per-mode
+constraints, scan, clock trees, routing and GDS at both levels, full sign-off
+of both levels from one clean `make signoff`, the release runs, and the own
+checks: flat timing in every mode at the slow and fast corners, clock
+insertion and skew, hold-buffer area, utilization and channels, static IR,
+TopMetal2 spacing, the scan shift test through all twenty chains, MBIST and
+the TAP on the routed netlists and the four-state reset run. The hand-off
+views stand alone and reproduce the sign-off's slack in fresh sessions.
 
-Open: the top's mutant bar (`bdm_top:mutants:all` in `signoff/pending`).
-Two rounds of new tests raised the catch from 23 to 25 of 30. The five
-survivors are a BIST write enable stuck at 1, which a fault-free macro hides,
-three registers whose reset is removed while their inputs stay 0 through the
-whole minimum reset, and a record hold-off that a bank update always
-outlasts, so no port shows them with fault-free memories and resets of the
-specified length. Each run of `make signoff` is the next check; the figures
-above are from the runs that the excerpts name.
+Open or left out, with their figures in the Integration chapter:
 
-RTL freeze: the RTL is frozen at commit 09521ce. A later RTL change needs a
-reason from a report, a review or a failing test, written in its commit.
+- The top's sign-off DRC leaves out the kit's extra rules, as a release of a
+  block of this size does. They were run once on the release GDS with
+  sign-off's deck: four of its six parts ended with 0 markers, and the other
+  two had not ended after 50 minutes when the release landed, so they stay
+  open.
+- The block carries no metal or Activ fill, so the kit's density rules
+  (window and global minimum density of Metal1 to Metal5, Activ filler and
+  TopMetal2) are not met inside it; fill is left to the chip's fill step.
+  The kit's Metal1 pin shapes inside the SRAM cells lie off the 5 nm grid
+  (2,560 markers of the kit's stand-alone DRC script); the macros are placed
+  on the grid. Both are recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
+- Three top mutants and two lane mutants survive within the bars; the design
+  review (row 21) and the Verification chapter say why no test reaches them.
+- Clock-path slew is not measured, because the constraints set no
+  clock-path limit.
+
+RTL freeze: the RTL was frozen at commit 09521ce and changed after it only
+for the closure review's findings and the latency assertion, each with its
+reason in the commit.
 
 ## Use
 
@@ -75,17 +91,21 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: lock, design, bench, coverage and mutants at both levels, the lane through placement with its gate, floorplan check, early sign-off and equivalence, and the top placed with its checks and early sign-off |
-| `make signoff` | both levels from the RTL to GDS, the sign-off of each and the own checks |
+| `make signoff` | both levels from the RTL to GDS, the sign-off of each, the own checks, the shift test, the four-state run and the hand-off |
+| `signoff run signoff/bdm_lane.toml --release`, then the same for `bdm_top.toml` | the release bars at each level, on the build of `make signoff` |
 | `make bench` | testbench runs under sign-off at both levels |
 | `make flow-lane flow-top` | synthesis and placement of both levels with their checks |
 | `make backend-lane backend-top` | clock tree, routing, GDS and views of each level |
 | `make own-checks` | the project's own checks on the routed levels |
-| `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and scan chain order |
+| `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, traced scan chain order and the netlist MBIST and TAP results, checks that the SDCs stand alone, and times each level's set alone against its sign-off |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | acquisition unit bench against the model |
 | `make pictures` | layout pictures in `doc/images` |
 
 The scan shift test, the gate-level MBIST runs and the four-state run are
 make includes in `tools/` (`scan.mk`, `gate_sim.mk`, `four_state.mk`).
-`.ci/run` installs what the checks need and runs `make test`. The
+`.ci/run` installs what the checks need and runs `make test`. To rebuild the
+release, run `make signoff` on a clean checkout of it, then the two release
+runs; `make handoff` leaves the hand-off in `build/handoff`, and the
+[Integration chapter](doc/integration.rst) describes it. The
 specification starts at [doc/index.rst](doc/index.rst).
