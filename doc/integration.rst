@@ -233,6 +233,15 @@ Known limitations
      - The kit's extra rules are left out of the top's sign-off run, as a
        release of a block of this size leaves them out. They were run once
        on the release GDS, as the README records.
+   * - No fill
+     - The block carries no metal or Activ fill, so the kit's density rules
+       (Metal1 to Metal5 window and global density, Activ filler, TopMetal2)
+       are not met inside it. The chip's fill step must fill the block's
+       area.
+   * - SRAM pin grid
+     - The kit's SRAM cells draw their Metal1 pins on a 1 nm grid (2,560
+       off-grid markers in the kit's DRC script). The macros are placed on
+       the 5 nm grid.
 
 Hand-off views
 ==============
