@@ -42,10 +42,18 @@ The top's sign-off leaves out the kit's extra DRC rules, as a release of a
 block of over 10,000 cells does. They were run once on the release GDS with
 sign-off's own deck (a copy of the top's configuration with
 ``extra_rules = true``, ``--only drc``), which splits them into six parts run
-in parallel on the flat layout. Parts 1, 2, 3 and 5 ended with 0 markers
-(295 to 606 s each), as did the front-end, back-end and well decks. Parts 0
-and 4 had not ended after 50 minutes when the release landed, so the extra
-rules are not checked in full and stay open.
+in parallel on the flat layout:
+
+::
+
+   PASS  drc          3 of 3 items passed, 4329 s
+           note: black boxes, not checked inside: bdm_lane (passed in build/signoff/bdm_lane/report.json)
+           note: black boxes, not checked inside: RM_IHPSG13_1P_256x32_c2_bm_bist, RM_IHPSG13_1P_256x64_c2_bm_bist (the kit's)
+           note: density was not checked
+
+Every part ended with 0 markers (from 295 s to 3,647 s each), as did the
+front-end, back-end and well decks. The lanes' extra rules are part of the
+lane's own sign-off, which passed.
 
 The kit's stand-alone DRC script was also run on the release layout (the
 build of commit efcb642, whose DEF and GDS equal the release's apart from
