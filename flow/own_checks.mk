@@ -12,7 +12,7 @@ OWN_LIBS_slow = $(call corner_libs,$(ALL_MACROS),slow_1p08V_125C,slow_1p08V_125C
 OWN_LIBS_fast = $(call corner_libs,$(ALL_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
 OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 
-.PHONY: own-checks own-views own-flat own-hold own-floorplan own-activity own-ir own-latency
+.PHONY: own-checks own-views own-flat own-hold own-floorplan own-activity own-ir own-latency power-groups
 
 # every check runs, and the target fails if any of them failed
 own-checks:
@@ -133,3 +133,23 @@ own-latency:
 	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.fast.log) ) || failed=1; \
 	cat $(OWN_DIR)/clock_latency.slow.txt $(OWN_DIR)/clock_latency.fast.txt; \
 	exit $$failed
+
+# register and clock power per register group, from each level's sign-off power report and a trace
+# of the RTL workload
+POWER_DIR = $(OWN_DIR)/power
+POWER_TRACE = $(POWER_DIR)/workload.vcd
+power-groups:
+	mkdir -p $(POWER_DIR)/model
+	verilator --binary --timing --trace --trace-underscore --trace-max-array 4096 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
+	  --top-module activity_dump -Mdir $(POWER_DIR)/model -o activity -j $(OWN_THREADS) \
+	  $(ACTIVITY_SOURCES) > $(POWER_DIR)/build.log 2>&1
+	start=$$($(PYTHON) -c "import json; print(json.load(open('$(BUILD_DIR)/signoff/bdm_top/report.json'))['figures']['bench_workload_start_ns'])"); \
+	end=$$($(PYTHON) -c "import json; print(json.load(open('$(BUILD_DIR)/signoff/bdm_top/report.json'))['figures']['bench_workload_end_ns'])"); \
+	$(POWER_DIR)/model/activity +seed=1 +period_ns=7.142 +test=workload +activity=$(POWER_TRACE) +stop=$$end > $(POWER_DIR)/run.log && \
+	for level in bdm_lane bdm_top; do \
+	  clock=$$($(PYTHON) -c "import json; print(json.load(open('$(BUILD_DIR)/signoff/'+'$$level'+'/report.json'))['figures']['clock_power_mw'])") && \
+	  scope=activity_dump.bench.dut; if [ $$level = bdm_lane ]; then scope=$$scope.u_lane0; fi; \
+	  $(PYTHON) scripts/power_groups.py --instances $(BUILD_DIR)/signoff/$$level/power/instances.tsv --clock-mw $$clock \
+	    --vcd $(POWER_TRACE) --scope $$scope --start-ns $$start --end-ns $$end --out $(POWER_DIR)/$$level.groups.tsv || exit 1; \
+	done
+	rm -f $(POWER_TRACE)
