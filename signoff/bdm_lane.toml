@@ -91,3 +91,16 @@ reason = "THRESHOLD bits 11:8 are stored and read back over APB but unused by th
 what = "unread_input"
 names = ["scan_mode"]
 reason = "the lane has no reset synchronizer or test mux of its own; the port keeps the lane's scan interface equal to the plan's"
+
+# release 1.1 power and area, against release 1.0's 24.62 mW and 364,723 um2
+[[goal]]
+figure = "power_mw"
+max = 20.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 364723.44
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15

@@ -114,3 +114,22 @@ reason = "the controller holds its answer while the start acknowledge is high, a
 # a release of a block this size leaves them out too; the lane runs them
 [decks]
 extra_rules = false
+
+# release 1.1 power and area, against release 1.0's 136.02 mW, 37.53 mW of the top's own and
+# 470,225 um2. The top's own power leaves out every macro, its three SRAMs (0.01 mW) with the lanes.
+[[goal]]
+figure = "power_mw"
+max = 111.7
+
+[[goal]]
+figure = "own_power_mw"
+value = "power_mw - macro_power_mw"
+max = 28.1
+
+[[goal]]
+figure = "cell_area_um2"
+max = 446700.0
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.15
