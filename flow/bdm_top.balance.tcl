@@ -49,26 +49,84 @@ proc delay_root {root offset target {clock clk}} {
 }
 
 # lane register arrival
-# a lane's registers are clocked later than its pin by the tree inside it, which its timing view gives as
-# min and max_clock_tree_path. The midpoint is taken, read at the table's sharpest edge, because the
-# trunk's edge at the lane pins is sharper than the table's second point.
-set view [open $::env(LANE_VIEWS)/bdm_lane_slow.lib]
-set text [read $view]
-close $view
-set inside 0.0
-set pattern {_clock_tree_path;.*?values\("([-0-9.e]+)[,"]}
-foreach side {min max} {
-  if {![regexp $side$pattern $text -> value]} {
-    error "the lane's slow view gives no $side clock tree latency"
+# the lane's flow exports the mean clock arrival at its port registers, from its clk pin at a stated
+# edge, so the top's side of the boundary meets the registers that face it. Gated registers deeper in
+# the lane would move a midpoint of the whole tree.
+set file $::env(LANE_VIEWS)/bdm_lane.port_arrival
+set channel [open $file]
+set text [read $channel]
+close $channel
+foreach key {arrival_ns transition_ns} {
+  if {![regexp -line "^$key (\\S+)\$" $text -> value] || ![string is double -strict $value]} {
+    error "$file gives no $key"
   }
-  set inside [expr {$inside + $value / 2}]
+  set reference($key) $value
 }
 set lanes {}
+set edges {}
 foreach lane {u_lane0 u_lane1 u_lane2 u_lane3} {
-  lappend lanes [expr {[clock_arrival $lane/clk slow] + $inside}]
+  lappend lanes [expr {[clock_arrival $lane/clk slow] + $reference(arrival_ns)}]
+  lappend edges [format %.3f [get_property [get_pins $lane/clk] slew_max_rise]]
 }
 set lane_mean [expr {[tcl::mathop::+ {*}$lanes] / 4.0}]
-puts [format "clock balance: lane pins %s ns, %.3f ns inside the lane" [lmap t $lanes {format %.3f $t}] $inside]
+puts [format "clock balance: lane port-register arrival %.3f ns from %s, at a %.3f ns clk transition (%s ns at the lane pins)" \
+  $reference(arrival_ns) $file $reference(transition_ns) $edges]
+puts [format "clock balance: lane port registers at %s ns" [lmap t $lanes {format %.3f $t}]]
+
+# clock gates near their root
+# the tree builder takes a gate for a register and hangs it at a leaf, so that its registers come a gate
+# and a second tree late. Each gate is moved up its own branch to the net of the same sense whose arrival,
+# with the time behind the gate, comes nearest the root's ungated registers. Nets at the kit's fanout
+# limit of 8 are passed over.
+source [file dirname [info script]]/../scripts/port_registers.tcl
+set block [ord::get_db_block]
+set behind {}
+set ungated {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set name [get_full_name $pin]
+  set inst [$block findInst [get_full_name [$pin instance]]]
+  if {[string match u_lane* $name] || [clock_gate $inst]} {
+    continue
+  }
+  set cells [lmap step [clock_path [$inst findITerm [lindex [split $name /] end]]] {lindex $step 0}]
+  set gates [lmap cell $cells {if {[clock_gate [$block findInst $cell]]} {set cell} else continue}]
+  if {[llength $gates]} {
+    set gate [lindex $gates end]
+    dict lappend behind $gate [expr {[clock_arrival $name slow] - [clock_arrival $gate/CLK slow]}]
+  } elseif {"clock_core_root" in $cells} {
+    lappend ungated [clock_arrival $name slow]
+  }
+}
+dict for {gate times} $behind {
+  set delay [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+  set clock [[$block findInst $gate] findITerm CLK]
+  set best [$clock getNet]
+  set gap [expr {abs([clock_arrival $gate/CLK slow] + $delay - $target)}]
+  set sense 0
+  foreach step [clock_path $clock] {
+    lassign $step cell master
+    set inverter [string match sg13g2_inv* $master]
+    set net [[[$block findInst $cell] findITerm [expr {$inverter ? "Y" : "X"}]] getNet]
+    if {!$sense && [llength [$net getITerms]] <= 8} {
+      set offset [expr {abs([clock_arrival $cell/[expr {$inverter ? "Y" : "X"}] slow] + $delay - $target)}]
+      if {$offset < $gap} {
+        set best $net
+        set gap $offset
+      }
+    }
+    if {$cell eq "clock_core_root"} {
+      break
+    }
+    set sense [expr {$sense ^ $inverter}]
+  }
+  if {$best ne [$clock getNet]} {
+    $clock disconnect
+    $clock connect $best
+  }
+  puts [format "clock balance: gate %s on %s, %d registers %.3f ns behind it" $gate [$best getName] [llength $times] $delay]
+}
+estimate_parasitics -placement
 
 # core registers to the lanes
 set core_offset [expr {[register_arrival clk - 0] - [clock_arrival clock_core_root/A slow]}]

@@ -162,7 +162,25 @@ foreach inst $::clock_structure {
 }
 puts "clock structure: [llength $::clock_structure] buffers, tap at $tap_x $tap_y"
 
+# clock gates
+# a net behind a gate gets a tree only if the tree builder is given it, and its registers would hang on
+# the gate's output unbuffered. The gate itself stays a sink of its root's tree, which places it by the
+# time behind it.
+set gated {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match sg13g2_*lgcp_* [[$inst getMaster] getName]] || ([string match *u_cell $name] && [$inst findITerm GCLK] ne "NULL")} {
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      error "clock gate $name drives nothing"
+    }
+    lappend gated [$net getName]
+  }
+}
+puts "clock gates: [llength $gated]"
+
 # tree builder
-# only the roots below the hand-built buffers get trees. The IHP fanout limit of 8 binds the leaves.
-set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] $roots] \
+# only the roots below the hand-built buffers and the gated nets get trees. The IHP fanout limit of 8
+# binds the leaves.
+set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] $roots $gated] \
   -sink_clustering_size 8 -max_skew 0.15]

@@ -31,6 +31,13 @@ VIEW_THREADS ?= 4
 LANE_LIBS_typ = $(call corner_libs,$(LANE_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 LANE_LIBS_fast = $(call corner_libs,$(LANE_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
 LANE_MODE_LIBS = VIEW_LIBS_slow="$(LANE_SLOW_LIBS)" VIEW_LIBS_typ="$(LANE_LIBS_typ)" VIEW_LIBS_fast="$(LANE_LIBS_fast)"
+
+# port-register clock arrival, the reference of the top's balance step
+# the top's branch buffers reach the lane pins with a 42 to 44 ps edge at the slow corner, so the arrival
+# is taken at a 40 ps transition on clk. It moves by about 0.5 ps for each ps of transition.
+LANE_CLOCK_TRANSITION = 0.040
+LANE_ARRIVAL_SETTINGS = ARRIVAL_LIBS="$(LANE_SLOW_LIBS)" ARRIVAL_SDC=$(CURDIR)/flow/bdm_lane.view.sdc \
+  ARRIVAL_TRANSITION=$(LANE_CLOCK_TRANSITION) PLATFORM_DIR=$(PLATFORM_DIR)
 views-lane-final:
 	mkdir -p $(LANE_VIEW_DIR)
 	EXTRACT_DEF=$(LANE_FINAL_DIR)/bdm_lane.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
@@ -52,6 +59,9 @@ views-lane-final:
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/shift.log)
 	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=capture VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/capture.log)
+	ARRIVAL_ODB=$(LANE_RESULTS)/6_final.odb ARRIVAL_SPEF=$(LANE_VIEW_DIR)/bdm_lane_slow.spef \
+	ARRIVAL_FILE=$(LANE_VIEW_DIR)/bdm_lane.port_arrival $(LANE_ARRIVAL_SETTINGS) \
+	  $(call layout_session,scripts/lane_port_arrival.tcl,$(LANE_VIEW_DIR)/port_arrival.log)
 
 # picture of the routed lane
 picture-lane-final:

@@ -34,13 +34,16 @@ place-lane: $(LANE_DIR)/synth/synth.v
 	rm -rf $(LANE_RESULTS)
 	$(call orfs,bdm_lane,3_place.odb)
 
-# lane gate: constraints, macros, supplies, floorplan targets and the early sign-off run
+# lane gate: constraints, macros, supplies, floorplan targets, ungated port registers and the early
+# sign-off run
 check-lane:
 	CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
 	CHECK_LIBS="$(LANE_SLOW_LIBS)" CHECK_DEF=$(LANE_DIR)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call layout_session,flow/check_placed.tcl,$(LANE_DIR)/check_placed.log)
 	CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=$(lane_segment) \
 	  $(call layout_session,scripts/check_floorplan.tcl,$(LANE_DIR)/check_floorplan.log)
+	CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_LIBS="$(LANE_SLOW_LIBS)" \
+	  $(call layout_session,scripts/check_port_gates.tcl,$(LANE_DIR)/check_port_gates.log)
 	signoff run signoff/bdm_lane.toml --early $(LANE_DIR)/placed.def
 
 # lane netlist against the RTL
@@ -68,6 +71,8 @@ views-lane:
 	VIEW_ODB=$(LANE_RESULTS)/3_place.odb VIEW_CORNER=slow VIEW_DIR=$(LANE_DIR)/views PLATFORM_DIR=$(PLATFORM_DIR) \
 	VIEW_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_DIR)/views/slow.log)
+	ARRIVAL_ODB=$(LANE_RESULTS)/3_place.odb ARRIVAL_FILE=$(LANE_DIR)/views/bdm_lane.port_arrival $(LANE_ARRIVAL_SETTINGS) \
+	  $(call layout_session,scripts/lane_port_arrival.tcl,$(LANE_DIR)/views/port_arrival.log)
 
 # top synthesis against the lane views
 synth-top: $(TOP_DIR)/synth/synth.v
@@ -87,6 +92,8 @@ check-top:
 	  $(call layout_session,flow/check_placed.tcl,$(TOP_DIR)/check_placed.log)
 	CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CHAINS=$(CHAINS) LANE_SEGMENT=$(lane_segment) \
 	  $(call layout_session,scripts/check_floorplan.tcl,$(TOP_DIR)/check_floorplan.log)
+	CHECK_LEVEL=bdm_top CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_LIBS="$(TOP_SLOW_LIBS)" \
+	  $(call layout_session,scripts/check_port_gates.tcl,$(TOP_DIR)/check_port_gates.log)
 
 # top netlist against the RTL, lanes compared at their pins
 equiv-top:
