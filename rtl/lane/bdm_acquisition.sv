@@ -179,6 +179,7 @@ module bdm_acquisition #(
   bdm_estimator #(.CORR_SYMBOLS(CORR_SYMBOLS)) u_estimator (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .start         (confirm),
     .first_real    (peak_sums[0]),
     .first_imag    (peak_sums[1]),

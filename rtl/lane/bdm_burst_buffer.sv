@@ -1,6 +1,7 @@
 module bdm_burst_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        write_enable,
   input  logic        sample_valid,
   input  logic [7:0]  sample_i,
@@ -36,6 +37,7 @@ module bdm_burst_buffer (
   logic        low_written;
   logic        full_write;
   logic        flush_write;
+  logic        write_load;
   logic        flush_request;
   logic        write_men;
   logic [7:0]  write_addr;
@@ -70,11 +72,29 @@ module bdm_burst_buffer (
   assign full_write = sample_valid && sample_count[0];
   assign flush_write = flush_request && sample_count[0] && !sample_valid && !low_written;
 
+  assign write_load = write_enable && (full_write || flush_write);
+
   always_ff @(posedge clk) begin
     if (sample_valid && !sample_count[0]) begin
       even_i <= sample_i;
       even_q <= sample_q;
     end
+  end
+
+  // address, data and mask load only with the write enable of the port
+  logic write_clock_en;
+  logic write_clk;
+
+  assign write_clock_en = write_load || !rst_n;
+
+  bdm_clock_gate u_write_gate (
+    .clk     (clk),
+    .enable  (write_clock_en),
+    .scan_en (scan_en),
+    .gclk    (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_addr <= sample_count[8:1];
     write_data <= {sample_q, sample_i, even_q, even_i};
     write_mask <= full_write ? 32'hffffffff : 32'h0000ffff;
@@ -85,7 +105,7 @@ module bdm_burst_buffer (
       write_men <= 1'b0;
       low_written <= 1'b0;
     end else begin
-      write_men <= write_enable && (full_write || flush_write);
+      write_men <= write_load;
       if (sample_valid) begin
         low_written <= 1'b0;
       end else if (flush_write) begin

@@ -6,6 +6,7 @@ module bdm_estimator #(
 ) (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         scan_en,
   input  logic                         start,
   input  logic signed [HALF_WIDTH-1:0] first_real,
   input  logic signed [HALF_WIDTH-1:0] first_imag,
@@ -39,17 +40,30 @@ module bdm_estimator #(
   logic       iterate;
   logic       dividing;
 
+  // all but acq_valid load only on start or while busy
+  logic estimator_clock_en;
+  logic estimator_clk;
+
+  assign estimator_clock_en = start || busy || !rst_n;
+
+  bdm_clock_gate u_estimator_gate (
+    .clk     (clk),
+    .enable  (estimator_clock_en),
+    .scan_en (scan_en),
+    .gclk    (estimator_clk)
+  );
+
   assign iterate = busy && (step <= LAST_STEP);
   assign dividing = busy && (step >= 5'd1) && (step <= 5'd7);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       step <= '0;
     end else if (start) begin
       busy <= 1'b1;
       step <= '0;
-    end else if (busy) begin
+    end else begin
       step <= step + 5'd1;
       if (step == OUTPUT_STEP) begin
         busy <= 1'b0;
@@ -72,7 +86,7 @@ module bdm_estimator #(
   // shift amount kept in its own register, off the step decode
   assign first_step = first_pending;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_pending <= 1'b0;
       shift <= '0;
@@ -88,7 +102,7 @@ module bdm_estimator #(
   end
 
   bdm_cordic #(.INPUT_WIDTH(SUM_WIDTH), .WIDTH(CORDIC_WIDTH)) u_first (
-    .clk   (clk),
+    .clk   (estimator_clk),
     .rst_n (rst_n),
     .load  (start),
     .run   (iterate),
@@ -100,7 +114,7 @@ module bdm_estimator #(
   );
 
   bdm_cordic #(.INPUT_WIDTH(SUM_WIDTH), .WIDTH(CORDIC_WIDTH)) u_second (
-    .clk   (clk),
+    .clk   (estimator_clk),
     .rst_n (rst_n),
     .load  (start),
     .run   (iterate),
@@ -112,7 +126,7 @@ module bdm_estimator #(
   );
 
   bdm_cordic #(.INPUT_WIDTH(SUM_WIDTH), .WIDTH(CORDIC_WIDTH)) u_full (
-    .clk   (clk),
+    .clk   (estimator_clk),
     .rst_n (rst_n),
     .load  (start),
     .run   (iterate),
@@ -150,10 +164,10 @@ module bdm_estimator #(
     endcase
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
     if (!rst_n) begin
       step_angle <= '0;
-    end else if (start || busy) begin
+    end else begin
       step_angle <= next_angle;
     end
   end
@@ -162,7 +176,7 @@ module bdm_estimator #(
   logic [ANGLE_WIDTH-1:0] full_angle;
   logic [ANGLE_WIDTH-1:0] delta_angle;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
     if (!rst_n) begin
       full_angle <= '0;
       delta_angle <= '0;
@@ -187,7 +201,7 @@ module bdm_estimator #(
   assign remainder_less = remainder - denominator;
 
   // the first step after the load folds in the sign, using peak - after = (peak - before) - (after - before)
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
     if (!rst_n) begin
       remainder <= '0;
       denominator <= '0;
@@ -230,7 +244,7 @@ module bdm_estimator #(
   assign quotient_rounded = quotient + 7'd1;
   assign size = quotient_rounded[6:1];
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
     if (!rst_n) begin
       delta_product <= '0;
     end else if (busy && (step == SCALE_STEP)) begin
@@ -241,17 +255,24 @@ module bdm_estimator #(
   // results
   logic [8:0] start_count;
 
+  // acq_valid falls in the cycle after busy, so it stays on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      start_count <= '0;
       acq_valid <= 1'b0;
+    end else begin
+      acq_valid <= busy && (step == OUTPUT_STEP);
+    end
+  end
+
+  always_ff @(posedge estimator_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start_count <= '0;
       acq_sample <= '0;
       acq_mu <= '0;
       acq_freq <= '0;
       acq_phase <= '0;
       acq_metric <= '0;
     end else begin
-      acq_valid <= busy && (step == OUTPUT_STEP);
       if (start) begin
         start_count <= peak_count;
         acq_metric <= 16'(metric_peak);

@@ -1,6 +1,7 @@
 module bdm_histogram (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             clear_start,
   output logic             clearing,
   input  logic             point_valid,
@@ -221,13 +222,26 @@ module bdm_histogram (
   end
 
   // packet buffer: fills one bin at a time, empties four bins a cycle
-  always_ff @(posedge clk) begin
+  logic packet_clock_en;
+  logic packet_clk;
+
+  // no reset term: the buffer has no reset to apply, and an edge in reset would shift it
+  assign packet_clock_en = dump_capture || sending;
+
+  bdm_clock_gate u_packet_gate (
+    .clk     (clk),
+    .enable  (packet_clock_en),
+    .scan_en (scan_en),
+    .gclk    (packet_clk)
+  );
+
+  always_ff @(posedge packet_clk) begin
     if (dump_capture) begin
       for (int b = 0; b < 15; b++) begin
         packet[b] <= packet[b+1];
       end
       packet[15] <= dump_value;
-    end else if (sending) begin
+    end else begin
       for (int b = 0; b < 12; b++) begin
         packet[b] <= packet[b+4];
       end
@@ -243,6 +257,15 @@ module bdm_histogram (
   end
 
   // bank requests; point reads and write-backs fall on alternate cycles
+  logic [1:0] request_load;
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      request_load[b] = clearing || (point_valid && point_slot[1] == b[0]) || (count_valid && count_bank == b[0])
+                        || (dump_bank == b[0] && (dump_read || clear_next));
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       request_men <= '0;
@@ -250,25 +273,48 @@ module bdm_histogram (
       request_ren <= '0;
     end else begin
       for (int b = 0; b < 2; b++) begin
-        request_men[b] <= clearing || (point_valid && point_slot[1] == b[0]) || (count_valid && count_bank == b[0])
-                          || (dump_bank == b[0] && (dump_read || clear_next));
+        request_men[b] <= request_load[b];
         request_wen[b] <= clearing || (count_valid && count_bank == b[0]) || (dump_bank == b[0] && clear_next);
         request_ren[b] <= !clearing && ((point_valid && point_slot[1] == b[0]) || (dump_bank == b[0] && dump_read));
       end
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
+  // address, data and mask load only with the enable of the access, and the read data
+  // only in the cycle before the counter or the dump takes it
+  logic [1:0] request_clock_en;
+  logic [1:0] dout_clock_en;
+  logic [1:0] request_clk;
+  logic [1:0] dout_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_request
+    assign request_clock_en[b] = request_load[b] || !rst_n;
+    assign dout_clock_en[b] = (access_valid && access_bank == 1'(b)) || dump_access || !rst_n;
+
+    bdm_clock_gate u_request_gate (
+      .clk     (clk),
+      .enable  (request_clock_en[b]),
+      .scan_en (scan_en),
+      .gclk    (request_clk[b])
+    );
+
+    bdm_clock_gate u_dout_gate (
+      .clk     (clk),
+      .enable  (dout_clock_en[b]),
+      .scan_en (scan_en),
+      .gclk    (dout_clk[b])
+    );
+
+    always_ff @(posedge request_clk[b]) begin
       if (clearing) begin
         request_addr[b] <= clear_addr;
         request_din[b] <= '0;
         request_bm[b] <= 32'hffffffff;
-      end else if (point_valid && point_slot[1] == b[0]) begin
+      end else if (point_valid && point_slot[1] == 1'(b)) begin
         request_addr[b] <= point_bin;
         request_din[b] <= '0;
         request_bm[b] <= '0;
-      end else if (count_valid && count_bank == b[0]) begin
+      end else if (count_valid && count_bank == 1'(b)) begin
         request_addr[b] <= count_bin;
         request_din[b] <= {count_new, count_new};
         request_bm[b] <= count_half ? 32'hffff0000 : 32'h0000ffff;
@@ -278,11 +324,11 @@ module bdm_histogram (
         request_bm[b] <= dump_half ? 32'hffff0000 : 32'h0000ffff;
       end
     end
-  end
 
-  // read data is captured at the macro pins before any use
-  always_ff @(posedge clk) begin
-    dout_word <= read_word;
+    // read data is captured at the macro pins before any use
+    always_ff @(posedge dout_clk[b]) begin
+      dout_word[b] <= read_word[b];
+    end
   end
 
   assign bist_dout = read_word;

@@ -246,6 +246,7 @@ module bdm_lane #(
   bdm_burst_buffer u_burst_buffer (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .write_enable (!memory_test && !memory_test_start),
     .sample_valid (sample_valid),
     .sample_i     (sample_i),
@@ -303,6 +304,7 @@ module bdm_lane #(
   bdm_histogram u_histogram (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .clear_start    (memory_test_end),
     .clearing       (clearing),
     .point_valid    (decided_valid),
@@ -355,6 +357,7 @@ module bdm_lane #(
   bdm_lane_mbist u_lane_mbist (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .start          (memory_test_start),
     .busy           (mbist_busy),
     .done           (mbist_done),

@@ -1,6 +1,7 @@
 module bdm_lane_mbist (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             start,
   output logic             busy,
   output logic             done,
@@ -41,12 +42,26 @@ module bdm_lane_mbist (
   assign busy = |engine_busy;
   assign done = &engine_done;
 
+  // the engines only run from the start pulse until busy falls, and their compare
+  // pipelines settle before that, so all three share one gate
+  logic engine_clock_en;
+  logic engine_clk;
+
+  assign engine_clock_en = start || busy || !rst_n;
+
+  bdm_clock_gate u_engine_gate (
+    .clk     (clk),
+    .enable  (engine_clock_en),
+    .scan_en (scan_en),
+    .gclk    (engine_clk)
+  );
+
   // burst buffer: march writes go to port a, reads to port b
   bdm_march #(
     .WIDTH (32),
     .DEPTH (256)
   ) u_march_buffer (
-    .clk       (clk),
+    .clk       (engine_clk),
     .rst_n     (rst_n),
     .start     (start),
     .busy      (engine_busy[0]),
@@ -81,7 +96,7 @@ module bdm_lane_mbist (
       .WIDTH (32),
       .DEPTH (256)
     ) u_march (
-      .clk       (clk),
+      .clk       (engine_clk),
       .rst_n     (rst_n),
       .start     (start),
       .busy      (engine_busy[b+1]),
