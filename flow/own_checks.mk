@@ -36,10 +36,10 @@ own-views:
 # flat timing, clock insertion and lane skew: one session for each mode and corner
 FLAT_TOP_NETLIST ?= $(OWN_DIR)/bdm_top/bdm_top.v
 FLAT_LANE_NETLIST ?= $(OWN_DIR)/bdm_lane/bdm_lane.v
-FLAT_TOP_SPEF_slow ?= $(OWN_DIR)/bdm_top/bdm_top.spef
-FLAT_TOP_SPEF_fast ?= $(OWN_DIR)/bdm_top/bdm_top.spef
-FLAT_LANE_SPEF_slow ?= $(OWN_DIR)/bdm_lane/bdm_lane.spef
-FLAT_LANE_SPEF_fast ?= $(OWN_DIR)/bdm_lane/bdm_lane.spef
+FLAT_TOP_SPEF_slow ?= $(TOP_VIEW_DIR)/bdm_top_slow.spef
+FLAT_TOP_SPEF_fast ?= $(TOP_VIEW_DIR)/bdm_top_fast.spef
+FLAT_LANE_SPEF_slow ?= $(LANE_VIEW_DIR)/bdm_lane_slow.spef
+FLAT_LANE_SPEF_fast ?= $(LANE_VIEW_DIR)/bdm_lane_fast.spef
 own-flat: own-views
 	@failed=0; \
 	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \

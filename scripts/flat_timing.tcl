@@ -106,6 +106,32 @@ foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/${check}_paths.$mode.$corner.txt
 }
 
+# lane boundary
+# paths that cross a lane's pins in either direction, the registers on both sides being ungated
+set boundary {}
+foreach lane $lanes {
+  foreach pin [get_pins -quiet $lane/*] {
+    if {[get_property $pin direction] ne "internal"} {
+      lappend boundary $pin
+    }
+  }
+}
+if {![llength $boundary]} {
+  puts "FAIL boundary/$mode/$corner no lane pins in the flat netlist"
+  exit 1
+}
+foreach {side check} {max setup min hold} {
+  set paths [find_timing_paths -through $boundary -path_delay $side -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    puts "FAIL boundary_$check/$mode/$corner no timed path crosses a lane pin"
+    exit 1
+  }
+  set path [lindex $paths 0]
+  set slack [get_property $path slack]
+  result boundary_$check/$mode/$corner [expr {$slack >= 0.0}] [format "worst slack %.3f ns across the lane pins, %s to %s (limit 0)" \
+    $slack [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+}
+
 # clock insertion and lane skew
 # every register clock pin of clk counts for the insertion, memories included. Skew counts only the
 # lanes' flops and latches, as the tree's leaves, and reads the late arrival at every pin alike.
