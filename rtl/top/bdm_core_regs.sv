@@ -3,6 +3,7 @@ module bdm_core_regs #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        access_req,
   input  logic        access_write,
   input  logic [15:2] access_addr,
@@ -56,6 +57,15 @@ module bdm_core_regs #(
   logic [3:0]  index;
   logic        register_error;
   logic [31:0] register_data;
+  logic        register_write;
+  logic        window_clock_en;
+  logic        threshold_clock_en;
+  logic        loop_clock_en;
+  logic        rdata_clock_en;
+  logic        window_clk;
+  logic        threshold_clk;
+  logic        loop_clk;
+  logic        rdata_clk;
 
   assign begin_access = access_req && !taken;
   assign is_register = (access_addr[15:10] == 6'd0);
@@ -135,15 +145,10 @@ module bdm_core_regs #(
     if (!rst_n) begin
       taken <= 1'b0;
       access_done <= 1'b0;
-      access_rdata <= '0;
       access_error <= 1'b0;
       plan_req <= 1'b0;
       stats_req <= 1'b0;
       run <= 1'b0;
-      window <= 16'd256;
-      threshold <= THRESHOLD_RESET;
-      kp_shift <= 4'd2;
-      ki_shift <= 4'd6;
       dump_request <= 1'b0;
       dump_lane <= '0;
       dump_slot <= '0;
@@ -160,21 +165,10 @@ module bdm_core_regs #(
         if (is_register) begin
           access_done <= 1'b1;
           access_error <= register_error;
-          access_rdata <= access_write ? 32'd0 : register_data;
           if (access_write && !register_error) begin
             case (index)
               CTRL: begin
                 run <= access_wdata[0];
-              end
-              WINDOW: begin
-                window <= access_wdata[15:0];
-              end
-              THRESHOLD: begin
-                threshold <= access_wdata[15:0];
-              end
-              LOOP: begin
-                kp_shift <= access_wdata[3:0];
-                ki_shift <= access_wdata[7:4];
               end
               DUMP: begin
                 dump_request <= 1'b1;
@@ -188,7 +182,6 @@ module bdm_core_regs #(
         end else if (sram_locked || (is_plan && (!core_ready || (access_write && run)))) begin
           access_done <= 1'b1;
           access_error <= 1'b1;
-          access_rdata <= '0;
         end else if (is_plan) begin
           plan_req <= 1'b1;
         end else begin
@@ -198,13 +191,90 @@ module bdm_core_regs #(
         plan_req <= 1'b0;
         access_done <= 1'b1;
         access_error <= 1'b0;
-        access_rdata <= access_write ? 32'd0 : plan_rdata;
       end else if (stats_req && stats_done) begin
         stats_req <= 1'b0;
         access_done <= 1'b1;
         access_error <= 1'b0;
-        access_rdata <= access_write ? 32'd0 : stats_rdata;
       end
+    end
+  end
+
+  // configuration registers, each clocked only by its own write
+  assign register_write = begin_access && is_register && access_write && !register_error;
+  assign window_clock_en = (register_write && (index == WINDOW)) || !rst_n;
+  assign threshold_clock_en = (register_write && (index == THRESHOLD)) || !rst_n;
+  assign loop_clock_en = (register_write && (index == LOOP)) || !rst_n;
+
+  bdm_clock_gate u_window_gate (
+    .clk     (clk),
+    .enable  (window_clock_en),
+    .scan_en (scan_en),
+    .gclk    (window_clk)
+  );
+
+  bdm_clock_gate u_threshold_gate (
+    .clk     (clk),
+    .enable  (threshold_clock_en),
+    .scan_en (scan_en),
+    .gclk    (threshold_clk)
+  );
+
+  bdm_clock_gate u_loop_gate (
+    .clk     (clk),
+    .enable  (loop_clock_en),
+    .scan_en (scan_en),
+    .gclk    (loop_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= 16'd256;
+    end else begin
+      window <= access_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge threshold_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= THRESHOLD_RESET;
+    end else begin
+      threshold <= access_wdata[15:0];
+    end
+  end
+
+  always_ff @(posedge loop_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      kp_shift <= 4'd2;
+      ki_shift <= 4'd6;
+    end else begin
+      kp_shift <= access_wdata[3:0];
+      ki_shift <= access_wdata[7:4];
+    end
+  end
+
+  // read data, loaded with every answer
+  assign rdata_clock_en = (begin_access && (is_register || sram_locked || (is_plan && (!core_ready || (access_write && run)))))
+                       || (access_req && taken && ((plan_req && plan_done) || (stats_req && stats_done)))
+                       || !rst_n;
+
+  bdm_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (rdata_clock_en),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= '0;
+    end else if (begin_access && is_register && !access_write) begin
+      access_rdata <= register_data;
+    end else if (begin_access || access_write) begin
+      access_rdata <= '0;
+    end else if (plan_req && plan_done) begin
+      access_rdata <= plan_rdata;
+    end else begin
+      access_rdata <= stats_rdata;
     end
   end
 

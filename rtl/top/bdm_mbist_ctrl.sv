@@ -1,6 +1,7 @@
 module bdm_mbist_ctrl (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic            start_req,
   output logic            start_ack,
   output logic            start_refused,
@@ -45,6 +46,10 @@ module bdm_mbist_ctrl (
   logic [3:0] settle;
   logic       settled;
   logic       engines_done;
+  logic       sequence_clock_en;
+  logic       result_clock_en;
+  logic       sequence_clk;
+  logic       result_clk;
 
   bdm_sync #(
     .WIDTH  (1),
@@ -73,16 +78,46 @@ module bdm_mbist_ctrl (
     end
   end
 
+  // the sequence holds still in idle once the settle count is full, and the pulses are low there
+  assign sequence_clock_en = (state != IDLE) || !settled || (start_seen && !start_ack) || !rst_n;
+  assign result_clock_en = ((state == OPEN) && settled) || ((state == TEST) && settled && engines_done) || !rst_n;
+
+  bdm_clock_gate u_sequence_gate (
+    .clk     (clk),
+    .enable  (sequence_clock_en),
+    .scan_en (scan_en),
+    .gclk    (sequence_clk)
+  );
+
+  bdm_clock_gate u_result_gate (
+    .clk     (clk),
+    .enable  (result_clock_en),
+    .scan_en (scan_en),
+    .gclk    (result_clk)
+  );
+
+  // result, cleared on opening and taken at the end of the test
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pass <= 1'b0;
+      fail_map <= '0;
+    end else if (state == OPEN) begin
+      pass <= 1'b0;
+      fail_map <= '0;
+    end else begin
+      fail_map <= {stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]};
+      pass <= !(|{stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]});
+    end
+  end
+
   // test sequence; lane status is ignored until the settle count has run out
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       settle <= '0;
       locked <= 1'b0;
       busy <= 1'b0;
       done <= 1'b0;
-      pass <= 1'b0;
-      fail_map <= '0;
       lane_bist_start <= 1'b0;
       top_bist_start <= 1'b0;
       clear_start <= 1'b0;
@@ -109,8 +144,6 @@ module bdm_mbist_ctrl (
         OPEN: begin
           if (settled) begin
             busy <= 1'b1;
-            pass <= 1'b0;
-            fail_map <= '0;
             state <= LAUNCH;
           end
         end
@@ -125,8 +158,6 @@ module bdm_mbist_ctrl (
         // the result is taken here, a whole clear ahead of done
         TEST: begin
           if (settled && engines_done) begin
-            fail_map <= {stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]};
-            pass <= !(|{stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]});
             clear_start <= 1'b1;
             settle <= '0;
             state <= CLEAR;

@@ -1,6 +1,7 @@
 module bdm_record_queue (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         push,
   input  logic [101:0] push_record,
   output logic         head_valid,
@@ -10,10 +11,12 @@ module bdm_record_queue (
 
   localparam int DEPTH = 8;
 
-  logic [101:0] entry [DEPTH];
-  logic [2:0]   write_index;
-  logic [2:0]   read_index;
-  logic [3:0]   count;
+  logic [101:0]     entry [DEPTH];
+  logic [2:0]       write_index;
+  logic [2:0]       read_index;
+  logic [3:0]       count;
+  logic [DEPTH-1:0] entry_clock_en;
+  logic [DEPTH-1:0] entry_clk;
 
   assign head_valid = (count != 4'd0);
   assign head_record = entry[read_index];
@@ -38,9 +41,20 @@ module bdm_record_queue (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      entry[write_index] <= push_record;
+  // one gate per entry, open on its write; the entries have no reset and hold through it, as
+  // they did before gating, so the enable leaves out the reset term
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    assign entry_clock_en[e] = push && (write_index == 3'(e));
+
+    bdm_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (entry_clock_en[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry[e] <= push_record;
     end
   end
 

@@ -1,6 +1,7 @@
 module bdm_scheduler (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        run,
   input  logic        frame_pulse,
   output logic [15:0] frame_number,
@@ -71,6 +72,15 @@ module bdm_scheduler (
   logic [15:0] frame_cycle;
   logic        in_frame;
 
+  logic                  read_clock_en;
+  logic                  read_clk;
+  logic                  din_clock_en;
+  logic                  din_clk;
+  logic [FIFO_DEPTH-1:0] entry_clock_en;
+  logic [FIFO_DEPTH-1:0] entry_clk;
+  logic                  frame_clock_en;
+  logic                  frame_clk;
+
   // plan memory and its test engine
   bdm_sram_1p_256x32 u_plan (
     .clk       (clk),
@@ -110,7 +120,17 @@ module bdm_scheduler (
     .bist_dout (sram_dout)
   );
 
-  always_ff @(posedge clk) begin
+  // memory output, taken only when a fetch or an access has its word on the pins
+  assign read_clock_en = fetch_out || access_out || !rst_n;
+
+  bdm_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_clock_en),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= sram_dout;
   end
 
@@ -139,7 +159,6 @@ module bdm_scheduler (
       sram_wen <= 1'b0;
       sram_ren <= 1'b0;
       sram_addr <= '0;
-      sram_din <= '0;
     end else begin
       sram_men <= fetch_issue || access_issue;
       sram_wen <= access_issue && plan_write;
@@ -149,6 +168,23 @@ module bdm_scheduler (
       end else begin
         sram_addr <= plan_addr;
       end
+    end
+  end
+
+  // write data, loaded only for a plan write
+  assign din_clock_en = (access_issue && plan_write) || !rst_n;
+
+  bdm_clock_gate u_din_gate (
+    .clk     (clk),
+    .enable  (din_clock_en),
+    .scan_en (scan_en),
+    .gclk    (din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_din <= '0;
+    end else begin
       sram_din <= plan_wdata;
     end
   end
@@ -226,24 +262,30 @@ module bdm_scheduler (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (push) begin
-      fifo_entry[fifo_write] <= read_data;
-      fifo_end[fifo_write] <= fetch_ready_end;
+  // one gate per entry, open on its write; no reset term, because an entry loaded in reset
+  // would reach the lane pins through win_slot and win_symbols
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry
+    assign entry_clock_en[e] = push && (fifo_write == 3'(e));
+
+    bdm_clock_gate u_entry_gate (
+      .clk     (clk),
+      .enable  (entry_clock_en[e]),
+      .scan_en (scan_en),
+      .gclk    (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      fifo_entry[e] <= read_data;
+      fifo_end[e] <= fetch_ready_end;
     end
   end
 
   // frame timing
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      frame_number <= '0;
       frame_cycle <= '0;
       in_frame <= 1'b0;
     end else begin
-      if (frame_pulse) begin
-        frame_number <= frame_number + 16'd1;
-      end
-
       // count starts at 2 so that the window lines up with the sample pipeline
       if (frame_pulse) begin
         frame_cycle <= 16'd2;
@@ -258,6 +300,24 @@ module bdm_scheduler (
       end else if (pop && (head_terminator || head_end)) begin
         in_frame <= 1'b0;
       end
+    end
+  end
+
+  // frame count
+  assign frame_clock_en = frame_pulse || !rst_n;
+
+  bdm_clock_gate u_frame_gate (
+    .clk     (clk),
+    .enable  (frame_clock_en),
+    .scan_en (scan_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      frame_number <= '0;
+    end else begin
+      frame_number <= frame_number + 16'd1;
     end
   end
 

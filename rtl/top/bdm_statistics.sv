@@ -1,6 +1,7 @@
 module bdm_statistics (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              clear_start,
   output logic              clearing,
   input  logic              locked,
@@ -146,6 +147,7 @@ module bdm_statistics (
   bdm_stats_bank u_bank0 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear_start  (clear_start),
     .clearing     (bank_clearing[0]),
     .locked       (locked),
@@ -172,6 +174,7 @@ module bdm_statistics (
   bdm_stats_bank u_bank1 (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .clear_start  (clear_start),
     .clearing     (bank_clearing[1]),
     .locked       (locked),
@@ -204,6 +207,7 @@ module bdm_statistics (
   bdm_record_queue u_queue (
     .clk         (clk),
     .rst_n       (rst_n),
+    .scan_en     (scan_en),
     .push        (|push_valid),
     .push_record (push_valid[0] ? push_record[0] : push_record[1]),
     .head_valid  (queue_valid),

@@ -1,6 +1,7 @@
 module bdm_stats_bank (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         clear_start,
   output logic         clearing,
   input  logic         locked,
@@ -84,6 +85,25 @@ module bdm_stats_bank (
   logic [63:48] sum3_a;
   logic [1:0]  sum3_word;
 
+  logic        read_clock_en;
+  logic        addend_clock_en;
+  logic        sum1_clock_en;
+  logic        sum2_clock_en;
+  logic        sum3_clock_en;
+  logic        record_clock_en;
+  logic        low_half_clock_en;
+  logic        din_clock_en;
+  logic        rdata_clock_en;
+  logic        read_clk;
+  logic        addend_clk;
+  logic        sum1_clk;
+  logic        sum2_clk;
+  logic        sum3_clk;
+  logic        record_clk;
+  logic        low_half_clk;
+  logic        din_clk;
+  logic        rdata_clk;
+
   bdm_sram_1p_256x64 u_bank (
     .clk       (clk),
     .men       (sram_men),
@@ -122,7 +142,17 @@ module bdm_stats_bank (
     .bist_dout (sram_dout)
   );
 
-  always_ff @(posedge clk) begin
+  // memory output, taken only in the cycles whose word is used: record steps 2 to 4 and access step 2
+  assign read_clock_en = ((state == RECORD) && (step >= 4'd2) && (step <= 4'd4)) || ((state == ACCESS) && (step == 4'd2)) || !rst_n;
+
+  bdm_clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_clock_en),
+    .scan_en (scan_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     read_data <= sram_dout;
   end
 
@@ -132,9 +162,43 @@ module bdm_stats_bank (
   assign push_record[101:64] = push_record_high;
   assign push_record[63:0] = {record_evm, record_freq, record_phase};
 
+  // each sum stage loads only while one of the record's three words passes through it
+  assign addend_clock_en = ((state == RECORD) && (step >= 4'd2) && (step <= 4'd4)) || !rst_n;
+  assign sum1_clock_en = ((state == RECORD) && (step >= 4'd3) && (step <= 4'd5)) || !rst_n;
+  assign sum2_clock_en = ((state == RECORD) && (step >= 4'd4) && (step <= 4'd6)) || !rst_n;
+  assign sum3_clock_en = ((state == RECORD) && (step >= 4'd5) && (step <= 4'd7)) || !rst_n;
+
+  bdm_clock_gate u_addend_gate (
+    .clk     (clk),
+    .enable  (addend_clock_en),
+    .scan_en (scan_en),
+    .gclk    (addend_clk)
+  );
+
+  bdm_clock_gate u_sum1_gate (
+    .clk     (clk),
+    .enable  (sum1_clock_en),
+    .scan_en (scan_en),
+    .gclk    (sum1_clk)
+  );
+
+  bdm_clock_gate u_sum2_gate (
+    .clk     (clk),
+    .enable  (sum2_clock_en),
+    .scan_en (scan_en),
+    .gclk    (sum2_clk)
+  );
+
+  bdm_clock_gate u_sum3_gate (
+    .clk     (clk),
+    .enable  (sum3_clock_en),
+    .scan_en (scan_en),
+    .gclk    (sum3_clk)
+  );
+
   // word 0 adds one burst and its points, word 1 the error sum, word 2 frequency and phase;
   // the first addend is chosen a cycle early to keep the step decode off the carry chain
-  always_ff @(posedge clk) begin
+  always_ff @(posedge addend_clk) begin
     if (step == 4'd2) begin
       word <= 2'd0;
       addend0 <= record_points;
@@ -169,29 +233,42 @@ module bdm_stats_bank (
   assign chunk2 = {1'b0, sum2_a[47:32]} + {1'b0, addend2} + {16'd0, sum2_carry && (sum2_word == 2'd1)};
   assign chunk3 = sum3_a[63:48] + addend3 + {15'd0, sum3_carry};
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum1_clk) begin
     sum1_low <= chunk0[15:0];
     sum1_carry <= chunk0[16];
     sum1_a <= read_data[63:16];
     sum1_word <= word;
+  end
+
+  always_ff @(posedge sum2_clk) begin
     sum2_low <= {chunk1[15:0], sum1_low};
     sum2_carry <= chunk1[16];
     sum2_a <= sum1_a[63:32];
     sum2_word <= sum1_word;
+  end
+
+  always_ff @(posedge sum3_clk) begin
     sum3_low <= {chunk2[15:0], sum2_low};
     sum3_carry <= chunk2[16];
     sum3_a <= sum2_a[63:48];
     sum3_word <= sum2_word;
   end
 
-  // record held for the whole update and the queue push
-  always_ff @(posedge clk) begin
-    if (accept && start) begin
-      push_record_high <= start_record[101:64];
-      record_evm <= start_record[63:32];
-      record_freq <= start_record[31:16];
-      record_phase <= start_record[15:0];
-    end
+  // record held for the whole update and the queue push, with no reset and so no reset term
+  assign record_clock_en = accept && start;
+
+  bdm_clock_gate u_record_gate (
+    .clk     (clk),
+    .enable  (record_clock_en),
+    .scan_en (scan_en),
+    .gclk    (record_clk)
+  );
+
+  always_ff @(posedge record_clk) begin
+    push_record_high <= start_record[101:64];
+    record_evm <= start_record[63:32];
+    record_freq <= start_record[31:16];
+    record_phase <= start_record[15:0];
   end
 
   assign record_bank_half = push_record_high[37];
@@ -206,13 +283,10 @@ module bdm_stats_bank (
       sweep_addr <= '0;
       access_high_held <= 1'b0;
       access_done <= 1'b0;
-      access_rdata <= '0;
-      low_half <= '0;
       sram_men <= 1'b0;
       sram_wen <= 1'b0;
       sram_ren <= 1'b0;
       sram_addr <= '0;
-      sram_din <= '0;
       push_valid <= 1'b0;
     end else begin
       sram_men <= 1'b0;
@@ -225,7 +299,6 @@ module bdm_stats_bank (
           sram_men <= 1'b1;
           sram_wen <= 1'b1;
           sram_addr <= sweep_addr;
-          sram_din <= '0;
           sweep_addr <= sweep_addr + 8'd1;
           if (sweep_addr == 8'hFF) begin
             state <= IDLE;
@@ -240,14 +313,11 @@ module bdm_stats_bank (
           end else if (access_req) begin
             access_high_held <= access_high;
             state <= ACCESS;
-            if (access_write && !access_high) begin
-              low_half <= access_wdata;
-            end else begin
+            if (!(access_write && !access_high)) begin
               sram_men <= 1'b1;
               sram_wen <= access_write;
               sram_ren <= !access_write;
               sram_addr <= access_word;
-              sram_din <= {access_wdata, low_half};
             end
           end else if (start) begin
             sram_men <= 1'b1;
@@ -275,13 +345,11 @@ module bdm_stats_bank (
               sram_men <= 1'b1;
               sram_wen <= 1'b1;
               sram_addr[1:0] <= 2'd3;
-              sram_din <= {record_freq, record_phase, record_evm};
             end
             4'd6, 4'd7, 4'd8: begin
               sram_men <= 1'b1;
               sram_wen <= 1'b1;
               sram_addr[1:0] <= step[1:0] - 2'd2;
-              sram_din <= {chunk3, sum3_low};
             end
             default: begin
             end
@@ -303,11 +371,6 @@ module bdm_stats_bank (
           step <= step + 4'd1;
           if (step == 4'd3) begin
             access_done <= 1'b1;
-            if (access_high_held) begin
-              access_rdata <= read_data[63:32];
-            end else begin
-              access_rdata <= read_data[31:0];
-            end
           end
           if (step == 4'd4) begin
             state <= IDLE;
@@ -318,6 +381,72 @@ module bdm_stats_bank (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+
+  // low half of a 64-bit write, kept until the high half arrives
+  assign low_half_clock_en = ((state == IDLE) && !clear_start && access_req && access_write && !access_high) || !rst_n;
+
+  bdm_clock_gate u_low_half_gate (
+    .clk     (clk),
+    .enable  (low_half_clock_en),
+    .scan_en (scan_en),
+    .gclk    (low_half_clk)
+  );
+
+  always_ff @(posedge low_half_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      low_half <= '0;
+    end else begin
+      low_half <= access_wdata;
+    end
+  end
+
+  // write data: sweep, register write, record word 3 and the three sums
+  assign din_clock_en = (state == SWEEP)
+                     || ((state == IDLE) && !clear_start && access_req && !(access_write && !access_high))
+                     || ((state == RECORD) && ((step == 4'd3) || ((step >= 4'd6) && (step <= 4'd8))))
+                     || !rst_n;
+
+  bdm_clock_gate u_din_gate (
+    .clk     (clk),
+    .enable  (din_clock_en),
+    .scan_en (scan_en),
+    .gclk    (din_clk)
+  );
+
+  always_ff @(posedge din_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sram_din <= '0;
+    end else if (state == SWEEP) begin
+      sram_din <= '0;
+    end else if (state == IDLE) begin
+      sram_din <= {access_wdata, low_half};
+    end else if (step == 4'd3) begin
+      sram_din <= {record_freq, record_phase, record_evm};
+    end else begin
+      sram_din <= {chunk3, sum3_low};
+    end
+  end
+
+  // read result of an access
+  assign rdata_clock_en = ((state == ACCESS) && (step == 4'd3)) || !rst_n;
+
+  bdm_clock_gate u_rdata_gate (
+    .clk     (clk),
+    .enable  (rdata_clock_en),
+    .scan_en (scan_en),
+    .gclk    (rdata_clk)
+  );
+
+  always_ff @(posedge rdata_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      access_rdata <= '0;
+    end else if (access_high_held) begin
+      access_rdata <= read_data[63:32];
+    end else begin
+      access_rdata <= read_data[31:0];
     end
   end
 

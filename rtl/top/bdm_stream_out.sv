@@ -1,6 +1,7 @@
 module bdm_stream_out (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             queue_valid,
   input  logic [101:0]     queue_record,
   output logic             queue_pop,
@@ -44,6 +45,10 @@ module bdm_stream_out (
   logic [7:0]  lane_first_bin;
   logic        lane_busy;
   logic        grant;
+  logic        lane_clock_en;
+  logic        lane_clk;
+  logic [3:0]  buffer_clock_en;
+  logic [3:0]  buffer_clk;
 
   assign advance = !feed_valid || feed_ready;
   assign queue_pop = (state == RECORD) && advance;
@@ -59,7 +64,17 @@ module bdm_stream_out (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // loaded only with the valid that goes along with it
+  assign lane_clock_en = (dump_valid[dump_lane] && dump_active) || !rst_n;
+
+  bdm_clock_gate u_lane_gate (
+    .clk     (clk),
+    .enable  (lane_clock_en),
+    .scan_en (scan_en),
+    .gclk    (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
     lane_data <= dump_data[dump_lane];
     lane_first_bin <= dump_first_bin[dump_lane];
   end
@@ -112,13 +127,25 @@ module bdm_stream_out (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lane_valid) begin
-      buffer_word[fill_index] <= lane_data;
-      if (fill_index == 2'd0) begin
-        buffer_first_bin <= lane_first_bin;
-      end
+  // one gate per buffer word, the first bin goes with word 0; no reset term, because the first
+  // bin reaches the stream port in every idle header and must hold through reset as before
+  for (genvar w = 0; w < 4; w++) begin : g_buffer
+    assign buffer_clock_en[w] = lane_valid && (fill_index == 2'(w));
+
+    bdm_clock_gate u_buffer_gate (
+      .clk     (clk),
+      .enable  (buffer_clock_en[w]),
+      .scan_en (scan_en),
+      .gclk    (buffer_clk[w])
+    );
+
+    always_ff @(posedge buffer_clk[w]) begin
+      buffer_word[w] <= lane_data;
     end
+  end
+
+  always_ff @(posedge buffer_clk[0]) begin
+    buffer_first_bin <= lane_first_bin;
   end
 
   // packet builder, records ahead of a waiting dump packet

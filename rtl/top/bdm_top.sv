@@ -207,6 +207,7 @@ module bdm_top (
   bdm_scheduler u_scheduler (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .run          (run),
     .frame_pulse  (frame_pulse),
     .frame_number (frame_number),
@@ -637,6 +638,7 @@ module bdm_top (
   bdm_statistics u_statistics (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .clear_start  (clear_start),
     .clearing     (stats_clearing),
     .locked       (sram_locked),
@@ -669,6 +671,7 @@ module bdm_top (
   bdm_stream_out u_stream_out (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .scan_en           (scan_en),
     .queue_valid       (queue_valid),
     .queue_record      (queue_record),
     .queue_pop         (queue_pop),
@@ -757,6 +760,7 @@ module bdm_top (
   bdm_core_regs u_core_regs (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .access_req     (access_req),
     .access_write   (access_write),
     .access_addr    (access_addr),
@@ -798,6 +802,7 @@ module bdm_top (
   bdm_mbist_ctrl u_mbist_ctrl (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .start_req       (mbist_start_req),
     .start_ack       (mbist_start_ack),
     .start_refused   (mbist_start_refused),
