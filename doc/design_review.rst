@@ -6,8 +6,9 @@ The plan was reviewed before design work started, in passes that were given
 only the statement of work and the plan. The passes worked concrete cases
 through it and recomputed its budgets from the LEF and Liberty files of the
 kit. Rows 1 to 12 are their findings. Rows 13 to 17 were found on
-a second reading of the plan, and rows 18 to 21 on a reading of the RTL and
-documents after both levels were routed. Every fix is part of the specification. The last
+a second reading of the plan, rows 18 to 21 on a reading of the RTL and
+documents after both levels were routed, and rows 22 to 27 on the plan for
+release 1.1's power and area recovery. Every fix is part of the specification. The last
 column names the bench run or check that covers the case, or the later step
 that adds it. It records what covers a case, not a result.
 
@@ -246,6 +247,72 @@ that adds it. It records what covers a case, not a result.
        ``rec_valid`` falls from t+4, so the hold-off never decides.
      - Sign-off mutants, which list them as survivors within the bar (27 of
        30 at the top). Verification, Limits.
+   * - 22
+     - A gate whose enable is the group's load condition alone leaves its
+       registers uncleared by reset in simulation: with the core reset low
+       from the start (no falling edge) and no APB write during reset, the
+       gate passes no edge, so a configuration register or
+       ``bdm_mbist_ctrl.done`` keeps its random start value.
+     - serious
+     - Every enable of a group with a reset is its load condition or its
+       reset asserted, as the correlator's gate already was, and the reset
+       term is timed with the enable as the gate cell's setup and hold check.
+       Storage without a reset takes no reset term.
+     - Gate-level runs from random starts and the four-state run with the
+       resets low from time zero, after gating; the deliberate fault that
+       drops the reset term from one enable fails them (Gate-Level
+       Simulation chapter).
+   * - 23
+     - Gating the registers that drive or capture the lane boundary (the
+       burst record's and histogram dump's output registers, the lane ports'
+       ``core_*`` registers) moves one side's clock by a gate delay, on a
+       boundary that had no spare hold margin (-0.225 ns at
+       ``dump_first_bin[2]`` in a closure run).
+     - serious
+     - Every register that drives or captures a lane or top port stays
+       ungated.
+     - The placement-stage check that no port register is behind a gate
+       (``check-lane``, ``check-top``; it failed on a database with one port
+       register moved behind a gate). Own flat timing of the paths across the
+       lane pins in every mode at both corners.
+   * - 24
+     - Many candidate groups load in every cycle (the statistics sum pipeline,
+       the histogram's request registers, the burst buffer's write
+       registers), so a gate on their load condition saves nothing, and the
+       top's target could not be shown reachable from the rest.
+     - serious
+     - Valid-based load enables for such pipelines, stated in the Clock
+       Gating section of the specification. Candidates were confirmed by a
+       per-group estimate from release 1.0's workload before the RTL changed,
+       and the top's own power has its own target.
+     - The record Release 1.0 register power by group, then sign-off power
+       at both levels (goals in the sign-off configurations). The locked
+       bench's model comparisons show no port change.
+   * - 25
+     - The top's balance step took the midpoint of the lane view's minimum and
+       maximum tree paths. Gated lane registers one gate deeper move that
+       midpoint while the ungated port registers stay, so the boundary's top
+       side would be balanced to a point that they are not at.
+     - serious
+     - The lane's flow writes its port registers' mean clock arrival beside
+       its views, and the top's balance step takes that as its reference.
+     - The balance step's log line of the reference it used. Own flat timing
+       of the paths across the lane pins at both corners.
+   * - 26
+     - A lane target met by the idle MBIST registers and the packet buffer
+       alone, and a top target that counted the lanes' cut, would not show the
+       top's own recovery.
+     - minor
+     - Lane at most 20.9 mW, the top's own power (sign-off power less every
+       macro) at most 28.1 mW, the top at most 111.7 mW.
+     - Sign-off goals at both levels in the release run.
+   * - 27
+     - The TAP's instruction register loads in every ``tck`` cycle in
+       Test-Logic-Reset, and the APB and TAP clocks add little to the
+       workload's power, so gates there would save nothing.
+     - minor
+     - TAP and APB registers stay ungated.
+     - None needed.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

@@ -503,6 +503,208 @@ short wire to the pins fall in that budget. An earlier clock on them would gain
 nothing against the mean arrival, and would take them out of the 0.5 ns window
 around it that sign-off allows port registers.
 
+Clock gating
+============
+
+Register groups that hold in most cycles are clocked through ``bdm_clock_gate``
+(the kit's latch-based ``sg13g2_slgcp_1``), one gate for each group of at least
+eight registers. The gate's test enable is ``scan_en``, so every gate passes
+the clock in ``shift`` and the scan chains are those of the ungated design,
+while ``capture`` clocks through the functional enables. A gate's enable is
+the group's load condition or its reset asserted, so a register with an
+asynchronous reset sees clock edges during reset and is cleared in simulation
+from any start state. Storage that has no reset (queue entries, record holds,
+buffer words and the histogram packet buffer) takes no reset term, because it
+holds its value through reset, and loading it in reset would change the lane
+pins. The release 1.0 register power by group (in the run records) gives the
+estimate behind each gate. Savings below are registers x (6.8 uW in a lane,
+8.1 uW at the top) x (1 - duty of the enable on the workload), estimates on
+typical models.
+
+Ungated are every register that drives or captures a lane or top port (the
+burst record's and histogram dump's output registers in the lane, the lane
+ports' ``core_*`` and ``cfg_*`` registers and the stream port at the top),
+synchronizer and reset-synchronizer stages, the phase loop, the sample path,
+the APB and TAP registers, and groups that load with nearly every sample (the
+correlator's sums and stages, whose ``sample_valid`` is high in 99.9% of the
+workload's cycles). Ungated port registers keep the port budgets' reference
+and the hold margin of the lane boundary.
+
+.. list-table:: Gates in the lane
+   :header-rows: 1
+   :widths: 22 30 8 28 12
+
+   * - Gate
+     - Registers
+     - Count
+     - Enable
+     - Saving (mW)
+   * - ``u_acquisition.u_correlator.u_line_gate``
+     - delay line
+     - 768
+     - ``sample_valid || !rst_n`` (release 1.0)
+     - 0
+   * - ``u_lane_mbist.u_engine_gate``
+     - the three March engines, read data and compare pipeline included
+     - 201
+     - ``start || busy || !rst_n``
+     - 1.37
+   * - ``u_histogram.u_packet_gate``
+     - dump packet buffer ``packet``
+     - 256
+     - ``dump_capture || sending``
+     - 1.74
+   * - ``u_acquisition.u_estimator.u_estimator_gate``
+     - estimator, CORDICs included, except ``acq_valid``
+     - 264
+     - ``start || busy || !rst_n``
+     - 1.76
+   * - ``u_histogram.g_request[b].u_request_gate``
+     - ``request_addr``, ``request_din``, ``request_bm`` of bank b
+     - 2 x 72
+     - ``request_load[b] || !rst_n`` (valid-based)
+     - 0.54
+   * - ``u_histogram.g_request[b].u_dout_gate``
+     - ``dout_word`` of bank b
+     - 2 x 32
+     - ``(access_valid && access_bank == b) || dump_access || !rst_n``
+       (valid-based)
+     - 0.34
+   * - ``u_burst_buffer.u_write_gate``
+     - ``write_addr``, ``write_data``, ``write_mask``
+     - 72
+     - ``write_load || !rst_n`` (valid-based)
+     - 0.25
+
+.. list-table:: Gates at the top
+   :header-rows: 1
+   :widths: 22 30 8 28 12
+
+   * - Gate
+     - Registers
+     - Count
+     - Enable
+     - Saving (mW)
+   * - ``u_statistics.u_queue.g_entry[e].u_entry_gate``
+     - record queue entry e
+     - 8 x 102
+     - ``push && write_index == e``
+     - 6.61
+   * - ``u_statistics.u_bankN.u_read_gate``
+     - ``read_data``
+     - 2 x 64
+     - record steps 2 to 4, access step 2, or reset (valid-based)
+     - 1.03
+   * - ``u_statistics.u_bankN.u_addend_gate``
+     - ``word``, ``addend0``
+     - 2 x 18
+     - record steps 2 to 4, or reset (valid-based)
+     - 0.29
+   * - ``u_statistics.u_bankN.u_sumK_gate``, K = 1 to 3
+     - sum stage K
+     - 6 x 67
+     - record steps 2 + K to 4 + K, or reset (valid-based)
+     - 3.23
+   * - ``u_statistics.u_bankN.u_record_gate``
+     - ``push_record_high``, ``record_evm``, ``record_freq``, ``record_phase``
+     - 2 x 102
+     - ``accept && start``
+     - 1.65
+   * - ``u_statistics.u_bankN.u_low_half_gate``
+     - ``low_half``
+     - 2 x 32
+     - low-half write of an APB access, or reset
+     - 0.52
+   * - ``u_statistics.u_bankN.u_din_gate``
+     - ``sram_din``
+     - 2 x 64
+     - clear sweep, APB access, record steps 3 and 6 to 8, or reset
+     - 1.03
+   * - ``u_statistics.u_bankN.u_rdata_gate``
+     - ``access_rdata``
+     - 2 x 32
+     - access step 3, or reset
+     - 0.52
+   * - ``u_stream_out.u_lane_gate``
+     - ``lane_data``, ``lane_first_bin``
+     - 72
+     - ``(dump_valid[dump_lane] && dump_active) || !rst_n`` (valid-based)
+     - 0.58
+   * - ``u_stream_out.g_buffer[w].u_buffer_gate``
+     - stream buffer word w
+     - 72 + 3 x 64
+     - ``lane_valid && fill_index == w``
+     - 2.14
+   * - ``u_scheduler.u_read_gate``
+     - ``read_data``
+     - 32
+     - ``fetch_out || access_out || !rst_n`` (valid-based)
+     - 0.26
+   * - ``u_scheduler.u_din_gate``
+     - ``sram_din``
+     - 32
+     - ``(access_issue && plan_write) || !rst_n`` (valid-based)
+     - 0.26
+   * - ``u_scheduler.g_entry[e].u_entry_gate``
+     - ``fifo_entry``, ``fifo_end`` of entry e
+     - 8 x 33
+     - ``push && fifo_write == e``
+     - 2.14
+   * - ``u_scheduler.u_frame_gate``
+     - ``frame_number``
+     - 16
+     - ``frame_pulse || !rst_n``
+     - 0.13
+   * - ``u_core_regs`` window, threshold and loop gates
+     - ``window``, ``threshold``, ``kp_shift`` with ``ki_shift``
+     - 16, 16, 8
+     - write of that register, or reset
+     - 0.33
+   * - ``u_core_regs.u_rdata_gate``
+     - ``access_rdata``
+     - 32
+     - every answer to an access, or reset
+     - 0.26
+   * - ``u_mbist_ctrl.u_sequence_gate``
+     - state, settle, lock, busy, done and start pulses
+     - 13
+     - sequencer not at rest, or reset
+     - 0.11
+   * - ``u_mbist_ctrl.u_result_gate``
+     - ``pass``, ``fail_map``
+     - 16
+     - end of the march in OPEN or TEST, or reset
+     - 0.13
+
+The valid-based enables replace a load in every cycle, so the registers behind
+them hold other values than in release 1.0 in cycles in which nothing reads
+them. Every port stays as it was in every cycle.
+
+- ``request_load[b]`` is the next value of the bank's ``request_men``:
+  clearing, a point or a count for bank b, or a dump read or clear of bank b.
+  Address, data and mask load only when the macro will be enabled.
+- ``dout_word[b]`` loads one cycle before its reader, the counter (with
+  ``count_valid``) or the dump (with ``dump_capture``).
+- ``write_load`` is ``write_enable && (full_write || flush_write)``, the next
+  value of the burst buffer's ``write_men``.
+- The March engines' read data and compare pipeline are read only while the
+  engine is busy, and their last change comes on the edge that ends the march.
+- A statistics bank's read register loads when the macro's output holds a word
+  that is used (record steps 2 to 4, access step 2), and sum stage K loads
+  while one of the record's three words passes through it.
+- The stream output's lane register loads with the term that sets
+  ``lane_valid``, and the scheduler's read register when a fetch or an access
+  has its word on the macro output.
+
+Each gate's enable, reset term included, is timed against the clock edge at
+the gate as a setup and hold check of the gate cell, in every mode at every
+corner, with the clock's uncertainty. Each gate is placed beside its
+registers, and the tree builder balances the registers behind it with the
+ungated ones. At the top the balance step moves each gate up its branch to the
+net whose arrival, with the tree behind the gate, matches the ungated
+registers. The top's balance step takes the lane's port-register clock
+arrival, which the lane's flow writes beside its views, as its reference.
+
 Power grid
 ==========
 
