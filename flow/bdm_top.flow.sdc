@@ -88,16 +88,19 @@ set_max_delay 4.8 -ignore_clock_latency -from [get_cells u_core_reset.held*]
 
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
-# the whole handshake, so each crossing only needs a wire shorter than one clk period. Shift times the three
-# clocks together with their edges aligned, so the functional constraints' hold cut, which this flow
-# reads first, is lifted here and a minimum delay stands in for the shift hold check, which the repair
-# then meets with its margin.
+# the whole handshake, so each crossing only needs a wire shorter than one clk period.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+
+# crossing hold in shift
+# shift runs clk, pclk and tck from one source with their edges aligned, and the chains and the logic
+# between the three clocks then need hold at those edges. The functional constraints' hold cut, which
+# this flow reads first, is lifted, so the crossings keep the ordinary hold check, which is timed at the
+# clocks' common zero edge with their latencies as in shift.
 unset_path_exceptions -hold -from [get_clocks pclk] -to [get_clocks clk]
 unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks pclk]
-set_min_delay 0.3 -from [get_clocks pclk] -to [get_clocks clk]
-set_min_delay 0.3 -from [get_clocks clk] -to [get_clocks pclk]
+unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks clk]
+unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks tck]
 
 # scan enable into the apb and tap domains
 # scan_en is timed on clk, so its paths to the pclk and tck flops fall under the clk crossing bounds, which
@@ -110,7 +113,3 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_cloc
 # changes only at the start and end of a run, so the bound is one clk period here too.
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
-unset_path_exceptions -hold -from [get_clocks tck] -to [get_clocks clk]
-unset_path_exceptions -hold -from [get_clocks clk] -to [get_clocks tck]
-set_min_delay 0.3 -from [get_clocks tck] -to [get_clocks clk]
-set_min_delay 0.3 -from [get_clocks clk] -to [get_clocks tck]

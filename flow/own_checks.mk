@@ -50,13 +50,22 @@ own-flat: own-views
 	  $(call own_session,scripts/flat_timing.tcl,$(OWN_DIR)/flat.$(mode).$(corner).log) ) || failed=1;)) \
 	exit $$failed
 
-# hold-buffer area of each level
+# hold-buffer area of each level, with the buffers counted by the pins that they delay
+# the area limits are the release targets: the lane's hold buffers no more than release 1.0's, the
+# top's hold buffers and standard cells as planned.
+HOLD_LANE_AREA_LIMIT ?= 8223
+HOLD_LANE_LIBS ?= $(call corner_libs,$(LANE_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
+HOLD_TOP_LIBS ?= $(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)
+HOLD_TOP_AREA_LIMIT ?= 16168
+CELL_TOP_AREA_LIMIT ?= 446700
 own-hold:
 	@mkdir -p $(OWN_DIR)
 	@failed=0; \
-	( HOLD_LEVEL=bdm_lane HOLD_ODB=$(LANE_ODB) \
+	( HOLD_LEVEL=bdm_lane HOLD_ODB=$(LANE_ODB) HOLD_LIBS="$(HOLD_LANE_LIBS)" HOLD_SDC=$(CURDIR)/flow/bdm_lane.flow.sdc \
+	  HOLD_AREA_LIMIT=$(HOLD_LANE_AREA_LIMIT) \
 	  $(call own_session,scripts/hold_buffers.tcl,$(OWN_DIR)/hold_buffers.bdm_lane.log) ) || failed=1; \
-	( HOLD_LEVEL=bdm_top HOLD_ODB=$(TOP_ODB) \
+	( HOLD_LEVEL=bdm_top HOLD_ODB=$(TOP_ODB) HOLD_LIBS="$(HOLD_TOP_LIBS)" HOLD_SDC=$(CURDIR)/flow/bdm_top.flow.sdc \
+	  HOLD_AREA_LIMIT=$(HOLD_TOP_AREA_LIMIT) CELL_AREA_LIMIT=$(CELL_TOP_AREA_LIMIT) \
 	  $(call own_session,scripts/hold_buffers.tcl,$(OWN_DIR)/hold_buffers.bdm_top.log) ) || failed=1; \
 	exit $$failed
 

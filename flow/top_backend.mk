@@ -1,4 +1,4 @@
-.PHONY: cts-top route-top final-top views-top timing-top-routed
+.PHONY: cts-top route-top hold-top final-top views-top timing-top-routed
 
 # lane views and layout
 # the top is placed on the routed lane's views once they exist, and on the placed lane's before that.
@@ -17,11 +17,22 @@ cts-top:
 # top global and detailed routing
 route-top:
 	rm -f $(TOP_RESULTS)/5_*.odb $(TOP_RESULTS)/5_*.sdc
-	$(call orfs,bdm_top,5_route.odb)
+	$(call orfs,bdm_top,5_2_route.odb)
+
+# top hold repair on the routed database, with the hand-off extraction
+hold-top:
+	rm -f $(TOP_RESULTS)/5_2_hold.odb $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
+	$(call orfs,bdm_top,5_2_hold.odb)
+	grep -E '^hold stage|^worst slack|^tns|RSZ-00(32|46|39|40|51)|^Design area' $(TOP_DIR)/logs/ihp-sg13g2/bdm_top/base/5_2_hold.log
 
 # top fill, final report and the GDS with lanes and SRAMs merged
+# fill runs on the hold stage's database, and its result takes the stock names that the final stage reads.
 final-top:
-	rm -f $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	$(call orfs,bdm_top,5_3_fillcell_hold.odb)
+	cp $(TOP_RESULTS)/5_3_fillcell_hold.odb $(TOP_RESULTS)/5_3_fillcell.odb
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call orfs,bdm_top,6_final.gds)
 	mkdir -p $(TOP_DIR)/final
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/bdm_top.gds

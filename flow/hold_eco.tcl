@@ -1,0 +1,103 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db $::env(RESULTS_DIR)/5_2_route.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# extracted parasitics of each corner, then the flow constraints
+# the constraints are read after the parasitics, as sign-off reads them, so that the port delays refer
+# to the routed tree's mean arrival and not to the one that the route stage wrote out.
+foreach corner $::env(CORNERS) {
+  log_cmd read_spef -corner $corner $::env(HOLD_SPEF_DIR)/bdm_top_$corner.spef
+}
+set ::clock_tree_built 1
+log_cmd read_sdc $::env(TOP_FLOW_SDC)
+set_propagated_clock [all_clocks]
+puts "hold stage: before repair"
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+report_tns -min -digits 3
+
+# cells as routed
+set block [ord::get_db_block]
+set routed [dict create]
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# hold repair
+# the margin is added to the clocks' hold uncertainty (0.05 ns in the flow constraints), and the repair
+# aims just under zero, because a positive -hold_margin also pads ends that already meet hold.
+set hold_uncertainty 0.05
+foreach clock [all_clocks] {
+  set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(HOLD_ECO_MARGIN)}] $clock
+}
+global_route -start_incremental
+log_cmd repair_timing -hold -hold_margin -0.001 -verbose
+log_cmd detailed_placement
+check_placement -verbose
+foreach clock [all_clocks] {
+  set_clock_uncertainty -hold $hold_uncertainty $clock
+}
+
+# wires of the nets whose pins were added, resized or moved
+set touched [dict create]
+set added 0
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[dict exists $routed $name]} {
+    if {[dict get $routed $name] eq $now} {
+      continue
+    }
+    incr changed
+  } else {
+    incr added
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "hold stage: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+# detailed routing of the touched nets
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_hold_drc.rpt -verbose 1]
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+log_cmd detailed_route {*}$route_args
+set passes 0
+while {[check_antennas] && $passes < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+  repair_antennas
+  detailed_route {*}$route_args
+  incr passes
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_2_hold_antennas.log
+if {![design_is_routed]} {
+  error "hold stage: unrouted nets"
+}
+
+# slack as this stage sees it, extracted wires on old nets and estimates on new ones, for comparison
+# with sign-off
+puts "hold stage: after repair"
+report_worst_slack -min -digits 3
+report_worst_slack -max -digits 3
+set report [open $::env(REPORTS_DIR)/5_2_hold_slack.txt w]
+foreach path_end [sta::find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.2] {
+  puts $report [format "%s %.4f" [sta::get_full_name [sta::get_property $path_end endpoint]] [sta::get_property $path_end slack]]
+}
+close $report
+report_design_area
+write_db $::env(RESULTS_DIR)/5_2_hold.odb
