@@ -13,9 +13,9 @@ SIGNOFF_JOBS ?= 6
 
 all: flow-lane flow-top
 
-backend-lane: cts-lane route-lane final-lane views-lane-final
+backend-lane: cts-lane route-lane hold-lane final-lane views-lane-final
 
-backend-top: cts-top route-top final-top views-top
+backend-top: cts-top route-top hold-top final-top views-top
 
 # every level from the RTL to GDS, the sign-off runs and the own checks; each make call
 # reads the views that the one before it wrote

@@ -57,9 +57,11 @@ export LANE_FLOW_SDC = $(DESIGN_DIR)/bdm_lane.flow.sdc
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl
 
 # repair
-# the hold margin covers the SRAM inputs. Repair needs no setup margin once the read-data registers
-# stand at the bank pins.
-export HOLD_SLACK_MARGIN = 0.1
+# hold is repaired again after routing on extracted parasitics, so the estimates here take no margin,
+# which at zero or above would also pad ends that meet hold. Setup keeps a margin, because a first
+# gated lane read 0.18 ns worse at sign-off than at the tree stage, on paths between gated registers.
+export HOLD_SLACK_MARGIN = -0.001
+export SETUP_SLACK_MARGIN = 0.35
 export SKIP_REPORT_METRICS = 1
 
 # routing
@@ -70,3 +72,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/bdm_lane.route.tcl
+
+# hold repair after routing, then fill on its database
+include $(dir $(DESIGN_CONFIG))hold_stage.mk
+export HOLD_FLOW_SDC = $(LANE_FLOW_SDC)

@@ -69,28 +69,9 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/bdm_top.grt.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
-# hold repair after routing
-# hold is repaired on the routed database with the extraction that the hand-off views and sign-off
-# use, then fill runs on that database. The stock fill stage reads the router's database, so it is
-# replaced by these two stages. The margin covers the largest difference measured between the stage's
-# slack and sign-off's (17 ps, at an SRAM input whose neighbouring wires the router moved).
-export HOLD_ECO_MARGIN ?= 0.02
-EXTRACT_EXE ?= openroad
-%/5_2_hold.odb: %/5_2_route.odb
-	mkdir -p $(OBJECTS_DIR)/hold $(LOG_DIR)
-	ODB_FILE=$< DEF_FILE=$(OBJECTS_DIR)/hold/5_2_route.def $(OPENROAD_CMD) $(SCRIPTS_DIR)/write_def.tcl > $(LOG_DIR)/5_2_hold_def.log 2>&1
-	EXTRACT_DEF=$(OBJECTS_DIR)/hold/5_2_route.def EXTRACT_LEFS="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
-	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_NAME=bdm_top EXTRACT_DIR=$(OBJECTS_DIR)/hold \
-	  $(EXTRACT_EXE) -no_init -no_splash -threads $(NUM_CORES) -exit $(DESIGN_DIR)/../scripts/handoff_parasitics.tcl \
-	  > $(LOG_DIR)/5_2_hold_extract.log 2>&1
-	HOLD_SPEF_DIR=$(OBJECTS_DIR)/hold $(OPENROAD_CMD) -no_splash $(DESIGN_DIR)/hold_eco.tcl -metrics $(LOG_DIR)/5_2_hold.json \
-	  > $(LOG_DIR)/5_2_hold.log 2>&1 || { tail -20 $(LOG_DIR)/5_2_hold.log; exit 1; }
-
-# both are kept when final-top builds them as its prerequisites
-.PRECIOUS: %/5_2_hold.odb %/5_3_fillcell_hold.odb
-%/5_3_fillcell_hold.odb: %/5_2_hold.odb
-	$(OPENROAD_CMD) -no_splash $(DESIGN_DIR)/hold_fill.tcl -metrics $(LOG_DIR)/5_3_fillcell.json \
-	  > $(LOG_DIR)/5_3_fillcell.log 2>&1 || { tail -20 $(LOG_DIR)/5_3_fillcell.log; exit 1; }
+# hold repair after routing, then fill on its database
+include $(dir $(DESIGN_CONFIG))hold_stage.mk
+export HOLD_FLOW_SDC = $(TOP_FLOW_SDC)
 
 # GDS merge
 # the kit's SRAM layouts carry four bit-cell kit cells that are empty by design.

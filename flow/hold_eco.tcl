@@ -10,10 +10,10 @@ if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
 # the constraints are read after the parasitics, as sign-off reads them, so that the port delays refer
 # to the routed tree's mean arrival and not to the one that the route stage wrote out.
 foreach corner $::env(CORNERS) {
-  log_cmd read_spef -corner $corner $::env(HOLD_SPEF_DIR)/bdm_top_$corner.spef
+  log_cmd read_spef -corner $corner $::env(HOLD_SPEF_DIR)/$::env(DESIGN_NAME)_$corner.spef
 }
 set ::clock_tree_built 1
-log_cmd read_sdc $::env(TOP_FLOW_SDC)
+log_cmd read_sdc $::env(HOLD_FLOW_SDC)
 set_propagated_clock [all_clocks]
 puts "hold stage: before repair"
 report_worst_slack -min -digits 3
@@ -27,6 +27,14 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# setup repair
+# the estimates of the earlier stages missed long data wires by up to 0.5 ns in a gated lane, so the
+# last setup misses are mended here on the extracted wires too. Fill placed before routing is taken out
+# first, and the fill stage after this one puts it back.
+remove_fillers
+global_route -start_incremental
+log_cmd repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -verbose
+
 # hold repair
 # the margin is added to the clocks' hold uncertainty (0.05 ns in the flow constraints), and the repair
 # aims just under zero, because a positive -hold_margin also pads ends that already meet hold.
@@ -34,7 +42,6 @@ set hold_uncertainty 0.05
 foreach clock [all_clocks] {
   set_clock_uncertainty -hold [expr {$hold_uncertainty + $::env(HOLD_ECO_MARGIN)}] $clock
 }
-global_route -start_incremental
 log_cmd repair_timing -hold -hold_margin -0.001 -verbose
 log_cmd detailed_placement
 check_placement -verbose

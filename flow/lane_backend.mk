@@ -1,6 +1,6 @@
 LANE_FINAL_DIR = $(LANE_DIR)/final
 
-.PHONY: cts-lane route-lane final-lane views-lane-final picture-lane-final
+.PHONY: cts-lane route-lane hold-lane final-lane views-lane-final picture-lane-final
 
 # lane clock tree, with repair on the tree
 cts-lane:
@@ -10,11 +10,22 @@ cts-lane:
 # lane global and detailed routing
 route-lane:
 	rm -f $(LANE_RESULTS)/5_*.odb $(LANE_RESULTS)/5_*.sdc
-	$(call orfs,bdm_lane,5_route.odb 5_route.sdc)
+	$(call orfs,bdm_lane,5_2_route.odb)
+
+# lane hold repair on the routed database, with the hand-off extraction
+hold-lane:
+	rm -f $(LANE_RESULTS)/5_2_hold.odb $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.*
+	$(call orfs,bdm_lane,5_2_hold.odb)
+	grep -E '^hold stage|^worst slack|^tns|^Design area' $(LANE_DIR)/logs/ihp-sg13g2/bdm_lane/base/5_2_hold.log
 
 # lane GDS with the SRAM layouts merged
+# fill runs on the hold stage's database, and its result takes the stock names that the final stage reads.
 final-lane:
-	rm -f $(LANE_RESULTS)/6_*
+	rm -f $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_*
+	$(call orfs,bdm_lane,5_3_fillcell_hold.odb)
+	cp $(LANE_RESULTS)/5_3_fillcell_hold.odb $(LANE_RESULTS)/5_3_fillcell.odb
+	cp $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_route.odb
+	cp $(LANE_RESULTS)/5_1_grt.sdc $(LANE_RESULTS)/5_route.sdc
 	$(call orfs,bdm_lane,6_final.gds)
 	mkdir -p $(LANE_FINAL_DIR)
 	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL_DIR)/bdm_lane.def
