@@ -30,3 +30,19 @@ four-state:
 	  --build-threads $(FOUR_STATE_THREADS) > $(FOUR_STATE_DIR)/run.log 2>&1; \
 	status=$$?; grep -E 'FOUR STATE|rror' $(FOUR_STATE_DIR)/run.log | head -40; \
 	[ $$status -eq 0 ] && grep -q '^FOUR STATE PASS' $(FOUR_STATE_DIR)/run.log
+
+# the same design with every reset low from time 0
+# make -f tools/four_state.mk four-state-zero [FOUR_STATE_SEED=N]
+FOUR_STATE_ZERO_DIR ?= $(FOUR_STATE_DIR)/zero
+four_state_zero_sources = $(filter-out tests/four_state/bdm_four_state_tb.sv,$(four_state_sources)) \
+  tests/four_state/bdm_four_state_zero_tb.sv
+
+.PHONY: four-state-zero
+four-state-zero:
+	mkdir -p $(FOUR_STATE_ZERO_DIR)
+	printf '%s\n' $(four_state_zero_sources) > $(FOUR_STATE_ZERO_DIR)/files.f
+	$(POPPY) sim -f $(FOUR_STATE_ZERO_DIR)/files.f -DFUNCTIONAL --timescale 1ns/1ps \
+	  --top bdm_four_state_zero_tb --seed $(FOUR_STATE_SEED) --threads $(FOUR_STATE_THREADS) \
+	  --build-threads $(FOUR_STATE_THREADS) > $(FOUR_STATE_ZERO_DIR)/run.log 2>&1; \
+	status=$$?; grep -E 'FOUR STATE|rror' $(FOUR_STATE_ZERO_DIR)/run.log | head -40; \
+	[ $$status -eq 0 ] && grep -q '^FOUR STATE ZERO PASS' $(FOUR_STATE_ZERO_DIR)/run.log
