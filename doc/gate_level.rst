@@ -151,3 +151,103 @@ analysis covers. They are two-state, so an unknown value cannot show. Each
 fault is one stuck cell of one macro, placed in the behavioural model, so the
 runs check the engines' compare and the path of the fail map to the TAP and
 APB, not the macros themselves.
+
+Bench Runs from a Random Start
+==============================
+
+The testbench of the Verification chapter (``bdm_tb``, unchanged) also runs on
+the netlists of both levels. It is built in Verilator with the cell models, the
+clock gate model and the SRAM models of ``tests/models``. Every flop and every
+memory word starts at a random 0 or 1 drawn from the run's seed, and the
+testbench holds all three resets low from time 0, so the reset pins never see
+a falling edge.
+
+This is the start that a clock gate whose enable lacks the reset term cannot
+survive. The core reset reaches the registers through ``u_core_reset``. When
+that synchronizer starts at 1 it falls at the first ``clk`` edge and resets
+every register at once. When it starts at 0 no reset edge is seen, and a
+register is cleared only by a clock edge during reset, which a gate passes only
+if its enable contains ``!rst_n``. About half of the seeds start the
+synchronizer at 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Checks at the ports
+   * - ``apb_map``
+     - Every register reads its reset value, STATUS reads 0x1 (MBIST neither
+       busy nor done), then the map checks of the Verification chapter
+   * - ``tap``
+     - MBIST_STATUS reads 0 before any start, then the TAP checks
+   * - ``reset_min``
+     - Each reset at its minimum length, alone and together, during case short
+
+A monitor (``tests/gate_random/bdm_gate_random_monitor.sv``) is bound into the
+testbench. It fails the run if ``m_axis_tvalid`` is 1 before an enable or DUMP
+write has reached its access phase. It samples at the falling edge of ``clk``,
+because the cell models apply a reset that is low from time 0 only at the first
+rising edge, and the outputs show their random start until then. A run passes
+only with exit status 0, ``BENCH PASS`` and no ``ERROR`` line, and it is ended
+after 900 s. The last line is ``GATE RANDOM PASS`` or ``GATE RANDOM FAIL``.
+The simulation is two-state, so an unknown cannot show here.
+
+::
+
+   make -f tools/gate_sim.mk gate-random GATE_SEEDS="1 2 3 4"
+   make -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
+   make -f tools/gate_sim.mk gate-random GATE_RANDOM_TESTS=apb_map GATE_SEEDS="5 6 7 8"
+
+``GATE_RANDOM_STAGE=synth`` (the default) takes both synthesized netlists
+(``build/bdm_lane/synth/synth.v`` and ``build/bdm_top/synth/synth.v``), and
+``final`` the routed lane's hand-off netlist and the routed top.
+``GATE_RANDOM_LANE_NETLIST`` and ``GATE_RANDOM_TOP_NETLIST`` name other
+netlists. The build takes about 3 minutes on four threads. A run of
+``apb_map`` takes about 5 s, and ``tap`` and ``reset_min`` about 1 s each.
+
+Resets low from time 0 in four states
+-------------------------------------
+
+``tests/four_state/bdm_four_state_zero_tb.sv`` is the four-state run of the RTL
+with every reset low from time 0 instead of unknown until 50 ns. It makes the
+same checks and also requires the gated register groups of the core registers
+and the MBIST controller to be known after reset. It runs with
+``make -f tools/four_state.mk four-state-zero`` and ends with
+``FOUR STATE ZERO PASS`` or ``FOUR STATE ZERO FAIL``.
+
+This run cannot find a gate enable without the reset term. The synchronized
+core reset is a net that starts at X in a four-state simulation, and it becomes
+0 at the first ``clk`` edge. A change from X to 0 is a falling edge, so every
+register with an asynchronous reset is cleared whether its gate passes a clock
+edge or not. The run does show an unknown kept by a closed gate on a register
+whose reset acts only through its clock.
+
+Results
+-------
+
+The runs below used the synthesized netlists, and the routed lane's hand-off
+netlist with the synthesized top. ``window_gate_without_reset.patch`` in
+``tests/faults`` drops ``|| !rst_n`` from the WINDOW gate's enable in
+``bdm_core_regs``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Run
+     - Seeds
+     - Outcome
+   * - gate-random, synthesized netlists
+     - 1 to 8
+     - 24 runs pass
+   * - gate-random, routed lane
+     - 1 to 4
+     - 12 runs pass
+   * - gate-random, with the patch
+     - 1 to 8
+     - ``apb_map`` fails for seeds 1, 4, 5 and 6 (WINDOW reads 0x8BF6,
+       0xAEFC, 0x0435 and 0xF06D), every other run passes
+   * - four-state-zero, with and without the patch
+     - 1 to 4
+     - pass
