@@ -28,7 +28,8 @@ signoff:
 	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
 	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
-	$(MAKE) -f tools/four_state.mk four-state
+	$(MAKE) -f tools/four_state.mk four-state four-state-zero
+	$(MAKE) -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
 	$(MAKE) handoff
 
 # test cases from the reference model

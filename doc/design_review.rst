@@ -258,10 +258,13 @@ that adds it. It records what covers a case, not a result.
        reset asserted, as the correlator's gate already was, and the reset
        term is timed with the enable as the gate cell's setup and hold check.
        Storage without a reset takes no reset term.
-     - Gate-level runs from random starts and the four-state run with the
-       resets low from time zero, after gating; the deliberate fault that
-       drops the reset term from one enable fails them (Gate-Level
-       Simulation chapter).
+     - The locked bench's runs on the netlists from random starts with every
+       reset low from time zero (``gate-random``), which fail on the
+       deliberate fault that drops the WINDOW gate's reset term. The
+       four-state run with the resets low from time zero cannot show that
+       fault, because the reset synchronizer's output goes from X to 0, a
+       falling edge that clears every register with an asynchronous reset
+       (Gate-Level Simulation chapter).
    * - 23
      - Gating the registers that drive or capture the lane boundary (the
        burst record's and histogram dump's output registers, the lane ports'
