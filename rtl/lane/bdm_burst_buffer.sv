@@ -236,4 +236,20 @@ module bdm_burst_buffer (
     .b_bist_bm   (b_bist_bm)
   );
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  write_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> write_clock_en);
+
+  // address, data and mask change only for a write that enables the port
+  write_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !write_men |-> $stable({write_addr, write_data, write_mask}));
+
 endmodule

@@ -291,4 +291,24 @@ module bdm_estimator #(
     end
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  estimator_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> estimator_clock_en);
+
+  // between estimates only acq_valid may move
+  estimator_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(start || busy) |->
+      $stable({step, busy, first_pending, shift, step_angle, full_angle, delta_angle})
+      && $stable({remainder, denominator, quotient, late, delta_product, start_count})
+      && $stable({acq_sample, acq_mu, acq_freq, acq_phase, acq_metric})
+      && $stable({u_first.x, u_first.y, u_second.x, u_second.y, u_full.x, u_full.y}));
+
 endmodule

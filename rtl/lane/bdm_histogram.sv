@@ -356,4 +356,34 @@ module bdm_histogram (
   point_writes_alternate: assert property (@(posedge clk) disable iff (!rst_n)
     !(point_valid && count_valid && point_slot[1] == count_bank));
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  // the packet buffer holds through reset as well
+  for (genvar b = 0; b < 16; b++) begin : g_packet_check
+    packet_held: assert property (@(posedge clk) disable iff (!checking)
+      !$past(dump_capture || sending) |-> $stable(packet[b]));
+  end
+
+  // address, data and mask change only for an access that enables the macro
+  for (genvar b = 0; b < 2; b++) begin : g_request_check
+    request_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+      !rst_n |-> request_clock_en[b]);
+
+    dout_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+      !rst_n |-> dout_clock_en[b]);
+
+    request_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+      $past(rst_n) && !request_men[b] |-> $stable({request_addr[b], request_din[b], request_bm[b]}));
+
+    dout_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+      $past(rst_n) && !$past((access_valid && (access_bank == 1'(b))) || dump_access) |-> $stable(dout_word[b]));
+  end
+
 endmodule

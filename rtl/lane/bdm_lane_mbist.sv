@@ -113,4 +113,31 @@ module bdm_lane_mbist (
     );
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  engine_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> engine_clock_en);
+
+  // nothing in the engines moves between the end of a march and the next start pulse
+  engine_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(start) && !$past(|engine_busy) |->
+      $stable({engine_busy, engine_done, fail, buffer_bist_en, buffer_men, buffer_wen, buffer_ren, buffer_addr, buffer_din})
+      && $stable({bank_bist_en, bank_men, bank_wen, bank_ren, bank_addr, bank_din})
+      && $stable({u_march_buffer.state, u_march_buffer.element, u_march_buffer.phase, u_march_buffer.address})
+      && $stable({u_march_buffer.read_data, u_march_buffer.check_read, u_march_buffer.check_compare})
+      && $stable({u_march_buffer.expect_read, u_march_buffer.expect_compare})
+      && $stable({g_bank[0].u_march.state, g_bank[0].u_march.element, g_bank[0].u_march.phase, g_bank[0].u_march.address})
+      && $stable({g_bank[0].u_march.read_data, g_bank[0].u_march.check_read, g_bank[0].u_march.check_compare})
+      && $stable({g_bank[0].u_march.expect_read, g_bank[0].u_march.expect_compare})
+      && $stable({g_bank[1].u_march.state, g_bank[1].u_march.element, g_bank[1].u_march.phase, g_bank[1].u_march.address})
+      && $stable({g_bank[1].u_march.read_data, g_bank[1].u_march.check_read, g_bank[1].u_march.check_compare})
+      && $stable({g_bank[1].u_march.expect_read, g_bank[1].u_march.expect_compare}));
+
 endmodule

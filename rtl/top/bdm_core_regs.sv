@@ -278,4 +278,49 @@ module bdm_core_regs #(
     end
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  window_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> window_clock_en);
+
+  threshold_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> threshold_clock_en);
+
+  loop_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> loop_clock_en);
+
+  rdata_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> rdata_clock_en);
+
+  // configuration changes only with an accepted write of its own register
+  window_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(begin_access && is_register && access_write && !register_error && (index == WINDOW))
+      |-> $stable(window));
+
+  threshold_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(begin_access && is_register && access_write && !register_error && (index == THRESHOLD))
+      |-> $stable(threshold));
+
+  loop_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(begin_access && is_register && access_write && !register_error && (index == LOOP))
+      |-> $stable({kp_shift, ki_shift}));
+
+  // read data changes only with an answer
+  rdata_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !access_done |-> $stable(access_rdata));
+
+  // writes and refused memory accesses answer with read data 0
+  write_read_data: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    access_done && access_write |-> access_rdata == '0);
+
+  refused_read_data: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    access_done && access_error && !is_register |-> access_rdata == '0);
+
 endmodule

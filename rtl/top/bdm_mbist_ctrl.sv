@@ -194,6 +194,26 @@ module bdm_mbist_ctrl (
     checking <= 1'b1;
   end
 
+  sequence_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> sequence_clock_en);
+
+  result_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> result_clock_en);
+
+  // at rest the sequencer is in idle with a full settle count and no start waiting
+  sequence_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && $past((state == IDLE) && (settle == 4'hF) && !(start_seen && !start_ack))
+      |-> $stable({state, settle, locked, busy, done, lane_bist_start, top_bist_start, clear_start}));
+
+  // and it reaches rest, because in idle the settle count rises to full unless a start is taken
+  settle_rises_in_idle: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && $past((state == IDLE) && (settle != 4'hF) && !(start_seen && !start_ack && allowed))
+      |-> settle == $past(settle) + 4'd1);
+
+  result_held_between_marches: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == OPEN) && (settle == 4'hF)) && !$past((state == TEST) && (settle == 4'hF) && engines_done)
+      |-> $stable({pass, fail_map}));
+
   // pass and the fail map cross to tck and pclk qualified by done, so they must be steady for
   // two periods of the slowest reader (tck at 25 MHz, 12 cycles) before done rises
   result_settled: assert property (@(posedge clk) disable iff (!rst_n || !checking)

@@ -58,4 +58,18 @@ module bdm_record_queue (
     end
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry_check
+    entry_held: assert property (@(posedge clk) disable iff (!checking)
+      !$past(push && (write_index == 3'(e))) |-> $stable(entry[e]));
+  end
+
 endmodule

@@ -337,4 +337,37 @@ module bdm_scheduler (
     win_symbols <= head_entry[27:16];
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  read_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> read_clock_en);
+
+  din_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> din_clock_en);
+
+  frame_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> frame_clock_en);
+
+  read_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(fetch_out || access_out) |-> $stable(read_data));
+
+  din_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(access_issue && plan_write) |-> $stable(sram_din));
+
+  frame_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(frame_pulse) |-> $stable(frame_number));
+
+  // entries hold through reset as well
+  for (genvar e = 0; e < FIFO_DEPTH; e++) begin : g_entry_check
+    entry_held: assert property (@(posedge clk) disable iff (!checking)
+      !$past(push && (fifo_write == 3'(e))) |-> $stable({fifo_entry[e], fifo_end[e]}));
+  end
+
 endmodule

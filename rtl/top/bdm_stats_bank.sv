@@ -450,4 +450,74 @@ module bdm_stats_bank (
     end
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  read_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> read_clock_en);
+
+  addend_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> addend_clock_en);
+
+  sum1_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> sum1_clock_en);
+
+  sum2_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> sum2_clock_en);
+
+  sum3_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> sum3_clock_en);
+
+  low_half_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> low_half_clock_en);
+
+  din_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> din_clock_en);
+
+  rdata_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> rdata_clock_en);
+
+  read_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(((state == RECORD) && (step >= 4'd2) && (step <= 4'd4)) || ((state == ACCESS) && (step == 4'd2)))
+      |-> $stable(read_data));
+
+  addend_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == RECORD) && (step >= 4'd2) && (step <= 4'd4))
+      |-> $stable({word, addend0}));
+
+  sum1_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == RECORD) && (step >= 4'd3) && (step <= 4'd5))
+      |-> $stable({sum1_low, sum1_carry, sum1_a, sum1_word}));
+
+  sum2_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == RECORD) && (step >= 4'd4) && (step <= 4'd6))
+      |-> $stable({sum2_low, sum2_carry, sum2_a, sum2_word}));
+
+  sum3_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == RECORD) && (step >= 4'd5) && (step <= 4'd7))
+      |-> $stable({sum3_low, sum3_carry, sum3_a, sum3_word}));
+
+  // the record holds through reset as well
+  record_held: assert property (@(posedge clk) disable iff (!checking)
+    !$past(accept && start) |-> $stable({push_record_high, record_evm, record_freq, record_phase}));
+
+  low_half_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == IDLE) && !clear_start && access_req && access_write && !access_high)
+      |-> $stable(low_half));
+
+  din_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == SWEEP)
+                           || ((state == IDLE) && !clear_start && access_req && !(access_write && !access_high))
+                           || ((state == RECORD) && ((step == 4'd3) || ((step >= 4'd6) && (step <= 4'd8)))))
+      |-> $stable(sram_din));
+
+  rdata_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past((state == ACCESS) && (step == 4'd3)) |-> $stable(access_rdata));
+
 endmodule

@@ -225,4 +225,28 @@ module bdm_stream_out (
     end
   end
 
+  // a simulation may start from any state, so the gate checks begin once the reset has acted
+  bit checking = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
+  end
+
+  lane_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> lane_clock_en);
+
+  lane_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
+    $past(rst_n) && !$past(dump_valid[dump_lane] && dump_active) |-> $stable({lane_data, lane_first_bin}));
+
+  // the buffer words hold through reset as well
+  for (genvar w = 0; w < 4; w++) begin : g_buffer_check
+    buffer_held: assert property (@(posedge clk) disable iff (!checking)
+      !$past(lane_valid && (fill_index == 2'(w))) |-> $stable(buffer_word[w]));
+  end
+
+  first_bin_held: assert property (@(posedge clk) disable iff (!checking)
+    !$past(lane_valid && (fill_index == 2'd0)) |-> $stable(buffer_first_bin));
+
 endmodule
