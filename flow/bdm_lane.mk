@@ -57,11 +57,11 @@ export LANE_FLOW_SDC = $(DESIGN_DIR)/bdm_lane.flow.sdc
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl
 
 # repair
-# hold is repaired again after routing on extracted parasitics, so the estimates here take no margin,
-# which at zero or above would also pad ends that meet hold. Setup keeps a margin, because a first
-# gated lane read 0.18 ns worse at sign-off than at the tree stage, on paths between gated registers.
-export HOLD_SLACK_MARGIN = -0.001
-export SETUP_SLACK_MARGIN = 0.35
+# setup and hold are repaired again after routing on extracted parasitics, which the estimates here
+# miss both ways by up to about 0.2 ns. So setup takes no margin, and hold is mended here only where
+# the estimate misses it by over 0.1 ns; the rest waits for the extracted wires. A setup margin of
+# 0.35 ns and a hold margin just under zero cost about 2,900 um2 more of upsizing and hold cells.
+export HOLD_SLACK_MARGIN = -0.1
 export SKIP_REPORT_METRICS = 1
 
 # routing

@@ -27,6 +27,21 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
+# port buffers
+# sign-off wants a buffer between every port and the logic, and the repairs below may take one out
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
 # setup repair
 # the estimates of the earlier stages missed long data wires by up to 0.5 ns in a gated lane, so the
 # last setup misses are mended here on the extracted wires too. Fill placed before routing is taken out
