@@ -190,8 +190,10 @@ module bdm_mbist_ctrl (
   // a simulation may start from any state, so the result checks begin once the reset has acted
   bit checking = 1'b0;
 
-  always @(negedge rst_n) begin
-    checking <= 1'b1;
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      checking <= 1'b1;
+    end
   end
 
   sequence_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
