@@ -11,7 +11,7 @@ module bdm_record_queue (
 
   localparam int DEPTH = 8;
 
-  logic [101:0]     entry [DEPTH];
+  logic [DEPTH-1:0][101:0] entry;
   logic [2:0]       write_index;
   logic [2:0]       read_index;
   logic [3:0]       count;

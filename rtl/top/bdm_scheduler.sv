@@ -54,8 +54,8 @@ module bdm_scheduler (
   logic        access_pins;
   logic        access_out;
 
-  logic [31:0] fifo_entry [FIFO_DEPTH];
-  logic        fifo_end [FIFO_DEPTH];
+  logic [FIFO_DEPTH-1:0][31:0] fifo_entry;
+  logic [FIFO_DEPTH-1:0]       fifo_end;
   logic [2:0]  fifo_write;
   logic [2:0]  fifo_read;
   logic [3:0]  fifo_count;

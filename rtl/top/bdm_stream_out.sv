@@ -37,7 +37,7 @@ module bdm_stream_out (
   logic        grant_outstanding;
   logic [1:0]  fill_index;
   logic        buffer_full;
-  logic [63:0] buffer_word [4];
+  logic [3:0][63:0] buffer_word;
   logic [7:0]  buffer_first_bin;
   logic [1:0]  word_index;
   logic        lane_valid;
