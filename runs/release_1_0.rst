@@ -18,13 +18,18 @@ sign-off verdict                  SIGNOFF PASS            SIGNOFF PASS
 release verdict                   SIGNOFF PASS (31)       SIGNOFF PASS (31)
 setup slack, slow                 +0.346 ns               +0.443 ns
 hold slack, worst corner          +0.055 ns (fast)        +0.127 ns (fast)
-flat timing (own check)           setup +0.586 ns slow, hold +0.079 ns fast
 hold buffers (own check)          2.25%                   6.88%
 static IR at 1.25 x workload      VDD 0.693%, VSS 0.504%  VDD 1.025%, VSS 1.135%
 IR share at 1.25 x                0.75%                   1.25%
 mutants, all and control          28 of 30, 20 of 20      27 of 30, 19 of 20
 outline                           740.16 x 1,625.4 um     3,090.72 x 2,060.1 um
 ================================  ======================  ======================
+
+The own flat timing of both levels together gave setup +0.586 ns at the
+slow corner and hold +0.079 ns at the fast corner. That check read one
+typical-corner extraction at both corners, so these two figures are
+optimistic; read with each corner's extraction, the same layout gives setup
++0.347 ns and hold +0.055 ns (release 1.1's records).
 
 The clean run's lane mutants caught 27 of 30, because the proof that one
 mutant (``group_real`` never reset in the correlator) changes no output did

@@ -126,7 +126,8 @@ typical extraction of both levels at both corners) gives:
    PASS  lane_skew/func/fast   0.070 ns spread of arrival over 13028 lane registers (limit 0.7)
    PASS  setup/func/slow       worst slack 0.314 ns across the lanes and the top
    PASS  hold/func/fast        worst slack 0.057 ns across the lanes and the top
- Global route ended with 9 tracks over the adjusted capacity on 9
+
+Global route ended with 9 tracks over the adjusted capacity on 9
 edges, and detailed route with 0 violations.
 
 The lane was routed again while this run was prepared. Its pins and outline
