@@ -427,3 +427,16 @@ The last point of a burst whose last payload sample is even and followed by a
 gap can leave the burst buffer a cycle or two earlier when its low half is
 written on every idle cycle. The record is the same, and the
 Interface chapter fixes no cycle for it.
+
+The clock gates change no port in any cycle, so a mutant that only adds loads
+behind a gate (an enable or a term of it stuck at 1, the reset term stuck at
+1) or that drops a load whose value no output uses cannot be seen by any
+bench. Sign-off's mutant check proves such mutants equivalent and draws
+others. The gate assertions in the RTL state each gate's reset term and the
+hold of its registers, and fail on these mutants in RTL simulation (the lane
+MBIST engine enable stuck at 1 fails ``engine_held``, the stream output lane
+enable's reset term stuck at 1 fails ``lane_held``), but the mutant runs leave
+assertions out. A dropped reset term shows only from a start in which the
+core reset synchronizer's output is 0 with no falling edge, which the
+random-start netlist runs give and the four-state run cannot (Gate-Level
+Simulation chapter).
