@@ -818,3 +818,11 @@ totals from 68,000 to 80,000 cells. The locked ``cells`` values of the
 sign-off limits are twice the estimates (32,000 for the lane and 24,000 for
 the top), and the sign-off size check allows 1.5 times those values in the
 synthesized netlist.
+
+The trial synthesis gave 80,042 cells at 32 symbols, and the lane shrank by
+only about 48 cells a symbol instead of 125, so ``CORR_SYMBOLS`` is 24, the
+smallest length allowed. The block's cell estimate is therefore corrected to
+the synthesized count at 24 symbols: 81,721 cells in release 1.0 (4 x 16,646
+in the lanes and 15,137 in the top) and 77,836 in release 1.1 (4 x 16,630 and 11,316), whose
+clock gates remove the hold multiplexer of every gated register (the top's
+own logic falls from 15,137 to 11,316 cells).
