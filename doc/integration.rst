@@ -40,36 +40,41 @@ with its hand-off views).
      - 1.80 to 1.83
      - 0.81 to 0.83
    * - ``clk``
-     - Lane registers, through the lane's own tree
-     - about 3.0
-     - about 1.3
+     - Lane port registers, through the lane's own tree (1.54 ns at the
+       slow corner)
+     - about 3.36
+     - about 1.5
    * - ``clk``
      - Top registers next to the ports (207)
-     - 3.03 to 3.10, mean 3.05
-     - 1.33 to 1.37
+     - 3.22 to 3.30, mean 3.24
+     - 1.43 to 1.47
    * - ``clk``
-     - Other top registers (4,393) and the three top SRAMs
-     - 2.94 to 3.10, mean 3.06
-     - 1.31 to 1.37
+     - Other top registers (4,393), gated ones included
+     - 3.02 to 4.08, mean 3.49
+     - 1.33 to 1.81
+   * - ``clk``
+     - The three top SRAMs
+     - 3.14 to 3.18
+     - 1.39 to 1.43
    * - ``pclk``
      - APB registers (108)
-     - 2.93 to 2.95
-     - 1.27 to 1.29
+     - 3.38 to 3.39
+     - 1.45 to 1.46
    * - ``tck``
      - TAP registers (75)
-     - 3.04 to 3.06
-     - 1.31
+     - 3.34
+     - 1.44
 
-The latest ``clk`` arrival at any register of the block is 3.01 ns at the
+The latest ``clk`` arrival at any register of the block is 4.08 ns at the
 slow corner, against the 5.1 ns that the specification allows, and the lane
-registers of all four lanes lie within 0.18 ns of one another.
+registers of all four lanes lie within 0.37 ns of one another.
 
 Port timing
 ===========
 
 The port budgets are listed with the ports in the Interface chapter. They are
 external delays counted from the mean clock arrival at the block's registers
-(about 3.05 ns after the clock pin at the slow corner and 1.35 ns at the
+(about 3.24 ns after the clock pin at the slow corner and 1.44 ns at the
 fast corner), not from the clock pin. The chip's clock tree must therefore deliver
 the clock to the logic that drives and receives these ports about that much
 later than to the block's clock pin, or the external logic gets less time by
@@ -126,15 +131,28 @@ on its southmost, at a sixth, a half and five sixths of the die width. The
 taps are the sources of the block's IR-drop analysis, so the chip grid must
 hold each of them at the supply voltage.
 
-At the typical corner the workload draws about 226 mW in all (50.6 mW in each
-lane), and an MBIST run about 171 mW, so the workload sets the supply current:
-about 190 mA at 1.2 V, or about 31 mA a tap if the taps share it equally. The
-static drop is analysed at 1.25 times the larger power against shares of
-0.75% for a lane and 1.25% for the top (0.6% and 1.0% at the power itself).
-The drops at 1.25 times the workload are 0.69% (VDD) and 0.50% (VSS) in a
-lane, and 1.03% (VDD) and 1.14% (VSS) at the top, where each lane's current
-is drawn at one point, which overstates it. The chip grid's own drop to the
-taps adds to these.
+Sign-off's power on the workload at the typical corner is 92.3 mW for the
+block, of which 18.0 mW in each lane and 20.3 mW in the top's own cells. The
+IR analysis takes its power from the RTL bench's activity, with a default
+activity on the nets that the RTL does not name, which gives more: about
+206 mW in all (47.9 mW in each lane) on the workload and about 152 mW in an
+MBIST run. The workload therefore sets the supply current, about 172 mA at
+1.2 V, or about 29 mA a tap if the taps share it equally. The static drop is
+analysed at 1.25 times the larger power against shares of 0.75% for a lane
+and 1.25% for the top (0.6% and 1.0% at the power itself).
+
+========  =====================  =====================  ==========
+Level     VDD at 1.25 x          VSS at 1.25 x          Share
+========  =====================  =====================  ==========
+lane      0.554%                 0.632%                 0.75%
+top       0.960%                 1.062%                 1.25%
+========  =====================  =====================  ==========
+
+At the top each lane's current is drawn at one point, which overstates the
+drop. The chip grid's own drop to the taps adds to these. Release 1.0 drew
+about 226 mW by the same analysis (50.6 mW in each lane) and dropped 0.69%
+and 0.50% in a lane and 1.03% and 1.14% at the top; its sign-off power was
+136.0 mW.
 
 The TopMetal2 straps are 4.5 um wide with at least 10 um between them, so the
 kit's TM2.bR rule never applies inside the block. A chip ring or strap that
@@ -217,7 +235,7 @@ Known limitations
      - Sampled one ``tck`` period later than a standard TAP (Interface
        chapter, tdo timing).
    * - Port budgets from the mean register arrival
-     - About 3.05 ns after the clock pin at the slow corner; the chip tree
+     - About 3.24 ns after the clock pin at the slow corner; the chip tree
        must match it (Port timing above).
    * - Acquisition bound and guard time
      - 40 cycles from the last preamble sample, not counting the cycles
