@@ -201,7 +201,47 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - lane 364,723, top 470,230
+   * - release 1.1, first gated lane
+     - db373e3
+     - bdm_lane
+     - GDS, full sign-off; setup and the area goal failed
+     - -0.109
+     - -0.202
+     - +0.048
+     - n/a
+     - 0
+     - 366,430
+   * - release 1.1, post-route repair in the lane
+     - dc6bdd3
+     - bdm_lane
+     - GDS, full sign-off; three port buffers and the area goal failed
+     - +0.319
+     - 0.000
+     - +0.033
+     - n/a
+     - 0
+     - 366,745
+   * - release 1.1, first gated top, on that lane
+     - 20c5e3f
+     - bdm_top
+     - GDS, full sign-off; RTL check and top mutants (22 of 30) failed
+     - +0.953
+     - 0.000
+     - +0.024
+     - n/a
+     - 0
+     - 428,242
+   * - release 1.1, checkout sign-off with record
+     - 48ed820
+     - both
+     - SIGNOFF PASS at both levels, own checks pass
+     - lane +0.243, top +0.914
+     - 0.000
+     - lane +0.025, top +0.027
+     - n/a
+     - 0
+     - lane 363,874, top 423,309
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_.
