@@ -241,6 +241,16 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - lane 363,874, top 423,309
+   * - release 1.1, clean make signoff and release runs
+     - 48ed820
+     - both
+     - SIGNOFF PASS at both levels, own checks pass, release runs
+     - lane +0.243, top +0.914
+     - 0.000
+     - lane +0.025, top +0.027
+     - n/a
+     - 0
+     - lane 363,874, top 423,309
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
