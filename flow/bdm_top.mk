@@ -27,6 +27,7 @@ export DIE_AREA = 0 0 3090.72 2060.1
 export CORE_AREA = 7.68 7.56 3083.04 2052.54
 export MAKE_TRACKS = $(DESIGN_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(DESIGN_DIR)/layers.tcl
+export PRE_FLOORPLAN_TCL = $(DESIGN_DIR)/revision.tcl
 export POST_FLOORPLAN_TCL = $(DESIGN_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_top.macros.tcl
 export MACRO_PLACE_HALO = 0 0

@@ -23,10 +23,11 @@ module bdm_apb_regs (
   input  logic        mbist_done,
   input  logic        mbist_pass,
   input  logic        dump_busy,
-  input  logic        sram_locked
+  input  logic        sram_locked,
+  input  logic [7:0]  revision
 );
 
-  localparam logic [31:0] ID_VALUE = 32'h42444D01;
+  localparam logic [23:0] ID_PREFIX = 24'h42444D;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -152,7 +153,7 @@ module bdm_apb_regs (
               if (pwrite) begin
                 prdata <= '0;
               end else if (is_id) begin
-                prdata <= ID_VALUE;
+                prdata <= {ID_PREFIX, revision};
               end else if (is_status) begin
                 prdata <= status_word;
               end else begin

@@ -11,10 +11,11 @@ module bdm_tap (
   input  logic        mbist_busy,
   input  logic        mbist_done,
   input  logic        mbist_pass,
-  input  logic [14:0] mbist_fail
+  input  logic [14:0] mbist_fail,
+  input  logic [3:0]  revision
 );
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1BD01001;
+  localparam logic [27:0] IDCODE_PART = 28'hBD01001;
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_START = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
@@ -148,7 +149,7 @@ module bdm_tap (
       dr_shift <= '0;
     end else if (state == CAPTURE_DR) begin
       case (instruction)
-        IDCODE: dr_shift <= IDCODE_VALUE;
+        IDCODE: dr_shift <= {revision, IDCODE_PART};
         MBIST_STATUS: dr_shift <= {12'd0, status_value};
         default: dr_shift <= '0;
       endcase

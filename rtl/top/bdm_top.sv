@@ -163,6 +163,7 @@ module bdm_top (
   logic [1:0]       stats_bist_busy;
   logic [1:0]       stats_bist_done;
   logic [1:0]       stats_bist_fail;
+  logic [7:0]       revision;
 
   // chains are stitched after placement
   assign scan_out = '0;
@@ -708,6 +709,11 @@ module bdm_top (
     .m_axis_tready (m_axis_tready)
   );
 
+  // revision, set in metal
+  bdm_revision u_revision (
+    .revision (revision)
+  );
+
   // register access
   bdm_apb_regs u_apb_regs (
     .pclk        (pclk),
@@ -734,7 +740,8 @@ module bdm_top (
     .mbist_done  (mbist_done),
     .mbist_pass  (mbist_pass),
     .dump_busy   (dump_active),
-    .sram_locked (sram_locked)
+    .sram_locked (sram_locked),
+    .revision    (revision)
   );
 
   bdm_apb_bridge u_apb_bridge (
@@ -845,7 +852,8 @@ module bdm_top (
     .mbist_busy    (mbist_busy),
     .mbist_done    (mbist_done),
     .mbist_pass    (mbist_pass),
-    .mbist_fail    (mbist_fail)
+    .mbist_fail    (mbist_fail),
+    .revision      (revision[3:0])
   );
 
 endmodule
