@@ -503,6 +503,32 @@ short wire to the pins fall in that budget. An earlier clock on them would gain
 nothing against the mean arrival, and would take them out of the 0.5 ns window
 around it that sign-off allows port registers.
 
+Clock-path transition
+---------------------
+
+Sign-off holds register clock pins to 150 ps at the typical corner, while a
+constraint applies at every corner, where the slow corner binds. The trees are
+built from ``sg13g2_buf_1`` to ``sg13g2_buf_16``, and the top's also from
+``sg13g2_inv_1`` to ``sg13g2_inv_16`` with the balance step's
+``sg13g2_dlygate4sd1_1``, ``sg13g2_dlygate4sd3_1`` and ``sg13g2_buf_2``. Their
+output-transition tables in the kit's typical (1.20 V, 25 C) and slow (1.08 V,
+125 C) Liberty files, read at the point nearest 150 ps typical with an input
+transition of 0.0966 ns, give the smallest slow-to-typical ratio for the
+inverters' rising output: 1.50 (``sg13g2_inv_16`` at 0.624 pF, 0.1695 ns
+typical and 0.2541 ns slow). The buffers give 1.54 rising and 1.63 falling
+(``sg13g2_buf_8`` at 0.312 pF). The constraints of every mode therefore set
+``set_max_transition -clock_path`` to 150 ps x 1.50 = 0.225 ns on each clock.
+The fast corner, at about 0.65 of typical, never binds. The ratio holds where
+a cell sets the edge, as at register clock pins. Where a long wire sets it the
+ratio is smaller, so the limit errs on the safe side there.
+
+The tree builder would take this limit as its aim and slow the edges to about
+0.17 ns, so the flow keeps the libraries' own aim of 83.6 ps. The own flat
+timing reports the worst transition over every pin of the clock network at
+the slow and fast corners against the limit. Sign-off's electrical check does
+not report the clock-path limit, so the own check is the only one that holds
+it.
+
 Clock gating
 ============
 

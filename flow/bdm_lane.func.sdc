@@ -2,6 +2,8 @@
 create_clock -name clk -period 7.142 [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# the slow corner binds this limit, and 0.225 ns there is 150 ps at the typical corner.
+set_max_transition -clock_path 0.225 [get_clocks clk]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

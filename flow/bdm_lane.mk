@@ -51,7 +51,10 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # 150 um gave 2.0 ns over twice the levels.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 300
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -repair_clock_nets
+# the tree builder would aim its edges at the constraints' clock-path limit (0.225 ns) and slow them to
+# about 0.17 ns, so it keeps the libraries' own aim of 83.6 ps.
+export CTS_MAX_SLEW = 0.0836
+export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -max_slew $(CTS_MAX_SLEW) -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANE_FLOW_SDC = $(DESIGN_DIR)/bdm_lane.flow.sdc
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl

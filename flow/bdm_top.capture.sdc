@@ -2,16 +2,20 @@
 create_clock -name clk -period 7.142 [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
+# the slow corner binds this limit, and 0.225 ns there is 150 ps at the typical corner.
+set_max_transition -clock_path 0.225 [get_clocks clk]
 
 # apb clock
 create_clock -name pclk -period 20.0 [get_ports pclk]
 set_clock_uncertainty -setup 0.6 [get_clocks pclk]
 set_clock_uncertainty -hold 0.05 [get_clocks pclk]
+set_max_transition -clock_path 0.225 [get_clocks pclk]
 
 # test clock
 create_clock -name tck -period 40.0 [get_ports tck]
 set_clock_uncertainty -setup 1.0 [get_clocks tck]
 set_clock_uncertainty -hold 0.05 [get_clocks tck]
+set_max_transition -clock_path 0.225 [get_clocks tck]
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

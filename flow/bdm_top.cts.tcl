@@ -181,6 +181,7 @@ puts "clock gates: [llength $gated]"
 
 # tree builder
 # only the roots below the hand-built buffers and the gated nets get trees. The IHP fanout limit of 8
-# binds the leaves.
+# binds the leaves. The slew aim stays at the libraries' own 83.6 ps, since the constraints'
+# clock-path limit would slow the edges.
 set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] $roots $gated] \
-  -sink_clustering_size 8 -max_skew 0.15]
+  -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.0836]

@@ -33,7 +33,8 @@ own-views:
 	VIEW_SPEF=$(OWN_DIR)/bdm_top/bdm_top.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call own_session,scripts/level_views.tcl,$(OWN_DIR)/bdm_top/views.log)
 
-# flat timing, clock insertion and lane skew: one session for each mode and corner
+# flat timing, clock insertion, lane skew and clock slew: one session for each mode and corner
+FLAT_SDC_DIR ?= $(CURDIR)/flow
 FLAT_TOP_NETLIST ?= $(OWN_DIR)/bdm_top/bdm_top.v
 FLAT_LANE_NETLIST ?= $(OWN_DIR)/bdm_lane/bdm_lane.v
 FLAT_TOP_SPEF_slow ?= $(TOP_VIEW_DIR)/bdm_top_slow.spef
@@ -43,7 +44,7 @@ FLAT_LANE_SPEF_fast ?= $(LANE_VIEW_DIR)/bdm_lane_fast.spef
 own-flat: own-views
 	@failed=0; \
 	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
-	( FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(CURDIR)/flow/bdm_top.$(mode).sdc \
+	( FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_SDC_DIR)/bdm_top.$(mode).sdc \
 	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/flat \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(corner)) \
@@ -51,13 +52,12 @@ own-flat: own-views
 	exit $$failed
 
 # hold-buffer area of each level, with the buffers counted by the pins that they delay
-# the area limits are the release targets: the lane's hold buffers no more than release 1.0's, the
-# top's hold buffers and standard cells as planned.
-HOLD_LANE_AREA_LIMIT ?= 8223
+# the area limits are release 1.2's targets. The standard-cell area, spares left out, is held by the
+# spare check.
+HOLD_LANE_AREA_LIMIT ?= 6350
 HOLD_LANE_LIBS ?= $(call corner_libs,$(LANE_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
 HOLD_TOP_LIBS ?= $(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)
-HOLD_TOP_AREA_LIMIT ?= 16168
-CELL_TOP_AREA_LIMIT ?= 446700
+HOLD_TOP_AREA_LIMIT ?= 6700
 own-hold:
 	@mkdir -p $(OWN_DIR)
 	@failed=0; \
@@ -65,7 +65,7 @@ own-hold:
 	  HOLD_AREA_LIMIT=$(HOLD_LANE_AREA_LIMIT) \
 	  $(call own_session,scripts/hold_buffers.tcl,$(OWN_DIR)/hold_buffers.bdm_lane.log) ) || failed=1; \
 	( HOLD_LEVEL=bdm_top HOLD_ODB=$(TOP_ODB) HOLD_LIBS="$(HOLD_TOP_LIBS)" HOLD_SDC=$(CURDIR)/flow/bdm_top.flow.sdc \
-	  HOLD_AREA_LIMIT=$(HOLD_TOP_AREA_LIMIT) CELL_AREA_LIMIT=$(CELL_TOP_AREA_LIMIT) \
+	  HOLD_AREA_LIMIT=$(HOLD_TOP_AREA_LIMIT) \
 	  $(call own_session,scripts/hold_buffers.tcl,$(OWN_DIR)/hold_buffers.bdm_top.log) ) || failed=1; \
 	exit $$failed
 

@@ -170,18 +170,70 @@ if {!$::env(FLAT_TREE)} {
 }
 
 # clock-path slew
-set limited 0
-foreach file $::env(FLAT_SDC) {
-  set channel [open $file]
-  if {[regexp -line {^\s*set_max_transition\s.*-clock_path} [read $channel]]} {
-    set limited 1
+# the limit is read back as the timer holds it. Every clock must carry one, and the tightest is held at
+# every leaf pin of the clock network, the lanes' trees included.
+set written $out/constraints.$mode.$corner.sdc
+write_sdc -no_timestamp $written
+set channel [open $written]
+set constraints [read $channel]
+close $channel
+set limits {}
+foreach line [split $constraints "\n"] {
+  if {![regexp {^set_max_transition .*-clock_path} $line]} {
+    continue
+  }
+  if {![regexp {^set_max_transition -clock_path (?:-rise |-fall )?([0-9.eE+-]+) \[get_clocks \{?([^{} ]+)\}?\]$} $line -> limit clock] ||
+      ![string is double -strict $limit]} {
+    puts "FAIL clock_slew/$mode/$corner unparsed limit in $written: $line"
+    exit 1
+  }
+  if {![dict exists $limits $clock] || $limit < [dict get $limits $clock]} {
+    dict set limits $clock $limit
+  }
+}
+set unlimited {}
+foreach clock [all_clocks] {
+  if {![dict exists $limits [get_property $clock name]]} {
+    lappend unlimited [get_property $clock name]
+  }
+}
+if {![dict size $limits]} {
+  result clock_slew/$mode/$corner 0 "no set_max_transition -clock_path in $::env(FLAT_SDC)"
+} elseif {[llength $unlimited]} {
+  result clock_slew/$mode/$corner 0 "no set_max_transition -clock_path for [join $unlimited {, }] in $::env(FLAT_SDC)"
+} elseif {!$::env(FLAT_TREE)} {
+  result clock_slew/$mode/$corner 0 "no clock tree in these databases, so clocks are ideal"
+} else {
+  set limit [tcl::mathfunc::min {*}[dict values $limits]]
+  set slews {}
+  set over 0
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin is_hierarchical] || ![sta::is_clock $pin]} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      puts "FAIL clock_slew/$mode/$corner no slew at [get_full_name $pin]"
+      exit 1
+    }
+    lappend slews [list $slew [get_full_name $pin]]
+    if {$slew > $limit} {
+      incr over
+    }
+  }
+  if {![llength $slews]} {
+    puts "FAIL clock_slew/$mode/$corner no pin of the clock network found"
+    exit 1
+  }
+  set slews [lsort -real -decreasing -index 0 $slews]
+  set channel [open $out/clock_slew.$mode.$corner.txt w]
+  foreach entry [lrange $slews 0 49] {
+    puts $channel [format "%.4f %s" {*}$entry]
   }
   close $channel
-}
-if {$limited} {
-  result clock_slew/$mode/$corner 0 "the constraints limit clock-path slew, which this script does not measure"
-} else {
-  puts "note  clock_slew/$mode/$corner not measured, the constraints set no set_max_transition -clock_path"
+  lassign [lindex $slews 0] worst pin
+  result clock_slew/$mode/$corner [expr {!$over}] [format "%.3f ns at %s, worst of %d clock network pins, %d over (limit %.3f)" \
+    $worst $pin [llength $slews] $over $limit]
 }
 
 puts "flat timing $mode $corner: $failures failed"
