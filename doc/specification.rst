@@ -525,9 +525,9 @@ ratio is smaller, so the limit errs on the safe side there.
 The tree builder would take this limit as its aim and slow the edges to about
 0.17 ns, so the flow keeps the libraries' own aim of 83.6 ps. The own flat
 timing reports the worst transition over every pin of the clock network at
-the slow and fast corners against the limit. Sign-off's electrical check does
-not report the clock-path limit, so the own check is the only one that holds
-it.
+the slow and fast corners against the limit. OpenROAD's slew report showed no
+clock pin over a trial limit of 0.1 ns, and sign-off's electrical report lists
+only data pins, so the own check may be the only one that holds this limit.
 
 Clock gating
 ============
