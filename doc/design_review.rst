@@ -7,8 +7,9 @@ only the statement of work and the plan. The passes worked concrete cases
 through it and recomputed its budgets from the LEF and Liberty files of the
 kit. Rows 1 to 12 are their findings. Rows 13 to 17 were found on
 a second reading of the plan, rows 18 to 21 on a reading of the RTL and
-documents after both levels were routed, and rows 22 to 27 on the plan for
-release 1.1's power and area recovery. Every fix is part of the specification. The last
+documents after both levels were routed, rows 22 to 27 on the plan for
+release 1.1's power and area recovery, and rows 28 to 32 on the plan for
+release 1.2's spare cells and metal-only revision. Every fix is part of the specification. The last
 column names the bench run or check that covers the case, or the later step
 that adds it. It records what covers a case, not a result.
 
@@ -316,6 +317,59 @@ that adds it. It records what covers a case, not a result.
      - minor
      - TAP and APB registers stay ungated.
      - None needed.
+   * - 28
+     - Spare flip-flops with their clock on a tie-low leave about 90 register
+       clock pins unclocked in each lane. The placement-stage check counts
+       every ``check_setup`` warning and sign-off's ``constrained`` item needs
+       a clean ``check_setup``, so both fail at every level, and such a flop
+       could never be used without a new clock-tree sink.
+     - serious
+     - One scan flop per group, its clock on the core clock tree, its reset
+       inactive, its data on a tie-low, and stitched into a scan chain.
+     - Placement-stage check (``check-lane``, ``check-top``) and sign-off
+       ``constrained`` with the spares in. Shift test through all twenty
+       chains with the spare flops in them.
+   * - 29
+     - A 150 um grid cannot cover every register within 150 um beside the
+       histogram banks' keep-outs (best found 156 um with 47 groups), and a
+       225 um2 group with two flops and four tie cells needs 56 groups, 3.5%
+       of the lane's cell area, above the 3% band.
+     - serious
+     - A grid of about 120 x 150 um with its offset chosen against the
+       macros, and one flop per group, so about 189 um2 a group.
+     - Own spare check of each level's spare area and of the farthest
+       register from a group, seen to fail on a database with one group
+       removed.
+   * - 30
+     - The flow's tie fanout repair gives each load of a tie cell its own new
+       tie cell and removes the original, so a revision bit becomes several
+       nets (APB read logic and TAP capture). An ECO that moves one of them
+       reads revision 2 on APB and 1 on the TAP. Joining a bit's loads onto a
+       group tie-low that already has seven or eight loads exceeds the fanout
+       limit of 8.
+     - serious
+     - The revision wrapper's tie cells and nets are held before the repair.
+       The ECO moves every load of a bit, and takes a 0 from a tie-low that
+       stays within eight loads.
+     - Gate-level run of the ECO's routed netlist reading ``ID`` and
+       ``IDCODE`` at revision 2. Sign-off ``electrical`` of
+       ``bdm_top_rev2``.
+   * - 31
+     - The frozen comparison started from the base's routed database, which
+       OpenROAD cannot read (it is the router's own format), so the frozen
+       check could never run.
+     - serious
+     - The start is the base's final top DEF.
+     - Sign-off ``frozen`` of ``bdm_top_rev2``.
+   * - 32
+     - An area allowance of 367,500 um2 for the lane relaxed release 1.1's
+       364,723 um2, and the lane's sign-off goal on ``cell_area_um2``, which
+       counts the spares, would fail by about 9,000 um2.
+     - serious
+     - Lane at most 364,723 um2 and top at most 427,500 um2 with the spares
+       left out, by the own spare check. Each level's sign-off area goal is
+       that limit plus its fixed spare area, with the reason beside it.
+     - Own spare check and sign-off goals at both levels.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

@@ -426,7 +426,8 @@ read-only registers.
      - ID
      - RO, pclk
      - 0x42444D01
-     - Block identifier
+     - Block identifier. [31:8] are 0x42444D and [7:0] is the revision
+       (0x01 in release 1.2's base)
    * - 0x0004
      - STATUS
      - RO, pclk
@@ -717,7 +718,8 @@ not in the table selects BYPASS.
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, captures 0x1BD01001
+     - 32 bits, captures 0x1BD01001. [31:28] are the low four bits of the
+       revision in ``ID``
    * - 0b1111
      - BYPASS
      - 1 bit, captures 0

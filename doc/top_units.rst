@@ -255,7 +255,7 @@ the ``pclk`` side. All other addresses reach the ``clk`` domain.
      - ID
      - RO, pclk
      - 0x42444D01
-     - [31:0] identification
+     - [31:8] identification, [7:0] revision from ``bdm_revision``
    * - 0x0004
      - STATUS
      - RO, pclk
@@ -496,7 +496,8 @@ BYPASS.
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, captures 0x1BD01001. Selected after reset.
+     - 32 bits, captures 0x1BD01001, with [31:28] from the low four bits of
+       ``bdm_revision``. Selected after reset.
    * - 0b1111
      - BYPASS
      - 1 bit, captures 0
