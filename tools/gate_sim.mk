@@ -1,5 +1,5 @@
 # MBIST and TAP on the netlists of both levels
-# make -f tools/gate_sim.mk gate-sim [GATE_FAULT=N] [GATE_SEED=N] [GATE_INIT=0|1|2] [GATE_PLUSARGS=...] [GATE_TOP_NETLIST=FILE] [GATE_LANE_NETLIST=FILE]
+# make -f tools/gate_sim.mk gate-sim [GATE_FAULT=N] [GATE_SEED=N] [GATE_INIT=0|1|2] [GATE_PLUSARGS=...] [GATE_TOP_NETLIST=FILE] [GATE_LANE_NETLIST=FILE] [GATE_BENCH=FILE]
 
 .DEFAULT_GOAL := gate-sim
 
@@ -12,6 +12,7 @@ GATE_INIT ?= 2
 GATE_FAULT ?= 8
 GATE_TIMEOUT ?= 600
 GATE_PLUSARGS ?=
+GATE_BENCH ?= tests/gate/bdm_gate_tb.sv
 SRAM_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 # the routed top once its views exist, else the placed top
@@ -29,7 +30,7 @@ gate_sources = \
   $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   $(GATE_LANE_NETLIST) \
   $(GATE_TOP_NETLIST) \
-  tests/gate/bdm_gate_tb.sv
+  $(GATE_BENCH)
 
 $(GATE_DIR)/bdm_top_placed.v: $(call orfs_results,bdm_top)/3_place.odb
 	mkdir -p $(GATE_DIR)

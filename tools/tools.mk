@@ -25,6 +25,11 @@ orfs = mkdir -p $(call orfs_results,$(1)) && \
     -o $(call orfs_results,$(1))/1_2_yosys.v -o $(call orfs_results,$(1))/1_2_yosys.sdc \
     $(addprefix $(call orfs_results,$(1))/,$(2))
 
+# $(call orfs_variant,LEVEL,VARIANT,TARGETS) runs stock targets on a variant whose database a script wrote
+orfs_variant = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
+    WORK_HOME=$(BUILD_DIR)/$(1) BUILD_DIR=$(BUILD_DIR) FLOW_HOME=$(FLOW_HOME) FLOW_VARIANT=$(2) \
+    OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(FLOW_THREADS) $(3)
+
 # layout sessions of the project's own scripts
 # $(call layout_session,SCRIPT,LOG) keeps the script's exit status and shows its verdict lines.
 layout_session = $(LAYPNR) -exit $(1) > $(2) 2>&1; status=$$?; \
