@@ -3,6 +3,7 @@ include flow/stages.mk
 include flow/own_checks.mk
 include flow/lane_backend.mk
 include flow/top_backend.mk
+include flow/eco.mk
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
