@@ -33,6 +33,15 @@ export MACRO_PLACE_HALO = 0 0
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# spare cells
+# the offset puts one row of groups just south of the lower histogram bank's keep-out and the next in
+# the channel between the banks, so that the registers at the bank pins stay within reach.
+export POST_PDN_TCL = $(DESIGN_DIR)/spares.tcl
+export SPARE_GRID = 120 150 65 30
+export SPARE_REACH = 50
+export SPARE_CLOCK_ENABLE = memory_test
+export SPARE_CLOCK_TILE = 360 450
+
 # pins
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_lane.pins.tcl
 export IO_PLACER_V = Metal2

@@ -74,3 +74,6 @@ foreach name {VDD VSS} {
   }
   puts "supply taps: $index on $name"
 }
+
+# spare cells
+source [file join [file dirname [info script]] spares.tcl]

@@ -17,7 +17,7 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 # every check runs, and the target fails if any of them failed
 own-checks:
 	@failed=""; \
-	for target in own-flat own-hold own-floorplan own-ir own-latency; do \
+	for target in own-flat own-hold own-floorplan own-ir own-latency own-spares own-spares-fail; do \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
