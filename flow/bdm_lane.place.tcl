@@ -57,3 +57,5 @@ foreach bank $banks {
   }
 }
 puts "read-data registers and their buffers moved to the bank pins: $moved"
+
+source [file join [file dirname [info script]] scan_enable.tcl]

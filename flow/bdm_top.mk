@@ -37,6 +37,14 @@ export POST_PDN_TCL = $(DESIGN_DIR)/bdm_top.taps.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 
+# spare cells
+# the supply-tap hook places them last. The offset drops the bottom row into the gaps between the SRAMs,
+# one group in the gap between the statistics banks, and keeps the next row clear of their keep-outs.
+# The spare flops stay on the clock root without gates of their own: the top's own power has room for
+# them, and gated branches here cost more clock and hold cells than the lanes' do.
+export SPARE_GRID = 120 150 15 20
+export SPARE_REACH = 15
+
 # pins
 export PRE_IO_PLACEMENT_TCL = $(DESIGN_DIR)/bdm_top.pins.tcl
 export IO_PLACER_V = Metal2
@@ -44,6 +52,7 @@ export IO_PLACER_H = Metal3
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(DESIGN_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(DESIGN_DIR)/scan_enable.tcl
 export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
