@@ -9,6 +9,12 @@ source $::env(LANE_FLOW_SDC)
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+
+# area recovery
+# the lane's area limit leaves little over release 1.1 for the spares' clock and scan wiring, so slack
+# beyond the margin is given back as smaller cells. The estimates here run about 0.3 ns ahead of the
+# extracted wires, and the repair after routing mends what falls under 0.2 ns there.
+repair_timing -recover_power 100 -setup_margin 0.35
 detailed_placement
 check_placement -verbose
 
