@@ -4,6 +4,7 @@
     "rtl/common/bdm_clock_gate.sv",
     "rtl/common/bdm_march.sv",
     "rtl/common/bdm_reset_sync.sv",
+    "rtl/common/bdm_revision.sv",
     "rtl/common/bdm_sram_1p_256x32.sv",
     "rtl/common/bdm_sram_1p_256x64.sv",
     "rtl/common/bdm_sram_2p_256x32.sv",
@@ -43,6 +44,7 @@
       "rtl/common/bdm_clock_gate.sv",
       "rtl/common/bdm_march.sv",
       "rtl/common/bdm_reset_sync.sv",
+      "rtl/common/bdm_revision.sv",
       "rtl/common/bdm_sram_1p_256x32.sv",
       "rtl/common/bdm_sram_1p_256x64.sv",
       "rtl/common/bdm_sram_2p_256x32.sv",

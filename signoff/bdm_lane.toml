@@ -92,14 +92,16 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the lane has no reset synchronizer or test mux of its own; the port keeps the lane's scan interface equal to the plan's"
 
-# release 1.1 power and area, against release 1.0's 24.62 mW and 364,723 um2
+# release 1.2 power and area, against release 1.1's 18.01 mW and 363,874 um2. cell_area_um2 counts the
+# spare cells, so the area goal is the limit for the rest (364,723 um2) plus the fixed spare area:
+# 57 groups of 183.25 um2 and 8 spare clock gates of 30.84 um2, 10,692.3 um2.
 [[goal]]
 figure = "power_mw"
-max = 20.9
+max = 18.4
 
 [[goal]]
 figure = "cell_area_um2"
-max = 364723.44
+max = 375415.3
 
 [[goal]]
 figure = "setup_slack_ns"

@@ -115,11 +115,13 @@ reason = "the controller holds its answer while the start acknowledge is high, a
 [decks]
 extra_rules = false
 
-# release 1.1 power and area, against release 1.0's 136.02 mW, 37.53 mW of the top's own and
-# 470,225 um2. The top's own power leaves out every macro, its three SRAMs (0.01 mW) with the lanes.
+# release 1.2 power and area, against release 1.1's 92.34 mW, 20.30 mW of the top's own and 423,309 um2.
+# The top's own power leaves out every macro, its three SRAMs (0.01 mW) with the lanes. cell_area_um2
+# counts the spare cells, so the area goal is the limit for the rest (427,500 um2) plus the fixed spare
+# area, 62 groups of 183.25 um2, 11,361.8 um2.
 [[goal]]
 figure = "power_mw"
-max = 111.7
+max = 94.2
 
 [[goal]]
 figure = "own_power_mw"
@@ -128,7 +130,7 @@ max = 28.1
 
 [[goal]]
 figure = "cell_area_um2"
-max = 446700.0
+max = 438861.8
 
 [[goal]]
 figure = "setup_slack_ns"
