@@ -15,6 +15,7 @@ four_state_sources = \
   $(SRAM_MODELS)/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   $(SRAM_MODELS)/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
   tests/four_state/sg13g2_slgcp_1.v \
+  tests/scan/sg13g2_tie.v \
   $(sort $(wildcard rtl/common/*.sv)) \
   $(sort $(wildcard rtl/lane/*.sv)) \
   $(sort $(wildcard rtl/top/*.sv)) \
