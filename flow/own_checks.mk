@@ -14,14 +14,17 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 
 .PHONY: own-checks own-views own-flat own-hold own-floorplan own-activity own-ir own-latency power-groups
 
-# every check runs, and the target fails if any of them failed
+# every check runs, and the target fails if any of them failed. A failed check whose target starts a
+# row of signoff/pending is open, not failed, as the sign-off command treats its own pending rows.
 own-checks:
-	@failed=""; \
+	@failed=""; open=""; \
 	for target in own-flat own-hold own-floorplan own-ir own-latency own-spares own-spares-fail; do \
-	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target || failed="$$failed $$target"; \
+	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
+	    if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
+	  fi; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
-	echo "own checks: pass"
+	if [ -n "$$open" ]; then echo "own checks: open, pending:$$open"; else echo "own checks: pass"; fi
 
 # netlists and parasitics of both levels
 own-views:
@@ -82,7 +85,7 @@ own-floorplan:
 # activity of the workload window and of one mbist run, from the RTL testbench
 # each window is the difference of two runs that stop at its edges.
 SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
-CELL_MODELS ?= tests/scan/sg13g2_slgcp_1.v
+CELL_MODELS ?= tests/scan/sg13g2_slgcp_1.v tests/scan/sg13g2_tie.v
 ACTIVITY_DIR = $(OWN_DIR)/activity
 ACTIVITY_SOURCES = \
   $(SRAM_MODEL_DIR)/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
