@@ -317,4 +317,4 @@ if {!$index} {
   error "spares: no group placed"
 }
 global_connect
-puts "spares: $index groups of 14 cells on [dict size $spare_clocks] clock gates, $skipped grid points inside keep-outs left out"
+puts "spares: $index groups of 15 cells on [dict size $spare_clocks] clock gates, $skipped grid points inside keep-outs left out"
