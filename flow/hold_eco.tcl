@@ -42,47 +42,6 @@ foreach term [$block getBTerms] {
   }
 }
 
-# clock-path transition
-# the tree builder aims at its slew at the register pins, and a long wire inside a branch can still
-# pass the constraints' clock-path limit at the slow corner (0.243 ns against 0.225 ns into a lane
-# histogram branch whose gate the placer put 230 um from its registers). The driver of each such pin
-# is sized up within its family, at most three times.
-set sizes {1 2 4 8 16}
-for {set round 0} {$round < 3} {incr round} {
-  set upsized 0
-  foreach inst [$block getInsts] {
-    if {![string match clk* [$inst getName]] || ![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} {
-      continue
-    }
-    set pin [get_pins [$inst getName]/A]
-    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-    if {$slew <= $::env(CLOCK_PATH_SLEW_LIMIT)} {
-      continue
-    }
-    set driver ""
-    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver [$iterm getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(sg13g2_(?:buf|inv))_(\d+)$} [[$driver getMaster] getName] -> family size]} {
-      puts "clock slew: [$inst getName]/A at [format %.3f $slew] ns has no driver that can be sized"
-      continue
-    }
-    set next [lsearch -exact $sizes $size]
-    if {$next < 0 || $next == [llength $sizes] - 1} {
-      continue
-    }
-    set bigger ${family}_[lindex $sizes [expr {$next + 1}]]
-    puts "clock slew: [$inst getName]/A at [format %.3f $slew] ns, [$driver getName] to $bigger"
-    replace_cell [$driver getName] $bigger
-    incr upsized
-  }
-  if {!$upsized} {
-    break
-  }
-}
-
 # setup repair
 # the estimates of the earlier stages missed long data wires by up to 0.5 ns in a gated lane, so the
 # last setup misses are mended here on the extracted wires too. Fill placed before routing is taken out

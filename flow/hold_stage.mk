@@ -6,8 +6,6 @@
 # and the setup margin keeps the release's 0.15 ns of setup slack.
 export HOLD_ECO_MARGIN ?= 0.02
 export SETUP_ECO_MARGIN ?= 0.2
-# the constraints' clock-path transition limit, held at every clock buffer input
-export CLOCK_PATH_SLEW_LIMIT ?= 0.225
 EXTRACT_EXE ?= openroad
 %/5_2_hold.odb: %/5_2_route.odb
 	mkdir -p $(OBJECTS_DIR)/hold $(LOG_DIR)
