@@ -371,6 +371,28 @@ that adds it. It records what covers a case, not a result.
        that limit plus its fixed spare area, with the reason beside it.
      - Own spare check and sign-off goals at both levels.
 
+   * - 33
+     - With the spare flops on the lane's root tree, each flop's clock pin and
+       its share of the tree drew about 10 uW in the workload, not the 4 uW
+       allowed, and the lane drew 18.58 mW against its 18.4 mW target.
+     - serious
+     - The lane's spare flops hang on eight spare clock gates, one per
+       360 x 450 um tile, enabled by the MBIST mode register and by
+       ``scan_en``. An ECO that uses one also ties its gate's enable high.
+     - Lane sign-off power goal; sign-off ``constrained`` and the
+       placement-stage check with the gates in; shift test through the
+       chains that hold the spare flops.
+   * - 34
+     - With the spare groups fixed before placement, timing-driven placement
+       built a ``scan_en`` tree 26 to 28 cells deep while the placement
+       constraints held it at 0. At the tree it missed the shift budget by
+       3.8 ns, and the repair that followed strung buffers onto the reset
+       net, so the lane missed setup by 0.16 ns at sign-off.
+     - serious
+     - The tree's cells are removed after global placement and the resize
+       step builds it again by fanout, at both levels.
+     - Lane and top sign-off setup in every mode.
+
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst
 buffer, the planned 27-cycle acquisition split (the unit as built takes 22 or

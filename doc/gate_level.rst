@@ -68,6 +68,15 @@ which the Interface chapter (TAP, tdo timing) allows. A watchdog ends the run
 at 200 us of simulated time. The last line is ``GATE MBIST PASS`` or
 ``GATE MBIST FAIL``.
 
+Revision 2
+----------
+
+The same sequence runs on the routed netlist of revision 2 of the top
+(``make eco-gate``), with a copy of the testbench that the ECO's patch changes
+in two values: step 2 expects ``ID`` 0x42444D02 and step 3 the IDCODE
+0x2BD01001. The lanes are the base's. The run fails on the base's routed
+netlist, which reads 0x42444D01 and 0x1BD01001 (``make eco-gate-base``).
+
 Fault run
 ---------
 

@@ -222,6 +222,37 @@ the rising edge of ``tck`` and is always driven. A chip that links this TAP
 with others must sample it one ``tck`` edge later than a standard TAP, as the
 Interface chapter describes, and generate any pad enable itself.
 
+Spare cells and revision
+========================
+
+Both levels carry groups of spare cells for a fix in metal alone. Each group
+holds an ``sg13g2_sdfrbpq_1`` scan flop, two NAND2, two NOR2, two inverters, a
+MUX2, an AOI21, an OAI21 and an XOR2, with every input on the group's own
+tie-lows (8, 8 and 6 loads) and outputs open. Each lane holds 57 groups and the
+top 62 in its south region, and every register lies within 150 um of a group.
+Instances are named ``spare_gN_ROLE`` (in a lane, below ``u_laneN``), tie-low
+nets ``spare_gN_zero_K`` and tie-high nets ``spare_gN_one``. The spare flops
+are in the scan chains like any other register and are clocked from the core
+clock, in a lane through the eight gates ``spare_clock_gate_X_Y``, which pass
+the clock only in MBIST mode or with ``scan_en`` high.
+
+The revision is ``ID[7:0]`` over APB and, in its low four bits,
+``IDCODE[31:28]`` at the TAP. Each bit is one tie cell
+(``u_revision.g_bit[i]...u_tie``) and one net, so a revision can be changed in
+metal. The base reads revision 1 (``ID`` 0x42444D01, ``IDCODE`` 0x1BD01001).
+The release also carries revision 2 of the top (``bdm_top_rev2``, ``ID``
+0x42444D02 and ``IDCODE`` 0x2BD01001), in which the loads of bit 0 moved onto a
+spare tie-low and those of bit 1 onto a spare inverter. It has the same cells
+in the same places, the same pins and the same lanes, and differs only in
+metal and via layers. Either top can be taken, and the lanes are the same for
+both.
+
+A later fix follows the specification's procedure for metal-only changes: the
+RTL change as a patch in ``eco/``, a script on the routed base that moves pins
+onto the nearest unused spare cells, incremental routing, and a sign-off
+configuration of its own with a frozen comparison against the base's DEF. A
+lane spare flop also needs its tile gate's enable moved onto a tie-high.
+
 Known limitations
 =================
 

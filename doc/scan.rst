@@ -46,38 +46,30 @@ broken chain, a length that differs from the plan or a cell without a clock.
 Lengths
 -------
 
-Lane segments, from the placement of the current lane (3,253 scan flops):
+Lane segments, from the placement of release 1.2's lane (3,310 scan flops, 57 of them spare flops):
 
 =======  ======
 Segment  Flops
 =======  ======
-0        651
-1        651
-2        651
-3        650
-4        650
+0 to 4   662
 =======  ======
 
-Chains, from the placement of the top of release 1.0 (4,759 scan flops: 4,578 on ``clk``, 107 on
-``pclk`` and 74 on ``tck``):
+Chains, from the placement of release 1.2's top (4,821 scan flops, 62 of them spare flops):
 
-===========  ============  ==========  =====  ==============
-Chains       Lane segment  Top flops   Total  Lockup latches
-===========  ============  ==========  =====  ==============
-0 to 2       651           238         889    1
-3            650           239         889    3 (``pclk`` group)
-4            650           239         889    3 (``tck`` group)
-5 to 7       651           238         889    1
-8, 9         650           239         889    1
-10           651           238         889    1
-11, 12       651           237         888    1
-13, 14       650           238         888    1
-15 to 17     651           237         888    1
-18, 19       650           238         888    1
-===========  ============  ==========  =====  ==============
+===========  ============  ==========  =====
+Chains       Lane segment  Top flops   Total
+===========  ============  ==========  =====
+0            662           242         904
+1 to 19      662           241         903
+===========  ============  ==========  =====
 
-All 17,771 flops are on a chain. The longest chain is 889 flops and the shortest 888, against the
-specification's 5% limit.
+The ``pclk`` and ``tck`` groups add their lockup latches to chains 3 and 4 as before, 24 latches in
+all. All 18,061 flops are on a chain. The longest chain is 904 flops and the shortest 903, against
+the specification's 5% limit. Release 1.1's chains held 888 or 889 flops.
+
+The spare flops are stitched by location like any other flop, so each lies between two of the
+design's flops. In a lane their clocks come through the spare clock gates, whose test enable is
+``scan_en``, so they shift with their chains.
 
 Lockup latches
 --------------

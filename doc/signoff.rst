@@ -2,11 +2,12 @@
 Sign-off
 ========
 
-Both levels, ``bdm_lane`` and ``bdm_top``, are signed off by the sign-off
-command, configured in ``signoff/`` with the specification's limits, and by a
-few scripts of the project's own for the targets that the command does not
-measure. The design is signed off when the command gives SIGNOFF PASS at both
-levels and ``make own-checks`` passes.
+Both levels, ``bdm_lane`` and ``bdm_top``, and revision 2 of the top,
+``bdm_top_rev2``, are signed off by the sign-off command, configured in
+``signoff/`` with the specification's limits, and by a few scripts of the
+project's own for the targets that the command does not measure. The design is
+signed off when the command gives SIGNOFF PASS at all three configurations and
+``make own-checks`` passes.
 
 What is measured where
 ======================
@@ -50,6 +51,17 @@ What is measured where
    * - TopMetal2 wide-line spacing (TM2.bR) in straps and rings
      - 5 um
      - ``scripts/check_floorplan.tcl``
+   * - Clock-path transition at every clock network pin, slow and fast
+       corners
+     - the constraints' limit, 0.225 ns
+     - ``scripts/flat_timing.tcl``
+   * - Spare groups: count, contents, tie loads, spare area, standard-cell
+       area without spares, farthest register from a group
+     - 1% to 3%; lane 364,723 um2, top 427,500 um2; 150 um
+     - ``scripts/check_spares.tcl``
+   * - Revision 2 through APB and the TAP on the ECO's routed netlist
+     - ``ID`` 0x42444D02, ``IDCODE`` 0x2BD01001
+     - ``eco-gate`` in ``flow/eco.mk``
    * - Port budgets, slew, capacitance, fanout, grid, antennas, DRC, LVS,
        equivalence, crossings, testbench and coverage
      - as configured
@@ -198,9 +210,26 @@ case's power, and compared with the level's share.
 Clock-path slew
 ===============
 
-The constraints set no ``set_max_transition -clock_path``, so clock-path slew
-is not measured by the project. Clock-pin slew is judged by the sign-off
-command. The flat timing script fails if a later constraint sets such a limit.
+Every mode's constraints set ``set_max_transition -clock_path 0.225`` on each
+clock, derived in the specification. The flat timing script reads the limit
+back from the constraints, holds the tightest one at every pin of the clock
+network, lane trees included, at the slow and fast corners, and writes the 50
+worst pins to ``clock_slew.MODE.CORNER.txt``. It fails if a clock has no
+limit, if a limit cannot be read, or if no clock tree is found. Clock-pin slew
+at the typical corner is judged by the sign-off command.
+
+Spare cells
+===========
+
+``scripts/check_spares.tcl`` reads a level's database and finds the groups by
+name. Each group must hold its 15 cells with every gate input and the flop's
+data pin on the group's tie-lows and the flop's reset on its tie-high, no tie
+may drive more than eight loads, and the spare area must be 1% to 3% of the
+standard cells, counted as sign-off counts ``cell_area_um2``. The area without
+the spares is held to the release 1.2 limit, and every register must lie
+within 150 um of a group's centre. It runs on the placed database and on the
+final one, which must hold every spare cell of the placed one in the same
+place and master.
 
 Limits of the checks
 ====================
@@ -253,3 +282,14 @@ Each check was run once on a bad input and failed as follows.
    * - Static drop, figure
      - Placed top, whose lanes draw their current at one point each
      - FAIL, 3.1% on VDD against 1.0%
+   * - Clock-path slew
+     - Release 1.1's layouts with the limit lowered to 0.150 ns, and
+       constraints with no limit or a limit on only some clocks
+     - FAIL, 0.189 ns at the slow corner with 118 pins over, or no limit
+       found
+   * - Spare coverage
+     - Routed lane with the group ``spare_g5`` removed (``own-spares-fail``)
+     - FAIL, a register 171.0 um from the nearest group
+   * - Revision 2 on a netlist
+     - The base's routed netlist, which reads revision 1 (``eco-gate-base``)
+     - FAIL, ``ID`` read 0x42444D01 and ``IDCODE`` 0x1BD01001

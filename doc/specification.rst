@@ -759,6 +759,145 @@ activity scaled by 1.25, against 1.25% for the top and 0.75% for a lane, which
 is the same as 1.0% and 0.6% at unscaled power. The grid is sized for the
 larger case.
 
+Spare cells and revision
+========================
+
+From release 1.2 the block can take a fix in metal alone. Both levels carry
+groups of spare cells that are placed and connected with the base layers, and
+the revision number is built so that its bits can be changed by moving wires.
+
+Spare groups
+------------
+
+Each group holds the following cells, placed together and fixed before global
+placement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 60
+
+   * - Cell
+     - Count
+     - Connections in the base
+   * - ``sg13g2_sdfrbpq_1``
+     - 1
+     - CLK on the core clock tree, RESET_B on the group's tie-high, D on a
+       tie-low, SCE on ``scan_en``, SCD and Q in a scan chain
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - 2 each
+     - Inputs on the group's tie-lows, output open
+   * - ``sg13g2_mux2_1``, ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,
+       ``sg13g2_xor2_1``
+     - 1 each
+     - Inputs on the group's tie-lows, output open
+   * - ``sg13g2_tielo``
+     - 3
+     - 8, 8 and 6 loads
+   * - ``sg13g2_tiehi``
+     - 1
+     - The flop's RESET_B
+
+The mix follows the synthesized netlists of release 1.1. Flip-flops are the
+largest group there (3,251 of the lane's 16,630 cells and 4,759 of the top's
+11,316, all ``sg13g2_dfrbpq``, whose scan twin is ``sg13g2_sdfrbpq``), followed
+by AOI22, inverters, OAI21, NAND2, NOR2, AOI21 and XOR2 or XNOR2 gates. The
+spare flop is therefore the design's own register cell, and the gates cover
+the commonest functions or, with an inverter, their complements. The
+multiplexer covers a select, which synthesis builds from AOI22 gates and
+inverters.
+
+A group holds 15 cells in two abutting rows 24.96 um wide and occupies
+183.25 um2, of which 154.2 um2 are the flop and gates and 29.0 um2 the four
+tie cells. Every input is tied, and the third tie-low keeps
+room for two more loads, so that an ECO can take a 0 from it within the
+fanout limit of 8. The gates and tie cells are marked dont_touch. The flop is
+not, because the tree builder must connect its clock.
+
+The spare flop is a register like any other for the clock and for test. Its
+clock pin is a sink of the core tree, so no register pin is unclocked, and it
+is stitched into a scan chain, so scan covers it. An ECO uses it by moving its
+D pin and taking its Q, both in metal.
+
+The groups stand on a grid of 120 um by 150 um. In open area no point is
+farther than 60 + 75 = 135 um from a grid point, which leaves 15 um for groups
+that a keep-out or the core edge pushes off their point. A plain 150 um grid
+would leave registers beside the histogram banks' keep-outs about 155 um from
+the nearest group. Each grid point takes the nearest free two-row window
+within reach (50 um in the lane, 15 um at the top). A point deeper inside a
+keep-out gets no group, since the groups round the keep-out cover its area,
+and any other point without a window stops the flow.
+
+In the lane the grid starts (65, 30) um from the core's lower left corner, so
+that one row of groups lies just south of the lower histogram bank's keep-out
+and the next in the 80 um channel between the banks. This gives 57 groups and
+eight spare clock gates, 10,692 um2 or about 2.8% of the lane's standard-cell
+area. At the top the grid starts (15, 20) um from the corner. Its lowest row
+falls in the gaps between the SRAMs, with one group in the gap between the
+statistics banks, and the next row clears their keep-outs by 41 um. This gives
+62 groups, 11,362 um2 or about 2.6% of the top's standard-cell area. Every
+register of a level must lie within 150 um of a group's centre, Manhattan and
+centre to centre, and the own spare check measures it on the routed database.
+
+The lane's spare flops are clocked through eight spare clock gates
+(``sg13g2_slgcp_1``), one for the groups of each 360 x 450 um tile. Each
+gate's enable is the lane's MBIST mode register (``memory_test``), which is low
+in normal operation, and its test enable is ``scan_en``. The spare flops are
+therefore clocked in every mode for timing, shift with their chains, and draw
+no clock power in the workload. With the spare flops on the root tree the lane
+drew 18.58 mW in the workload, 0.57 mW more than release 1.1, where about
+4 uW a flop had been allowed. A single gate for the whole lane spread its branch
+over the lane and made the whole tree 0.4 ns later. The top's spare flops stay
+on its clock root, because the top's own power has room for them and gated
+branches at the top added clock and hold cells. An ECO that uses a lane's spare
+flop also moves its tile gate's enable onto a tie-high.
+
+Revision
+--------
+
+The revision is eight bits, ``ID[7:0]`` over APB and, in its low four bits,
+``IDCODE[31:28]`` at the TAP, so both fields always give the same revision.
+The wrapper ``bdm_revision`` drives each bit from its own tie cell, a tie-high
+for a 1 and a tie-low for a 0. The layout flow marks these cells and their
+nets dont_touch before the tie fanout repair, which would otherwise give each
+load its own tie cell. Each bit therefore stays one cell and one net. Bits 0 to
+3 have two loads (the APB read logic and the TAP capture logic) and bits 4 to 7
+have one.
+
+A bit changes in metal alone. For a bit going from 0 to 1, every load moves to
+the output of a spare inverter near them, whose input is on its group's
+tie-low. For a bit going from 1 to 0, every load moves to a spare tie-low that
+stays within eight loads after the move. The wrapper's own cell is left in
+place with its output open.
+
+Metal-only changes
+------------------
+
+A fix after the base layers are made follows these steps.
+
+1. The change is written in RTL and its tests as a patch in ``eco/``. The
+   base's RTL, tests and scripts stay as they are, so ``make`` still rebuilds
+   the base database, and ``make`` applies the patch to a copy. The copy's
+   synthesis is the reference for the equivalence check, and the copy's
+   testbench and gate-level tests check the result.
+2. An ECO script works on the base's routed database. It finds the nets to
+   change and picks unused spare cells (output open) nearest to their loads
+   by query, and it moves pins only. A tie-low takes new loads only while it
+   stays within eight, and a lane's spare flop needs its tile gate's enable
+   moved onto a tie-high as well. No cell is added, removed, resized or
+   moved, and the fill cells stay.
+3. The touched nets are routed incrementally and the layout is extracted.
+   Only the metal and via layers may change. The base layers (active, poly,
+   implants, contacts and the cells' placement) stay.
+4. The result has its own sign-off configuration with the same limits as the
+   base level, a frozen table that starts from the base's final DEF and keeps
+   ports, placement, base layers, clock tree, pins, pin order and outline,
+   and goals of no cell added, removed or moved. Every sign-off check runs on
+   it, and the gate-level runs read the routed netlist of the change.
+
+Release 1.2's ECO is of this kind. It changes the revision from 1 to 2 by
+moving bit 0 onto a spare tie-low and bit 1 onto a spare inverter, and it
+touches the top only.
+
 Sizes and margins
 =================
 
