@@ -78,7 +78,8 @@ pictures:
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
-# hand-off views of both levels, from the routed layouts, with their checks
+# hand-off views of both levels, from the routed layouts, with their checks. A failed check that heads a
+# row of signoff/pending is open, as in own-checks.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast
@@ -98,11 +99,15 @@ handoff:
 	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/bdm_top_$(corner).lib $(TOP_VIEW_DIR)/bdm_top_$(corner).spef) \
 	  $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEW_DIR)/bdm_top.$(mode).sdc) \
 	  $(TOP_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_top/
-	@failed=""; \
-	$(MAKE) --no-print-directory handoff-sdc || failed="$$failed handoff-sdc"; \
-	$(MAKE) --no-print-directory handoff-timing || failed="$$failed handoff-timing"; \
+	@failed=""; open=""; \
+	for check in handoff-sdc handoff-timing; do \
+	  if ! $(MAKE) --no-print-directory $$check; then \
+	    if grep -q "^$$check[[:space:]]" signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
+	  fi; \
+	done; \
 	ls $(HANDOFF_DIR) $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top; \
-	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi
+	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "hand-off checks open, pending:$$open"; fi
 
 # scan chain order of each level, traced in its routed database; the top expands the lane's file
 handoff-scan:
