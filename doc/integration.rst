@@ -37,37 +37,37 @@ with its hand-off views).
      - Fast corner (ns)
    * - ``clk``
      - Lane clock pins (4)
-     - 1.80 to 1.83
-     - 0.81 to 0.83
+     - 1.81 to 1.84
+     - 0.82 to 0.83
    * - ``clk``
-     - Lane port registers, through the lane's own tree (1.54 ns at the
+     - Lane port registers, through the lane's own tree (1.24 ns at the
        slow corner)
-     - about 3.36
-     - about 1.5
+     - about 3.06
+     - not measured
    * - ``clk``
      - Top registers next to the ports (207)
-     - 3.22 to 3.30, mean 3.24
-     - 1.43 to 1.47
+     - 2.80 to 2.97, mean 2.85
+     - 1.24 to 1.33
    * - ``clk``
-     - Other top registers (4,393), gated ones included
-     - 3.02 to 4.08, mean 3.49
-     - 1.33 to 1.81
+     - Other top registers (4,455), gated and spare ones included
+     - 2.69 to 3.89, mean 3.24
+     - 1.18 to 1.72
    * - ``clk``
      - The three top SRAMs
-     - 3.14 to 3.18
-     - 1.39 to 1.43
+     - 2.80 to 2.85
+     - 1.24 to 1.28
    * - ``pclk``
      - APB registers (108)
-     - 3.38 to 3.39
-     - 1.45 to 1.46
+     - 3.07 to 3.08
+     - 1.32 to 1.34
    * - ``tck``
      - TAP registers (75)
-     - 3.34
-     - 1.44
+     - 3.09 to 3.10
+     - 1.35 to 1.36
 
-The latest ``clk`` arrival at any register of the block is 4.08 ns at the
+The latest ``clk`` arrival at any register of the block is 3.89 ns at the
 slow corner, against the 5.1 ns that the specification allows, and the lane
-registers of all four lanes lie within 0.37 ns of one another.
+registers of all four lanes lie within 0.52 ns of one another.
 
 Port timing
 ===========
@@ -131,28 +131,27 @@ on its southmost, at a sixth, a half and five sixths of the die width. The
 taps are the sources of the block's IR-drop analysis, so the chip grid must
 hold each of them at the supply voltage.
 
-Sign-off's power on the workload at the typical corner is 92.3 mW for the
-block, of which 18.0 mW in each lane and 20.3 mW in the top's own cells. The
+Sign-off's power on the workload at the typical corner is 91.0 mW for the
+block, of which 18.1 mW in each lane and 18.7 mW in the top's own cells. The
 IR analysis takes its power from the RTL bench's activity, with a default
 activity on the nets that the RTL does not name, which gives more: about
-206 mW in all (47.9 mW in each lane) on the workload and about 152 mW in an
-MBIST run. The workload therefore sets the supply current, about 172 mA at
-1.2 V, or about 29 mA a tap if the taps share it equally. The static drop is
+201 mW in all (47.3 mW in each lane) on the workload and about 152 mW in an
+MBIST run. The workload therefore sets the supply current, about 168 mA at
+1.2 V, or about 28 mA a tap if the taps share it equally. The static drop is
 analysed at 1.25 times the larger power against shares of 0.75% for a lane
 and 1.25% for the top (0.6% and 1.0% at the power itself).
 
 ========  =====================  =====================  ==========
 Level     VDD at 1.25 x          VSS at 1.25 x          Share
 ========  =====================  =====================  ==========
-lane      0.554%                 0.632%                 0.75%
-top       0.960%                 1.062%                 1.25%
+lane      0.611%                 0.580%                 0.75%
+top       0.945%                 1.042%                 1.25%
 ========  =====================  =====================  ==========
 
 At the top each lane's current is drawn at one point, which overstates the
-drop. The chip grid's own drop to the taps adds to these. Release 1.0 drew
-about 226 mW by the same analysis (50.6 mW in each lane) and dropped 0.69%
-and 0.50% in a lane and 1.03% and 1.14% at the top; its sign-off power was
-136.0 mW.
+drop. The chip grid's own drop to the taps adds to these. Release 1.1 drew
+about 206 mW by the same analysis and dropped 0.554% and 0.632% in a lane and
+0.960% and 1.062% at the top; its sign-off power was 92.3 mW.
 
 The TopMetal2 straps are 4.5 um wide with at least 10 um between them, so the
 kit's TM2.bR rule never applies inside the block. A chip ring or strap that
@@ -266,7 +265,7 @@ Known limitations
      - Sampled one ``tck`` period later than a standard TAP (Interface
        chapter, tdo timing).
    * - Port budgets from the mean register arrival
-     - About 3.24 ns after the clock pin at the slow corner; the chip tree
+     - About 3.2 ns after the clock pin at the slow corner; the chip tree
        must match it (Port timing above).
    * - Acquisition bound and guard time
      - 40 cycles from the last preamble sample, not counting the cycles
@@ -276,7 +275,7 @@ Known limitations
      - Counts records of status 2, not records dropped by a full queue,
        which the queue's sizing rules out with the stream running.
    * - Top IR figure
-     - Each lane's current is drawn at one point, so the top's 1.14% at 1.25
+     - Each lane's current is drawn at one point, so the top's 1.04% at 1.25
        times the workload overstates the drop.
    * - Top DRC
      - The kit's extra rules are left out of the top's sign-off run, as a

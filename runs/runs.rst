@@ -251,7 +251,28 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - lane 363,874, top 423,309
+   * - release 1.2, checkout sign-off with record
+     - d1a443f
+     - all three
+     - SIGNOFF OPEN: lane cell-area goal, tops through the lane
+     - lane +0.199, top +1.033
+     - 0.000
+     - lane +0.028, top +0.017
+     - n/a
+     - 0
+     - lane 375,639, top 435,680 (with spares)
+   * - release 1.2, clean make signoff and release runs
+     - d1a443f
+     - all three
+     - SIGNOFF OPEN, release runs FAIL on the same items; own checks open
+       (own-flat, own-hold, own-spares); hand-off timing check failed
+     - lane +0.199, top +1.033
+     - 0.000
+     - lane +0.028, top +0.017
+     - n/a
+     - 0
+     - lane 375,640, top 435,680 (with spares)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_.

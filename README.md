@@ -11,13 +11,23 @@ the top (`bdm_top`).
 
 <img src="doc/images/bdm_top_routed.png" alt="bdm_top routed, four lanes along the north edge" width="480">
 
-This is release 1.1, which recovers power and area from release 1.0 with
-clock gates and a repair of setup and hold after routing. Both levels are
-routed to GDS and signed off: one clean `make signoff` from an empty build
-folder gives SIGNOFF PASS at `bdm_lane` and `bdm_top`, every own check
-passes, and `signoff run --release` passes at both levels. The figures below
-come from that run, at commit 48ed820 (record in
-[runs/release_1_1.rst](runs/release_1_1.rst)).
+This is release 1.2, which makes the block ready for a metal-only change and
+proves it with one. Both levels carry groups of spare cells, and the revision
+in `ID[7:0]` and `IDCODE[31:28]` comes from eight tie cells that metal alone
+can rewire. `bdm_top_rev2` is the top after such a change: revision 2, with no
+cell added, removed or moved. The figures below come from one clean
+`make signoff` of commit d1a443f and the release runs after it (record in
+[runs/release_1_2.rst](runs/release_1_2.rst)).
+
+Release 1.2 is not signed off. The sign-off command gives SIGNOFF OPEN at all
+three configurations: the lane misses its standard-cell area goal by 224 um2
+(0.06%), and the two tops are open only through the lane. Every other sign-off
+check passes, and the release runs fail on the same items. Four own checks
+are open too: the lane's area without spares, the top's hold-buffer area, the
+clock-path transition at three pins of each lane, and the hand-off timing
+check, whose top views read setup up to 8.9 ps from sign-off's (limit 5 ps);
+`make signoff` ended with an error at that last check.
+`signoff/pending` lists the five misses with their figures.
 
 ## Targets and results
 
@@ -26,82 +36,78 @@ specification's uncertainty unless a row says otherwise, from extracted
 parasitics. Power and IR figures rest on the kit's typical models and are
 estimates.
 
-| Target | Specification | Release 1.0 | Release 1.1 | Run |
+| Target | Release 1.2 target | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| Lane power, workload | at most 20.9 mW | 24.62 mW | 18.01 mW | lane sign-off |
-| Top power, workload | at most 111.7 mW | 136.02 mW | 92.34 mW | top sign-off |
-| Top's own power (less the macros) | at most 28.1 mW | 37.53 mW | 20.30 mW | top sign-off |
-| Top hold-buffer area | at most 16,168 um2 | 32,336 um2 | 6,093 um2 | own hold-buffer check |
-| Top standard-cell area | at most 446,700 um2 | 470,225 um2 | 423,309 um2 | top sign-off |
-| Lane standard-cell area | no more than 1.0 | 364,723 um2 | 363,874 um2 | lane sign-off |
-| Lane hold-buffer area | no more than 1.0 | 8,223 um2 | 5,775 um2 | own hold-buffer check |
-| Core clock, lane | 140 MHz, setup at least +0.15 ns | +0.346 ns setup, +0.055 ns hold | +0.243 ns setup, +0.025 ns hold (fast) | lane sign-off |
-| Core clock, top | 140 MHz, setup at least +0.15 ns | +0.443 ns setup, +0.127 ns hold | +0.914 ns setup, +0.027 ns hold (fast) | top sign-off |
-| Flat timing, both levels | met in every mode | +0.347 ns setup, +0.055 ns hold | +0.244 ns setup, +0.001 ns hold (fast) | own flat timing |
+| Lane power, workload | at most 18.4 mW | 18.01 mW | 18.06 mW | lane sign-off |
+| Top power, workload | at most 94.2 mW | 92.34 mW | 90.96 mW | top sign-off |
+| Top's own power (less the macros) | at most 28.1 mW | 20.30 mW | 18.72 mW | top sign-off |
+| Lane standard-cell area, spares left out | at most 364,723 um2 | 363,874 um2 | 364,947 um2 (open) | own spare check |
+| Top standard-cell area, spares left out | at most 427,500 um2 | 423,309 um2 | 424,316 um2 | own spare check |
+| Spare-cell area | 1% to 3% of the level's cells | none | lane 10,692 um2 (2.85%), top 11,362 um2 (2.61%) | own spare check |
+| Registers farther than 150 um from a spare group | none | all | none: lane 133 um, top 134 um at most | own spare check |
+| Lane hold-buffer area | at most 6,350 um2 | 5,775 um2 | 5,514 um2 | own hold-buffer check |
+| Top hold-buffer area | at most 6,700 um2 | 6,093 um2 | 10,221 um2 (open) | own hold-buffer check |
+| Core clock, lane | 140 MHz, setup at least +0.15 ns | +0.243 ns setup, +0.025 ns hold | +0.199 ns setup, +0.028 ns hold | lane sign-off |
+| Core clock, top | 140 MHz, setup at least +0.15 ns | +0.914 ns setup, +0.027 ns hold | +1.033 ns setup, +0.017 ns hold | top sign-off |
+| Revision through APB and the TAP | 1 in the base, 2 after the ECO | 1 | 1 in the base; 2 on `bdm_top_rev2`'s RTL and routed netlist | bench, ECO gate-level run |
+| ECO: cells added, removed or moved | none, frozen passing | | none; 4 nets rerouted | `bdm_top_rev2` sign-off |
+| Clock-path transition, slow and fast | at most 0.225 ns | not measured | 0.243 ns slow at 3 pins of each lane (open), 0.130 ns fast (open) | own flat timing |
+| Flat timing, both levels | met in every mode | +0.244 ns setup, +0.001 ns hold | +0.197 ns setup, +0.013 ns hold (fast) | own flat timing |
 | Throughput | at least 280.0 Msym/s | 280.03 Msym/s | 280.03 Msym/s | bench `+test=workload` |
-| Cells | about 76,000 | 81,721 | 77,836 (4 x 16,630 + 11,316) | sign-off size |
-| Outline, lane | at most 1,203,100 um2 | 740.16 x 1,625.4 um | unchanged | sign-off goals |
-| Outline, top | at most 6,367,200 um2 | 3,090.72 x 2,060.1 um | unchanged | sign-off goals |
-| Clock insertion | at most 5.1 ns | 3.14 ns | 4.08 ns | own flat timing |
-| Skew across the four lanes | at most 0.7 ns | 0.19 ns slow, 0.07 ns fast | 0.37 ns slow, 0.16 ns fast | own flat timing |
-| Hold buffers | under 10% of cell area | lane 2.25%, top 6.88% | lane 1.59%, top 1.44% | own hold-buffer check |
-| Lane utilization | 53% | 48.0% of the core | 46.5% at placement, 47.9% final | own floorplan checks |
-| Static IR, lane, at 1.25 x the workload | 0.75% | VDD 0.693%, VSS 0.504% | VDD 0.554%, VSS 0.632% | own IR check |
-| Static IR, top, at 1.25 x the workload | 1.25% | VDD 1.025%, VSS 1.135% | VDD 0.960%, VSS 1.062% | own IR check |
-| TopMetal2 spacing TM2.bR | 5 um beside wide lines | 0 pairs | 0 pairs | own floorplan check |
-| Scan chains | 20, within 5% | 888 or 889 flops, 24 lockup latches | unchanged; shift test passes | hand-off chain trace, shift test |
-| MBIST from the TAP | passes on the routed netlist | pass | pass; a stuck cell in any of the 15 macros sets only its bit | hand-off netlist runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top 27 and 19 | lane 28 and 20, top 26 and 19 | release runs |
+| Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | 740.16 x 1,625.4 and 3,090.72 x 2,060.1 um | unchanged | sign-off goals |
+| Clock insertion | at most 5.1 ns | 4.08 ns | 3.89 ns | own flat timing |
+| Skew across the four lanes | at most 0.7 ns | 0.37 ns slow, 0.16 ns fast | 0.52 ns slow, 0.23 ns fast | own flat timing |
+| Static IR, lane, at 1.25 x the workload | 0.75% | VDD 0.554%, VSS 0.632% | VDD 0.611%, VSS 0.580% | own IR check |
+| Static IR, top, at 1.25 x the workload | 1.25% | VDD 0.960%, VSS 1.062% | VDD 0.945%, VSS 1.042% | own IR check |
+| Scan chains | 20, within 5% | 888 or 889 flops | 903 or 904 flops with the spare flops; shift test passes | chain trace, shift test |
+| MBIST from the TAP | passes on the routed netlists | pass | pass; a stuck cell in any of the 15 macros sets only its bit | hand-off netlist runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top 26 and 19 | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | release runs |
 
-Release 1.0's flat timing and insertion are given as read with each
-corner's extraction; the release 1.0 record's +0.586 ns and 3.01 ns came from
-one typical extraction at both corners. Excerpts of the sign-off reports are
-in [runs/signoff](runs/signoff), the run records in [runs/](runs/runs.rst),
-and `signoff/pending` is empty.
+Excerpts of the sign-off reports are in [runs/signoff](runs/signoff) and the
+run records in [runs/](runs/runs.rst).
 
 ## What is closed and what is open
 
-Closed: the specification and interface, the bit-exact reference model, the
-RTL with 57 clock gates, the self-checking testbench (the locked release 1.0
-bench, twelve runs with stuck-cell MBIST), per-mode constraints, scan, clock
-trees, routing and GDS at both levels, full sign-off of both levels from one
-clean `make signoff`, the release runs, and the own checks: flat timing in
-every mode at the slow and fast corners with the lane boundary on its own,
-clock insertion and skew, hold-buffer area by class, utilization and
-channels, static IR, TopMetal2 spacing, the scan shift test through all
-twenty chains, MBIST and the TAP on the routed netlists, the locked bench on
-the routed netlists from random starts, and the four-state runs. The
-hand-off views stand alone and reproduce the sign-off's slack in fresh
-sessions.
+Closed in release 1.2: spare groups at both levels, placed on a designed grid
+by `flow/spares.tcl` and fixed before global placement, with the lane's spare
+flops on eight spare clock gates; the revision wrapper `bdm_revision`; the
+revision 2 ECO (`eco/revision_2.patch`, `flow/eco_revision.tcl`,
+`signoff/bdm_top_rev2.toml`), which moves bit 0's loads onto a spare tie-low and
+bit 1's onto a spare inverter, reroutes four nets on Metal1 to Metal4 and reads
+revision 2 through APB and the TAP on the routed netlist; a clock-path
+transition limit in every mode's constraints, reported by the own flat timing;
+the `scan_en` tree rebuilt after global placement; review rows 28 to 34 with
+their checks. Everything closed in release 1.1 still holds, as the table shows.
 
-Open or left out, with their figures in the Integration chapter:
+Open:
 
-- In the lane the tree builder places each clock gate as a sink of the
-  clock root's tree, beside its registers, rather than one level below the
-  root; a split of the clock at the pin was tried and dropped (release 1.1
-  record). The lane's insertion grew from 1.15 to 1.54 ns.
-- The flat hold slack across both levels is +0.001 ns at the fast corner,
-  within the limit with no margin.
-- The four-state run cannot show a dropped reset term of a gate, since the
-  reset synchronizer's output goes from X to 0; the random-start netlist runs
-  show it.
-- The top's sign-off DRC leaves out the kit's extra rules, as a release of a
-  block of this size does. They were run once on release 1.0's GDS with
-  sign-off's deck (`extra_rules = true`, `--only drc`): PASS, 0 markers.
-- The block carries no metal or Activ fill, so the kit's density rules
-  (window and global minimum density of Metal1 to Metal5, Activ filler and
-  TopMetal2) are not met inside it; fill is left to the chip's fill step.
-  The kit's Metal1 pin shapes inside the SRAM cells lie off the 5 nm grid
-  (2,560 markers of the kit's stand-alone DRC script); the macros are placed
-  on the grid. Both are recorded in [runs/release_1_0.rst](runs/release_1_0.rst).
-- Four top mutants and two lane mutants survive within the bars; the design
-  review (rows 21 and 22 to 27) and the Verification chapter say why no test
-  reaches them.
-- Clock-path slew is not measured, because the constraints set no
-  clock-path limit.
+- The lane's standard-cell area is 364,947 um2 without spares against 364,723,
+  so the lane's sign-off area goal (375,639 against 375,415 um2 with the spares)
+  misses by 224 um2. The `scan_en` tree that the resize step builds is about
+  1,400 um2 larger than the one placement built in release 1.1. The attempts are
+  in [runs/release_1_2_layout.rst](runs/release_1_2_layout.rst).
+- The top's hold-buffer area is 10,221 um2 against 6,700. 404 of its hold cells
+  sit on shift paths of the top's chains, which now hold the 62 spare flops.
+- Three clock pins in each lane's histogram request branch reach 0.243 ns at
+  the slow corner against the 0.225 ns clock-path limit; sign-off's typical
+  clock-pin limit passes. Sizing the branch's driver after routing broke hold,
+  and before detailed routing it left shorts.
+- The hand-off timing check finds the top's views 5.6 to 8.9 ps from
+  sign-off's setup at the typical and fast corners (limit 5 ps), on paths
+  with 2 ns or more of slack; the likely cause is the one reference register
+  for the port delays. Not analysed further.
+- From release 1.1: in the lane the tree builder places each clock gate as a
+  sink of the root's tree; the four-state run cannot show a dropped reset term
+  of a gate; the top's sign-off DRC leaves out the kit's extra rules (run once
+  on release 1.0's GDS, 0 markers); the block carries no fill, and the kit's
+  SRAM pins lie off the 5 nm grid ([runs/release_1_0.rst](runs/release_1_0.rst)).
+- Surviving mutants within the bars are explained in the design review and the
+  Verification chapter.
 
-Release 1.0 is commit 0be9f33. To rebuild it, check that commit out into an
-empty folder and run `make signoff`, then the two release runs; its record is
+Release 1.1 is commit 48ed820 and release 1.0 commit 0be9f33. To rebuild
+either, check the commit out into an empty folder and run `make signoff`, then
+the release runs of its README; their records are
+[runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Use
@@ -114,8 +120,10 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: lock, design, bench, coverage and mutants at both levels, the lane through placement with its gate, floorplan check, early sign-off and equivalence, and the top placed with its checks and early sign-off |
-| `make signoff` | both levels from the RTL to GDS, the sign-off of each, the own checks, the shift test, the four-state runs, the random-start netlist runs and the hand-off |
-| `signoff run signoff/bdm_lane.toml --release`, then the same for `bdm_top.toml` | the release bars at each level, on the build of `make signoff` |
+| `make signoff` | both levels from the RTL to GDS, the revision 2 ECO on the routed top, the sign-off of all three configurations, the own checks, the shift test, the four-state runs, the random-start netlist runs and the hand-off |
+| `signoff run signoff/bdm_lane.toml --release`, then the same for `bdm_top.toml` and `bdm_top_rev2.toml` | the release bars at each configuration, on the build of `make signoff` |
+| `make eco` | the revision 2 ECO: the patched copy and its synthesis, the change on the routed top, its GDS, views and the gate-level run |
+| `make own-spares` | spare groups, spare area, area without spares and the farthest register from a group, at both levels |
 | `make bench` | testbench runs under sign-off at both levels |
 | `make flow-lane flow-top` | synthesis and placement of both levels with their checks |
 | `make backend-lane backend-top` | clock tree, routing, setup and hold repair after routing, GDS and views of each level |
