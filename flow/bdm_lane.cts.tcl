@@ -5,6 +5,11 @@ set ::clock_tree_built 1
 unset_case_analysis [get_ports scan_en]
 source $::env(LANE_FLOW_SDC)
 
+# tree cells whose nets must go round a histogram bank
+source [file join [file dirname [info script]] clock_detours.tcl]
+size_clock_detours 10.0
+size_clock_edges 0.19
+
 # repair on the tree
 estimate_parasitics -placement
 repair_design_helper

@@ -63,7 +63,11 @@ export CTS_BUF_DISTANCE = 300
 # the tree builder would aim its edges at the constraints' clock-path limit (0.225 ns) and slow them to
 # about 0.17 ns, so it keeps the libraries' own aim of 83.6 ps.
 export CTS_MAX_SLEW = 0.0836
-export CTS_ARGS = -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -max_slew $(CTS_MAX_SLEW) -repair_clock_nets
+# the cells are named: left to choose, the tree builder took buffers alone on one placement,
+# 29% later and with 1,400 um2 more area than the mixed tree of release 1.2. Inverters alone gave the
+# smallest tree of the lists tried (buffers alone 11,619 um2, both 11,754, inverters 10,932).
+export CTS_BUF_CELLS = sg13g2_inv_1 sg13g2_inv_2 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16
+export CTS_ARGS = -buf_list {$(CTS_BUF_CELLS)} -sink_clustering_size $(CTS_CLUSTER_SIZE) -distance_between_buffers $(CTS_BUF_DISTANCE) -max_skew 0.15 -max_slew $(CTS_MAX_SLEW) -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export LANE_FLOW_SDC = $(DESIGN_DIR)/bdm_lane.flow.sdc
 export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl
