@@ -182,6 +182,8 @@ puts "clock gates: [llength $gated]"
 # tree builder
 # only the roots below the hand-built buffers and the gated nets get trees. The IHP fanout limit of 8
 # binds the leaves. The slew aim stays at the libraries' own 83.6 ps, since the constraints'
-# clock-path limit would slow the edges.
+# clock-path limit would slow the edges. With a skew bound of 0.15 ns the builder left the core tree
+# 129 ps apart, which the shift paths between neighbouring registers had to make up with hold cells;
+# at 0.08 ns it came out 39 to 75 ps apart, for the same wire.
 set ::env(CTS_ARGS) [list -clk_nets [concat [$core getName] $roots $gated] \
-  -sink_clustering_size 8 -max_skew 0.15 -max_slew 0.0836]
+  -sink_clustering_size 8 -max_skew 0.08 -max_slew 0.0836]

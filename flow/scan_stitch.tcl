@@ -39,6 +39,34 @@ proc by_x {items} {
   lsort -integer -index 1 $items
 }
 
+# order of one band of the top, a branch of the clock after another
+# a register behind a clock gate takes its edge later than one on the root, by the gate and the tree behind
+# it (0.4 to 0.8 ns at the slow corner, more than the tree's balancing can take back), so a shift path from
+# a root register into a gated one needs hold cells, and one the other way round does not. The band's
+# registers behind each gate follow one another, the gated branches first, each in a snake, and the root's
+# registers end the band.
+proc by_branch {items pitch root_net} {
+  set branches {}
+  foreach item $items {
+    dict lappend branches [[[lindex $item 0] findITerm CLK] getNet] $item
+  }
+  set gated {}
+  dict for {net group} $branches {
+    if {$net ne $root_net} {
+      set middle [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+      lappend gated [list $middle $group]
+    }
+  }
+  set order {}
+  foreach entry [lsort -integer -decreasing -index 0 $gated] {
+    lappend order {*}[snake [lindex $entry 1] $pitch north]
+  }
+  if {[dict exists $branches $root_net]} {
+    lappend order {*}[snake [dict get $branches $root_net] $pitch north]
+  }
+  return $order
+}
+
 # lockup latch
 # open while its clock is low, with the clock of the flop that feeds it and its reset tied inactive, so
 # that the next flop sees the data change half a shift cycle after that flop's edge.
@@ -174,7 +202,7 @@ if {$level eq "bdm_lane"} {
       set group [dict get $foreign $n]
       incr size -[llength $group]
     }
-    set order [snake [lrange $core_flops $start [expr {$start + $size - 1}]] $pitch north]
+    set order [by_branch [lrange $core_flops $start [expr {$start + $size - 1}]] $pitch [[$block findBTerm clk] getNet]]
     incr start $size
     if {[llength $group]} {
       set half [expr {[llength $order] / 2}]
