@@ -97,6 +97,7 @@ foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     lappend ungated [clock_arrival $name slow]
   }
 }
+set moved {}
 dict for {gate times} $behind {
   set delay [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
   set target [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
@@ -123,8 +124,44 @@ dict for {gate times} $behind {
   if {$best ne [$clock getNet]} {
     $clock disconnect
     $clock connect $best
+    dict lappend moved [$best getName] $gate
   }
   puts [format "clock balance: gate %s on %s, %d registers %.3f ns behind it" $gate [$best getName] [llength $times] $delay]
+}
+estimate_parasitics -placement
+
+# edges at the moved gates
+# a gate moved up its branch hangs on a net of the upper tree, whose driver may stand far off: on one
+# placement two such nets reached six gates 700 to 1,000 um from their drivers, and those gates' clock
+# pins had 0.26 ns of transition at the slow corner, where the constraints allow 0.225 ns. Where the
+# estimated edge at a moved gate passes 0.19 ns, the net's gates that stand more than 300 um from its
+# driver get a repeater at their middle. Gates taken later so are balanced no worse than before: the
+# root's delay below is set from the ungated registers.
+set dbu [$block getDbUnitsPerMicron]
+set repeaters 0
+dict for {name gates} $moved {
+  set net [$block findNet $name]
+  set driver [lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+  lassign [[$driver getInst] getLocation] dx dy
+  set worst 0.0
+  set far {}
+  foreach gate $gates {
+    set worst [expr {max($worst, [get_property [get_pins $gate/CLK] slew_max])}]
+    lassign [[$block findInst $gate] getLocation] gx gy
+    if {abs($gx - $dx) + abs($gy - $dy) > 300 * $dbu} {
+      lappend far $gate
+    }
+  }
+  if {$worst <= 0.19 || ![llength $far]} {
+    continue
+  }
+  set x [expr {[tcl::mathop::+ {*}[lmap gate $far {lindex [[$block findInst $gate] getLocation] 0}]] / [llength $far] / double($dbu)}]
+  set y [expr {[tcl::mathop::+ {*}[lmap gate $far {lindex [[$block findInst $gate] getLocation] 1}]] / [llength $far] / double($dbu)}]
+  insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap gate $far {get_pins $gate/CLK}] -location [list $x $y] \
+    -buffer_name clock_gates_$repeaters -net_name clock_gates_$repeaters
+  set_dont_touch [get_cells clock_gates_$repeaters*]
+  puts [format "clock balance: %s had %.3f ns at a moved gate; repeater at %.1f %.1f for %d gates" $name $worst $x $y [llength $far]]
+  incr repeaters
 }
 estimate_parasitics -placement
 
