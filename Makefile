@@ -93,11 +93,11 @@ handoff:
 	mkdir -p $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
 	cp $(LANE_DIR)/final/bdm_lane.gds $(LANE_VIEW_DIR)/bdm_lane.lef $(LANE_VIEW_DIR)/bdm_lane.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEW_DIR)/bdm_lane_$(corner).lib $(LANE_VIEW_DIR)/bdm_lane_$(corner).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),$(LANE_VIEW_DIR)/bdm_lane.$(mode).sdc) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(LANE_VIEW_DIR)/bdm_lane.$(mode).$(corner).sdc)) \
 	  $(LANE_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_lane/
 	cp $(TOP_DIR)/final/bdm_top.gds $(TOP_VIEW_DIR)/bdm_top.lef $(TOP_VIEW_DIR)/bdm_top.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/bdm_top_$(corner).lib $(TOP_VIEW_DIR)/bdm_top_$(corner).spef) \
-	  $(foreach mode,$(HANDOFF_MODES),$(TOP_VIEW_DIR)/bdm_top.$(mode).sdc) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(TOP_VIEW_DIR)/bdm_top.$(mode).$(corner).sdc)) \
 	  $(TOP_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_top/
 	@failed=""; open=""; \
 	for check in handoff-sdc handoff-timing; do \
@@ -136,7 +136,7 @@ handoff-mbist:
 
 # hand-off constraints hold standard SDC commands only
 handoff-sdc:
-	$(TCLSH) scripts/handoff_sdc.tcl $(foreach level,bdm_lane bdm_top,$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level).$(mode).sdc)) \
+	$(TCLSH) scripts/handoff_sdc.tcl $(foreach level,bdm_lane bdm_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level).$(mode).$(corner).sdc))) \
 	  > $(HANDOFF_DIR)/sdc_check.txt; status=$$?; cat $(HANDOFF_DIR)/sdc_check.txt; exit $$status
 
 # each level's hand-off set alone in a timing session of one mode and one corner, against its sign-off
@@ -152,7 +152,7 @@ handoff_libs_bdm_top = $(call corner_libs,$(TOP_MACROS),$(HANDOFF_CORNER_$(1)),$
 # $(call handoff_timing,LEVEL,MODE,CORNER)
 handoff_timing = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).sdc \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc \
   HANDOFF_REPORT=$(BUILD_DIR)/signoff/$(1)/report.json HANDOFF_MODES="$(HANDOFF_MODES)" \
   HANDOFF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_$(corner)))" \
   $(STA) -no_init -no_splash -threads 4 -exit scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log 2>&1; \

@@ -78,7 +78,7 @@ external delays counted from the mean clock arrival at the block's registers
 fast corner), not from the clock pin. The chip's clock tree must therefore deliver
 the clock to the logic that drives and receives these ports about that much
 later than to the block's clock pin, or the external logic gets less time by
-the difference. The hand-off SDCs state the resolved reference for each mode,
+the difference. The hand-off SDCs state the resolved reference for each mode and corner,
 and the Liberty views give the clock-to-output and setup arcs at the pins. The
 earliest input arrival is 0 ns, inputs are driven by ``sg13g2_buf_4`` and
 outputs are loaded with 10 fF. Hold at the input registers is repaired inside
@@ -318,8 +318,13 @@ databases into ``build/handoff`` and checks them.
      - Parasitics at each corner, from the extraction that sign-off times
        with
    * - SDC
-     - Stand-alone constraints for ``func``, ``shift`` and ``capture``, with
-       the port reference resolved and nothing outside the SDC standard
+     - Stand-alone constraints for ``func``, ``shift`` and ``capture`` at
+       each corner (``LEVEL.MODE.CORNER.sdc``), with the port reference
+       resolved and nothing outside the SDC standard. Each is written in a
+       session with that corner alone, so that the reference register is the
+       one nearest the mean clock arrival at that corner, as sign-off takes
+       it; a single file for the three corners had to name one register for
+       all of them and timed some paths up to 9 ps apart from sign-off.
    * - Scan chain order
      - ``bdm_lane.scan_chains.txt`` and ``bdm_top.scan_chains.txt``, traced
        from the routed databases

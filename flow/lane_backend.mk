@@ -32,7 +32,7 @@ final-lane:
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_DIR)/bdm_lane.gds
 
 # lane views of the routed layout: parasitics of each corner from the final DEF, a timing view a
-# corner in a session of its own, then the constraints of each mode
+# corner in a session of its own, then the constraints of each mode at each corner, again a session each
 LANE_VIEW_DIR = $(LANE_FINAL_DIR)/views
 LANE_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -41,7 +41,7 @@ OPENROAD ?= openroad
 VIEW_THREADS ?= 4
 LANE_LIBS_typ = $(call corner_libs,$(LANE_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 LANE_LIBS_fast = $(call corner_libs,$(LANE_MACROS),fast_1p32V_m40C,fast_1p32V_m55C)
-LANE_MODE_LIBS = VIEW_LIBS_slow="$(LANE_SLOW_LIBS)" VIEW_LIBS_typ="$(LANE_LIBS_typ)" VIEW_LIBS_fast="$(LANE_LIBS_fast)"
+LANE_LIBS_slow = $(LANE_SLOW_LIBS)
 
 # port-register clock arrival, the reference of the top's balance step
 # the top's branch buffers reach the lane pins with a 42 to 44 ps edge at the slow corner, so the arrival
@@ -64,12 +64,10 @@ views-lane-final:
 	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_DIR=$(LANE_VIEW_DIR) VIEW_SPEF=$(LANE_VIEW_DIR)/bdm_lane_slow.spef \
 	VIEW_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/slow.log)
-	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=func VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
-	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/func.log)
-	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=shift VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
-	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/shift.log)
-	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=capture VIEW_DIR=$(LANE_VIEW_DIR) $(LANE_MODE_LIBS) \
-	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/capture.log)
+	$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
+	( VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_DIR=$(LANE_VIEW_DIR) \
+	  VIEW_LIBS="$(LANE_LIBS_$(corner))" \
+	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/$(mode).$(corner).log) ) || exit 1;))
 	ARRIVAL_ODB=$(LANE_RESULTS)/6_final.odb ARRIVAL_SPEF=$(LANE_VIEW_DIR)/bdm_lane_slow.spef \
 	ARRIVAL_FILE=$(LANE_VIEW_DIR)/bdm_lane.port_arrival $(LANE_ARRIVAL_SETTINGS) \
 	  $(call layout_session,scripts/lane_port_arrival.tcl,$(LANE_VIEW_DIR)/port_arrival.log)

@@ -137,11 +137,11 @@ own-latency:
 	@failed=0; \
 	( LATENCY_CORNER=slow LATENCY_LIBS="$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C)" \
 	  LATENCY_NETLIST=$(TOP_DIR)/final/bdm_top.v LATENCY_SPEF=$(TOP_DIR)/final/bdm_top_slow.spef \
-	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.slow.txt \
+	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.slow.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.slow.txt \
 	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.slow.log) ) || failed=1; \
 	( LATENCY_CORNER=fast LATENCY_LIBS="$(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)" \
 	  LATENCY_NETLIST=$(TOP_DIR)/final/bdm_top.v LATENCY_SPEF=$(TOP_DIR)/final/bdm_top_fast.spef \
-	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.fast.txt \
+	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.fast.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.fast.txt \
 	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.fast.log) ) || failed=1; \
 	cat $(OWN_DIR)/clock_latency.slow.txt $(OWN_DIR)/clock_latency.fast.txt; \
 	exit $$failed

@@ -48,7 +48,7 @@ TOP_LIBS_slow = $(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C)
 TOP_LIBS_typ = $(call TOP_CORNER_LIBS,typ,typ_1p20V_25C,typ_1p20V_25C)
 TOP_LIBS_fast = $(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)
 top_corner_view = VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_LIBS_$(1))" VIEW_SPEF=$(TOP_VIEW_DIR)/bdm_top_$(1).spef
-top_mode_view = VIEW_MODE=$(1) VIEW_LIBS_slow="$(TOP_LIBS_slow)" VIEW_LIBS_typ="$(TOP_LIBS_typ)" VIEW_LIBS_fast="$(TOP_LIBS_fast)"
+top_mode_view = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(TOP_LIBS_$(2))"
 views-top:
 	mkdir -p $(TOP_VIEW_DIR)
 	EXTRACT_DEF=$(TOP_DIR)/final/bdm_top.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_ABSTRACT)" \
@@ -58,9 +58,8 @@ views-top:
 	$(call top_view,$(call top_corner_view,slow),slow)
 	$(call top_view,$(call top_corner_view,typ),typ)
 	$(call top_view,$(call top_corner_view,fast),fast)
-	$(call top_view,$(call top_mode_view,func),func)
-	$(call top_view,$(call top_mode_view,shift),shift)
-	$(call top_view,$(call top_mode_view,capture),capture)
+	$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
+	  ( $(call top_view,$(call top_mode_view,$(mode),$(corner)),$(mode).$(corner)) ) || exit 1;))
 
 # routed timing of the top, one session a corner, with the nominal extraction rules
 timing-top-routed:

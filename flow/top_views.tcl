@@ -1,32 +1,28 @@
-# environment: VIEW_ODB, VIEW_DIR, and either VIEW_CORNER with VIEW_LIBS (that corner alone) and VIEW_SPEF
-# for the timing view, or VIEW_MODE with VIEW_LIBS_slow, VIEW_LIBS_typ and VIEW_LIBS_fast for the
-# constraints of one mode, which read VIEW_DIR/bdm_top_CORNER.spef
+# environment: VIEW_ODB, VIEW_DIR, VIEW_CORNER and VIEW_LIBS (that corner alone), and either VIEW_SPEF
+# for the timing view, or VIEW_MODE for the constraints of one mode at that corner, which read
+# VIEW_DIR/bdm_top_CORNER.spef
 set dir $::env(VIEW_DIR)
 
-# constraints of one mode
-# the port delays follow the routed tree and refer to the register nearest its mean arrival. With all
-# three corners loaded, that is the register nearest the mean at each of them, and it is named in the
-# written constraints.
+# constraints of one mode at one corner
+# the port delays refer to the register nearest the routed tree's mean arrival. Sign-off times one corner
+# a session, and so picks that register at each corner on its own; with the three corners loaded at once
+# one register had to serve all three, and the written constraints then timed some paths up to 9 ps apart
+# from sign-off. So each mode's constraints are written once a corner, in a session of that corner alone,
+# with the register named.
 if {[info exists ::env(VIEW_MODE)]} {
-  set corners {slow typ fast}
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib $::env(VIEW_LIBS_$corner) {
-      read_liberty -corner $corner $lib
-    }
+  foreach lib $::env(VIEW_LIBS) {
+    read_liberty $lib
   }
   read_db $::env(VIEW_ODB)
-  foreach corner $corners {
-    read_spef -corner $corner $dir/bdm_top_$corner.spef
-  }
+  read_spef $dir/bdm_top_$::env(VIEW_CORNER).spef
   set ::clock_tree_built 1
   read_sdc [file dirname [info script]]/bdm_top.$::env(VIEW_MODE).sdc
   set_propagated_clock [all_clocks]
-  set file $dir/bdm_top.$::env(VIEW_MODE).sdc
+  set file $dir/bdm_top.$::env(VIEW_MODE).$::env(VIEW_CORNER).sdc
   write_sdc $file
 
-  # with several corners loaded, each driving cell is written with the slow corner's library, which a
-  # session of another corner cannot find, so the library is left out.
+  # each driving cell is written with the name of its library; the name is left out, as in the flow's
+  # own constraints, so that the cell is found in whatever copy of the corner's library is loaded.
   set channel [open $file]
   set text [read $channel]
   close $channel

@@ -128,7 +128,7 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make flow-lane flow-top` | synthesis and placement of both levels with their checks |
 | `make backend-lane backend-top` | clock tree, routing, setup and hold repair after routing, GDS and views of each level |
 | `make own-checks` | the project's own checks on the routed levels |
-| `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, traced scan chain order and the netlist MBIST and TAP results, checks that the SDCs stand alone, and times each level's set alone against its sign-off |
+| `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode and corner, traced scan chain order and the netlist MBIST and TAP results, checks that the SDCs stand alone, and times each level's set alone against its sign-off |
 | `make cases` | regenerates `tests/cases` from the reference model |
 | `make unit` | acquisition unit bench against the model |
 | `make pictures` | layout pictures in `doc/images` |
