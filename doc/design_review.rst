@@ -390,8 +390,53 @@ that adds it. It records what covers a case, not a result.
        net, so the lane missed setup by 0.16 ns at sign-off.
      - serious
      - The tree's cells are removed after global placement and the resize
-       step builds it again by fanout, at both levels.
+       step builds it again by fanout, at both levels. Superseded by row 35.
      - Lane and top sign-off setup in every mode.
+   * - 35
+     - Left to the resize step, the rebuilt ``scan_en`` tree came out 21 cells
+       deep (590 of the smallest buffers in a lane), and the timing repair
+       sized it up to 6,300 um2, against 5,000 um2 in release 1.1; with the
+       spares' own cells that put the lane's standard-cell area 224 um2 over
+       its release 1.2 limit.
+     - serious
+     - The placement hook builds the new tree itself: loads in groups of
+       eight along a space-filling curve, each buffer at the middle of its
+       loads, three levels.
+     - Own spare check (standard-cell area with the spares left out) and
+       sign-off's ``cell_area_um2`` goal of the lane; sign-off setup in shift.
+   * - 36
+     - The tree builder times its nets on straight wires, but a net from a
+       tree cell south of a histogram bank to a load north of it is routed
+       round the bank: 830 um of wire for 230 um apart, 0.243 ns of
+       clock-path transition against 0.225 ns. The builder also aims its inner
+       edges at the limit itself, so routing left some 2 ps under it.
+     - serious
+     - After the tree, cells whose nets a keep-out cuts are sized by the way
+       round, a repeater goes at the macro's corner where a clock gate drives
+       the cell, and any inner edge over 0.19 ns on the estimate is sized up.
+     - Own flat timing's clock-path transition at both corners.
+   * - 37
+     - The top's chains, stitched by location, alternated between registers on
+       the clock root and registers behind gates, which take the edge up to
+       0.4 ns later; 404 hold cells on the shift paths put the top over its
+       hold-cell limit (10,221 um2 against 6,700). A gate that the balance step
+       hangs on a net of the upper tree far from its driver also got a 0.26 ns
+       clock edge.
+     - serious
+     - Each band of a top chain runs through the gated branches before the
+       root's registers; the core tree's skew bound is 0.08 ns; moved gates far
+       from their net's driver get a repeater.
+     - Own hold-cell check at the top, the shift test through all twenty
+       chains, own flat timing's clock-path transition.
+   * - 38
+     - One hand-off SDC per mode names one reference register for all three
+       corners, while sign-off takes the register nearest the mean arrival at
+       each corner; the top's views then timed some paths 5.6 to 8.9 ps from
+       sign-off, against the 5 ps agreement.
+     - minor
+     - The hand-off holds one SDC per mode and corner, each written in a
+       session of that corner alone.
+     - Hand-off timing check, every mode and corner at both levels.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

@@ -23,7 +23,13 @@ the segment lie near the lane's south edge, where the scan pins are.
 
 In the top, each chain takes as many of the top's flops as bring its total to an even share of all
 flops, so that lane segments that differ by one flop are evened out. The ``clk`` flops are sorted by
-x and cut into twenty bands, chain 0 westmost, each stitched from north to south. The ``pclk`` flops
+x and cut into twenty bands, chain 0 westmost. Within a band the flops behind each clock gate follow
+one another, each branch stitched from north to south and the branches taken from north to south by
+their mean height, and the flops on the root of ``clk`` end the band, again from north to south. A
+flop behind a gate takes its edge later than one on the root (up to 0.4 ns at the fast corner on the
+routed top of release 1.2), so a shift path from a root flop into a gated one needs hold cells, and
+one the other way round does not. Stitched by location alone, the top's bands alternated between the
+two 404 times and took 5,500 um2 of hold cells on the shift paths. The ``pclk`` flops
 and the ``tck`` flops each stay in one piece in the chain whose band lies nearest to them, between
 two lockup latches, so that every top segment starts and ends on ``clk``. A synchronizer's first
 stage never ends a segment or precedes a lockup latch, because it may feed nothing but its second
@@ -67,8 +73,8 @@ The ``pclk`` and ``tck`` groups add their lockup latches to chains 3 and 4 as be
 all. All 18,061 flops are on a chain. The longest chain is 904 flops and the shortest 903, against
 the specification's 5% limit. Release 1.1's chains held 888 or 889 flops.
 
-The spare flops are stitched by location like any other flop, so each lies between two of the
-design's flops. In a lane their clocks come through the spare clock gates, whose test enable is
+The spare flops are stitched like any other flop, so each lies between two of the design's flops;
+in the top they are on the root of ``clk`` and come in the root's part of their band. In a lane their clocks come through the spare clock gates, whose test enable is
 ``scan_en``, so they shift with their chains.
 
 Lockup latches
