@@ -22,12 +22,12 @@ bdm_top,core_area_um2,1.23224e+06
 bdm_top,die_area_um2,6.36719e+06
 bdm_top,excepted_endpoints,2874
 bdm_top,exceptions,40
-bdm_top,hold_slack_ns,0.017236
+bdm_top,hold_slack_ns,0.017036
 bdm_top,max_delays_ns,7
 bdm_top,own_power_mw,18.7186
 bdm_top,period_ns,7.142
 bdm_top,power_mw,90.9636
-bdm_top,setup_slack_ns,1.0327
+bdm_top,setup_slack_ns,0.808416
 bdm_top,synth_cells,11313
 bdm_top,timed_endpoints,38501
 bdm_top,wire_length_um,2.24237e+06
@@ -39,12 +39,12 @@ bdm_top_rev2,core_area_um2,1.23224e+06
 bdm_top_rev2,die_area_um2,6.36719e+06
 bdm_top_rev2,excepted_endpoints,2874
 bdm_top_rev2,exceptions,40
-bdm_top_rev2,hold_slack_ns,0.017237
+bdm_top_rev2,hold_slack_ns,0.017036
 bdm_top_rev2,max_delays_ns,7
 bdm_top_rev2,own_power_mw,18.7188
 bdm_top_rev2,period_ns,7.142
 bdm_top_rev2,power_mw,90.9638
-bdm_top_rev2,setup_slack_ns,1.0327
+bdm_top_rev2,setup_slack_ns,0.808416
 bdm_top_rev2,synth_cells,11321
 bdm_top_rev2,timed_endpoints,38501
 bdm_top_rev2,wire_length_um,2.24238e+06
