@@ -37,44 +37,45 @@ with its hand-off views).
      - Fast corner (ns)
    * - ``clk``
      - Lane clock pins (4)
-     - 1.81 to 1.84
+     - 1.82 to 1.85
      - 0.82 to 0.83
    * - ``clk``
-     - Lane port registers, through the lane's own tree (1.24 ns at the
+     - Lane port registers, through the lane's own tree (1.03 ns at the
        slow corner)
-     - about 3.06
+     - about 2.86
      - not measured
    * - ``clk``
      - Top registers next to the ports (207)
-     - 2.80 to 2.97, mean 2.85
-     - 1.24 to 1.33
+     - 2.67 to 2.79, mean 2.73
+     - 1.21 to 1.25
    * - ``clk``
      - Other top registers (4,455), gated and spare ones included
-     - 2.69 to 3.89, mean 3.24
-     - 1.18 to 1.72
+     - 2.50 to 3.74, mean 3.06
+     - 1.10 to 1.68
    * - ``clk``
      - The three top SRAMs
-     - 2.80 to 2.85
-     - 1.24 to 1.28
+     - 2.62 to 2.72
+     - 1.19 to 1.22
    * - ``pclk``
      - APB registers (108)
-     - 3.07 to 3.08
-     - 1.32 to 1.34
+     - 2.90 to 2.91
+     - 1.24 to 1.26
    * - ``tck``
      - TAP registers (75)
-     - 3.09 to 3.10
-     - 1.35 to 1.36
+     - 2.86 to 2.87
+     - 1.23 to 1.24
 
-The latest ``clk`` arrival at any register of the block is 3.89 ns at the
+The latest ``clk`` arrival at any register of the block is 3.74 ns at the
 slow corner, against the 5.1 ns that the specification allows, and the lane
-registers of all four lanes lie within 0.52 ns of one another.
+registers of all four lanes lie within 0.31 ns of one another (0.15 ns at the
+fast corner).
 
 Port timing
 ===========
 
 The port budgets are listed with the ports in the Interface chapter. They are
 external delays counted from the mean clock arrival at the block's registers
-(about 3.24 ns after the clock pin at the slow corner and 1.44 ns at the
+(about 3.06 ns after the clock pin at the slow corner and 1.37 ns at the
 fast corner), not from the clock pin. The chip's clock tree must therefore deliver
 the clock to the logic that drives and receives these ports about that much
 later than to the block's clock pin, or the external logic gets less time by
@@ -131,11 +132,11 @@ on its southmost, at a sixth, a half and five sixths of the die width. The
 taps are the sources of the block's IR-drop analysis, so the chip grid must
 hold each of them at the supply voltage.
 
-Sign-off's power on the workload at the typical corner is 91.0 mW for the
-block, of which 18.1 mW in each lane and 18.7 mW in the top's own cells. The
+Sign-off's power on the workload at the typical corner is 90.2 mW for the
+block, of which 17.9 mW in each lane and 18.6 mW in the top's own cells. The
 IR analysis takes its power from the RTL bench's activity, with a default
 activity on the nets that the RTL does not name, which gives more: about
-201 mW in all (47.3 mW in each lane) on the workload and about 152 mW in an
+201 mW in all (47.2 mW in each lane) on the workload and about 152 mW in an
 MBIST run. The workload therefore sets the supply current, about 168 mA at
 1.2 V, or about 28 mA a tap if the taps share it equally. The static drop is
 analysed at 1.25 times the larger power against shares of 0.75% for a lane
@@ -144,8 +145,8 @@ and 1.25% for the top (0.6% and 1.0% at the power itself).
 ========  =====================  =====================  ==========
 Level     VDD at 1.25 x          VSS at 1.25 x          Share
 ========  =====================  =====================  ==========
-lane      0.611%                 0.580%                 0.75%
-top       0.945%                 1.042%                 1.25%
+lane      0.550%                 0.569%                 0.75%
+top       0.944%                 1.042%                 1.25%
 ========  =====================  =====================  ==========
 
 At the top each lane's current is drawn at one point, which overstates the
@@ -265,7 +266,7 @@ Known limitations
      - Sampled one ``tck`` period later than a standard TAP (Interface
        chapter, tdo timing).
    * - Port budgets from the mean register arrival
-     - About 3.2 ns after the clock pin at the slow corner; the chip tree
+     - About 3.1 ns after the clock pin at the slow corner; the chip tree
        must match it (Port timing above).
    * - Acquisition bound and guard time
      - 40 cycles from the last preamble sample, not counting the cycles

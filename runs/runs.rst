@@ -272,7 +272,28 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - lane 375,640, top 435,680 (with spares)
+   * - release 1.2 closure: lane with its own scan_en tree and mended clock edges
+     - e975858
+     - bdm_lane
+     - GDS, full sign-off (to a separate folder): all checks pass but goals,
+       whose pending row no longer failed
+     - +0.237
+     - 0.000
+     - +0.026
+     - n/a
+     - 0
+     - 374,606 (with spares)
+   * - release 1.2 closure: top with chains by clock branch, 0.08 ns skew bound, gate repeaters
+     - 553b64b
+     - bdm_top
+     - GDS, slack sign-off run; own hold, flat and spare checks pass
+     - +0.808
+     - 0.000
+     - +0.017
+     - n/a
+     - 0
+     - 430,528 (with spares)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_.
