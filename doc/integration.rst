@@ -79,8 +79,9 @@ external delays counted from the mean clock arrival at the block's registers
 fast corner), not from the clock pin. The chip's clock tree must therefore deliver
 the clock to the logic that drives and receives these ports about that much
 later than to the block's clock pin, or the external logic gets less time by
-the difference. The hand-off SDCs state the resolved reference for each mode and corner,
-and the Liberty views give the clock-to-output and setup arcs at the pins. The
+the difference. The hand-off SDCs state the resolved reference for each mode
+and corner, and the Liberty views give the clock-to-output and setup arcs at
+the pins. The
 earliest input arrival is 0 ns, inputs are driven by ``sg13g2_buf_4`` and
 outputs are loaded with 10 fF. Hold at the input registers is repaired inside
 the block against the 0 ns earliest arrival.

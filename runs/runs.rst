@@ -293,6 +293,28 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - 430,528 (with spares)
+   * - release 1.2, clean make signoff after the closure runs
+     - b2bf151
+     - all three
+     - lane SIGNOFF PASS; top FAIL on the record check alone (wire length
+       2.03% off a record renewed for slack only); make signoff stopped there
+     - lane +0.237, top +0.808
+     - 0.000
+     - lane +0.026, top +0.017
+     - n/a
+     - 0
+     - lane 374,606, top 430,528 (with spares)
+   * - release 1.2, clean make signoff and release runs
+     - 4c36a9b
+     - all three
+     - SIGNOFF PASS at all three, release runs pass; own checks, shift,
+       four-state, random-start, netlist MBIST and hand-off pass
+     - lane +0.237, top +0.808
+     - 0.000
+     - lane +0.026, top +0.017
+     - n/a
+     - 0
+     - lane 374,606, top 430,528 (with spares)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,

@@ -16,18 +16,17 @@ proves it with one. Both levels carry groups of spare cells, and the revision
 in `ID[7:0]` and `IDCODE[31:28]` comes from eight tie cells that metal alone
 can rewire. `bdm_top_rev2` is the top after such a change: revision 2, with no
 cell added, removed or moved. The figures below come from one clean
-`make signoff` of commit d1a443f and the release runs after it (record in
-[runs/release_1_2.rst](runs/release_1_2.rst)).
+`make signoff` of commit 4c36a9b and the release runs after it (record in
+[runs/release_1_2.rst](runs/release_1_2.rst)); the work that closed the last
+five open items of the first release 1.2 run (commit d1a443f) is in
+[runs/release_1_2_closure.rst](runs/release_1_2_closure.rst).
 
-Release 1.2 is not signed off. The sign-off command gives SIGNOFF OPEN at all
-three configurations: the lane misses its standard-cell area goal by 224 um2
-(0.06%), and the two tops are open only through the lane. Every other sign-off
-check passes, and the release runs fail on the same items. Four own checks
-are open too: the lane's area without spares, the top's hold-buffer area, the
-clock-path transition at three pins of each lane, and the hand-off timing
-check, whose top views read setup up to 8.9 ps from sign-off's (limit 5 ps);
-`make signoff` ended with an error at that last check.
-`signoff/pending` lists the five misses with their figures.
+Release 1.2 is signed off. The clean run gave SIGNOFF PASS at `bdm_lane`,
+`bdm_top` and `bdm_top_rev2`, every own check passes, and so do the shift
+tests, the four-state and random-start netlist runs, the netlist MBIST runs
+and the hand-off checks; `signoff run --release` passes at all three
+configurations. `signoff/pending` is empty, and every release 1.2 target is
+met. Commits after 4c36a9b change documents, pictures and records only.
 
 ## Targets and results
 
@@ -38,27 +37,27 @@ estimates.
 
 | Target | Release 1.2 target | Release 1.1 | Release 1.2 | Run |
 |---|---|---|---|---|
-| Lane power, workload | at most 18.4 mW | 18.01 mW | 18.06 mW | lane sign-off |
-| Top power, workload | at most 94.2 mW | 92.34 mW | 90.96 mW | top sign-off |
-| Top's own power (less the macros) | at most 28.1 mW | 20.30 mW | 18.72 mW | top sign-off |
-| Lane standard-cell area, spares left out | at most 364,723 um2 | 363,874 um2 | 364,947 um2 (open) | own spare check |
-| Top standard-cell area, spares left out | at most 427,500 um2 | 423,309 um2 | 424,316 um2 | own spare check |
-| Spare-cell area | 1% to 3% of the level's cells | none | lane 10,692 um2 (2.85%), top 11,362 um2 (2.61%) | own spare check |
-| Registers farther than 150 um from a spare group | none | all | none: lane 133 um, top 134 um at most | own spare check |
-| Lane hold-buffer area | at most 6,350 um2 | 5,775 um2 | 5,514 um2 | own hold-buffer check |
-| Top hold-buffer area | at most 6,700 um2 | 6,093 um2 | 10,221 um2 (open) | own hold-buffer check |
-| Core clock, lane | 140 MHz, setup at least +0.15 ns | +0.243 ns setup, +0.025 ns hold | +0.199 ns setup, +0.028 ns hold | lane sign-off |
-| Core clock, top | 140 MHz, setup at least +0.15 ns | +0.914 ns setup, +0.027 ns hold | +1.033 ns setup, +0.017 ns hold | top sign-off |
+| Lane power, workload | at most 18.4 mW | 18.01 mW | 17.89 mW | lane sign-off |
+| Top power, workload | at most 94.2 mW | 92.34 mW | 90.23 mW | top sign-off |
+| Top's own power (less the macros) | at most 28.1 mW | 20.30 mW | 18.65 mW | top sign-off |
+| Lane standard-cell area, spares left out | at most 364,723 um2 | 363,874 um2 | 363,914 um2 | own spare check |
+| Top standard-cell area, spares left out | at most 427,500 um2 | 423,309 um2 | 419,166 um2 | own spare check |
+| Spare-cell area | 1% to 3% of the level's cells | none | lane 10,692 um2 (2.85%), top 11,362 um2 (2.64%) | own spare check |
+| Registers farther than 150 um from a spare group | none | all | none: lane 133.5 um, top 133.0 um at most | own spare check |
+| Lane hold-buffer area | at most 6,350 um2 | 5,775 um2 | 5,773 um2 | own hold-buffer check |
+| Top hold-buffer area | at most 6,700 um2 | 6,093 um2 | 5,481 um2 | own hold-buffer check |
+| Core clock, lane | 140 MHz, setup at least +0.15 ns | +0.243 ns setup, +0.025 ns hold | +0.237 ns setup, +0.026 ns hold | lane sign-off |
+| Core clock, top | 140 MHz, setup at least +0.15 ns | +0.914 ns setup, +0.027 ns hold | +0.808 ns setup, +0.017 ns hold | top sign-off |
 | Revision through APB and the TAP | 1 in the base, 2 after the ECO | 1 | 1 in the base; 2 on `bdm_top_rev2`'s RTL and routed netlist | bench, ECO gate-level run |
 | ECO: cells added, removed or moved | none, frozen passing | | none; 4 nets rerouted | `bdm_top_rev2` sign-off |
-| Clock-path transition, slow and fast | at most 0.225 ns | not measured | 0.243 ns slow at 3 pins of each lane (open), 0.130 ns fast (open) | own flat timing |
-| Flat timing, both levels | met in every mode | +0.244 ns setup, +0.001 ns hold | +0.197 ns setup, +0.013 ns hold (fast) | own flat timing |
+| Clock-path transition, slow and fast | at most 0.225 ns | not measured | 0.218 ns slow, 0.133 ns fast | own flat timing |
+| Flat timing, both levels | met in every mode | +0.244 ns setup, +0.001 ns hold | +0.358 ns setup, +0.012 ns hold (fast) | own flat timing |
 | Throughput | at least 280.0 Msym/s | 280.03 Msym/s | 280.03 Msym/s | bench `+test=workload` |
 | Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | 740.16 x 1,625.4 and 3,090.72 x 2,060.1 um | unchanged | sign-off goals |
-| Clock insertion | at most 5.1 ns | 4.08 ns | 3.89 ns | own flat timing |
-| Skew across the four lanes | at most 0.7 ns | 0.37 ns slow, 0.16 ns fast | 0.52 ns slow, 0.23 ns fast | own flat timing |
-| Static IR, lane, at 1.25 x the workload | 0.75% | VDD 0.554%, VSS 0.632% | VDD 0.611%, VSS 0.580% | own IR check |
-| Static IR, top, at 1.25 x the workload | 1.25% | VDD 0.960%, VSS 1.062% | VDD 0.945%, VSS 1.042% | own IR check |
+| Clock insertion | at most 5.1 ns | 4.08 ns | 3.74 ns | own flat timing |
+| Skew across the four lanes | at most 0.7 ns | 0.37 ns slow, 0.16 ns fast | 0.31 ns slow, 0.15 ns fast | own flat timing |
+| Static IR, lane, at 1.25 x the workload | 0.75% | VDD 0.554%, VSS 0.632% | VDD 0.550%, VSS 0.569% | own IR check |
+| Static IR, top, at 1.25 x the workload | 1.25% | VDD 0.960%, VSS 1.062% | VDD 0.944%, VSS 1.042% | own IR check |
 | Scan chains | 20, within 5% | 888 or 889 flops | 903 or 904 flops with the spare flops; shift test passes | chain trace, shift test |
 | MBIST from the TAP | passes on the routed netlists | pass | pass; a stuck cell in any of the 15 macros sets only its bit | hand-off netlist runs |
 | Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top 26 and 19 | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | release runs |
@@ -76,37 +75,31 @@ revision 2 ECO (`eco/revision_2.patch`, `flow/eco_revision.tcl`,
 bit 1's onto a spare inverter, reroutes four nets on Metal1 to Metal4 and reads
 revision 2 through APB and the TAP on the routed netlist; a clock-path
 transition limit in every mode's constraints, reported by the own flat timing;
-the `scan_en` tree rebuilt after global placement; review rows 28 to 34 with
-their checks. Everything closed in release 1.1 still holds, as the table shows.
+review rows 28 to 38 with their checks. The closure runs added a `scan_en`
+tree built from the loads' placed locations (`flow/scan_enable.tcl`), clock
+edges mended where the lane's tree nets run round a histogram bank
+(`flow/clock_detours.tcl`), the top's chains ordered by clock branch with a
+0.08 ns skew bound on the core tree and repeaters for far clock gates
+(`flow/scan_stitch.tcl`, `flow/bdm_top.cts.tcl`, `flow/bdm_top.balance.tcl`),
+and hand-off constraints written once a mode and corner. `signoff/pending` is
+empty. Everything closed in release 1.1 still holds, as the table shows.
 
 Open:
 
-- The lane's standard-cell area is 364,947 um2 without spares against 364,723,
-  so the lane's sign-off area goal (375,639 against 375,415 um2 with the spares)
-  misses by 224 um2. The `scan_en` tree that the resize step builds is about
-  1,400 um2 larger than the one placement built in release 1.1. The attempts are
-  in [runs/release_1_2_layout.rst](runs/release_1_2_layout.rst).
-- The top's hold-buffer area is 10,221 um2 against 6,700. 404 of its hold cells
-  sit on shift paths of the top's chains, which now hold the 62 spare flops.
-- Three clock pins in each lane's histogram request branch reach 0.243 ns at
-  the slow corner against the 0.225 ns clock-path limit; sign-off's typical
-  clock-pin limit passes. Sizing the branch's driver after routing broke hold,
-  and before detailed routing it left shorts.
-- The hand-off timing check finds the top's views 5.6 to 8.9 ps from
-  sign-off's setup at the typical and fast corners (limit 5 ps), on paths
-  with 2 ns or more of slack; the likely cause is the one reference register
-  for the port delays. Not analysed further.
 - From release 1.1: in the lane the tree builder places each clock gate as a
   sink of the root's tree; the four-state run cannot show a dropped reset term
   of a gate; the top's sign-off DRC leaves out the kit's extra rules (run once
   on release 1.0's GDS, 0 markers); the block carries no fill, and the kit's
   SRAM pins lie off the 5 nm grid ([runs/release_1_0.rst](runs/release_1_0.rst)).
+- The clock-path transition holds with 7 ps to spare at the slow corner
+  (0.218 ns at a lane's gated branch, against 0.225 ns), and flat hold at the
+  fast corner with 12 ps.
 - Surviving mutants within the bars are explained in the design review and the
   Verification chapter.
 
-Release 1.1 is commit 48ed820 and release 1.0 commit 0be9f33. To rebuild
-either, check the commit out into an empty folder and run `make signoff`, then
-the release runs of its README; their records are
+Release 1.2 is commit 4c36a9b, release 1.1 commit 48ed820 and release 1.0
+commit 0be9f33. To rebuild an earlier release, check the commit out into an
+empty folder and run `make signoff`, then the release runs of its README; their records are
 [runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
@@ -137,7 +130,7 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 The scan shift test, the gate-level MBIST and random-start runs and the
 four-state runs are make includes in `tools/` (`scan.mk`, `gate_sim.mk`, `four_state.mk`).
 `.ci/run` installs what the checks need and runs `make test`. To rebuild the
-release, run `make signoff` on a clean checkout of it, then the two release
+release, run `make signoff` on a clean checkout of it, then the three release
 runs; `make handoff` leaves the hand-off in `build/handoff`, and the
 [Integration chapter](doc/integration.rst) describes it. The
 specification starts at [doc/index.rst](doc/index.rst).
