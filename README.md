@@ -99,8 +99,8 @@ Open:
 
 Release 1.2 is commit 4c36a9b, release 1.1 commit 48ed820 and release 1.0
 commit 0be9f33. To rebuild an earlier release, check the commit out into an
-empty folder and run `make signoff`, then the release runs of its README; their records are
-[runs/release_1_1.rst](runs/release_1_1.rst) and
+empty folder and run `make signoff`, then the release runs of its README;
+their records are [runs/release_1_1.rst](runs/release_1_1.rst) and
 [runs/release_1_0.rst](runs/release_1_0.rst).
 
 ## Use
