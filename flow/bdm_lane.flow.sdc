@@ -1,5 +1,8 @@
 # core clock
-create_clock -name clk -period 7.142 [get_ports clk]
+# the grade's period: 7.142 ns at 140 MHz, 6.666 ns at 150 MHz. Sign-off and the own checks name it in
+# CORE_PERIOD; the layout flow, from synthesis on, is constrained at the 150 MHz grade's 6.666 ns.
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.666 }
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # the slow corner binds this limit, and 0.225 ns there is 150 ps at the typical corner.
@@ -35,7 +38,7 @@ set_output_delay {*}$core_edge -max 5.0 [get_ports {dump_valid dump_data[*] dump
 set_output_delay {*}$core_edge -min 0.0 [get_ports {dump_valid dump_data[*] dump_first_bin[*] dump_busy lane_idle lane_ready bist_busy bist_done bist_fail[*]}]
 
 # scan ports
-# shift runs at 40 ns with 16 to 20 ns inside the lane. On the 7.142 ns clock a 3.0 ns outside budget
+# shift runs at 40 ns with 16 to 20 ns inside the lane. On the functional clock a 3.0 ns outside budget
 # leaves about 4 ns, which is tighter than shift and keeps the scan_en tree and chain ends short.
 set_input_delay {*}$core_edge -max 3.0 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en scan_in[*]}]

@@ -1,5 +1,8 @@
 # core clock
-create_clock -name clk -period 7.142 [get_ports clk]
+# the grade's period: 7.142 ns at 140 MHz, 6.666 ns at 150 MHz. Sign-off and the own checks name it in
+# CORE_PERIOD; the layout flow, from synthesis on, is constrained at the 150 MHz grade's 6.666 ns.
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.666 }
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # the slow corner binds this limit, and 0.225 ns there is 150 ps at the typical corner.
@@ -80,12 +83,12 @@ set_false_path -setup -to [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # scan_mode bypasses the synchronizers, so each reset port reaches its registers directly. The tester releases
-# resets well apart from any capture edge, so the whole tree is bounded to one clk period and hold is not checked.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+# resets well apart from any capture edge, so the whole tree is bounded to 6.5 ns, under one clk period at either grade, and hold is not checked.
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # lane resets
@@ -96,16 +99,16 @@ set_input_delay 0.0 -clock clk [get_ports rst_n]
 
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
-# the whole handshake, so each crossing only needs a wire shorter than one clk period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# the whole handshake, so each crossing only needs a wire shorter than one clk period: 6.5 ns, under the period of either grade.
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
 
 # tap and mbist crossings
 # the start request and its acknowledge pass through two-flop synchronizers, and the status word
-# changes only at the start and end of a run, so the bound is one clk period here too.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# changes only at the start and end of a run, so the bound is 6.5 ns here too.
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

@@ -1,5 +1,8 @@
 # core clock
-create_clock -name clk -period 7.142 [get_ports clk]
+# the grade's period: 7.142 ns at 140 MHz, 6.666 ns at 150 MHz. Sign-off and the own checks name it in
+# CORE_PERIOD; the layout flow, from synthesis on, is constrained at the 150 MHz grade's 6.666 ns.
+if {[info exists ::env(CORE_PERIOD)]} { set core_period $::env(CORE_PERIOD) } else { set core_period 6.666 }
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 0.21 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 # the slow corner binds this limit, and 0.225 ns there is 150 ps at the typical corner.
@@ -66,7 +69,7 @@ set_output_delay {*}$tap_edge -max 20.0 [get_ports tdo]
 set_output_delay {*}$tap_edge -min 0.0 [get_ports tdo]
 
 # scan, south edge
-# shift runs at 40 ns. On the 7.142 ns clock a 0.5 ns outside budget is still tighter than shift and keeps
+# shift runs at 40 ns. On the functional clock a 0.5 ns outside budget is still tighter than shift and keeps
 # the scan_en tree short. The lane views ask about 1.5 ns of setup on scan_en at a lane clock pin that runs
 # 1.9 ns ahead of the top's mean arrival, so the lane's own 3.0 ns budget would leave no time for the wire.
 set_input_delay {*}$core_edge -max 0.5 [get_ports {scan_en scan_in[*]}]
@@ -76,25 +79,25 @@ set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # asynchronous resets
 # each reset is asserted asynchronously and released through its own synchronizer, so only the wire to the
-# synchronizer is bounded, to one period of the faster clock, and hold is not checked.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports rst_n]
+# synchronizer is bounded, to 6.5 ns, under one period of the faster clock at either grade, and hold is not checked.
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports presetn]
 set_false_path -hold -from [get_ports presetn]
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports trst_n]
+set_max_delay 6.5 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # core reset distribution
 # with scan_mode high, rst_n drives the registers straight through the bypass mux, and capture mode bounds
-# the port to every reset pin at 7.0 ns. These constraints hold scan_mode low, so the net behind the mux
+# the port to every reset pin at 6.5 ns. These constraints hold scan_mode low, so the net behind the mux
 # gets its own bound here, which leaves about 2 ns for the wire from the port to the mux.
 set_max_delay 4.8 -ignore_clock_latency -from [get_cells u_core_reset.held*]
 
 # apb bridge crossings
 # requests and acknowledges pass through two-flop synchronizers, and address and data are held stable for
-# the whole handshake, so each crossing only needs a wire shorter than one clk period.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+# the whole handshake, so each crossing only needs a wire shorter than one clk period: 6.5 ns, under the period of either grade.
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # crossing hold in shift
 # shift runs clk, pclk and tck from one source with their edges aligned, and the chains and the logic
@@ -114,6 +117,6 @@ set_max_delay 16.0 -ignore_clock_latency -from [get_ports scan_en] -to [get_cloc
 
 # tap and mbist crossings
 # the start request and its acknowledge pass through two-flop synchronizers, and the status word
-# changes only at the start and end of a run, so the bound is one clk period here too.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# changes only at the start and end of a run, so the bound is 6.5 ns here too.
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+set_max_delay 6.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
