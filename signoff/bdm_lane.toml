@@ -10,14 +10,17 @@ gds = "build/bdm_lane/final/bdm_lane.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/bdm_lane.func.sdc"]
+vars = { CORE_PERIOD = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/bdm_lane.shift.sdc"]
+vars = { CORE_PERIOD = "7.142" }
 
 [[mode]]
 name = "capture"
 sdc = ["flow/bdm_lane.capture.sdc"]
+vars = { CORE_PERIOD = "7.142" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -92,8 +95,9 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the lane has no reset synchronizer or test mux of its own; the port keeps the lane's scan interface equal to the plan's"
 
-# release 1.2 power and area, against release 1.1's 18.01 mW and 363,874 um2. cell_area_um2 counts the
-# spare cells, so the area goal is the limit for the rest (364,723 um2) plus the fixed spare area:
+# release 1.3 power and area at the 140 MHz grade. Power keeps release 1.2's target. The standard-cell
+# area may grow by 2% for the repair at the 150 MHz clock, to 371,200 um2 with the spares left out;
+# cell_area_um2 counts the spare cells, so the area goal is that limit plus the fixed spare area:
 # 57 groups of 183.25 um2 and 8 spare clock gates of 30.84 um2, 10,692.3 um2.
 [[goal]]
 figure = "power_mw"
@@ -101,7 +105,7 @@ max = 18.4
 
 [[goal]]
 figure = "cell_area_um2"
-max = 375415.3
+max = 381892.3
 
 [[goal]]
 figure = "setup_slack_ns"

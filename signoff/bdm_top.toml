@@ -10,14 +10,17 @@ gds = "build/bdm_top/final/bdm_top.gds"
 [[mode]]
 name = "func"
 sdc = ["flow/bdm_top.func.sdc"]
+vars = { CORE_PERIOD = "7.142" }
 
 [[mode]]
 name = "shift"
 sdc = ["flow/bdm_top.shift.sdc"]
+vars = { CORE_PERIOD = "7.142" }
 
 [[mode]]
 name = "capture"
 sdc = ["flow/bdm_top.capture.sdc"]
+vars = { CORE_PERIOD = "7.142" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
@@ -115,7 +118,8 @@ reason = "the controller holds its answer while the start acknowledge is high, a
 [decks]
 extra_rules = false
 
-# release 1.2 power and area, against release 1.1's 92.34 mW, 20.30 mW of the top's own and 423,309 um2.
+# release 1.3 power and area at the 140 MHz grade, as in release 1.2 (92.34 mW, 20.30 mW of the top's own
+# and 423,309 um2 in release 1.1).
 # The top's own power leaves out every macro, its three SRAMs (0.01 mW) with the lanes. cell_area_um2
 # counts the spare cells, so the area goal is the limit for the rest (427,500 um2) plus the fixed spare
 # area, 62 groups of 183.25 um2, 11,361.8 um2.
