@@ -74,7 +74,10 @@ set_output_delay {*}$tap_edge -min 0.0 [get_ports tdo]
 # 1.9 ns ahead of the top's mean arrival, so the lane's own 3.0 ns budget would leave no time for the wire.
 set_input_delay {*}$core_edge -max 0.5 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$core_edge -max 3.0 [get_ports {scan_out[*]}]
+# scan_out changes only while the chains shift, where it has 20 ns of the 40 ns period. On the functional
+# clock the same window is an output delay of the period less 20 ns, and the hold check stays at the
+# launching edge, as in shift.
+set_output_delay {*}$core_edge -max [expr {$core_period - 20.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
 # asynchronous resets
