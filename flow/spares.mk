@@ -2,7 +2,8 @@
 
 SPARES_DIR ?= $(BUILD_DIR)/own/spares
 SPARES_STAGE ?= 6_final
-SPARES_AREA_LIMIT_bdm_lane = 364723
+# release 1.3 lets the standard-cell area grow by 2% for the repair at the 150 MHz clock
+SPARES_AREA_LIMIT_bdm_lane = 371200
 SPARES_AREA_LIMIT_bdm_top = 427500
 spares_results = $(call orfs_results,$(1))
 
