@@ -5,6 +5,7 @@ include flow/spares.mk
 include flow/lane_backend.mk
 include flow/top_backend.mk
 include flow/eco.mk
+include flow/boundary.mk
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff

@@ -1,0 +1,49 @@
+# lane-boundary timing, flat and through the lane's timing view; included after flow/own_checks.mk,
+# flow/lane_backend.mk and flow/top_backend.mk
+
+.PHONY: own-boundary
+
+GRADE_PERIOD ?= 6.666
+BOUNDARY_DIR = $(OWN_DIR)/boundary_$(GRADE_PERIOD)
+BOUNDARY_MODES = func shift capture
+BOUNDARY_CORNERS = slow fast
+BOUNDARY_LIMIT = 0.020
+BOUNDARY_VIEW_slow ?= $(LANE_VIEW_DIR)/bdm_lane_slow.lib
+BOUNDARY_VIEW_fast ?= $(LANE_VIEW_DIR)/bdm_lane_fast.lib
+
+# each mode and corner takes a flat session, which lists the worst path through every lane pin, then a
+# session of the top on the lane's view, which times the same paths again and compares. FILES names a
+# function of the corner and STAGE that gives the netlists, parasitics and lane view of a session.
+# $(call boundary_pair,MODE,CORNER,OUT_DIR,FILES,PERIOD,STAGE)
+boundary_settings = BOUNDARY_MODE=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_DIR=$(3) $(call $(4),$(2),$(6)) CORE_PERIOD=$(5) \
+  BOUNDARY_SDC=$(CURDIR)/flow/bdm_top.$(1).sdc BOUNDARY_LIBS="$(OWN_LIBS_$(2))" BOUNDARY_TREE=1 BOUNDARY_LIMIT=$(BOUNDARY_LIMIT)
+boundary_pair = \
+  ( $(boundary_settings) BOUNDARY_ROLE=flat $(call own_session,scripts/boundary_timing.tcl,$(3)/flat.$(1).$(2).log) ) || failed=1; \
+  ( $(boundary_settings) BOUNDARY_ROLE=view $(call own_session,scripts/boundary_timing.tcl,$(3)/view.$(1).$(2).log) ) || failed=1;
+
+# verdicts and the worst and most different paths of every session, in one report
+# $(call boundary_report,OUT_DIR,PERIOD)
+boundary_sessions = $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(1)/$(2).$(mode).$(corner).$(3)))
+boundary_report = \
+  { echo "lane boundary, clk at $(2) ns: flat slack and the slack through the lane's view (limit $(BOUNDARY_LIMIT) ns)"; \
+    echo; \
+    grep -h -E '^(PASS|FAIL|note) ' $(call boundary_sessions,$(1),flat,log) $(call boundary_sessions,$(1),view,log) 2>/dev/null; \
+    echo; \
+    printf '%-7s %-6s %-5s %-7s %-5s %-9s %7s %7s %7s  %s  %s\n' mode corner check path by state flat view diff "lane pins" "top register or port"; \
+    cat $(call boundary_sessions,$(1),table,txt) 2>/dev/null; \
+  } > $(1)/boundary.txt
+
+# $(call boundary_run,OUT_DIR,FILES,PERIOD,STAGE) leaves the shell variable failed at 1 if a session failed
+boundary_run = \
+  mkdir -p $(1) && rm -f $(1)/flat.* $(1)/view.* $(1)/paths.* $(1)/table.* $(1)/boundary.txt; \
+  failed=0; \
+  $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(call boundary_pair,$(mode),$(corner),$(1),$(2),$(3),$(4)))) \
+  $(call boundary_report,$(1),$(3)); \
+  echo "report: $(1)/boundary.txt";
+
+# the routed levels at one grade, on the netlists that own-views writes
+own_boundary_files = BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) \
+  BOUNDARY_LANE_NETLIST=$(FLAT_LANE_NETLIST) BOUNDARY_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) BOUNDARY_LANE_VIEW=$(BOUNDARY_VIEW_$(1))
+own-boundary:
+	@$(call boundary_run,$(BOUNDARY_DIR),own_boundary_files,$(GRADE_PERIOD)) \
+	exit $$failed
