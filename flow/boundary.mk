@@ -1,7 +1,7 @@
 # lane-boundary timing, flat and through the lane's timing view; included after flow/own_checks.mk,
 # flow/lane_backend.mk and flow/top_backend.mk
 
-.PHONY: own-boundary
+.PHONY: own-boundary own-boundary-fail
 
 GRADE_PERIOD ?= 6.666
 BOUNDARY_DIR = $(OWN_DIR)/boundary_$(GRADE_PERIOD)
@@ -47,3 +47,30 @@ own_boundary_files = BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_TOP_SPEF=
 own-boundary:
 	@$(call boundary_run,$(BOUNDARY_DIR),own_boundary_files,$(GRADE_PERIOD)) \
 	exit $$failed
+
+# the check seen to fail: on a copy of the lane's views whose clock reaches the registers 50 ps later,
+# every direction into and out of the lanes must fail on the difference, and no session may fail to run
+BOUNDARY_FAIL_DIR = $(BOUNDARY_DIR)/fail
+BOUNDARY_SHIFT = 0.050
+TCLSH ?= tclsh
+fail_boundary_files = BOUNDARY_TOP_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_TOP_SPEF=$(FLAT_TOP_SPEF_$(1)) \
+  BOUNDARY_LANE_NETLIST=$(FLAT_LANE_NETLIST) BOUNDARY_LANE_SPEF=$(FLAT_LANE_SPEF_$(1)) BOUNDARY_LANE_VIEW=$(BOUNDARY_FAIL_DIR)/bdm_lane_$(1).lib
+own-boundary-fail:
+	@mkdir -p $(BOUNDARY_FAIL_DIR)
+	@for corner in $(BOUNDARY_CORNERS); do \
+	  view=$(BOUNDARY_VIEW_slow); [ $$corner = fast ] && view=$(BOUNDARY_VIEW_fast); \
+	  $(TCLSH) scripts/shift_view_clock.tcl $$view $(BOUNDARY_FAIL_DIR)/bdm_lane_$$corner.lib $(BOUNDARY_SHIFT) || exit 1; \
+	done
+	@( $(call boundary_run,$(BOUNDARY_FAIL_DIR),fail_boundary_files,$(GRADE_PERIOD)) \
+	  exit $$failed ) > $(BOUNDARY_FAIL_DIR)/check.txt; status=$$?; \
+	directions=$$(grep -c -E '^(PASS|FAIL) +boundary_(setup|hold)_(into|out)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
+	missed=$$(grep -E '^FAIL +boundary_(setup|hold)_(into|out)/' $(BOUNDARY_FAIL_DIR)/check.txt | grep -c -v -E '; [1-9][0-9]* over, 0 unmatched'); \
+	passed=$$(grep -c -E '^PASS +boundary_(setup|hold)_(into|out)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
+	broken=$$(grep -c -E '^FAIL +boundary_(flat|view)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
+	expected=$$(( $(words $(BOUNDARY_MODES)) * $(words $(BOUNDARY_CORNERS)) * 4 )); \
+	if [ $$status -ne 0 ] && [ $$directions -eq $$expected ] && [ $$passed -eq 0 ] && [ $$missed -eq 0 ] && [ $$broken -eq 0 ]; then \
+	  echo "PASS  boundary-fail      all $$directions directions failed on the difference with the clock $(BOUNDARY_SHIFT) ns later in the view"; \
+	else \
+	  echo "FAIL  boundary-fail      status $$status, $$directions directions, $$passed passed, $$missed failed otherwise, $$broken sessions did not run"; \
+	  exit 1; \
+	fi
