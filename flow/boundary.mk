@@ -74,3 +74,32 @@ own-boundary-fail:
 	  echo "FAIL  boundary-fail      status $$status, $$directions directions, $$passed passed, $$missed failed otherwise, $$broken sessions did not run"; \
 	  exit 1; \
 	fi
+
+# the top's layout in the flow, after the clock tree and after routing and hold repair
+# the tree stage takes the top's placement estimate for both corners, the routed stage the extraction that
+# the hand-off views take, a file a corner. Both stand on the routed lane's netlist, parasitics and views.
+TOP_BOUNDARY_DIR ?= $(TOP_DIR)/boundary
+TOP_LOG_DIR ?= $(TOP_DIR)/logs/ihp-sg13g2/bdm_top/base
+top_boundary_files = BOUNDARY_TOP_NETLIST=$(TOP_BOUNDARY_DIR)/$(2)/bdm_top.v BOUNDARY_TOP_SPEF=$(TOP_BOUNDARY_DIR)/$(2)/bdm_top_$(1).spef \
+  BOUNDARY_LANE_NETLIST=$(LANE_VIEWS)/bdm_lane.v BOUNDARY_LANE_SPEF=$(LANE_VIEWS)/bdm_lane_$(1).spef \
+  BOUNDARY_LANE_VIEW=$(LANE_VIEWS)/bdm_lane_$(1).lib
+
+# $(call top_boundary_estimate,DIR,ODB) and $(call top_boundary_extract,DIR,ODB) write the top's netlist and parasitics
+top_boundary_estimate = VIEW_ODB=$(2) VIEW_LIBS="$(TOP_LIBS_slow)" VIEW_NETLIST=$(1)/bdm_top.v VIEW_SPEF=$(1)/bdm_top_estimate.spef \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(LAYPNR) -threads $(OWN_THREADS) -exit scripts/level_views.tcl > $(1)/parasitics.log 2>&1 && \
+  ln -sf bdm_top_estimate.spef $(1)/bdm_top_slow.spef && ln -sf bdm_top_estimate.spef $(1)/bdm_top_fast.spef
+top_boundary_extract = printf 'read_db %s\nwrite_verilog %s\nwrite_def %s\n' $(2) $(1)/bdm_top.v $(1)/bdm_top.def > $(1)/layout.tcl && \
+  $(LAYPNR) -exit $(1)/layout.tcl > $(1)/layout.log 2>&1 && \
+  EXTRACT_DEF=$(1)/bdm_top.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_ABSTRACT)" \
+  EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_NAME=bdm_top EXTRACT_DIR=$(1) \
+  $(OPENROAD) -no_init -no_splash -threads $(OWN_THREADS) -exit scripts/handoff_parasitics.tcl > $(1)/parasitics.log 2>&1
+
+# $(call top_boundary,STAGE,PARASITICS) times the top's STAGE database with the parasitics that
+# top_boundary_estimate or top_boundary_extract writes. The verdicts go to the stage's boundary log, and a
+# miss does not stop the flow (see flow/top_backend.mk).
+top_boundary = \
+  { rm -rf $(TOP_BOUNDARY_DIR)/$(1) && mkdir -p $(TOP_BOUNDARY_DIR)/$(1) && \
+    $(call $(2),$(TOP_BOUNDARY_DIR)/$(1),$(TOP_RESULTS)/$(1).odb) || \
+    { echo "FAIL  boundary/$(1)  no netlist or parasitics of $(1).odb, see $(TOP_BOUNDARY_DIR)/$(1)"; exit 1; }; \
+    $(call boundary_run,$(TOP_BOUNDARY_DIR)/$(1),top_boundary_files,$(GRADE_PERIOD),$(1)) \
+    exit $$failed; } 2>&1 | tee $(TOP_LOG_DIR)/$(1)_boundary.log

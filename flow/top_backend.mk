@@ -9,21 +9,27 @@ export LANE_GDS ?= $(LANE_DIR)/final/bdm_lane.gds
 export LANE_ABSTRACT = $(LANE_VIEWS)/bdm_lane.lef
 TOP_CORNER_LIBS = $(call corner_libs,$(TOP_MACROS),$(2),$(3)) $(LANE_VIEWS)/bdm_lane_$(1).lib
 
-# top clock tree and timing repair
+# top clock tree and timing repair, then the lane boundary flat and through the lane's view
+# the boundary timing reports and does not stop the flow: the repair sees the lanes only through their
+# views, so it cannot mend a path that a view misjudges, and the layout is still needed to sign off both
+# grades. own-boundary holds the limit on the final layout.
 cts-top:
 	rm -f $(TOP_RESULTS)/4_*.odb $(TOP_RESULTS)/4_cts.sdc
 	$(call orfs,bdm_top,4_cts.odb)
+	@$(call top_boundary,4_cts,top_boundary_estimate)
 
 # top global and detailed routing
 route-top:
 	rm -f $(TOP_RESULTS)/5_*.odb $(TOP_RESULTS)/5_*.sdc
 	$(call orfs,bdm_top,5_2_route.odb)
 
-# top hold repair on the routed database, with the hand-off extraction
+# top hold repair on the routed database, with the hand-off extraction, then the lane boundary on the
+# repaired database
 hold-top:
 	rm -f $(TOP_RESULTS)/5_2_hold.odb $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.*
 	$(call orfs,bdm_top,5_2_hold.odb)
 	grep -E '^hold stage|^worst slack|^tns|RSZ-00(32|46|39|40|51)|^Design area' $(TOP_DIR)/logs/ihp-sg13g2/bdm_top/base/5_2_hold.log
+	@$(call top_boundary,5_2_hold,top_boundary_extract)
 
 # top fill, final report and the GDS with lanes and SRAMs merged
 # fill runs on the hold stage's database, and its result takes the stock names that the final stage reads.
