@@ -6,6 +6,7 @@ include flow/lane_backend.mk
 include flow/top_backend.mk
 include flow/eco.mk
 include flow/timing_record.mk
+include flow/boundary.mk
 
 PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
