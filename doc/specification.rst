@@ -3,7 +3,8 @@ Specification
 =============
 
 Cocklebur-BDM is a four-lane burst-mode TDMA demodulator and constellation
-analyzer for IHP SG13G2, clocked at 140 MHz. It serves as the return-link test
+analyzer for IHP SG13G2, clocked at 140 MHz, or at 150 MHz in the faster of
+its two `speed grades`_. It serves as the return-link test
 set for satellite terminals. Each lane demodulates one channelized QPSK carrier
 and counts every derotated point into a per-slot histogram. The top schedules
 the TDMA frame, keeps per-slot statistics, and sends burst records and histogram
@@ -226,7 +227,8 @@ Read data leaves the macro pins 5.25 ns after the clock at the slow corner, or
 5.51 ns with the 5% derate. Of the 7.142 ns period, 1.42 ns remains after the
 0.21 ns setup uncertainty, and about 1.0 ns after setup and the clock derate.
 Every ``DOUT`` bit therefore goes straight into a register placed at its pin,
-with no logic in between.
+with no logic in between. The margin at 6.666 ns is derived under
+`Speed grades`_.
 
 The macros need 0.9 to 1.4 ns of hold on the address and 0.5 to 1.2 ns on data
 and mask at the slow corner, depending on slew. About 450 functional and BIST
@@ -251,7 +253,7 @@ Clocks and modes
      - Uncertainty setup / hold
      - Loads
    * - ``clk``
-     - 7.142 ns (140 MHz)
+     - 7.142 ns (140 MHz), or 6.666 ns (150 MHz) in the 150 MHz grade
      - 40 ns
      - 0.21 / 0.05 ns
      - Lanes, sample input, scheduler, statistics, stream, MBIST, clk side of
@@ -297,6 +299,199 @@ has a ``set_max_delay -ignore_clock_latency`` bound and a
 
 ``scan_mode`` is held by case analysis in every mode and bypasses the reset
 synchronizers in ``shift`` and ``capture``.
+
+Speed grades
+------------
+
+The block is signed off in two speed grades on one layout, with one GDS,
+netlist and set of views at each level. The 140 MHz grade is the clock of
+release 1.2. The 150 MHz grade sets ``clk`` to 6.666 ns in ``func`` and
+``capture``, and the block then carries 300 Msym/s. The period is 6.666 ns
+(150.02 MHz) rather than 6.667 ns, which would read 299.99 Msym/s in the
+workload run. The layout flow is constrained at 6.666 ns from synthesis on, so
+repair works against the faster clock, and the 140 MHz grade keeps the
+difference of 0.476 ns as extra margin on every path that the period bounds.
+
+.. list-table:: Figures that differ between the grades
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - 140 MHz grade
+     - 150 MHz grade
+   * - ``clk`` period in ``func`` and ``capture``
+     - 7.142 ns
+     - 6.666 ns
+   * - Throughput in the workload run (`Throughput`_)
+     - at least 280 Msym/s, 280.03 when no symbol is lost
+     - at least 300 Msym/s, 300.03 when no symbol is lost
+   * - Lane sign-off power on the workload
+     - at most 18.4 mW
+     - at most 19.72 mW
+   * - Block sign-off power on the workload
+     - at most 94.2 mW
+     - at most 100.93 mW
+   * - Top's own power (block less the macros)
+     - at most 28.1 mW
+     - at most 30.11 mW
+   * - Setup slack of each level at the slow corner
+     - at least +0.15 ns
+     - at least +0.05 ns
+   * - MBIST run of 2,861 cycles at speed
+     - 20.4 us
+     - 19.1 us
+
+Dynamic power grows with the clock, so each 150 MHz power target is the
+140 MHz target times 150.02 / 140.02 (1.0714), rounded up to 0.01 mW:
+18.4 mW gives 19.714 mW and a target of 19.72 mW, 94.2 mW gives 100.926 mW and
+100.93 mW, and 28.1 mW gives 30.106 mW and 30.11 mW. Leakage does not grow
+with the clock, so a layout that meets a 140 MHz target also meets the
+150 MHz one when the workload's activity per cycle is the same.
+
+Everything else in this specification holds at both grades:
+
+- ``pclk`` at 20 ns, ``tck`` at 40 ns and ``shift`` at 40 ns on all three
+  clocks
+- the setup and hold uncertainties of every clock
+- the port budgets in nanoseconds (samples 3.2 ns in, ``frame_sync``
+  2.9 ns, stream ready 3.2 ns in, stream data 3.6 ns out, APB 8 ns in and
+  9 ns out, TAP and scan 16 ns in and 20 ns out)
+- insertion of at most 5.1 ns, cross-lane skew of at most 0.7 ns and the
+  clock-path transition limit of 0.225 ns
+- the hold-buffer limits, the standard-cell area limits, the static drop
+  budget and its shares, and both outlines
+- the twenty scan chains, and MBIST at speed on the grade's clock
+- the minimum reset lengths, since 40 periods of 6.666 ns still fit in 300 ns
+- the two fixed latencies, which are counted in cycles
+
+The port budgets keep their nanoseconds, so the time inside the block shrinks
+with the period. After the budget and the 0.21 ns uncertainty it is 2.86 ns
+for the stream data, 3.26 ns for the samples and stream ready and 3.56 ns for
+``frame_sync`` at 6.666 ns. The one-period bounds of the clock-domain
+crossings and of the reset paths are 6.5 ns in both grades, under either
+period. Paths held by these bounds, and every path in ``shift`` or on
+``pclk`` and ``tck``, have the same slack at both grades, so the 140 MHz goal
+of +0.15 ns binds on them.
+
+SRAM read margin at 6.666 ns
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every ``DOUT`` bit goes straight into a register at the macro pin
+(`Memories`_), so the read path is the macro's clock-to-output time, derated
+by 5%, and the setup of the register (``sg13g2_sdfrbpq_1``). The figures come
+from the kit's slow Liberty files (1.08 V, 125 C). The worst case of the table
+takes a clock transition of 0.595 ns and a load of 64 fF, the far corner of the
+macro's table, and the register's setup at the resulting 0.23 ns data
+transition and a 0.019 ns clock transition. The register at the pin takes a
+0.107 ns clock transition, the table point above the trees' 84 ps aim, and
+5.1 fF, a register's D pin and a short wire, with the register's setup at
+0.07 ns data and 0.107 ns clock transition.
+
+.. list-table:: Read margin at the slow corner (ns)
+   :header-rows: 1
+   :widths: 22 20 12 12 14 10 10
+
+   * - Macro
+     - Case
+     - Clock to ``DOUT``
+     - x 1.05
+     - 6.666 - 0.21 - derated
+     - Register setup
+     - Margin
+   * - ``RM_IHPSG13_2P_256x32``
+     - worst in table
+     - 5.567
+     - 5.845
+     - 0.611
+     - 0.414
+     - 0.20
+   * - ``RM_IHPSG13_2P_256x32``
+     - register at the pin
+     - 5.308
+     - 5.573
+     - 0.883
+     - 0.329
+     - 0.55
+   * - ``RM_IHPSG13_1P_256x32``
+     - worst in table
+     - 5.435
+     - 5.707
+     - 0.749
+     - 0.414
+     - 0.34
+   * - ``RM_IHPSG13_1P_256x32``
+     - register at the pin
+     - 5.178
+     - 5.437
+     - 1.019
+     - 0.329
+     - 0.69
+   * - ``RM_IHPSG13_1P_256x64``
+     - worst in table
+     - 5.460
+     - 5.733
+     - 0.723
+     - 0.414
+     - 0.31
+   * - ``RM_IHPSG13_1P_256x64``
+     - register at the pin
+     - 5.203
+     - 5.463
+     - 0.993
+     - 0.329
+     - 0.66
+
+Clock to ``DOUT`` ranges from 5.016 to 5.435 ns in the single-port 256x32
+macro, 5.145 to 5.567 ns in the two-port macro and 5.041 to 5.460 ns in the
+256x64 macro. Even the worst case in the table, whose clock transition the
+clock-path limit rules out, leaves 0.20 ns, above the 0.05 ns goal. The derate
+on the clock branches that the macro and its register do not share is left
+out, because the two part near the leaves of the tree, and it is 10% of the
+delay of those branches. At 7.142 ns every margin is 0.476 ns larger.
+
+The setups at the macro inputs are negative for the address (at most
+-0.073 ns over the table), for data and mask (at most -0.222 ns) in every
+macro. The enables' setups are positive, up to 0.97 ns (``A_MEN``,
+``A_WEN``) at the slowest transitions of the table and about 0.45 ns at
+0.107 ns, which still leaves more than 5 ns for the register and the wire
+that drive an enable at 6.666 ns.
+
+Budgets of the changes
+^^^^^^^^^^^^^^^^^^^^^^
+
+A path that the period bounds and that closes at 7.142 ns with less than
+0.476 ns of slack fails at 6.666 ns on the release 1.2 layout. The timing record (Sign-off chapter,
+Timing record) lists these paths at 6.666 ns by unit and cause before and
+after the changes. A path set by its logic depth is changed in the RTL, and a
+path set by wire in the floorplan and placement. Each RTL change keeps the
+lane's port registers and the cycle latencies. The changes share the
+following budgets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Budget
+     - Amount
+     - Counted against
+   * - Lane power at 140 MHz
+     - 0.51 mW (18.4 mW less release 1.2's 17.89 mW), about 75 ungated
+       registers at 6.8 uW
+     - every register stage that a change adds
+   * - Standard-cell area, spares left out
+     - lane 371,200 um2 and top 427,500 um2, about 2% over release 1.2's
+       363,914 and 419,166 um2
+     - added stages and the repair at 6.666 ns
+   * - Setup slack of each level, slow corner
+     - +0.05 ns at 150 MHz and +0.15 ns at 140 MHz
+     - the worst path of each level
+   * - Phase loop (`Phase loop`_)
+     - exactly four cycles, none in reserve
+     - its stages can only be rebalanced
+   * - Acquisition (`Acquisition latency`_)
+     - 40 cycles, of which the unit takes 22 or 23, so at least 17 are in
+       reserve
+     - a stage added on the acquisition path
 
 Resets
 ======
@@ -360,7 +555,8 @@ the chains are inserted.
 Memory BIST
 -----------
 
-MBIST runs March C- on all 15 macros at once, at 140 MHz in ``func`` mode. At
+MBIST runs March C- on all 15 macros at once, at the core clock in ``func``
+mode. At
 ten operations per address it takes 2,560 cycles, then the histogram and
 statistics banks are cleared in 256 cycles. With the handshakes to the lanes,
 an RTL simulation of the top held the SRAMs for 2,829 cycles, and the status
@@ -496,7 +692,8 @@ skew is the spread of clock arrival over all lane registers at each corner.
 The registers of the top, the stream port's included, are balanced to the
 register arrival of the lanes, which the lane timing views give. The port
 budgets count from the mean clock arrival at the registers, so a stream output
-must be at its pin within 7.142 - 3.6 = 3.54 ns of its register's clock edge.
+must be at its pin within 7.142 - 3.6 = 3.54 ns of its register's clock edge
+(6.666 - 3.6 = 3.07 ns in the 150 MHz grade).
 The registers of ``bdm_stream_port`` stand at the east pins and are fed from
 the core through a plain register stage, so that only clock-to-output and the
 short wire to the pins fall in that budget. An earlier clock on them would gain
@@ -902,7 +1099,8 @@ Sizes and margins
 =================
 
 The following figures are the plan's estimates. The trial synthesis replaces
-the cell counts and, with them, the outline.
+the cell counts and, with them, the outline. The margins and budgets of the
+150 MHz grade are derived under `Speed grades`_.
 
 Lane area
 ---------
@@ -965,6 +1163,8 @@ where sent is the number of payload symbols in the window and lost is the
 number missing from the point counts of the burst records. At 7.142 ns a
 block that keeps up reads 4 x 0.5 x 140.02 MHz = 280.03 Msym/s. The limit is
 280 Msym/s, so one lost symbol in a thousand (279.75 Msym/s) already fails.
+In the 150 MHz grade a block that keeps up reads 4 x 0.5 / 6.666 ns =
+300.03 Msym/s against a limit of 300 Msym/s.
 The bench prints the figure as ``FIGURE msym_per_s N``.
 
 Correlator length
