@@ -9,7 +9,8 @@ kit. Rows 1 to 12 are their findings. Rows 13 to 17 were found on
 a second reading of the plan, rows 18 to 21 on a reading of the RTL and
 documents after both levels were routed, rows 22 to 27 on the plan for
 release 1.1's power and area recovery, and rows 28 to 32 on the plan for
-release 1.2's spare cells and metal-only revision. Every fix is part of the specification. The last
+release 1.2's spare cells and metal-only revision. Rows 39 to 41 were found on
+the plan for release 1.3's 150 MHz speed grade. Every fix is part of the specification. The last
 column names the bench run or check that covers the case, or the later step
 that adds it. It records what covers a case, not a result.
 
@@ -437,6 +438,49 @@ that adds it. It records what covers a case, not a result.
      - The hand-off holds one SDC per mode and corner, each written in a
        session of that corner alone.
      - Hand-off timing check, every mode and corner at both levels.
+   * - 39
+     - The top is timed and repaired through the lane's timing view, so its
+       repair and its sign-off see a boundary path only as the view gives
+       it. Where the view is optimistic (a clock latency built into the
+       view, common-path credit or derates counted otherwise than in flat
+       timing), a boundary path that fails at 6.666 ns in flat timing shows
+       slack at the top's sign-off, no repair acts on it, and the hand-off
+       Liberty carries the error to chip integration.
+     - serious
+     - The own boundary check reports the worst boundary paths in each
+       direction at both corners and both grades, with the slack that the
+       top's view gives each path beside its flat slack, and fails where the
+       two differ by more than 20 ps. A gap is fixed in the view at its
+       cause. The top's flow reports flat boundary timing after the clock
+       tree and after routing.
+     - ``make own-boundary`` with ``GRADE_PERIOD`` at 7.142 and at 6.666 ns.
+       ``make own-boundary-fail``, which must fail on a lane view whose
+       clock latency is shifted. The flat boundary report in the top flow's
+       log after the tree and after routing.
+   * - 40
+     - The release 1.3 base has new base layers but reads revision 1
+       (``ID`` 0x42444D01, ``IDCODE`` 0x1BD01001), as release 1.2's base
+       does, so a test program cannot tell a part of one from a part of the
+       other, although only release 1.3 is signed off at 150 MHz.
+     - serious
+     - None in this release. The locked testbench expects revision 1 in the
+       base and no release has been fabricated, so the revision identifies a
+       change in metal within one base. The Integration chapter says so, and
+       says that a base change after a tapeout must move the revision, which
+       needs a testbench that takes the expected revision from the design
+       description.
+     - Integration chapter and README.
+   * - 41
+     - The 150 MHz power limits of 19.7, 100.9 and 30.1 mW lay below the
+       140 MHz limits scaled by 150.02 / 140.02 (19.714, 100.926 and
+       30.106 mW), so a lane at 18.39 mW meets its 140 MHz limit and fails
+       the 150 MHz one at 19.703 mW.
+     - minor
+     - 19.72, 100.93 and 30.11 mW, each the 140 MHz limit times the clock
+       ratio, rounded up, derived once in the specification.
+     - Sign-off power goals of ``bdm_lane_150``, ``bdm_top_150`` and
+       ``bdm_top_rev2_150`` beside those of the 140 MHz configurations, in
+       the release run.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst
@@ -444,4 +488,8 @@ buffer, the planned 27-cycle acquisition split (the unit as built takes 22 or
 23 cycles), the SRAM read margin of about 1.0 ns,
 the statistics drain of four records against the shortest burst spacing, the
 pin counts of each edge, and the hold-buffer share of about 2% in a lane and 4%
-at the top.
+at the top. The review of the release 1.3 plan also recomputed and found sound
+the SRAM read path at 6.666 ns, the time left inside the block after each port
+budget and the uncertainty (2.86 to 3.56 ns), insertion and skew, which do not
+depend on the period, the static drop scaled with the clock and the 2% area
+allowance.
