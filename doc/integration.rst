@@ -15,7 +15,8 @@ Clocks
 ======
 
 The block has three clocks, asynchronous to one another in functional use:
-``clk`` at 140 MHz, ``pclk`` at 50 MHz and ``tck`` at 25 MHz. Each enters at
+``clk`` at 140 MHz or 150 MHz (`Speed grades`_), ``pclk`` at 50 MHz and
+``tck`` at 25 MHz. Each enters at
 its pin with an ``sg13g2_buf_8`` assumed as the driver. The ``clk`` tree runs
 from the southwest corner along a buffered trunk to a tap under the lane row,
 then in two mirrored levels to the four lane clock pins and to the top's own
@@ -69,6 +70,23 @@ The latest ``clk`` arrival at any register of the block is 3.74 ns at the
 slow corner, against the 5.1 ns that the specification allows, and the lane
 registers of all four lanes lie within 0.31 ns of one another (0.15 ns at the
 fast corner).
+
+Speed grades
+============
+
+The block is signed off in two speed grades on one layout, 140 MHz and
+150 MHz, and carries 280 or 300 Msym/s. Only the core clock differs: ``clk``
+has a period of 7.142 ns or 6.666 ns in ``func`` and ``capture``. ``pclk``,
+``tck``, ``shift``, the uncertainties, the port budgets in nanoseconds and the
+reset lengths are the same in both grades, as the Specification chapter
+lists under Speed grades. The logic at the ports therefore has the same time
+outside the block at either clock.
+
+Each level has one GDS, one LEF, one Liberty view and one SPEF per corner and
+one netlist, and these serve both grades. The constraints are the only views
+that depend on the grade. The hand-off holds one constraint set for each mode,
+corner and grade, and a chip takes the set of the grade at which it runs the
+block. MBIST runs at speed on the grade's clock.
 
 Port timing
 ===========
@@ -133,27 +151,59 @@ on its southmost, at a sixth, a half and five sixths of the die width. The
 taps are the sources of the block's IR-drop analysis, so the chip grid must
 hold each of them at the supply voltage.
 
-Sign-off's power on the workload at the typical corner is 90.2 mW for the
-block, of which 17.9 mW in each lane and 18.6 mW in the top's own cells. The
-IR analysis takes its power from the RTL bench's activity, with a default
-activity on the nets that the RTL does not name, which gives more: about
-201 mW in all (47.2 mW in each lane) on the workload and about 152 mW in an
-MBIST run. The workload therefore sets the supply current, about 168 mA at
-1.2 V, or about 28 mA a tap if the taps share it equally. The static drop is
-analysed at 1.25 times the larger power against shares of 0.75% for a lane
-and 1.25% for the top (0.6% and 1.0% at the power itself).
+Sign-off computes the power on the workload at the typical corner. The IR
+analysis takes its power from the RTL bench's activity, with a default
+activity on the nets that the RTL does not name, which gives more, and it runs
+on the workload and on an MBIST run. The static drop is analysed at 1.25 times
+the larger of the two powers against shares of 0.75% for a lane and 1.25% for
+the top (0.6% and 1.0% at the power itself). Power, and with it the supply
+current and the drop, grows with the clock, so the 150 MHz grade gives the
+larger figures. If the taps share the current equally, each carries a sixth of
+it.
 
-========  =====================  =====================  ==========
-Level     VDD at 1.25 x          VSS at 1.25 x          Share
-========  =====================  =====================  ==========
-lane      0.550%                 0.569%                 0.75%
-top       0.944%                 1.042%                 1.25%
-========  =====================  =====================  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - 140 MHz grade
+     - 150 MHz grade
+     - Limit at 140 and 150 MHz
+   * - Sign-off power on the workload, one lane
+     - FIGURE(lane_power_140)
+     - FIGURE(lane_power_150)
+     - 18.4 and 19.72 mW
+   * - Sign-off power on the workload, block
+     - FIGURE(block_power_140)
+     - FIGURE(block_power_150)
+     - 94.2 and 100.93 mW
+   * - Sign-off power on the workload, top's own cells
+     - FIGURE(top_own_power_140)
+     - FIGURE(top_own_power_150)
+     - 28.1 and 30.11 mW
+   * - IR analysis power of the block, workload
+     - FIGURE(ir_power_workload_140)
+     - FIGURE(ir_power_workload_150)
+     -
+   * - IR analysis power of the block, MBIST run
+     - FIGURE(ir_power_mbist_140)
+     - FIGURE(ir_power_mbist_150)
+     -
+   * - Supply current at 1.2 V, larger case
+     - FIGURE(supply_current_140)
+     - FIGURE(supply_current_150)
+     -
+   * - Static drop in a lane at 1.25 times, VDD and VSS
+     - FIGURE(lane_ir_140)
+     - FIGURE(lane_ir_150)
+     - 0.75%
+   * - Static drop at the top at 1.25 times, VDD and VSS
+     - FIGURE(top_ir_140)
+     - FIGURE(top_ir_150)
+     - 1.25%
 
 At the top each lane's current is drawn at one point, which overstates the
-drop. The chip grid's own drop to the taps adds to these. Release 1.1 drew
-about 206 mW by the same analysis and dropped 0.554% and 0.632% in a lane and
-0.960% and 1.062% at the top; its sign-off power was 92.3 mW.
+drop. The chip grid's own drop to the taps adds to these.
 
 The TopMetal2 straps are 4.5 um wide with at least 10 um between them, so the
 kit's TM2.bR rule never applies inside the block. A chip ring or strap that
@@ -209,7 +259,8 @@ is controlled from the TAP:
 #. Read pass (bit 2) and the fail map (bits 19 to 5, one bit a macro).
 #. Write the burst plan again before the scheduler is enabled.
 
-A run takes 2,861 ``clk`` cycles (about 20.4 us), and done was captured
+A run takes 2,861 ``clk`` cycles (about 20.4 us at 140 MHz and 19.1 us at
+150 MHz), and done was captured
 22.4 us after the start request in the netlist runs of the hand-off, which
 poll at 25 MHz. The
 results document of the hand-off gives the expected status word for a pass
@@ -248,6 +299,16 @@ in the same places, the same pins and the same lanes, and differs only in
 metal and via layers. Either top can be taken, and the lanes are the same for
 both.
 
+Release 1.3 has new base layers, and its base still reads revision 1, as the
+base of release 1.2 does, although only release 1.3 is signed off at 150 MHz.
+The revision counts changes in metal within one base. The locked testbench
+expects revision 1 in the base, and no release has been fabricated, so the
+base keeps it. A test program therefore cannot tell a part of release 1.2 from
+one of release 1.3 by ``ID`` or ``IDCODE``, and the speed grade of a part is a
+result of its test, not a field of the block. A base change made after a
+tapeout must move the revision, which needs a testbench that takes the
+expected revision from the design description rather than expecting 1.
+
 A later fix follows the specification's procedure for metal-only changes: the
 RTL change as a patch in ``eco/``, a script on the routed base that moves pins
 onto the nearest unused spare cells, incremental routing, and a sign-off
@@ -277,8 +338,12 @@ Known limitations
      - Counts records of status 2, not records dropped by a full queue,
        which the queue's sizing rules out with the stream running.
    * - Top IR figure
-     - Each lane's current is drawn at one point, so the top's 1.04% at 1.25
-       times the workload overstates the drop.
+     - Each lane's current is drawn at one point, so the top's figure at 1.25
+       times the larger power overstates the drop.
+   * - Revision of the release 1.3 base
+     - Reads 1, as the base of release 1.2 does, so neither the release nor
+       the speed grade of a part can be read from the block (Spare cells and
+       revision above).
    * - Top DRC
      - The kit's extra rules are left out of the top's sign-off run, as a
        release of a block of this size leaves them out. They were run once
