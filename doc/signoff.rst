@@ -5,9 +5,10 @@ Sign-off
 Both levels, ``bdm_lane`` and ``bdm_top``, and revision 2 of the top,
 ``bdm_top_rev2``, are signed off by the sign-off command, configured in
 ``signoff/`` with the specification's limits, and by a few scripts of the
-project's own for the targets that the command does not measure. The design is
-signed off when the command gives SIGNOFF PASS at all three configurations and
-``make own-checks`` passes.
+project's own for the targets that the command does not measure. Each of the
+three is signed off at both speed grades, 140 MHz and 150 MHz, on one layout.
+The design is signed off when the command gives SIGNOFF PASS at all six
+configurations and ``make own-checks`` passes.
 
 What is measured where
 ======================
@@ -72,6 +73,69 @@ top is timed with the lane as a Liberty view, and its insertion and skew
 figures count only the top's own registers. The project's scripts therefore
 join the two levels for timing and clock figures. Nothing that the command
 judges is measured again.
+
+Speed grades
+============
+
+A 150 MHz configuration reads the same synthesized netlist, DEF and GDS as its
+140 MHz twin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 34 32
+
+   * - Configuration
+     - Grade
+     - Limits
+     - Design description
+   * - ``bdm_lane``
+     - 140 MHz
+     - ``signoff/bdm_lane.limits.toml``
+     - ``designs/bdm_lane.json``
+   * - ``bdm_top``
+     - 140 MHz
+     - ``signoff/bdm_top.limits.toml``
+     - ``design.json``
+   * - ``bdm_top_rev2``
+     - 140 MHz
+     - ``signoff/bdm_top.limits.toml``
+     - ``build/eco/rev2/design.json``
+   * - ``bdm_lane_150``
+     - 150 MHz
+     - ``signoff/bdm_lane_150.limits.toml``
+     - ``designs/bdm_lane_150.json``
+   * - ``bdm_top_150``
+     - 150 MHz
+     - ``signoff/bdm_top_150.limits.toml``
+     - ``designs/bdm_top_150.json``
+   * - ``bdm_top_rev2_150``
+     - 150 MHz
+     - ``signoff/bdm_top_150.limits.toml``
+     - ``build/eco/rev2/design_150.json``
+
+A 150 MHz limits file differs from its base only in the period of ``clk``
+(6.666 ns) and, at the top, in the throughput minimum of 300 Msym/s. The
+design description gives ``clk`` the grade's period, because the testbench
+takes its clock from it. The 150 MHz configurations hold power to 19.72 mW in
+the lane, 100.93 mW for the block and 30.11 mW for the top's own cells, and
+setup slack to +0.05 ns, against 18.4, 94.2, 28.1 mW and +0.15 ns at
+140 MHz. The area goals are the same at both grades. The 150 MHz tops count
+their lanes through the report of ``bdm_lane_150``, which must therefore run
+first.
+
+Every functional and capture constraint file reads the period of ``clk`` from
+the variable ``CORE_PERIOD`` and takes 6.666 ns when it is not set, which is
+how the layout flow is constrained from synthesis on. Each mode of a
+configuration sets it, as ``vars = { CORE_PERIOD = "7.142" }`` or
+``"6.666"``. The shift constraints clock everything at 40 ns in both grades.
+
+``scripts/grade_150.py`` writes the three 150 MHz configurations and the two
+design descriptions from the 140 MHz files, so a change is made in a 140 MHz
+file and the script is run again. With ``--check`` it fails when a committed
+file differs from what it would write.
+
+The project's own checks run at both grades as well, each with the core
+clock at the grade's period.
 
 Running the checks
 ==================
@@ -151,6 +215,46 @@ the lanes and the top, SRAMs included, with the 5% late derate of the
 constraints. Skew is the spread of the same arrival over the flip-flops and
 latches of the four lanes. SRAM clock pins and clock gates are left out of the
 skew, and both figures are reported in every mode.
+
+Timing record
+=============
+
+``make timing-record`` shows where the time goes at one grade's period,
+``RECORD_PERIOD`` (6.666 ns unless set). It times the routed databases of
+each level alone, the top with the lane's Liberty view, and the flat design as
+the own flat timing links it, in every mode at the slow and fast corners, one
+session each. Every setup endpoint under ``RECORD_THRESHOLD`` (0 ns unless
+set) is listed. The reports are written to ``OWN_DIR/timing_record_PERIOD``
+as ``LEVEL.MODE.CORNER.txt`` and ``flat.MODE.CORNER.txt``. Each gives the
+endpoint count, then one line for each unit and cause with its endpoint count,
+worst slack and worst path (logic levels, cell and wire delay, worst slew on
+the path, launch and capture clock arrival), then every endpoint.
+
+The unit of an endpoint is the first two unit levels of its register's name
+(``u_histogram``, ``u_acquisition.u_estimator``), prefixed with ``lane/`` in
+the flat design. The cause is the first of the following that applies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cause
+     - Path
+   * - clock
+     - The endpoint is a clock gate's enable, or the capture clock reaches
+       the endpoint's register more than 0.25 ns before the launch clock
+       reaches the start.
+   * - wire
+     - Wire delay is over a quarter of the data path, a pin on the path
+       switches slower than 0.45 ns, or buffers and inverters take over half
+       of the cell delay, as on a long or heavily loaded net.
+   * - logic
+     - Any other path. Its time goes in logic cells, which the report counts
+       as logic levels.
+
+The record holds no limit, so a negative slack in it is a finding and not a
+failure. It fails only when a session cannot run: a missing input, a cell in no
+library or parasitics that cannot be read.
 
 Hold buffers
 ============
