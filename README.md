@@ -54,6 +54,7 @@ estimates.
 | Flat timing, both levels | met in every mode | +0.244 ns setup, +0.001 ns hold | +0.358 ns setup, +0.012 ns hold (fast) | own flat timing |
 | Throughput | at least 280.0 Msym/s | 280.03 Msym/s | 280.03 Msym/s | bench `+test=workload` |
 | Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | 740.16 x 1,625.4 and 3,090.72 x 2,060.1 um | unchanged | sign-off goals |
+| Lane utilization, placed cells and macros over the lane's core, fill left out | at most 53% | 47.9% | 48.8% | own floorplan check |
 | Clock insertion | at most 5.1 ns | 4.08 ns | 3.74 ns | own flat timing |
 | Skew across the four lanes | at most 0.7 ns | 0.37 ns slow, 0.16 ns fast | 0.31 ns slow, 0.15 ns fast | own flat timing |
 | Static IR, lane, at 1.25 x the workload | 0.75% | VDD 0.554%, VSS 0.632% | VDD 0.550%, VSS 0.569% | own IR check |
