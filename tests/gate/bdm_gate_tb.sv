@@ -2,7 +2,7 @@
 
 module bdm_gate_tb;
 
-  localparam realtime CLK_PERIOD = 7.142;
+  realtime clk_period = 7.142;
   localparam realtime PCLK_PERIOD = 20.0;
   localparam realtime TCK_PERIOD = 40.0;
   localparam realtime CORE_RESET = 300.0;
@@ -83,7 +83,11 @@ module bdm_gate_tb;
   );
 
   // clocks, offset so that no two domains share an edge
-  initial forever #(CLK_PERIOD / 2.0) clk = ~clk;
+  initial begin
+    void'($value$plusargs("period_ns=%f", clk_period));
+    $display("clk period %.3f ns", clk_period);
+    forever #(clk_period / 2.0) clk = ~clk;
+  end
 
   initial begin
     #1.3;
