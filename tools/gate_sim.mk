@@ -1,11 +1,16 @@
 # MBIST and TAP on the netlists of both levels
-# make -f tools/gate_sim.mk gate-sim [GATE_FAULT=N] [GATE_SEED=N] [GATE_INIT=0|1|2] [GATE_PLUSARGS=...] [GATE_TOP_NETLIST=FILE] [GATE_LANE_NETLIST=FILE] [GATE_BENCH=FILE]
+# make -f tools/gate_sim.mk gate-sim [GATE_FAULT=N] [GATE_SEED=N] [GATE_INIT=0|1|2] [GATE_PERIOD=NS] [GATE_PLUSARGS=...] [GATE_TOP_NETLIST=FILE] [GATE_LANE_NETLIST=FILE] [GATE_BENCH=FILE]
 
 .DEFAULT_GOAL := gate-sim
 
 include tools/scan.mk
 
 GATE_DIR ?= $(BUILD_DIR)/gate_sim
+
+# the core clock is a plusarg of the runs, so runs at each grade's clock can share one model
+GATE_MODEL_DIR ?= $(GATE_DIR)
+GATE_PERIOD ?= 7.142
+
 GATE_THREADS ?= 4
 GATE_SEED ?= 1
 GATE_INIT ?= 2
@@ -37,31 +42,32 @@ $(GATE_DIR)/bdm_top_placed.v: $(call orfs_results,bdm_top)/3_place.odb
 	$(call layout_netlist,$<,$@)
 
 # the model is rebuilt whenever another netlist is named, even an older one
-$(GATE_DIR)/netlists.txt: $(GATE_LANE_NETLIST) $(GATE_TOP_NETLIST) FORCE
-	mkdir -p $(GATE_DIR)
+$(GATE_MODEL_DIR)/netlists.txt: $(GATE_LANE_NETLIST) $(GATE_TOP_NETLIST) FORCE
+	mkdir -p $(GATE_MODEL_DIR)
 	sha256sum $(GATE_LANE_NETLIST) $(GATE_TOP_NETLIST) > $@.new
 	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-$(GATE_DIR)/model/bdm_gate_tb: $(gate_sources) $(GATE_DIR)/netlists.txt
-	mkdir -p $(GATE_DIR)/model
+$(GATE_MODEL_DIR)/model/bdm_gate_tb: $(gate_sources) $(GATE_MODEL_DIR)/netlists.txt
+	mkdir -p $(GATE_MODEL_DIR)/model
 	$(VERILATOR) --binary --timing -j $(GATE_THREADS) -Wno-fatal -Wno-lint -Wno-style -Wno-PINMISSING \
 	  --timescale 1ns/1ps --x-initial unique --x-assign unique -DFUNCTIONAL \
-	  --top-module bdm_gate_tb --Mdir $(GATE_DIR)/model -o bdm_gate_tb $(gate_sources) \
-	  > $(GATE_DIR)/model/build.log 2>&1 || { tail -20 $(GATE_DIR)/model/build.log; exit 1; }
+	  --top-module bdm_gate_tb --Mdir $(GATE_MODEL_DIR)/model -o bdm_gate_tb $(gate_sources) \
+	  > $(GATE_MODEL_DIR)/model/build.log 2>&1 || { tail -20 $(GATE_MODEL_DIR)/model/build.log; exit 1; }
 
 # $(call gate_run,NAME,PLUSARGS)
-gate_run = timeout $(GATE_TIMEOUT) $(GATE_DIR)/model/bdm_gate_tb +verilator+rand+reset+$(GATE_INIT) +verilator+seed+$(GATE_SEED) $(2) \
-    > $(GATE_DIR)/$(1).log 2>&1; \
-  status=$$?; grep -E '^(GATE MBIST|ERROR|IDCODE|BYPASS|MBIST|core ready|stuck|expected)' $(GATE_DIR)/$(1).log; \
+gate_run = mkdir -p $(GATE_DIR); \
+  timeout $(GATE_TIMEOUT) $(GATE_MODEL_DIR)/model/bdm_gate_tb +verilator+rand+reset+$(GATE_INIT) +verilator+seed+$(GATE_SEED) \
+    +period_ns=$(GATE_PERIOD) $(2) > $(GATE_DIR)/$(1).log 2>&1; \
+  status=$$?; grep -E '^(GATE MBIST|ERROR|IDCODE|BYPASS|MBIST|core ready|stuck|expected|clk period)' $(GATE_DIR)/$(1).log; \
   [ $$status -eq 0 ] && grep -q '^GATE MBIST PASS' $(GATE_DIR)/$(1).log
 
 .PHONY: gate-sim gate-mbist gate-mbist-fault FORCE
 gate-sim: gate-mbist gate-mbist-fault
 
-gate-mbist: $(GATE_DIR)/model/bdm_gate_tb
+gate-mbist: $(GATE_MODEL_DIR)/model/bdm_gate_tb
 	$(call gate_run,mbist,$(GATE_PLUSARGS))
 
-gate-mbist-fault: $(GATE_DIR)/model/bdm_gate_tb
+gate-mbist-fault: $(GATE_MODEL_DIR)/model/bdm_gate_tb
 	$(call gate_run,mbist_fault_$(GATE_FAULT),+fault=$(GATE_FAULT) $(GATE_PLUSARGS))
 
 # locked bench on the netlists of both levels from a random start
