@@ -19,18 +19,21 @@ backend-lane: cts-lane route-lane hold-lane final-lane views-lane-final
 
 backend-top: cts-top route-top hold-top final-top views-top
 
-# every level from the RTL to GDS, the revision 2 ECO on the routed top, the sign-off runs and the own
-# checks; each make call reads the views that the one before it wrote
+# every level from the RTL to GDS, the revision 2 ECO on the routed top, the sign-off runs of both
+# grades and the own checks; each make call reads the views that the one before it wrote
 signoff:
 	$(MAKE) flow-lane
 	$(MAKE) backend-lane
 	$(SIGNOFF) run signoff/bdm_lane.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bdm_lane_150.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) views-lane synth-top place-top check-top
 	$(MAKE) backend-top
 	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bdm_top_150.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) eco
 	$(MAKE) eco-gate-base
 	$(SIGNOFF) run signoff/bdm_top_rev2.toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/bdm_top_rev2_150.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) own-checks
 	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
 	$(MAKE) -f tools/four_state.mk four-state four-state-zero

@@ -19,8 +19,8 @@ eco:
 	$(MAKE) eco-gate
 
 # patched copy of the sources
-# the testbench and the gate-level test are patched in the copy alone, and the copy's design file
-# names the copied RTL and testbench.
+# the testbench and the gate-level test are patched in the copy alone, and the copy's design files,
+# one a grade, name the copied RTL and testbench.
 eco-sources:
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
 	mkdir -p $(ECO_DIR)/tests
@@ -28,6 +28,7 @@ eco-sources:
 	cp -r tests/gate $(ECO_DIR)/tests/
 	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
 	sed -e 's|"rtl/|"$(ECO_ROOT_PATH)/rtl/|' -e 's|"tb/|"$(ECO_ROOT_PATH)/tb/|' design.json > $(ECO_DIR)/design.json
+	sed -e 's|"rtl/|"$(ECO_ROOT_PATH)/rtl/|' -e 's|"tb/|"$(ECO_ROOT_PATH)/tb/|' designs/bdm_top_150.json > $(ECO_DIR)/design_150.json
 
 # patched top synthesized as synth-top does, for the equivalence check
 eco-synth: $(ECO_DIR)/synth/synth.v

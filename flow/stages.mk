@@ -5,6 +5,13 @@ LANE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(foreach m,$(1),$(SRAM_LIB_DIR)/$(m)_$(3).lib)
 
+# speed grades of the one layout: core clock period and sign-off configuration suffix
+GRADES = 140 150
+GRADE_PERIOD_140 = 7.142
+GRADE_PERIOD_150 = 6.666
+GRADE_SUFFIX_140 =
+GRADE_SUFFIX_150 = _150
+
 LANE_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
 LANE_DIR = $(BUILD_DIR)/bdm_lane
