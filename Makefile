@@ -81,8 +81,9 @@ pictures:
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
 
-# hand-off views of both levels, from the routed layouts, with their checks. A failed check that heads a
-# row of signoff/pending is open, as in own-checks.
+# hand-off views of both levels, from the routed layouts, with their checks. The Liberty, LEF, netlist,
+# SPEF and GDS serve both speed grades; the constraints and the MBIST results come once a grade. A
+# failed check that heads a row of signoff/pending is open, as in own-checks.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast
@@ -90,20 +91,23 @@ LANE_CHAIN_ORDER = $(LANE_DIR)/final/bdm_lane.scan_chains.txt
 TOP_CHAIN_ORDER = $(TOP_DIR)/final/bdm_top.scan_chains.txt
 STA ?= sta
 TCLSH ?= tclsh
+handoff_sdcs = $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
+  $(2)/$(1).$(mode).$(corner).$(grade).sdc)))
+HANDOFF_TIMING_CHECKS = $(addprefix handoff-timing-,$(GRADES))
 handoff:
 	$(MAKE) handoff-scan handoff-mbist
 	rm -rf $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
 	mkdir -p $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
 	cp $(LANE_DIR)/final/bdm_lane.gds $(LANE_VIEW_DIR)/bdm_lane.lef $(LANE_VIEW_DIR)/bdm_lane.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEW_DIR)/bdm_lane_$(corner).lib $(LANE_VIEW_DIR)/bdm_lane_$(corner).spef) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(LANE_VIEW_DIR)/bdm_lane.$(mode).$(corner).sdc)) \
+	  $(call handoff_sdcs,bdm_lane,$(LANE_VIEW_DIR)) \
 	  $(LANE_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_lane/
 	cp $(TOP_DIR)/final/bdm_top.gds $(TOP_VIEW_DIR)/bdm_top.lef $(TOP_VIEW_DIR)/bdm_top.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/bdm_top_$(corner).lib $(TOP_VIEW_DIR)/bdm_top_$(corner).spef) \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(TOP_VIEW_DIR)/bdm_top.$(mode).$(corner).sdc)) \
+	  $(call handoff_sdcs,bdm_top,$(TOP_VIEW_DIR)) \
 	  $(TOP_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_top/
 	@failed=""; open=""; \
-	for check in handoff-sdc handoff-timing; do \
+	for check in handoff-sdc $(HANDOFF_TIMING_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check; then \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	  fi; \
@@ -121,28 +125,40 @@ handoff-scan:
 	CHAINS_OUT=$(TOP_CHAIN_ORDER) \
 	  $(call layout_session,scripts/handoff_scan_chains.tcl,$(TOP_CHAIN_ORDER:.txt=.log))
 
-# memory test from the TAP on the routed netlists: the pass run and a fault in each of the 15 macros,
-# then the results document
-HANDOFF_GATE = GATE_DIR=$(HANDOFF_DIR)/gate_sim SCAN_DIR=$(HANDOFF_DIR)/gate_models \
+# memory test from the TAP on the routed netlists at each grade's core clock: the pass run and a fault
+# in each of the 15 macros, then the results document of the grade. One model serves both grades.
+HANDOFF_GATE = GATE_MODEL_DIR=$(HANDOFF_DIR)/gate_model SCAN_DIR=$(HANDOFF_DIR)/gate_models \
   GATE_LANE_NETLIST=$(LANE_VIEW_DIR)/bdm_lane.v GATE_TOP_NETLIST=$(TOP_VIEW_DIR)/bdm_top.v GATE_SEED=1 GATE_INIT=2
+HANDOFF_MBIST_RUNS = $(addprefix handoff-mbist-,$(GRADES))
+.PHONY: $(HANDOFF_MBIST_RUNS) $(HANDOFF_TIMING_CHECKS)
 handoff-mbist:
-	rm -f $(HANDOFF_DIR)/gate_sim/*.log
 	@failed=0; \
-	$(MAKE) --no-print-directory -f tools/gate_sim.mk gate-mbist $(HANDOFF_GATE) || failed=1; \
+	for run in $(HANDOFF_MBIST_RUNS); do $(MAKE) --no-print-directory $$run || failed=1; done; \
+	exit $$failed
+
+$(HANDOFF_MBIST_RUNS): handoff-mbist-%:
+	rm -f $(HANDOFF_DIR)/gate_sim_$*/*.log
+	@failed=0; \
+	$(MAKE) --no-print-directory -f tools/gate_sim.mk gate-mbist $(HANDOFF_GATE) GATE_DIR=$(HANDOFF_DIR)/gate_sim_$* \
+	  GATE_PERIOD=$(GRADE_PERIOD_$*) || failed=1; \
 	for macro in $$(seq 0 14); do \
-	  $(MAKE) --no-print-directory -f tools/gate_sim.mk gate-mbist-fault GATE_FAULT=$$macro $(HANDOFF_GATE) || failed=1; \
+	  $(MAKE) --no-print-directory -f tools/gate_sim.mk gate-mbist-fault GATE_FAULT=$$macro $(HANDOFF_GATE) \
+	    GATE_DIR=$(HANDOFF_DIR)/gate_sim_$* GATE_PERIOD=$(GRADE_PERIOD_$*) || failed=1; \
 	done; \
-	MBIST_RUNS=$(HANDOFF_DIR)/gate_sim MBIST_NETLISTS="$(LANE_VIEW_DIR)/bdm_lane.v $(TOP_VIEW_DIR)/bdm_top.v" \
-	MBIST_SEED=1 MBIST_INIT=2 MBIST_OUT=$(HANDOFF_DIR)/mbist_tap_results.rst \
+	MBIST_RUNS=$(HANDOFF_DIR)/gate_sim_$* MBIST_MODEL=$(HANDOFF_DIR)/gate_model \
+	MBIST_NETLISTS="$(LANE_VIEW_DIR)/bdm_lane.v $(TOP_VIEW_DIR)/bdm_top.v" MBIST_SEED=1 MBIST_INIT=2 \
+	MBIST_GRADE=$* MBIST_PERIOD=$(GRADE_PERIOD_$*) MBIST_OUT=$(HANDOFF_DIR)/mbist_tap_results.$*.rst \
 	  $(TCLSH) scripts/handoff_mbist.tcl || failed=1; \
 	exit $$failed
 
 # hand-off constraints hold standard SDC commands only
 handoff-sdc:
-	$(TCLSH) scripts/handoff_sdc.tcl $(foreach level,bdm_lane bdm_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(level)/$(level).$(mode).$(corner).sdc))) \
+	$(TCLSH) scripts/handoff_sdc.tcl $(foreach level,bdm_lane bdm_top,$(call handoff_sdcs,$(level),$(HANDOFF_DIR)/$(level))) \
 	  > $(HANDOFF_DIR)/sdc_check.txt; status=$$?; cat $(HANDOFF_DIR)/sdc_check.txt; exit $$status
 
-# each level's hand-off set alone in a timing session of one mode and one corner, against its sign-off
+# each level's hand-off set alone in a timing session of one mode, one corner and one grade, against the
+# sign-off run of that grade
+HANDOFF_SIGNOFF_DIR ?= $(BUILD_DIR)/signoff
 HANDOFF_CORNER_slow = slow_1p08V_125C
 HANDOFF_CORNER_typ = typ_1p20V_25C
 HANDOFF_CORNER_fast = fast_1p32V_m40C
@@ -152,20 +168,26 @@ HANDOFF_SRAM_fast = fast_1p32V_m55C
 handoff_libs_bdm_lane = $(call corner_libs,$(LANE_MACROS),$(HANDOFF_CORNER_$(1)),$(HANDOFF_SRAM_$(1)))
 handoff_libs_bdm_top = $(call corner_libs,$(TOP_MACROS),$(HANDOFF_CORNER_$(1)),$(HANDOFF_SRAM_$(1))) \
   $(HANDOFF_DIR)/bdm_lane/bdm_lane_$(1).lib
-# $(call handoff_timing,LEVEL,MODE,CORNER)
+# $(call handoff_timing,LEVEL,MODE,CORNER,GRADE)
 handoff_timing = HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) \
+  HANDOFF_GRADE=$(4) HANDOFF_PERIOD=$(GRADE_PERIOD_$(4)) \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(1).v HANDOFF_LIBS="$(call handoff_libs_$(1),$(3))" \
-  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).sdc \
-  HANDOFF_REPORT=$(BUILD_DIR)/signoff/$(1)/report.json HANDOFF_MODES="$(HANDOFF_MODES)" \
+  HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(1)_$(3).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(1).$(2).$(3).$(4).sdc \
+  HANDOFF_REPORT=$(HANDOFF_SIGNOFF_DIR)/$(1)$(GRADE_SUFFIX_$(4))/report.json HANDOFF_MODES="$(HANDOFF_MODES)" \
   HANDOFF_CORNERS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_CORNER_$(corner)))" \
-  $(STA) -no_init -no_splash -threads 4 -exit scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log 2>&1; \
-  status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log >> $(HANDOFF_DIR)/timing_check.txt; \
-  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(HANDOFF_DIR)/timing/$(1).$(2).$(3).log; then \
-    echo "FAIL $(1) session/$(2)/$(3) ended with status $$status, see timing/$(1).$(2).$(3).log" >> $(HANDOFF_DIR)/timing_check.txt; \
+  $(STA) -no_init -no_splash -threads 4 -exit scripts/handoff_timing.tcl > $(HANDOFF_DIR)/timing/$(1).$(2).$(3).$(4).log 2>&1; \
+  status=$$?; grep -E '^(PASS|FAIL) ' $(HANDOFF_DIR)/timing/$(1).$(2).$(3).$(4).log >> $(HANDOFF_DIR)/timing_check.$(4).txt; \
+  if [ $$status -ne 0 ] && ! grep -q '^FAIL ' $(HANDOFF_DIR)/timing/$(1).$(2).$(3).$(4).log; then \
+    echo "FAIL $(1)/$(4) session/$(2)/$(3) ended with status $$status, see timing/$(1).$(2).$(3).$(4).log" >> $(HANDOFF_DIR)/timing_check.$(4).txt; \
   fi;
 handoff-timing:
+	@failed=0; \
+	for check in $(HANDOFF_TIMING_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
+	exit $$failed
+
+$(HANDOFF_TIMING_CHECKS): handoff-timing-%:
 	mkdir -p $(HANDOFF_DIR)/timing
-	rm -f $(HANDOFF_DIR)/timing_check.txt
+	rm -f $(HANDOFF_DIR)/timing_check.$*.txt
 	@$(foreach level,bdm_lane bdm_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
-	  $(call handoff_timing,$(level),$(mode),$(corner))))) \
-	cat $(HANDOFF_DIR)/timing_check.txt; ! grep -q '^FAIL' $(HANDOFF_DIR)/timing_check.txt
+	  $(call handoff_timing,$(level),$(mode),$(corner),$*)))) \
+	cat $(HANDOFF_DIR)/timing_check.$*.txt; ! grep -q '^FAIL' $(HANDOFF_DIR)/timing_check.$*.txt

@@ -321,8 +321,9 @@ databases into ``build/handoff`` and checks them.
        with
    * - SDC
      - Stand-alone constraints for ``func``, ``shift`` and ``capture`` at
-       each corner (``LEVEL.MODE.CORNER.sdc``), with the port reference
-       resolved and nothing outside the SDC standard. Each is written in a
+       each corner and grade (``LEVEL.MODE.CORNER.GRADE.sdc``, grade ``140``
+       or ``150``), with the port reference resolved and nothing outside the
+       SDC standard. Each is written in a
        session with that corner alone, so that the reference register is the
        one nearest the mean clock arrival at that corner, as sign-off takes
        it; a single file for the three corners had to name one register for
@@ -331,8 +332,9 @@ databases into ``build/handoff`` and checks them.
      - ``bdm_lane.scan_chains.txt`` and ``bdm_top.scan_chains.txt``, traced
        from the routed databases
    * - MBIST and TAP results
-     - ``mbist_tap_results.rst``: the procedure, the expected status words
-       and the results of the netlist runs, with the commit and the netlists
+     - ``mbist_tap_results.140.rst`` and ``mbist_tap_results.150.rst``: the
+       procedure, the expected status words and the results of the netlist
+       runs, with the commit and the netlists
 
 The hand-off check reads each level's set alone (netlist, Liberty, SPEF and
 SDC, and the lane's Liberty under the top) into a fresh timing session for

@@ -69,8 +69,8 @@ eco-views:
 	$(call eco_view,$(call eco_corner_view,slow),slow)
 	$(call eco_view,$(call eco_corner_view,typ),typ)
 	$(call eco_view,$(call eco_corner_view,fast),fast)
-	$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
-	  ( $(call eco_view,$(call top_mode_view,$(mode),$(corner)),$(mode).$(corner)) ) || exit 1;))
+	$(foreach grade,$(GRADES),$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
+	  ( $(call eco_view,$(call top_mode_view,$(mode),$(corner),$(grade)),$(mode).$(corner).$(grade)) ) || exit 1;)))
 
 # revision 2 read through APB and the TAP on the changed top's netlist, with the patched gate-level test
 ECO_GATE = GATE_BENCH=$(ECO_DIR)/tests/gate/bdm_gate_tb.sv GATE_LANE_NETLIST=$(LANE_VIEW_DIR)/bdm_lane.v

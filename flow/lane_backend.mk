@@ -32,7 +32,8 @@ final-lane:
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_DIR)/bdm_lane.gds
 
 # lane views of the routed layout: parasitics of each corner from the final DEF, a timing view a
-# corner in a session of its own, then the constraints of each mode at each corner, again a session each
+# corner in a session of its own, then the constraints of each mode at each corner and grade, again a
+# session each
 LANE_VIEW_DIR = $(LANE_FINAL_DIR)/views
 LANE_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 KIT_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
@@ -64,10 +65,10 @@ views-lane-final:
 	VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_CORNER=slow VIEW_DIR=$(LANE_VIEW_DIR) VIEW_SPEF=$(LANE_VIEW_DIR)/bdm_lane_slow.spef \
 	VIEW_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/slow.log)
-	$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
+	$(foreach grade,$(GRADES),$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
 	( VIEW_ODB=$(LANE_RESULTS)/6_final.odb VIEW_MODE=$(mode) VIEW_CORNER=$(corner) VIEW_DIR=$(LANE_VIEW_DIR) \
-	  VIEW_LIBS="$(LANE_LIBS_$(corner))" \
-	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/$(mode).$(corner).log) ) || exit 1;))
+	  VIEW_GRADE=$(grade) CORE_PERIOD=$(GRADE_PERIOD_$(grade)) VIEW_LIBS="$(LANE_LIBS_$(corner))" \
+	  $(call layout_session,flow/lane_views.tcl,$(LANE_VIEW_DIR)/$(mode).$(corner).$(grade).log) ) || exit 1;)))
 	ARRIVAL_ODB=$(LANE_RESULTS)/6_final.odb ARRIVAL_SPEF=$(LANE_VIEW_DIR)/bdm_lane_slow.spef \
 	ARRIVAL_FILE=$(LANE_VIEW_DIR)/bdm_lane.port_arrival $(LANE_ARRIVAL_SETTINGS) \
 	  $(call layout_session,scripts/lane_port_arrival.tcl,$(LANE_VIEW_DIR)/port_arrival.log)

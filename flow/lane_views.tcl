@@ -1,9 +1,10 @@
 # environment: VIEW_ODB, VIEW_DIR, VIEW_CORNER and VIEW_LIBS (that corner alone), and either VIEW_SPEF
-# for the timing view of a routed lane (a placed lane's takes estimated wires), or VIEW_MODE for the
-# constraints of one mode at that corner, which read VIEW_DIR/bdm_lane_CORNER.spef
+# for the timing view of a routed lane (a placed lane's takes estimated wires), or VIEW_MODE and
+# VIEW_GRADE for the constraints of one mode at that corner and speed grade, with CORE_PERIOD set to the
+# grade's period, which read VIEW_DIR/bdm_lane_CORNER.spef
 set dir $::env(VIEW_DIR)
 
-# constraints of one mode at one corner
+# constraints of one mode at one corner and grade
 # the port delays refer to the register nearest the routed tree's mean arrival. Sign-off times one corner
 # a session, and so picks that register at each corner on its own; with the three corners loaded at once
 # one register had to serve all three, and the written constraints then timed some paths up to 9 ps apart
@@ -18,7 +19,7 @@ if {[info exists ::env(VIEW_MODE)]} {
   set ::clock_tree_built 1
   read_sdc [file dirname [info script]]/bdm_lane.$::env(VIEW_MODE).sdc
   set_propagated_clock [all_clocks]
-  set file $dir/bdm_lane.$::env(VIEW_MODE).$::env(VIEW_CORNER).sdc
+  set file $dir/bdm_lane.$::env(VIEW_MODE).$::env(VIEW_CORNER).$::env(VIEW_GRADE).sdc
   write_sdc $file
 
   # each driving cell is written with the name of its library; the name is left out, as in the flow's

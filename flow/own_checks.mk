@@ -18,7 +18,7 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 # row of signoff/pending is open, not failed, as the sign-off command treats its own pending rows.
 own-checks:
 	@failed=""; open=""; \
-	for target in own-flat own-hold own-floorplan own-ir own-latency own-spares own-spares-fail; do \
+	for target in own-flat own-hold own-floorplan own-ir $(OWN_LATENCY_CHECKS) own-spares own-spares-fail; do \
 	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
 	    if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
 	  fi; \
@@ -131,19 +131,26 @@ own-ir: own-activity
 	exit $$failed
 
 # clock arrival at the lane pins, memories and port registers of the routed top, for the
-# integration notes; one session a corner
+# integration notes; one session a corner, on each grade's hand-off constraints
+OWN_LATENCY_CHECKS = $(addprefix own-latency-,$(GRADES))
+.PHONY: $(OWN_LATENCY_CHECKS)
 own-latency:
+	@failed=0; \
+	for check in $(OWN_LATENCY_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; done; \
+	exit $$failed
+
+$(OWN_LATENCY_CHECKS): own-latency-%:
 	@mkdir -p $(OWN_DIR)
 	@failed=0; \
 	( LATENCY_CORNER=slow LATENCY_LIBS="$(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C)" \
 	  LATENCY_NETLIST=$(TOP_DIR)/final/bdm_top.v LATENCY_SPEF=$(TOP_DIR)/final/bdm_top_slow.spef \
-	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.slow.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.slow.txt \
-	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.slow.log) ) || failed=1; \
+	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.slow.$*.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency_$*.slow.txt \
+	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency_$*.slow.log) ) || failed=1; \
 	( LATENCY_CORNER=fast LATENCY_LIBS="$(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)" \
 	  LATENCY_NETLIST=$(TOP_DIR)/final/bdm_top.v LATENCY_SPEF=$(TOP_DIR)/final/bdm_top_fast.spef \
-	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.fast.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency.fast.txt \
-	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency.fast.log) ) || failed=1; \
-	cat $(OWN_DIR)/clock_latency.slow.txt $(OWN_DIR)/clock_latency.fast.txt; \
+	  LATENCY_SDC=$(TOP_DIR)/final/bdm_top.func.fast.$*.sdc LATENCY_REPORT=$(OWN_DIR)/clock_latency_$*.fast.txt \
+	  $(call own_session,scripts/clock_latency.tcl,$(OWN_DIR)/clock_latency_$*.fast.log) ) || failed=1; \
+	cat $(OWN_DIR)/clock_latency_$*.slow.txt $(OWN_DIR)/clock_latency_$*.fast.txt; \
 	exit $$failed
 
 # register and clock power per register group, from each level's sign-off power report and a trace

@@ -39,7 +39,7 @@ final-top:
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/bdm_top.def
 
 # top hand-off views: parasitics of each corner from the final DEF, then a timing view a corner, the
-# netlist and the abstract, and the constraints of each mode
+# netlist and the abstract, and the constraints of each mode, corner and grade
 # $(call top_view,SETTINGS,LOG) runs one session of flow/top_views.tcl on the final layout.
 TOP_VIEW_DIR = $(TOP_DIR)/final
 top_view = VIEW_ODB=$(TOP_RESULTS)/6_final.odb VIEW_DIR=$(TOP_VIEW_DIR) $(1) \
@@ -48,7 +48,7 @@ TOP_LIBS_slow = $(call TOP_CORNER_LIBS,slow,slow_1p08V_125C,slow_1p08V_125C)
 TOP_LIBS_typ = $(call TOP_CORNER_LIBS,typ,typ_1p20V_25C,typ_1p20V_25C)
 TOP_LIBS_fast = $(call TOP_CORNER_LIBS,fast,fast_1p32V_m40C,fast_1p32V_m55C)
 top_corner_view = VIEW_CORNER=$(1) VIEW_LIBS="$(TOP_LIBS_$(1))" VIEW_SPEF=$(TOP_VIEW_DIR)/bdm_top_$(1).spef
-top_mode_view = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_LIBS="$(TOP_LIBS_$(2))"
+top_mode_view = VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_GRADE=$(3) CORE_PERIOD=$(GRADE_PERIOD_$(3)) VIEW_LIBS="$(TOP_LIBS_$(2))"
 views-top:
 	mkdir -p $(TOP_VIEW_DIR)
 	EXTRACT_DEF=$(TOP_DIR)/final/bdm_top.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_ABSTRACT)" \
@@ -58,8 +58,8 @@ views-top:
 	$(call top_view,$(call top_corner_view,slow),slow)
 	$(call top_view,$(call top_corner_view,typ),typ)
 	$(call top_view,$(call top_corner_view,fast),fast)
-	$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
-	  ( $(call top_view,$(call top_mode_view,$(mode),$(corner)),$(mode).$(corner)) ) || exit 1;))
+	$(foreach grade,$(GRADES),$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
+	  ( $(call top_view,$(call top_mode_view,$(mode),$(corner),$(grade)),$(mode).$(corner).$(grade)) ) || exit 1;)))
 
 # routed timing of the top, one session a corner, with the nominal extraction rules
 timing-top-routed:

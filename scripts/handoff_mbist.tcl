@@ -1,6 +1,11 @@
-# environment: MBIST_RUNS (folder of the gate-level runs), MBIST_NETLISTS (the hand-off netlists that the
-# runs must have used), MBIST_SEED, MBIST_INIT and MBIST_OUT (the results document)
+# environment: MBIST_RUNS (folder of the gate-level runs), MBIST_MODEL (folder of their simulation model),
+# MBIST_NETLISTS (the hand-off netlists that the runs must have used), MBIST_GRADE and MBIST_PERIOD (the
+# speed grade and the core clock period that the runs must have used), MBIST_SEED, MBIST_INIT and
+# MBIST_OUT (the results document)
 set runs $::env(MBIST_RUNS)
+set built $::env(MBIST_MODEL)
+set grade $::env(MBIST_GRADE)
+set period $::env(MBIST_PERIOD)
 set failures 0
 
 proc result {name ok text} {
@@ -54,17 +59,17 @@ proc expected_status {fault} {
 }
 
 # netlists of the runs against the hand-off netlists
-set model $runs/model/bdm_gate_tb
-foreach file [list $runs/netlists.txt $model {*}$::env(MBIST_NETLISTS)] {
+set model $built/model/bdm_gate_tb
+foreach file [list $built/netlists.txt $model {*}$::env(MBIST_NETLISTS)] {
   if {![file readable $file]} {
     stop inputs "missing input $file"
   }
 }
-set channel [open $runs/netlists.txt]
+set channel [open $built/netlists.txt]
 set used {}
 foreach line [split [string trim [read $channel]] "\n"] {
   if {![regexp {^([0-9a-f]{64})\s+(\S+)$} $line -> sum path]} {
-    stop netlists "unparsed line in $runs/netlists.txt: $line"
+    stop netlists "unparsed line in $built/netlists.txt: $line"
   }
   dict set used [file tail $path] [list $sum $path]
 }
@@ -105,6 +110,9 @@ foreach fault $faults {
     lappend result_rows [list $run - - - - "no verdict"]
     continue
   }
+  if {![regexp -line {^clk period ([0-9.]+) ns} $text -> used] || abs($used - $period) > 0.0005} {
+    result $run 0 "log shows no clk period of $period ns"
+  }
   set injected -1
   regexp -line {^stuck-at-0 at address \d+ bit \d+ of the macro of fail map bit (\d+)} $text -> injected
   if {$injected != $fault} {
@@ -140,9 +148,11 @@ foreach macro $macros fault [lrange $faults 1 end] {
 set seed $::env(MBIST_SEED)
 set init [dict get {0 zeros 1 ones 2 random} $::env(MBIST_INIT)]
 set channel [open $::env(MBIST_OUT) w]
-puts $channel "=================================
-bdm_top MBIST and TAP results
-=================================
+set title "bdm_top MBIST and TAP results, $grade MHz grade"
+set rule [string repeat = [string length $title]]
+puts $channel "$rule
+$title
+$rule
 
 ``bdm_top`` contains 15 SRAM macros, three in each of its four ``bdm_lane`` instances and three
 in the top. The memory BIST tests all of them at once with March C- at the core clock, and it is
@@ -210,7 +220,7 @@ Results
 The testbench asserts all three resets, reads ID and STATUS over APB, checks IDCODE and BYPASS
 through the TAP and then follows the procedure above. A fault run holds bit 5 of address 77 at 0 in
 the behavioural model of one macro for the whole run. Every run started from $init register and
-memory contents with seed $seed. The clocks run at 7.142 ns (``clk``), 20 ns (``pclk``) and 40 ns
+memory contents with seed $seed. The clocks run at $period ns (``clk``), 20 ns (``pclk``) and 40 ns
 (``tck``). A verdict of pass means that the status word, the fail map and the APB registers all
 matched the expected values.
 

@@ -1,16 +1,18 @@
-# environment: HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_CORNER (the sign-off's corner name), HANDOFF_NETLIST,
-# HANDOFF_LIBS (that corner alone), HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_REPORT (the level's sign-off
-# report.json), HANDOFF_MODES and HANDOFF_CORNERS (every mode and corner that the sessions cover)
+# environment: HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_CORNER (the sign-off's corner name), HANDOFF_GRADE and
+# HANDOFF_PERIOD (the speed grade and its core clock period), HANDOFF_NETLIST, HANDOFF_LIBS (that corner
+# alone), HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_REPORT (the grade's sign-off report.json of the level),
+# HANDOFF_MODES and HANDOFF_CORNERS (every mode and corner that the sessions cover)
 package require json
 
 set level $::env(HANDOFF_LEVEL)
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
+set grade $::env(HANDOFF_GRADE)
 set tolerance 0.005
 set failures 0
 
 proc result {name ok text} {
-  puts [format "%-4s %-10s %-32s %s" [expr {$ok ? "PASS" : "FAIL"}] $::level $name $text]
+  puts [format "%-4s %-14s %-32s %s" [expr {$ok ? "PASS" : "FAIL"}] $::level/$::grade $name $text]
   if {!$ok} {
     incr ::failures
   }
@@ -35,6 +37,16 @@ set report [json::json2dict [read $channel]]
 close $channel
 if {![dict exists $report checks slack items]} {
   stop "no slack items in $::env(HANDOFF_REPORT)"
+}
+
+# the report must come from this grade's sign-off, because a swap of report and constraints between the
+# grades would match slack for slack
+if {![dict exists $report figures period_clk_ns]} {
+  stop "no clk period in $::env(HANDOFF_REPORT)"
+}
+set period [dict get $report figures period_clk_ns]
+if {abs($period - $::env(HANDOFF_PERIOD)) > 0.0005} {
+  stop "sign-off report times clk at $period ns, not at the $grade grade's $::env(HANDOFF_PERIOD) ns"
 }
 set signoff {}
 foreach item [dict get $report checks slack items] {
