@@ -16,9 +16,12 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 
 # every check runs, and the target fails if any of them failed. A failed check whose target starts a
 # row of signoff/pending is open, not failed, as the sign-off command treats its own pending rows.
+# Checks that depend on the core clock run once a grade, under names that end in the grade.
+OWN_CHECKS = $(addprefix own-flat-,$(GRADES)) own-hold own-floorplan $(addprefix own-ir-,$(GRADES)) \
+  $(addprefix own-latency-,$(GRADES)) $(addprefix own-boundary-,$(GRADES)) own-boundary-fail own-spares own-spares-fail
 own-checks:
 	@failed=""; open=""; \
-	for target in own-flat own-hold own-floorplan own-ir $(OWN_LATENCY_CHECKS) own-spares own-spares-fail; do \
+	for target in $(OWN_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$target; then \
 	    if grep -q "^$$target[[:space:]]" signoff/pending; then open="$$open $$target"; else failed="$$failed $$target"; fi; \
 	  fi; \
@@ -36,7 +39,8 @@ own-views:
 	VIEW_SPEF=$(OWN_DIR)/bdm_top/bdm_top.spef PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(call own_session,scripts/level_views.tcl,$(OWN_DIR)/bdm_top/views.log)
 
-# flat timing, clock insertion, lane skew and clock slew: one session for each mode and corner
+# flat timing, clock insertion, lane skew and clock slew: one session for each mode and corner, at each
+# grade's core clock
 FLAT_SDC_DIR ?= $(CURDIR)/flow
 FLAT_TOP_NETLIST ?= $(OWN_DIR)/bdm_top/bdm_top.v
 FLAT_LANE_NETLIST ?= $(OWN_DIR)/bdm_lane/bdm_lane.v
@@ -44,14 +48,22 @@ FLAT_TOP_SPEF_slow ?= $(TOP_VIEW_DIR)/bdm_top_slow.spef
 FLAT_TOP_SPEF_fast ?= $(TOP_VIEW_DIR)/bdm_top_fast.spef
 FLAT_LANE_SPEF_slow ?= $(LANE_VIEW_DIR)/bdm_lane_slow.spef
 FLAT_LANE_SPEF_fast ?= $(LANE_VIEW_DIR)/bdm_lane_fast.spef
-own-flat: own-views
+OWN_FLAT_CHECKS = $(addprefix own-flat-,$(GRADES))
+.PHONY: $(OWN_FLAT_CHECKS)
+own-flat:
+	@failed=0; \
+	for check in $(OWN_FLAT_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; done; \
+	exit $$failed
+
+$(OWN_FLAT_CHECKS): own-flat-%: own-views
+	@mkdir -p $(OWN_DIR)/flat_$*
 	@failed=0; \
 	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
-	( FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_SDC_DIR)/bdm_top.$(mode).sdc \
-	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/flat \
+	( CORE_PERIOD=$(GRADE_PERIOD_$*) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_SDC_DIR)/bdm_top.$(mode).sdc \
+	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/flat_$* \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(corner)) \
-	  $(call own_session,scripts/flat_timing.tcl,$(OWN_DIR)/flat.$(mode).$(corner).log) ) || failed=1;)) \
+	  $(call own_session,scripts/flat_timing.tcl,$(OWN_DIR)/flat_$*.$(mode).$(corner).log) ) || failed=1;)) \
 	exit $$failed
 
 # hold-buffer area of each level, with the buffers counted by the pins that they delay
@@ -82,8 +94,8 @@ own-floorplan:
 	  $(call own_session,scripts/check_floorplan.tcl,$(OWN_DIR)/floorplan.bdm_top.log) ) || failed=1; \
 	exit $$failed
 
-# activity of the workload window and of one mbist run, from the RTL testbench
-# each window is the difference of two runs that stop at its edges.
+# activity of the workload window and of one mbist run, from the RTL testbench at each grade's clock
+# each window is the difference of two runs that stop at its edges. One model serves both grades.
 SRAM_MODEL_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 CELL_MODELS ?= tests/scan/sg13g2_slgcp_1.v tests/scan/sg13g2_tie.v
 ACTIVITY_DIR = $(OWN_DIR)/activity
@@ -94,41 +106,68 @@ ACTIVITY_SOURCES = \
   $(CELL_MODELS) $(TOP_RTL) \
   tb/bdm_tb_pkg.sv tb/bdm_tb_apb.sv tb/bdm_tb_tap.sv tb/bdm_tb_stream.sv tb/bdm_tb_source.sv \
   tb/bdm_tb_checker.sv tb/bdm_tb.sv scripts/activity_dump.sv
-ACTIVITY_RUN = $(ACTIVITY_DIR)/activity +seed=1 +period_ns=7.142
+OWN_ACTIVITY_RUNS = $(addprefix own-activity-,$(GRADES))
+.PHONY: $(OWN_ACTIVITY_RUNS)
+own-activity: $(OWN_ACTIVITY_RUNS)
 
-own-activity:
+$(ACTIVITY_DIR)/activity: $(ACTIVITY_SOURCES)
 	mkdir -p $(ACTIVITY_DIR)
 	verilator --binary --timing --trace-saif --trace-underscore --trace-max-array 4096 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
 	  --top-module activity_dump -Mdir $(ACTIVITY_DIR) -o activity -j $(OWN_THREADS) \
 	  $(ACTIVITY_SOURCES) > $(ACTIVITY_DIR)/build.log 2>&1
-	$(ACTIVITY_RUN) +test=workload +activity=$(ACTIVITY_DIR)/whole.saif +stop=1000000000 > $(ACTIVITY_DIR)/whole.log
-	grep -q '^BENCH PASS' $(ACTIVITY_DIR)/whole.log
-	start=$$(awk '/^FIGURE workload_start_ns/ {print $$3}' $(ACTIVITY_DIR)/whole.log); \
-	end=$$(awk '/^FIGURE workload_end_ns/ {print $$3}' $(ACTIVITY_DIR)/whole.log); \
-	test -n "$$start" -a -n "$$end" && \
-	$(ACTIVITY_RUN) +test=workload +activity=$(ACTIVITY_DIR)/workload_start.saif +stop=$$start > $(ACTIVITY_DIR)/workload_start.log && \
-	$(ACTIVITY_RUN) +test=workload +activity=$(ACTIVITY_DIR)/workload_end.saif +stop=$$end > $(ACTIVITY_DIR)/workload_end.log
-	$(ACTIVITY_RUN) +test=mbist +activity=$(ACTIVITY_DIR)/mbist_start.saif +stop=mbist_start > $(ACTIVITY_DIR)/mbist_start.log
-	$(ACTIVITY_RUN) +test=mbist +activity=$(ACTIVITY_DIR)/mbist_end.saif +stop=mbist_end > $(ACTIVITY_DIR)/mbist_end.log
-	grep -h '^ACTIVITY' $(ACTIVITY_DIR)/*_start.log $(ACTIVITY_DIR)/*_end.log
 
-# static drop at 1.25 times the larger power, the lane first because the top takes its power
+# $(call activity_run,GRADE)
+activity_run = $(ACTIVITY_DIR)/activity +seed=1 +period_ns=$(GRADE_PERIOD_$(1))
+$(OWN_ACTIVITY_RUNS): own-activity-%: $(ACTIVITY_DIR)/activity
+	mkdir -p $(OWN_DIR)/activity_$*
+	$(call activity_run,$*) +test=workload +activity=$(OWN_DIR)/activity_$*/whole.saif +stop=1000000000 > $(OWN_DIR)/activity_$*/whole.log
+	grep -q '^BENCH PASS' $(OWN_DIR)/activity_$*/whole.log
+	start=$$(awk '/^FIGURE workload_start_ns/ {print $$3}' $(OWN_DIR)/activity_$*/whole.log); \
+	end=$$(awk '/^FIGURE workload_end_ns/ {print $$3}' $(OWN_DIR)/activity_$*/whole.log); \
+	test -n "$$start" -a -n "$$end" && \
+	$(call activity_run,$*) +test=workload +activity=$(OWN_DIR)/activity_$*/workload_start.saif +stop=$$start \
+	  > $(OWN_DIR)/activity_$*/workload_start.log && \
+	$(call activity_run,$*) +test=workload +activity=$(OWN_DIR)/activity_$*/workload_end.saif +stop=$$end \
+	  > $(OWN_DIR)/activity_$*/workload_end.log
+	$(call activity_run,$*) +test=mbist +activity=$(OWN_DIR)/activity_$*/mbist_start.saif +stop=mbist_start \
+	  > $(OWN_DIR)/activity_$*/mbist_start.log
+	$(call activity_run,$*) +test=mbist +activity=$(OWN_DIR)/activity_$*/mbist_end.saif +stop=mbist_end \
+	  > $(OWN_DIR)/activity_$*/mbist_end.log
+	grep -h '^ACTIVITY' $(OWN_DIR)/activity_$*/*_start.log $(OWN_DIR)/activity_$*/*_end.log
+
+# static drop at 1.25 times the larger power, the lane first because the top takes its power. Each grade
+# runs at its own clock and activity, with the same limit shares.
 IR_SCOPE = activity_dump/bench/dut
-IR_SETTINGS = IR_LIBS="$(OWN_LIBS_typ)" IR_VOLTS=1.2 IR_SCALE=1.25 IR_SOURCE_PITCH=50 PLATFORM_DIR=$(PLATFORM_DIR) \
-  IR_WORKLOAD="$(ACTIVITY_DIR)/workload_start.saif $(ACTIVITY_DIR)/workload_end.saif" \
-  IR_MBIST="$(ACTIVITY_DIR)/mbist_start.saif $(ACTIVITY_DIR)/mbist_end.saif" \
-  IR_POWER_FILE=$(OWN_DIR)/ir/bdm_lane.power
-own-ir: own-activity
-	mkdir -p $(OWN_DIR)/ir
-	rm -f $(OWN_DIR)/ir/bdm_lane.power
+# $(call ir_settings,GRADE)
+ir_settings = CORE_PERIOD=$(GRADE_PERIOD_$(1)) IR_LIBS="$(OWN_LIBS_typ)" IR_VOLTS=1.2 IR_SCALE=1.25 IR_SOURCE_PITCH=50 \
+  PLATFORM_DIR=$(PLATFORM_DIR) \
+  IR_WORKLOAD="$(OWN_DIR)/activity_$(1)/workload_start.saif $(OWN_DIR)/activity_$(1)/workload_end.saif" \
+  IR_MBIST="$(OWN_DIR)/activity_$(1)/mbist_start.saif $(OWN_DIR)/activity_$(1)/mbist_end.saif" \
+  IR_POWER_FILE=$(OWN_DIR)/ir_$(1)/bdm_lane.power
+OWN_IR_CHECKS = $(addprefix own-ir-,$(GRADES))
+.PHONY: $(OWN_IR_CHECKS)
+own-ir:
 	@failed=0; \
-	( $(IR_SETTINGS) IR_LEVEL=bdm_lane IR_ODB=$(LANE_ODB) IR_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
-	  IR_LIMIT_PCT=0.6 IR_SCOPES="$(foreach lane,0 1 2 3,$(IR_SCOPE)/u_lane$(lane))" IR_REPORT_DIR=$(OWN_DIR)/ir/bdm_lane \
-	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir/bdm_lane.log) ) || failed=1; \
-	( $(IR_SETTINGS) IR_LEVEL=bdm_top IR_ODB=$(TOP_ODB) IR_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
-	  IR_LIMIT_PCT=1.0 IR_SCOPES=$(IR_SCOPE) IR_REPORT_DIR=$(OWN_DIR)/ir/bdm_top \
-	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir/bdm_top.log) ) || failed=1; \
+	for check in $(OWN_IR_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; done; \
 	exit $$failed
+
+$(OWN_IR_CHECKS): own-ir-%: own-activity-%
+	mkdir -p $(OWN_DIR)/ir_$*
+	rm -f $(OWN_DIR)/ir_$*/bdm_lane.power
+	@failed=0; \
+	( $(call ir_settings,$*) IR_LEVEL=bdm_lane IR_ODB=$(LANE_ODB) IR_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
+	  IR_LIMIT_PCT=0.6 IR_SCOPES="$(foreach lane,0 1 2 3,$(IR_SCOPE)/u_lane$(lane))" IR_REPORT_DIR=$(OWN_DIR)/ir_$*/bdm_lane \
+	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir_$*/bdm_lane.log) ) || failed=1; \
+	( $(call ir_settings,$*) IR_LEVEL=bdm_top IR_ODB=$(TOP_ODB) IR_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
+	  IR_LIMIT_PCT=1.0 IR_SCOPES=$(IR_SCOPE) IR_REPORT_DIR=$(OWN_DIR)/ir_$*/bdm_top \
+	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir_$*/bdm_top.log) ) || failed=1; \
+	exit $$failed
+
+# boundary timing of each grade, from flow/boundary.mk
+OWN_BOUNDARY_CHECKS = $(addprefix own-boundary-,$(GRADES))
+.PHONY: $(OWN_BOUNDARY_CHECKS)
+$(OWN_BOUNDARY_CHECKS): own-boundary-%:
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-boundary GRADE_PERIOD=$(GRADE_PERIOD_$*)
 
 # clock arrival at the lane pins, memories and port registers of the routed top, for the
 # integration notes; one session a corner, on each grade's hand-off constraints
