@@ -61,13 +61,15 @@ proc read_activity {file scope} {
 }
 
 # density and duty of one bit over the window, or nothing if either run lacks it
+# the duty is taken in whole picoseconds, because a bit that is high for the whole window otherwise
+# came out a rounding step above 1, which the timer refuses.
 proc window_activity {before after key window} {
   if {![dict exists $after $key] || ![dict exists $before $key]} {
     return {}
   }
   lassign [dict get $after $key] toggles high
   lassign [dict get $before $key] toggles_before high_before
-  list [expr {($toggles - $toggles_before) / $window}] [expr {($high - $high_before) / 1000.0 / $window}]
+  list [expr {($toggles - $toggles_before) / $window}] [expr {double($high - $high_before) / round($window * 1000)}]
 }
 
 # activity of one window
