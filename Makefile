@@ -10,7 +10,7 @@ PYTHON ?= /usr/bin/python3
 SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
-.PHONY: all test cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff handoff
+.PHONY: all test grade-files cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff handoff
 .PHONY: handoff-scan handoff-mbist handoff-sdc handoff-timing
 
 all: flow-lane flow-top
@@ -48,10 +48,16 @@ cases:
 unit:
 	PYTHONPATH=model $(PYTHON) tests/unit/acquisition/run.py --build $(BUILD_DIR)/unit/acquisition
 
-# testbench, lock and design at both levels
+# 150 MHz configurations and design files against their 140 MHz sources
+grade-files:
+	$(PYTHON) scripts/grade_150.py --check
+
+# testbench, lock and design at both levels and both grades
 bench:
 	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane
 	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top
+	$(SIGNOFF) run signoff/bdm_lane_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane_150
+	$(SIGNOFF) run signoff/bdm_top_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_150
 
 # coverage and mutants at both levels
 mutants:
@@ -66,9 +72,10 @@ flow-top: views-lane synth-top place-top check-top timing-top early-top
 
 early-top:
 	$(SIGNOFF) run signoff/bdm_top.toml --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_top
+	$(SIGNOFF) run signoff/bdm_top_150.toml --early $(TOP_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_top_150
 
 # the checks that every landing runs
-test: bench mutants flow-lane views-lane synth-top place-top check-top early-top
+test: grade-files bench mutants flow-lane views-lane synth-top place-top check-top early-top
 
 # layout pictures for the documents, from the routed DEFs
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef

@@ -42,7 +42,7 @@ place-lane: $(LANE_DIR)/synth/synth.v
 	$(call orfs,bdm_lane,3_place.odb)
 
 # lane gate: constraints, macros, supplies, floorplan targets, ungated port registers and the early
-# sign-off run
+# sign-off runs of both grades
 check-lane:
 	CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
 	CHECK_LIBS="$(LANE_SLOW_LIBS)" CHECK_DEF=$(LANE_DIR)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -52,6 +52,7 @@ check-lane:
 	CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(call layout_session,scripts/check_port_gates.tcl,$(LANE_DIR)/check_port_gates.log)
 	signoff run signoff/bdm_lane.toml --early $(LANE_DIR)/placed.def
+	$(SIGNOFF) run signoff/bdm_lane_150.toml --early $(LANE_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_lane_150
 
 # lane netlist against the RTL
 equiv-lane:
