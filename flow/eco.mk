@@ -19,8 +19,8 @@ eco:
 	$(MAKE) eco-gate
 
 # patched copy of the sources
-# the testbench and the gate-level test are patched in the copy alone, and the copy's design file
-# names the copied RTL and testbench.
+# the testbench and the gate-level test are patched in the copy alone, and the copy's design files,
+# one a grade, name the copied RTL and testbench.
 eco-sources:
 	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/tests
 	mkdir -p $(ECO_DIR)/tests
@@ -28,6 +28,7 @@ eco-sources:
 	cp -r tests/gate $(ECO_DIR)/tests/
 	patch -d $(ECO_DIR) -p1 --forward --no-backup-if-mismatch < $(ECO_PATCH)
 	sed -e 's|"rtl/|"$(ECO_ROOT_PATH)/rtl/|' -e 's|"tb/|"$(ECO_ROOT_PATH)/tb/|' design.json > $(ECO_DIR)/design.json
+	sed -e 's|"rtl/|"$(ECO_ROOT_PATH)/rtl/|' -e 's|"tb/|"$(ECO_ROOT_PATH)/tb/|' designs/bdm_top_150.json > $(ECO_DIR)/design_150.json
 
 # patched top synthesized as synth-top does, for the equivalence check
 eco-synth: $(ECO_DIR)/synth/synth.v
@@ -68,8 +69,8 @@ eco-views:
 	$(call eco_view,$(call eco_corner_view,slow),slow)
 	$(call eco_view,$(call eco_corner_view,typ),typ)
 	$(call eco_view,$(call eco_corner_view,fast),fast)
-	$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
-	  ( $(call eco_view,$(call top_mode_view,$(mode),$(corner)),$(mode).$(corner)) ) || exit 1;))
+	$(foreach grade,$(GRADES),$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
+	  ( $(call eco_view,$(call top_mode_view,$(mode),$(corner),$(grade)),$(mode).$(corner).$(grade)) ) || exit 1;)))
 
 # revision 2 read through APB and the TAP on the changed top's netlist, with the patched gate-level test
 ECO_GATE = GATE_BENCH=$(ECO_DIR)/tests/gate/bdm_gate_tb.sv GATE_LANE_NETLIST=$(LANE_VIEW_DIR)/bdm_lane.v

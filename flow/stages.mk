@@ -5,6 +5,13 @@ LANE_MACROS = RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 TOP_MACROS = RM_IHPSG13_1P_256x32_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 corner_libs = $(PLATFORM_DIR)/lib/sg13g2_stdcell_$(2).lib $(foreach m,$(1),$(SRAM_LIB_DIR)/$(m)_$(3).lib)
 
+# speed grades of the one layout: core clock period and sign-off configuration suffix
+GRADES = 140 150
+GRADE_PERIOD_140 = 7.142
+GRADE_PERIOD_150 = 6.666
+GRADE_SUFFIX_140 =
+GRADE_SUFFIX_150 = _150
+
 LANE_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv)
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/lane/*.sv) $(wildcard rtl/top/*.sv)
 LANE_DIR = $(BUILD_DIR)/bdm_lane
@@ -35,7 +42,7 @@ place-lane: $(LANE_DIR)/synth/synth.v
 	$(call orfs,bdm_lane,3_place.odb)
 
 # lane gate: constraints, macros, supplies, floorplan targets, ungated port registers and the early
-# sign-off run
+# sign-off runs of both grades
 check-lane:
 	CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
 	CHECK_LIBS="$(LANE_SLOW_LIBS)" CHECK_DEF=$(LANE_DIR)/placed.def PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -45,6 +52,7 @@ check-lane:
 	CHECK_LEVEL=bdm_lane CHECK_ODB=$(LANE_RESULTS)/3_place.odb CHECK_LIBS="$(LANE_SLOW_LIBS)" \
 	  $(call layout_session,scripts/check_port_gates.tcl,$(LANE_DIR)/check_port_gates.log)
 	signoff run signoff/bdm_lane.toml --early $(LANE_DIR)/placed.def
+	$(SIGNOFF) run signoff/bdm_lane_150.toml --early $(LANE_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/early_lane_150
 
 # lane netlist against the RTL
 equiv-lane:
