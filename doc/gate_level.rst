@@ -22,7 +22,8 @@ Verilator from the run's seed. Runs can also start from all zeros or all ones.
 Sequence
 ========
 
-The clocks run at 7.142 ns (``clk``), 20 ns (``pclk``) and 40 ns (``tck``),
+The clocks run at the grade's period (``clk``, 7.142 or 6.666 ns, from
+``+period_ns``), 20 ns (``pclk``) and 40 ns (``tck``),
 with offsets of 1.3 ns and 2.9 ns so that no two domains share an edge.
 ``scan_mode``, ``scan_en``, ``scan_in``, the sample inputs and ``frame_sync``
 are held at 0 and ``m_axis_tready`` at 1.

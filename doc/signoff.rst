@@ -153,18 +153,29 @@ folder). The targets below it can be run alone.
      - Function
    * - ``own-views``
      - Writes each level's netlist and parasitics from its database
-   * - ``own-flat``
-     - Flat timing, insertion and lane skew, one session for each mode and
-       corner
+   * - ``own-flat-140``, ``own-flat-150``
+     - Flat timing, insertion and lane skew at the grade's clock, one session
+       for each mode and corner
+   * - ``own-boundary-140``, ``own-boundary-150``
+     - Lane-boundary paths, flat slack against the slack through the lane's
+       view, at the grade's clock
+   * - ``own-boundary-fail``
+     - The boundary check on a lane view with its clock 50 ps late, which must
+       fail
    * - ``own-hold``
      - Hold-buffer area of each level
    * - ``own-floorplan``
      - The floorplan check on each level's final database
-   * - ``own-activity``
+   * - ``own-activity-140``, ``own-activity-150``
      - Builds the testbench with SAIF output and records the two activity
-       windows
-   * - ``own-ir``
-     - Static drop of the lane, then of the top
+       windows at the grade's clock
+   * - ``own-ir-140``, ``own-ir-150``
+     - Static drop of the lane, then of the top, at the grade's power
+   * - ``own-latency-140``, ``own-latency-150``
+     - Clock arrival at the lane pins, memories and port registers of the
+       routed top
+
+The names without a grade run both grades.
 
 These variables change the inputs.
 
