@@ -52,7 +52,18 @@ if {$routed} {
 }
 
 # timing view
-write_timing_model -library_name bdm_lane_$corner -cell_name bdm_lane $dir/bdm_lane_$corner.lib
+# the top derates the view's delay arcs as it does its own cells, but takes a check arc as written, so the
+# lane's clock latency and input wiring inside a setup or hold time would go underated. The view takes
+# its delay arcs from a model written without derates and its checks from one written with the mode
+# constraints' 5%.
+write_timing_model -library_name bdm_lane_$corner -cell_name bdm_lane $dir/bdm_lane_$corner.delays.lib
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+write_timing_model -library_name bdm_lane_$corner -cell_name bdm_lane $dir/bdm_lane_$corner.checks.lib
+puts [exec tclsh [file dirname [info script]]/../scripts/merge_view_checks.tcl \
+  $dir/bdm_lane_$corner.delays.lib $dir/bdm_lane_$corner.checks.lib $dir/bdm_lane_$corner.lib]
 
 # abstract and netlist, once
 if {$corner eq "slow"} {
