@@ -15,6 +15,13 @@ estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
 
+# port buffers at the pins
+# they move once the tree is built and repaired. Moved after global placement, they made the port paths
+# late enough that the tree builder skewed the clock for them (0.40 ns of skew against 0.14 ns), and the
+# repair on the tree places cells again, which took them back towards their loads. The repairs at
+# global routing and after routing mend the paths that the move slows.
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # area recovery
 # the lane's area limit leaves little over release 1.1 for the spares' clock and scan wiring, so slack
 # beyond the margin is given back as smaller cells. The estimates here run about 0.3 ns ahead of the

@@ -16,7 +16,11 @@ foreach bterm [$block getBTerms] {
   }
   set box [$bterm getBBox]
   set inst [odb::dbInst_create $block $diode antenna_[string map {\[ _ \] {}} [$bterm getName]]]
+  # the nets from the pins to their buffers are held from repair, which also refuses the diode's pin
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$inst findITerm $diode_pin] connect $net
+  $net setDoNotTouch $held
   $inst setLocation [expr {max([$box xMin], [$core xMin])}] [$core yMin]
   $inst setPlacementStatus PLACED
   incr added
