@@ -10,14 +10,19 @@ BOUNDARY_CORNERS = slow fast
 BOUNDARY_LIMIT = 0.020
 BOUNDARY_VIEW_slow ?= $(LANE_VIEW_DIR)/bdm_lane_slow.lib
 BOUNDARY_VIEW_fast ?= $(LANE_VIEW_DIR)/bdm_lane_fast.lib
+BOUNDARY_UNMODELED = $(CURDIR)/flow/boundary.unmodeled
 
-# each mode and corner takes a flat session, which lists the worst path through every lane pin, then a
-# session of the top on the lane's view, which times the same paths again and compares. FILES names a
-# function of the corner and STAGE that gives the netlists, parasitics and lane view of a session.
+# each mode and corner takes three sessions: the top on the lane's view resolves the mode's constraints
+# and writes them, a flat session on them lists the worst path through every lane pin, and a session of
+# the top on the view times the same paths again and compares. FILES names a function of the corner and
+# STAGE that gives the netlists, parasitics and lane view of a session.
 # $(call boundary_pair,MODE,CORNER,OUT_DIR,FILES,PERIOD,STAGE)
 boundary_settings = BOUNDARY_MODE=$(1) BOUNDARY_CORNER=$(2) BOUNDARY_DIR=$(3) $(call $(4),$(2),$(6)) CORE_PERIOD=$(5) \
-  BOUNDARY_SDC=$(CURDIR)/flow/bdm_top.$(1).sdc BOUNDARY_LIBS="$(OWN_LIBS_$(2))" BOUNDARY_TREE=1 BOUNDARY_LIMIT=$(BOUNDARY_LIMIT)
+  BOUNDARY_SDC=$(CURDIR)/flow/bdm_top.$(1).sdc BOUNDARY_LIBS="$(OWN_LIBS_$(2))" BOUNDARY_TREE=1 BOUNDARY_LIMIT=$(BOUNDARY_LIMIT) \
+  BOUNDARY_UNMODELED=$(BOUNDARY_UNMODELED)
 boundary_pair = \
+  ( $(boundary_settings) BOUNDARY_ROLE=constraints \
+    $(call own_session,scripts/boundary_timing.tcl,$(3)/constraints.$(1).$(2).log) ) || failed=1; \
   ( $(boundary_settings) BOUNDARY_ROLE=flat $(call own_session,scripts/boundary_timing.tcl,$(3)/flat.$(1).$(2).log) ) || failed=1; \
   ( $(boundary_settings) BOUNDARY_ROLE=view $(call own_session,scripts/boundary_timing.tcl,$(3)/view.$(1).$(2).log) ) || failed=1;
 
@@ -27,7 +32,8 @@ boundary_sessions = $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY
 boundary_report = \
   { echo "lane boundary, clk at $(2) ns: flat slack and the slack through the lane's view (limit $(BOUNDARY_LIMIT) ns)"; \
     echo; \
-    grep -h -E '^(PASS|FAIL|note) ' $(call boundary_sessions,$(1),flat,log) $(call boundary_sessions,$(1),view,log) 2>/dev/null; \
+    grep -h -E '^(PASS|FAIL|note) ' $(call boundary_sessions,$(1),constraints,log) $(call boundary_sessions,$(1),flat,log) \
+      $(call boundary_sessions,$(1),view,log) 2>/dev/null; \
     echo; \
     printf '%-7s %-6s %-5s %-7s %-5s %-9s %7s %7s %7s  %s  %s\n' mode corner check path by state flat view diff "lane pins" "top register or port"; \
     cat $(call boundary_sessions,$(1),table,txt) 2>/dev/null; \
@@ -35,7 +41,7 @@ boundary_report = \
 
 # $(call boundary_run,OUT_DIR,FILES,PERIOD,STAGE) leaves the shell variable failed at 1 if a session failed
 boundary_run = \
-  mkdir -p $(1) && rm -f $(1)/flat.* $(1)/view.* $(1)/paths.* $(1)/table.* $(1)/boundary.txt; \
+  mkdir -p $(1) && rm -f $(1)/constraints.* $(1)/flat.* $(1)/view.* $(1)/paths.* $(1)/table.* $(1)/boundary.txt; \
   failed=0; \
   $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,$(BOUNDARY_CORNERS),$(call boundary_pair,$(mode),$(corner),$(1),$(2),$(3),$(4)))) \
   $(call boundary_report,$(1),$(3)); \
@@ -66,7 +72,7 @@ own-boundary-fail:
 	directions=$$(grep -c -E '^(PASS|FAIL) +boundary_(setup|hold)_(into|out)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
 	missed=$$(grep -E '^FAIL +boundary_(setup|hold)_(into|out)/' $(BOUNDARY_FAIL_DIR)/check.txt | grep -c -v -E '; [1-9][0-9]* over, 0 unmatched'); \
 	passed=$$(grep -c -E '^PASS +boundary_(setup|hold)_(into|out)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
-	broken=$$(grep -c -E '^FAIL +boundary_(flat|view)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
+	broken=$$(grep -c -E '^FAIL +boundary_(constraints|flat|view|unmodeled)/' $(BOUNDARY_FAIL_DIR)/check.txt); \
 	expected=$$(( $(words $(BOUNDARY_MODES)) * $(words $(BOUNDARY_CORNERS)) * 4 )); \
 	if [ $$status -ne 0 ] && [ $$directions -eq $$expected ] && [ $$passed -eq 0 ] && [ $$missed -eq 0 ] && [ $$broken -eq 0 ]; then \
 	  echo "PASS  boundary-fail      all $$directions directions failed on the difference with the clock $(BOUNDARY_SHIFT) ns later in the view"; \

@@ -1,7 +1,8 @@
-# environment: BOUNDARY_ROLE (flat, then view), BOUNDARY_MODE, BOUNDARY_CORNER, BOUNDARY_SDC, BOUNDARY_LIBS
+# environment: BOUNDARY_ROLE (constraints, flat, then view), BOUNDARY_MODE, BOUNDARY_CORNER, BOUNDARY_LIBS
 # (that corner's cells and memories), BOUNDARY_TOP_NETLIST, BOUNDARY_TOP_SPEF, BOUNDARY_TREE (1 once the
-# top has a clock tree) and BOUNDARY_DIR; the flat role also takes BOUNDARY_LANE_NETLIST and
-# BOUNDARY_LANE_SPEF, the view role BOUNDARY_LANE_VIEW and BOUNDARY_LIMIT (ns)
+# top has a clock tree) and BOUNDARY_DIR; the constraints role also takes BOUNDARY_SDC, the flat role
+# BOUNDARY_LANE_NETLIST and BOUNDARY_LANE_SPEF, the constraints and view roles BOUNDARY_LANE_VIEW, and the
+# view role BOUNDARY_LIMIT (ns) and BOUNDARY_UNMODELED (a file of the path classes that a view cannot time)
 set role $::env(BOUNDARY_ROLE)
 set mode $::env(BOUNDARY_MODE)
 set corner $::env(BOUNDARY_CORNER)
@@ -22,11 +23,18 @@ proc stop {name text} {
 }
 
 # inputs
-set inputs [concat $::env(BOUNDARY_LIBS) $::env(BOUNDARY_TOP_NETLIST) $::env(BOUNDARY_TOP_SPEF) $::env(BOUNDARY_SDC)]
-if {$role eq "flat"} {
-  lappend inputs $::env(BOUNDARY_LANE_NETLIST) $::env(BOUNDARY_LANE_SPEF)
+# both timed sessions read the constraints that the constraints role resolved on the top and its lane
+# views, so that a port budget refers to the same register in both. Left to itself, the flat session
+# would count the lanes' registers into the mean arrival too, and time paths from the top's ports tens of
+# picoseconds apart from the view session.
+set constraints $out/constraints.$mode.$corner.sdc
+set inputs [concat $::env(BOUNDARY_LIBS) $::env(BOUNDARY_TOP_NETLIST) $::env(BOUNDARY_TOP_SPEF)]
+if {$role eq "constraints"} {
+  lappend inputs $::env(BOUNDARY_LANE_VIEW) $::env(BOUNDARY_SDC)
+} elseif {$role eq "flat"} {
+  lappend inputs $::env(BOUNDARY_LANE_NETLIST) $::env(BOUNDARY_LANE_SPEF) $constraints
 } elseif {$role eq "view"} {
-  lappend inputs $::env(BOUNDARY_LANE_VIEW) $out/flat.$mode.$corner.tsv
+  lappend inputs $::env(BOUNDARY_LANE_VIEW) $::env(BOUNDARY_UNMODELED) $constraints $out/flat.$mode.$corner.tsv
 } else {
   stop boundary/$mode/$corner "unknown role $role"
 }
@@ -37,11 +45,12 @@ foreach file $inputs {
 }
 
 # netlists, libraries and parasitics
-# the view role links the top alone, so each lane instance takes the lane's Liberty view
+# the constraints and view roles link the top alone, so each lane instance takes the lane's Liberty view
+set on_view [expr {$role in {constraints view}}]
 foreach lib $::env(BOUNDARY_LIBS) {
   read_liberty $lib
 }
-if {$role eq "view"} {
+if {$on_view} {
   read_liberty $::env(BOUNDARY_LANE_VIEW)
 }
 read_verilog $::env(BOUNDARY_TOP_NETLIST)
@@ -66,9 +75,27 @@ if {$role eq "flat"} {
 if {$::env(BOUNDARY_TREE)} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(BOUNDARY_SDC)
+read_sdc [expr {$role eq "constraints" ? $::env(BOUNDARY_SDC) : $constraints}]
 if {$::env(BOUNDARY_TREE)} {
   set_propagated_clock [all_clocks]
+}
+
+# constraints role
+# the mode's constraints as the top's sign-off resolves them, each port budget's register named
+if {$role eq "constraints"} {
+  write_sdc $constraints
+  set channel [open $constraints]
+  set text [read $channel]
+  close $channel
+  set references [lsort -unique [lmap {- braced plain} [regexp -all -inline {\-reference_pin \[get_pins (?:\{([^\}]+)\}|([^\s\]]+))\]} $text] {
+    expr {$braced ne "" ? $braced : $plain}
+  }]]
+  if {$::env(BOUNDARY_TREE) && ![llength $references]} {
+    stop boundary_constraints/$mode/$corner "no port budget refers to a register in the written constraints"
+  }
+  puts [format "note  %-32s port budgets refer to %s" boundary_constraints/$mode/$corner \
+    [expr {[llength $references] ? [join $references " "] : "the clock edge"}]]
+  exit 0
 }
 
 # drivers without parasitics
@@ -117,7 +144,7 @@ proc lane_of {name} {
   return ""
 }
 
-# data-path pins of each path in a report, by start and end
+# the kind of path end and the data-path pins of each path in a report, by start and end
 # the path objects of the timer lose their points after the first thousand or so paths of a session, so
 # the pins are read from the report in its json form instead; its slacks carry four digits, too few here
 proc report_pins {query} {
@@ -133,12 +160,13 @@ proc report_pins {query} {
   set found {}
   foreach begin [lrange $marks 0 end-1] finish [lrange $marks 1 end] {
     set check [string range $text $begin [expr {$finish - 1}]]
-    if {![regexp "\"startpoint\": $quoted" $check -> start] || ![regexp "\"endpoint\": $quoted" $check -> end] ||
+    if {![regexp {^\{\s*"type": "(\w+)"} $check -> type] ||
+        ![regexp "\"startpoint\": $quoted" $check -> start] || ![regexp "\"endpoint\": $quoted" $check -> end] ||
         ![regexp {"source_path": \[(.*?)\n  \]} $check -> data]} {
       return -code error "unparsed json path: [string range $check 0 200]"
     }
     set pins [lmap {- name} [regexp -all -inline "\"pin\": $quoted" $data] {unquote $name}]
-    dict set found [list [unquote $start] [unquote $end]] $pins
+    dict set found [list [unquote $start] [unquote $end]] [list $type $pins]
   }
   return $found
 }
@@ -213,7 +241,7 @@ if {$role eq "flat"} {
         if {![dict exists $reported [list $start $end]]} {
           stop boundary_flat/$mode/$corner "path $start to $end through [get_full_name $pin] is not in its report"
         }
-        set pins [dict get $reported [list $start $end]]
+        lassign [dict get $reported [list $start $end]] type pins
         foreach name $pins {
           if {[dict exists $unannotated $name]} {
             stop boundary_flat/$mode/$corner "path through [get_full_name $pin] passes $name, which has no parasitics"
@@ -233,7 +261,7 @@ if {$role eq "flat"} {
         set slack [get_property $path slack]
         set key [list $check $crossed $top_start $top_end]
         if {![dict exists $rows $key] || $slack < [lindex [dict get $rows $key] 1]} {
-          dict set rows $key [list $kind $slack $start $end]
+          dict set rows $key [list $kind $slack $start $end $type]
         }
       }
     }
@@ -244,8 +272,8 @@ if {$role eq "flat"} {
   set channel [open $out/flat.$mode.$corner.tsv w]
   dict for {key value} $rows {
     lassign $key check crossed top_start top_end
-    lassign $value kind slack start end
-    puts $channel [join [list $check $kind [join $crossed " "] $top_start $top_end $slack $start $end] "\t"]
+    lassign $value kind slack start end type
+    puts $channel [join [list $check $kind [join $crossed " "] $top_start $top_end $slack $start $end $type] "\t"]
   }
   close $channel
   puts [format "note  %-32s %d paths across %d lane pins, %d pins with no timed path, clock pins left out: %s" \
@@ -257,17 +285,33 @@ if {$role eq "flat"} {
 # each flat path is timed again from its top-side start, through its lane pins, to its top-side end; a
 # lane pin stands for the start or end that the flat path has inside the lane
 set limit $::env(BOUNDARY_LIMIT)
+
+# path classes that a view cannot time as flat timing does, this mode's by check and top-side start
+set unmodeled {}
+set channel [open $::env(BOUNDARY_UNMODELED)]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^\s*(#|$)} $line]} {
+    continue
+  }
+  if {![regexp {^(\S+)\s+(setup|hold)\s+(\S+)\s+(\S.*)$} $line -> class_mode class_check class_start reason]} {
+    stop boundary_view/$mode/$corner "unparsed line in [file tail $::env(BOUNDARY_UNMODELED)]: $line"
+  }
+  if {$class_mode eq $mode} {
+    dict set unmodeled [list $class_check $class_start] $reason
+  }
+}
+close $channel
 set channel [open $out/flat.$mode.$corner.tsv]
 set lines [split [string trim [read $channel]] "\n"]
 close $channel
 set compared {}
 foreach line $lines {
   set fields [split $line "\t"]
-  if {[llength $fields] != 8 || ![string is double -strict [lindex $fields 5]] ||
+  if {[llength $fields] != 9 || ![string is double -strict [lindex $fields 5]] ||
       [lindex $fields 0] ni {setup hold} || [lindex $fields 1] ni {into out lane through}} {
     stop boundary_view/$mode/$corner "unparsed line in flat.$mode.$corner.tsv: $line"
   }
-  lassign $fields check kind crossed top_start top_end flat start end
+  lassign $fields check kind crossed top_start top_end flat start end type
   set crossed [split $crossed " "]
   set query [list -path_delay [expr {$check eq "setup" ? "max" : "min"}] -group_path_count 1 -sort_by_slack]
   set throughs $crossed
@@ -287,24 +331,65 @@ foreach line $lines {
   if {![catch {find_timing_paths {*}$query} paths] && [llength $paths]} {
     set view [get_property [lindex $paths 0] slack]
   }
-  lappend compared [list $check $kind $crossed $top_start $top_end $flat $view $start $end]
+  lappend compared [list $check $kind $crossed $top_start $top_end $flat $view $start $end $type]
 }
 
 # full comparison
 set compared [lsort -real -index 5 $compared]
 set channel [open $out/paths.$mode.$corner.tsv w]
-puts $channel [join {check direction lane_pins top_start top_end flat_ns view_ns view_minus_flat_ns flat_start flat_end} "\t"]
+puts $channel [join {check direction lane_pins top_start top_end flat_ns view_ns view_minus_flat_ns flat_start flat_end flat_end_kind} "\t"]
 foreach row $compared {
-  lassign $row check kind crossed top_start top_end flat view start end
+  lassign $row check kind crossed top_start top_end flat view start end type
   set gap [expr {$view eq "-" ? "-" : [format %.4f [expr {$view - $flat}]]}]
   puts $channel [join [list $check $kind [join $crossed " "] $top_start $top_end [format %.4f $flat] \
-    [expr {$view eq "-" ? "-" : [format %.4f $view]}] $gap $start $end] "\t"]
+    [expr {$view eq "-" ? "-" : [format %.4f $view]}] $gap $start $end $type] "\t"]
 }
 close $channel
 
+# unmodeled classes
+# each is reported with both slacks and held by its flat slack alone. A class must be bound in flat
+# timing by a path delay exception, which is what the view cannot carry: one that finds no path, or whose
+# paths meet an ordinary check, fails, and its paths are then compared as all others are.
+set table [open $out/table.$mode.$corner.txt w]
+dict for {class reason} $unmodeled {
+  lassign $class class_check class_start
+  set name boundary_unmodeled/$mode/$corner
+  set rows {}
+  set kept {}
+  foreach row $compared {
+    if {[lindex $row 0] eq $class_check && [lindex $row 3] eq $class_start} {
+      lappend rows $row
+    } else {
+      lappend kept $row
+    }
+  }
+  if {![llength $rows]} {
+    result $name 0 "no $class_check path from $class_start, which is listed as a class that the view cannot time"
+    continue
+  }
+  set bound [llength [lsearch -all -exact -index 9 $rows path_delay]]
+  if {$bound != [llength $rows]} {
+    result $name 0 "[expr {[llength $rows] - $bound}] of [llength $rows] $class_check paths from $class_start meet a check in flat timing, not a path delay bound"
+    continue
+  }
+  set compared $kept
+  lassign [lindex $rows 0] - - crossed - - flat view
+  set gap [expr {$view eq "-" ? "no view path" : [format "view - flat %+.3f ns" [expr {$view - $flat}]]}]
+  result $name [expr {$flat >= 0.0}] [format "%d %s paths from %s held by flat slack alone: worst flat %.3f ns, view %s, %s, at %s; %s" \
+    [llength $rows] $class_check $class_start $flat [string trim [slack_text $view]] $gap [join $crossed " "] $reason]
+  foreach row [lrange $rows 0 9] {
+    lassign $row check kind crossed top_start top_end flat view
+    set gap "      -"
+    if {$view ne "-"} {
+      set gap [format "%+7.3f" [expr {$view - $flat}]]
+    }
+    puts $table [format "%-7s %-6s %-5s %-7s %-5s %-9s %s %s %s  %s  %s" $mode $corner $check $kind slack unmodeled \
+      [slack_text $flat] [slack_text $view] $gap [join $crossed " "] $top_start]
+  }
+}
+
 # verdicts and table, by check and direction
 set directions {into "into a lane" out "out of a lane" lane "lane to lane" through "through a lane"}
-set table [open $out/table.$mode.$corner.txt w]
 foreach check {setup hold} {
   foreach {kind title} $directions {
     set rows [lsearch -all -inline -exact -index 1 [lsearch -all -inline -exact -index 0 $compared $check] $kind]
@@ -337,7 +422,8 @@ foreach check {setup hold} {
     lassign [lindex $rows 0] - - crossed top_start top_end flat view
     set worst [format "worst flat %.3f ns, view %s, at %s" $flat [string trim [slack_text $view]] [join $crossed " "]]
     if {[llength $gap_row]} {
-      lassign $gap_row - - gap_crossed - - - - - - gap
+      set gap_crossed [lindex $gap_row 2]
+      set gap [lindex $gap_row end]
       set largest [format "largest view - flat %+.3f ns at %s" $gap [join $gap_crossed " "]]
     } else {
       set largest "no path matched"
