@@ -313,7 +313,12 @@ databases into ``build/handoff`` and checks them.
    * - Liberty
      - Timing views at the slow, typical and fast corners, each written in a
        session with that corner alone, with the clock latency to the port
-       registers
+       registers. The setup and hold times of a lane's view carry the 5%
+       on-chip-variation derates of the lane's own clock tree and input
+       wiring, and its delay arcs are underated, to be derated as the top's
+       cells are. A ``set_max_delay -ignore_clock_latency`` on a path into a
+       lane (``rst_n`` in ``capture``) cannot remove the lane's own tree from
+       a view's check, so such a bound must be timed flat.
    * - Netlist
      - Routed gate-level Verilog, with scan inserted
    * - SPEF
