@@ -76,7 +76,8 @@ set_input_delay {*}$core_edge -max 0.5 [get_ports {scan_en scan_in[*]}]
 set_input_delay {*}$core_edge -min 0.0 [get_ports {scan_en scan_in[*]}]
 # scan_out changes only while the chains shift, where it has 20 ns of the 40 ns period. On the functional
 # clock the same window is an output delay of the period less 20 ns, and the hold check stays at the
-# launching edge, as in shift.
+# launching edge, as in shift. The minimum then lies above the maximum, which the timer warns of and
+# takes as given: setup reads the maximum and hold the minimum.
 set_output_delay {*}$core_edge -max [expr {$core_period - 20.0}] [get_ports {scan_out[*]}]
 set_output_delay {*}$core_edge -min 0.0 [get_ports {scan_out[*]}]
 
