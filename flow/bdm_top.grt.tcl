@@ -2,6 +2,8 @@
 # the lane abstract carries no antenna values, so a long top wire into a lane gate, or from a lane driver
 # to a top gate, passes the router's check and can still break the rule in the merged GDS. A diode is
 # placed beside every lane input pin and beside every top gate that a lane output drives.
+source [file dirname [info script]]/bdm_top.rc.tcl
+
 set block [ord::get_db_block]
 set diode [[ord::get_db] findMaster sg13g2_antennanp]
 
