@@ -453,10 +453,11 @@ that adds it. It records what covers a case, not a result.
        two differ by more than 20 ps. A gap is fixed in the view at its
        cause. The top's flow reports flat boundary timing after the clock
        tree and after routing.
-     - ``make own-boundary`` with ``GRADE_PERIOD`` at 7.142 and at 6.666 ns.
-       ``make own-boundary-fail``, which must fail on a lane view whose
-       clock latency is shifted. The flat boundary report in the top flow's
-       log after the tree and after routing.
+     - ``make own-boundary-140`` and ``own-boundary-150`` in the own
+       checks. ``make own-boundary-fail``, which must fail on a lane view
+       whose clock latency is shifted by 50 ps. The flat boundary report in
+       the top flow's log after the tree and after hold repair on the routed
+       database.
    * - 40
      - The release 1.3 base has new base layers but reads revision 1
        (``ID`` 0x42444D01, ``IDCODE`` 0x1BD01001), as release 1.2's base
