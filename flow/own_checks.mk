@@ -41,7 +41,12 @@ own-views:
 
 # flat timing, clock insertion, lane skew and clock slew: one session for each mode and corner, at each
 # grade's core clock
-FLAT_SDC_DIR ?= $(CURDIR)/flow
+# the top's port budgets count from the mean clock arrival at the top's own registers, as its sign-off
+# takes them. Read flat, the same constraints would take the mean over the lanes' 13,000 registers too,
+# about 0.27 ns later at the fast corner, and move every port budget of the top by as much. The flat
+# sessions therefore read the top's constraints as the top's own timing resolved them, each mode,
+# corner and grade with its reference register named (the hand-off constraint files).
+FLAT_SDC_DIR ?= $(TOP_VIEW_DIR)
 FLAT_TOP_NETLIST ?= $(OWN_DIR)/bdm_top/bdm_top.v
 FLAT_LANE_NETLIST ?= $(OWN_DIR)/bdm_lane/bdm_lane.v
 FLAT_TOP_SPEF_slow ?= $(TOP_VIEW_DIR)/bdm_top_slow.spef
@@ -59,7 +64,7 @@ $(OWN_FLAT_CHECKS): own-flat-%: own-views
 	@mkdir -p $(OWN_DIR)/flat_$*
 	@failed=0; \
 	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
-	( CORE_PERIOD=$(GRADE_PERIOD_$*) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_SDC_DIR)/bdm_top.$(mode).sdc \
+	( CORE_PERIOD=$(GRADE_PERIOD_$*) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_SDC_DIR)/bdm_top.$(mode).$(corner).$*.sdc \
 	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/flat_$* \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(corner)) \
