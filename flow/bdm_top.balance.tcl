@@ -213,8 +213,16 @@ set_dont_touch [get_cells trst_n_port*]
 estimate_parasitics -placement
 
 # repair against the balanced tree
+# setup is repaired on the wire capacitance that extraction gives (flow/bdm_top.rc.tcl) and hold on the
+# platform's estimate. With the larger capacitance the hold repair found 278 ends against 145 here and
+# left 6,976 um2 of hold cells after routing, over the top's limit of 6,700.
+source [file dirname [info script]]/bdm_top.rc.tcl
+estimate_parasitics -placement
 repair_design_helper
-repair_timing_helper
+repair_timing_helper -setup
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_timing_helper -hold
 detailed_placement
 check_placement -verbose
 report_clock_latency -digits 3

@@ -1,5 +1,3 @@
-source [file dirname [info script]]/bdm_top.rc.tcl
-
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
