@@ -136,7 +136,10 @@ foreach entry $collected {
   set launch [expr {$launch_pin eq "" ? 0.0 : [get_property $launch_pin arrival_max_rise]}]
   set capture_pin [clock_pin_of $end]
   set capture [expr {$capture_pin eq "" ? 0.0 : [get_property $capture_pin arrival_max_rise]}]
-  set gate [string match *lgcp* [get_property [get_property [$end instance] liberty_cell] name]]
+  set gate 0
+  if {![get_property $end is_port]} {
+    set gate [string match *lgcp* [get_property [get_property [$end instance] liberty_cell] name]]
+  }
   set data [expr {$last - $first}]
   if {$gate || ($launch_pin ne "" && $capture_pin ne "" && $launch - $capture > 0.25)} {
     set cause clock
