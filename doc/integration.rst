@@ -38,38 +38,38 @@ with its hand-off views).
      - Fast corner (ns)
    * - ``clk``
      - Lane clock pins (4)
-     - 1.82 to 1.85
+     - 1.80 to 1.83
      - 0.82 to 0.83
    * - ``clk``
-     - Lane port registers, through the lane's own tree (1.03 ns at the
+     - Lane port registers, through the lane's own tree (0.99 ns at the
        slow corner)
-     - about 2.86
+     - about 2.81
      - not measured
    * - ``clk``
      - Top registers next to the ports (207)
-     - 2.67 to 2.79, mean 2.73
-     - 1.21 to 1.25
+     - 2.60 to 2.70, mean 2.63
+     - 1.17 to 1.22
    * - ``clk``
      - Other top registers (4,455), gated and spare ones included
-     - 2.50 to 3.74, mean 3.06
-     - 1.10 to 1.68
+     - 2.58 to 3.59, mean 2.92
+     - 1.13 to 1.62
    * - ``clk``
      - The three top SRAMs
-     - 2.62 to 2.72
-     - 1.19 to 1.22
+     - 2.58 to 2.68
+     - 1.15 to 1.20
    * - ``pclk``
      - APB registers (108)
-     - 2.90 to 2.91
-     - 1.24 to 1.26
+     - 2.75 to 2.77
+     - 1.18 to 1.19
    * - ``tck``
      - TAP registers (75)
-     - 2.86 to 2.87
-     - 1.23 to 1.24
+     - 2.77 to 2.78
+     - 1.20 to 1.21
 
-The latest ``clk`` arrival at any register of the block is 3.74 ns at the
+The latest ``clk`` arrival at any register of the block is 3.59 ns at the
 slow corner, against the 5.1 ns that the specification allows, and the lane
-registers of all four lanes lie within 0.31 ns of one another (0.15 ns at the
-fast corner).
+registers of all four lanes lie within 0.42 ns of one another (0.19 ns at the
+fast corner). The arrivals do not depend on the grade.
 
 Speed grades
 ============
@@ -93,8 +93,8 @@ Port timing
 
 The port budgets are listed with the ports in the Interface chapter. They are
 external delays counted from the mean clock arrival at the block's registers
-(about 3.06 ns after the clock pin at the slow corner and 1.37 ns at the
-fast corner), not from the clock pin. The chip's clock tree must therefore deliver
+(about 2.92 ns after the clock pin at the slow corner and 1.31 ns at the
+fast corner, in release 1.3's layout), not from the clock pin. The chip's clock tree must therefore deliver
 the clock to the logic that drives and receives these ports about that much
 later than to the block's clock pin, or the external logic gets less time by
 the difference. The hand-off SDCs state the resolved reference for each mode
@@ -159,7 +159,8 @@ the larger of the two powers against shares of 0.75% for a lane and 1.25% for
 the top (0.6% and 1.0% at the power itself). Power, and with it the supply
 current and the drop, grows with the clock, so the 150 MHz grade gives the
 larger figures. If the taps share the current equally, each carries a sixth of
-it.
+it. The figures below are those of the release 1.3 run (the Release 1.3 run
+record) and rest on typical models, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -170,36 +171,36 @@ it.
      - 150 MHz grade
      - Limit at 140 and 150 MHz
    * - Sign-off power on the workload, one lane
-     - FIGURE(lane_power_140)
-     - FIGURE(lane_power_150)
+     - 16.50 mW
+     - 17.58 mW
      - 18.4 and 19.72 mW
    * - Sign-off power on the workload, block
-     - FIGURE(block_power_140)
-     - FIGURE(block_power_150)
+     - 84.36 mW
+     - 89.98 mW
      - 94.2 and 100.93 mW
    * - Sign-off power on the workload, top's own cells
-     - FIGURE(top_own_power_140)
-     - FIGURE(top_own_power_150)
+     - 18.36 mW
+     - 19.64 mW
      - 28.1 and 30.11 mW
    * - IR analysis power of the block, workload
-     - FIGURE(ir_power_workload_140)
-     - FIGURE(ir_power_workload_150)
+     - 195.3 mW
+     - 209.3 mW
      -
    * - IR analysis power of the block, MBIST run
-     - FIGURE(ir_power_mbist_140)
-     - FIGURE(ir_power_mbist_150)
+     - 144.5 mW
+     - 154.8 mW
      -
    * - Supply current at 1.2 V, larger case
-     - FIGURE(supply_current_140)
-     - FIGURE(supply_current_150)
+     - 163 mA (workload)
+     - 174 mA (workload)
      -
    * - Static drop in a lane at 1.25 times, VDD and VSS
-     - FIGURE(lane_ir_140)
-     - FIGURE(lane_ir_150)
+     - 0.464%, 0.524%
+     - 0.497%, 0.561%
      - 0.75%
    * - Static drop at the top at 1.25 times, VDD and VSS
-     - FIGURE(top_ir_140)
-     - FIGURE(top_ir_150)
+     - 0.917%, 1.013%
+     - 0.982%, 1.083%
      - 1.25%
 
 At the top each lane's current is drawn at one point, which overstates the
@@ -238,7 +239,7 @@ Test
        only with the clocks stopped.
 
 The block has twenty scan chains from ``scan_in[n]`` to ``scan_out[n]``, of
-888 or 889 flops each (17,771 in all), stitched in placement order with 24 lockup latches
+903 or 904 flops each (18,061 in all, the spare flops included), stitched in placement order with 24 lockup latches
 where a chain crosses a clock domain or a lane boundary. The chain order file
 of each level lists every flop and latch in shift order with its clock. A
 shift test through all twenty chains on the routed netlists passes

@@ -315,7 +315,57 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - lane 374,606, top 430,528 (with spares)
+   * - release 1.2 layouts timed at 6.666 ns (timing record)
+     - a6f4cb7
+     - lane, top, flat
+     - routed (release 1.2)
+     - lane -0.239, flat -0.118, top +0.332
+     - lane -0.60
+     - unchanged
+     - n/a
+     - n/a
+     - unchanged
+   * - flow at 6.666 ns, first layouts
+     - 20a751d
+     - both
+     - sign-off of the lane, both grades
+     - lane +0.808 (140 MHz), +0.332 (150 MHz)
+     - 0.000
+     - lane +0.016
+     - 0
+     - 0
+     - lane 371,774 (with spares)
+   * - derated view checks, port buffers at the pins
+     - 8b3bf70
+     - both
+     - hold stage
+     - lane +0.226, top -0.554 (6.666 ns, flow)
+     - top -0.6
+     - lane +0.032, top +0.025
+     - 0
+     - 0
+     - lane 569,654, top 5,474,021 (design)
+   * - top, 0.75 ns transition limit on data (trial)
+     - 8b3bf70
+     - bdm_top
+     - hold stage
+     - +0.548 (6.666 ns, flow)
+     - 0.000
+     - +0.030
+     - 0
+     - 0
+     - 5,491,903 (design), over the area limit
+   * - top, estimates with 1.25 times the wire capacitance
+     - 93ab183
+     - both
+     - sign-off at both grades (record open)
+     - lane +0.714 / +0.238, top +1.024 (140 / 150 MHz)
+     - 0.000
+     - lane +0.011, top +0.025
+     - 0
+     - 0
+     - lane 374,411, top 434,450 (with spares)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_.
