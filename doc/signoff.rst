@@ -210,10 +210,13 @@ Flat timing
 
 The top netlist and the lane netlist are linked into one design from Liberty,
 with the lane's cells in place of its view. The top's parasitics are read at
-the top and the lane's once for each of ``u_lane0`` to ``u_lane3``. The mode's
-constraints for ``bdm_top`` are read as the flow reads them after the clock
-tree, and clocks are propagated. One session reads one mode at one corner, so
-that no corner's values leak into another.
+the top and the lane's once for each of ``u_lane0`` to ``u_lane3``. The
+constraints are the top's hand-off file of the mode, corner and grade, which
+names the register that the top's own timing takes as the mean clock arrival
+of its port budgets. Read flat, the mode's constraint file would take the mean
+over the lanes' registers too, about 0.27 ns later at the fast corner, and move
+every port budget of the top by as much. Clocks are propagated. One session
+reads one mode at one corner, so that no corner's values leak into another.
 
 In each session the worst setup slack (with recovery) and the worst hold slack
 (with removal) must not be negative. Every driven net that has a load must
