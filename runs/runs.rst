@@ -365,7 +365,19 @@ run reaches global and detailed routing.
      - 0
      - 0
      - lane 374,411, top 434,450 (with spares)
+   * - release 1.3, clean make signoff and release runs
+     - fbac117
+     - all six
+     - SIGNOFF PASS at all six, release runs pass; own checks at both grades,
+       shift, four-state, random-start, netlist MBIST at both clocks and
+       hand-off pass
+     - lane +0.714 / +0.238, top +1.020 / +0.544 (140 / 150 MHz)
+     - 0.000
+     - lane +0.011, top +0.028
+     - n/a
+     - 0
+     - lane 374,411, top 428,476 (with spares)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_.
