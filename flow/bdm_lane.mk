@@ -86,8 +86,8 @@ export SKIP_REPORT_METRICS = 1
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/bdm_lane.grt.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
-export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/bdm_lane.route.tcl
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill_cells.tcl
 
 # hold repair after routing, then fill on its database
 include $(dir $(DESIGN_CONFIG))hold_stage.mk

@@ -75,9 +75,10 @@ export SKIP_REPORT_METRICS = 1
 
 # routing
 # diodes go in at the lane boundary ahead of global routing, and the router's own antenna repair runs
-# after both routing stages. Fill uses filler cells alone, because the decap cells break Metal1 spacing.
+# after both routing stages. Decap and fill cells go into the rows before detailed routing.
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/bdm_top.grt.tcl
-export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export FILL_CELLS = sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1
+export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill_cells.tcl
 
 # hold repair after routing, then fill on its database
 include $(dir $(DESIGN_CONFIG))hold_stage.mk

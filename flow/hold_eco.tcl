@@ -44,8 +44,8 @@ foreach term [$block getBTerms] {
 
 # setup repair
 # the estimates of the earlier stages missed long data wires by up to 0.5 ns in a gated lane, so the
-# last setup misses are mended here on the extracted wires too. Fill placed before routing is taken out
-# first, and the fill stage after this one puts it back.
+# last setup misses are mended here on the extracted wires too. Row fill placed before routing is taken
+# out first and put back ahead of the router.
 remove_fillers
 global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -verbose
@@ -93,6 +93,11 @@ foreach net [dict values $touched] {
   }
 }
 puts "hold stage: $added cells added, $changed resized or moved, [dict size $touched] nets to route again"
+
+# row fill again, ahead of the router
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 global_route -end_incremental
 
 # detailed routing of the touched nets
