@@ -2,6 +2,7 @@
 include flow/stages.mk
 include flow/own_checks.mk
 include flow/spares.mk
+include flow/metal_fill.mk
 include flow/lane_backend.mk
 include flow/top_backend.mk
 include flow/eco.mk

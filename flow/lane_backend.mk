@@ -19,13 +19,19 @@ hold-lane:
 	grep -E '^hold stage|^worst slack|^tns|^Design area' $(LANE_DIR)/logs/ihp-sg13g2/bdm_lane/base/5_2_hold.log
 
 # lane GDS with the SRAM layouts merged
-# fill runs on the hold stage's database, and its result takes the stock names that the final stage reads.
+# row fill runs on the hold stage's database, and its result takes the stock names that the final stage
+# reads. The final stage then runs twice: its first GDS is the metal fill's input, and the second
+# carries the fill.
 final-lane:
-	rm -f $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_*
+	rm -f $(LANE_RESULTS)/5_3_* $(LANE_RESULTS)/5_4_* $(LANE_RESULTS)/5_route.* $(LANE_RESULTS)/6_*
 	$(call orfs,bdm_lane,5_3_fillcell_hold.odb)
 	cp $(LANE_RESULTS)/5_3_fillcell_hold.odb $(LANE_RESULTS)/5_3_fillcell.odb
 	cp $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_route.odb
 	cp $(LANE_RESULTS)/5_1_grt.sdc $(LANE_RESULTS)/5_route.sdc
+	$(call orfs,bdm_lane,6_final.gds)
+	$(call metal_fill,bdm_lane,$(LANE_RESULTS),$(LANE_DIR)/fill,$(LANE_FILL_LAYERS),)
+	rm -f $(LANE_RESULTS)/6_*
+	cp $(LANE_RESULTS)/5_4_metal_fill.odb $(LANE_RESULTS)/5_route.odb
 	$(call orfs,bdm_lane,6_final.gds)
 	mkdir -p $(LANE_FINAL_DIR)
 	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL_DIR)/bdm_lane.def

@@ -32,13 +32,19 @@ hold-top:
 	@$(call top_boundary,5_2_hold,top_boundary_extract)
 
 # top fill, final report and the GDS with lanes and SRAMs merged
-# fill runs on the hold stage's database, and its result takes the stock names that the final stage reads.
+# row fill runs on the hold stage's database, and its result takes the stock names that the final stage
+# reads. The final stage then runs twice: its first GDS is the metal fill's input, and the second
+# carries the fill.
 final-top:
-	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
+	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(call orfs,bdm_top,5_3_fillcell_hold.odb)
 	cp $(TOP_RESULTS)/5_3_fillcell_hold.odb $(TOP_RESULTS)/5_3_fillcell.odb
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
+	$(call orfs,bdm_top,6_final.gds)
+	$(call metal_fill,bdm_top,$(TOP_RESULTS),$(TOP_DIR)/fill,$(TOP_FILL_LAYERS),$(TOP_FILL_OUTSIDE_LANES))
+	rm -f $(TOP_RESULTS)/6_*
+	cp $(TOP_RESULTS)/5_4_metal_fill.odb $(TOP_RESULTS)/5_route.odb
 	$(call orfs,bdm_top,6_final.gds)
 	mkdir -p $(TOP_DIR)/final
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/bdm_top.gds
