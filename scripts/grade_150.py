@@ -64,6 +64,10 @@ def config(level, source, target, design_150):
         text = replace_once(text, old, new, name)
     text = replace_once(text, 'figure = "setup_slack_ns"\nmin = 0.15\n',
                         'figure = "setup_slack_ns"\nmin = 0.05\n', name)
+    if level == "bdm_top":
+        text = replace_once(text, "[decks]\ndensity = true\n",
+                            "[decks]\ndensity = true\n# this GDS is the 140 MHz configuration's, whose run holds the extra rules\n"
+                            "extra_rules = false\n", name)
     text = replace_once(text, "at the 140 MHz grade", "at the 150 MHz grade", name)
     text = replace_once(text, "Power keeps release 1.2's target.",
                         "Power is the 140 MHz target times the clock ratio.", name) \

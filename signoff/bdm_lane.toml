@@ -95,6 +95,11 @@ what = "unread_input"
 names = ["scan_mode"]
 reason = "the lane has no reset synchronizer or test mux of its own; the port keeps the lane's scan interface equal to the plan's"
 
+# the kit's density rules run at the top, on its GDS with the lanes merged: the lane has no TopMetal2
+# (that layer over a lane belongs to the top), so alone it reads 0% against TM2.c
+[decks]
+density = false
+
 # release 1.3 power and area at the 140 MHz grade. Power keeps release 1.2's target. The standard-cell
 # area may grow by 2% for the repair at the 150 MHz clock, to 371,200 um2 with the spares left out;
 # cell_area_um2 counts the spare cells, so the area goal is that limit plus the fixed spare area:

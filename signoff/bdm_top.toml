@@ -113,10 +113,10 @@ scheme = "qualified"
 from = ["u_mbist_ctrl.start_refused"]
 reason = "the controller holds its answer while the start acknowledge is high, and the TAP takes it only after the synchronized acknowledge"
 
-# the extra rules run flat on one core for over half an hour on this die, and
-# a release of a block this size leaves them out too; the lane runs them
+# the kit's density rules run on this GDS, where the merged lanes' layers are judged as well, and so do
+# its extra rules (over an hour on one core at this die)
 [decks]
-extra_rules = false
+density = true
 
 # release 1.3 power and area at the 140 MHz grade, as in release 1.2 (92.34 mW, 20.30 mW of the top's own
 # and 423,309 um2 in release 1.1).
