@@ -18,7 +18,8 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 # row of signoff/pending is open, not failed, as the sign-off command treats its own pending rows.
 # Checks that depend on the core clock run once a grade, under names that end in the grade.
 OWN_CHECKS = $(addprefix own-flat-,$(GRADES)) own-hold own-floorplan $(addprefix own-ir-,$(GRADES)) \
-  $(addprefix own-latency-,$(GRADES)) $(addprefix own-boundary-,$(GRADES)) own-boundary-fail own-spares own-spares-fail
+  $(addprefix own-latency-,$(GRADES)) $(addprefix own-boundary-,$(GRADES)) own-boundary-fail own-spares own-spares-fail \
+  own-em own-em-fail
 own-checks:
 	@failed=""; open=""; \
 	for target in $(OWN_CHECKS); do \
@@ -166,6 +167,70 @@ $(OWN_IR_CHECKS): own-ir-%: own-activity-%
 	( $(call ir_settings,$*) IR_LEVEL=bdm_top IR_ODB=$(TOP_ODB) IR_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
 	  IR_LIMIT_PCT=1.0 IR_SCOPES=$(IR_SCOPE) IR_REPORT_DIR=$(OWN_DIR)/ir_$*/bdm_top \
 	  $(call own_session,scripts/ir_drop.tcl,$(OWN_DIR)/ir_$*/bdm_top.log) ) || failed=1; \
+	exit $$failed
+
+# current density of both levels at the 150 MHz grade, in the IR session's case
+# the lane runs first, fed at the top's joints over it, and gives each joint its share of the lane's
+# current. The top then draws each lane's current at its joints in those shares.
+EM_GRADE = 150
+EM_DIR = $(OWN_DIR)/em_$(EM_GRADE)
+EM_LEF ?= $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+em_settings = $(call ir_settings,$(EM_GRADE)) IR_POWER_FILE=$(EM_DIR)/bdm_lane.power EM_JOINTS=$(EM_DIR)/joints.txt \
+  EM_SHARES=$(EM_DIR)/shares.txt
+.PHONY: em-currents own-em own-em-fail
+em-currents: own-activity-$(EM_GRADE)
+	@mkdir -p $(EM_DIR)
+	@rm -f $(EM_DIR)/currents.done $(EM_DIR)/bdm_lane.power $(EM_DIR)/shares.txt
+	@( JOINTS_ODB=$(TOP_ODB) JOINTS_FILE=$(EM_DIR)/joints.txt \
+	  $(call own_session,scripts/lane_joints.tcl,$(EM_DIR)/joints.log) ) && \
+	( $(em_settings) IR_LEVEL=bdm_lane IR_ODB=$(LANE_ODB) IR_SDC=$(CURDIR)/flow/bdm_lane.func.sdc \
+	  IR_SCOPES="$(foreach lane,0 1 2 3,$(IR_SCOPE)/u_lane$(lane))" IR_REPORT_DIR=$(EM_DIR)/bdm_lane \
+	  $(call own_session,scripts/current_density.tcl,$(EM_DIR)/bdm_lane.log) ) && \
+	$(PYTHON) scripts/current_density.py shares --runs $(EM_DIR)/bdm_lane/runs.txt --joints $(EM_DIR)/joints.txt \
+	  --lef $(EM_LEF) --out $(EM_DIR)/shares.txt && \
+	( $(em_settings) IR_LEVEL=bdm_top IR_ODB=$(TOP_ODB) IR_SDC=$(CURDIR)/flow/bdm_top.func.sdc \
+	  IR_SCOPES=$(IR_SCOPE) IR_REPORT_DIR=$(EM_DIR)/bdm_top \
+	  $(call own_session,scripts/current_density.tcl,$(EM_DIR)/bdm_top.log) ) && \
+	( $(em_settings) CLOCK_LEVEL=bdm_lane CLOCK_ODB=$(LANE_ODB) CLOCK_LIBS="$(LANE_SLOW_LIBS)" \
+	  CLOCK_SPEF=$(FLAT_LANE_SPEF_slow) CLOCK_SDC=$(CURDIR)/flow/bdm_lane.func.sdc CLOCK_REPORT=$(EM_DIR)/bdm_lane.clocks.txt \
+	  $(call own_session,scripts/clock_current.tcl,$(EM_DIR)/bdm_lane.clocks.log) ) && \
+	( $(em_settings) CLOCK_LEVEL=bdm_top CLOCK_ODB=$(TOP_ODB) CLOCK_LIBS="$(TOP_SLOW_LIBS)" \
+	  CLOCK_SPEF=$(FLAT_TOP_SPEF_slow) CLOCK_SDC=$(CURDIR)/flow/bdm_top.func.sdc CLOCK_REPORT=$(EM_DIR)/bdm_top.clocks.txt \
+	  $(call own_session,scripts/clock_current.tcl,$(EM_DIR)/bdm_top.clocks.log) ) && \
+	touch $(EM_DIR)/currents.done
+
+# $(call em_check,LEVEL,LEF,REPORT)
+em_check = $(PYTHON) scripts/current_density.py check --level $(1) --lef $(2) --runs $(EM_DIR)/$(1)/runs.txt \
+  --geometry $(EM_DIR)/$(1)/geometry.txt --clocks $(EM_DIR)/$(1).clocks.txt --joints $(EM_DIR)/joints.txt --report $(3) \
+  $(if $(filter bdm_top,$(1)),--lane-runs $(EM_DIR)/bdm_lane/runs.txt)
+own-em: em-currents
+	@failed=0; \
+	$(call em_check,bdm_lane,$(EM_LEF),$(EM_DIR)/bdm_lane.txt) || failed=1; \
+	$(call em_check,bdm_top,$(EM_LEF),$(EM_DIR)/bdm_top.txt) || failed=1; \
+	exit $$failed
+
+# the check seen to fail: every limit of a copy of the LEF scaled down, on the currents that own-em wrote,
+# must fail both levels on segments over their limits and on nothing else
+EM_FAIL_SCALE = 0.1
+EM_FAIL_DIR = $(EM_DIR)/fail
+own-em-fail:
+	@test -f $(EM_DIR)/currents.done || $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) em-currents
+	@mkdir -p $(EM_FAIL_DIR)
+	@awk '/^ *DCCURRENTDENSITY AVERAGE / {$$3 = $$3 * $(EM_FAIL_SCALE)} {print}' $(EM_LEF) > $(EM_FAIL_DIR)/scaled.lef
+	@failed=0; \
+	for level in bdm_lane bdm_top; do \
+	  case $$level in \
+	    bdm_lane) $(call em_check,bdm_lane,$(EM_FAIL_DIR)/scaled.lef,$(EM_FAIL_DIR)/bdm_lane.txt) > $(EM_FAIL_DIR)/bdm_lane.log;; \
+	    bdm_top) $(call em_check,bdm_top,$(EM_FAIL_DIR)/scaled.lef,$(EM_FAIL_DIR)/bdm_top.txt) > $(EM_FAIL_DIR)/bdm_top.log;; \
+	  esac; status=$$?; \
+	  over=$$(sed -n "s/^FAIL  em\/$$level  *\([0-9]*\) segments, vias and clock nets over their limits.*/\1/p" $(EM_FAIL_DIR)/$$level.log); \
+	  if [ $$status -ne 0 ] && [ -n "$$over" ] && [ "$$over" -gt 0 ] && [ $$(grep -c '^FAIL' $(EM_FAIL_DIR)/$$level.log) -eq 1 ]; then \
+	    echo "PASS  em-fail/$$level        $$over over their limits with the LEF's limits times $(EM_FAIL_SCALE), as it must"; \
+	  else \
+	    echo "FAIL  em-fail/$$level        status $$status, the check did not fail on segments over their limits:"; \
+	    grep '^FAIL' $(EM_FAIL_DIR)/$$level.log; failed=1; \
+	  fi; \
+	done; \
 	exit $$failed
 
 # boundary timing of each grade, from flow/boundary.mk
