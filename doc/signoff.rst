@@ -49,6 +49,11 @@ What is measured where
    * - Static drop at 1.25 times the larger of workload and MBIST power
      - 0.75% lane, 1.25% top
      - ``scripts/ir_drop.tcl``
+   * - Current in supply wires and vias at 150 MHz and 1.25 times the larger
+       of workload and MBIST power; average charging current of every
+       clock-tree net
+     - the technology LEF's DC average limits
+     - ``scripts/current_density.tcl``, ``scripts/current_density.py``
    * - TopMetal2 wide-line spacing (TM2.bR) in straps and rings
      - 5 um
      - ``scripts/check_floorplan.tcl``
@@ -171,6 +176,11 @@ folder). The targets below it can be run alone.
        windows at the grade's clock
    * - ``own-ir-140``, ``own-ir-150``
      - Static drop of the lane, then of the top, at the grade's power
+   * - ``own-em``
+     - Current density of the lane, then of the top, at 150 MHz
+   * - ``own-em-fail``
+     - The current-density check on a copy of the LEF with every limit
+       scaled by 0.1, which must fail at both levels
    * - ``own-latency-140``, ``own-latency-150``
      - Clock arrival at the lane pins, memories and port registers of the
        routed top
@@ -325,6 +335,121 @@ which is the pitch at which the top's TopMetal2 straps join them. The grid is
 linear, so the drop of each case is scaled by the larger power over the
 case's power, and compared with the level's share.
 
+Current density
+===============
+
+The supply wiring of both levels is held to the DC average current limits
+(``DCCURRENTDENSITY AVERAGE``) of the platform's technology LEF, in the case
+of the static drop check at 150 MHz: each of the workload and MBIST cases
+scaled to 1.25 times the larger of the two powers. A wire's limit is the
+layer's figure times the wire's width, and a via's is the cut layer's figure
+times its cuts. The kit gives the cut layers' figures per via (SG13G2 Process
+Specification, Maximum Current Densities, rated for 11 years at 105 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Wires (mA/um)
+     - Vias (mA per cut)
+   * - Metal1
+     - 1
+     - Via1 to Via4: 0.4
+   * - Metal2 to Metal5
+     - 2
+     - TopVia1: 1.4
+   * - TopMetal1
+     - 15
+     - TopVia2: 10
+   * - TopMetal2
+     - 16
+     -
+
+``scripts/current_density.tcl`` runs the same session as ``ir_drop.tcl``
+(``scripts/ir_session.tcl``) and has the grid analysis write the current of
+every wire segment and via between its nodes (``analyze_power_grid
+-enable_em -em_outfile``). The grid is linear, so each case's currents are
+scaled by 1.25 times the larger power over the case's power.
+``scripts/current_density.py`` gives each segment the narrowest width of the
+net's metal across it, taken at seven points along it from the special wires,
+via enclosures, instance pins and level pins that the analysis builds its grid
+from. Each via connection of the analysis belongs to the via whose cuts hold
+one of its ends, and a via carries the sum of its connections.
+
+The lane is fed where the top feeds it. ``scripts/lane_joints.tcl`` finds, in
+the top's database, each via from TopMetal2 that lands on a lane's supply pin
+(a joint: 480 on VDD and 495 on VSS for each lane) and maps it into lane
+coordinates through the inverse of the lane's placement. Placements whose
+joints coincide share one lane run. The lane run has an ideal source at each
+joint, the size of the joint's via, and each joint's share of the lane's
+current is the current that its source delivers. The shares must add up to
+the lane's cell current within 1%.
+
+The analysis itself takes a lane's power at its instance and shares it evenly
+over the grid nodes on the lane's pins, which at the top are its joints. The
+check shows this in each run: the binding case with the lanes' power at their
+instances gives the same currents, within the analysis's printed precision, as
+a run with each lane's current divided evenly over its joints. For its own
+figures the top instead draws each lane's current at its joints in the lane
+run's shares. The analysis takes no current at a given node, so each joint
+gets a sink, a cell of 1 um with one pin on TopMetal1 at the joint, written
+as a LEF at run time and placed in the session only; the lane instance draws
+nothing. The lanes' pins stay in the top's grid, so a current that passes
+from one joint to another along a pin belongs to the top's result, and a lane
+pin segment at the top is judged with the top's current plus the largest
+lane-run current along the same stretch of the pin. A lane's conduction
+between its pins below TopMetal1, which would carry part of that passing
+current, is not part of the top's grid.
+
+The report gives, for each level, the worst segment or via of every layer and
+of each part of the grid, with its place, net, case, current and limit, and a
+count of those over their limits. Each segment and via is counted once, in its
+worse case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Contents
+   * - Metal1 rails
+     - Every Metal1 segment, cell pins included
+   * - Rail via stacks
+     - Via1 to Via3, Via4 and TopVia1 over a Metal1 rail, and the stacks'
+       metal on Metal2 to Metal5
+   * - TopMetal1 straps
+     - The level's own straps; in the lane, its supply pins
+   * - Memory Metal5 grids
+     - Metal5 stripes over the SRAMs, their Via4 onto the SRAM pins and
+       TopVia1 up to the straps
+   * - Lane TopMetal1 pins
+     - The lanes' supply pins at the top
+   * - Lane joints (TopVia2)
+     - TopVia2 on a lane pin
+   * - TopMetal2 taps
+     - TopMetal2 segments that end in a supply tap, and TopVia2 under a tap
+   * - Other supply segments
+     - Everything else, for example the SRAMs' Metal4 pins and the top's
+       TopMetal2 straps
+
+The kit gives no AC limit, so the clock-tree nets, which carry the largest
+signal currents, are held to the DC limits as a conservative stand-in.
+``scripts/clock_current.tcl`` takes every net with a pin in the clock network
+and its capacitance from the slow corner's extraction and Liberty, and finds
+its narrowest routed segment. The net's average charging current, C times
+1.2 V times 150 MHz, is held to that segment's limit. Gated nets are taken at
+the full clock rate, and the APB and TCK trees at 150 MHz as well.
+
+The check fails on a segment, via or clock net over its limit, on a line of
+the analysis's output or of its own files that it cannot read, on a missing
+file, on a run without currents, on a lane run whose shares do not add up, and
+on a layer that has no limit in the LEF. ``own-em-fail`` reads the currents
+that ``own-em`` wrote with a copy of the LEF whose limits are scaled by 0.1,
+and passes only if both levels then fail on segments over their limits and on
+nothing else. The reports are ``em_150/bdm_lane.txt`` and
+``em_150/bdm_top.txt`` under ``OWN_DIR``.
+
 Clock-path slew
 ===============
 
@@ -361,9 +486,19 @@ Limits of the checks
 - The lane's drop is computed on the lane grid alone, fed at ideal points. The
   top's drop does not include the drop inside the lanes, and the two are
   added only through the shares.
-- At the top, the grid analysis draws each lane's whole current at a single
-  point of the lane, where the top grid joins it at every strap crossing. The
-  top's figure is therefore pessimistic near the lanes.
+- At the top, the grid analysis shares each lane's current evenly over the
+  lane's joints, as the current-density check shows, and not in the shares
+  that the lane's own grid gives them.
+- Current density rests on the same typical-corner power and activity as the
+  static drop, so its figures are estimates. The limits are the kit's at
+  105 C and are not derated to the 125 C of the slow corner.
+- The analysis draws an SRAM's current from the grid nodes on its pins, so the
+  memories' Metal4 pins and the Metal5 just above them carry it as the model
+  spreads it, not as the macro draws it. Each tap feeds its net at one point
+  in its middle.
+- The kit's process specification allows narrow wires a fixed current
+  (0.36 mA on Metal1 up to 0.36 um, 0.6 mA on Metal2 to Metal5 up to 0.3 um)
+  above the LEF's figure times the width; the check keeps the LEF's figure.
 - The SRAMs' Liberty prices an access only by the functional enables. While a
   port runs its BIST, its functional pins take the activity of their BIST
   twins, which stands in for the macro's internal selection.
@@ -405,6 +540,15 @@ Each check was run once on a bad input and failed as follows.
        constraints with no limit or a limit on only some clocks
      - FAIL, 0.189 ns at the slow corner with 118 pins over, or no limit
        found
+   * - Current density
+     - Release 1.3's currents with every LEF limit scaled by 0.1
+       (``own-em-fail``)
+     - FAIL, 4 segments, vias and clock nets over in the lane and 213 at the
+       top
+   * - Current density, inputs
+     - An analysis output with a line that is not a number, an output with
+       only its header, a missing clock file, a LEF without TopVia1's limit
+     - FAIL, unparsed line, no currents, missing file, no limit for TopVia1
    * - Spare coverage
      - Routed lane with the group ``spare_g5`` removed (``own-spares-fail``)
      - FAIL, a register 171.0 um from the nearest group

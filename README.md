@@ -143,6 +143,7 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make backend-lane backend-top` | clock tree, routing, setup and hold repair after routing, GDS and views of each level |
 | `make own-checks` | the project's own checks on the routed levels, at both grades where the clock matters |
 | `make own-boundary-140 own-boundary-150` | lane-boundary paths, flat against the lane's view |
+| `make own-em` | current density of both levels' supply wiring and clock-tree nets at 150 MHz against the technology LEF's DC limits |
 | `make timing-record` | setup endpoints of both levels and the flat design at 6.666 ns, grouped by unit and cause |
 | `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, corner and grade, traced scan chain order and the netlist MBIST and TAP results at each grade's clock, checks that the SDCs stand alone, and times each level's set alone against its sign-off |
 | `make cases` | regenerates `tests/cases` from the reference model |
