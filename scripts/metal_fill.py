@@ -116,6 +116,15 @@ def main():
             clock.insert(box)
         area -= clock.sized(um(clock_space))
 
+        # clock wiring on the layers below and above, which fill would face across the dielectric
+        order = list(rules["layers"])
+        position = order.index(name)
+        for neighbour in order[max(0, position - 1):position] + order[position + 1:position + 2]:
+            clock = db.Region()
+            for box in keepouts["clock"].get(neighbour, []):
+                clock.insert(box)
+            area -= clock.sized(um(layer["clock_overlap_space"]))
+
         # square tiles, largest first, each size in what the larger ones left
         # each size is laid on its grid from the die's corner and then on the grid shifted by half a pitch
         # in x, in y and in both. Corner, steps and shifts are on the kit's 5 nm grid.
