@@ -19,7 +19,7 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 # Checks that depend on the core clock run once a grade, under names that end in the grade.
 OWN_CHECKS = $(addprefix own-flat-,$(GRADES)) own-hold own-floorplan $(addprefix own-ir-,$(GRADES)) \
   $(addprefix own-latency-,$(GRADES)) $(addprefix own-boundary-,$(GRADES)) own-boundary-fail own-spares own-spares-fail \
-  own-em own-em-fail
+  own-em own-em-fail $(addprefix own-fill-timing-,$(GRADES))
 own-checks:
 	@failed=""; open=""; \
 	for target in $(OWN_CHECKS); do \
@@ -61,16 +61,49 @@ own-flat:
 	for check in $(OWN_FLAT_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; done; \
 	exit $$failed
 
+FLAT_NAME ?= flat
+FLAT_SETUP_LIMIT ?= 0
 $(OWN_FLAT_CHECKS): own-flat-%: own-views
-	@mkdir -p $(OWN_DIR)/flat_$*
+	@mkdir -p $(OWN_DIR)/$(FLAT_NAME)_$*
 	@failed=0; \
 	$(foreach corner,$(OWN_CORNERS),$(foreach mode,$(OWN_MODES), \
 	( CORE_PERIOD=$(GRADE_PERIOD_$*) FLAT_MODE=$(mode) FLAT_CORNER=$(corner) FLAT_SDC=$(FLAT_SDC_DIR)/bdm_top.$(mode).$(corner).$*.sdc \
-	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/flat_$* \
+	  FLAT_LIBS="$(OWN_LIBS_$(corner))" FLAT_TREE=$(OWN_TREE) FLAT_REPORT_DIR=$(OWN_DIR)/$(FLAT_NAME)_$* FLAT_SETUP_LIMIT=$(FLAT_SETUP_LIMIT) \
 	  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_LANE_NETLIST=$(FLAT_LANE_NETLIST) \
 	  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF_$(corner)) FLAT_LANE_SPEF=$(FLAT_LANE_SPEF_$(corner)) \
-	  $(call own_session,scripts/flat_timing.tcl,$(OWN_DIR)/flat_$*.$(mode).$(corner).log) ) || failed=1;)) \
+	  $(call own_session,scripts/flat_timing.tcl,$(OWN_DIR)/$(FLAT_NAME)_$*.$(mode).$(corner).log) ) || failed=1;)) \
 	exit $$failed
+
+# timing with the metal fill
+# the sign-off extraction reads no fill shapes (every net of the lane had the same capacitance with and
+# without its fill), so the fill is counted by an extraction that takes it as grounded metal, and the
+# flat timing runs again on those parasitics with each grade's setup target of the release.
+FILL_SPEF_DIR = $(OWN_DIR)/fill_parasitics
+FILL_SETUP_LIMIT_140 = 0.15
+FILL_SETUP_LIMIT_150 = 0.05
+OWN_FILL_CHECKS = $(addprefix own-fill-timing-,$(GRADES))
+.PHONY: own-fill-parasitics own-fill-timing $(OWN_FILL_CHECKS)
+own-fill-parasitics:
+	mkdir -p $(FILL_SPEF_DIR)
+	EXTRACT_FILL=1 EXTRACT_DEF=$(LANE_FINAL_DIR)/bdm_lane.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(LANE_MACROS))" \
+	EXTRACT_RULES=$(LANE_RULES) EXTRACT_NAME=bdm_lane EXTRACT_DIR=$(FILL_SPEF_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/handoff_parasitics.tcl > $(FILL_SPEF_DIR)/bdm_lane.log 2>&1 \
+	  || { tail -5 $(FILL_SPEF_DIR)/bdm_lane.log; exit 1; }
+	EXTRACT_FILL=1 EXTRACT_DEF=$(TOP_DIR)/final/bdm_top.def EXTRACT_LEFS="$(KIT_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_ABSTRACT)" \
+	EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules EXTRACT_NAME=bdm_top EXTRACT_DIR=$(FILL_SPEF_DIR) \
+	  $(OPENROAD) -no_init -no_splash -threads $(VIEW_THREADS) -exit scripts/handoff_parasitics.tcl > $(FILL_SPEF_DIR)/bdm_top.log 2>&1 \
+	  || { tail -5 $(FILL_SPEF_DIR)/bdm_top.log; exit 1; }
+	grep -h 'fill shapes' $(FILL_SPEF_DIR)/bdm_lane.log $(FILL_SPEF_DIR)/bdm_top.log
+
+own-fill-timing:
+	@failed=0; \
+	for check in $(OWN_FILL_CHECKS); do $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed=1; done; \
+	exit $$failed
+
+$(OWN_FILL_CHECKS): own-fill-timing-%: own-fill-parasitics
+	$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) own-flat-$* FLAT_NAME=fill_flat \
+	  FLAT_SETUP_LIMIT=$(FILL_SETUP_LIMIT_$*) $(foreach corner,slow fast, \
+	  FLAT_TOP_SPEF_$(corner)=$(FILL_SPEF_DIR)/bdm_top_$(corner).spef FLAT_LANE_SPEF_$(corner)=$(FILL_SPEF_DIR)/bdm_lane_$(corner).spef)
 
 # hold-buffer area of each level, with the buffers counted by the pins that they delay
 # the area limits are release 1.2's targets. The standard-cell area, spares left out, is held by the

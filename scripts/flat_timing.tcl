@@ -101,7 +101,8 @@ foreach {side check} {max setup min hold} {
     puts "FAIL $check/$mode/$corner unparsed slack report: $text"
     exit 1
   }
-  result $check/$mode/$corner [expr {$slack >= 0.0}] [format "worst slack %.3f ns across the lanes and the top (limit 0)" $slack]
+  set limit [expr {$check eq "setup" && [info exists ::env(FLAT_SETUP_LIMIT)] ? $::env(FLAT_SETUP_LIMIT) : 0.0}]
+  result $check/$mode/$corner [expr {$slack >= $limit}] [format "worst slack %.3f ns across the lanes and the top (limit %g)" $slack $limit]
   report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 -format end > $out/${check}_ends.$mode.$corner.txt
   report_checks -path_delay $side -group_path_count 3 -fields {slew cap fanout} -digits 3 > $out/${check}_paths.$mode.$corner.txt
 }

@@ -4,6 +4,28 @@ foreach lef $::env(EXTRACT_LEFS) {
 }
 read_def $::env(EXTRACT_DEF)
 
+# fill as grounded metal
+# the extraction reads no fill shapes, so for the fill's own timing check they become the wiring of a
+# ground net. Fill floats in silicon, and grounded it couples at least as much to its neighbours.
+if {[info exists ::env(EXTRACT_FILL)] && $::env(EXTRACT_FILL)} {
+  set block [ord::get_db_block]
+  set ground [odb::dbNet_create $block FILL_GROUND]
+  $ground setSpecial
+  $ground setSigType GROUND
+  set wire [odb::dbSWire_create $ground ROUTED]
+  set count 0
+  foreach fill [$block getFills] {
+    set rect [$fill getRect]
+    odb::dbSBox_create $wire [$fill getTechLayer] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax] STRIPE
+    odb::dbFill_destroy $fill
+    incr count
+  }
+  if {$count == 0} {
+    error "no fill in $::env(EXTRACT_DEF)"
+  }
+  puts "parasitics: $count fill shapes taken as grounded metal"
+}
+
 # extraction
 # the views take this extraction of the final DEF, which is the one that the sign-off times with. The
 # router's own extraction gave the lane about 4% more wire capacitance, and a hand-off set timed with it
