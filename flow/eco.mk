@@ -39,7 +39,8 @@ $(ECO_DIR)/synth/synth.v: $(ECO_TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl $
 
 # spare cells rewired on a copy of the routed base, then the stock final report and GDS merge
 # the script's result takes the name of the stock fill stage's database in a variant of its own, so
-# that the base's databases stay as they are.
+# that the base's databases stay as they are. The windows that the script cleared of metal fill are
+# filled again on its first GDS, and the final stage runs once more.
 eco_setting = $(shell sed -n 's/^export $(1) = //p' flow/bdm_top.mk)
 eco-top:
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/bdm_top/logs/ihp-sg13g2/bdm_top/$(ECO_VARIANT) \
@@ -49,10 +50,12 @@ eco-top:
 	revision=$$(sed -n "s/.*REVISION = 8'h\([0-9A-Fa-f][0-9A-Fa-f]\);.*/\1/p" $(ECO_DIR)/rtl/common/bdm_revision.sv); \
 	test -n "$$revision" || { echo "no revision constant in the patched copy"; exit 1; }; \
 	ECO_ODB=$(TOP_RESULTS)/6_final.odb ECO_REVISION=$$revision ECO_RESULTS=$(ECO_RESULTS) \
-	ECO_REPORT=$(ECO_DIR)/eco_revision.txt ECO_THREADS=$(FLOW_THREADS) \
+	ECO_REPORT=$(ECO_DIR)/eco_revision.txt ECO_THREADS=$(FLOW_THREADS) ECO_FILL_WINDOWS=$(ECO_DIR)/fill_windows.txt \
 	MIN_ROUTING_LAYER=$(call eco_setting,MIN_ROUTING_LAYER) MAX_ROUTING_LAYER=$(call eco_setting,MAX_ROUTING_LAYER) \
 	  $(call layout_session,flow/eco_revision.tcl,$(ECO_DIR)/eco_revision.log)
 	cat $(ECO_DIR)/eco_revision.txt
+	$(call orfs_variant,bdm_top,$(ECO_VARIANT),do-6_report do-gds)
+	$(call metal_fill,bdm_top,$(ECO_RESULTS),$(ECO_DIR)/fill,$(TOP_FILL_LAYERS),$(TOP_FILL_OUTSIDE_LANES),$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR)/fill_windows.txt)
 	$(call orfs_variant,bdm_top,$(ECO_VARIANT),do-6_report do-gds)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bdm_top.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bdm_top.gds

@@ -233,6 +233,55 @@ foreach bit [lsort -integer [dict keys $bits]] {
   lappend changes [list $bit 1 0 [$tie_cell getName] [[$tie_cell getMaster] getName] $best_distance [llength $loads] $best]
 }
 
+# room for the new wires
+# fill goes from a window round each touched net, its old wiring and every pin it now has, and the
+# windows are filled again after the GDS is streamed. Fill that the new wires still come near is taken
+# out after routing, with a window of its own.
+set fill_margin [expr {int(5.0 * $dbu)}]
+proc grow {box x1 y1 x2 y2} {
+  if {$box eq ""} {
+    return [list $x1 $y1 $x2 $y2]
+  }
+  lassign $box a b c d
+  list [expr {min($a, $x1)}] [expr {min($b, $y1)}] [expr {max($c, $x2)}] [expr {max($d, $y2)}]
+}
+set windows {}
+foreach net [dict values $touched] {
+  set box ""
+  foreach iterm [$net getITerms] {
+    set inst [[$iterm getInst] getBBox]
+    set box [grow $box [$inst xMin] [$inst yMin] [$inst xMax] [$inst yMax]]
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    set shape [odb::dbShape]
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    while {[$iterator next $shape]} {
+      set box [grow $box [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+    }
+  }
+  lassign $box x1 y1 x2 y2
+  lappend windows [list [expr {$x1 - $fill_margin}] [expr {$y1 - $fill_margin}] [expr {$x2 + $fill_margin}] [expr {$y2 + $fill_margin}]]
+}
+proc clear_fill {windows} {
+  set removed 0
+  foreach fill [[ord::get_db_block] getFills] {
+    set rect [$fill getRect]
+    foreach window $windows {
+      lassign $window x1 y1 x2 y2
+      if {[$rect xMax] > $x1 && [$rect xMin] < $x2 && [$rect yMax] > $y1 && [$rect yMin] < $y2} {
+        odb::dbFill_destroy $fill
+        incr removed
+        break
+      }
+    }
+  }
+  return $removed
+}
+set fills_before [llength [$block getFills]]
+set fills_cleared [clear_fill $windows]
+
 # wires of the touched nets
 set layers_before [dict create]
 foreach net [dict values $touched] {
@@ -260,6 +309,35 @@ set opens [check_wiring]
 if {![design_is_routed]} {
   error "eco: unrouted nets after detailed routing"
 }
+
+# fill beside the new wires
+set spacing [expr {int(0.6 * $dbu)}]
+set near {}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  set shape [odb::dbShape]
+  set iterator [odb::dbWireShapeItr]
+  $iterator begin $wire
+  while {[$iterator next $shape]} {
+    lappend near [list [expr {[$shape xMin] - $spacing}] [expr {[$shape yMin] - $spacing}] \
+      [expr {[$shape xMax] + $spacing}] [expr {[$shape yMax] + $spacing}]]
+  }
+}
+set fills_near [clear_fill $near]
+if {$fills_near > 0} {
+  foreach box $near {
+    lassign $box x1 y1 x2 y2
+    lappend windows [list [expr {$x1 - $fill_margin}] [expr {$y1 - $fill_margin}] [expr {$x2 + $fill_margin}] [expr {$y2 + $fill_margin}]]
+  }
+}
+set channel [open $::env(ECO_FILL_WINDOWS) w]
+foreach window $windows {
+  puts $channel [join [lmap value $window {format %.3f [expr {$value / double($dbu)}]}] " "]
+}
+close $channel
 
 # cells against the layout as built
 set cells_after [cells_of $block]
@@ -332,6 +410,7 @@ if {[llength $untouched_rerouted] > 0} {
 }
 lappend lines "layers touched [lsort -unique $layers]"
 lappend lines "router violations $violations, wiring faults $opens"
+lappend lines "fill shapes $fills_before, cleared $fills_cleared in [llength $windows] windows round the touched nets and $fills_near beside their new wires"
 set report [open $::env(ECO_REPORT) w]
 foreach line $lines {
   puts "eco: $line"

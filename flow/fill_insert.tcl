@@ -2,9 +2,6 @@
 read_db $::env(FILL_ODB)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-foreach fill [$block getFills] {
-  odb::dbFill_destroy $fill
-}
 set channel [open $::env(FILL_SHAPES)]
 set count [dict create]
 while {[gets $channel line] >= 0} {

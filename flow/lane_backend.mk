@@ -29,7 +29,7 @@ final-lane:
 	cp $(LANE_RESULTS)/5_3_fillcell.odb $(LANE_RESULTS)/5_route.odb
 	cp $(LANE_RESULTS)/5_1_grt.sdc $(LANE_RESULTS)/5_route.sdc
 	$(call orfs,bdm_lane,6_final.gds)
-	$(call metal_fill,bdm_lane,$(LANE_RESULTS),$(LANE_DIR)/fill,$(LANE_FILL_LAYERS),)
+	$(call metal_fill,bdm_lane,$(LANE_RESULTS),$(LANE_DIR)/fill,$(LANE_FILL_LAYERS),,$(LANE_RESULTS)/5_route.odb,$(LANE_RESULTS)/5_4_metal_fill.odb)
 	rm -f $(LANE_RESULTS)/6_*
 	cp $(LANE_RESULTS)/5_4_metal_fill.odb $(LANE_RESULTS)/5_route.odb
 	$(call orfs,bdm_lane,6_final.gds)

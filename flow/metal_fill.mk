@@ -9,26 +9,27 @@ LANE_FILL_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 TOP_FILL_LAYERS = TopMetal2
 TOP_FILL_OUTSIDE_LANES = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
-# $(call metal_fill,LEVEL,RESULTS,FILL_DIR,LAYERS,LAYERS_OUTSIDE_BLOCKS)
-# reads RESULTS/5_route.odb and RESULTS/6_final.gds, and writes RESULTS/5_4_metal_fill.odb
+# $(call metal_fill,LEVEL,RESULTS,FILL_DIR,LAYERS,LAYERS_OUTSIDE_BLOCKS,DATABASE,FILLED,WINDOWS)
+# reads the level's database DATABASE and its stream RESULTS/6_final.gds, and writes FILLED with the fill
+# added; with a windows file (um, one box a line), only those windows are filled
 define metal_fill
 	mkdir -p $(3)
 	rm -f $(3)/*.fill
-	FILL_ODB=$(2)/5_route.odb FILL_KEEPOUTS=$(3)/keepouts.txt FILL_BLOCKS=bdm_lane \
+	FILL_ODB=$(6) FILL_KEEPOUTS=$(3)/keepouts.txt FILL_BLOCKS=bdm_lane \
 	  $(call layout_session,flow/fill_keepouts.tcl,$(3)/keepouts.log)
 	pids=""; \
 	for layer in $(4); do \
-	  $(LAYOUT_PYTHON) scripts/metal_fill.py $(2)/6_final.gds --top $(1) --rules $(FILL_RULES) \
+	  $(LAYOUT_PYTHON) scripts/metal_fill.py $(2)/6_final.gds --top $(1) --rules $(FILL_RULES) $(if $(8),--windows $(8)) \
 	    --keepouts $(3)/keepouts.txt --layers "$$layer" --out $(3)/$$layer.fill > $(3)/$$layer.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for layer in $(5); do \
-	  $(LAYOUT_PYTHON) scripts/metal_fill.py $(2)/6_final.gds --top $(1) --rules $(FILL_RULES) \
+	  $(LAYOUT_PYTHON) scripts/metal_fill.py $(2)/6_final.gds --top $(1) --rules $(FILL_RULES) $(if $(8),--windows $(8)) \
 	    --keepouts $(3)/keepouts.txt --layers "" --outside-blocks "$$layer" --out $(3)/$$layer.fill > $(3)/$$layer.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(3)/*.log | grep '^metal fill'; exit $$status
 	cat $(foreach layer,$(4) $(5),$(3)/$(layer).fill) > $(3)/$(1).fill
-	FILL_ODB=$(2)/5_route.odb FILL_SHAPES=$(3)/$(1).fill FILL_RESULT=$(2)/5_4_metal_fill.odb \
+	FILL_ODB=$(6) FILL_SHAPES=$(3)/$(1).fill FILL_RESULT=$(7) \
 	  $(call layout_session,flow/fill_insert.tcl,$(3)/insert.log)
 	grep '^fill insert' $(3)/insert.log
 endef

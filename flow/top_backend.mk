@@ -42,7 +42,7 @@ final-top:
 	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
 	cp $(TOP_RESULTS)/5_1_grt.sdc $(TOP_RESULTS)/5_route.sdc
 	$(call orfs,bdm_top,6_final.gds)
-	$(call metal_fill,bdm_top,$(TOP_RESULTS),$(TOP_DIR)/fill,$(TOP_FILL_LAYERS),$(TOP_FILL_OUTSIDE_LANES))
+	$(call metal_fill,bdm_top,$(TOP_RESULTS),$(TOP_DIR)/fill,$(TOP_FILL_LAYERS),$(TOP_FILL_OUTSIDE_LANES),$(TOP_RESULTS)/5_route.odb,$(TOP_RESULTS)/5_4_metal_fill.odb)
 	rm -f $(TOP_RESULTS)/6_*
 	cp $(TOP_RESULTS)/5_4_metal_fill.odb $(TOP_RESULTS)/5_route.odb
 	$(call orfs,bdm_top,6_final.gds)
