@@ -14,6 +14,7 @@ SIGNOFF ?= signoff
 SIGNOFF_JOBS ?= 6
 
 .PHONY: all test grade-files cases unit bench mutants early-top flow-lane flow-top pictures backend-lane backend-top signoff handoff
+.PHONY: top-layouts layout-checks
 .PHONY: handoff-scan handoff-mbist handoff-sdc handoff-timing
 
 all: flow-lane flow-top
@@ -23,25 +24,33 @@ backend-lane: cts-lane route-lane hold-lane final-lane views-lane-final
 backend-top: cts-top route-top hold-top final-top views-top
 
 # every level from the RTL to GDS, the revision 2 ECO on the routed top, the sign-off runs of both
-# grades and the own checks; each make call reads the views that the one before it wrote
+# grades and the own checks; each make call reads the views that the one before it wrote. Runs that
+# read the same files go side by side: the lane's two sign-off runs beside the top's layout, then the
+# top's four beside the own checks.
 signoff:
 	$(MAKE) flow-lane
 	$(MAKE) backend-lane
-	$(SIGNOFF) run signoff/bdm_lane.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/bdm_lane_150.toml -j $(SIGNOFF_JOBS)
+	$(MAKE) -j 3 signoff-run-bdm_lane signoff-run-bdm_lane_150 top-layouts
+	$(MAKE) -j 5 signoff-run-bdm_top signoff-run-bdm_top_rev2 signoff-run-bdm_top_150 signoff-run-bdm_top_rev2_150 \
+	  layout-checks
+	$(MAKE) handoff
+
+signoff-run-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
+
+# the routed top and its revision 2
+top-layouts:
 	$(MAKE) views-lane synth-top place-top check-top
 	$(MAKE) backend-top
-	$(SIGNOFF) run signoff/bdm_top.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/bdm_top_150.toml -j $(SIGNOFF_JOBS)
 	$(MAKE) eco
 	$(MAKE) eco-gate-base
-	$(SIGNOFF) run signoff/bdm_top_rev2.toml -j $(SIGNOFF_JOBS)
-	$(SIGNOFF) run signoff/bdm_top_rev2_150.toml -j $(SIGNOFF_JOBS)
+
+# own checks and netlist runs on the final layouts
+layout-checks:
 	$(MAKE) own-checks
 	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
 	$(MAKE) -f tools/four_state.mk four-state four-state-zero
 	$(MAKE) -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
-	$(MAKE) handoff
 
 # test cases from the reference model
 cases:
