@@ -13,8 +13,11 @@ foreach inst [$block getInsts] {
     continue
   }
   set box [$inst getBBox]
-  set kind [expr {[$master getName] in $::env(FILL_BLOCKS) ? "block" : "macro"}]
-  puts $out "$kind [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  if {[$master getName] in $::env(FILL_BLOCKS)} {
+    puts $out "block [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] [$inst getOrient]"
+  } else {
+    puts $out "macro [$inst getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
 }
 
 # clock wiring

@@ -71,6 +71,6 @@ if {$corner eq "slow"} {
   # a whole-layer blockage would cover the south-edge pins, so the edge keeps its detail
   write_abstract_lef -edge_detail 10 $dir/bdm_lane.lef
   if {$routed} {
-    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8} $dir/bdm_lane.v
+    write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $dir/bdm_lane.v
   }
 }

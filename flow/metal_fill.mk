@@ -11,7 +11,9 @@ TOP_FILL_OUTSIDE_LANES = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 # $(call metal_fill,LEVEL,RESULTS,FILL_DIR,LAYERS,LAYERS_OUTSIDE_BLOCKS,DATABASE,FILLED,WINDOWS)
 # reads the level's database DATABASE and its stream RESULTS/6_final.gds, and writes FILLED with the fill
-# added; with a windows file (um, one box a line), only those windows are filled
+# added; with a windows file (um, one box a line), only those windows are filled. The lane's keep-outs
+# name its memories, which the top's fill keeps clear of too.
+LANE_FILL_KEEPOUTS = $(LANE_DIR)/fill/keepouts.txt
 define metal_fill
 	mkdir -p $(3)
 	rm -f $(3)/*.fill
@@ -20,11 +22,11 @@ define metal_fill
 	pids=""; \
 	for layer in $(4); do \
 	  $(LAYOUT_PYTHON) scripts/metal_fill.py $(2)/6_final.gds --top $(1) --rules $(FILL_RULES) $(if $(8),--windows $(8)) \
-	    --keepouts $(3)/keepouts.txt --layers "$$layer" --out $(3)/$$layer.fill > $(3)/$$layer.log 2>&1 & pids="$$pids $$!"; \
+	    $(if $(5),--block-keepouts $(LANE_FILL_KEEPOUTS)) --keepouts $(3)/keepouts.txt --layers "$$layer" --out $(3)/$$layer.fill > $(3)/$$layer.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for layer in $(5); do \
 	  $(LAYOUT_PYTHON) scripts/metal_fill.py $(2)/6_final.gds --top $(1) --rules $(FILL_RULES) $(if $(8),--windows $(8)) \
-	    --keepouts $(3)/keepouts.txt --layers "" --outside-blocks "$$layer" --out $(3)/$$layer.fill > $(3)/$$layer.log 2>&1 & pids="$$pids $$!"; \
+	    --block-keepouts $(LANE_FILL_KEEPOUTS) --keepouts $(3)/keepouts.txt --layers "" --outside-blocks "$$layer" --out $(3)/$$layer.fill > $(3)/$$layer.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
 	cat $(3)/*.log | grep '^metal fill'; exit $$status

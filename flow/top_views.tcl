@@ -47,6 +47,6 @@ write_timing_model -library_name bdm_top_$corner -cell_name bdm_top $dir/bdm_top
 
 # netlist and abstract, once
 if {$corner eq "slow"} {
-  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2} $dir/bdm_top.v
+  write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $dir/bdm_top.v
   write_abstract_lef -edge_detail 10 $dir/bdm_top.lef
 }

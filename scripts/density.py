@@ -87,7 +87,7 @@ def main():
                     worst_high = (inside, box)
         broken = []
         if ratio < low:
-            broken.append(f"{rule}.g<{low:.0%}" if rule[0] in "AG" else f"{rule}.j")
+            broken.append({"AFil": "AFil.g", "GFil": "GFil.g", "TM1": "TM1.c", "TM2": "TM2.c"}.get(rule, f"{rule}.j"))
         if high is not None and ratio > high:
             broken.append(f"{rule}.k")
         if window_low is not None and worst_low[0] < window_low:

@@ -22,8 +22,10 @@ def read_keepouts(path):
                 keepouts["dbu"] = int(fields[1])
             elif kind == "die" and len(fields) == 5:
                 keepouts["die"] = db.Box(*map(int, fields[1:]))
-            elif kind in ("macro", "block") and len(fields) == 6:
+            elif kind == "macro" and len(fields) == 6:
                 keepouts[kind].append(db.Box(*map(int, fields[2:])))
+            elif kind == "block" and len(fields) == 7:
+                keepouts[kind].append((db.Box(*map(int, fields[2:6])), fields[6]))
             elif kind == "clock" and len(fields) == 6:
                 keepouts["clock"].setdefault(fields[1], []).append(db.Box(*map(int, fields[2:])))
             else:
@@ -42,6 +44,7 @@ def main():
     parser.add_argument("--layers", required=True, help="layers filled everywhere outside the keep-outs")
     parser.add_argument("--outside-blocks", default="", help="layers filled only outside the hardened blocks")
     parser.add_argument("--windows", help="fill only inside these boxes (um: x1 y1 x2 y2 a line)")
+    parser.add_argument("--block-keepouts", help="a hardened block's own keep-out file, whose memories stand in it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -65,10 +68,16 @@ def main():
     macros = db.Region()
     for box in keepouts["macro"]:
         macros.insert(box)
-    macros = macros.sized(um(rules["macro_halo"]))
+    # the memories inside each hardened block, placed as the block is
     blocks = db.Region()
-    for box in keepouts["block"]:
+    inner = read_keepouts(args.block_keepouts)["macro"] if args.block_keepouts else []
+    for box, orient in keepouts["block"]:
         blocks.insert(box)
+        if orient != "R0":
+            sys.exit(f"metal fill: a block placed {orient}; only R0 is handled")
+        for macro in inner:
+            macros.insert(macro.moved(box.left, box.bottom))
+    macros = macros.sized(um(rules["macro_halo"]))
     windows = None
     if args.windows:
         windows = db.Region()
