@@ -493,6 +493,324 @@ following budgets.
        reserve
      - a stage added on the acquisition path
 
+Fill and tapeout rules
+======================
+
+Both levels carry fill, so that the block's GDS meets the kit's density
+rules. The rows hold decap cells where release 1.3 had plain filler cells,
+each level's routed database holds metal fill on the layers that the level
+owns, and the streamed GDS holds Activ and GatPoly fill. The RTL does not
+change.
+
+Density rules
+-------------
+
+The kit's density rules that apply to the block are listed below. Global
+density is taken over the layout's outline, and window density over every
+800 x 800 um window at a step of 400 um. Drawn shapes and fill count alike.
+
+.. list-table:: Density rules of the kit
+   :header-rows: 1
+   :widths: 22 20 22 36
+
+   * - Layer
+     - Global
+     - Any 800 um window
+     - Rules
+   * - Activ
+     - 35 to 55%
+     - 25 to 65%
+     - AFil.g, AFil.g1, AFil.g2, AFil.g3
+   * - GatPoly
+     - at least 15%
+     -
+     - GFil.g
+   * - Metal1 to Metal5
+     - 35 to 60%
+     - 25 to 75%
+     - M1.j to M5.j, M1.k to M5.k, MFil.h, MFil.k
+   * - TopMetal1
+     - 25 to 70%
+     -
+     - TM1.c, TM1.d
+   * - TopMetal2
+     - 25 to 70%
+     -
+     - TM2.c, TM2.d
+
+A lane has no TopMetal2, because its routing and grid stop at TopMetal1 and
+its SRAMs draw none. TopMetal2 over a lane belongs to the top, so a lane alone
+reads 0% against TM2.c. The density rules are therefore judged on the top's
+GDS with the lanes merged, where every layer of the lanes is judged as well
+(`Rule decks`_).
+
+Row fill
+--------
+
+Measured on the kit's cell layouts, over the cell's outline with its well,
+the plain filler cells hold 10 to 28% Activ and 10 to 18% Metal1, while
+``sg13g2_decap_8`` holds 37.7% Activ and 43.1% Metal1 and ``sg13g2_decap_4``
+33.6% and 40.6%. Plain filler cells took about 60% of the lane's row area in
+release 1.3, whose lane GDS read 32.9% Activ and 24.6% Metal1 against the 35%
+of AFil.g and M1.j. Metal fill cannot raise Activ, so the rows take decap
+cells instead.
+
+At both levels ``sg13g2_decap_8`` and ``sg13g2_decap_4`` fill every gap of
+four sites or more, and ``sg13g2_fill_2`` and ``sg13g2_fill_1`` take what is
+left. The kit's decap cells can break M1.b against wires routed before them,
+so they are placed ahead of detailed routing, and again in the hold stage
+before its router runs, and the router keeps its wires clear of them.
+
+The lane's rows hold about 40,900 ``sg13g2_decap_8`` and 3,200
+``sg13g2_decap_4``. The lane's GDS with them, before any Activ fill, reads
+39.0% Activ, 39.9% Metal1 and 26.4% GatPoly (24.5% in release 1.3), as
+``scripts/density.py`` measured it on release 1.3's lane GDS and on the
+lane's first layout with decap cells. This first attempt meets AFil.g, so no
+Activ fill in the rows was needed. The typical Liberty gives a leakage of
+0.79 nW for ``sg13g2_decap_8`` and 0.40 nW for ``sg13g2_decap_4``, about
+34 uW in a lane (an estimate on typical models).
+
+Metal fill
+----------
+
+The metal fill of a level is computed on its unfilled stream, the final
+stage's first GDS, and written into the routed database as fill shapes.
+Sign-off's trace of the wires therefore checks the fill for shorts, and the
+final stage, which then runs again, streams it to the GDS on each layer's
+filler datatype (22). The lane fills Metal1 to Metal5 and TopMetal1. The top fills
+Metal1 to TopMetal1 outside the lanes, and TopMetal2 everywhere, over the
+lanes too.
+
+The fill consists of square tiles on the 5 nm grid, the largest size first
+and each smaller size in the space that the larger ones left.
+``flow/metal_fill.json`` holds the settings below, with each of the kit's
+values under its rule name.
+
+.. list-table:: Metal fill settings, with the kit's rules in parentheses
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Setting
+     - Metal1 to Metal5
+     - TopMetal1 and TopMetal2
+   * - Tile sizes
+     - 4, 2 and 1 um
+     - 6 and 5 um
+   * - Tile width allowed by the kit
+     - 1 to 5 um (MFil.a1, MFil.a2)
+     - 5 to 10 um (TM1Fil.a, TM1Fil.a1, TM2Fil.a, TM2Fil.a1)
+   * - Space between tiles
+     - 0.5 um (MFil.b, 0.42 um)
+     - 3 um (TM1Fil.b, TM2Fil.b, 3 um)
+   * - Space to drawn metal
+     - 0.6 um (MFil.c, 0.42 um)
+     - 3 um (TM1Fil.c, TM2Fil.c, 3 um)
+   * - Space to clock wiring on the same layer
+     - 1.5 um
+     - 5 um
+   * - Space to clock wiring on the layers below and above
+     - 1.0 um
+     - 3 um
+   * - Keep-back from the level's outline and, at the top, from each lane
+       outline
+     - 0.42 um
+     - 3 um
+   * - Space to each SRAM of the level, on every layer
+     - 10 um
+     - 10 um
+
+The clock-path transition holds only 7 ps under its limit of 0.225 ns, so
+fill keeps further from clock wiring than from other nets, on the same layer
+and across to the layers below and above. With fill under and over them, the
+lane's clock nets gained 9.9% of capacitance (median), and 3.0% once the fill
+kept 1 um off the clock wiring of the neighbouring layers, at a cost of 1 to
+4 points of density on Metal2 to Metal5. All nets together gained 3.5%
+(median). These figures come from the lane's slow-corner extraction with the
+fill taken as grounded metal.
+
+The kit sets no fill keep-back from an outline. The top's channel straps,
+however, run within 1.44 um of a lane's edge, and the top's sign-off checks
+spacing to a lane's drawn metal but not to its fill. Each level therefore
+keeps its fill back from its own outline, and the top keeps its fill back from
+every lane outline, by the layer's fill-to-drawn spacing. Lane fill on
+TopMetal1 then stays at least 4.44 um from a strap, against the 3 um of
+TM1Fil.c, and fill of the two levels facing each other across a lane edge
+stays 0.84 um apart on Metal1 to Metal5 and 6 um apart on TopMetal1, against
+MFil.b and TM1Fil.b. The top's TopMetal2 fill keeps clear of the top's own
+SRAMs and covers the lanes, SRAMs included.
+
+TM2.bR (`Power grid`_) does not apply to fill. No tile is longer than 6 um,
+so nothing runs beside a tile for more than 6 um, against the rule's 50 um.
+
+Activ and GatPoly fill
+----------------------
+
+Activ and GatPoly are not in the technology LEF, so their fill exists only in
+the GDS. One scripted step adds it to the streamed GDS of each level and of
+revision 2, in the design's top cell, outside the outline of every cell
+instance. Its tiles and spacings follow the kit.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Setting
+     - Activ filler (1/22)
+     - GatPoly filler (5/22)
+   * - Tile width
+     - 1 to 5 um (AFil.a1, AFil.a)
+     - 0.7 to 5 um (GFil.b, GFil.a)
+   * - Space to Cont and GatPoly
+     - 1.1 um (AFil.c)
+     - 1.1 um (GFil.d)
+   * - Space to Activ
+     - 0.42 um (AFil.c1)
+     - 1.1 um (GFil.d)
+   * - Space to NWell
+     - 1.0 um (AFil.d)
+     - 1.1 um (GFil.e)
+
+The following table shows where each kind of fill is held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Fill
+     - Database and DEF
+     - GDS
+   * - Decap and filler cells
+     - Placed cells
+     - Cell instances
+   * - Metal fill
+     - Fill shapes
+     - Filler datatype 22 of each metal layer
+   * - Activ and GatPoly fill
+     - Not held
+     - 1/22 and 5/22 in the top cell
+
+Revision ECO
+------------
+
+The revision ECO works on the filled base. Before routing it removes the
+metal fill from a window 5 um round each touched net, its old wiring and every
+pin that it now has. After routing it removes fill that lies within 0.6 um of
+the new wires, with a 5 um window round each such wire. These windows are
+filled again on the ECO's first stream with the same settings, and the final
+stage runs again. The Activ and GatPoly step runs unchanged on the ECO's GDS.
+``[frozen]`` compares the database's instances and cannot see shapes that
+exist only in the GDS, so an own check compares every front-end layer (NWell
+to GatPoly and Cont, fill included) of the base's and revision 2's GDS and
+fails on any difference.
+
+Rule decks
+----------
+
+The kit's main and extra rules run on every GDS in ``make signoff``, and its
+density rules on the top's GDS with the lanes merged. A 150 MHz top reads the
+GDS of its 140 MHz configuration, whose run holds the extra rules, so it runs
+the main and density rules only. The sign-off command's release run leaves the
+extra rules out for a block of over 10,000 cells. The kit's main and extra
+rules also run once on the top's final GDS with the lanes flattened into its
+top cell (``scripts/flatten_blocks.py`` and the kit's stand-alone DRC script),
+as a record of the fill on both sides of each lane edge. The Sign-off chapter
+lists the decks of each configuration.
+
+Timing with fill
+----------------
+
+The sign-off extraction reads no fill. Every net of the filled lane had exactly
+the same capacitance with and without its fill in sign-off's parasitics
+(20,275 nets). An own check therefore extracts both levels with the fill taken
+as the wiring of a ground net, which couples at least as much as the floating
+fill of the silicon, and times the flat design on those parasitics at both
+grades. Every net of both levels is extracted so, and none is scaled. The
+check holds each grade to the release targets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Target with fill
+     - 140 MHz grade
+     - 150 MHz grade
+   * - Setup slack, every mode, slow and fast corners
+     - at least +0.15 ns
+     - at least +0.05 ns
+   * - Hold slack, every mode, slow and fast corners
+     - at least 0
+     - at least 0
+   * - Insertion, slow corner with the 5% late derate
+     - at most 5.1 ns
+     - at most 5.1 ns
+   * - Skew over the registers of all four lanes
+     - at most 0.7 ns
+     - at most 0.7 ns
+   * - Clock-path transition
+     - at most 0.225 ns
+     - at most 0.225 ns
+
+The top's estimates of wire capacitance during its repair keep their factor
+of 1.25 (``flow/bdm_top.rc.tcl``), because the sign-off extraction that it was
+set against has not changed.
+
+Current density
+---------------
+
+The supply wiring of both levels must carry the current of the static drop
+case (`Power grid`_) at 150 MHz, 1.25 times the larger of the workload and
+MBIST powers, within the DC average limits of the technology LEF
+(``DCCURRENTDENSITY AVERAGE``). A wire's limit is its layer's figure times its
+width, and a via's is its cut layer's figure times its cuts. The kit's process
+specification gives the cut layers' figures per via (SG13G2 Process
+Specification, Maximum Current Densities).
+
+.. list-table:: DC current limits of the technology LEF
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Layer
+     - Limit
+     - Unit
+   * - Metal1
+     - 1
+     - mA per um of width
+   * - Metal2 to Metal5
+     - 2
+     - mA per um of width
+   * - TopMetal1
+     - 15
+     - mA per um of width
+   * - TopMetal2
+     - 16
+     - mA per um of width
+   * - Via1 to Via4
+     - 0.4
+     - mA per cut
+   * - TopVia1
+     - 1.4
+     - mA per cut
+   * - TopVia2
+     - 10
+     - mA per cut
+
+The kit's process specification rates these limits for a lifetime of 11 years
+at 105 C. The check does not derate them to the 125 C of the slow corner.
+
+The kit gives no AC limit. The clock-tree nets, which carry the largest signal
+currents, are therefore held to the DC limit of their narrowest routed segment
+by their average charging current, C x V x f with the slow corner's
+capacitance, 1.2 V and 150 MHz. This is a conservative stand-in and not a rule
+of the kit.
+
+The grid analysis shares a macro's power evenly over the grid nodes on its
+pins, and at the top a lane's power over its TopVia2 joints. It does not draw
+it at one point. The check instead draws each lane's current at its joints in
+the shares that the lane's own run gives them. On release 1.3's layouts the
+worst ratio of current to limit was 0.456 at the top, on TopMetal2 beside a
+north tap, and 0.156 in the lane, on a clock net (Release 1.3 current density
+check, in the run records). The Sign-off chapter describes the check.
+
 Resets
 ======
 
@@ -1084,7 +1402,8 @@ A fix after the base layers are made follows these steps.
    moved, and the fill cells stay.
 3. The touched nets are routed incrementally and the layout is extracted.
    Only the metal and via layers may change. The base layers (active, poly,
-   implants, contacts and the cells' placement) stay.
+   implants, contacts and the cells' placement) stay. Metal fill is cleared
+   round the touched nets and filled again (`Revision ECO`_).
 4. The result has its own sign-off configuration with the same limits as the
    base level, a frozen table that starts from the base's final DEF and keeps
    ports, placement, base layers, clock tree, pins, pin order and outline,
