@@ -10,9 +10,10 @@ a second reading of the plan, rows 18 to 21 on a reading of the RTL and
 documents after both levels were routed, rows 22 to 27 on the plan for
 release 1.1's power and area recovery, and rows 28 to 32 on the plan for
 release 1.2's spare cells and metal-only revision. Rows 39 to 41 were found on
-the plan for release 1.3's 150 MHz speed grade. Every fix is part of the specification. The last
-column names the bench run or check that covers the case, or the later step
-that adds it. It records what covers a case, not a result.
+the plan for release 1.3's 150 MHz speed grade, and rows 42 to 46 on the plan
+for release 1.4's fill, rule decks and current density. Every fix is part of
+the specification. The last column names the bench run or check that covers
+the case, or the later step that adds it. It records what covers a case, not a result.
 
 .. list-table::
    :header-rows: 1
@@ -482,6 +483,80 @@ that adds it. It records what covers a case, not a result.
      - Sign-off power goals of ``bdm_lane_150``, ``bdm_top_150`` and
        ``bdm_top_rev2_150`` beside those of the 140 MHz configurations, in
        the release run.
+   * - 42
+     - The kit's density deck always checks TM2.c, TopMetal2 at least 25% of
+       the layout. A lane has no TopMetal2 (its routing and grid stop at
+       TopMetal1, and its SRAMs draw none), so a lane run with density on
+       reads 0% and fails. The kit allows no waiver, and a lane that does not
+       pass leaves the top open, so all six configurations would end OPEN.
+     - serious
+     - The density rules run in the top's configurations, on the top's GDS
+       with the lanes merged, where the lanes' layers are judged as well. The
+       lane configurations leave density out and give the reason beside the
+       setting.
+     - Density items of the sign-off of ``bdm_top``, ``bdm_top_150`` and
+       both revision 2 configurations (``density = true``); the reason
+       beside ``density = false`` in ``bdm_lane`` and ``bdm_lane_150``.
+   * - 43
+     - Metal fill alone cannot bring global Activ to 35% (AFil.g). Plain filler
+       cells held about 60% of the lane's row area at 10 to 28% Activ, against
+       37 to 49% in logic cells and SRAMs, so the lane would stay near 34.6%,
+       and the top, three quarters of it lanes, with it.
+     - serious
+     - Decap cells in place of plain filler cells in every gap of four sites
+       or more, placed before detailed routing so that the router keeps clear
+       of their Metal1 (M1.b). The first attempt met AFil.g (lane Activ 32.9%
+       in release 1.3, 39.0% with decap cells), so no second one was needed.
+     - Density of the lane and top GDS before and after, in the release 1.4
+       run record; density items of the top's sign-off; ``own-fill-timing-140``
+       and ``own-fill-timing-150`` and sign-off timing of all six
+       configurations on the final layout.
+   * - 44
+     - Activ and GatPoly are not in the technology LEF, so their fill can exist
+       only in the GDS. Revision 2's GDS is streamed from the ECO's database
+       and would lose it, a front-end mask change in a metal-only ECO that
+       ``[frozen]``, which compares the database's instances, cannot see.
+     - serious
+     - One scripted step adds Activ and GatPoly fill to the streamed GDS of
+       each level and, unchanged, of revision 2. An own check compares every
+       front-end layer of the base's and revision 2's GDS and fails on any
+       difference.
+     - ``own-frontend``, and ``own-frontend-fail``, which must fail on a copy
+       of the base's GDS with one fill tile moved; sign-off of
+       ``bdm_top_rev2`` and ``bdm_top_rev2_150``.
+   * - 45
+     - The sign-off command's currents come from its workload run at the
+       typical corner. The specification's case, 1.25 times the larger of the
+       workload and MBIST powers at 150 MHz, is 2.9 times that at the top
+       (261.6 against 89.98 mW) and 3.5 times in a lane, so a via read at 35%
+       of its limit is at about 102% in that case. The plan also took the IR
+       session to draw each lane's current at one point, which would show a
+       false hot spot at one TopVia2 joint.
+     - serious
+     - An own check takes segment and via currents from the project's IR
+       session in the specification's case, at both levels, and at the top
+       draws each lane's current at its TopVia2 joints in the shares that the
+       lane's own run gives them. The check found that the grid analysis
+       already spreads a macro's power evenly over the grid nodes on its pins,
+       and a lane's over its joints, not at one point.
+     - ``own-em`` at both levels; ``own-em-fail``, which must fail both levels
+       with every limit times 0.1; figures per layer in the release 1.4 run
+       record.
+   * - 46
+     - The top's channel straps run 1.44 and 2.40 um from lane 1's east and
+       west edges, and the kit sets no fill keep-back from an outline. Lane
+       TopMetal1 fill at the edge would break TM1Fil.c (3 um to drawn
+       TopMetal1), and lane fill facing top fill would break TM1Fil.b and
+       MFil.b. The top's sign-off checks a lane's drawn metal but not its
+       fill, so these markers would first show in the chip's DRC.
+     - serious
+     - Each level keeps its fill back from its own outline, and the top from
+       every lane outline, by the layer's fill-to-drawn spacing (0.42 um on
+       Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2). The kit's main and
+       extra rules run once on the top's final GDS with the lanes flattened
+       in.
+     - That flattened run, with its marker count in the release 1.4 run
+       record.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst
@@ -493,4 +568,9 @@ at the top. The review of the release 1.3 plan also recomputed and found sound
 the SRAM read path at 6.666 ns, the time left inside the block after each port
 budget and the uncertainty (2.86 to 3.56 ns), insertion and skew, which do not
 depend on the period, the static drop scaled with the clock and the 2% area
-allowance.
+allowance. The review of the release 1.4 plan recomputed and found sound the
+TopMetal2 density with fill kept 5 um off the straps (about 49%), that TM2.bR
+cannot apply to fill shapes of at most 10 um, that metal fill reworked by the
+revision ECO does not touch the frozen comparison of instances, and the
+current at the supply taps (about 36 mA per tap against 72 mA for a 4.5 um
+TopMetal2 strap).
