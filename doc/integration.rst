@@ -203,13 +203,148 @@ record) and rest on typical models, so they are estimates.
      - 0.982%, 1.083%
      - 1.25%
 
-At the top each lane's current is drawn at one point, which overstates the
-drop. The chip grid's own drop to the taps adds to these.
+At the top the analysis takes each lane's power evenly from the joints on the
+lane's supply pins. The chip grid's own drop to the taps adds to these.
 
 The TopMetal2 straps are 4.5 um wide with at least 10 um between them, so the
 kit's TM2.bR rule never applies inside the block. A chip ring or strap that
 runs beside them for over 50 um must keep 5 um where either line is wider
 than 5 um.
+
+The supply wiring of both levels is held to the technology LEF's DC current
+limits at 150 MHz and 1.25 times the larger of the workload and MBIST powers
+(Specification chapter, Current density). The figures rest on typical-corner
+power and activity, so they are estimates, and the limits are the kit's at
+105 C.
+
+.. list-table:: Worst ratio of current to limit (figures of the release 1.4 record)
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Layer
+     - Lane
+     - Top
+   * - Metal1
+     - TBD
+     - TBD
+   * - Via1
+     - TBD
+     - TBD
+   * - Metal2
+     - TBD
+     - TBD
+   * - Via2
+     - TBD
+     - TBD
+   * - Metal3
+     - TBD
+     - TBD
+   * - Via3
+     - TBD
+     - TBD
+   * - Metal4
+     - TBD
+     - TBD
+   * - Via4
+     - TBD
+     - TBD
+   * - Metal5
+     - TBD
+     - TBD
+   * - TopVia1
+     - TBD
+     - TBD
+   * - TopMetal1
+     - TBD
+     - TBD
+   * - TopVia2
+     - n/a
+     - TBD
+   * - TopMetal2
+     - n/a
+     - TBD
+   * - Clock-tree nets
+     - TBD
+     - TBD
+
+Fill and rule decks
+===================
+
+The block is filled. Its rows hold decap cells in every gap of four sites or
+more. Metal fill on Metal1 to TopMetal2 is held in each level's database and
+DEF as fill shapes and in its GDS on each layer's filler datatype (22). Activ
+and GatPoly fill (1/22 and 5/22) exists only in the GDS, in each level's top
+cell. The Specification chapter gives the settings under Fill and tapeout
+rules.
+
+The chip's fill must keep out of the block's outline. The block keeps its own
+fill back from the outline by each layer's fill-to-drawn spacing (0.42 um on
+Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2), so chip fill that stops at
+the outline keeps the kit's fill-to-fill spacing. Where a pin or wire of the
+block reaches the outline, the chip's fill must keep the fill-to-drawn
+spacing from it. Each level's LEF obstructs every layer that its fill uses,
+Metal1 to TopMetal1 in the lane's abstract and Metal1 to TopMetal2 in the
+top's. Activ and GatPoly have no layer in the LEF, so the chip's front-end
+fill must take the outline as its keep-out.
+
+The kit's main and extra rules run on the GDS of each level and of
+revision 2. The density rules run on the top's GDS with the lanes merged,
+since a lane alone has no TopMetal2. The main and extra rules also run once on
+the top's final GDS with the lanes flattened into it, which checks the fill on
+both sides of every lane edge. The Sign-off chapter lists the decks of each
+configuration.
+
+The hand-off SPEF and Liberty views come from the sign-off extraction, which
+reads no fill. The block's timing with its fill, taken as grounded metal, is
+checked separately at both grades (Specification chapter, Timing with fill).
+
+A chip's density windows straddle the block's edge. The densities of the
+block's outermost 800 um windows are given below.
+
+.. list-table:: Density of the block's edge windows (figures of the release 1.4 record)
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Layer
+     - Global
+     - Lowest edge window
+     - Highest edge window
+   * - Activ
+     - TBD
+     - TBD
+     - TBD
+   * - GatPoly
+     - TBD
+     - TBD
+     - TBD
+   * - Metal1
+     - TBD
+     - TBD
+     - TBD
+   * - Metal2
+     - TBD
+     - TBD
+     - TBD
+   * - Metal3
+     - TBD
+     - TBD
+     - TBD
+   * - Metal4
+     - TBD
+     - TBD
+     - TBD
+   * - Metal5
+     - TBD
+     - TBD
+     - TBD
+   * - TopMetal1
+     - TBD
+     - TBD
+     - TBD
+   * - TopMetal2
+     - TBD
+     - TBD
+     - TBD
 
 Test
 ====
@@ -339,21 +474,19 @@ Known limitations
      - Counts records of status 2, not records dropped by a full queue,
        which the queue's sizing rules out with the stream running.
    * - Top IR figure
-     - Each lane's current is drawn at one point, so the top's figure at 1.25
-       times the larger power overstates the drop.
+     - The analysis takes each lane's power evenly from its joints, which
+       puts about 3% less current on the worst joint than the lane's own grid
+       gives it (Release 1.3 current density check).
    * - Revision of the release 1.3 base
      - Reads 1, as the base of release 1.2 does, so neither the release nor
        the speed grade of a part can be read from the block (Spare cells and
        revision above).
-   * - Top DRC
-     - The kit's extra rules are left out of the top's sign-off run, as a
-       release of a block of this size leaves them out. They were run once
-       on the release GDS, as the README records.
-   * - No fill
-     - The block carries no metal or Activ fill, so the kit's density rules
-       (Metal1 to Metal5 window and global density, Activ filler, TopMetal2)
-       are not met inside it. The chip's fill step must fill the block's
-       area.
+   * - Current-density limits
+     - Rated by the kit for 11 years at 105 C, and not derated to the 125 C
+       of the slow corner.
+   * - Fill at the outline
+     - The block's fill stops short of its outline, and the chip's fill must
+       stay outside it (Fill and rule decks above).
    * - SRAM pin grid
      - The kit's SRAM cells draw their Metal1 pins on a 1 nm grid (2,560
        off-grid markers in the kit's DRC script). The macros are placed on
@@ -372,10 +505,11 @@ databases into ``build/handoff`` and checks them.
    * - View
      - Content
    * - GDS
-     - Layout of each level. The top's has the four lanes and the SRAMs merged
-       in.
+     - Layout of each level with its fill. The top's has the four lanes and
+       the SRAMs merged in.
    * - LEF
-     - Abstract with pins, obstructions and the supply taps
+     - Abstract with pins, obstructions on every layer that the level's fill
+       uses, and the supply taps
    * - Liberty
      - Timing views at the slow, typical and fast corners, each written in a
        session with that corner alone, with the clock latency to the port
