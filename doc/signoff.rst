@@ -54,6 +54,16 @@ What is measured where
        clock-tree net
      - the technology LEF's DC average limits
      - ``scripts/current_density.tcl``, ``scripts/current_density.py``
+   * - Setup, hold, insertion, lane skew and clock-path transition across the
+       hierarchy with the metal fill counted, every mode, slow and fast
+       corners
+     - setup +0.15 ns at 140 MHz and +0.05 ns at 150 MHz, hold 0, 5.1 ns,
+       0.7 ns, 0.225 ns
+     - ``scripts/flat_timing.tcl`` on parasitics with the fill
+   * - Front-end layers of the base top's GDS and revision 2's, fill
+       included
+     - no difference
+     - ``own-frontend``
    * - TopMetal2 wide-line spacing (TM2.bR) in straps and rings
      - 5 um
      - ``scripts/check_floorplan.tcl``
@@ -126,7 +136,9 @@ the lane, 100.93 mW for the block and 30.11 mW for the top's own cells, and
 setup slack to +0.05 ns, against 18.4, 94.2, 28.1 mW and +0.15 ns at
 140 MHz. The area goals are the same at both grades. The 150 MHz tops count
 their lanes through the report of ``bdm_lane_150``, which must therefore run
-first.
+first. ``make signoff`` runs the two lane configurations beside the top's
+layout and revision ECO, then the four top configurations beside the own
+checks and the netlist runs, and the hand-off last.
 
 Every functional and capture constraint file reads the period of ``clk`` from
 the variable ``CORE_PERIOD`` and takes 6.666 ns when it is not set, which is
@@ -141,6 +153,51 @@ file differs from what it would write.
 
 The project's own checks run at both grades as well, each with the core
 clock at the grade's period.
+
+Rule decks
+==========
+
+The sign-off command runs the kit's DRC decks on each configuration's GDS as
+set in its ``[decks]`` table, with the reason beside each setting.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 10 10 40
+
+   * - Configuration
+     - Main
+     - Extra
+     - Density
+     - Reason
+   * - ``bdm_lane``, ``bdm_lane_150``
+     - yes
+     - yes
+     - no
+     - A lane has no TopMetal2, which belongs to the top, so alone it reads
+       0% against TM2.c. Its layers are judged in the top's GDS.
+   * - ``bdm_top``, ``bdm_top_rev2``
+     - yes
+     - yes
+     - yes
+     -
+   * - ``bdm_top_150``, ``bdm_top_rev2_150``
+     - yes
+     - no
+     - yes
+     - The GDS is the 140 MHz configuration's, whose run holds the extra
+       rules.
+
+The extra rules take over an hour on one core at the top. ``signoff run
+--release`` leaves them out for a block of over 10,000 cells, as the command
+does at every release, so a release's extra rules are judged by the runs of
+``make signoff``.
+
+The top's sign-off checks spacing to a lane's drawn metal but not to its
+fill. The kit's main and extra rules therefore also run once on the top's
+final GDS with the lanes flattened into its top cell
+(``scripts/flatten_blocks.py``), with the kit's stand-alone DRC script. The
+run is a record of the fill on both sides of every lane edge, and its marker
+count is in the release record.
 
 Running the checks
 ==================
@@ -184,6 +241,14 @@ folder). The targets below it can be run alone.
    * - ``own-latency-140``, ``own-latency-150``
      - Clock arrival at the lane pins, memories and port registers of the
        routed top
+   * - ``own-fill-timing-140``, ``own-fill-timing-150``
+     - Flat timing, insertion, lane skew and clock slew on parasitics that
+       count the metal fill, with the grade's setup target
+   * - ``own-frontend``
+     - Front-end layers of the base top's GDS against revision 2's
+   * - ``own-frontend-fail``
+     - The front-end comparison on a copy of the base's GDS with one fill
+       tile moved, which must fail
 
 The names without a grade run both grades.
 
@@ -239,6 +304,21 @@ the lanes and the top, SRAMs included, with the 5% late derate of the
 constraints. Skew is the spread of the same arrival over the flip-flops and
 latches of the four lanes. SRAM clock pins and clock gates are left out of the
 skew, and both figures are reported in every mode.
+
+Timing with fill
+================
+
+The sign-off extraction reads no fill (Specification chapter, Timing with
+fill), so ``own-fill-timing-140`` and ``own-fill-timing-150`` time the flat
+design again on parasitics that count it. ``scripts/handoff_parasitics.tcl``
+extracts each level's final DEF with ``EXTRACT_FILL=1``, which turns every
+fill shape into wiring of the ground net ``FILL_GROUND`` first, and fails on a
+DEF without fill. Every net of both levels is extracted so, and none is
+scaled. The flat timing then runs in every mode at the slow and fast corners
+with the grade's setup target as its setup limit, which is +0.15 ns at
+140 MHz and +0.05 ns at 150 MHz, and every other item as in `Flat timing`_.
+The parasitics are written to ``fill_parasitics`` and the reports to
+``fill_flat_GRADE`` under ``OWN_DIR``.
 
 Timing record
 =============
@@ -343,28 +423,8 @@ The supply wiring of both levels is held to the DC average current limits
 of the static drop check at 150 MHz: each of the workload and MBIST cases
 scaled to 1.25 times the larger of the two powers. A wire's limit is the
 layer's figure times the wire's width, and a via's is the cut layer's figure
-times its cuts. The kit gives the cut layers' figures per via (SG13G2 Process
-Specification, Maximum Current Densities, rated for 11 years at 105 C).
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - Layer
-     - Wires (mA/um)
-     - Vias (mA per cut)
-   * - Metal1
-     - 1
-     - Via1 to Via4: 0.4
-   * - Metal2 to Metal5
-     - 2
-     - TopVia1: 1.4
-   * - TopMetal1
-     - 15
-     - TopVia2: 10
-   * - TopMetal2
-     - 16
-     -
+times its cuts. The specification lists the limit of each layer and its
+temperature basis (Fill and tapeout rules, Current density).
 
 ``scripts/current_density.tcl`` runs the same session as ``ir_drop.tcl``
 (``scripts/ir_session.tcl``) and has the grid analysis write the current of
@@ -474,6 +534,16 @@ within 150 um of a group's centre. It runs on the placed database and on the
 final one, which must hold every spare cell of the placed one in the same
 place and master.
 
+Front-end layers of revision 2
+==============================
+
+``[frozen]`` compares the database's instances and cannot see shapes that
+exist only in the GDS, such as the Activ and GatPoly fill. ``own-frontend``
+compares every front-end layer of the base top's GDS and revision 2's, NWell
+through GatPoly and Cont, fill included, and fails on any difference.
+``own-frontend-fail`` moves one fill tile in a copy of the base's GDS and
+passes only if the comparison then fails.
+
 Limits of the checks
 ====================
 
@@ -504,6 +574,9 @@ Limits of the checks
   twins, which stands in for the macro's internal selection.
 - Signal wires and pins on TopMetal2 are not part of the TM2.bR item. The
   layers item of the same check keeps signal routing at or below TopMetal1.
+- Sign-off timing and the hand-off views leave the fill out. The fill timing
+  takes it as grounded metal, and each level is extracted alone, so the
+  lane's parasitics leave out the top's TopMetal2 fill over the lane.
 
 Checks seen to fail
 ===================
@@ -552,6 +625,10 @@ Each check was run once on a bad input and failed as follows.
    * - Spare coverage
      - Routed lane with the group ``spare_g5`` removed (``own-spares-fail``)
      - FAIL, a register 171.0 um from the nearest group
+   * - Front-end comparison
+     - A copy of the base's GDS with one fill tile moved
+       (``own-frontend-fail``)
+     - FAIL, the moved tile reported as a difference
    * - Revision 2 on a netlist
      - The base's routed netlist, which reads revision 1 (``eco-gate-base``)
      - FAIL, ``ID`` read 0x42444D01 and ``IDCODE`` 0x1BD01001
