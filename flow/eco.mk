@@ -39,8 +39,9 @@ $(ECO_DIR)/synth/synth.v: $(ECO_TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl $
 
 # spare cells rewired on a copy of the routed base, then the stock final report and GDS merge
 # the script's result takes the name of the stock fill stage's database in a variant of its own, so
-# that the base's databases stay as they are. The windows that the script cleared of metal fill are
-# filled again on its first GDS, and the final stage runs once more.
+# that the base's databases stay as they are. The windows that the script cleared of metal fill on the
+# routing layers (TopMetal2 keeps its fill) are filled again on its first GDS, and the final stage runs
+# once more.
 eco_setting = $(shell sed -n 's/^export $(1) = //p' flow/bdm_top.mk)
 eco-top:
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/bdm_top/logs/ihp-sg13g2/bdm_top/$(ECO_VARIANT) \
@@ -55,7 +56,7 @@ eco-top:
 	  $(call layout_session,flow/eco_revision.tcl,$(ECO_DIR)/eco_revision.log)
 	cat $(ECO_DIR)/eco_revision.txt
 	$(call orfs_variant,bdm_top,$(ECO_VARIANT),do-6_report do-gds)
-	$(call metal_fill,bdm_top,$(ECO_RESULTS),$(ECO_DIR)/fill,$(TOP_FILL_LAYERS),$(TOP_FILL_OUTSIDE_LANES),$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR)/fill_windows.txt)
+	$(call metal_fill,bdm_top,$(ECO_RESULTS),$(ECO_DIR)/fill,,$(TOP_FILL_OUTSIDE_LANES),$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR)/fill_windows.txt)
 	$(call orfs_variant,bdm_top,$(ECO_VARIANT),do-6_report do-gds)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bdm_top.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bdm_top.gds

@@ -234,9 +234,9 @@ foreach bit [lsort -integer [dict keys $bits]] {
 }
 
 # room for the new wires
-# fill goes from a window round each touched net, its old wiring and every pin it now has, and the
-# windows are filled again after the GDS is streamed. Fill that the new wires still come near is taken
-# out after routing, with a window of its own.
+# fill on the routing layers goes from a window round each touched net, its old wiring and every pin it
+# now has, and the windows are filled again after the GDS is streamed. Fill that the new wires still
+# come near is taken out after routing, with a window of its own.
 set fill_margin [expr {int(5.0 * $dbu)}]
 proc grow {box x1 y1 x2 y2} {
   if {$box eq ""} {
@@ -266,7 +266,11 @@ foreach net [dict values $touched] {
 }
 proc clear_fill {windows} {
   set removed 0
+  set top [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
   foreach fill [[ord::get_db_block] getFills] {
+    if {[[$fill getTechLayer] getRoutingLevel] > $top} {
+      continue
+    }
     set rect [$fill getRect]
     foreach window $windows {
       lassign $window x1 y1 x2 y2
