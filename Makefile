@@ -6,6 +6,7 @@ include flow/metal_fill.mk
 include flow/lane_backend.mk
 include flow/top_backend.mk
 include flow/eco.mk
+include flow/frontend.mk
 include flow/timing_record.mk
 include flow/boundary.mk
 

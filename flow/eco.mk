@@ -60,6 +60,7 @@ eco-top:
 	$(call orfs_variant,bdm_top,$(ECO_VARIANT),do-6_report do-gds)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bdm_top.def
 	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bdm_top.gds
+	$(call frontend_fill,$(ECO_FINAL)/bdm_top.gds,bdm_top)
 
 # views of the changed top, as views-top writes them for the base
 eco_view = VIEW_ODB=$(ECO_RESULTS)/6_final.odb VIEW_DIR=$(ECO_FINAL) $(1) \

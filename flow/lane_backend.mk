@@ -36,6 +36,7 @@ final-lane:
 	mkdir -p $(LANE_FINAL_DIR)
 	cp $(LANE_RESULTS)/6_final.def $(LANE_FINAL_DIR)/bdm_lane.def
 	cp $(LANE_RESULTS)/6_final.gds $(LANE_FINAL_DIR)/bdm_lane.gds
+	$(call frontend_fill,$(LANE_FINAL_DIR)/bdm_lane.gds,bdm_lane)
 
 # lane views of the routed layout: parasitics of each corner from the final DEF, a timing view a
 # corner in a session of its own, then the constraints of each mode at each corner and grade, again a

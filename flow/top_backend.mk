@@ -49,6 +49,7 @@ final-top:
 	mkdir -p $(TOP_DIR)/final
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/bdm_top.gds
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/bdm_top.def
+	$(call frontend_fill,$(TOP_DIR)/final/bdm_top.gds,bdm_top)
 
 # top hand-off views: parasitics of each corner from the final DEF, then a timing view a corner, the
 # netlist and the abstract, and the constraints of each mode, corner and grade
