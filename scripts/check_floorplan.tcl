@@ -250,8 +250,11 @@ result layers [expr {$flow_number <= $top_number && ![llength $supply_pins]}] \
 
 # TopMetal2 wide-line spacing
 # a TopMetal2 line wider than 5 um needs 5 um to any line beside it over more than 50 um (TM2.bR).
+# Fill counts as a line. A pair can run beside each other for over 50 um only if both are longer than
+# that, so shorter lines, every fill tile among them, are counted but need no pairing.
 set layer [[ord::get_db_tech] findLayer TopMetal2]
 set lines {}
+set fills 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -261,13 +264,24 @@ foreach net [$block getNets] {
     }
   }
 }
+foreach fill [$block getFills] {
+  if {[$fill getTechLayer] eq $layer} {
+    set rect [$fill getRect]
+    lappend lines [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+    incr fills
+  }
+}
+set long [lmap line $lines {
+  lassign $line x0 y0 x1 y1
+  expr {max($x1 - $x0, $y1 - $y0) > 50 * $dbu ? $line : [continue]}
+}]
 set close 0
-foreach a $lines {
+foreach a $long {
   lassign $a ax0 ay0 ax1 ay1
   if {min($ax1 - $ax0, $ay1 - $ay0) <= 5 * $dbu} {
     continue
   }
-  foreach b $lines {
+  foreach b $long {
     lassign $b bx0 by0 bx1 by1
     if {$a eq $b} {
       continue
@@ -279,7 +293,7 @@ foreach a $lines {
     }
   }
 }
-result TM2.bR [expr {!$close}] "[llength $lines] TopMetal2 lines, $close pairs closer than 5 um beside a wide one"
+result TM2.bR [expr {!$close}] "[llength $lines] TopMetal2 lines ($fills of them fill), $close pairs closer than 5 um beside a wide one"
 
 # scan chains
 # a chain is traced back from each scan output through the scan data pins of the flops, through
