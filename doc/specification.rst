@@ -636,8 +636,9 @@ every lane outline, by the layer's fill-to-drawn spacing. Lane fill on
 TopMetal1 then stays at least 4.44 um from a strap, against the 3 um of
 TM1Fil.c, and fill of the two levels facing each other across a lane edge
 stays 0.84 um apart on Metal1 to Metal5 and 6 um apart on TopMetal1, against
-MFil.b and TM1Fil.b. The top's TopMetal2 fill keeps clear of the top's own
-SRAMs and covers the lanes, SRAMs included.
+MFil.b and TM1Fil.b. The top's TopMetal2 fill covers the lanes and keeps clear
+of every SRAM and its halo, the lanes' SRAMs included, which the top takes
+from the lane's own keep-out list.
 
 TM2.bR (`Power grid`_) does not apply to fill. No tile is longer than 6 um,
 so nothing runs beside a tile for more than 6 um, against the rule's 50 um.
@@ -693,8 +694,9 @@ Revision ECO
 ------------
 
 The revision ECO works on the filled base. Before routing it removes the
-metal fill from a window 5 um round each touched net, its old wiring and every
-pin that it now has. After routing it removes fill that lies within 0.6 um of
+metal fill of the routing layers (Metal1 to TopMetal1) from a window 5 um
+round each touched net, its old wiring and every pin that it now has;
+TopMetal2 keeps the base's fill. After routing it removes fill that lies within 0.6 um of
 the new wires, with a 5 um window round each such wire. These windows are
 filled again on the ECO's first stream with the same settings, and the final
 stage runs again. The Activ and GatPoly step runs unchanged on the ECO's GDS.
