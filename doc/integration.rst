@@ -217,7 +217,7 @@ limits at 150 MHz and 1.25 times the larger of the workload and MBIST powers
 power and activity, so they are estimates, and the limits are the kit's at
 105 C.
 
-.. list-table:: Worst ratio of current to limit (figures of the release 1.4 record)
+.. list-table:: Worst ratio of current to limit, 150 MHz at 1.25 times the larger power (release 1.4 record)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -225,47 +225,52 @@ power and activity, so they are estimates, and the limits are the kit's at
      - Lane
      - Top
    * - Metal1
-     - TBD
-     - TBD
+     - 0.103
+     - 0.368
    * - Via1
-     - TBD
-     - TBD
+     - 0.067
+     - 0.045
    * - Metal2
-     - TBD
-     - TBD
+     - 0.061
+     - 0.050
    * - Via2
-     - TBD
-     - TBD
+     - 0.067
+     - 0.045
    * - Metal3
-     - TBD
-     - TBD
+     - 0.043
+     - 0.036
    * - Via3
-     - TBD
-     - TBD
+     - 0.067
+     - 0.045
    * - Metal4
-     - TBD
-     - TBD
+     - 0.034
+     - 0.098
    * - Via4
-     - TBD
-     - TBD
+     - 0.067
+     - 0.045
    * - Metal5
-     - TBD
-     - TBD
+     - 0.102
+     - 0.212
    * - TopVia1
-     - TBD
-     - TBD
+     - 0.044
+     - 0.183
    * - TopMetal1
-     - TBD
-     - TBD
+     - 0.007
+     - 0.239
    * - TopVia2
      - n/a
-     - TBD
+     - 0.244
    * - TopMetal2
      - n/a
-     - TBD
+     - 0.481
    * - Clock-tree nets
-     - TBD
-     - TBD
+     - 0.156
+     - 0.126
+
+The top's worst segment is TopMetal2 beside the north tap at (1531.68,
+2003.56), 34.7 mA in 4.5 um. The clock-tree figures take C x V x f on each
+net's narrowest segment, with the capacitance of the hand-off extraction,
+which leaves the fill out (the fill adds about 3% to a clock net).
 
 Fill and rule decks
 ===================
