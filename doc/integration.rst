@@ -303,53 +303,56 @@ The hand-off SPEF and Liberty views come from the sign-off extraction, which
 reads no fill. The block's timing with its fill, taken as grounded metal, is
 checked separately at both grades (Specification chapter, Timing with fill).
 
-A chip's density windows straddle the block's edge. The densities of the
-block's outermost 800 um windows are given below.
+A chip's density windows straddle the block's edge. The block's own
+density, over its outline and in its lowest and highest 800 um windows (the
+kit's 400 um step, every edge window among them), is given below for the
+top's GDS with the lanes merged (``scripts/density.py``, release 1.4 record).
+The lowest Metal2 to Metal4 windows lie at the south edge.
 
-.. list-table:: Density of the block's edge windows (figures of the release 1.4 record)
+.. list-table:: Density of the block, top GDS with the lanes merged (release 1.4 record)
    :header-rows: 1
    :widths: 25 25 25 25
 
    * - Layer
      - Global
-     - Lowest edge window
-     - Highest edge window
+     - Lowest 800 um window
+     - Highest 800 um window
    * - Activ
-     - TBD
-     - TBD
-     - TBD
+     - 43.77%
+     - 42.74%
+     - 45.63%
    * - GatPoly
-     - TBD
-     - TBD
-     - TBD
+     - 24.92%
+     - 22.46%
+     - 27.81%
    * - Metal1
-     - TBD
-     - TBD
-     - TBD
+     - 42.28%
+     - 40.84%
+     - 45.10%
    * - Metal2
-     - TBD
-     - TBD
-     - TBD
+     - 36.58%
+     - 30.65%
+     - 41.68%
    * - Metal3
-     - TBD
-     - TBD
-     - TBD
+     - 37.77%
+     - 32.50%
+     - 42.20%
    * - Metal4
-     - TBD
-     - TBD
-     - TBD
+     - 37.68%
+     - 31.68%
+     - 42.50%
    * - Metal5
-     - TBD
-     - TBD
-     - TBD
+     - 43.33%
+     - 39.27%
+     - 48.46%
    * - TopMetal1
-     - TBD
-     - TBD
-     - TBD
+     - 34.14%
+     - 31.47%
+     - 36.63%
    * - TopMetal2
-     - TBD
-     - TBD
-     - TBD
+     - 30.74%
+     - 28.40%
+     - 34.80%
 
 Test
 ====

@@ -377,7 +377,47 @@ run reaches global and detailed routing.
      - n/a
      - 0
      - lane 374,411, top 428,476 (with spares)
+   * - decap cells in the rows' gaps, before detailed routing
+     - 732ff3c
+     - bdm_lane
+     - hold stage; sign-off routing, DRC (main and extra), LVS
+     - +0.226 (6.666 ns, flow), as release 1.3
+     - 0.000
+     - +0.032
+     - 0
+     - 0
+     - 569,654 (design); Activ 38.96%, Metal1 39.94%
+   * - metal fill, clock keep-off on the same layer only
+     - 9f6aa7d
+     - bdm_lane
+     - final, fill as grounded metal
+     - clock nets +9.9% capacitance, all nets +4.3% (median)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - Metal2 to Metal5 36.3 to 47.6%
+   * - metal fill, clock keep-off on the neighbouring layers too
+     - cc489bb
+     - both
+     - final, own fill timing at both grades
+     - flat +0.606 / +0.130 (140 / 150 MHz), fill as ground
+     - 0.000
+     - +0.020 (fast)
+     - n/a
+     - n/a
+     - clock nets +3.0%, all nets +3.5%; Metal2 to Metal5 36.1 to 44.6%
+   * - Activ and GatPoly fill in the GDS, TopMetal2 fill off the lanes' SRAMs
+     - 6f1ec68
+     - both, revision 2
+     - lane sign-off PASS (30 checks); top record runs; own front-end, floorplan, current density pass
+     - lane +0.714, top +1.075 (140 MHz)
+     - 0.000
+     - lane +0.011, top +0.028
+     - n/a
+     - 0 (lane)
+     - lane 374,411, top 429,000 (with spares); Activ 42.51% and 43.77%
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_.
