@@ -40,18 +40,19 @@ signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
 # the routed top and its revision 2
+# each make call takes its targets in order (-j1), since the call above it runs side by side
 top-layouts:
-	$(MAKE) views-lane synth-top place-top check-top
-	$(MAKE) backend-top
-	$(MAKE) eco
-	$(MAKE) eco-gate-base
+	$(MAKE) -j1 views-lane synth-top place-top check-top
+	$(MAKE) -j1 backend-top
+	$(MAKE) -j1 eco
+	$(MAKE) -j1 eco-gate-base
 
 # own checks and netlist runs on the final layouts
 layout-checks:
-	$(MAKE) own-checks
-	$(MAKE) -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
-	$(MAKE) -f tools/four_state.mk four-state four-state-zero
-	$(MAKE) -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
+	$(MAKE) -j1 own-checks
+	$(MAKE) -j1 -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
+	$(MAKE) -j1 -f tools/four_state.mk four-state four-state-zero
+	$(MAKE) -j1 -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
 
 # test cases from the reference model
 cases:
