@@ -107,9 +107,15 @@ def main():
             sys.exit(f"metal fill: {name} settings break the kit's fill rules or the clock spacing")
 
         # area open to fill
-        area = die.sized(-um(drawn_space)) - macros
+        # the keep-back from the outline is wider than the kit's fill-to-drawn spacing on Metal1 to Metal5:
+        # the top's rail via stacks below the lanes reach up to 0.99 um into a lane's outline, and fill
+        # 0.42 um from the outline came 0.23 um from them
+        outline_space = layer["outline_space"]
+        if outline_space < drawn_space:
+            sys.exit(f"metal fill: {name} keeps back less than the kit's fill-to-drawn spacing")
+        area = die.sized(-um(outline_space)) - macros
         if outside_blocks:
-            area -= blocks.sized(um(drawn_space))
+            area -= blocks.sized(um(outline_space))
         if windows is not None:
             area &= windows
         # drawn shapes near the open area only, which leaves out the memories' insides
