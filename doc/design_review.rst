@@ -551,10 +551,12 @@ the case, or the later step that adds it. It records what covers a case, not a r
        fill, so these markers would first show in the chip's DRC.
      - serious
      - Each level keeps its fill back from its own outline, and the top from
-       every lane outline, by the layer's fill-to-drawn spacing (0.42 um on
-       Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2). The kit's main and
-       extra rules run once on the top's final GDS with the lanes flattened
-       in.
+       every lane outline, by 2 um on Metal1 to Metal5 and 3 um on TopMetal1
+       and TopMetal2. The plan's 0.42 um on Metal1 to Metal5 left lane fill
+       0.23 um from the top's rail via stacks, which reach 0.99 um into a
+       lane; the flattened run found it (327 MFil.c markers). The kit's main
+       and extra rules run once on the top's final GDS with the lanes
+       flattened in.
      - That flattened run, with its marker count in the release 1.4 run
        record.
 

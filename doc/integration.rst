@@ -283,9 +283,9 @@ cell. The Specification chapter gives the settings under Fill and tapeout
 rules.
 
 The chip's fill must keep out of the block's outline. The block keeps its own
-fill back from the outline by each layer's fill-to-drawn spacing (0.42 um on
-Metal1 to Metal5, 3 um on TopMetal1 and TopMetal2), so chip fill that stops at
-the outline keeps the kit's fill-to-fill spacing. Where a pin or wire of the
+fill back from the outline by 2 um on Metal1 to Metal5 and 3 um on TopMetal1
+and TopMetal2, so chip fill that stops at the outline keeps the kit's
+fill-to-fill spacing. Where a pin or wire of the
 block reaches the outline, the chip's fill must keep the fill-to-drawn
 spacing from it. Each level's LEF obstructs every layer that its fill uses,
 Metal1 to TopMetal1 in the lane's abstract and Metal1 to TopMetal2 in the

@@ -613,7 +613,7 @@ values under its rule name.
      - 3 um
    * - Keep-back from the level's outline and, at the top, from each lane
        outline
-     - 0.42 um
+     - 2 um
      - 3 um
    * - Space to each SRAM of the level, on every layer
      - 10 um
@@ -632,10 +632,14 @@ The kit sets no fill keep-back from an outline. The top's channel straps,
 however, run within 1.44 um of a lane's edge, and the top's sign-off checks
 spacing to a lane's drawn metal but not to its fill. Each level therefore
 keeps its fill back from its own outline, and the top keeps its fill back from
-every lane outline, by the layer's fill-to-drawn spacing. Lane fill on
-TopMetal1 then stays at least 4.44 um from a strap, against the 3 um of
-TM1Fil.c, and fill of the two levels facing each other across a lane edge
-stays 0.84 um apart on Metal1 to Metal5 and 6 um apart on TopMetal1, against
+every lane outline: 3 um on TopMetal1 and TopMetal2, the fill-to-drawn spacing,
+and 2 um on Metal1 to Metal5. The kit's fill-to-drawn spacing of 0.42 um was
+too little there: the top's rail via stacks below the lanes reach up to
+0.99 um into a lane's outline, and the flattened rule run found lane fill
+0.23 um from them (MFil.c, 327 markers on Metal3 to Metal5, release 1.4 layout
+runs). Lane fill on TopMetal1 stays at least 4.44 um from a strap, against the
+3 um of TM1Fil.c, and fill of the two levels facing each other across a lane
+edge stays 4 um apart on Metal1 to Metal5 and 6 um apart on TopMetal1, against
 MFil.b and TM1Fil.b. The top's TopMetal2 fill covers the lanes and keeps clear
 of every SRAM and its halo, the lanes' SRAMs included, which the top takes
 from the lane's own keep-out list.
