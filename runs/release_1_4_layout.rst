@@ -96,3 +96,32 @@ are filled again on the ECO's first stream (2,141 tiles on Metal2 to TopMetal1)
 and the final stage runs once more; TopMetal2 keeps the base's fill. The
 router moved one net besides the four touched ones (``net4361``). The Activ
 and GatPoly step then runs unchanged on the ECO's GDS.
+
+Flattened rule run and the outline keep-back
+============================================
+
+The kit's stand-alone DRC script (``run_drc.py --mp=4``, main rules and
+density) ran on the top's GDS of commit e4a9c43 with the four lanes flattened
+into its top cell (``scripts/flatten_blocks.py``). Its main tables found 327
+fill markers and the kit's 5,632 ``metal1_pin_Offgrid`` markers on the SRAMs'
+own pins (the kit's layout, as in release 1.0):
+
+==================  =======  ============================================
+Rule                Markers  Where
+==================  =======  ============================================
+M3Fil.c             76       lane south edges, y 416.3 to 416.6 um
+M4Fil.c             11       the same
+M5Fil.c             240      the same
+metal1_pin_Offgrid  5,632    Metal1 pins inside the kit's SRAM cells
+==================  =======  ============================================
+
+Every fill marker stood between a lane's fill, 0.75 um inside its south edge,
+and a via-stack pad of the top's topmost Metal1 rail, whose pads reach up to
+0.99 um into the lane's outline (0.23 um apart, against MFil.c's 0.42 um). The
+lane cannot see the top's wiring, so its fill now keeps 2 um back from its
+outline on Metal1 to Metal5 (``outline_space`` in ``flow/metal_fill.json``),
+and the top keeps the same distance from each lane. The top's own shapes inside
+a lane outline were measured on that GDS: 0.57 um deep at most on Metal2, 0.53
+on Metal3, 0.99 on Metal4 and 0.94 on Metal5, all at the south edge. The
+extra rules of that run had not ended when the layout was changed; the run was
+repeated on the final GDS (`Release 1.4 <release_1_4.rst>`_).
