@@ -95,7 +95,7 @@ test: grade-files bench mutants flow-lane views-lane synth-top place-top check-t
 SRAM_LEF_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef
 PICTURE_BASE_LEFS = $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 pictures:
-	PICTURE_DEF=$(LANE_DIR)/final/bdm_lane.def PICTURE_PNG=doc/images/bdm_lane_routed.png PICTURE_RESOLUTION=2.0 \
+	PICTURE_DEF=$(LANE_DIR)/final/bdm_lane.def PICTURE_PNG=doc/images/bdm_lane_routed.png PICTURE_RESOLUTION=1.0 \
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(LANE_MACROS),$(SRAM_LEF_DIR)/$(m).lef)" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(LANE_DIR)/picture.log 2>&1
 	PICTURE_DEF=$(TOP_DIR)/final/bdm_top.def PICTURE_PNG=doc/images/bdm_top_routed.png PICTURE_RESOLUTION=2.0 \

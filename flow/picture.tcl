@@ -5,5 +5,6 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+# fill shapes are drawn too
+save_image -resolution $::env(PICTURE_RESOLUTION) -display_option {{Shape Types/Fills} true} $::env(PICTURE_PNG)
 exit
