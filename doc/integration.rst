@@ -226,28 +226,28 @@ power and activity, so they are estimates, and the limits are the kit's at
      - Top
    * - Metal1
      - 0.103
-     - 0.368
+     - 0.366
    * - Via1
      - 0.067
-     - 0.045
+     - 0.050
    * - Metal2
      - 0.061
-     - 0.050
+     - 0.049
    * - Via2
      - 0.067
-     - 0.045
+     - 0.050
    * - Metal3
      - 0.043
-     - 0.036
+     - 0.034
    * - Via3
      - 0.067
-     - 0.045
+     - 0.050
    * - Metal4
      - 0.034
      - 0.098
    * - Via4
      - 0.067
-     - 0.045
+     - 0.050
    * - Metal5
      - 0.102
      - 0.212
@@ -256,7 +256,7 @@ power and activity, so they are estimates, and the limits are the kit's at
      - 0.183
    * - TopMetal1
      - 0.007
-     - 0.239
+     - 0.238
    * - TopVia2
      - n/a
      - 0.244
@@ -265,7 +265,7 @@ power and activity, so they are estimates, and the limits are the kit's at
      - 0.481
    * - Clock-tree nets
      - 0.156
-     - 0.126
+     - 0.125
 
 The top's worst segment is TopMetal2 beside the north tap at (1531.68,
 2003.56), 34.7 mA in 4.5 um. The clock-tree figures take C x V x f on each
