@@ -322,35 +322,35 @@ The lowest Metal2 to Metal4 windows lie at the south edge.
      - 42.74%
      - 45.63%
    * - GatPoly
-     - 24.92%
+     - 24.91%
      - 22.46%
-     - 27.81%
+     - 27.80%
    * - Metal1
-     - 42.28%
-     - 40.84%
-     - 45.10%
+     - 41.78%
+     - 40.49%
+     - 44.29%
    * - Metal2
-     - 36.58%
-     - 30.65%
-     - 41.68%
+     - 36.09%
+     - 30.17%
+     - 41.11%
    * - Metal3
-     - 37.77%
-     - 32.50%
-     - 42.20%
+     - 37.23%
+     - 31.90%
+     - 41.51%
    * - Metal4
-     - 37.68%
-     - 31.68%
-     - 42.50%
+     - 37.20%
+     - 31.28%
+     - 41.79%
    * - Metal5
-     - 43.33%
-     - 39.27%
-     - 48.46%
+     - 42.90%
+     - 38.95%
+     - 47.93%
    * - TopMetal1
-     - 34.14%
-     - 31.47%
+     - 34.04%
+     - 31.07%
      - 36.63%
    * - TopMetal2
-     - 30.74%
+     - 30.80%
      - 28.40%
      - 34.80%
 
