@@ -417,7 +417,37 @@ run reaches global and detailed routing.
      - n/a
      - 0 (lane)
      - lane 374,411, top 429,000 (with spares); Activ 42.51% and 43.77%
+   * - flattened rule run (main tables) on the top's GDS
+     - e4a9c43
+     - bdm_top, lanes flattened
+     - kit's stand-alone DRC, main tables and density
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 327 MFil.c (lane fill 0.23 um from the top's rail via stacks); 5,632 SRAM pin off-grid (kit)
+     - n/a
+   * - fill kept 2 um back from the outlines on Metal1 to Metal5
+     - cad4b1d
+     - bdm_top, lanes flattened
+     - kit's fill tables
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - top Metal2 36.09%
+   * - release 1.4, clean make signoff and release runs
+     - cad4b1d
+     - all six
+     - SIGNOFF PASS at all six (bdm_top_rev2 run again alone after an out-of-memory kill); own checks, fill timing, current density, front-end comparison, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs RELEASE_SHORT
+     - lane +0.714 / +0.238, top +1.066 / +0.590 (140 / 150 MHz)
+     - 0.000
+     - lane +0.011, top +0.024
+     - n/a
+     - 0 (main, extra, density)
+     - lane 374,411, top 431,517 (with spares)
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_.
