@@ -440,7 +440,7 @@ run reaches global and detailed routing.
    * - release 1.4, clean make signoff and release runs
      - cad4b1d
      - all six
-     - SIGNOFF PASS at all six (bdm_top_rev2 run again alone after an out-of-memory kill); own checks, fill timing, current density, front-end comparison, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs RELEASE_SHORT
+     - SIGNOFF PASS at all six (bdm_top_rev2 run again alone after an out-of-memory kill); own checks, fill timing, current density, front-end comparison, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs pass at all six
      - lane +0.714 / +0.238, top +1.066 / +0.590 (140 / 150 MHz)
      - 0.000
      - lane +0.011, top +0.024

@@ -11,118 +11,133 @@ hardened once and placed four times in the top (`bdm_top`).
 
 <img src="doc/images/bdm_top_routed.png" alt="bdm_top routed, four lanes along the north edge" width="480">
 
-This is release 1.3, which adds a 150 MHz speed grade (`clk` at 6.666 ns,
-300 Msym/s) on the same layout: one GDS, netlist, LEF, Liberty and SPEF per
-level serve both grades, and each grade has its own sign-off configurations
-(`bdm_lane`, `bdm_top`, `bdm_top_rev2` at 140 MHz and `bdm_lane_150`,
-`bdm_top_150`, `bdm_top_rev2_150` at 150 MHz) and its own constraint set per
-mode and corner. The layout flow is constrained at 6.666 ns from synthesis on.
-The speed grades are specified in the Clocks and modes chapter of the
-[specification](doc/specification.rst), and their integration in the
+This is release 1.4, which makes each level's GDS ready for the chip's
+tapeout on release 1.3's netlists and clocks: the rows hold decap cells in
+place of plain fill cells, each level's database carries metal fill on every
+layer that it owns, its GDS carries Activ fill, and both meet the kit's main,
+extra and density rules. The supply wiring is held to the kit's DC current
+limits, and the timing with the fill in is checked at both grades (140 and
+150 MHz on one layout, as in release 1.3). The fill, the rule decks and the
+current-density case are specified in the Fill and tapeout rules section of
+the [specification](doc/specification.rst), and their integration in the
 [Integration chapter](doc/integration.rst).
 
-Release 1.3 is signed off at both grades. One clean `make signoff` of commit
-fbac117 (fresh clone, empty build folder) gave SIGNOFF PASS at all six
-configurations; the own checks at both grades, the shift tests, the
-four-state and random-start netlist runs, the netlist MBIST runs at each
-grade's clock and the hand-off checks pass; `signoff run --release` passes at
-all six configurations. `signoff/pending` is empty, and every release 1.3
-target is met. The figures below come from that run (record in
-[runs/release_1_3.rst](runs/release_1_3.rst)); commits after fbac117 change
-documents, pictures, records and the timing record's script only.
+Release 1.4 is signed off at both grades. One clean `make signoff` of commit
+cad4b1d (fresh clone, empty build folder) gave SIGNOFF PASS at `bdm_lane`,
+`bdm_lane_150`, `bdm_top`, `bdm_top_150` and `bdm_top_rev2_150`, with the
+kit's extra rules in every 140 MHz configuration and its density rules in the
+tops; the own checks at both grades, the shift tests, the four-state and
+random-start netlist runs passed. That run did not end without error: the
+kernel's out-of-memory killer ended the `bdm_top_rev2` run while other work
+shared the machine, so make stopped before the hand-off. `bdm_top_rev2`'s
+sign-off (SIGNOFF PASS, frozen included) and `make handoff` were run again
+alone on the same build, and pass. `signoff run --release` passes at all six
+configurations. `signoff/pending` is empty. The figures below come from that
+build (record in [runs/release_1_4.rst](runs/release_1_4.rst)); commits after
+cad4b1d change documents, records, pictures and the picture script only.
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
 specification's uncertainty unless a row says otherwise, from extracted
 parasitics. Power and IR figures rest on the kit's typical models and are
-estimates. Release 1.2's figures are those of its clean run (commit 4c36a9b).
+estimates. Release 1.3's figures are those of its clean run (commit fbac117),
+release 1.4's those of the clean run of commit cad4b1d.
 
-| Target | Release 1.3 target, 140 / 150 MHz | Release 1.2 (140 MHz) | Release 1.3 at 140 MHz | Release 1.3 at 150 MHz | Run |
+| Target | Release 1.4 target, 140 / 150 MHz | Release 1.3, 140 / 150 MHz | Release 1.4 at 140 MHz | Release 1.4 at 150 MHz | Run |
 |---|---|---|---|---|---|
-| Lane power, workload | at most 18.4 / 19.72 mW | 17.89 mW | 16.50 mW | 17.58 mW | lane sign-off |
-| Top power, workload | at most 94.2 / 100.93 mW | 90.23 mW | 84.36 mW | 89.98 mW | top sign-off |
-| Top's own power (less the macros) | at most 28.1 / 30.11 mW | 18.65 mW | 18.36 mW | 19.64 mW | top sign-off |
-| Core clock, lane, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.237 ns, +0.026 ns | +0.714 ns, +0.011 ns | +0.238 ns, +0.011 ns | lane sign-off |
-| Core clock, top, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.808 ns, +0.017 ns | +1.020 ns, +0.028 ns | +0.544 ns, +0.028 ns | top sign-off |
-| Flat timing, both levels, every mode | met at both grades | +0.358 ns setup, +0.012 ns hold (fast) | +0.714 ns setup, +0.011 ns hold (fast) | +0.238 ns setup, +0.011 ns hold (fast) | own flat timing |
-| Lane boundary, view against flat | within 20 ps, both corners | not measured | within 4 ps | within 4 ps | own boundary check |
-| Throughput | at least 280 / 300 Msym/s | 280.03 Msym/s | 280.03 Msym/s | 300.03 Msym/s | bench `+test=workload` |
-| Lane standard-cell area, spares left out | at most 371,200 um2 | 363,914 um2 | 363,718 um2 | same layout | own spare check |
-| Top standard-cell area, spares left out | at most 427,500 um2 | 419,166 um2 | 417,114 um2 | same layout | own spare check |
-| Lane hold-buffer area | at most 6,350 um2 | 5,773 um2 | 4,572 um2 | same layout | own hold-buffer check |
-| Top hold-buffer area | at most 6,700 um2 | 5,481 um2 | 4,110 um2 | same layout | own hold-buffer check |
-| Spare-cell area | 1% to 3% of the level's cells | lane 2.85%, top 2.64% | lane 10,692 um2 (2.86%), top 11,362 um2 (2.65%) | same layout | own spare check |
-| Registers farther than 150 um from a spare group | none | none (133.5 and 133.0 um at most) | none (134.8 and 134.9 um at most) | same layout | own spare check |
-| Static IR at 1.25 x the larger of workload and MBIST power, worst rail | lane 0.75%, top 1.25% | lane 0.569%, top 1.042% | lane 0.524%, top 1.013% | lane 0.561%, top 1.083% | own IR check |
-| Clock insertion | at most 5.1 ns | 3.74 ns | 3.59 ns | 3.59 ns | own flat timing |
-| Skew across the four lanes | at most 0.7 ns | 0.31 ns slow, 0.15 ns fast | 0.42 ns slow, 0.19 ns fast | the same | own flat timing |
-| Clock-path transition, slow and fast | at most 0.225 ns | 0.218 ns, 0.133 ns | 0.218 ns, 0.151 ns | the same | own flat timing |
-| Revision through APB and the TAP | 1 in the base, 2 after the ECO | 1 in the base, 2 on `bdm_top_rev2` | the same | the same | bench, ECO gate-level run |
-| ECO: cells added, removed or moved | none, frozen passing | none; 4 nets rerouted | none; bit 0 onto a spare tie-low, bit 1 onto a spare inverter of group 3, 4 nets rerouted on Metal1 to Metal4 | the same | `bdm_top_rev2` and `bdm_top_rev2_150` sign-off |
+| Kit's main and extra rules, each GDS (lane, top, revision 2) | no marker | main only at the top | 0 markers at the lane (both configurations), the top and revision 2 | the same GDS | sign-off `drc` |
+| Kit's density rules, top GDS with the lanes merged (and revision 2) | no marker | not run, no fill | 0 markers at `bdm_top`, `bdm_top_150`, `bdm_top_rev2_150` | the same GDS | top sign-off `drc` |
+| Main and extra rules, top GDS with the lanes flattened in | no marker (record) | not run | every fill rule 0 markers on the final GDS; the main tables on the GDS before the last fill change found 327 MFil.c markers at the lanes' edges, which the 2 um keep-back removed, and the kit's own SRAM pin off-grid markers; the full run with the extra rules was not completed (open) | the same GDS | `make drc-flat` |
+| Activ, global (top GDS, lanes merged) | 35% to 55% | 30.85% | 43.77% | the same GDS | `scripts/density.py` |
+| Supply segments and vias against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | not checked | worst 0.481 (top TopMetal2 beside a north tap), lane 0.103 | | own current-density check |
+| Clock nets' average current against the DC limit | every tree net | not checked | worst 0.125 (top), 0.156 (lane) | | own current-density check |
+| Setup and hold with the fill (fill as grounded metal, flat) | setup at least +0.15 / +0.05 ns, hold met, insertion, skew and clock-path transition as released | no fill | +0.606 ns setup, +0.020 ns hold; insertion 3.65 ns, skew 0.41 / 0.19 ns, transition 0.223 ns | +0.130 ns setup, the rest as at 140 MHz | own fill timing |
+| Lane power, workload | at most 18.4 / 19.72 mW | 16.50 / 17.58 mW | 16.53 mW | 17.61 mW | lane sign-off |
+| Top power, workload | at most 94.2 / 100.93 mW | 84.36 / 89.98 mW | 84.75 mW | 90.38 mW | top sign-off |
+| Top's own power (less the macros) | at most 28.1 / 30.11 mW | 18.36 / 19.64 mW | 18.61 mW | 19.91 mW | top sign-off |
+| Core clock, lane, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.714 / +0.238 ns, +0.011 ns | +0.714 ns, +0.011 ns | +0.238 ns, +0.011 ns | lane sign-off |
+| Core clock, top, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +1.020 / +0.544 ns, +0.028 ns | +1.066 ns, +0.024 ns | +0.590 ns, +0.024 ns | top sign-off |
+| Flat timing, both levels, every mode (sign-off extraction) | met at both grades | +0.714 / +0.238 ns setup, +0.011 ns hold (fast) | +0.714 ns setup, +0.011 ns hold (fast) | +0.238 ns setup, +0.011 ns hold (fast) | own flat timing |
+| Lane boundary, view against flat | within 20 ps, both corners | within 4 ps | within 4 ps | within 4 ps | own boundary check |
+| Throughput | at least 280 / 300 Msym/s | 280.03 / 300.03 Msym/s | 280.03 Msym/s | 300.03 Msym/s | bench `+test=workload` |
+| Lane standard-cell area, spares, fill and decap cells left out | at most 371,200 um2 | 363,718 um2 | 363,718 um2 | same layout | own spare check |
+| Top standard-cell area, spares, fill and decap cells left out | at most 427,500 um2 | 417,114 um2 | 420,155 um2 | same layout | own spare check |
+| Lane hold-buffer area | at most 6,350 um2 | 4,572 um2 | 4,572 um2 | same layout | own hold-buffer check |
+| Top hold-buffer area | at most 6,700 um2 | 4,110 um2 | 5,726 um2 | same layout | own hold-buffer check |
+| Spare-cell area | 1% to 3% of the level's cells | lane 2.86%, top 2.65% | lane 10,692 um2 (2.86%), top 11,362 um2 (2.63%) | same layout | own spare check |
+| Registers farther than 150 um from a spare group | none | none (134.8 and 134.9 um at most) | none (134.8 and 133.0 um at most) | same layout | own spare check |
+| Static IR at 1.25 x the larger of workload and MBIST power, worst rail | lane 0.75%, top 1.25% | lane 0.524 / 0.561%, top 1.013 / 1.083% | lane 0.524%, top 1.042% | lane 0.561%, top 1.125% | own IR check |
+| Clock insertion | at most 5.1 ns | 3.59 ns | 3.64 ns | the same | own flat timing |
+| Skew across the four lanes | at most 0.7 ns | 0.42 ns slow, 0.19 ns fast | 0.40 ns slow, 0.18 ns fast | the same | own flat timing |
+| Clock-path transition, slow and fast | at most 0.225 ns | 0.218 ns, 0.151 ns | 0.218 ns, 0.141 ns | the same | own flat timing |
+| Revision through APB and the TAP | 1 in the base, 2 after the ECO | the same | the same | the same | bench, ECO gate-level run |
+| ECO: cells added, removed or moved; front-end layers | none, frozen passing; front-end layers equal to the base's | none; 4 nets rerouted | none; bit 0 onto a spare tie-low and bit 1 onto a spare inverter of group 3, 4 nets rerouted on Metal1 to Metal4; 2,238 fill shapes cleared in 4 windows and 2,124 tiles filled again; front-end layers equal to the base's | the same | `bdm_top_rev2` sign-off, own front-end comparison |
 | Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | 740.16 x 1,625.4 and 3,090.72 x 2,060.1 um | unchanged | unchanged | sign-off goals |
-| Lane utilization, placed cells and macros over the lane's core, fill left out | at most 53% | 48.8% | 48.8% | same layout | own floorplan check |
+| Lane utilization, placed cells and macros over the lane's core, fill and decap cells left out | at most 53% | 48.8% | 48.8% | same layout | own floorplan check |
 | Scan chains | 20, within 5% | 903 or 904 flops, shift test passes | 903 or 904 flops, shift test passes | same layout | chain trace, shift test |
-| MBIST from the TAP | passes on the routed netlists | pass; a stuck cell in any of the 15 macros sets only its bit | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 6.666 ns, the same 15 faults | hand-off netlist runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | release runs |
+| MBIST from the TAP | passes on the routed netlists | pass at both clocks; a stuck cell in any of the 15 macros sets only its bit | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 6.666 ns, the same 15 faults | hand-off netlist runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | the same | release runs |
 
 Excerpts of the sign-off reports are in [runs/signoff](runs/signoff) and the
-run records in [runs/](runs/runs.rst): the timing of release 1.2's layouts at
-6.666 ns and its causes in [runs/release_1_3_timing.rst](runs/release_1_3_timing.rst),
-the layout runs in [runs/release_1_3_layout.rst](runs/release_1_3_layout.rst)
-and the release run in [runs/release_1_3.rst](runs/release_1_3.rst).
+run records in [runs/](runs/runs.rst): the density of release 1.3's GDS before
+fill in [runs/density_1_3.rst](runs/density_1_3.rst), the layout runs in
+[runs/release_1_4_layout.rst](runs/release_1_4_layout.rst), the current-density
+check in [runs/current_density_1_3.rst](runs/current_density_1_3.rst), the lane's
+clock power between releases 1.2 and 1.3 in
+[runs/clock_power_1_2_to_1_3.rst](runs/clock_power_1_2_to_1_3.rst) and the
+release run in [runs/release_1_4.rst](runs/release_1_4.rst).
 
 ## What is closed and what is open
 
-Closed in release 1.3: the 150 MHz grade at both levels and flat, with no RTL
-change. Timed at 6.666 ns, release 1.2's layouts failed at seven lane
-endpoints (worst -0.239 ns) in three groups, none set by logic depth: the
-histogram's clock-gate enables and request data, left unrepaired at the slower
-clock, and a derotator multiply path 14 ps short; the flow constrained at
-6.666 ns closes all three. A new own check compares every lane-boundary path's
-flat slack with the slack through the lane's timing view, at both grades, and
-is seen to fail on a view whose clock is 50 ps late; it found the view
-optimistic by up to 0.14 ns, which the view's derated checks
-(`scripts/merge_view_checks.tcl`) and the lane's port buffers placed at their
-pins (`flow/port_buffers.tcl`) removed, and the top's flow reports the same
-timing after the tree and after hold repair. The top's setup repair after the
-tree and its routing-stage estimates take 1.25 times the platform's signal
-wire capacitance, as extraction gives it (`flow/bdm_top.rc.tcl`). The flat
-check reads the top's constraints as the top resolves them. The top flow times
-`scan_out` with shift's window. Review rows 39 to 41 have their checks.
-`signoff/pending` is empty.
-
-The release 1.3 base reads revision 1 (`ID` 0x42444D01, `IDCODE` 0x1BD01001),
-as release 1.2's base does: the locked testbench expects revision 1 in the
-base and no release has been fabricated, so the revision marks a metal change
-within one base. A base change made after a tapeout must move the revision,
-which needs a testbench that takes the expected revision from the design
-description (review row 40).
+Closed in release 1.4: the block's GDS is filled and meets the kit's main,
+extra and density rules. Decap cells in the rows' gaps, placed ahead of the
+router, raised Activ above the kit's 35% on the first attempt (the density
+record of release 1.3 found 32.9% in a lane and 30.9% at the top), and Activ
+fill in the GDS adds more outside the cells. Metal fill on every layer comes
+from the project's own rules file; it keeps 1.5 um from clock wiring and 1 um
+from it on the neighbouring layers, which held the clock nets' added
+capacitance to 3% (9.9% without), and 2 um back from the outlines, after the
+flattened rule run found lane fill 0.23 um from the top's rail via stacks.
+The sign-off extraction does not see fill, so an own check times both grades
+flat with the fill as grounded metal. An own check holds every supply segment
+and via, and the clock nets by their average current, to the technology LEF's
+DC limits at 150 MHz and 1.25 times the larger power; the analysis turned out
+to spread a lane's power over its joints already, not at one point as the plan
+assumed. The revision 2 ECO clears and refills metal fill only round its
+nets, and an own check compares every front-end layer of the base and revision
+2 GDS. Review rows 42 to 46 have their checks; the clock power of the lane
+between releases 1.2 and 1.3 is explained (smaller leaf inverters from the tree
+builder on release 1.3's placement). `signoff/pending` is empty.
 
 Open:
 
+- The kit's extra rules on the top's GDS with the lanes flattened in did not
+  complete (the kit's script runs them in one deep-mode process for hours);
+  the fill rules, and on the GDS before the last fill change every main table,
+  were run. Sign-off runs the extra rules on each level with the lanes as
+  black boxes.
+- make signoff runs four top sign-off runs (up to 7.4 GB each) beside the own
+  checks; other work on the 47 GB machine can end one, as it did here.
+- Margins that stay thin: with the fill taken as grounded metal the
+  clock-path transition holds 2 ps under its limit (7 ps without fill), and
+  lane hold 11 ps at the fast corner.
 - From release 1.1: in the lane the tree builder places each clock gate as a
   sink of the root's tree; the four-state run cannot show a dropped reset term
-  of a gate; the top's sign-off DRC leaves out the kit's extra rules (run once
-  on release 1.0's GDS, 0 markers); the block carries no fill, and the kit's
-  SRAM pins lie off the 5 nm grid ([runs/release_1_0.rst](runs/release_1_0.rst)).
-- Margins that stay thin at both grades: the clock-path transition holds with
-  7 ps to spare at the slow corner (0.218 ns at a lane's gated branch, against
-  0.225 ns), and hold inside the lane with 11 ps at the fast corner.
+  of a gate; the kit's SRAM pins lie off the 5 nm grid.
 - Capture mode's `rst_n` bound ignores clock latency, which a Liberty check
-  arc cannot carry, so the lane's view reads it 0.85 ns better than flat
-  timing; the boundary check holds that class by its flat slack alone.
+  arc cannot carry, so the lane's view reads it better than flat timing; the
+  boundary check holds that class by its flat slack alone.
 - Surviving mutants within the bars are explained in the design review and the
   Verification chapter.
 
-Release 1.3 is commit fbac117, release 1.2 commit 4c36a9b, release 1.1
-commit 48ed820 and release 1.0 commit 0be9f33. To rebuild release 1.2, check
-out commit 4c36a9b into an empty folder with an empty `build`, run
-`make signoff`, then `signoff run --release` on `bdm_lane.toml`,
-`bdm_top.toml` and `bdm_top_rev2.toml` as its README says; its record is
-[runs/release_1_2.rst](runs/release_1_2.rst). Earlier releases are rebuilt the
-same way from their commits ([runs/release_1_1.rst](runs/release_1_1.rst),
-[runs/release_1_0.rst](runs/release_1_0.rst)).
+Release 1.4 is commit cad4b1d, release 1.3 commit fbac117, release 1.2 commit
+4c36a9b, release 1.1 commit 48ed820 and release 1.0 commit 0be9f33. To rebuild
+release 1.3, check out commit fbac117 into an empty folder with an empty
+`build`, run `make signoff`, then `signoff run --release` on its six
+configurations as its README says; its record is
+[runs/release_1_3.rst](runs/release_1_3.rst). Earlier releases are rebuilt the
+same way from their commits.
 
 ## Use
 
@@ -140,10 +155,13 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make own-spares` | spare groups, spare area, area without spares and the farthest register from a group, at both levels |
 | `make bench` | testbench runs under sign-off at both levels |
 | `make flow-lane flow-top` | synthesis and placement of both levels with their checks |
-| `make backend-lane backend-top` | clock tree, routing, setup and hold repair after routing, GDS and views of each level |
+| `make backend-lane backend-top` | clock tree, routing, setup and hold repair after routing, row, metal and Activ fill, GDS and views of each level |
 | `make own-checks` | the project's own checks on the routed levels, at both grades where the clock matters |
 | `make own-boundary-140 own-boundary-150` | lane-boundary paths, flat against the lane's view |
 | `make own-em` | current density of both levels' supply wiring and clock-tree nets at 150 MHz against the technology LEF's DC limits |
+| `make own-fill-timing` | flat timing of both grades with the fill taken as grounded metal, against the release targets |
+| `make own-frontend` | every layer below Metal1 of the base and revision 2 GDS, fill included, compared |
+| `make drc-flat` | the kit's main, extra and density rules on the top's GDS with the lanes flattened in (hours) |
 | `make timing-record` | setup endpoints of both levels and the flat design at 6.666 ns, grouped by unit and cause |
 | `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, corner and grade, traced scan chain order and the netlist MBIST and TAP results at each grade's clock, checks that the SDCs stand alone, and times each level's set alone against its sign-off |
 | `make cases` | regenerates `tests/cases` from the reference model |
