@@ -26,14 +26,15 @@ backend-top: cts-top route-top hold-top final-top views-top
 
 # every level from the RTL to GDS, the revision 2 ECO on the routed top, the sign-off runs of both
 # grades and the own checks; each make call reads the views that the one before it wrote. Runs that
-# read the same files go side by side: the lane's two sign-off runs beside the top's layout, then the
-# top's four beside the own checks.
+# read the same files go side by side: the lane's two sign-off runs beside the top's layout, then two
+# of the top's four beside the own checks, then the other two. Four top runs beside the own checks
+# overran the machine's 47 GB (the kernel ended one run), so they go two at a time.
 signoff:
 	$(MAKE) flow-lane
 	$(MAKE) backend-lane
 	$(MAKE) -j 3 signoff-run-bdm_lane signoff-run-bdm_lane_150 top-layouts
-	$(MAKE) -j 5 signoff-run-bdm_top signoff-run-bdm_top_rev2 signoff-run-bdm_top_150 signoff-run-bdm_top_rev2_150 \
-	  layout-checks
+	$(MAKE) -j 3 signoff-run-bdm_top signoff-run-bdm_top_rev2_150 layout-checks
+	$(MAKE) -j 2 signoff-run-bdm_top_rev2 signoff-run-bdm_top_150
 	$(MAKE) handoff
 
 signoff-run-%:

@@ -49,9 +49,11 @@ own-frontend-fail:
 
 # the kit's main, extra and density rules on the top's GDS with the lanes flattened into its top cell, a
 # record of the fill on both sides of each lane edge; the kit's script runs its tables in parts side by
-# side, and the extra rules take hours, so make signoff leaves this run out
+# side with DRC_FLAT_THREADS threads each, and the extra rules take hours, so make signoff leaves this
+# run out
 DRC_FLAT_DIR = $(BUILD_DIR)/drc_flat
 DRC_FLAT_PARTS ?= 4
+DRC_FLAT_THREADS ?= 4
 KIT_DRC = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py
 .PHONY: drc-flat
 drc-flat:
@@ -60,5 +62,5 @@ drc-flat:
 	$(LAYOUT_PYTHON) scripts/flatten_blocks.py $(TOP_DIR)/final/bdm_top.gds $(DRC_FLAT_DIR)/bdm_top_flat.gds \
 	  --top bdm_top --cells bdm_lane
 	python3 $(KIT_DRC) --path=$(DRC_FLAT_DIR)/bdm_top_flat.gds --topcell=bdm_top --run_dir=$(DRC_FLAT_DIR)/run \
-	  --mp=$(DRC_FLAT_PARTS) > $(DRC_FLAT_DIR)/run.log 2>&1
+	  --mp=$(DRC_FLAT_PARTS) --density_thr=$(DRC_FLAT_THREADS) > $(DRC_FLAT_DIR)/run.log 2>&1
 	$(LAYOUT_PYTHON) scripts/count_markers.py $(DRC_FLAT_DIR)/run/*.lyrdb | tee $(DRC_FLAT_DIR)/markers.txt
