@@ -64,3 +64,35 @@ drc-flat:
 	python3 $(KIT_DRC) --path=$(DRC_FLAT_DIR)/bdm_top_flat.gds --topcell=bdm_top --run_dir=$(DRC_FLAT_DIR)/run \
 	  --mp=$(DRC_FLAT_PARTS) --density_thr=$(DRC_FLAT_THREADS) > $(DRC_FLAT_DIR)/run.log 2>&1
 	$(LAYOUT_PYTHON) scripts/count_markers.py $(DRC_FLAT_DIR)/run/*.lyrdb | tee $(DRC_FLAT_DIR)/markers.txt
+
+# the kit's extra rules (its maximal deck) on the flattened top GDS in windows side by side: the kit's
+# script runs that deck in one process, which had not ended after two and a half hours on the
+# flattened top (one core busy). Each window is
+# grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies
+# in its own part, so a marker that a cut makes is never counted (scripts/clip_drc.py). The switches
+# are the ones that the kit's script gives the deck.
+DRC_WINDOW_DIR = $(DRC_FLAT_DIR)/windows
+DRC_WINDOW_COLUMNS ?= 6
+DRC_WINDOW_ROWS ?= 4
+DRC_WINDOW_MARGIN ?= 30
+DRC_WINDOW_JOBS ?= 8
+KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
+KIT_EXTRA_SWITCHES = -rd threads=1 -rd drc_json_default=$(KIT_DRC_DIR)/rule_decks/sg13g2_tech_default.json \
+  -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
+  -rd run_mode=deep -rd precheck_drc=false -rd disable_extra_rules=false -rd no_feol=true -rd no_beol=true \
+  -rd no_offgrid=false -rd no_angle=false -rd density_sanity=false -rd density=true -rd no_forbidden=true \
+  -rd no_pin=true -rd no_recommended=false -rd topcell=bdm_top -rd tables=sg13g2_maximal
+.PHONY: drc-flat-extra
+drc-flat-extra:
+	rm -rf $(DRC_WINDOW_DIR)
+	mkdir -p $(DRC_WINDOW_DIR)
+	test -f $(DRC_FLAT_DIR)/bdm_top_flat.gds || $(LAYOUT_PYTHON) scripts/flatten_blocks.py \
+	  $(TOP_DIR)/final/bdm_top.gds $(DRC_FLAT_DIR)/bdm_top_flat.gds --top bdm_top --cells bdm_lane
+	$(LAYOUT_PYTHON) scripts/clip_drc.py split $(DRC_FLAT_DIR)/bdm_top_flat.gds $(DRC_WINDOW_DIR) --top bdm_top \
+	  --columns $(DRC_WINDOW_COLUMNS) --rows $(DRC_WINDOW_ROWS) --margin $(DRC_WINDOW_MARGIN)
+	cut -d' ' -f1 $(DRC_WINDOW_DIR)/windows.txt | xargs -P $(DRC_WINDOW_JOBS) -I{} sh -c \
+	  'klayout -b -r $(KIT_DRC_DIR)/rule_decks/sg13g2_maximal.drc $(KIT_EXTRA_SWITCHES) \
+	   -rd input=$(DRC_WINDOW_DIR)/{}.gds -rd report=$(DRC_WINDOW_DIR)/{}.lyrdb -rd log=$(DRC_WINDOW_DIR)/{}.log \
+	   > $(DRC_WINDOW_DIR)/{}.out 2>&1 || echo "FAIL {}: the deck stopped with status $$?"'
+	$(LAYOUT_PYTHON) scripts/clip_drc.py count $(DRC_WINDOW_DIR) > $(DRC_WINDOW_DIR)/markers.txt; status=$$?; \
+	  cat $(DRC_WINDOW_DIR)/markers.txt; exit $$status
