@@ -137,8 +137,10 @@ setup slack to +0.05 ns, against 18.4, 94.2, 28.1 mW and +0.15 ns at
 140 MHz. The area goals are the same at both grades. The 150 MHz tops count
 their lanes through the report of ``bdm_lane_150``, which must therefore run
 first. ``make signoff`` runs the two lane configurations beside the top's
-layout and revision ECO, then the four top configurations beside the own
-checks and the netlist runs, and the hand-off last.
+layout and revision ECO, then ``bdm_top`` and ``bdm_top_rev2_150`` beside the
+own checks and the netlist runs, then ``bdm_top_rev2`` and ``bdm_top_150``, and
+the hand-off last. A top run takes up to about 10 GB; the four side by side
+beside the own checks overran the machine's 47 GB and the kernel ended one.
 
 Every functional and capture constraint file reads the period of ``clk`` from
 the variable ``CORE_PERIOD`` and takes 6.666 ns when it is not set, which is

@@ -69,8 +69,10 @@ drc-flat:
 # script runs that deck in one process, which had not ended after two and a half hours on the
 # flattened top (one core busy). Each window is
 # grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies
-# in its own part, so a marker that a cut makes is never counted (scripts/clip_drc.py). The switches
-# are the ones that the kit's script gives the deck.
+# in its own part, so a marker that a cut makes beside itself is not counted (scripts/clip_drc.py); the
+# deck's rules on the design's layers reach 20 um at most (LU.a), the ones that reach further concern
+# pads, passivation and MIM, which the block does not draw. The switches are the ones that the kit's
+# script gives the deck.
 DRC_WINDOW_DIR = $(DRC_FLAT_DIR)/windows
 DRC_WINDOW_COLUMNS ?= 6
 DRC_WINDOW_ROWS ?= 4

@@ -8,31 +8,45 @@ fill cells, each level's database carries metal fill on every layer that it
 owns, its GDS carries Activ fill, and the kit's main, extra and density rules
 run on the GDS. The supply wiring is held to the kit's DC current limits and
 the timing with the fill in is checked at both grades. The figures below come
-from one clean ``make signoff`` of commit cad4b1d (fresh clone, empty build
-folder, 75 minutes, the sign-off runs side by side) and the release
-runs after it. Power, IR and current density rest on the kit's typical models
-and are estimates.
+from one clean ``make signoff`` of commit 1d1f437 (fresh clone, empty build
+folder, 91 minutes) and the release runs after it. Power, IR and current
+density rest on the kit's typical models and are estimates.
 
-The clean run gave SIGNOFF PASS at ``bdm_lane`` and ``bdm_lane_150`` (30
-checks each), ``bdm_top`` and ``bdm_top_150`` (30) and ``bdm_top_rev2_150``
-(31, frozen included). The own checks passed at both grades, and so did the
-shift tests, the four-state runs and the random-start netlist runs. The run
-did not end without error: 74 minutes in, the kernel's out-of-memory killer
-ended the sign-off run of ``bdm_top_rev2`` (a 7.4 GB process), while the
-flattened rule run, a density measurement and the lanes' release runs shared
-the machine's 47 GB with make signoff's four top runs. make signoff then
-stopped before the hand-off. Those two steps were run again alone in the
-clean checkout on the same build: ``signoff run signoff/bdm_top_rev2.toml``
-gave SIGNOFF PASS (31 checks, frozen included), and ``make handoff`` passed (72 comparisons of the views with sign-off, 1.6 ps
-apart at most; netlist MBIST at 7.142 and 6.666 ns, a pass and one stuck cell
-in each of the 15 macros). The release runs, ``signoff run
---release`` at each configuration in the project's checkout on that build,
-each with ``--out`` of its own, gave SIGNOFF PASS at ``bdm_lane`` and ``bdm_lane_150`` (31 checks, lock included),
-``bdm_top`` and ``bdm_top_150`` (31) and ``bdm_top_rev2`` and
-``bdm_top_rev2_150`` (32). CI (``.ci/run``, fresh clone, empty HOME) passed in
-11.6 minutes on commit 8d22d43, whose flow files equal cad4b1d's but for the
-picture script. Excerpts are in
-``runs/signoff``.
+The clean run of 1d1f437 ended without error. It gave SIGNOFF PASS at
+``bdm_lane`` and ``bdm_lane_150`` (30 checks each), ``bdm_top`` and
+``bdm_top_150`` (30), and ``bdm_top_rev2`` and ``bdm_top_rev2_150`` (31,
+frozen included). The own checks passed at both grades, and so did the shift
+tests, the four-state runs, the random-start netlist runs and the hand-off
+(72 comparisons of the views with sign-off, 1.6 ps apart at most; netlist
+MBIST at 7.142 and 6.666 ns, a pass and one stuck cell in each of the 15
+macros). Its GDS files are byte for byte those of commit cad4b1d's runs
+(SHA-256 of both levels' final GDS compared), so the layout figures of this
+record hold for both commits.
+
+Two clean runs before it did not end without error, each for the same cause:
+
+- cad4b1d (75 minutes): 74 minutes in, the kernel's out-of-memory killer
+  ended the ``bdm_top_rev2`` run (a 7.4 GB process), while the flattened rule
+  run, a density measurement and the lanes' release runs shared the
+  machine's 47 GB with make signoff's four top runs. That run and the hand-off
+  were run again alone on the same build and passed.
+- c378968 (flow files equal to cad4b1d's), run with nothing else on the
+  machine: 38 minutes in, the kernel ended ``bdm_top_rev2``'s run again (7.5
+  GB), and make stopped with an error after 62 minutes, before the hand-off.
+  make signoff's second step, four top sign-off runs (about 10 GB each at
+  their peak) beside the own checks and the netlist runs, overran the machine
+  by itself.
+
+Commit 1d1f437 runs ``bdm_top`` and ``bdm_top_rev2_150`` beside the own checks
+and the netlist runs, then ``bdm_top_rev2`` and ``bdm_top_150``. Its clean run
+peaked at 26.0 GB resident (sampled every 10 s; the two later top runs alone
+20.8 GB). The flattened rule run (below) ran beside it in a memory group held
+to 14 GB, and 18 GB from the clean run's last step, so that it could not take
+memory from make signoff.
+
+@@RELEASE@@
+
+Excerpts are in ``runs/signoff``, written by ``scripts/signoff_excerpts.py``.
 
 How the layouts got here is in `Density record of release 1.3
 <density_1_3.rst>`_ (what each layer needed and why the rows take decap cells)
