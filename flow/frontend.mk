@@ -70,8 +70,8 @@ drc-flat:
 # flattened top (one core busy). Each window is
 # grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies
 # in its own part, so a marker that a cut makes beside itself is not counted (scripts/clip_drc.py); the
-# deck's rules on the design's layers reach 20 um at most (LU.a), the ones that reach further concern
-# pads, passivation and MIM, which the block does not draw. The switches are the ones that the kit's
+# deck's distances on the layers that the block draws are 20 um at most (LU.a; Slt.c sizes by 15 um),
+# the larger ones concern pads, passivation, MIM and LBE, which the block does not draw. The switches are the ones that the kit's
 # script gives the deck.
 DRC_WINDOW_DIR = $(DRC_FLAT_DIR)/windows
 DRC_WINDOW_COLUMNS ?= 6
