@@ -296,7 +296,8 @@ The kit's main and extra rules run on the GDS of each level and of
 revision 2. The density rules run on the top's GDS with the lanes merged,
 since a lane alone has no TopMetal2. The main and extra rules also run once on
 the top's final GDS with the lanes flattened into it, which checks the fill on
-both sides of every lane edge. The Sign-off chapter lists the decks of each
+both sides of every lane edge (the extra rules in windows side by side; the
+Sign-off chapter says how). The Sign-off chapter lists the decks of each
 configuration.
 
 The hand-off SPEF and Liberty views come from the sign-off extraction, which

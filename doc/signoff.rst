@@ -197,9 +197,20 @@ does at every release, so a release's extra rules are judged by the runs of
 The top's sign-off checks spacing to a lane's drawn metal but not to its
 fill. The kit's main and extra rules therefore also run once on the top's
 final GDS with the lanes flattened into its top cell
-(``scripts/flatten_blocks.py``), with the kit's stand-alone DRC script. The
-run is a record of the fill on both sides of every lane edge, and its marker
-count is in the release record.
+(``scripts/flatten_blocks.py``). ``make drc-flat`` runs the kit's stand-alone
+DRC script (every main table and the density deck); that script runs the extra
+rules too, in one deep-mode process that keeps one core busy for hours on the
+flattened top. ``make drc-flat-extra`` runs the kit's extra-rule deck itself,
+with the switches that the kit's script gives it, on 24 windows of the
+flattened GDS side by side. ``scripts/clip_drc.py`` cuts the windows, each
+grown by 30 um where it meets another, and counts a marker only in the window
+whose own part holds the marker's centre, so that the markers which a cut
+makes beside itself are not counted; it fails on a counted marker or a
+window without a report. The deck's distances on the layers that the block
+draws are 20 um at most (LU.a; the slit rule Slt.c sizes by 15 um); its
+larger ones concern pads, passivation, MIM and LBE. The runs are a record of
+the fill on both sides of every lane edge, and their marker counts are in the
+release record.
 
 Running the checks
 ==================

@@ -718,8 +718,12 @@ GDS of its 140 MHz configuration, whose run holds the extra rules, so it runs
 the main and density rules only. The sign-off command's release run leaves the
 extra rules out for a block of over 10,000 cells. The kit's main and extra
 rules also run once on the top's final GDS with the lanes flattened into its
-top cell (``scripts/flatten_blocks.py`` and the kit's stand-alone DRC script),
-as a record of the fill on both sides of each lane edge. The Sign-off chapter
+top cell (``scripts/flatten_blocks.py``), as a record of the fill on both
+sides of each lane edge: the main tables and the density deck with the kit's
+stand-alone DRC script (``make drc-flat``), and the extra rules, which that
+script runs in one process for hours, in 24 windows side by side, each grown by
+30 um where it meets another and answering for the markers centred in its own
+part (``make drc-flat-extra``, ``scripts/clip_drc.py``). The Sign-off chapter
 lists the decks of each configuration.
 
 Timing with fill
