@@ -557,8 +557,9 @@ the case, or the later step that adds it. It records what covers a case, not a r
        lane; the flattened run found it (327 MFil.c markers). The kit's main
        and extra rules run once on the top's final GDS with the lanes
        flattened in.
-     - That flattened run, with its marker count in the release 1.4 run
-       record.
+     - The flattened runs (``make drc-flat`` for the main tables and density,
+       ``make drc-flat-extra`` for the extra rules in windows), with their
+       marker counts in the release 1.4 run record.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

@@ -49,8 +49,9 @@ own-frontend-fail:
 
 # the kit's main, extra and density rules on the top's GDS with the lanes flattened into its top cell, a
 # record of the fill on both sides of each lane edge; the kit's script runs its tables in parts side by
-# side with DRC_FLAT_THREADS threads each, and the extra rules take hours, so make signoff leaves this
-# run out
+# side with DRC_FLAT_THREADS threads each, and its extra rules in one process (2.6 hours on release
+# 1.4's GDS), so make signoff leaves this run out. The markers are counted whatever the script's status,
+# and the target fails on the script's status, which the kit's own SRAM pin off-grid markers set.
 DRC_FLAT_DIR = $(BUILD_DIR)/drc_flat
 DRC_FLAT_PARTS ?= 4
 DRC_FLAT_THREADS ?= 4
@@ -62,13 +63,14 @@ drc-flat:
 	$(LAYOUT_PYTHON) scripts/flatten_blocks.py $(TOP_DIR)/final/bdm_top.gds $(DRC_FLAT_DIR)/bdm_top_flat.gds \
 	  --top bdm_top --cells bdm_lane
 	python3 $(KIT_DRC) --path=$(DRC_FLAT_DIR)/bdm_top_flat.gds --topcell=bdm_top --run_dir=$(DRC_FLAT_DIR)/run \
-	  --mp=$(DRC_FLAT_PARTS) --density_thr=$(DRC_FLAT_THREADS) > $(DRC_FLAT_DIR)/run.log 2>&1
-	$(LAYOUT_PYTHON) scripts/count_markers.py $(DRC_FLAT_DIR)/run/*.lyrdb | tee $(DRC_FLAT_DIR)/markers.txt
+	  --mp=$(DRC_FLAT_PARTS) --density_thr=$(DRC_FLAT_THREADS) > $(DRC_FLAT_DIR)/run.log 2>&1; status=$$?; \
+	$(LAYOUT_PYTHON) scripts/count_markers.py $(DRC_FLAT_DIR)/run/*.lyrdb > $(DRC_FLAT_DIR)/markers.txt; \
+	counted=$$?; cat $(DRC_FLAT_DIR)/markers.txt; grep -E 'ERROR|Violated' $(DRC_FLAT_DIR)/run.log; \
+	echo "the kit's script ended with status $$status"; [ $$status -eq 0 ] && [ $$counted -eq 0 ]
 
 # the kit's extra rules (its maximal deck) on the flattened top GDS in windows side by side: the kit's
-# script runs that deck in one process, which had not ended after two and a half hours on the
-# flattened top (one core busy). Each window is
-# grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies
+# script runs that deck in one process, which took 2.6 hours on release 1.4's flattened top with one
+# core busy. Each window is grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies
 # in its own part, so a marker that a cut makes beside itself is not counted (scripts/clip_drc.py); the
 # deck's distances on the layers that the block draws are 20 um at most (LU.a; Slt.c sizes by 15 um),
 # the larger ones concern pads, passivation, MIM and LBE, which the block does not draw. The switches are the ones that the kit's

@@ -102,18 +102,48 @@ The sign-off treats the lanes and the kit's SRAMs inside the top as black
 boxes, so the lanes' fill near their edges is judged against the top only in
 the flattened run below.
 
-Flattened run. ``make drc-flat`` flattens the four lanes into the top cell and
-runs the kit's stand-alone script. On the GDS of commit e4a9c43 its main tables
-found 327 MFil.c markers at the lanes' south edges, which set the 2 um
-keep-back (`Release 1.4 layout runs <release_1_4_layout.rst>`_), and the kit's
-5,632 ``metal1_pin_Offgrid`` markers inside its SRAM cells. On the final GDS
-every fill table (Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2
-fill) ran with 0 markers (the working build of commit cad4b1d, whose DEF and
-GDS equal the clean run's).
-The full run of the kit's script (every main table, the density deck and the
-extra rules) on the final GDS was started twice, beside make signoff and
-again beside the release runs, and stopped both times to keep memory for the
-sign-off runs. It was not completed.
+Flattened runs. ``make drc-flat`` flattens the four lanes into the top cell
+and runs the kit's stand-alone script. On the GDS of commit e4a9c43 its main
+tables found 327 MFil.c markers at the lanes' south edges, which set the 2 um
+keep-back (`Release 1.4 layout runs <release_1_4_layout.rst>`_). On the final
+GDS (from the clean run of cad4b1d, byte for byte the GDS of the clean run of
+1d1f437) it ran from 14:38 beside the clean run, in a memory group of its own
+(``DRC_FLAT_PARTS=4``, ``DRC_FLAT_THREADS=4``), and ended at 17:14. The kit's
+script merged its parts into one report of 659 rules:
+
+======================  =======  ==============================================
+Deck                    Markers  Where
+======================  =======  ==============================================
+main tables but angle   5,632    ``metal1_pin_Offgrid``: Metal1 pins inside the
+                                 kit's SRAM cells (the kit's layout, as in
+                                 release 1.0); every other rule 0
+angle table             0        run again alone with ``--table=angle``: the
+                                 memory group's limit (14 GB) ended its first
+                                 run; 9.7 GB at its peak
+density deck            0
+extra rules             0        one deep-mode process, 9,357 s, 7.1 GB
+extra rules, windows    @@EXTRA_N@@
+======================  =======  ==============================================
+
+make stopped with an error after the kit's script (its exit status reports
+the off-grid markers and the angle part's end), so the counts come from
+``scripts/count_markers.py`` on the merged report and on the angle run's.
+
+The kit's script runs the extra rules (its ``sg13g2_maximal`` deck) in one
+deep-mode process, which keeps one core busy. While it ran, with its end not
+yet in sight, ``make drc-flat-extra`` was written: it runs the same deck, with
+the switches that the kit's script gives it, on 24 windows of the flattened
+GDS (6 columns, 4 rows, each about 515 by 515 um) side by side, eight at a
+time. Each window is grown by 30 um where it meets another, and a marker
+counts only in the window whose own part holds its centre
+(``scripts/clip_drc.py``). The deck's distances on the layers that the block
+draws are 20 um at most (LU.a; Slt.c sizes by 15 um). A trial window (column
+1, row 3, inside the lanes, 993 s) reported 2,899 markers, every one within
+2.3 um of a cut line: shapes and cells that the cut had made (NW, Act, pSD,
+CntB, metal and fill widths and areas). Its own part held none. The count was
+seen to fail on that window's report with the window's grown box as its own
+part (2,227 markers counted, exit status 1), and on a window without a report.
+@@EXTRA_TEXT@@
 
 Timing with the fill
 ====================

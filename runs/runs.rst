@@ -447,6 +447,36 @@ run reaches global and detailed routing.
      - n/a
      - 0 (main, extra, density)
      - lane 374,411, top 431,517 (with spares)
+   * - clean make signoff, second attempt (nothing else on the machine)
+     - c378968
+     - all six
+     - stopped: the kernel's out-of-memory killer ended bdm_top_rev2's sign-off run (7.5 GB) with four top runs beside the own checks; the other five configurations SIGNOFF PASS
+     - as cad4b1d (same GDS)
+     - 0.000
+     - as cad4b1d
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.4, clean make signoff (top runs two at a time) and release runs
+     - 1d1f437
+     - all six
+     - SIGNOFF PASS at all six in one run without error (91 min, 26.0 GB peak resident); own checks, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs @@REL@@
+     - lane +0.714 / +0.238, top +1.066 / +0.590 (140 / 150 MHz)
+     - 0.000
+     - lane +0.011, top +0.024
+     - n/a
+     - 0 (main, extra, density)
+     - GDS identical to cad4b1d's
+   * - flattened rule runs on the final top GDS
+     - 1d1f437
+     - bdm_top, lanes flattened
+     - kit's stand-alone DRC (every main table, density), extra-rule deck in 24 windows
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - main tables 5,632 SRAM pin off-grid (kit), all else 0; density 0; extra @@EXTRA@@
+     - n/a
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,

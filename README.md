@@ -23,18 +23,22 @@ the [specification](doc/specification.rst), and their integration in the
 [Integration chapter](doc/integration.rst).
 
 Release 1.4 is signed off at both grades. One clean `make signoff` of commit
-cad4b1d (fresh clone, empty build folder) gave SIGNOFF PASS at `bdm_lane`,
-`bdm_lane_150`, `bdm_top`, `bdm_top_150` and `bdm_top_rev2_150`, with the
-kit's extra rules in every 140 MHz configuration and its density rules in the
-tops; the own checks at both grades, the shift tests, the four-state and
-random-start netlist runs passed. That run did not end without error: the
-kernel's out-of-memory killer ended the `bdm_top_rev2` run while other work
-shared the machine, so make stopped before the hand-off. `bdm_top_rev2`'s
-sign-off (SIGNOFF PASS, frozen included) and `make handoff` were run again
-alone on the same build, and pass. `signoff run --release` passes at all six
-configurations. `signoff/pending` is empty. The figures below come from that
-build (record in [runs/release_1_4.rst](runs/release_1_4.rst)); commits after
-cad4b1d change documents, records, pictures and the picture script only.
+1d1f437 (fresh clone, empty build folder, 91 minutes) ended without error with
+SIGNOFF PASS at `bdm_lane`, `bdm_lane_150`, `bdm_top`, `bdm_top_150`,
+`bdm_top_rev2` and `bdm_top_rev2_150`, with the kit's extra rules in every
+140 MHz configuration and its density rules in the tops; the own checks at
+both grades, the shift tests, the four-state and random-start netlist runs
+and the hand-off passed. `signoff run --release` passes at all six
+configurations. `signoff/pending` is empty. Two earlier clean runs (of
+cad4b1d and of c378968) were each stopped by the kernel's out-of-memory
+killer in `bdm_top_rev2`'s run, the second with nothing else on the machine:
+four top sign-off runs beside the own checks overran its 47 GB, so 1d1f437
+runs them two at a time. Its GDS files equal cad4b1d's byte for byte. The
+figures below come from the clean run of 1d1f437 (record in
+[runs/release_1_4.rst](runs/release_1_4.rst)); commits after 1d1f437 change
+documents, records, the windowed rule run of the flattened top
+(`make drc-flat-extra`, not part of `make signoff`) and the sign-off excerpts'
+generator only.
 
 ## Targets and results
 
@@ -42,13 +46,13 @@ Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
 specification's uncertainty unless a row says otherwise, from extracted
 parasitics. Power and IR figures rest on the kit's typical models and are
 estimates. Release 1.3's figures are those of its clean run (commit fbac117),
-release 1.4's those of the clean run of commit cad4b1d.
+release 1.4's those of the clean run of commit 1d1f437.
 
 | Target | Release 1.4 target, 140 / 150 MHz | Release 1.3, 140 / 150 MHz | Release 1.4 at 140 MHz | Release 1.4 at 150 MHz | Run |
 |---|---|---|---|---|---|
 | Kit's main and extra rules, each GDS (lane, top, revision 2) | no marker | main only at the top | 0 markers at the lane (both configurations), the top and revision 2 | the same GDS | sign-off `drc` |
 | Kit's density rules, top GDS with the lanes merged (and revision 2) | no marker | not run, no fill | 0 markers at `bdm_top`, `bdm_top_150`, `bdm_top_rev2_150` | the same GDS | top sign-off `drc` |
-| Main and extra rules, top GDS with the lanes flattened in | no marker (record) | not run | every fill rule 0 markers on the final GDS; the main tables on the GDS before the last fill change found 327 MFil.c markers at the lanes' edges, which the 2 um keep-back removed, and the kit's own SRAM pin off-grid markers; the full run with the extra rules was not completed (open) | the same GDS | `make drc-flat` |
+| Main and extra rules, top GDS with the lanes flattened in | no marker (record) | not run | main tables: only the kit's own SRAM pin off-grid markers (5,632, inside its cells); density 0; extra rules in 24 windows: @@EXTRA_README@@ (the main tables on the GDS before the last fill change found 327 MFil.c markers at the lanes' edges, which the 2 um keep-back removed) | the same GDS | `make drc-flat`, `make drc-flat-extra` |
 | Activ, global (top GDS, lanes merged) | 35% to 55% | 30.85% | 43.77% | the same GDS | `scripts/density.py` |
 | Supply segments and vias against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | not checked | worst 0.481 (top TopMetal2 beside a north tap), lane 0.103 | | own current-density check |
 | Clock nets' average current against the DC limit | every tree net | not checked | worst 0.125 (top), 0.156 (lane) | | own current-density check |
@@ -112,13 +116,9 @@ builder on release 1.3's placement). `signoff/pending` is empty.
 
 Open:
 
-- The kit's extra rules on the top's GDS with the lanes flattened in did not
-  complete (the kit's script runs them in one deep-mode process for hours);
-  the fill rules, and on the GDS before the last fill change every main table,
-  were run. Sign-off runs the extra rules on each level with the lanes as
-  black boxes.
-- make signoff runs four top sign-off runs (up to 7.4 GB each) beside the own
-  checks; other work on the 47 GB machine can end one, as it did here.
+@@OPEN_EXTRA@@
+- make signoff needs about 26 GB at its peak (two top sign-off runs beside
+  the own checks); work beside it on the 47 GB machine can still end a run.
 - Margins that stay thin: with the fill taken as grounded metal the
   clock-path transition holds 2 ps under its limit (7 ps without fill), and
   lane hold 11 ps at the fast corner.
@@ -131,7 +131,7 @@ Open:
 - Surviving mutants within the bars are explained in the design review and the
   Verification chapter.
 
-Release 1.4 is commit cad4b1d, release 1.3 commit fbac117, release 1.2 commit
+Release 1.4 is commit 1d1f437, release 1.3 commit fbac117, release 1.2 commit
 4c36a9b, release 1.1 commit 48ed820 and release 1.0 commit 0be9f33. To rebuild
 release 1.3, check out commit fbac117 into an empty folder with an empty
 `build`, run `make signoff`, then `signoff run --release` on its six
@@ -161,7 +161,8 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make own-em` | current density of both levels' supply wiring and clock-tree nets at 150 MHz against the technology LEF's DC limits |
 | `make own-fill-timing` | flat timing of both grades with the fill taken as grounded metal, against the release targets |
 | `make own-frontend` | every layer below Metal1 of the base and revision 2 GDS, fill included, compared |
-| `make drc-flat` | the kit's main, extra and density rules on the top's GDS with the lanes flattened in (hours) |
+| `make drc-flat` | the kit's stand-alone DRC script (main tables, density, extra rules in one process that runs for hours) on the top's GDS with the lanes flattened in |
+| `make drc-flat-extra` | the kit's extra-rule deck on the flattened top in 24 grown windows side by side (`scripts/clip_drc.py`; about an hour at eight windows at a time) |
 | `make timing-record` | setup endpoints of both levels and the flat design at 6.666 ns, grouped by unit and cause |
 | `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, corner and grade, traced scan chain order and the netlist MBIST and TAP results at each grade's clock, checks that the SDCs stand alone, and times each level's set alone against its sign-off |
 | `make cases` | regenerates `tests/cases` from the reference model |
