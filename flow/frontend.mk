@@ -70,11 +70,11 @@ drc-flat:
 
 # the kit's extra rules (its maximal deck) on the flattened top GDS in windows side by side: the kit's
 # script runs that deck in one process, which took 2.6 hours on release 1.4's flattened top with one
-# core busy. Each window is grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies
-# in its own part, so a marker that a cut makes beside itself is not counted (scripts/clip_drc.py); the
-# deck's distances on the layers that the block draws are 20 um at most (LU.a; Slt.c sizes by 15 um),
-# the larger ones concern pads, passivation, MIM and LBE, which the block does not draw. The switches are the ones that the kit's
-# script gives the deck.
+# core busy. Each window is grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the
+# markers whose centre lies in its own part, so a marker that a cut makes beside itself is not counted
+# (scripts/clip_drc.py). The deck's distances on the layers that the block draws are 20 um at most
+# (LU.a; Slt.c sizes by 15 um); the larger ones concern pads, passivation, MIM and LBE, which the block
+# does not draw. The switches are the ones that the kit's script gives the deck.
 DRC_WINDOW_DIR = $(DRC_FLAT_DIR)/windows
 DRC_WINDOW_COLUMNS ?= 6
 DRC_WINDOW_ROWS ?= 4
