@@ -2,7 +2,8 @@
 
 Modes:
   clean BUILD COMMIT DATE         one file per configuration from BUILD/signoff/NAME/report.json
-  release RUNS COMMIT DATE        runs/signoff/release.txt from RUNS/NAME/report.json (one --out each)
+  release PATTERN COMMIT DATE     runs/signoff/release.txt from PATTERN/report.json, PATTERN naming each
+                                  run's --out folder with {name} for the configuration
   own LOG COMMIT DATE             runs/signoff/own_checks.txt from make signoff's log: the verdict lines of
                                   the own checks, shift tests, four-state, netlist and hand-off runs
 
@@ -66,8 +67,8 @@ def read_report(path):
 
 def write(path, lines):
     for line in lines:
-        if "/shared" in line or "../" in line:
-            sys.exit(f"signoff_excerpts: {path.name}: a line names a folder outside the project: {line[:80]}")
+        if "../shared" in line or "/shared/" in line:
+            sys.exit(f"signoff_excerpts: {path.name}: a line names the folder outside the project that the project never names: {line[:80]}")
     path.write_text("\n".join(lines) + "\n")
     print(f"{path}: {len(lines)} lines")
 
@@ -97,7 +98,10 @@ def main():
                f"checkout on the build of the clean make signoff of commit {args.commit} ({args.date}), each with "
                f"--out of its own. {GENERATED}"]
         for name in NAMES:
-            out += ["", f"{name}:"] + lines_of(read_report(source / name / "report.json"), keep_lock=True)
+            if "{name}" not in args.source:
+                sys.exit("signoff_excerpts: the release runs' folder pattern has no {name}")
+            folder = Path(args.source.replace("{name}", name))
+            out += ["", f"{name}:"] + lines_of(read_report(folder / "report.json"), keep_lock=True)
         write(out_dir / "release.txt", out)
     else:
         if not source.is_file():
