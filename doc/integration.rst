@@ -296,9 +296,11 @@ The kit's main and extra rules run on the GDS of each level and of
 revision 2. The density rules run on the top's GDS with the lanes merged,
 since a lane alone has no TopMetal2. The main and extra rules also run once on
 the top's final GDS with the lanes flattened into it, which checks the fill on
-both sides of every lane edge (the extra rules in windows side by side; the
-Sign-off chapter says how). The Sign-off chapter lists the decks of each
-configuration.
+both sides of every lane edge. On release 1.4's GDS that run found no marker in
+the block's drawing; its only markers are 5,632 Metal1 pins inside the kit's
+SRAM cells, off the 5 nm grid, which the chip's rule run will show too (the
+release 1.4 run record). The Sign-off chapter lists the decks of each
+configuration and how the flattened runs go.
 
 The hand-off SPEF and Liberty views come from the sign-off extraction, which
 reads no fill. The block's timing with its fill, taken as grounded metal, is

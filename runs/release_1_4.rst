@@ -41,10 +41,18 @@ Commit 1d1f437 runs ``bdm_top`` and ``bdm_top_rev2_150`` beside the own checks
 and the netlist runs, then ``bdm_top_rev2`` and ``bdm_top_150``. Its clean run
 peaked at 26.0 GB resident (sampled every 10 s; the two later top runs alone
 20.8 GB). The flattened rule run (below) ran beside it in a memory group held
-to 14 GB, and 18 GB from the clean run's last step, so that it could not take
-memory from make signoff.
+to 14 GB (18 GB once the last two top runs had started), so that it could not
+take memory from make signoff.
 
-@@RELEASE@@
+The release runs, ``signoff run --release -j 6`` at each configuration in the
+project's checkout on the clean run's build, each with ``--out`` of its own
+and two at a time (16:27 to 17:39), gave SIGNOFF PASS at ``bdm_lane`` and
+``bdm_lane_150`` (31 checks, lock included), ``bdm_top`` and ``bdm_top_150``
+(31), and ``bdm_top_rev2`` and ``bdm_top_rev2_150`` (32). CI (``.ci/run``,
+fresh clone, empty HOME) passed in 10 minutes on
+commit 6aa4676, which differs from the release in the flattened rule runs'
+targets and scripts and the excerpts' generator, none of which make signoff
+runs.
 
 Excerpts are in ``runs/signoff``, written by ``scripts/signoff_excerpts.py``.
 
@@ -88,12 +96,12 @@ Rule decks
 =====================  ====  =====  =======  ====================  =========
 Configuration          Main  Extra  Density  Result                drc time
 =====================  ====  =====  =======  ====================  =========
-``bdm_lane``           yes   yes    no       pass, 0 markers       1,300 s
-``bdm_lane_150``       yes   yes    no       pass, 0 markers       1,185 s
-``bdm_top``            yes   yes    yes      pass, 0 markers       2,579 s
-``bdm_top_150``        yes   no     yes      pass, 0 markers       2,572 s
-``bdm_top_rev2``       yes   yes    yes      pass, 0 markers       2,081 s
-``bdm_top_rev2_150``   yes   no     yes      pass, 0 markers       2,672 s
+``bdm_lane``           yes   yes    no       pass, 0 markers       1,188 s
+``bdm_lane_150``       yes   yes    no       pass, 0 markers       1,272 s
+``bdm_top``            yes   yes    yes      pass, 0 markers       1,799 s
+``bdm_top_150``        yes   no     yes      pass, 0 markers       1,599 s
+``bdm_top_rev2``       yes   yes    yes      pass, 0 markers       1,654 s
+``bdm_top_rev2_150``   yes   no     yes      pass, 0 markers       1,724 s
 =====================  ====  =====  =======  ====================  =========
 
 The lanes leave density out (a lane alone has no TopMetal2). The 150 MHz tops
@@ -122,7 +130,7 @@ angle table             0        run again alone with ``--table=angle``: the
                                  run; 9.7 GB at its peak
 density deck            0
 extra rules             0        one deep-mode process, 9,357 s, 7.1 GB
-extra rules, windows    @@EXTRA_N@@
+extra rules, windows    0        24 windows, eight at a time, 60 minutes
 ======================  =======  ==============================================
 
 make stopped with an error after the kit's script (its exit status reports
@@ -143,7 +151,12 @@ draws are 20 um at most (LU.a; Slt.c sizes by 15 um). A trial window (column
 CntB, metal and fill widths and areas). Its own part held none. The count was
 seen to fail on that window's report with the window's grown box as its own
 part (2,227 markers counted, exit status 1), and on a window without a report.
-@@EXTRA_TEXT@@
+On the final GDS (the clean run of 1d1f437) ``make drc-flat-extra`` ran from
+17:09 to 18:09, beside the release runs: the windows took 673 to 1,737 s each
+(25,484 s in all, against 9,357 s for the one process, since the grown parts
+are checked twice and eight windows shared the machine with the release runs).
+The windows reported 60,894 markers, every one within 2.5 um of a cut line,
+and none in a window's own part: 0 markers, as the kit's one process found.
 
 Timing with the fill
 ====================
@@ -252,17 +265,13 @@ outline) passes in ``bdm_top_rev2`` and ``bdm_top_rev2_150``.
 Not run or not judged
 =====================
 
-- make signoff did not end without error: the out-of-memory kill of the
-  ``bdm_top_rev2`` run stopped it, and that run and the hand-off were run
-  again alone on the same build (above). Four top runs, the own checks and
-  the netlist runs side by side leave little room in 47 GB; other work on the
-  machine during make signoff can end a run.
-- The kit's extra rules on the flattened top GDS were not completed: the
-  kit's script runs them in one deep-mode process, which had not ended after
-  about two hours on release 1.3's GDS, and the runs on this release's GDS
-  were stopped to keep memory for the sign-off runs. The extra rules ran on
-  every GDS in sign-off (lanes and the 140 MHz tops), with the lanes as black
-  boxes inside the top.
+- make signoff needs about 26 GB at its peak with two top runs at a time;
+  other work beside it on the 47 GB machine can still end a run.
+- The kit's rules on the flattened top mark 5,632 Metal1 pins inside the kit's
+  own SRAM cells as off the 5 nm grid. The project does not change the kit's
+  cells; the chip's rule run will show them too.
+- make drc-flat ends with the kit's script's failing status (those off-grid
+  markers), and its angle part needed a run of its own here (memory limit).
 - ``signoff run --release`` leaves the extra rules out for a block of over
   10,000 cells; they are judged by the make signoff runs.
 - Timing with the fill takes the fill as grounded metal, a bound; floating

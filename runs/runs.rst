@@ -460,7 +460,7 @@ run reaches global and detailed routing.
    * - release 1.4, clean make signoff (top runs two at a time) and release runs
      - 1d1f437
      - all six
-     - SIGNOFF PASS at all six in one run without error (91 min, 26.0 GB peak resident); own checks, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs @@REL@@
+     - SIGNOFF PASS at all six in one run without error (91 min, 26.0 GB peak resident); own checks, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs SIGNOFF PASS at all six (31/31/31/31/32/32)
      - lane +0.714 / +0.238, top +1.066 / +0.590 (140 / 150 MHz)
      - 0.000
      - lane +0.011, top +0.024
@@ -475,7 +475,7 @@ run reaches global and detailed routing.
      - n/a
      - n/a
      - n/a
-     - main tables 5,632 SRAM pin off-grid (kit), all else 0; density 0; extra @@EXTRA@@
+     - main tables 5,632 SRAM pin off-grid (kit), all else 0; density 0; extra rules 0 (one process, 2.6 h) and 0 in 24 windows (1 h)
      - n/a
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,

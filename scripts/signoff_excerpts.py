@@ -68,7 +68,7 @@ def read_report(path):
 def write(path, lines):
     for line in lines:
         if "../shared" in line or "/shared/" in line:
-            sys.exit(f"signoff_excerpts: {path.name}: a line names the folder outside the project that the project never names: {line[:80]}")
+            sys.exit(f"signoff_excerpts: {path.name}: a line names a folder that the excerpts must not name: {line[:80]}")
     path.write_text("\n".join(lines) + "\n")
     print(f"{path}: {len(lines)} lines")
 

@@ -33,7 +33,7 @@ configurations. `signoff/pending` is empty. Two earlier clean runs (of
 cad4b1d and of c378968) were each stopped by the kernel's out-of-memory
 killer in `bdm_top_rev2`'s run, the second with nothing else on the machine:
 four top sign-off runs beside the own checks overran its 47 GB, so 1d1f437
-runs them two at a time. Its GDS files equal cad4b1d's byte for byte. The
+runs them two at a time. 1d1f437's GDS files equal cad4b1d's byte for byte. The
 figures below come from the clean run of 1d1f437 (record in
 [runs/release_1_4.rst](runs/release_1_4.rst)); commits after 1d1f437 change
 documents, records, the windowed rule run of the flattened top
@@ -52,7 +52,7 @@ release 1.4's those of the clean run of commit 1d1f437.
 |---|---|---|---|---|---|
 | Kit's main and extra rules, each GDS (lane, top, revision 2) | no marker | main only at the top | 0 markers at the lane (both configurations), the top and revision 2 | the same GDS | sign-off `drc` |
 | Kit's density rules, top GDS with the lanes merged (and revision 2) | no marker | not run, no fill | 0 markers at `bdm_top`, `bdm_top_150`, `bdm_top_rev2_150` | the same GDS | top sign-off `drc` |
-| Main and extra rules, top GDS with the lanes flattened in | no marker (record) | not run | main tables: only the kit's own SRAM pin off-grid markers (5,632, inside its cells); density 0; extra rules in 24 windows: @@EXTRA_README@@ (the main tables on the GDS before the last fill change found 327 MFil.c markers at the lanes' edges, which the 2 um keep-back removed) | the same GDS | `make drc-flat`, `make drc-flat-extra` |
+| Main and extra rules, top GDS with the lanes flattened in | no marker (record) | not run | main tables: only the kit's own SRAM pin off-grid markers (5,632, inside its cells); density 0; extra rules 0 markers (the kit's script, one process, 2.6 h; and 0 in 24 windows side by side, 1 h) (the main tables on the GDS before the last fill change found 327 MFil.c markers at the lanes' edges, which the 2 um keep-back removed) | the same GDS | `make drc-flat`, `make drc-flat-extra` |
 | Activ, global (top GDS, lanes merged) | 35% to 55% | 30.85% | 43.77% | the same GDS | `scripts/density.py` |
 | Supply segments and vias against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | not checked | worst 0.481 (top TopMetal2 beside a north tap), lane 0.103 | | own current-density check |
 | Clock nets' average current against the DC limit | every tree net | not checked | worst 0.125 (top), 0.156 (lane) | | own current-density check |
@@ -116,7 +116,10 @@ builder on release 1.3's placement). `signoff/pending` is empty.
 
 Open:
 
-@@OPEN_EXTRA@@
+- The kit's rules on the flattened top find the kit's own cells only: 5,632
+  `metal1_pin_Offgrid` markers on Metal1 pins inside its SRAM cells, off the
+  5 nm grid (known since release 1.1). The project does not change the kit's
+  cells; the chip's rule run will show them too.
 - make signoff needs about 26 GB at its peak (two top sign-off runs beside
   the own checks); work beside it on the 47 GB machine can still end a run.
 - Margins that stay thin: with the fill taken as grounded metal the
