@@ -52,7 +52,7 @@ and two at a time (16:27 to 17:39), gave SIGNOFF PASS at ``bdm_lane`` and
 fresh clone, empty HOME) passed in 10 minutes on
 commit 6aa4676, which differs from the release in the flattened rule runs'
 targets and scripts and the excerpts' generator, none of which make signoff
-runs.
+runs, and in 9.9 minutes on commit 5dff9e4 (6aa4676 with these records).
 
 Excerpts are in ``runs/signoff``, written by ``scripts/signoff_excerpts.py``.
 
