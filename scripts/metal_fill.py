@@ -43,7 +43,7 @@ def main():
     parser.add_argument("--keepouts", required=True)
     parser.add_argument("--layers", required=True, help="layers filled everywhere outside the keep-outs")
     parser.add_argument("--outside-blocks", default="", help="layers filled only outside the hardened blocks")
-    parser.add_argument("--windows", help="fill only inside these boxes (um: x1 y1 x2 y2 a line)")
+    parser.add_argument("--windows", help="fill only inside these boxes (um: x1 y1 x2 y2 [layer] a line)")
     parser.add_argument("--block-keepouts", help="a hardened block's own keep-out file, whose memories stand in it")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -78,14 +78,19 @@ def main():
         for macro in inner:
             macros.insert(macro.moved(box.left, box.bottom))
     macros = macros.sized(um(rules["macro_halo"]))
+    # a window with a fifth field holds for that layer alone
     windows = None
     if args.windows:
-        windows = db.Region()
+        windows = []
         with open(args.windows) as channel:
             for line in channel:
-                if line.strip():
-                    x1, y1, x2, y2 = map(float, line.split())
-                    windows.insert(db.Box(um(x1), um(y1), um(x2), um(y2)))
+                fields = line.split()
+                if not fields:
+                    continue
+                if len(fields) not in (4, 5):
+                    sys.exit(f"metal fill: {args.windows}: cannot read line {line.strip()!r}")
+                x1, y1, x2, y2 = map(float, fields[:4])
+                windows.append((db.Box(um(x1), um(y1), um(x2), um(y2)), fields[4] if len(fields) == 5 else None))
 
     scratch = layout.layer(1000, 0)
     plan = [(name, False) for name in args.layers.split()] + [(name, True) for name in args.outside_blocks.split()]
@@ -117,7 +122,7 @@ def main():
         if outside_blocks:
             area -= blocks.sized(um(outline_space))
         if windows is not None:
-            area &= windows
+            area &= db.Region([box for box, only in windows if only in (None, name)])
         # drawn shapes near the open area only, which leaves out the memories' insides
         reach = area.sized(um(signal_space))
         drawn = db.Region()
