@@ -1,10 +1,11 @@
 # Activ and GatPoly fill of each level's streamed GDS, and the front-end comparison of the base and
-# revision 2 top; included after flow/eco.mk
+# revised tops; included after flow/eco.mk
 
 FRONTEND_THREADS ?= 4
 FRONTEND_DIR ?= $(BUILD_DIR)/own/frontend
 FRONTEND_BASE_GDS ?= $(TOP_DIR)/final/bdm_top.gds
 FRONTEND_ECO_GDS ?= $(ECO_FINAL)/bdm_top.gds
+FRONTEND_REVISION ?= revision 2
 
 .PHONY: own-frontend own-frontend-fail
 
@@ -15,7 +16,7 @@ FRONTEND_ECO_GDS ?= $(ECO_FINAL)/bdm_top.gds
 frontend_fill = $(LAYOUT_PYTHON) scripts/frontend_fill.py $(1) $(1) --top $(2) --threads $(FRONTEND_THREADS) \
   > $(basename $(1)).fill.log 2>&1 && tail -4 $(basename $(1)).fill.log || { tail -5 $(basename $(1)).fill.log; exit 1; }
 
-# base and revision 2 must have the same front-end layers, fill included
+# base and each revision must have the same front-end layers, fill included
 own-frontend:
 	@mkdir -p $(FRONTEND_DIR)
 	@$(LAYOUT_PYTHON) scripts/compare_frontend.py $(FRONTEND_BASE_GDS) $(FRONTEND_ECO_GDS) --top bdm_top \
@@ -25,7 +26,7 @@ own-frontend:
 	  echo "PASS  frontend           $${summary#compare_frontend bdm_top: }"; \
 	else \
 	  grep -v '^difference' $(FRONTEND_DIR)/compare.txt | tail -20; \
-	  echo "FAIL  frontend           base and revision 2 differ below Metal1, or the comparison did not run; see $(FRONTEND_DIR)/compare.txt"; \
+	  echo "FAIL  frontend           base and $(FRONTEND_REVISION) differ below Metal1, or the comparison did not run; see $(FRONTEND_DIR)/compare.txt"; \
 	  exit 1; \
 	fi
 
