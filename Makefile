@@ -105,10 +105,14 @@ pictures:
 	PICTURE_DEF=$(TOP_DIR)/final/bdm_top.def PICTURE_PNG=doc/images/bdm_top_routed.png PICTURE_RESOLUTION=2.0 \
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
+	PICTURE_DEF=$(ECO3_FINAL)/bdm_top.def PICTURE_PNG=doc/images/bdm_top_rev3_change.png PICTURE_RESOLUTION=0.4 \
+	PICTURE_AREA="830 150 1180 400" PICTURE_NETS="$(ECO3_PICTURE_NETS)" \
+	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO3_DIR)/picture.log 2>&1
 
-# hand-off views of both levels and of revision 3's top, from the routed layouts, with their checks. The Liberty, LEF, netlist,
-# SPEF and GDS serve both speed grades; the constraints and the MBIST results come once a grade. A
-# failed check that heads a row of signoff/pending is open, as in own-checks.
+# hand-off views of both levels and of revision 3's top, from the routed layouts, with their checks.
+# The Liberty, LEF, netlist, SPEF and GDS serve both speed grades; the constraints and the MBIST results
+# come once a grade. A failed check that heads a row of signoff/pending is open, as in own-checks.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
 HANDOFF_MODES = func shift capture
 HANDOFF_CORNERS = slow typ fast

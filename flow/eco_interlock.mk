@@ -78,6 +78,9 @@ eco3-views:
 	$(foreach grade,$(GRADES),$(foreach corner,slow typ fast,$(foreach mode,func shift capture, \
 	  ( $(call eco3_view,$(call top_mode_view,$(mode),$(corner),$(grade)),$(mode).$(corner).$(grade)) ) || exit 1;)))
 
+# the nets that the ECO rewired, for the picture of its region
+ECO3_PICTURE_NETS = revision_3_* u_port?.core_lane_idle $$(sed -n 's/^net \([^ ]*\) .*/\1/p' $(ECO3_DIR)/eco_interlock.txt)
+
 # worst setup and hold path through each new net, in function mode at both corners and grades
 ECO3_NETS = $(addprefix revision_3_,idle_01 idle_23 lanes_idle busy_write config_allowed)
 eco3-paths:
