@@ -17,7 +17,7 @@ reason = "revision 3 refuses configuration writes while a lane is busy with five
 # the refusal without the lanes' idle flags is revision 2's rule, which the directed phases must catch
 [[fault]]
 patch = "tests/faults/interlock_without_idle.patch"
-fails = "bench:run/test=dump"
+fails = "bench:run/test=apb_map"
 
 [[mode]]
 name = "func"
