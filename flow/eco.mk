@@ -41,7 +41,7 @@ $(ECO_DIR)/synth/synth.v: $(ECO_TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl $
 # the script's result takes the name of the stock fill stage's database in a variant of its own, so
 # that the base's databases stay as they are. The windows that the script cleared of metal fill on the
 # routing layers (TopMetal2 keeps its fill) are filled again on its first GDS, and the final stage runs
-# once more.
+# once more. Its GDS then holds each cell once, as the base's does.
 eco_setting = $(shell sed -n 's/^export $(1) = //p' flow/bdm_top.mk)
 eco-top:
 	rm -rf $(ECO_RESULTS) $(BUILD_DIR)/bdm_top/logs/ihp-sg13g2/bdm_top/$(ECO_VARIANT) \
@@ -59,7 +59,7 @@ eco-top:
 	$(call metal_fill,bdm_top,$(ECO_RESULTS),$(ECO_DIR)/fill,,$(TOP_FILL_OUTSIDE_LANES),$(ECO_RESULTS)/6_1_fill.odb,$(ECO_RESULTS)/6_1_fill.odb,$(ECO_DIR)/fill_windows.txt)
 	$(call orfs_variant,bdm_top,$(ECO_VARIANT),do-6_report do-gds)
 	cp $(ECO_RESULTS)/6_final.def $(ECO_FINAL)/bdm_top.def
-	cp $(ECO_RESULTS)/6_final.gds $(ECO_FINAL)/bdm_top.gds
+	$(call merge_gds,$(ECO_RESULTS)/6_final.gds,$(ECO_FINAL)/bdm_top.gds,bdm_top,$(TOP_GDS_SOURCES))
 	$(call frontend_fill,$(ECO_FINAL)/bdm_top.gds,bdm_top)
 
 # views of the changed top, as views-top writes them for the base

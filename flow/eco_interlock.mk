@@ -40,7 +40,8 @@ $(ECO3_DIR)/synth/synth.v: $(ECO3_TOP_RTL) flow/bdm_top.func.sdc tools/synth.tcl
 
 # spare cells rewired on a copy of revision 2's routed top, then the stock final report and GDS merge
 # the revision loads come from the base, whose tie cells still drive them there. The windows along the
-# route guides are filled again on the declared layers alone, and the final stage runs once more.
+# route guides are filled again on the declared layers alone, and the final stage runs once more. Its
+# GDS then holds each cell once, as the base's does.
 eco3-top:
 	rm -rf $(ECO3_RESULTS) $(BUILD_DIR)/bdm_top/logs/ihp-sg13g2/bdm_top/$(ECO3_VARIANT) \
 	  $(BUILD_DIR)/bdm_top/objects/ihp-sg13g2/bdm_top/$(ECO3_VARIANT) $(BUILD_DIR)/bdm_top/reports/ihp-sg13g2/bdm_top/$(ECO3_VARIANT)
@@ -60,7 +61,7 @@ eco3-top:
 	$(call metal_fill,bdm_top,$(ECO3_RESULTS),$(ECO3_DIR)/fill,,$(ECO3_LAYERS),$(ECO3_RESULTS)/6_1_fill.odb,$(ECO3_RESULTS)/6_1_fill.odb,$(ECO3_DIR)/fill_windows.txt)
 	$(call orfs_variant,bdm_top,$(ECO3_VARIANT),do-6_report do-gds)
 	cp $(ECO3_RESULTS)/6_final.def $(ECO3_FINAL)/bdm_top.def
-	cp $(ECO3_RESULTS)/6_final.gds $(ECO3_FINAL)/bdm_top.gds
+	$(call merge_gds,$(ECO3_RESULTS)/6_final.gds,$(ECO3_FINAL)/bdm_top.gds,bdm_top,$(TOP_GDS_SOURCES))
 	$(call frontend_fill,$(ECO3_FINAL)/bdm_top.gds,bdm_top)
 
 # views of revision 3, as for revision 2

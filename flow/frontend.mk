@@ -1,5 +1,6 @@
-# Activ and GatPoly fill of each level's streamed GDS, and the front-end comparison of the base and
-# revised tops; included after flow/eco.mk
+# the GDS of each level after the stock merge (each cell once, Activ and GatPoly fill) and the top's own
+# GDS checks: its cells against their sources, its front-end layers and its masks by layer; included after
+# flow/eco.mk
 
 FRONTEND_THREADS ?= 4
 FRONTEND_DIR ?= $(BUILD_DIR)/own/frontend
@@ -8,6 +9,19 @@ FRONTEND_ECO_GDS ?= $(ECO_FINAL)/bdm_top.gds
 FRONTEND_REVISION ?= revision 2
 
 .PHONY: own-frontend own-frontend-fail
+
+# each cell once in the merged top
+# the stock merge reads the DEF and then each GDS file into one layout, and a cell whose name is already
+# there takes the new file's shapes on top of its own, so the standard cells, vias and SRAM cells that the
+# lane's GDS brings again are held twice. The step keeps the first source's copy of each such cell, and
+# fails where two sources give one name different contents. The sources are those of the stock merge, in
+# its order, and the step fails if the stock merge does not hold them.
+KIT_LAYER_TABLE = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/sg13g2.lyp
+SRAM_GDS_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds
+TOP_GDS_SOURCES = $(PLATFORM_DIR)/gds/sg13g2_stdcell.gds $(foreach m,$(TOP_MACROS),$(SRAM_GDS_DIR)/$(m).gds) $(LANE_GDS)
+# $(call merge_gds,STOCK GDS,MERGED GDS,TOP CELL,SOURCES)
+merge_gds = $(LAYOUT_PYTHON) scripts/merge_gds.py $(1) $(2) --top $(3) --sources $(4) --layer-table $(KIT_LAYER_TABLE) \
+  > $(basename $(2)).merge.log 2>&1 && tail -1 $(basename $(2)).merge.log || { grep -v '^removed' $(basename $(2)).merge.log | tail -8; exit 1; }
 
 # Activ and GatPoly fill in the top cell of a GDS, written in place
 # the lane's GDS must be filled before the top merges it, so that the top's fill keeps its distance from
@@ -45,6 +59,126 @@ own-frontend-fail:
 	  echo "PASS  frontend-fail      the comparison failed on the moved Activ fill tile alone ($$found differences)"; \
 	else \
 	  echo "FAIL  frontend-fail      status $$status, $$found differences, $$elsewhere of them on other layers"; \
+	  exit 1; \
+	fi
+
+# merged top GDS against its sources: the top's own stream (its final DEF, read as the stock merge reads
+# it), the kit's standard cells, the SRAMs and the lane. A name that two sources give with different
+# geometry fails, and so does a cell that holds a shape or placement more often than its source gives it.
+# The top cell itself is not compared, since the front-end fill goes into it after the merge.
+GDS_CELLS_DIR ?= $(BUILD_DIR)/own/gds_cells
+TOP_OBJECTS = $(BUILD_DIR)/bdm_top/objects/ihp-sg13g2/bdm_top
+# $(call check_gds_cells,MERGED GDS,RESULTS,OBJECTS,SOURCES,REPORT)
+check_gds_cells = $(LAYOUT_PYTHON) scripts/check_gds_cells.py $(1) --top bdm_top --def $(2)/6_final.def \
+  --tech $(3)/klayout.lyt --sources $(4) --layer-table $(KIT_LAYER_TABLE) > $(5) 2>&1
+# $(call gds_cells,NAME,MERGED GDS,RESULTS,OBJECTS)
+gds_cells = $(call check_gds_cells,$(2),$(3),$(4),$(TOP_GDS_SOURCES),$(GDS_CELLS_DIR)/$(1).txt); status=$$?; \
+  summary=$$(grep '^check_gds_cells bdm_top: ' $(GDS_CELLS_DIR)/$(1).txt); \
+  if [ $$status -eq 0 ] && [ -n "$$summary" ]; then \
+    echo "PASS  gds-cells $(1)    $${summary\#check_gds_cells bdm_top: }"; \
+  else \
+    grep '^FAIL' $(GDS_CELLS_DIR)/$(1).txt | cut -c1-200 | head -20; \
+    echo "FAIL  gds-cells $(1)    cells differ from their sources, or the check did not run; see $(GDS_CELLS_DIR)/$(1).txt"; \
+    failed=1; \
+  fi
+
+.PHONY: own-gds-cells own-gds-cells-fail own-masks-rev2 own-masks-rev3 own-masks-fail
+OWN_CHECKS += own-gds-cells own-gds-cells-fail own-masks-rev2 own-masks-rev3 own-masks-fail
+own-gds-cells:
+	@mkdir -p $(GDS_CELLS_DIR)
+	@failed=0; \
+	$(call gds_cells,base,$(TOP_DIR)/final/bdm_top.gds,$(TOP_RESULTS),$(TOP_OBJECTS)/base); \
+	$(call gds_cells,$(ECO_VARIANT),$(ECO_FINAL)/bdm_top.gds,$(ECO_RESULTS),$(TOP_OBJECTS)/$(ECO_VARIANT)); \
+	$(call gds_cells,$(ECO3_VARIANT),$(ECO3_FINAL)/bdm_top.gds,$(ECO3_RESULTS),$(TOP_OBJECTS)/$(ECO3_VARIANT)); \
+	exit $$failed
+
+# the check and the merge step seen to fail, on a copy of the lane with one Metal1 shape of a standard
+# cell that the top also places moved by 0.5 um: the check must fail on that cell alone, the merge step
+# must stop on it when the stock merge carries the same move, and the stock merge itself, which holds the
+# shared cells twice, must fail the check on that cell among others. The three run side by side.
+GDS_CELLS_FAIL_DIR = $(GDS_CELLS_DIR)/fail
+GDS_CELLS_FAIL_CELL = sg13g2_inv_1
+GDS_CELLS_FAIL_MOVE = --cell $(GDS_CELLS_FAIL_CELL) --layer 8/0 --offset 0.5
+GDS_CELLS_FAIL_SOURCES = $(filter-out $(LANE_GDS),$(TOP_GDS_SOURCES)) $(GDS_CELLS_FAIL_DIR)/bdm_lane.gds
+GDS_CELLS_FAIL_NAMED = ^FAIL cell $(GDS_CELLS_FAIL_CELL): sg13g2_stdcell.gds and bdm_lane.gds give different contents
+own-gds-cells-fail:
+	@mkdir -p $(GDS_CELLS_FAIL_DIR)
+	@rm -f $(GDS_CELLS_FAIL_DIR)/merged.gds
+	@$(LAYOUT_PYTHON) scripts/move_fill_tile.py $(LANE_GDS) $(GDS_CELLS_FAIL_DIR)/bdm_lane.gds --top bdm_lane $(GDS_CELLS_FAIL_MOVE)
+	@$(LAYOUT_PYTHON) scripts/move_fill_tile.py $(TOP_RESULTS)/6_final.gds $(GDS_CELLS_FAIL_DIR)/stock.gds --top bdm_top \
+	  $(GDS_CELLS_FAIL_MOVE)
+	@$(call check_gds_cells,$(TOP_DIR)/final/bdm_top.gds,$(TOP_RESULTS),$(TOP_OBJECTS)/base,$(GDS_CELLS_FAIL_SOURCES),$(GDS_CELLS_FAIL_DIR)/check.txt) & \
+	check=$$!; \
+	$(LAYOUT_PYTHON) scripts/merge_gds.py $(GDS_CELLS_FAIL_DIR)/stock.gds $(GDS_CELLS_FAIL_DIR)/merged.gds --top bdm_top \
+	  --sources $(GDS_CELLS_FAIL_SOURCES) --layer-table $(KIT_LAYER_TABLE) > $(GDS_CELLS_FAIL_DIR)/merge.txt 2>&1 & merge=$$!; \
+	$(call check_gds_cells,$(TOP_RESULTS)/6_final.gds,$(TOP_RESULTS),$(TOP_OBJECTS)/base,$(TOP_GDS_SOURCES),$(GDS_CELLS_FAIL_DIR)/stock.txt) & \
+	stock=$$!; \
+	wait $$check; check=$$?; wait $$merge; merge=$$?; wait $$stock; stock=$$?; \
+	named=$$(grep -c '$(GDS_CELLS_FAIL_NAMED)' $(GDS_CELLS_FAIL_DIR)/check.txt); \
+	others=$$(grep '^FAIL' $(GDS_CELLS_FAIL_DIR)/check.txt | grep -c -v '^FAIL cell $(GDS_CELLS_FAIL_CELL):'); \
+	merge_named=$$(grep -c '$(GDS_CELLS_FAIL_NAMED)' $(GDS_CELLS_FAIL_DIR)/merge.txt); \
+	merge_others=$$(grep '^FAIL' $(GDS_CELLS_FAIL_DIR)/merge.txt | grep -c -v '^FAIL cell $(GDS_CELLS_FAIL_CELL):'); \
+	repeated=$$(grep -c '^FAIL cell $(GDS_CELLS_FAIL_CELL): the merged GDS repeats' $(GDS_CELLS_FAIL_DIR)/stock.txt); \
+	stock_cells=$$(grep -c '^FAIL cell .*: the merged GDS repeats' $(GDS_CELLS_FAIL_DIR)/stock.txt); \
+	grep -h '$(GDS_CELLS_FAIL_NAMED)' $(GDS_CELLS_FAIL_DIR)/check.txt | cut -c1-200; \
+	if [ $$check -eq 1 ] && [ $$named -eq 1 ] && [ $$others -eq 0 ] && [ $$merge -eq 1 ] && [ $$merge_named -eq 1 ] && \
+	  [ $$merge_others -eq 0 ] && [ ! -e $(GDS_CELLS_FAIL_DIR)/merged.gds ] && [ $$stock -eq 1 ] && [ $$repeated -eq 1 ]; then \
+	  echo "PASS  gds-cells-fail     check and merge step failed on $(GDS_CELLS_FAIL_CELL) alone; the stock merge repeats $$stock_cells cells"; \
+	else \
+	  echo "FAIL  gds-cells-fail     check status $$check ($$named on $(GDS_CELLS_FAIL_CELL), $$others others), merge status $$merge" \
+	    "($$merge_named on $(GDS_CELLS_FAIL_CELL), $$merge_others others), stock merge status $$stock ($$repeated on $(GDS_CELLS_FAIL_CELL))"; \
+	  exit 1; \
+	fi
+
+# masks by layer: every layer and datatype that differs between two top GDS files, flattened, with the
+# kit's names; a changed layer outside the revision's declared set fails. A layer name declares every
+# datatype that the kit lists under it (drawing, pin, text, filler and the rest), so a routing layer's fill
+# goes with it, and the vias between two declared metals are declared with them. Revision 2 routed on
+# Metal1 to Metal4 and cleared and refilled the fill of every routing layer up to TopMetal1 in its
+# windows, so its set holds the fill of Metal5 and TopMetal1 too.
+MASKS_DIR ?= $(BUILD_DIR)/own/masks
+MASKS_THREADS ?= 4
+REV2_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5.filler TopMetal1.filler
+# $(call compare_masks,FIRST GDS,SECOND GDS,LAYERS,REPORT)
+compare_masks = $(LAYOUT_PYTHON) scripts/compare_layers.py $(1) $(2) --top bdm_top --layer-table $(KIT_LAYER_TABLE) \
+  --allowed $(3) --vias --threads $(MASKS_THREADS) > $(4) 2>&1
+# $(call masks,NAME,FIRST GDS,SECOND GDS,LAYERS)
+masks = test -n "$(strip $(4))" || { echo "FAIL  masks-$(1)         no declared layers"; exit 1; }; \
+  $(call compare_masks,$(2),$(3),$(4),$(MASKS_DIR)/$(1).txt); status=$$?; \
+  summary=$$(grep '^compare_layers bdm_top: [0-9]* layers' $(MASKS_DIR)/$(1).txt); \
+  grep '^changed ' $(MASKS_DIR)/$(1).txt; \
+  if [ $$status -eq 0 ] && [ -n "$$summary" ]; then \
+    echo "PASS  masks-$(1)         $${summary\#compare_layers bdm_top: }"; \
+  else \
+    [ -n "$$summary" ] && echo "$$summary" || tail -3 $(MASKS_DIR)/$(1).txt; \
+    echo "FAIL  masks-$(1)         a changed layer lies outside $(strip $(4)) and their vias, or the comparison did not run; see $(MASKS_DIR)/$(1).txt"; \
+    exit 1; \
+  fi
+
+own-masks-rev2:
+	@mkdir -p $(MASKS_DIR)
+	@$(call masks,rev2,$(TOP_DIR)/final/bdm_top.gds,$(ECO_FINAL)/bdm_top.gds,$(REV2_LAYERS))
+
+own-masks-rev3:
+	@mkdir -p $(MASKS_DIR)
+	@$(call masks,rev3,$(ECO_FINAL)/bdm_top.gds,$(ECO3_FINAL)/bdm_top.gds,$(ECO3_LAYERS))
+
+# the comparison seen to fail: a copy of the base with one TopMetal2 fill tile of the top moved by 1 um
+# must differ from the base on TopMetal2.filler alone, which revision 2's set leaves out
+MASKS_FAIL_DIR = $(MASKS_DIR)/fail
+own-masks-fail:
+	@mkdir -p $(MASKS_FAIL_DIR)
+	@$(LAYOUT_PYTHON) scripts/move_fill_tile.py $(TOP_DIR)/final/bdm_top.gds $(MASKS_FAIL_DIR)/bdm_top.gds --top bdm_top \
+	  --cell bdm_top_DEF_FILL --layer 134/22 --offset 1.0
+	@$(call compare_masks,$(TOP_DIR)/final/bdm_top.gds,$(MASKS_FAIL_DIR)/bdm_top.gds,$(REV2_LAYERS),$(MASKS_FAIL_DIR)/compare.txt); \
+	status=$$?; \
+	changed=$$(grep -c '^changed ' $(MASKS_FAIL_DIR)/compare.txt); \
+	named=$$(grep -c '^changed TopMetal2.filler 134/22 OUTSIDE$$' $(MASKS_FAIL_DIR)/compare.txt); \
+	grep '^changed \|^difference ' $(MASKS_FAIL_DIR)/compare.txt; \
+	if [ $$status -eq 1 ] && [ $$changed -eq 1 ] && [ $$named -eq 1 ]; then \
+	  echo "PASS  masks-fail         the comparison failed on the moved TopMetal2 fill tile alone"; \
+	else \
+	  echo "FAIL  masks-fail         status $$status, $$changed changed layers, $$named of them TopMetal2.filler"; \
 	  exit 1; \
 	fi
 

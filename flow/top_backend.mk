@@ -34,7 +34,7 @@ hold-top:
 # top fill, final report and the GDS with lanes and SRAMs merged
 # row fill runs on the hold stage's database, and its result takes the stock names that the final stage
 # reads. The final stage then runs twice: its first GDS is the metal fill's input, and the second
-# carries the fill.
+# carries the fill. The final GDS holds each cell once, and then takes the front-end fill.
 final-top:
 	rm -f $(TOP_RESULTS)/5_3_* $(TOP_RESULTS)/5_4_* $(TOP_RESULTS)/5_route.* $(TOP_RESULTS)/6_*
 	$(call orfs,bdm_top,5_3_fillcell_hold.odb)
@@ -47,7 +47,7 @@ final-top:
 	cp $(TOP_RESULTS)/5_4_metal_fill.odb $(TOP_RESULTS)/5_route.odb
 	$(call orfs,bdm_top,6_final.gds)
 	mkdir -p $(TOP_DIR)/final
-	cp $(TOP_RESULTS)/6_final.gds $(TOP_DIR)/final/bdm_top.gds
+	$(call merge_gds,$(TOP_RESULTS)/6_final.gds,$(TOP_DIR)/final/bdm_top.gds,bdm_top,$(TOP_GDS_SOURCES))
 	cp $(TOP_RESULTS)/6_final.def $(TOP_DIR)/final/bdm_top.def
 	$(call frontend_fill,$(TOP_DIR)/final/bdm_top.gds,bdm_top)
 
