@@ -57,6 +57,7 @@ layout-checks:
 	$(MAKE) -j1 -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
 	$(MAKE) -j1 -f tools/four_state.mk four-state four-state-zero
 	$(MAKE) -j1 -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
+	$(MAKE) -j1 -f tools/interlock.mk interlock-reason interlock-gate-rev2 interlock-gate
 
 # test cases from the reference model
 cases:
@@ -70,12 +71,17 @@ unit:
 grade-files:
 	$(PYTHON) scripts/grade_150.py --check
 
-# testbench, lock and design at both levels and both grades
+# testbench, lock and design at both levels and both grades, revision 3's bench copy with its
+# interlock runs, and the MBIST start against a window start in flight
 bench:
 	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane
 	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top
 	$(SIGNOFF) run signoff/bdm_lane_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane_150
 	$(SIGNOFF) run signoff/bdm_top_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_150
+	$(MAKE) eco3-sources
+	$(SIGNOFF) run signoff/bdm_top_rev3.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_rev3
+	$(SIGNOFF) run signoff/bdm_top_rev3_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_rev3_150
+	$(MAKE) -f tools/interlock.mk interlock-rtl interlock-inflight
 
 # coverage and mutants at both levels
 mutants:
