@@ -11,8 +11,10 @@ documents after both levels were routed, rows 22 to 27 on the plan for
 release 1.1's power and area recovery, and rows 28 to 32 on the plan for
 release 1.2's spare cells and metal-only revision. Rows 39 to 41 were found on
 the plan for release 1.3's 150 MHz speed grade, and rows 42 to 46 on the plan
-for release 1.4's fill, rule decks and current density. Every fix is part of
-the specification. The last column names the bench run or check that covers
+for release 1.4's fill, rule decks and current density. Rows 47 to 55 were
+found on the plan for release 1.5's configuration interlock (revision 3), in a
+pass that also read the built design's RTL, ECO scripts and run records. Every
+fix is part of the specification. The last column names the bench run or check that covers
 the case, or the later step that adds it. It records what covers a case, not a result.
 
 .. list-table::
@@ -560,6 +562,134 @@ the case, or the later step that adds it. It records what covers a case, not a r
      - The flattened runs (``make drc-flat`` for the main tables and density,
        ``make drc-flat-extra`` for the extra rules in windows), with their
        marker counts in the release 1.4 run record.
+   * - 47
+     - The plan added a term for window starts in flight, but the top sees a
+       start only in the scheduler's pulse register and the two port stages
+       (cycles 0 to 2 after issue), while the idle flag falls at cycle 6. No
+       write can reach that gap anyway: after the CTRL write that clears RUN,
+       the acknowledge and the next access each cross a two-flop synchronizer
+       and the 20 ns ``pclk``, so the first configuration write is decided
+       about 20 cycles later. The term would add twelve long inputs across
+       2.3 mm and logic that can never act, whose mutants no test can kill.
+     - serious
+     - No term for starts in flight. The Interface chapter derives the bound
+       (at least 20 cycles at 140 MHz and 22 at 150 MHz) and the clock ratio
+       that it rests on. An assertion in the revision 3 top checks that no
+       configuration write is accepted within six cycles of a window start.
+     - ``config_write_after_starts`` in every revision 3 RTL run.
+       ``make -f tools/interlock.mk interlock-rtl``, whose monitor beside the
+       bench prints the measured gap at both grades (22 and 24 cycles).
+   * - 48
+     - The idle flag that the plan reuses is low for more than the plan's
+       causes: also while a record is pending or held, a dump is requested or
+       running, and the lane is not ready (clear sweep, MBIST). With the stream
+       stalled (the bench's overflow case), revision 3 refuses every
+       configuration write for as long as ``m_axis_tready`` stays low, where
+       revisions 1 and 2 accept it harmlessly, and a bench written from the
+       plan's wording would expect OKAY.
+     - serious
+     - The Interface chapter gives the rule exactly as the flag is formed and
+       lists every cause, says that a stalled stream keeps writes refused,
+       and tells software to drain the stream, let dumps finish and repeat a
+       refused write.
+     - The directed interlock phases with ``m_axis_tready`` held low (refused,
+       then accepted within a stated number of cycles after it rises), with a
+       dump running and with MBIST running.
+   * - 49
+     - Only THRESHOLD and LOOP carry the hazard. WINDOW is read only when a
+       window opens, and none opens after RUN falls; THRESHOLD acts only while
+       a window searches; LOOP acts on every tracked point. A test that clears
+       RUN during a burst shows a differing record on revision 2 for LOOP
+       alone, so the change's reason would rest on one register.
+     - serious
+     - The Interface chapter states the hazard per register, and that WINDOW
+       takes the rule by choice. The directed test clears RUN in two phases:
+       while windows search, with THRESHOLD writes (a missed preamble on the
+       base), and during tracking, with LOOP writes.
+     - Both phases on the revision 3 RTL and netlist, whose records match the
+       model. ``make -f tools/interlock.mk interlock-reason``, in which the base RTL and the
+       revision 2 netlist show a differing record for THRESHOLD and for LOOP.
+   * - 50
+     - The bench may not reach inside the design, an assertion in the top RTL
+       is gone from the routed netlist that sign-off simulates, a patched lane
+       would fail ``levels`` (the lane's run must be on the same RTL), and the
+       bench already holds the twelve runs that sign-off allows. Revision 2
+       stands exactly at the mutant bar (26 of 30), so any surviving mutant in
+       the new logic fails ``mutants``.
+     - serious
+     - Assertions in the patched top RTL on each lane's configuration pins
+       against its idle flag. The own gate-level test watches the same pins
+       on the routed netlist. The directed test is folded into existing runs.
+       A ``[[fault]]`` that removes the idle term must fail the bench.
+       Sign-off's netlist runs carry no assertion, and the documents say so.
+     - ``lane_config_held`` and ``config_write_after_starts`` in every
+       revision 3 RTL run. ``make -f tools/interlock.mk interlock-gate`` on the routed revision 3
+       netlist at both clocks, seen to fail on revision 2's netlist. The
+       ``[[fault]]`` ``tests/faults/interlock_without_idle.patch`` and
+       sign-off's mutants in ``bdm_top_rev3``.
+   * - 51
+     - The revision 2 script clears fill on every layer up to TopMetal1 over a
+       window 5 um round each touched net and refills Metal1 to TopMetal1. With
+       lane 3's idle flag (x about 2,634 um) joined to logic in the west (x 637
+       to 1,030 um), one window covers about 40% of the south region on six
+       layers, so every metal mask would change against revision 2 while the
+       record listed only the wire layers.
+     - serious
+     - New wires on a declared set of layers (Metal1 to Metal5 and their
+       vias), fill cleared and refilled on those layers alone along the route
+       guides. An own per-layer comparison of revision 2's and revision 3's
+       GDS, and of the base's and revision 2's, lists the changed masks and
+       fails on a layer outside the declared set.
+     - ``make own-masks-rev3`` and ``own-masks-rev2``, and
+       ``own-masks-fail``, which must fail on a GDS with one fill tile moved
+       on an undeclared layer. The comparison confirmed the finding for
+       revision 2: its masks differ from the base's in the fill of Metal5 and
+       TopMetal1 as well, so revision 2's declared set names them. The ECO script's check of wiring outside the
+       declared layers. The changed-mask list in the release record and the
+       Integration chapter.
+   * - 52
+     - The revision script read each bit's value from the wrapper's tie cell.
+       On revision 2's database that cell still reads revision 1, and the
+       script stops on bit 1's empty load list.
+     - minor
+     - The script takes each bit's value from the driver of its loads, which
+       the base's loads name.
+     - The ECO script's own checks (it stops on a bit whose loads lie on more
+       than one net or that no tie cell of the wrapper can set).
+       ``make eco3-gate``, which reads ``ID`` 0x42444D03 and ``IDCODE``
+       0x3BD01001 on the routed netlist and fails on revision 2's.
+   * - 53
+     - The revision 2 script checked only the nets that it touched, while the
+       router's repair passes can rip up and reroute a neighbour, and the
+       clock-path transition holds 2 ps under its limit on the fill timing.
+     - minor
+     - Every net near the change is held as special wiring during the
+       routing. The script fails on any rerouted net outside its list and on
+       any clock net.
+     - The ECO script's own checks, which fail on any other net or clock net
+       rerouted, on wiring outside the declared layers and on any cell added,
+       removed, resized or moved. ``[frozen]`` in ``bdm_top_rev3``.
+   * - 54
+     - A test that lands writes at every clk offset after RUN's fall asks for
+       offsets below the bridge's shortest latency, which cannot be reached.
+     - minor
+     - The test states its reachable range, from the bridge's shortest latency
+       until the last lane is idle and a few cycles after.
+     - The directed interlock phases, which print the offsets tried.
+   * - 55
+     - The released MBIST start rule has the same gap: a TAP start answered 1
+       to 5 cycles after RUN's fall is accepted and launches 17 cycles later
+       into a lane whose window opened meanwhile, against the rule that a
+       lane gets ``bist_start`` only while idle.
+     - minor
+     - Not closed in revision 3. The answer is given at the handshake, 17
+       cycles before the launch, so a refusal at the launch needs a new answer
+       path in the TAP handshake, a base-layer change, listed for the next
+       base-layer revision. The Interface chapter gives the outcome and the
+       test program's rule (no MBIST start within 1 us of the CTRL write that
+       clears ENABLE).
+     - ``make -f tools/interlock.mk interlock-inflight``, which produces the case on the revision 3 RTL
+       and reports what the lane and the MBIST result do.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst
@@ -576,4 +706,15 @@ TopMetal2 density with fill kept 5 um off the straps (about 49%), that TM2.bR
 cannot apply to fill shapes of at most 10 um, that metal fill reworked by the
 revision ECO does not touch the frozen comparison of instances, and the
 current at the supply taps (about 36 mA per tap against 72 mA for a 4.5 um
-TopMetal2 strap).
+TopMetal2 strap). The review of the release 1.5 plan recomputed and found sound
+``ID`` 0x42444D03 and ``IDCODE`` 0x3BD01001 (the base's tie-high for bit 0
+and its net remain, without loads, in revision 2), that the idle and ready
+flags rise on the same edge after a reset or the clear after MBIST, so the
+first access after a reset is answered as before, that every configuration
+write in the twelve bench runs comes after all records or after a reset's
+clear, so none changes its answer, that RUN alone protects the plan, that the
+longest new path at 150 MHz (lane 3's idle flag, about 2 mm with spare
+inverters as repeaters) needs about 4.0 ns against about 6.0 ns, that no new
+clock crossing, spare flop or scan change is needed and equivalence stays
+register to register, and that two top runs at a time keep ``make signoff``
+near its measured peak of 26 GB.

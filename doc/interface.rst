@@ -425,9 +425,9 @@ read-only registers.
    * - 0x0000
      - ID
      - RO, pclk
-     - 0x42444D01
+     - 0x42444D01 in revision 1
      - Block identifier. [31:8] are 0x42444D and [7:0] is the revision
-       (0x01 in release 1.2's base)
+       (`Revisions`_)
    * - 0x0004
      - STATUS
      - RO, pclk
@@ -498,11 +498,10 @@ Clk-domain registers take their reset values from ``rst_n`` and pclk-side
 registers from ``presetn``. The loop gains are applied as shifts, so the loop
 filter uses 2\ :sup:`-kp` and 2\ :sup:`-ki`.
 
-WINDOW, THRESHOLD, LOOP and the PLAN window can be written only while RUN is 0.
-A write while RUN is 1 ends with ``apb_pslverr`` and is not carried out. Reads
-are served in any run state. Note that clearing RUN does not stop the windows
-and bursts that are in progress in the lanes, so a write soon after RUN falls
-can reach a lane in the middle of a window or a burst.
+WINDOW, THRESHOLD, LOOP and the PLAN window are written only while RUN is 0,
+and in revision 3 WINDOW, THRESHOLD and LOOP only while every lane is idle as
+well (`Configuration writes`_). A refused write ends with ``apb_pslverr`` and
+is not carried out. Reads are served in any run state.
 
 STATUS
 ------
@@ -569,9 +568,11 @@ CTRL
      - A write of 1 clears STATUS.ENABLE_REFUSED. Reads 0.
 
 The run flag is also cleared by a core reset, and it is set only by an enable
-write. An MBIST start is accepted only while the flag is 0. Software must write
-the burst plan after every core reset and every MBIST run before it sets
-ENABLE.
+write. Clearing it stops the scheduler at once, but the windows and bursts
+that the lanes have already started run on to their records
+(`Configuration writes`_). An MBIST start is accepted only while the flag is
+0. Software must write the burst plan after every core reset and every MBIST
+run before it sets ENABLE.
 
 Because ENABLE_REFUSED is held on the pclk side, a write of 1 to bit 8 clears it
 even when the write itself ends with ``apb_pslverr``. A write that sets both
@@ -700,6 +701,252 @@ the half addressed. The two halves are read by separate accesses, so a
 record accumulated between them can leave them from different updates. The Top
 Units chapter states whether the sums wrap or saturate.
 
+Configuration writes
+--------------------
+
+Each lane takes WINDOW, THRESHOLD and LOOP from the top's registers through
+its port register (``cfg_*``) and its own input register, and holds no copy of
+its own. An accepted write therefore reaches every lane two cycles after it is
+carried out. Clearing RUN stops the scheduler, but the windows and bursts that
+the lanes have already started run on to their records, and the three
+registers are used at different times in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 13 22 29 16 20
+
+   * - Register
+     - Used
+     - Effect of a write after RUN falls, if it were carried out
+     - Write refused in revisions 1 and 2
+     - Write refused in revision 3
+   * - WINDOW
+     - When a window opens
+     - None, since no window opens while RUN is 0
+     - RUN = 1
+     - RUN = 1, or a lane busy
+   * - THRESHOLD
+     - In every cycle in which a window searches
+     - Changes detection in a window that still searches, so a preamble can
+       be missed and the window end with a record of status 1
+     - RUN = 1
+     - RUN = 1, or a lane busy
+   * - LOOP
+     - For every point of a tracked burst
+     - Changes the loop gains in the middle of a tracked burst and with them
+       its record
+     - RUN = 1
+     - RUN = 1, or a lane busy
+   * - PLAN
+     - By the scheduler, only while RUN is 1
+     - None
+     - RUN = 1
+     - RUN = 1
+
+A lane is busy while its idle flag, as the top registers it in the lane's port
+(``core_lane_idle``, the flag that the MBIST start rule reads), is low. In
+revision 3 a write to WINDOW, THRESHOLD or LOOP thus ends with
+``apb_pslverr`` and writes nothing while RUN is 1 or while any of the four
+flags is low. WINDOW takes the rule with the other two, although it carries no
+hazard, so that one rule covers the three configuration registers. PLAN writes
+keep the rule of RUN alone in every revision, because the scheduler reads the
+plan only while RUN is 1. The refusals that every clk-domain register and the
+PLAN window share (core reset, clear sweep, SRAM_LOCKED) stay as they are, and
+reads are served as before. The condition is formed in the clk domain from RUN
+and the four registered flags, in the cycle in which the clk side carries out
+the access. An accepted write therefore shows that every lane was idle two
+cycles earlier.
+
+Lane idle flag
+^^^^^^^^^^^^^^
+
+A lane drives ``lane_idle`` from a register, and the top's lane port registers
+it again, so the flag that the rule reads follows the lane's state by two
+cycles. The lane lowers the flag while any of the following holds.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Cause
+     - Lane state
+   * - Lane not ready
+     - The clear sweep after a core reset, and from the cycle in which an MBIST
+       start reaches the lane's input register until the clear sweep after the
+       memory test has ended (``lane_ready`` low)
+   * - Window open or closing
+     - From the window start in the lane until a peak is accepted, or until
+       the window has run out and no peak is left in the acquisition pipeline
+   * - Acquisition pending
+     - A candidate peak in the acquisition pipeline (``acq_pending``)
+   * - Burst tracked
+     - From the accepted peak until the last point of the burst has been
+       summed
+   * - Record pending or held
+     - From the end of a burst, or of a window without a peak, until the top
+       has taken the record (``rec_ack``)
+   * - Dump requested or running
+     - From ``dump_start`` at the lane's input register until the last of the
+       16 packets has been sent (``dump_busy``)
+
+A stalled stream keeps the flag low. The top takes a record only while its
+record queue has room, so once 9 records wait on ``m_axis_tready`` (8 in the
+queue and 1 in the output stage), a lane that ends a burst or an empty window
+holds its record and its flag stays low until the stream moves again. A dump
+needs room in the stream for each packet in the same way. In revision 3,
+configuration writes are refused for as long as that lasts, where revisions 1
+and 2 accept them.
+
+A DUMP write lowers the flag of the dumped lane five cycles after it is carried
+out, well before the next access can be decided (below), so a configuration
+write that follows a DUMP write is refused until that dump has ended. An MBIST
+start lowers every flag 21 cycles after the controller accepts it (17 cycles to
+the launch, then the port register, the lane's input register and the two flag
+registers). A configuration write decided before then, up to 20 cycles after
+the acceptance, is accepted in revision 3. The lanes take its value just
+before or in the first cycles of their memory test, when they have no window
+or burst, so it acts on nothing before the run has ended.
+
+Window starts in flight
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The scheduler can issue a window start on the same edge on which RUN falls,
+since its pulse register is loaded from the last cycle with RUN at 1. The
+start reaches the flag that the rule reads six cycles later.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Cycle
+     - Register that holds the start
+   * - 0
+     - The scheduler's window pulse, loaded on the edge on which RUN falls
+   * - 1, 2
+     - The two stages of the lane port, the second driving ``win_start``
+   * - 3
+     - The lane's input register
+   * - 4
+     - The lane's window state (window open)
+   * - 5
+     - The lane's ``lane_idle`` register, now low
+   * - 6
+     - ``core_lane_idle`` in the top's lane port, now low
+
+The rule has no term for starts in flight, because no configuration write can
+be decided that early. Counted from the edge on which RUN falls, with T the
+``clk`` period and the CTRL write that clears RUN carried out on that edge:
+
+#. The clk side raises its acknowledge one cycle later.
+#. The first ``pclk`` edge after that samples the acknowledge. It leaves the
+   two-flop synchronizer one ``pclk`` cycle later, and the access ends on the
+   edge after that (``apb_pready`` high).
+#. The master completes the access on the next edge, and its next access
+   takes a setup cycle and an access cycle. The pclk side registers the access
+   at the end of the access cycle and raises its request on the next edge,
+   six ``pclk`` periods (120 ns) after the edge that first sampled the
+   acknowledge.
+#. The request passes the clk side's two-flop synchronizer, the bridge
+   registers the access on the next edge, and the access is decided in the
+   cycle that follows.
+
+The cycle N in which the write is decided therefore satisfies
+N > 3 + 120 ns / T: N is at least 20 at 7.142 ns and at least 22 at 6.666 ns,
+about 143 ns and 147 ns after RUN falls. A start issued on the edge on which
+RUN falls has lowered the flags from cycle 6, so the rule needs N of at least
+6. That holds while 120 ns / T is at least 2, that is while ``clk`` runs at
+more than a third of the ``pclk`` frequency (16.7 MHz with ``pclk`` at
+50 MHz). The block runs ``clk`` at 2.8 or 3.0 times the ``pclk`` frequency. A
+reset of the pclk side between the two accesses only lengthens the path,
+because the pclk side then waits for its settle count and for the acknowledge
+to fall before it sends a request.
+
+The revision 3 top carries an assertion (``config_write_after_starts``) that no
+configuration write is accepted in the cycle of a window start or in the six
+cycles after it, which needs N of at least 7 (``clk`` above half the ``pclk``
+frequency). The directed interlock phases of the revision 3 testbench print the
+shortest gap from RUN's fall to a decided configuration write, measured by a
+monitor beside the testbench (``make -f tools/interlock.mk interlock-rtl``, release
+1.5): 22 cycles at 140 MHz and 24 cycles at 150 MHz, on the RTL and on the
+routed netlists.
+
+Software
+^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Revision
+     - After the CTRL write that clears ENABLE, before a write to WINDOW,
+       THRESHOLD or LOOP
+   * - 1 and 2
+     - Wait until every window and burst has ended, W + 2N + 64 ``clk``
+       cycles after the CTRL write has completed, where W is WINDOW and N the
+       longest payload of the plan in symbols. A write that comes earlier is
+       accepted and can act on a lane that is still busy.
+   * - 3
+     - Let the stream drain (``m_axis_tready`` high until the queued records
+       have left) and any dump finish (STATUS.DUMP_BUSY = 0), then write.
+       STATUS shows no lane state, so a write that ends with ``apb_pslverr``
+       while RUN is 0 is the sign that a lane is still busy. It has changed
+       nothing and is repeated until it is accepted.
+
+The wait of revisions 1 and 2 holds with a valid sample in every cycle, and
+gaps in ``sample_valid`` lengthen a burst by the cycles without a sample. It
+counts from RUN's fall, which comes before the CTRL write completes: 2 cycles
+for the last window start to reach the lane port, W cycles of window, 2N
+payload samples after a preamble that ends on the last searched sample, up to
+40 cycles by which the tracker follows the input (the acquisition bound of the
+Specification), 1 cycle in the lane's input register and about 16 cycles from
+there to the record, W + 2N + 59 cycles in all, rounded up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Wait of revisions 1 and 2
+     - Cycles
+     - 140 MHz
+     - 150 MHz
+   * - WINDOW at its reset value (256), N = 4,095
+     - 8,510
+     - 60.8 us
+     - 56.7 us
+   * - WINDOW at its largest value (65,535), N = 4,095
+     - 73,789
+     - 527.0 us
+     - 491.9 us
+
+Revisions
+---------
+
+The revision is changed in metal alone, within one set of base layers
+(Specification, Spare cells and revision). The three revisions have the same
+ports and registers, and differ only where the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 16 56
+
+   * - Revision
+     - ``ID``
+     - ``IDCODE``
+     - Difference
+   * - 1
+     - 0x42444D01
+     - 0x1BD01001
+     - The base
+   * - 2
+     - 0x42444D02
+     - 0x2BD01001
+     - Revision fields only
+   * - 3
+     - 0x42444D03
+     - 0x3BD01001
+     - Writes to WINDOW, THRESHOLD and LOOP also refused while a lane is busy
+       (`Configuration writes`_)
+
 TAP
 ===
 
@@ -718,7 +965,8 @@ not in the table selects BYPASS.
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, captures 0x1BD01001. [31:28] are the low four bits of the
+     - 32 bits, captures 0x1BD01001 in revision 1, 0x2BD01001 in revision 2
+       and 0x3BD01001 in revision 3. [31:28] are the low four bits of the
        revision in ``ID``
    * - 0b1111
      - BYPASS
@@ -777,13 +1025,14 @@ Running MBIST
 -------------
 
 Software stops the scheduler, waits for any dump and any burst in progress to
-end, then loads MBIST_START into the instruction register, shifts 1 into its
+end, and no less than the time that `Start against a window start in flight`_
+gives, then loads MBIST_START into the instruction register, shifts 1 into its
 data register and passes Update-DR. The start is accepted only if all of the
 following hold in the cycle in which the clk side sees the request:
 
 * the core is out of reset and the clear sweep after reset has ended,
 * the scheduler run flag is 0,
-* every lane reports ``lane_idle`` (see Lane interface),
+* every lane's idle flag, as the top registers it, is high (`Lane idle flag`_),
 * neither statistics bank is updating a record or sweeping,
 * no APB access is being served on the clk side,
 * no MBIST run is active.
@@ -800,6 +1049,69 @@ rather than for busy to fall. The same state is visible in STATUS and MBIST_FAIL
 over APB. MBIST_FAIL is read in the clk domain and shows the new map from the end
 of the march, a whole clear before done rises.
 The burst plan must be written again before the scheduler is enabled.
+
+Start against a window start in flight
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The start rule reads the idle flags as the top registers them, six cycles
+behind a window start (`Window starts in flight`_), and a TAP request is not
+held back by the APB bridge. When the scheduler issues a window start on the
+edge on which RUN falls, a start request that the clk side answers in cycles 1
+to 5 after that edge sees RUN at 0 and every flag still high, and is accepted.
+In cycle 0 the access request of the CTRL write is still up, so a start is
+refused there. If the last window start came k cycles before RUN fell, the
+exposure is cycles 1 to 5 - k. The controller launches the run 17 cycles after
+it accepts the start, and the lane port registers the pulse onto ``bist_start``
+one cycle later, when the lane's window has been open for 16 to 20 cycles, in
+breach of the rule that a lane gets ``bist_start`` only while idle.
+
+The outcome, from the in-flight test on the revision 3 RTL at both clocks
+(``make -f tools/interlock.mk interlock-inflight``, window start in RUN's last
+cycle, lane 0):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Part
+     - Outcome
+   * - Start answer
+     - refused when decided in cycle 0 after RUN's fall, accepted in cycles 1
+       to 5, refused from cycle 6
+   * - Launch
+     - ``bist_start`` reaches the lane 19 cycles after the start is accepted,
+       with its window open
+   * - Acquisition
+     - keeps searching and finds the preamble in the same cycle as without
+       MBIST
+   * - Tracking and record
+     - the burst is tracked from the burst buffer while MBIST owns it, so the
+       points are the test's data; the lane posts a record of status 0 with
+       the right point count and a wrong error sum, frequency and phase, holds
+       it until the SRAMs are released, and the stream carries it 14 cycles
+       later
+   * - Statistics and histogram
+     - the statistics count the burst and its points; the histogram reads 0,
+       because its points went into banks under test and were cleared with
+       them
+   * - MBIST result
+     - pass, fail map 0
+   * - Afterwards
+     - the next bursts give the model's records again
+
+Revision 3 does not close this case. The controller gives its answer, accepted
+or refused, at the handshake, 17 cycles before the launch, so a refusal at the
+launch needs a new answer path in the TAP handshake, which is a base-layer
+change. The case is listed for the next base-layer revision. In every revision
+the test program must therefore pass the Update-DR of MBIST_START no sooner
+than 1 us after the CTRL write that clears ENABLE has completed. The exposure
+ends six cycles after RUN falls (42.9 ns at 140 MHz and 40.0 ns at 150 MHz),
+and RUN falls before that write completes on APB, so the rule leaves more than
+twenty times the exposure as margin for an APB master and a TAP controller
+that are not sequenced to the cycle. The in-flight test also passes a start
+as soon as the CTRL write has completed: it is decided 12 cycles after RUN's
+fall at 140 MHz and 13 at 150 MHz, and refused for every position of the last
+window start up to three cycles before the fall.
 
 Resets
 ======
@@ -916,6 +1228,24 @@ Concurrent requests
        macro is free.
    * - APB write of the plan, WINDOW, THRESHOLD or LOOP while RUN is 1
      - ``apb_pslverr``, and nothing is written.
+   * - APB write of WINDOW, THRESHOLD or LOOP with RUN at 0 while a lane's
+       idle flag is low because a window, burst, record or dump is still in
+       progress
+     - Revisions 1 and 2 carry it out, and the lanes take the new value two
+       cycles later, in the middle of a window or burst if one is in
+       progress. Revision 3 answers ``apb_pslverr`` and writes nothing
+       (`Configuration writes`_).
+   * - APB write of WINDOW, THRESHOLD or LOOP against a window start issued
+       on the edge on which RUN falls
+     - Cannot meet. The write is decided at least 20 cycles after RUN falls
+       (22 at 150 MHz), and the start lowers the flags after 6
+       (`Window starts in flight`_).
+   * - APB write of WINDOW, THRESHOLD or LOOP after an MBIST start has been
+       accepted
+     - Carried out if decided up to 20 cycles after the acceptance, before
+       the lanes' flags fall. Later, until the clear after the run has ended,
+       revisions 1 and 2 carry it out and revision 3 answers ``apb_pslverr``
+       (`Lane idle flag`_).
    * - APB access to a statistics word while a record updates the bank
      - The update ends first and the APB access is served next, before the
        bank takes another record. Neither sees a half-updated word.
@@ -932,6 +1262,10 @@ Concurrent requests
    * - MBIST start in the cycle in which an APB access reaches the clk side
      - Either the start is refused, or it is accepted and the access is then
        served as during a run. The Top Units chapter gives the rule.
+   * - MBIST start answered 1 to 5 cycles after RUN falls, with a window
+       start issued on the edge on which RUN falls
+     - Accepted, and launched into a lane whose window is open, in every
+       revision (`Start against a window start in flight`_).
    * - APB access to the PLAN or STATS windows during an MBIST run
      - ``apb_pslverr`` and no effect, until SRAM_LOCKED falls after the final
        clear.
@@ -958,10 +1292,13 @@ Lane interface
 
 Every lane port is in the ``clk`` domain and is registered on both sides, by a
 flop inside the lane and a flop in the top. The lane's ``rst_n`` comes from the
-top's reset synchronizer. The top changes the configuration inputs only while
-the scheduler run flag is 0. The lane needs them stable while a window is open
-or a burst is tracked, which the run flag alone does not ensure (see APB
-registers). The Tracking chapter describes the lane side of every port.
+top's reset synchronizer. The lane needs its configuration inputs stable while
+a window is open or a burst is tracked. The top changes them only after an
+accepted configuration write. In revisions 1 and 2 the write needs RUN at 0
+alone, which does not ensure that. In revision 3 it also needs every lane's
+idle flag high, so a lane's configuration inputs change only while it is idle,
+except in the MBIST case that `Lane idle flag`_ gives
+(`Configuration writes`_). The Tracking chapter describes the lane side of every port.
 
 .. list-table::
    :header-rows: 1
@@ -1086,7 +1423,8 @@ registers). The Tracking chapter describes the lane side of every port.
      - 1
      - Lane ready, with no window open or closing, no candidate peak in the
        acquisition pipeline, no burst tracked, no record pending or held and no
-       dump requested or in progress
+       dump requested or in progress. Read by the MBIST start rule and, in
+       revision 3, by the configuration write rule
    * - ``lane_ready``
      - out
      - 1

@@ -2,13 +2,13 @@
 Sign-off
 ========
 
-Both levels, ``bdm_lane`` and ``bdm_top``, and revision 2 of the top,
-``bdm_top_rev2``, are signed off by the sign-off command, configured in
-``signoff/`` with the specification's limits, and by a few scripts of the
-project's own for the targets that the command does not measure. Each of the
-three is signed off at both speed grades, 140 MHz and 150 MHz, on one layout.
-The design is signed off when the command gives SIGNOFF PASS at all six
-configurations and ``make own-checks`` passes.
+Both levels, ``bdm_lane`` and ``bdm_top``, and revisions 2 and 3 of the top,
+``bdm_top_rev2`` and ``bdm_top_rev3``, are signed off by the sign-off command,
+configured in ``signoff/`` with the specification's limits, and by a few
+scripts of the project's own for the targets that the command does not
+measure. Each of the four is signed off at both speed grades, 140 MHz and
+150 MHz, on one layout. The design is signed off when the command gives
+SIGNOFF PASS at all eight configurations and ``make own-checks`` passes.
 
 What is measured where
 ======================
@@ -60,10 +60,21 @@ What is measured where
      - setup +0.15 ns at 140 MHz and +0.05 ns at 150 MHz, hold 0, 5.1 ns,
        0.7 ns, 0.225 ns
      - ``scripts/flat_timing.tcl`` on parasitics with the fill
-   * - Front-end layers of the base top's GDS and revision 2's, fill
+   * - Front-end layers of the base top's GDS and of each revision's, fill
        included
      - no difference
-     - ``own-frontend``
+     - ``own-frontend``, ``own-frontend-rev3``
+   * - Layers that revision 2 changes against the base, and revision 3
+       against revision 2
+     - the ECO's declared layers
+     - ``own-masks-rev2``, ``own-masks-rev3`` (``scripts/compare_layers.py``)
+   * - Revision 3's flat timing and timing with the fill
+     - as for the base
+     - ``own-flat-rev3-140/150``, ``own-fill-timing-rev3-140/150``
+   * - Cells of the merged top GDS: each name once, with the same contents
+       in every source
+     - no repeated shape, no name with two contents
+     - ``own-gds-cells`` (``scripts/check_gds_cells.py``)
    * - TopMetal2 wide-line spacing (TM2.bR) in straps and rings
      - 5 um
      - ``scripts/check_floorplan.tcl``
@@ -78,6 +89,14 @@ What is measured where
    * - Revision 2 through APB and the TAP on the ECO's routed netlist
      - ``ID`` 0x42444D02, ``IDCODE`` 0x2BD01001
      - ``eco-gate`` in ``flow/eco.mk``
+   * - Revision 3 through APB and the TAP on its routed netlist
+     - ``ID`` 0x42444D03, ``IDCODE`` 0x3BD01001
+     - ``eco3-gate`` in ``flow/eco_interlock.mk``
+   * - No configuration pin of a ready lane changes while its idle flag is
+       low, on revision 3's routed netlist at both grades' clocks
+     - no change
+     - ``interlock-gate`` in ``tools/interlock.mk``, seen to fail on
+       revision 2's netlist (``interlock-gate-rev2``)
    * - Port budgets, slew, capacitance, fanout, grid, antennas, DRC, LVS,
        equivalence, crossings, testbench and coverage
      - as configured
@@ -115,6 +134,10 @@ A 150 MHz configuration reads the same synthesized netlist, DEF and GDS as its
      - 140 MHz
      - ``signoff/bdm_top.limits.toml``
      - ``build/eco/rev2/design.json``
+   * - ``bdm_top_rev3``
+     - 140 MHz
+     - ``signoff/bdm_top.limits.toml``
+     - ``build/eco/rev3/design.json``
    * - ``bdm_lane_150``
      - 150 MHz
      - ``signoff/bdm_lane_150.limits.toml``
@@ -127,6 +150,10 @@ A 150 MHz configuration reads the same synthesized netlist, DEF and GDS as its
      - 150 MHz
      - ``signoff/bdm_top_150.limits.toml``
      - ``build/eco/rev2/design_150.json``
+   * - ``bdm_top_rev3_150``
+     - 150 MHz
+     - ``signoff/bdm_top_150.limits.toml``
+     - ``build/eco/rev3/design_150.json``
 
 A 150 MHz limits file differs from its base only in the period of ``clk``
 (6.666 ns) and, at the top, in the throughput minimum of 300 Msym/s. The
@@ -137,10 +164,11 @@ setup slack to +0.05 ns, against 18.4, 94.2, 28.1 mW and +0.15 ns at
 140 MHz. The area goals are the same at both grades. The 150 MHz tops count
 their lanes through the report of ``bdm_lane_150``, which must therefore run
 first. ``make signoff`` runs the two lane configurations beside the top's
-layout and revision ECO, then ``bdm_top`` and ``bdm_top_rev2_150`` beside the
-own checks and the netlist runs, then ``bdm_top_rev2`` and ``bdm_top_150``, and
-the hand-off last. A top run takes up to about 10 GB; the four side by side
-beside the own checks overran the machine's 47 GB and the kernel ended one.
+layout and revision ECOs, then ``bdm_top`` and ``bdm_top_rev2_150`` beside the
+own checks and the netlist runs, then ``bdm_top_rev2`` and ``bdm_top_150``,
+then ``bdm_top_rev3`` and ``bdm_top_rev3_150``, and the hand-off last. A top
+run takes up to about 10 GB; four side by side beside the own checks overran
+the machine's 47 GB and the kernel ended one.
 
 Every functional and capture constraint file reads the period of ``clk`` from
 the variable ``CORE_PERIOD`` and takes 6.666 ns when it is not set, which is
@@ -148,7 +176,7 @@ how the layout flow is constrained from synthesis on. Each mode of a
 configuration sets it, as ``vars = { CORE_PERIOD = "7.142" }`` or
 ``"6.666"``. The shift constraints clock everything at 40 ns in both grades.
 
-``scripts/grade_150.py`` writes the three 150 MHz configurations and the two
+``scripts/grade_150.py`` writes the four 150 MHz configurations and the two
 design descriptions from the 140 MHz files, so a change is made in a 140 MHz
 file and the script is run again. With ``--check`` it fails when a committed
 file differs from what it would write.
@@ -177,12 +205,12 @@ set in its ``[decks]`` table, with the reason beside each setting.
      - no
      - A lane has no TopMetal2, which belongs to the top, so alone it reads
        0% against TM2.c. Its layers are judged in the top's GDS.
-   * - ``bdm_top``, ``bdm_top_rev2``
+   * - ``bdm_top``, ``bdm_top_rev2``, ``bdm_top_rev3``
      - yes
      - yes
      - yes
      -
-   * - ``bdm_top_150``, ``bdm_top_rev2_150``
+   * - ``bdm_top_150``, ``bdm_top_rev2_150``, ``bdm_top_rev3_150``
      - yes
      - no
      - yes

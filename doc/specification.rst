@@ -652,7 +652,7 @@ Activ and GatPoly fill
 
 Activ and GatPoly are not in the technology LEF, so their fill exists only in
 the GDS. One scripted step adds it to the streamed GDS of each level and of
-revision 2, in the design's top cell, outside the outline of every cell
+revisions 2 and 3, in the design's top cell, outside the outline of every cell
 instance. Its tiles and spacings follow the kit.
 
 .. list-table::
@@ -708,6 +708,10 @@ stage runs again. The Activ and GatPoly step runs unchanged on the ECO's GDS.
 exist only in the GDS, so an own check compares every front-end layer (NWell
 to GatPoly and Cont, fill included) of the base's and revision 2's GDS and
 fails on any difference.
+
+Revision 3 clears and refills fill more narrowly, on its declared layers
+alone and along the route guides of its nets (`Configuration interlock`_),
+so that its masks differ from revision 2's only where its wires run.
 
 Rule decks
 ----------
@@ -1423,6 +1427,151 @@ A fix after the base layers are made follows these steps.
 Release 1.2's ECO is of this kind. It changes the revision from 1 to 2 by
 moving bit 0 onto a spare tie-low and bit 1 onto a spare inverter, and it
 touches the top only.
+
+Configuration interlock
+-----------------------
+
+Release 1.5 changes the function of the top in metal alone, as revision 3.
+Revisions 1 and 2 refuse a write to THRESHOLD or LOOP only while RUN is 1,
+although clearing RUN leaves the windows and bursts in progress running, and a
+lane takes its configuration through its port registers with nothing to hold
+it. Revision 3 also refuses a write to WINDOW, THRESHOLD or LOOP while any
+lane's idle flag, as the top registers it for the MBIST start rule, is low.
+The Interface chapter gives the rule per register, every cause of the flag,
+the bound that makes a term for window starts in flight unnecessary, the MBIST
+case that revision 3 leaves open, and the note to software for each revision
+(Configuration writes, Running MBIST). The base layers, the lane, and the
+netlists of revisions 1 and 2 do not change.
+
+The RTL change is ``eco/revision_3.patch``: the refusal term in
+``bdm_core_regs``, the revision constant 3, the assertions
+``lane_config_held`` (each lane's configuration pins against its idle flag)
+and ``config_write_after_starts`` in the top, and the testbench copy's expected
+revision and directed interlock phases. The script ``flow/eco_interlock.tcl``
+works on revision 2's routed top and finds its nets by query. The existing
+refusal term of the configuration registers is the gate that joins the
+inverted RUN, the inverted write flag and the core-ready flag. Of the loads of
+its inverted output, the one that reaches the three configuration clock gates
+moves onto the new term, and the one that serves the plan window stays. No
+cell of the base combines the four idle flags, so the new term is built from
+five spare gates, each the free spare of its type nearest to the cells that it
+joins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 60
+
+   * - Net
+     - Spare
+     - Function
+   * - ``revision_3_idle_01``
+     - NAND2
+     - not (idle 0 and idle 1)
+   * - ``revision_3_idle_23``
+     - NAND2
+     - not (idle 2 and idle 3)
+   * - ``revision_3_lanes_idle``
+     - NOR2
+     - every lane idle
+   * - ``revision_3_busy_write``
+     - NOR2
+     - a write while a lane is busy
+   * - ``revision_3_config_allowed``
+     - NOR2
+     - not (refused, or a write while a lane is busy), the new term that the
+       configuration clock gates and the access answer read
+
+A new wire longer than 500 um between its driver and its load would get pairs
+of spare inverters as repeaters. Bit 0 of the revision moves from revision 2's
+spare tie-low back onto the base's tie-high, whose net remained without loads,
+and bit 1 stays on its spare inverter. The script takes each bit's present
+value from the driver of its loads, since the wrapper's tie cells still read
+revision 1. The spare cells that the ECO chose (``make eco3`` on release 1.5's
+build, its report ``build/eco/rev3/eco_interlock.txt``), with each cell's distance
+from the centre of the cells that it joins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Term
+     - Spare cell
+     - Distance (um)
+   * - ``revision_3_config_allowed``
+     - ``spare_g18_nor2_0``
+     - 51.1
+   * - ``revision_3_busy_write``
+     - ``spare_g18_nor2_1``
+     - 33.5
+   * - ``revision_3_lanes_idle``
+     - ``spare_g45_nor2_0``
+     - 77.9
+   * - ``revision_3_idle_01``
+     - ``spare_g44_nand2_1``
+     - 65.2
+   * - ``revision_3_idle_23``
+     - ``spare_g45_nand2_1``
+     - 55.1
+
+The idle-flag registers of the lane ports stand between x 850 and 1,146 um,
+close to the register logic at x 918 to 954 um, so the longest new wire runs
+269 um from driver to load and no repeater was needed.
+
+New wires are routed on Metal1 to Metal5 and Via1 to Via4 alone. Metal5 is in
+the set because the net of lane 0's idle flag ran on it in revision 2 and is
+rerouted with its new load. Before routing, metal fill is cleared on those
+layers over the route guides of the touched nets grown by 1 um, and after
+routing also where it lies within 0.6 um of a new wire. The same boxes are
+filled again on the ECO's stream, and no other layer's fill changes. Every other net whose wiring
+comes within 5 um of a touched net's guides is held as special wiring while
+the router runs, so that its repair passes cannot rip it up, and then given
+back unchanged. The script fails on any rerouted net outside its list, on any
+clock net, on wiring outside the declared layers and on any cell added,
+removed, resized or moved. An own per-layer comparison of revision 2's and
+revision 3's GDS, and of the base's and revision 2's, lists the masks that
+change and fails on a layer outside the declared set. The front-end
+comparison runs between the base and revision 3.
+
+The new paths run from the four idle-flag registers of the lane ports through
+the spares to the access answer and the configuration clock gates in
+``bdm_core_regs``. They are single-cycle ``clk`` paths and close at both
+grades with the release targets. Worst slack of any path through a new net, in
+function mode (``make eco3-paths``, hand-off parasitics and constraints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Setup, slow corner (ns)
+     - Hold, fast corner (ns)
+   * - 140 MHz
+     - 2.674
+     - 0.546
+   * - 150 MHz
+     - 2.198
+     - 0.546
+
+The assertions run in every revision 3 RTL run. Sign-off's netlist runs of the
+testbench carry no assertion, so an own gate-level test
+(``make -f tools/interlock.mk interlock-gate``) watches the same lane pins against the idle flags on the
+routed revision 3 netlist at both clocks, and fails on revision 2's. The
+testbench cannot reach inside the design and already holds the twelve runs
+that sign-off allows, so the directed phases are folded into existing runs.
+They clear RUN while windows search and write THRESHOLD, clear it during
+tracking and write LOOP, hold ``m_axis_tready`` low, run a dump and run
+MBIST, and every record matches the model. The same phases on the base RTL and
+the revision 2 netlist show a record that differs from the model for
+THRESHOLD and for LOOP (``make -f tools/interlock.mk interlock-reason``), which is the reason for
+the change. ``make -f tools/interlock.mk interlock-inflight`` produces the MBIST case that revision 3
+leaves open.
+
+Revision 3 has its own sign-off configurations, ``bdm_top_rev3`` and
+``bdm_top_rev3_150``. They include the locked top limits, take the patched
+copy's synthesis for equivalence and its testbench, run the density rules (and
+the extra rules in the 140 MHz one), and carry a ``[frozen]`` table that
+starts from the base's final DEF, with revision 2's keep list and goals of no
+cell added, removed or moved. A ``[[fault]]`` that removes the idle term from
+the rule must fail the testbench. ``make signoff`` signs off all eight
+configurations, two top runs at a time.
 
 Sizes and margins
 =================

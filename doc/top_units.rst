@@ -362,7 +362,8 @@ in any of them.
    * - Write of PLAN
      - Run flag set
    * - Write of WINDOW, THRESHOLD or LOOP
-     - Run flag set
+     - Run flag set, and in revision 3 also any lane's idle flag low
+       (Interface chapter, Configuration writes)
    * - Write of CTRL with ENABLE = 1
      - SRAM_LOCKED, and the reset and sweep cases above (ENABLE_REFUSED is set)
    * - Write of DUMP
