@@ -209,7 +209,7 @@ handoff_libs_bdm_top = $(call corner_libs,$(TOP_MACROS),$(HANDOFF_CORNER_$(1)),$
   $(HANDOFF_DIR)/bdm_lane/bdm_lane_$(1).lib
 # $(call handoff_timing,FOLDER,MODE,CORNER,GRADE[,LEVEL]) where the folder and its sign-off run are named
 # apart from the level, as for revision 3
-handoff_timing = HANDOFF_LEVEL=$(or $(5),$(1)) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) \
+handoff_timing = HANDOFF_LEVEL=$(or $(5),$(1)) HANDOFF_NAME=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) \
   HANDOFF_GRADE=$(4) HANDOFF_PERIOD=$(GRADE_PERIOD_$(4)) \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(or $(5),$(1)).v HANDOFF_LIBS="$(call handoff_libs_$(or $(5),$(1)),$(3))" \
   HANDOFF_SPEF=$(HANDOFF_DIR)/$(1)/$(or $(5),$(1))_$(3).spef HANDOFF_SDC=$(HANDOFF_DIR)/$(1)/$(or $(5),$(1)).$(2).$(3).$(4).sdc \

@@ -97,3 +97,37 @@ bdm_top_rev2_150,setup_slack_ns,0.599327
 bdm_top_rev2_150,synth_cells,11315
 bdm_top_rev2_150,timed_endpoints,38501
 bdm_top_rev2_150,wire_length_um,2.2054e+06
+bdm_top_rev3,bench_msym_per_s,280.03
+bdm_top_rev3,bench_workload_end_ns,39493
+bdm_top_rev3,bench_workload_start_ns,7654
+bdm_top_rev3,cell_area_um2,431517
+bdm_top_rev3,core_area_um2,1.23224e+06
+bdm_top_rev3,die_area_um2,6.36719e+06
+bdm_top_rev3,excepted_endpoints,2874
+bdm_top_rev3,exceptions,40
+bdm_top_rev3,hold_slack_ns,0.0228
+bdm_top_rev3,max_delays_ns,6.5
+bdm_top_rev3,own_power_mw,18.6095
+bdm_top_rev3,period_ns,7.142
+bdm_top_rev3,power_mw,84.7457
+bdm_top_rev3,setup_slack_ns,1.06637
+bdm_top_rev3,synth_cells,11317
+bdm_top_rev3,timed_endpoints,38501
+bdm_top_rev3,wire_length_um,2.19776e+06
+bdm_top_rev3_150,bench_msym_per_s,300.03
+bdm_top_rev3_150,bench_workload_end_ns,37128
+bdm_top_rev3_150,bench_workload_start_ns,7414
+bdm_top_rev3_150,cell_area_um2,431517
+bdm_top_rev3_150,core_area_um2,1.23224e+06
+bdm_top_rev3_150,die_area_um2,6.36719e+06
+bdm_top_rev3_150,excepted_endpoints,2874
+bdm_top_rev3_150,exceptions,40
+bdm_top_rev3_150,hold_slack_ns,0.0228
+bdm_top_rev3_150,max_delays_ns,6.5
+bdm_top_rev3_150,own_power_mw,19.9077
+bdm_top_rev3_150,period_ns,6.666
+bdm_top_rev3_150,power_mw,90.379
+bdm_top_rev3_150,setup_slack_ns,0.590368
+bdm_top_rev3_150,synth_cells,11317
+bdm_top_rev3_150,timed_endpoints,38501
+bdm_top_rev3_150,wire_length_um,2.19776e+06

@@ -1,10 +1,12 @@
-# environment: HANDOFF_LEVEL, HANDOFF_MODE, HANDOFF_CORNER (the sign-off's corner name), HANDOFF_GRADE and
-# HANDOFF_PERIOD (the speed grade and its core clock period), HANDOFF_NETLIST, HANDOFF_LIBS (that corner
-# alone), HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_REPORT (the grade's sign-off report.json of the level),
-# HANDOFF_MODES and HANDOFF_CORNERS (every mode and corner that the sessions cover)
+# environment: HANDOFF_LEVEL, HANDOFF_NAME (the set's name where it differs from the level),
+# HANDOFF_MODE, HANDOFF_CORNER (the sign-off's corner name), HANDOFF_GRADE and HANDOFF_PERIOD (the speed
+# grade and its core clock period), HANDOFF_NETLIST, HANDOFF_LIBS (that corner alone), HANDOFF_SPEF,
+# HANDOFF_SDC, HANDOFF_REPORT (the grade's sign-off report.json of the level), HANDOFF_MODES and
+# HANDOFF_CORNERS (every mode and corner that the sessions cover)
 package require json
 
 set level $::env(HANDOFF_LEVEL)
+set set_name [expr {[info exists ::env(HANDOFF_NAME)] ? $::env(HANDOFF_NAME) : $level}]
 set mode $::env(HANDOFF_MODE)
 set corner $::env(HANDOFF_CORNER)
 set grade $::env(HANDOFF_GRADE)
@@ -12,7 +14,7 @@ set tolerance 0.005
 set failures 0
 
 proc result {name ok text} {
-  puts [format "%-4s %-14s %-32s %s" [expr {$ok ? "PASS" : "FAIL"}] $::level/$::grade $name $text]
+  puts [format "%-4s %-14s %-32s %s" [expr {$ok ? "PASS" : "FAIL"}] $::set_name/$::grade $name $text]
   if {!$ok} {
     incr ::failures
   }
