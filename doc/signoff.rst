@@ -673,3 +673,22 @@ Each check was run once on a bad input and failed as follows.
    * - Revision 2 on a netlist
      - The base's routed netlist, which reads revision 1 (``eco-gate-base``)
      - FAIL, ``ID`` read 0x42444D01 and ``IDCODE`` 0x1BD01001
+   * - Revision 3 on a netlist
+     - Revision 2's routed netlist (``eco3-gate``)
+     - FAIL, ``ID`` read 0x42444D02 and ``IDCODE`` 0x2BD01001
+   * - Masks by layer
+     - A copy of the base's GDS with one TopMetal2 fill tile moved by 1 um,
+       against revision 2's declared layers (``own-masks-fail``)
+     - FAIL, TopMetal2 fill outside the declared set
+   * - Cells of the merged GDS
+     - A copy of the lane's GDS with one Metal1 shape of ``sg13g2_inv_1``
+       moved by 0.5 um (``own-gds-cells-fail``)
+     - FAIL on ``sg13g2_inv_1`` alone, and the merge step stops on it
+   * - Configuration pins against the idle flags
+     - Revision 2's routed netlist with the interlock phases
+       (``interlock-gate-rev2``)
+     - FAIL, pins of busy lanes change in every run
+   * - Configuration interlock, RTL
+     - The revision 3 RTL without the idle term (the ``[[fault]]`` of
+       ``bdm_top_rev3``)
+     - FAIL, the bench's ``apb_map`` run
