@@ -390,10 +390,73 @@ where ``SRAM_MODELS`` are the kit's behavioural cores
 ``tests/models``. Misses that the bench has found stand in
 ``tb/pending`` until they are mended.
 
+Revision 3
+==========
+
+Revision 3's bench is a patched copy of the testbench (``eco/revision_3.patch``)
+that expects ``ID`` 0x42444D03 and ``IDCODE`` 0x3BD01001 and folds the
+configuration interlock's directed phases into four existing runs, so the
+bench keeps twelve runs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - Phase
+   * - ``apb_map``
+     - RUN cleared after all four windows have opened and before a preamble is
+       found, then a THRESHOLD write; and RUN cleared while all four bursts are
+       tracked, then a LOOP write. Each write starts at one pclk offset after
+       the CTRL write, from back to back until the last lane is idle and a few
+       cycles after, one scenario for several offsets. The answer must be
+       refused while the case's last record is more than 12 cycles away and
+       accepted after it, never refused again once accepted, read back as
+       written, and every record must match the model.
+   * - ``collide``
+     - THRESHOLD writes while ``m_axis_tready`` is held low and the record
+       queue is full, refused, then one accepted from 20 cycles after
+       ``m_axis_tready`` rises; a PLAN write accepted while it is low.
+   * - ``dump``
+     - LOOP writes during a running dump, refused, then accepted once it ends.
+   * - ``mbist_apb``
+     - WINDOW, THRESHOLD and LOOP writes while MBIST runs, refused, then
+       accepted after it.
+
+The bench cannot see the idle flags, so the exact rule is held by the patched
+top's assertions (``lane_config_held``, ``config_write_after_starts``) in every
+RTL run, and by own runs that reach inside the design (``tools/interlock.mk``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Target
+     - What it runs
+   * - ``interlock-rtl``
+     - the four runs on the revision 3 RTL at 7.142 and 6.666 ns, with a
+       monitor of the gap from RUN's fall to the first decided configuration
+       write and a watch of each lane's configuration pins against its idle
+       flag while it is ready
+   * - ``interlock-reason``
+     - the same runs on the base RTL and on revision 2's routed netlist; it
+       passes only when a record differs from the model for THRESHOLD and for
+       LOOP, which is the change's reason
+   * - ``interlock-gate``, ``interlock-gate-rev2``
+     - the pin watch on the routed revision 3 netlist at both clocks from a
+       random start, which must pass, and on revision 2's, which must fail
+   * - ``interlock-inflight``
+     - an own RTL test that issues a TAP MBIST start 0 to 11 cycles after
+       RUN's fall with a window start in RUN's last cycle, and reports what
+       the lane, the stream and the MBIST result do
+
 Limits
 ======
 
-The bench does not check the order of records of different lanes, which the
+Revision 3's phases use the short case of the test data, and the positions at
+which RUN is cleared and the 12 and 20 cycle bounds were measured on it. The
+sweep covers pclk offsets, not phases within a pclk period, and the dump and
+MBIST phases make a few writes each. The bench does not check the order of records of different lanes, which the
 Interface chapter leaves free. The two fixed latencies of the lane are left to
 its assertions. In mbist_apb the race between an MBIST start and an enable write
 is checked for a consistent outcome, but only the outcome that the timing of the
