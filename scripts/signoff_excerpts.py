@@ -18,13 +18,15 @@ import re
 import sys
 from pathlib import Path
 
-NAMES = ["bdm_lane", "bdm_lane_150", "bdm_top", "bdm_top_150", "bdm_top_rev2", "bdm_top_rev2_150"]
+NAMES = ["bdm_lane", "bdm_lane_150", "bdm_top", "bdm_top_150", "bdm_top_rev2", "bdm_top_rev2_150", "bdm_top_rev3",
+         "bdm_top_rev3_150"]
 FIGURES = ("power_mw", "own_power_mw", "setup_slack_ns", "hold_slack_ns", "cell_area_um2", "wire_length_um",
            "clock_power_mw", "bench_msym_per_s", "die_area_um2")
 GENERATED = "Written by scripts/signoff_excerpts.py."
 # verdict lines of the own checks and netlist runs; the sign-off command's own check lines carry an
 # item count and are left out, since its report is excerpted per configuration
-OWN_VERDICT = re.compile(r"^(PASS|FAIL)\s+\S|^own checks: |^(SCAN SHIFT|FOUR STATE|GATE [A-Z]+|HANDOFF)\b")
+OWN_VERDICT = re.compile(r"^(PASS|FAIL)\s+\S|^own checks: |^(SCAN SHIFT|FOUR STATE|GATE [A-Z]+|HANDOFF|INTERLOCK [A-Z]+|"
+                         r"MBIST INFLIGHT|HAZARD RUN)\b|^the lane pin watch fails")
 SIGNOFF_LINE = re.compile(r"^(PASS|FAIL|N/A|OPEN|ERROR)\s+\S+\s+\d+ of \d+ items passed")
 
 
