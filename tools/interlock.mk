@@ -11,6 +11,9 @@ INTERLOCK_DIR ?= $(BUILD_DIR)/interlock
 INTERLOCK_COPY = $(INTERLOCK_DIR)/copy
 INTERLOCK_RUNS ?= apb_map collide dump mbist_apb
 INTERLOCK_PERIODS ?= 7.142 6.666
+# the runs whose phases write the configuration while a ready lane is busy; mbist_apb's writes that
+# revision 3 refuses meet lanes that MBIST holds not ready, which the pin watch does not count
+INTERLOCK_HAZARD_RUNS ?= apb_map collide dump
 INTERLOCK_SEED ?= 1
 INTERLOCK_THREADS ?= 4
 INTERLOCK_TIMEOUT ?= 1200
@@ -132,8 +135,8 @@ interlock-gate: $(INTERLOCK_DIR)/rev3/model/bdm_tb
 	@$(call interlock_passed,$(INTERLOCK_DIR)/rev3)
 	@echo "INTERLOCK GATE PASS"
 
-# the same watch on revision 2's netlist must fail in every run, each of which writes the configuration
-# while a lane is busy
+# the same watch on revision 2's netlist must report in every run and fail in each run that writes the
+# configuration while a ready lane is busy
 interlock-gate-rev2: $(INTERLOCK_DIR)/rev2/status.txt
 	@cat $(INTERLOCK_DIR)/rev2/status.txt; failed=0; \
 	for period in $(INTERLOCK_PERIODS); do \
@@ -142,7 +145,9 @@ interlock-gate-rev2: $(INTERLOCK_DIR)/rev2/status.txt
 	    grep -h '^ERROR interlock pins' $$log | head -2; \
 	    grep -h '^interlock pins' $$log; \
 	    grep -q '^interlock pins: [0-9]* changes' $$log || { echo "$$log: the watch did not report"; failed=1; }; \
-	    grep -q '^ERROR interlock pins: ' $$log || { echo "$$log: no configuration pin moved while its lane was busy"; failed=1; }; \
+	    case " $(INTERLOCK_HAZARD_RUNS) " in *" $$run "*) \
+	      grep -q '^ERROR interlock pins: ' $$log || { echo "$$log: no configuration pin moved while its lane was busy"; failed=1; };; \
+	    esac; \
 	  done; \
 	done; \
 	[ $$failed -eq 0 ] && echo "the lane pin watch fails on revision 2's netlist, as it must"
