@@ -687,7 +687,10 @@ Each check was run once on a bad input and failed as follows.
    * - Configuration pins against the idle flags
      - Revision 2's routed netlist with the interlock phases
        (``interlock-gate-rev2``)
-     - FAIL, pins of busy lanes change in every run
+     - FAIL, pins of busy ready lanes change in the ``apb_map``, ``collide``
+       and ``dump`` runs at both clocks; in ``mbist_apb`` the writes that
+       revision 3 refuses meet lanes that MBIST holds not ready, which the
+       watch does not count, so that run must only report
    * - Configuration interlock, RTL
      - The revision 3 RTL without the idle term (the ``[[fault]]`` of
        ``bdm_top_rev3``)

@@ -445,6 +445,10 @@ RTL run, and by own runs that reach inside the design (``tools/interlock.mk``):
    * - ``interlock-gate``, ``interlock-gate-rev2``
      - the pin watch on the routed revision 3 netlist at both clocks from a
        random start, which must pass, and on revision 2's, which must fail
+       in each run that writes while a ready lane is busy (``apb_map``,
+       ``collide``, ``dump``); in ``mbist_apb`` the writes that revision 3
+       refuses meet lanes that MBIST holds not ready, which the watch does
+       not count
    * - ``interlock-inflight``
      - an own RTL test that issues a TAP MBIST start 0 to 11 cycles after
        RUN's fall with a window start in RUN's last cycle, and reports what
