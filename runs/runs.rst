@@ -477,7 +477,47 @@ run reaches global and detailed routing.
      - n/a
      - main tables 5,632 SRAM pin off-grid (kit), all else 0; density 0; extra rules 0 (one process, 2.6 h) and 0 in 24 windows (1 h)
      - n/a
+   * - revision 3 ECO, first try (script of 3210e28 before neighbours were held)
+     - b7df34a
+     - bdm_top_rev3
+     - stopped by the script: the router's repair pass rerouted one net outside the change's list (``_01541_``)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - no cell added, removed or moved
+   * - revision 3 ECO on revision 2's routed top
+     - 3210e28
+     - bdm_top_rev3
+     - routed, filled, extracted and streamed: 17 nets rerouted (0 others, 0 clock nets), 2,297 nets held as special wiring, router violations 0
+     - new paths +2.674 / +2.198 (140 / 150 MHz)
+     - 0.000
+     - new paths +0.546
+     - n/a
+     - 0
+     - no cell added, removed or moved; five spare gates used
+   * - revision 3 sign-off at both grades (signoff run --record)
+     - a4b4bbb
+     - bdm_top_rev3, bdm_top_rev3_150
+     - SIGNOFF PASS, 32 checks each, the interlock fault caught
+     - +1.066 / +0.590 (140 / 150 MHz)
+     - 0.000
+     - +0.023
+     - n/a
+     - 0 (main, extra, density)
+     - as revision 2
+   * - release 1.5, first clean make signoff
+     - fdfd44f
+     - all eight
+     - stopped after 69 min (26.0 GB peak) in layout-checks at ``interlock-gate-rev2``: the target required revision 2's pin watch to fail in ``mbist_apb`` too, where the refused writes meet lanes that MBIST holds not ready and the watch counts none; lanes, tops, ECOs, bdm_top and bdm_top_rev2_150 SIGNOFF PASS before it
+     - as a4b4bbb
+     - 0.000
+     - as a4b4bbb
+     - n/a
+     - n/a
+     - n/a
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_.
