@@ -517,6 +517,16 @@ run reaches global and detailed routing.
      - n/a
      - n/a
      - n/a
+   * - release 1.5, clean make signoff (top runs two at a time) and release runs
+     - 5393ed5
+     - all eight
+     - SIGNOFF PASS at all eight in one run without error (4 h 2 min with release runs beside it in a 16 GB cgroup; 27.6 GB machine peak); own checks, reason run, revision 3 gate-level run, revision 2's failing pin watch, shift, four-state, random-start, netlist MBIST and hand-off pass; release runs SIGNOFF PASS at all eight (31/31/31/31/32/32/33/33)
+     - lane +0.714 / +0.238, top and revisions +1.066 / +0.590 (140 / 150 MHz)
+     - 0.000
+     - lane +0.011, top and revision 2 +0.024, revision 3 +0.023
+     - n/a
+     - 0 (main, extra, density)
+     - no cell added, removed or moved at revision 3
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
