@@ -173,7 +173,7 @@ samples each bit on the next rising edge, one edge later than with a standard TA
 section tdo timing). Every other instruction code selects BYPASS.
 
 [table {Instruction Code {Data register}} {
-  {IDCODE 0b0001 {32 bits, captures 0x1BD01001}}
+  {IDCODE 0b0001 {32 bits, captures 0x4BD01001}}
   {BYPASS 0b1111 {1 bit, captures 0}}
   {MBIST_START 0b1000 {1 bit, Update-DR with 1 requests a start}}
   {MBIST_STATUS 0b1001 {20 bits, the status word below}}

@@ -17,8 +17,8 @@ package bdm_tb_pkg;
   localparam logic [15:0] STATS0_BASE = 16'h1000;
   localparam logic [15:0] STATS1_BASE = 16'h1800;
 
-  localparam logic [31:0] ID_VALUE = 32'h4244_4D01;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1BD0_1001;
+  localparam logic [31:0] ID_VALUE = 32'h4244_4D04;
+  localparam logic [31:0] IDCODE_VALUE = 32'h4BD0_1001;
 
   // status bits
   localparam int ST_CORE_READY = 0;

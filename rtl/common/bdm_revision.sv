@@ -3,7 +3,7 @@ module bdm_revision (
 );
 
   // each bit is one tie cell and one net, so that a later revision can be set in metal alone
-  localparam logic [7:0] REVISION = 8'h01;
+  localparam logic [7:0] REVISION = 8'h04;
 
   for (genvar i = 0; i < 8; i++) begin : g_bit
     if (REVISION[i]) begin : g_one

@@ -13,6 +13,7 @@ module bdm_core_regs #(
   output logic        access_error,
   input  logic        stats_clearing,
   input  logic [3:0]  lane_ready,
+  input  logic        lanes_idle,
   output logic        core_ready,
   input  logic        sram_locked,
   input  logic        dump_busy,
@@ -20,6 +21,7 @@ module bdm_core_regs #(
   input  logic [15:0] frame_number,
   input  logic [14:0] mbist_fail,
   output logic        run,
+  output logic        config_write,
   output logic [15:0] window,
   output logic [15:0] threshold,
   output logic [3:0]  kp_shift,
@@ -80,6 +82,9 @@ module bdm_core_regs #(
   assign stats_wdata = access_wdata;
 
   // register outcome before any side effect
+  // a configuration write is also refused while any lane is busy (lanes_idle low), since
+  // clearing RUN does not end the windows and bursts in progress, and a lane takes its configuration
+  // through two registers with no hold of its own
   always_comb begin
     register_error = !core_ready;
     register_data = '0;
@@ -92,19 +97,19 @@ module bdm_core_regs #(
       end
       WINDOW: begin
         register_data = {16'd0, window};
-        if (access_write && run) begin
+        if (access_write && (run || !lanes_idle)) begin
           register_error = 1'b1;
         end
       end
       THRESHOLD: begin
         register_data = {16'd0, threshold};
-        if (access_write && run) begin
+        if (access_write && (run || !lanes_idle)) begin
           register_error = 1'b1;
         end
       end
       LOOP: begin
         register_data = {24'd0, ki_shift, kp_shift};
-        if (access_write && run) begin
+        if (access_write && (run || !lanes_idle)) begin
           register_error = 1'b1;
         end
       end
@@ -204,6 +209,9 @@ module bdm_core_regs #(
   assign window_clock_en = (register_write && (index == WINDOW)) || !rst_n;
   assign threshold_clock_en = (register_write && (index == THRESHOLD)) || !rst_n;
   assign loop_clock_en = (register_write && (index == LOOP)) || !rst_n;
+
+  // an accepted configuration write, for the interlock's check in the top
+  assign config_write = register_write && ((index == WINDOW) || (index == THRESHOLD) || (index == LOOP));
 
   bdm_clock_gate u_window_gate (
     .clk     (clk),

@@ -66,6 +66,7 @@ module bdm_top (
   logic [3:0][7:0]  core_dump_first_bin;
   logic [3:0]       core_dump_busy;
   logic [3:0]       core_lane_idle;
+  logic             config_write;
   logic [3:0]       core_lane_ready;
   logic             core_bist_start;
   logic [3:0]       core_bist_busy;
@@ -777,6 +778,7 @@ module bdm_top (
     .access_error   (access_error),
     .stats_clearing (stats_clearing),
     .lane_ready     (core_lane_ready),
+    .lanes_idle     (&core_lane_idle),
     .core_ready     (core_ready),
     .sram_locked    (sram_locked),
     .dump_busy      (dump_active),
@@ -784,6 +786,7 @@ module bdm_top (
     .frame_number   (frame_number),
     .mbist_fail     (mbist_fail),
     .run            (run),
+    .config_write   (config_write),
     .window         (cfg_window),
     .threshold      (cfg_threshold),
     .kp_shift       (cfg_kp_shift),
@@ -855,5 +858,20 @@ module bdm_top (
     .mbist_fail    (mbist_fail),
     .revision      (revision[3:0])
   );
+
+  // configuration interlock
+  // No configuration input of a ready lane changes while its idle flag is low, at the edge after it or
+  // the one that it falls on, and no configuration write is accepted within six cycles of a window start.
+  // A lane that is not ready (clear sweep, MBIST) holds no window and ignores its configuration.
+  for (genvar l = 0; l < 4; l++) begin : g_interlock_check
+    lane_config_held: assert property (@(posedge clk) disable iff (!core_rst_n)
+      $past(core_rst_n) && ((lane_ready[l] && !lane_idle[l]) || ($past(lane_ready[l]) && !$past(lane_idle[l])))
+        |-> $stable({lane_cfg_window[l], lane_cfg_threshold[l], lane_cfg_kp_shift[l], lane_cfg_ki_shift[l]}));
+  end
+
+  config_write_after_starts: assert property (@(posedge clk) disable iff (!core_rst_n)
+    config_write |-> !(|sched_win_start) && !$past(|sched_win_start, 1) && !$past(|sched_win_start, 2)
+      && !$past(|sched_win_start, 3) && !$past(|sched_win_start, 4) && !$past(|sched_win_start, 5)
+      && !$past(|sched_win_start, 6));
 
 endmodule

@@ -10,8 +10,8 @@ module bdm_gate_tb;
   localparam realtime TAP_RESET = 100.0;
   localparam realtime WATCHDOG = 200_000.0;
 
-  localparam logic [31:0] APB_ID = 32'h4244_4D01;
-  localparam logic [31:0] TAP_IDCODE = 32'h1BD0_1001;
+  localparam logic [31:0] APB_ID = 32'h4244_4D04;
+  localparam logic [31:0] TAP_IDCODE = 32'h4BD0_1001;
   localparam logic [15:0] REG_ID = 16'h0000;
   localparam logic [15:0] REG_STATUS = 16'h0004;
   localparam logic [15:0] REG_MBIST_FAIL = 16'h0024;
