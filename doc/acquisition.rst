@@ -14,8 +14,8 @@ Preamble
 
 The preamble is ``CORR_SYMBOLS`` QPSK symbols at two samples per symbol, followed at once by the
 payload. The symbols are taken from a PRBS9 generator (x^9 + x^5 + 1) whose register starts at 0x064.
-Each step shifts the new bit, the XOR of register bits 8 and 4, into bit 0. Symbol k uses output bits
-2k and 2k+1 as the signs of its in-phase and quadrature parts (bit value 1 gives -1). Every
+Each step shifts the new bit, the XOR of register bits 8 and 4, into bit 0, and the output bit of a
+step is the new bit. Symbol k uses output bits 2k and 2k+1 as the signs of its in-phase and quadrature parts (bit value 1 gives -1). Every
 ``CORR_SYMBOLS`` from 24 to 48 uses the first symbols of the same 48-symbol sequence, which the RTL
 holds as the constant ``PATTERN``. The seed was chosen among all 511 for the smallest bias of the
 frequency estimate caused by intersymbol interference inside the preamble, over 24 to 48 symbols and
@@ -89,8 +89,8 @@ A history register keeps the metric, the threshold result, the search level, the
 the half sums of the previous valid sample P, and the metric of the sample before it. When the next
 valid sample P+1 reaches the decision stage, P is confirmed if P was above threshold, ``search`` was
 high when P arrived, M(P) > M(P-1), M(P) >= M(P+1), the unit is armed and the estimator is idle.
-A confirmation disarms the unit. It is armed again by the first valid sample that arrives with
-``search`` low. A peak whose sample arrived while ``search`` was high is therefore reported even if
+The unit is armed after reset. A confirmation disarms it, and it is armed again by the first valid
+sample that arrives with ``search`` low. A peak whose sample arrived while ``search`` was high is therefore reported even if
 the window closes before ``acq_valid``, and the lane ignores that estimate.
 
 The estimator takes no second peak while it is busy (16 cycles). The model has no such rule, so the
@@ -116,6 +116,9 @@ Frequency and phase
 
 The three CORDIC units work on C1, C2 and C of sample P at the same time. Each first rotates its vector
 by a quarter turn toward the positive real axis and then makes 13 micro-rotations with shifts 0 to 12.
+x and y take the sums sign-extended, unscaled. The quarter turn and each micro-rotation turn the vector
+clockwise and add the step angle when y >= 0, y = 0 included, and turn it counter-clockwise and
+subtract the angle otherwise. Shifts are arithmetic, toward minus infinity.
 The angle table is round(2^18 atan(2^-i) / 2 pi). The estimator accumulates the angle of C (theta)
 and, in one accumulator, the angle of C2 minus the angle of C1 (delta), both modulo 2^18.
 

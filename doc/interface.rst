@@ -696,8 +696,8 @@ half at byte offset 8a and its high half at 8a + 4. For example, word 1 of lane
 
 A write to the low half of a word is held in a register of its bank and not
 written to the SRAM. A write to the high half writes the whole word, with its
-low half from the most recent low-half write to the same bank. A read returns
-the half addressed. The two halves are read by separate accesses, so a
+low half from the most recent low-half write to the same bank. The held low
+half is 0 after a core reset. A read returns the half addressed. The two halves are read by separate accesses, so a
 record accumulated between them can leave them from different updates. The Top
 Units chapter states whether the sums wrap or saturate.
 
@@ -890,7 +890,9 @@ Software
        have left) and any dump finish (STATUS.DUMP_BUSY = 0), then write.
        STATUS shows no lane state, so a write that ends with ``apb_pslverr``
        while RUN is 0 is the sign that a lane is still busy. It has changed
-       nothing and is repeated until it is accepted.
+       nothing and is repeated until it is accepted. A lane whose input stops
+       inside a burst stays busy until the rest of its payload arrives, and
+       the write is refused until then.
 
 The wait of revisions 1 and 2 holds with a valid sample in every cycle, and
 gaps in ``sample_valid`` lengthen a burst by the cycles without a sample. It

@@ -183,7 +183,8 @@ and lanes 1 and 3 share bank 1. Each bank takes one record at a time and needs
 10 cycles for its read-modify-write, so four records posted in one cycle are
 taken as two pairs about 10 cycles apart and are all accumulated within about
 20 cycles. That is inside the shortest spacing of records from one lane, which
-is at least one preamble (2 x ``CORR_SYMBOLS`` cycles, at least 48). The record
+is at least one preamble (2 x ``CORR_SYMBOLS`` cycles, at least 48), unless a
+window of the lane runs out while its previous burst is tracked. The record
 queue holds 8 records and the stream output stage one more, and the stream
 sends a record in two cycles, so the queue fills only while the stream is
 stalled.

@@ -103,7 +103,10 @@ four cycles late in that frame.
 The plan is not cleared by reset or after MBIST. Software must write it after
 every core reset and every MBIST run before it sets ENABLE. Plan writes while the
 run flag is set are refused (see APB below). Plan reads are served at any time,
-after the scheduler's own reads, which can delay them by up to four cycles.
+after the scheduler's own reads. The scheduler reads the plan in every cycle
+while entries fall due in consecutive cycles, so a read waits up to 256
+cycles: a plan of 256 entries due in consecutive cycles is read in 256
+consecutive cycles, the next frame's first eight entries read ahead included.
 
 FRAME counts every ``frame_sync`` pulse after core reset, whether or not the
 scheduler runs, and wraps at 16 bits. A record carries the FRAME value of the
@@ -543,7 +546,9 @@ Concurrent requests
      - The update ends first, then the access is served. Both are atomic, and
        an access that is waiting goes before the next record.
    * - APB plan read while the scheduler reads entries
-     - The scheduler goes first, the read waits up to four cycles.
+     - The scheduler goes first. The read waits until the scheduler's reads
+       pause, up to 256 cycles with a plan of 256 entries due in consecutive
+       cycles.
    * - APB plan write, or WINDOW, THRESHOLD or LOOP write, while running
      - Refused with ``apb_pslverr``
    * - APB access to PLAN or STATS during MBIST

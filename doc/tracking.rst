@@ -99,7 +99,8 @@ The window ends in one of three ways:
   ``acq_pending`` is high, so that a peak whose last preamble sample was searched is still accepted.
   When ``acq_pending`` is low and no peak is reported, the window ends with a record of status 1.
 - Another ``win_start`` arrives. The open or closing window ends with a record of status 1, unless a
-  peak is reported in the same cycle, and the new window opens.
+  peak is reported in the same cycle, and the new window opens. ``search`` stays high in that cycle, so
+  its sample is searched by the window that ends.
 
 A peak reported while the previous burst is still tracked is ignored, and the window goes on
 searching. This never happens when every burst's preamble follows the previous burst's payload on the
@@ -337,8 +338,8 @@ pulse at the port, and keeps it low for at least one cycle before the next recor
 completes while another one is held and not yet acknowledged is dropped, and the next record that is
 posted carries status 2 in place of its own status, with its other fields unchanged. A record that
 completes in the same cycle as the acknowledge of the held one is not dropped. When a tracked burst and
-an empty window complete in the same cycle, the tracked burst's record is kept and the window's record
-is dropped.
+an empty window complete in the same cycle, the tracked burst's record is kept with status 2, and the
+window's record is dropped.
 
 Memory test
 -----------
