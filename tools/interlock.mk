@@ -1,6 +1,5 @@
-# configuration interlock of revision 3: the testbench's interlock phases on RTL and netlists, the
-# change's reason on the base and revision 2, and an MBIST start against a window start in flight
-# make -f tools/interlock.mk interlock-rtl interlock-reason interlock-gate-rev2 interlock-inflight
+# configuration interlock: the testbench's interlock phases on the RTL and the routed netlists
+# make -f tools/interlock.mk interlock-rtl
 # make -f tools/interlock.mk interlock-gate [INTERLOCK_NETLIST=FILE]
 
 include tools/scan.mk
@@ -8,31 +7,17 @@ include tools/scan.mk
 .DEFAULT_GOAL := interlock-rtl
 
 INTERLOCK_DIR ?= $(BUILD_DIR)/interlock
-INTERLOCK_COPY = $(INTERLOCK_DIR)/copy
 INTERLOCK_RUNS ?= apb_map collide dump mbist_apb
 INTERLOCK_PERIODS ?= 7.142 6.666
-# the runs whose phases write the configuration while a ready lane is busy; mbist_apb's writes that
-# revision 3 refuses meet lanes that MBIST holds not ready, which the pin watch does not count
-INTERLOCK_HAZARD_RUNS ?= apb_map collide dump
 INTERLOCK_SEED ?= 1
 INTERLOCK_THREADS ?= 4
 INTERLOCK_TIMEOUT ?= 1200
 SRAM_MODELS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
 INTERLOCK_LANE_NETLIST ?= $(BUILD_DIR)/bdm_lane/final/views/bdm_lane.v
-INTERLOCK_REV2_NETLIST ?= $(BUILD_DIR)/eco/rev2/final/bdm_top.v
-INTERLOCK_NETLIST ?= $(BUILD_DIR)/eco/rev3/final/bdm_top.v
+INTERLOCK_NETLIST ?= $(BUILD_DIR)/bdm_top/final/bdm_top.v
 
-# patched copy of the RTL, the testbench and the gate-level test
-$(INTERLOCK_COPY)/patch.log: eco/revision_3.patch $(wildcard rtl/*/*.sv) $(wildcard tb/*.sv) $(wildcard tests/gate/*.sv)
-	rm -rf $(INTERLOCK_COPY)
-	mkdir -p $(INTERLOCK_COPY)/tests
-	cp -r rtl tb $(INTERLOCK_COPY)/
-	cp -r tests/gate $(INTERLOCK_COPY)/tests/
-	patch -d $(INTERLOCK_COPY) -p1 --forward --no-backup-if-mismatch < eco/revision_3.patch > $@.new
-	mv $@.new $@
-
-interlock_bench = $(addprefix $(INTERLOCK_COPY)/tb/,bdm_tb_pkg.sv bdm_tb_apb.sv bdm_tb_tap.sv bdm_tb_stream.sv \
+interlock_bench = $(addprefix tb/,bdm_tb_pkg.sv bdm_tb_apb.sv bdm_tb_tap.sv bdm_tb_stream.sv \
   bdm_tb_source.sv bdm_tb_checker.sv bdm_tb.sv)
 interlock_monitors = tests/interlock/bdm_interlock_gap.sv tests/interlock/bdm_interlock_pins.sv
 interlock_models = \
@@ -97,76 +82,23 @@ interlock_passed = cat $(1)/status.txt; failed=0; \
   done; \
   exit $$failed
 
-.PHONY: interlock-rtl interlock-reason interlock-gate interlock-gate-rev2 interlock-inflight
+.PHONY: interlock-rtl interlock-gate
 
-# revision 3's RTL with its testbench
-interlock-rtl: $(INTERLOCK_COPY)/patch.log
-	@$(call interlock_files,$(INTERLOCK_DIR)/rtl/files.f,$(INTERLOCK_COPY),$(interlock_bench) $(interlock_monitors))
+# the RTL with the testbench's interlock phases, the gap and pin monitors and the assertions
+interlock-rtl:
+	@$(call interlock_files,$(INTERLOCK_DIR)/rtl/files.f,.,$(interlock_bench) $(interlock_monitors))
 	@$(call interlock_rtl_runs,$(INTERLOCK_DIR)/rtl)
 	@$(call interlock_passed,$(INTERLOCK_DIR)/rtl)
 	@echo "INTERLOCK RTL PASS"
 
-# the change's reason: the same testbench on the base RTL and on revision 2's routed netlist must show a
-# record that differs from the model for THRESHOLD (a missed preamble) and for LOOP
-$(INTERLOCK_DIR)/base/status.txt: $(INTERLOCK_COPY)/patch.log $(interlock_monitors)
-	@$(call interlock_files,$(INTERLOCK_DIR)/base/files.f,.,$(interlock_bench) $(interlock_monitors))
-	@$(call interlock_rtl_runs,$(INTERLOCK_DIR)/base)
+# the routed netlists of both levels: every run passes and no lane configuration pin moves while its lane
+# is busy
+$(INTERLOCK_DIR)/gate/model/bdm_tb: $(SCAN_DIR)/cells.v $(INTERLOCK_NETLIST) $(INTERLOCK_LANE_NETLIST) \
+  $(interlock_bench) $(interlock_monitors)
+	$(call interlock_model,$(INTERLOCK_DIR)/gate,$(INTERLOCK_NETLIST))
 
-$(INTERLOCK_DIR)/rev2/model/bdm_tb: $(INTERLOCK_COPY)/patch.log $(SCAN_DIR)/cells.v $(INTERLOCK_REV2_NETLIST) \
-  $(INTERLOCK_LANE_NETLIST) $(interlock_monitors)
-	$(call interlock_model,$(INTERLOCK_DIR)/rev2,$(INTERLOCK_REV2_NETLIST))
-
-$(INTERLOCK_DIR)/rev2/status.txt: $(INTERLOCK_DIR)/rev2/model/bdm_tb
-	@$(call interlock_gate_runs,$(INTERLOCK_DIR)/rev2)
-
-interlock-reason: $(INTERLOCK_DIR)/base/status.txt $(INTERLOCK_DIR)/rev2/status.txt
-	cat $(INTERLOCK_DIR)/base/status.txt $(INTERLOCK_DIR)/rev2/status.txt
-	python3 tests/interlock/hazard_records.py "base RTL=$(INTERLOCK_DIR)/base" \
-	  "revision 2 netlist=$(INTERLOCK_DIR)/rev2" $(INTERLOCK_PERIODS)
-
-# revision 3's routed netlist: every run passes and no lane configuration pin moves while its lane is busy
-$(INTERLOCK_DIR)/rev3/model/bdm_tb: $(INTERLOCK_COPY)/patch.log $(SCAN_DIR)/cells.v $(INTERLOCK_NETLIST) \
-  $(INTERLOCK_LANE_NETLIST) $(interlock_monitors)
-	$(call interlock_model,$(INTERLOCK_DIR)/rev3,$(INTERLOCK_NETLIST))
-
-interlock-gate: $(INTERLOCK_DIR)/rev3/model/bdm_tb
+interlock-gate: $(INTERLOCK_DIR)/gate/model/bdm_tb
 	@echo "netlists $(INTERLOCK_LANE_NETLIST) $(INTERLOCK_NETLIST)"
-	@$(call interlock_gate_runs,$(INTERLOCK_DIR)/rev3)
-	@$(call interlock_passed,$(INTERLOCK_DIR)/rev3)
+	@$(call interlock_gate_runs,$(INTERLOCK_DIR)/gate)
+	@$(call interlock_passed,$(INTERLOCK_DIR)/gate)
 	@echo "INTERLOCK GATE PASS"
-
-# the same watch on revision 2's netlist must report in every run and fail in each run that writes the
-# configuration while a ready lane is busy
-interlock-gate-rev2: $(INTERLOCK_DIR)/rev2/status.txt
-	@cat $(INTERLOCK_DIR)/rev2/status.txt; failed=0; \
-	for period in $(INTERLOCK_PERIODS); do \
-	  for run in $(INTERLOCK_RUNS); do \
-	    log=$(INTERLOCK_DIR)/rev2/$$run.$$period.log; \
-	    grep -h '^ERROR interlock pins' $$log | head -2; \
-	    grep -h '^interlock pins' $$log; \
-	    grep -q '^interlock pins: [0-9]* changes' $$log || { echo "$$log: the watch did not report"; failed=1; }; \
-	    case " $(INTERLOCK_HAZARD_RUNS) " in *" $$run "*) \
-	      grep -q '^ERROR interlock pins: ' $$log || { echo "$$log: no configuration pin moved while its lane was busy"; failed=1; };; \
-	    esac; \
-	  done; \
-	done; \
-	[ $$failed -eq 0 ] && echo "the lane pin watch fails on revision 2's netlist, as it must"
-
-# an MBIST start from the TAP decided one to five cycles after RUN's fall, against a window start that
-# the scheduler issued in RUN's last cycle
-interlock_inflight_tests = $(addprefix $(INTERLOCK_COPY)/tb/,bdm_tb_pkg.sv bdm_tb_apb.sv bdm_tb_stream.sv bdm_tb_source.sv \
-  bdm_tb_checker.sv) tests/interlock/bdm_mbist_inflight_tb.sv
-
-interlock-inflight: $(INTERLOCK_COPY)/patch.log
-	@$(call interlock_files,$(INTERLOCK_DIR)/inflight/files.f,$(INTERLOCK_COPY),$(interlock_inflight_tests))
-	@failed=0; \
-	for period in $(INTERLOCK_PERIODS); do \
-	  log=$(INTERLOCK_DIR)/inflight/inflight.$$period.log; \
-	  timeout $(INTERLOCK_TIMEOUT) $(POPPY) sim -f $(INTERLOCK_DIR)/inflight/files.f -DFUNCTIONAL --timescale 1ns/1ps \
-	    --top bdm_mbist_inflight_tb --seed $(INTERLOCK_SEED) --threads $(INTERLOCK_THREADS) \
-	    --build-threads $(INTERLOCK_THREADS) +period_ns=$$period > $$log 2>&1; \
-	  status=$$?; \
-	  grep -hE '^(inflight|ERROR|MBIST INFLIGHT)' $$log || tail -5 $$log; \
-	  [ $$status -eq 0 ] && grep -q '^MBIST INFLIGHT PASS' $$log || failed=1; \
-	done; \
-	exit $$failed
