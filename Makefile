@@ -5,8 +5,6 @@ include flow/spares.mk
 include flow/metal_fill.mk
 include flow/lane_backend.mk
 include flow/top_backend.mk
-include flow/eco.mk
-include flow/eco_interlock.mk
 include flow/frontend.mk
 include flow/timing_record.mk
 include flow/boundary.mk
@@ -25,31 +23,26 @@ backend-lane: cts-lane route-lane hold-lane final-lane views-lane-final
 
 backend-top: cts-top route-top hold-top final-top views-top
 
-# every level from the RTL to GDS, the revision 2 and 3 ECOs on the routed top, the sign-off runs of
-# both grades and the own checks; each make call reads the views that the one before it wrote. Runs
-# that read the same files go side by side: the lane's two sign-off runs beside the top's layouts, then
-# two of the top's six beside the own checks, then the others two at a time. Four top runs beside the
-# own checks overran the machine's 47 GB (the kernel ended one run), so they go two at a time.
+# every level from the RTL to GDS, the sign-off runs of both grades and the own checks; each make call
+# reads the views that the one before it wrote. Runs that read the same files go side by side: the
+# lane's two sign-off runs beside the top's layout, then the top's two beside the own checks. Four top
+# runs beside the own checks overran the machine's 47 GB (the kernel ended one run), so no more than two
+# go beside them.
 signoff:
 	$(MAKE) flow-lane
 	$(MAKE) backend-lane
 	$(MAKE) -j 3 signoff-run-bdm_lane signoff-run-bdm_lane_150 top-layouts
-	$(MAKE) -j 3 signoff-run-bdm_top signoff-run-bdm_top_rev2_150 layout-checks
-	$(MAKE) -j 2 signoff-run-bdm_top_rev2 signoff-run-bdm_top_150
-	$(MAKE) -j 2 signoff-run-bdm_top_rev3 signoff-run-bdm_top_rev3_150
+	$(MAKE) -j 3 signoff-run-bdm_top signoff-run-bdm_top_150 layout-checks
 	$(MAKE) handoff
 
 signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)
 
-# the routed top and its revisions 2 and 3
+# the routed top
 # each make call takes its targets in order (-j1), since the call above it runs side by side
 top-layouts:
 	$(MAKE) -j1 views-lane synth-top place-top check-top
 	$(MAKE) -j1 backend-top
-	$(MAKE) -j1 eco
-	$(MAKE) -j1 eco-gate-base
-	$(MAKE) -j1 eco3
 
 # own checks and netlist runs on the final layouts
 layout-checks:
@@ -57,7 +50,7 @@ layout-checks:
 	$(MAKE) -j1 -f tools/scan.mk scan-shift-lane scan-shift SCAN_STAGE=6_final
 	$(MAKE) -j1 -f tools/four_state.mk four-state four-state-zero
 	$(MAKE) -j1 -f tools/gate_sim.mk gate-random GATE_RANDOM_STAGE=final
-	$(MAKE) -j1 -f tools/interlock.mk interlock-reason interlock-gate-rev2 interlock-gate
+	$(MAKE) -j1 -f tools/interlock.mk interlock-gate
 
 # test cases from the reference model
 cases:
@@ -71,17 +64,13 @@ unit:
 grade-files:
 	$(PYTHON) scripts/grade_150.py --check
 
-# testbench, lock and design at both levels and both grades, revision 3's bench copy with its
-# interlock runs, and the MBIST start against a window start in flight
+# testbench, lock and design at both levels and both grades, and the interlock runs on the RTL
 bench:
 	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane
 	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top
 	$(SIGNOFF) run signoff/bdm_lane_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_lane_150
 	$(SIGNOFF) run signoff/bdm_top_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_150
-	$(MAKE) eco3-sources
-	$(SIGNOFF) run signoff/bdm_top_rev3.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_rev3
-	$(SIGNOFF) run signoff/bdm_top_rev3_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_rev3_150
-	$(MAKE) -f tools/interlock.mk interlock-rtl interlock-inflight
+	$(MAKE) -f tools/interlock.mk interlock-rtl
 
 # coverage and mutants at both levels
 mutants:
@@ -111,12 +100,8 @@ pictures:
 	PICTURE_DEF=$(TOP_DIR)/final/bdm_top.def PICTURE_PNG=doc/images/bdm_top_routed.png PICTURE_RESOLUTION=2.0 \
 	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(TOP_DIR)/picture.log 2>&1
-	PICTURE_DEF=$(ECO3_FINAL)/bdm_top.def PICTURE_PNG=doc/images/bdm_top_rev3_change.png PICTURE_RESOLUTION=0.4 \
-	PICTURE_AREA="830 150 1180 400" PICTURE_NETS="$(ECO3_PICTURE_NETS)" \
-	PICTURE_LEFS="$(PICTURE_BASE_LEFS) $(foreach m,$(TOP_MACROS),$(SRAM_LEF_DIR)/$(m).lef) $(LANE_VIEWS)/bdm_lane.lef" \
-	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/eco_picture.tcl > $(ECO3_DIR)/picture.log 2>&1
 
-# hand-off views of both levels and of revision 3's top, from the routed layouts, with their checks.
+# hand-off views of both levels, from the routed layouts, with their checks.
 # The Liberty, LEF, netlist, SPEF and GDS serve both speed grades; the constraints and the MBIST results
 # come once a grade. A failed check that heads a row of signoff/pending is open, as in own-checks.
 HANDOFF_DIR = $(BUILD_DIR)/handoff
@@ -131,8 +116,8 @@ handoff_sdcs = $(foreach grade,$(GRADES),$(foreach corner,$(HANDOFF_CORNERS),$(f
 HANDOFF_TIMING_CHECKS = $(addprefix handoff-timing-,$(GRADES))
 handoff:
 	$(MAKE) handoff-scan handoff-mbist
-	rm -rf $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top $(HANDOFF_DIR)/bdm_top_rev3
-	mkdir -p $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top $(HANDOFF_DIR)/bdm_top_rev3
+	rm -rf $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
+	mkdir -p $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top
 	cp $(LANE_DIR)/final/bdm_lane.gds $(LANE_VIEW_DIR)/bdm_lane.lef $(LANE_VIEW_DIR)/bdm_lane.v \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(LANE_VIEW_DIR)/bdm_lane_$(corner).lib $(LANE_VIEW_DIR)/bdm_lane_$(corner).spef) \
 	  $(call handoff_sdcs,bdm_lane,$(LANE_VIEW_DIR)) \
@@ -141,16 +126,13 @@ handoff:
 	  $(foreach corner,$(HANDOFF_CORNERS),$(TOP_VIEW_DIR)/bdm_top_$(corner).lib $(TOP_VIEW_DIR)/bdm_top_$(corner).spef) \
 	  $(call handoff_sdcs,bdm_top,$(TOP_VIEW_DIR)) \
 	  $(TOP_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_top/
-	cp $(ECO3_FINAL)/bdm_top.gds $(ECO3_FINAL)/bdm_top.lef $(ECO3_FINAL)/bdm_top.v \
-	  $(foreach corner,$(HANDOFF_CORNERS),$(ECO3_FINAL)/bdm_top_$(corner).lib $(ECO3_FINAL)/bdm_top_$(corner).spef) \
-	  $(call handoff_sdcs,bdm_top,$(ECO3_FINAL)) $(HANDOFF_DIR)/bdm_top_rev3/
 	@failed=""; open=""; \
 	for check in handoff-sdc $(HANDOFF_TIMING_CHECKS); do \
 	  if ! $(MAKE) --no-print-directory $$check; then \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	  fi; \
 	done; \
-	ls $(HANDOFF_DIR) $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top $(HANDOFF_DIR)/bdm_top_rev3; \
+	ls $(HANDOFF_DIR) $(HANDOFF_DIR)/bdm_lane $(HANDOFF_DIR)/bdm_top; \
 	if [ -n "$$failed" ]; then echo "hand-off checks failed:$$failed"; exit 1; fi; \
 	if [ -n "$$open" ]; then echo "hand-off checks open, pending:$$open"; fi
 
@@ -192,7 +174,6 @@ $(HANDOFF_MBIST_RUNS): handoff-mbist-%:
 # hand-off constraints hold standard SDC commands only
 handoff-sdc:
 	$(TCLSH) scripts/handoff_sdc.tcl $(foreach level,bdm_lane bdm_top,$(call handoff_sdcs,$(level),$(HANDOFF_DIR)/$(level))) \
-	  $(call handoff_sdcs,bdm_top,$(HANDOFF_DIR)/bdm_top_rev3) \
 	  > $(HANDOFF_DIR)/sdc_check.txt; status=$$?; cat $(HANDOFF_DIR)/sdc_check.txt; exit $$status
 
 # each level's hand-off set alone in a timing session of one mode, one corner and one grade, against the
@@ -207,8 +188,7 @@ HANDOFF_SRAM_fast = fast_1p32V_m55C
 handoff_libs_bdm_lane = $(call corner_libs,$(LANE_MACROS),$(HANDOFF_CORNER_$(1)),$(HANDOFF_SRAM_$(1)))
 handoff_libs_bdm_top = $(call corner_libs,$(TOP_MACROS),$(HANDOFF_CORNER_$(1)),$(HANDOFF_SRAM_$(1))) \
   $(HANDOFF_DIR)/bdm_lane/bdm_lane_$(1).lib
-# $(call handoff_timing,FOLDER,MODE,CORNER,GRADE[,LEVEL]) where the folder and its sign-off run are named
-# apart from the level, as for revision 3
+# $(call handoff_timing,LEVEL,MODE,CORNER,GRADE)
 handoff_timing = HANDOFF_LEVEL=$(or $(5),$(1)) HANDOFF_NAME=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(HANDOFF_CORNER_$(3)) \
   HANDOFF_GRADE=$(4) HANDOFF_PERIOD=$(GRADE_PERIOD_$(4)) \
   HANDOFF_NETLIST=$(HANDOFF_DIR)/$(1)/$(or $(5),$(1)).v HANDOFF_LIBS="$(call handoff_libs_$(or $(5),$(1)),$(3))" \
@@ -230,6 +210,4 @@ $(HANDOFF_TIMING_CHECKS): handoff-timing-%:
 	rm -f $(HANDOFF_DIR)/timing_check.$*.txt
 	@$(foreach level,bdm_lane bdm_top,$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
 	  $(call handoff_timing,$(level),$(mode),$(corner),$*)))) \
-	$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES), \
-	  $(call handoff_timing,bdm_top_rev3,$(mode),$(corner),$*,bdm_top))) \
 	cat $(HANDOFF_DIR)/timing_check.$*.txt; ! grep -q '^FAIL' $(HANDOFF_DIR)/timing_check.$*.txt

@@ -19,7 +19,7 @@ OWN_LIBS_typ = $(call corner_libs,$(ALL_MACROS),typ_1p20V_25C,typ_1p20V_25C)
 # Checks that depend on the core clock run once a grade, under names that end in the grade.
 OWN_CHECKS = $(addprefix own-flat-,$(GRADES)) own-hold own-floorplan $(addprefix own-ir-,$(GRADES)) \
   $(addprefix own-latency-,$(GRADES)) $(addprefix own-boundary-,$(GRADES)) own-boundary-fail own-spares own-spares-fail \
-  own-em own-em-fail $(addprefix own-fill-timing-,$(GRADES)) own-frontend own-frontend-fail
+  own-em own-em-fail $(addprefix own-fill-timing-,$(GRADES))
 own-checks:
 	@failed=""; open=""; \
 	for target in $(OWN_CHECKS); do \

@@ -83,8 +83,6 @@ def outputs():
         design("design.json", "designs/bdm_top_150.json"),
         config("bdm_lane", "bdm_lane.toml", "bdm_lane_150.toml", "designs/bdm_lane_150.json"),
         config("bdm_top", "bdm_top.toml", "bdm_top_150.toml", "designs/bdm_top_150.json"),
-        config("bdm_top", "bdm_top_rev2.toml", "bdm_top_rev2_150.toml", "build/eco/rev2/design_150.json"),
-        config("bdm_top", "bdm_top_rev3.toml", "bdm_top_rev3_150.toml", "build/eco/rev3/design_150.json"),
     ]
 
 

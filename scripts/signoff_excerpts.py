@@ -18,8 +18,7 @@ import re
 import sys
 from pathlib import Path
 
-NAMES = ["bdm_lane", "bdm_lane_150", "bdm_top", "bdm_top_150", "bdm_top_rev2", "bdm_top_rev2_150", "bdm_top_rev3",
-         "bdm_top_rev3_150"]
+NAMES = ["bdm_lane", "bdm_lane_150", "bdm_top", "bdm_top_150"]
 FIGURES = ("power_mw", "own_power_mw", "setup_slack_ns", "hold_slack_ns", "cell_area_um2", "wire_length_um",
            "clock_power_mw", "bench_msym_per_s", "die_area_um2")
 GENERATED = "Written by scripts/signoff_excerpts.py."

@@ -7,6 +7,12 @@ synth = "build/bdm_top/synth/synth.v"
 def = "build/bdm_top/final/bdm_top.def"
 gds = "build/bdm_top/final/bdm_top.gds"
 
+# the refusal without the lanes' idle flags is the rule of revisions 1 and 2, which the directed phases
+# must catch
+[[fault]]
+patch = "tests/faults/interlock_without_idle.patch"
+fails = "bench:run/test=apb_map"
+
 [[mode]]
 name = "func"
 sdc = ["flow/bdm_top.func.sdc"]
