@@ -356,15 +356,16 @@ the case, or the later step that adds it. It records what covers a case, not a r
        The ECO moves every load of a bit, and takes a 0 from a tie-low that
        stays within eight loads.
      - Gate-level run of the ECO's routed netlist reading ``ID`` and
-       ``IDCODE`` at revision 2. Sign-off ``electrical`` of
-       ``bdm_top_rev2``.
+       ``IDCODE`` at revision 2, and sign-off ``electrical`` of
+       ``bdm_top_rev2``, with the ECO scripts at commit 5393ed5.
    * - 31
      - The frozen comparison started from the base's routed database, which
        OpenROAD cannot read (it is the router's own format), so the frozen
        check could never run.
      - serious
      - The start is the base's final top DEF.
-     - Sign-off ``frozen`` of ``bdm_top_rev2``.
+     - Sign-off ``frozen`` of ``bdm_top_rev2``, with the ECO scripts at
+       commit 5393ed5.
    * - 32
      - An area allowance of 367,500 um2 for the lane relaxed release 1.1's
        364,723 um2, and the lane's sign-off goal on ``cell_area_um2``, which
@@ -467,13 +468,11 @@ the case, or the later step that adds it. It records what covers a case, not a r
        does, so a test program cannot tell a part of one from a part of the
        other, although only release 1.3 is signed off at 150 MHz.
      - serious
-     - None in this release. The locked testbench expects revision 1 in the
-       base and no release has been fabricated, so the revision identifies a
-       change in metal within one base. The Integration chapter says so, and
-       says that a base change after a tapeout must move the revision, which
-       needs a testbench that takes the expected revision from the design
-       description.
-     - Integration chapter and README.
+     - None in release 1.3, since the locked testbench expects revision 1
+       in the base and no release has been fabricated. Revision 4, the next
+       base, reads a revision of its own (Interface chapter, Revisions).
+     - The testbench and the gate-level MBIST run, which expect revision 4
+       in ``ID`` and ``IDCODE``.
    * - 41
      - The 150 MHz power limits of 19.7, 100.9 and 30.1 mW lay below the
        140 MHz limits scaled by 150.02 / 140.02 (19.714, 100.926 and
@@ -482,9 +481,8 @@ the case, or the later step that adds it. It records what covers a case, not a r
      - minor
      - 19.72, 100.93 and 30.11 mW, each the 140 MHz limit times the clock
        ratio, rounded up, derived once in the specification.
-     - Sign-off power goals of ``bdm_lane_150``, ``bdm_top_150`` and
-       ``bdm_top_rev2_150`` beside those of the 140 MHz configurations, in
-       the release run.
+     - Sign-off power goals of ``bdm_lane_150`` and ``bdm_top_150`` beside
+       those of the 140 MHz configurations, in the release run.
    * - 42
      - The kit's density deck always checks TM2.c, TopMetal2 at least 25% of
        the layout. A lane has no TopMetal2 (its routing and grid stop at
@@ -496,9 +494,9 @@ the case, or the later step that adds it. It records what covers a case, not a r
        with the lanes merged, where the lanes' layers are judged as well. The
        lane configurations leave density out and give the reason beside the
        setting.
-     - Density items of the sign-off of ``bdm_top``, ``bdm_top_150`` and
-       both revision 2 configurations (``density = true``); the reason
-       beside ``density = false`` in ``bdm_lane`` and ``bdm_lane_150``.
+     - Density items of the sign-off of ``bdm_top`` and ``bdm_top_150``
+       (``density = true``); the reason beside ``density = false`` in
+       ``bdm_lane`` and ``bdm_lane_150``.
    * - 43
      - Metal fill alone cannot bring global Activ to 35% (AFil.g). Plain filler
        cells held about 60% of the lane's row area at 10 to 28% Activ, against
@@ -511,8 +509,8 @@ the case, or the later step that adds it. It records what covers a case, not a r
        in release 1.3, 39.0% with decap cells), so no second one was needed.
      - Density of the lane and top GDS before and after, in the release 1.4
        run record; density items of the top's sign-off; ``own-fill-timing-140``
-       and ``own-fill-timing-150`` and sign-off timing of all six
-       configurations on the final layout.
+       and ``own-fill-timing-150`` and sign-off timing of every
+       configuration on the final layout.
    * - 44
      - Activ and GatPoly are not in the technology LEF, so their fill can exist
        only in the GDS. Revision 2's GDS is streamed from the ECO's database
@@ -525,7 +523,8 @@ the case, or the later step that adds it. It records what covers a case, not a r
        difference.
      - ``own-frontend``, and ``own-frontend-fail``, which must fail on a copy
        of the base's GDS with one fill tile moved; sign-off of
-       ``bdm_top_rev2`` and ``bdm_top_rev2_150``.
+       ``bdm_top_rev2`` and ``bdm_top_rev2_150``. These run with the ECO
+       scripts at commit 5393ed5.
    * - 45
      - The sign-off command's currents come from its workload run at the
        typical corner. The specification's case, 1.25 times the larger of the
@@ -574,11 +573,12 @@ the case, or the later step that adds it. It records what covers a case, not a r
      - serious
      - No term for starts in flight. The Interface chapter derives the bound
        (at least 20 cycles at 140 MHz and 22 at 150 MHz) and the clock ratio
-       that it rests on. An assertion in the revision 3 top checks that no
+       that it rests on. An assertion in the top checks that no
        configuration write is accepted within six cycles of a window start.
-     - ``config_write_after_starts`` in every revision 3 RTL run.
+     - ``config_write_after_starts`` in every RTL run.
        ``make -f tools/interlock.mk interlock-rtl``, whose monitor beside the
-       bench prints the measured gap at both grades (22 and 24 cycles).
+       bench prints the measured gap at both grades (22 and 24 cycles on
+       revision 3).
    * - 48
      - The idle flag that the plan reuses is low for more than the plan's
        causes: also while a record is pending or held, a dump is requested or
@@ -592,9 +592,10 @@ the case, or the later step that adds it. It records what covers a case, not a r
        lists every cause, says that a stalled stream keeps writes refused,
        and tells software to drain the stream, let dumps finish and repeat a
        refused write.
-     - The directed interlock phases with ``m_axis_tready`` held low (refused,
-       then accepted within a stated number of cycles after it rises), with a
-       dump running and with MBIST running.
+     - The directed interlock phases of ``collide`` with ``m_axis_tready``
+       held low (refused, then accepted within a stated number of cycles
+       after it rises), of ``dump`` with a dump running and of ``mbist_apb``
+       with MBIST running.
    * - 49
      - Only THRESHOLD and LOOP carry the hazard. WINDOW is read only when a
        window opens, and none opens after RUN falls; THRESHOLD acts only while
@@ -606,9 +607,11 @@ the case, or the later step that adds it. It records what covers a case, not a r
        takes the rule by choice. The directed test clears RUN in two phases:
        while windows search, with THRESHOLD writes (a missed preamble on the
        base), and during tracking, with LOOP writes.
-     - Both phases on the revision 3 RTL and netlist, whose records match the
-       model. ``make -f tools/interlock.mk interlock-reason``, in which the base RTL and the
-       revision 2 netlist show a differing record for THRESHOLD and for LOOP.
+     - Both phases in ``apb_map`` on the RTL and on the routed netlists
+       (``interlock-rtl``, ``interlock-gate``), whose records match the
+       model. The reason run (``interlock-reason``), in which revision 1's
+       RTL and revision 2's netlist show a differing record for THRESHOLD and
+       for LOOP, stays with the ECO scripts at commit 5393ed5.
    * - 50
      - The bench may not reach inside the design, an assertion in the top RTL
        is gone from the routed netlist that sign-off simulates, a patched lane
@@ -617,16 +620,17 @@ the case, or the later step that adds it. It records what covers a case, not a r
        stands exactly at the mutant bar (26 of 30), so any surviving mutant in
        the new logic fails ``mutants``.
      - serious
-     - Assertions in the patched top RTL on each lane's configuration pins
+     - Assertions in the top RTL on each lane's configuration pins
        against its idle flag. The own gate-level test watches the same pins
        on the routed netlist. The directed test is folded into existing runs.
        A ``[[fault]]`` that removes the idle term must fail the bench.
        Sign-off's netlist runs carry no assertion, and the documents say so.
-     - ``lane_config_held`` and ``config_write_after_starts`` in every
-       revision 3 RTL run. ``make -f tools/interlock.mk interlock-gate`` on the routed revision 3
-       netlist at both clocks, seen to fail on revision 2's netlist. The
-       ``[[fault]]`` ``tests/faults/interlock_without_idle.patch`` and
-       sign-off's mutants in ``bdm_top_rev3``.
+     - ``lane_config_held`` and ``config_write_after_starts`` in every RTL
+       run. ``make -f tools/interlock.mk interlock-gate`` on the routed
+       netlists of both levels at both clocks, seen to fail on revision 2's
+       netlist at commit 5393ed5. The ``[[fault]]``
+       ``tests/faults/interlock_without_idle.patch`` and sign-off's mutants
+       in ``bdm_top`` and ``bdm_top_150``.
    * - 51
      - The revision 2 script clears fill on every layer up to TopMetal1 over a
        window 5 um round each touched net and refills Metal1 to TopMetal1. With
@@ -644,9 +648,10 @@ the case, or the later step that adds it. It records what covers a case, not a r
        ``own-masks-fail``, which must fail on a GDS with one fill tile moved
        on an undeclared layer. The comparison confirmed the finding for
        revision 2: its masks differ from the base's in the fill of Metal5 and
-       TopMetal1 as well, so revision 2's declared set names them. The ECO script's check of wiring outside the
-       declared layers. The changed-mask list in the release record and the
-       Integration chapter.
+       TopMetal1 as well, so revision 2's declared set names them. The ECO
+       script's check of wiring outside the declared layers. These run with
+       the ECO scripts at commit 5393ed5, and the changed masks are listed in
+       the Release 1.5 run record.
    * - 52
      - The revision script read each bit's value from the wrapper's tie cell.
        On revision 2's database that cell still reads revision 1, and the
@@ -657,7 +662,8 @@ the case, or the later step that adds it. It records what covers a case, not a r
      - The ECO script's own checks (it stops on a bit whose loads lie on more
        than one net or that no tie cell of the wrapper can set).
        ``make eco3-gate``, which reads ``ID`` 0x42444D03 and ``IDCODE``
-       0x3BD01001 on the routed netlist and fails on revision 2's.
+       0x3BD01001 on the routed netlist and fails on revision 2's. Both
+       with the ECO scripts at commit 5393ed5.
    * - 53
      - The revision 2 script checked only the nets that it touched, while the
        router's repair passes can rip up and reroute a neighbour, and the
@@ -668,14 +674,16 @@ the case, or the later step that adds it. It records what covers a case, not a r
        any clock net.
      - The ECO script's own checks, which fail on any other net or clock net
        rerouted, on wiring outside the declared layers and on any cell added,
-       removed, resized or moved. ``[frozen]`` in ``bdm_top_rev3``.
+       removed, resized or moved, and ``[frozen]`` in ``bdm_top_rev3``,
+       with the ECO scripts at commit 5393ed5.
    * - 54
      - A test that lands writes at every clk offset after RUN's fall asks for
        offsets below the bridge's shortest latency, which cannot be reached.
      - minor
      - The test states its reachable range, from the bridge's shortest latency
        until the last lane is idle and a few cycles after.
-     - The directed interlock phases, which print the offsets tried.
+     - The directed interlock phases of ``apb_map``, which print the offsets
+       tried.
    * - 55
      - The released MBIST start rule has the same gap: a TAP start answered 1
        to 5 cycles after RUN's fall is accepted and launches 17 cycles later
@@ -684,12 +692,11 @@ the case, or the later step that adds it. It records what covers a case, not a r
      - minor
      - Not closed in revision 3. The answer is given at the handshake, 17
        cycles before the launch, so a refusal at the launch needs a new answer
-       path in the TAP handshake, a base-layer change, listed for the next
-       base-layer revision. The Interface chapter gives the outcome and the
-       test program's rule (no MBIST start within 1 us of the CTRL write that
-       clears ENABLE).
-     - ``make -f tools/interlock.mk interlock-inflight``, which produces the case on the revision 3 RTL
-       and reports what the lane and the MBIST result do.
+       path in the TAP handshake, a base-layer change. Revision 4 closes it
+       (Interface chapter, Revisions).
+     - ``make -f tools/interlock.mk interlock-inflight``, which produces the
+       case on the revision 3 RTL and reports what the lane and the MBIST
+       result do, with the ECO scripts at commit 5393ed5.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

@@ -39,11 +39,11 @@ are held at 0 and ``m_axis_tready`` at 1.
        the minimum length given in the Interface chapter (Resets): ``presetn``
        after 80 ns, ``trst_n`` after 100 ns and ``rst_n`` after 300 ns.
    * - 2
-     - ID is read over APB and must be 0x42444D01. STATUS is read until
+     - ID is read over APB and must be 0x42444D04. STATUS is read until
        CORE_READY is 1, for at most 200 reads.
    * - 3
      - Five cycles with ``tms`` = 1 and one with ``tms`` = 0 bring the TAP to
-       Run-Test/Idle. A 32-bit data scan must return the IDCODE 0x1BD01001.
+       Run-Test/Idle. A 32-bit data scan must return the IDCODE 0x4BD01001.
    * - 4
      - BYPASS is loaded. Every instruction scan must capture 0b0001. A 40-bit
        pattern shifted through the data register must come out one bit later,
@@ -68,15 +68,6 @@ are held at 0 and ``m_axis_tready`` at 1.
 which the Interface chapter (TAP, tdo timing) allows. A watchdog ends the run
 at 200 us of simulated time. The last line is ``GATE MBIST PASS`` or
 ``GATE MBIST FAIL``.
-
-Revision 2
-----------
-
-The same sequence runs on the routed netlist of revision 2 of the top
-(``make eco-gate``), with a copy of the testbench that the ECO's patch changes
-in two values: step 2 expects ``ID`` 0x42444D02 and step 3 the IDCODE
-0x2BD01001. The lanes are the base's. The run fails on the base's routed
-netlist, which reads 0x42444D01 and 0x1BD01001 (``make eco-gate-base``).
 
 Fault run
 ---------
@@ -111,11 +102,11 @@ threads, and one run takes about a second for 30 us of simulated time.
 Results
 =======
 
-The runs below were made on the routed lane's netlist with two top netlists:
-the placed top, and the routed top from its hand-off views. Every one gave the
-same result on both. In every run the core was ready at 2.31 us, IDCODE read
-0x1BD01001, the BYPASS pattern came out one bit late, the start was accepted at
-8.28 us and done was seen at 29.68 us, on the 21st status read.
+The runs below were made on the netlists of revision 1, the routed lane's
+with two top netlists (the placed top, and the routed top from its hand-off
+views). Every one gave the same result on both. In every run the core was ready at 2.31 us,
+IDCODE read 0x1BD01001, the BYPASS pattern came out one bit late, the start
+was accepted at 8.28 us and done was seen at 29.68 us, on the 21st status read.
 
 .. list-table::
    :header-rows: 1

@@ -138,11 +138,15 @@ domain, and they can be applied in any order.
 After power-up all three are asserted together. After a core reset, software
 waits until STATUS.CORE_READY reads 1 (the clear sweep takes about 260
 ``clk`` cycles), writes the burst plan and the configuration registers, and
-then sets CTRL.ENABLE. The plan and the configuration registers accept writes
-only while the scheduler is stopped, and in revision 3 the configuration
-registers only while every lane is idle as well (`Spare cells and revision`_). The behaviour of every port in each reset
-is given in the Interface chapter. All three resets must be held high during
-``shift`` and ``capture``, because the synchronizers are then bypassed.
+then sets CTRL.ENABLE. The plan accepts writes only while the scheduler is
+stopped, and the configuration registers only while it is stopped and every
+lane is idle. To change them later, software clears ENABLE, lets the stream
+drain and any dump finish, and repeats a write that ends with
+``apb_pslverr``, since STATUS shows no lane state (Interface chapter,
+Configuration writes). A stream stalled until records back up keeps these
+writes refused. The behaviour of every port in each reset is given in the
+Interface chapter. All three resets must be held high during ``shift`` and
+``capture``, because the synchronizers are then bypassed.
 
 Power
 =====
@@ -293,11 +297,11 @@ Metal1 to TopMetal1 in the lane's abstract and Metal1 to TopMetal2 in the
 top's. Activ and GatPoly have no layer in the LEF, so the chip's front-end
 fill must take the outline as its keep-out.
 
-The kit's main and extra rules run on the GDS of each level and of
-revisions 2 and 3. The density rules run on the top's GDS with the lanes merged,
-since a lane alone has no TopMetal2. The main and extra rules also run once on
-the top's final GDS with the lanes flattened into it, which checks the fill on
-both sides of every lane edge. On release 1.4's GDS that run found no marker in
+The kit's main and extra rules run on the GDS of each level. The density
+rules run on the top's GDS with the lanes merged, since a lane alone has no
+TopMetal2. The main and extra rules also run once on the top's final GDS with
+the lanes flattened into it, which checks the fill on both sides of every lane
+edge. On release 1.4's GDS that run found no marker in
 the block's drawing; its only markers are 5,632 Metal1 pins inside the kit's
 SRAM cells, off the 5 nm grid, which the chip's rule run will show too (the
 release 1.4 run record). The Sign-off chapter lists the decks of each
@@ -435,91 +439,15 @@ Instances are named ``spare_gN_ROLE`` (in a lane, below ``u_laneN``), tie-low
 nets ``spare_gN_zero_K`` and tie-high nets ``spare_gN_one``. The spare flops
 are in the scan chains like any other register and are clocked from the core
 clock, in a lane through the eight gates ``spare_clock_gate_X_Y``, which pass
-the clock only in MBIST mode or with ``scan_en`` high.
+the clock only in MBIST mode or with ``scan_en`` high. Every group is whole.
 
 The revision is ``ID[7:0]`` over APB and, in its low four bits,
 ``IDCODE[31:28]`` at the TAP. Each bit is one tie cell
 (``u_revision.g_bit[i]...u_tie``) and one net, so a revision can be changed in
-metal. The base reads revision 1 (``ID`` 0x42444D01, ``IDCODE`` 0x1BD01001).
-The release also carries revision 2 of the top (``bdm_top_rev2``, ``ID``
-0x42444D02 and ``IDCODE`` 0x2BD01001), in which the loads of bit 0 moved onto a
-spare tie-low and those of bit 1 onto a spare inverter. It has the same cells
-in the same places, the same pins and the same lanes, and differs only in
-metal and via layers.
-
-Revision 3 of the top (``bdm_top_rev3``, ``ID`` 0x42444D03 and ``IDCODE``
-0x3BD01001) is a metal-only change of revision 2 and the first that changes
-the function. Revisions 1 and 2 refuse a write to WINDOW, THRESHOLD or LOOP
-only while the scheduler runs, although clearing ENABLE leaves the windows and
-bursts in progress running. Revision 3 also refuses it while any lane is busy
-with a window, burst, record or dump, or is not ready. PLAN writes keep the
-rule of the scheduler alone, and reads do not change. Five spare gates (two
-NAND2 and three NOR2) form the new refusal term from the four lanes' idle
-flags, and bit 0 of the revision is back on the base's tie-high, while bit 1
-stays on its spare inverter. Revision 3 has the same cells in the same places,
-the same pins and the same lanes as the base.
-
-Software that may meet revision 1 or 2 waits after clearing ENABLE until
-every window and burst has ended before it writes THRESHOLD or LOOP, for the
-time that the Interface chapter derives from WINDOW and the longest burst
-(Configuration writes). On revision 3, software lets the stream drain and any
-dump finish before it reconfigures, and repeats a write that ends with
-``apb_pslverr``, since the block shows no lane state in STATUS. A stream
-stalled until records back up keeps configuration writes refused on
-revision 3.
-
-The hand-off holds revision 3's top in ``build/handoff/bdm_top_rev3``: the GDS
-with the lanes and SRAMs merged in, the LEF, the Liberty views and SPEF at the
-slow, typical and fast corners, the routed netlist, and the SDC of each mode,
-corner and grade. The lanes, the scan chain order and the MBIST results are
-those of the base, because revision 3 changes no cell and no chain. Either
-top, the base or revision 3, can be taken, and the lanes are the same for
-both. Revision 2 is built and signed off as the step between them.
-
-Revision 3's masks differ from revision 2's on these layers alone
-(``make own-masks-rev3``, release 1.5's build): Metal2, Metal3, Metal4 and
-Metal5, drawn and fill, and Via1 to Via4. Metal1 and TopMetal1 do not change.
-Revision 2 changed, against the base (``make own-masks-rev2``): Metal2, Metal3
-and Metal4, drawn and fill, Via1 to Via3, and the fill of Metal5 and
-TopMetal1, because its script cleared and refilled the fill of every routing
-layer in its windows.
-An own check compares its front-end layers with the base's and fails on any
-difference (``own-frontend-rev3``). After
-revision 3 the spare groups stand as follows (each whole group holds a flop,
-two inverters, two NAND2, two NOR2, a MUX2, an A21OI, an O21AI, an XOR2, a
-tie-high and three tie-lows):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Used
-     - Logic cells left
-   * - 3
-     - ``inv_1`` (revision 2, bit 1)
-     - flop, ``inv_0``, both NAND2, both NOR2, MUX2, A21OI, O21AI, XOR2
-   * - 18
-     - ``nor2_0``, ``nor2_1`` (revision 3)
-     - flop, both inverters, both NAND2, MUX2, A21OI, O21AI, XOR2
-   * - 44
-     - ``nand2_1`` (revision 3)
-     - flop, both inverters, ``nand2_0``, both NOR2, MUX2, A21OI, O21AI, XOR2
-   * - 45
-     - ``nand2_1``, ``nor2_0`` (revision 3)
-     - flop, both inverters, ``nand2_0``, ``nor2_1``, MUX2, A21OI, O21AI, XOR2
-
-The other 58 of the 62 groups are whole. Revision 3 gave bit 0 back to the
-base's tie-high, so the tie-low of group 3 carries its six spare inputs again.
-
-Release 1.3 has new base layers, and its base still reads revision 1, as the
-base of release 1.2 does, although only release 1.3 is signed off at 150 MHz.
-The revision counts changes in metal within one base. The locked testbench
-expects revision 1 in the base, and no release has been fabricated, so the
-base keeps it. A test program therefore cannot tell a part of release 1.2 from
-one of release 1.3 by ``ID`` or ``IDCODE``, and the speed grade of a part is a
-result of its test, not a field of the block. A base change made after a
-tapeout must move the revision, which needs a testbench that takes the
-expected revision from the design description rather than expecting 1.
+metal. The block reads revision 4 (Interface chapter, Revisions). Revisions 1
+to 3 belong to the base of releases 1.2 to 1.5 (Specification, Revisions 2
+and 3). The hand-off of that base, with the top of revision 3 beside the
+base's, is the one that ``make handoff`` writes at commit 5393ed5.
 
 A later fix follows the specification's procedure for metal-only changes: the
 RTL change as a patch in ``eco/``, a script on the routed base that moves pins
@@ -553,16 +481,9 @@ Known limitations
      - The analysis takes each lane's power evenly from its joints, which
        puts about 3% less current on the worst joint than the lane's own grid
        gives it (Release 1.3 current density check).
-   * - Revision of the release 1.3 base
-     - Reads 1, as the base of release 1.2 does, so neither the release nor
-       the speed grade of a part can be read from the block (Spare cells and
-       revision above).
-   * - MBIST start against a window start in flight
-     - In every revision a start that the core answers in the first cycles
-       after ENABLE is cleared can be accepted while a window start is still
-       on its way to a lane. The test program keeps the distance that the
-       Interface chapter gives (Running MBIST). Closing the case needs a
-       base-layer change.
+   * - Speed grade
+     - Not a field of the block, so the grade of a part is a result of its
+       test.
    * - Current-density limits
      - Rated by the kit for 11 years at 105 C, and not derated to the 125 C
        of the slow corner.
@@ -577,8 +498,8 @@ Known limitations
 Hand-off views
 ==============
 
-``make handoff`` collects the views of both levels and of revision 3's top
-from their routed databases into ``build/handoff`` and checks them.
+``make handoff`` collects the views of both levels, ``bdm_lane`` and
+``bdm_top``, from their routed databases into ``build/handoff`` and checks them.
 
 .. list-table::
    :header-rows: 1

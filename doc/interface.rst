@@ -425,7 +425,7 @@ read-only registers.
    * - 0x0000
      - ID
      - RO, pclk
-     - 0x42444D01 in revision 1
+     - 0x42444D04
      - Block identifier. [31:8] are 0x42444D and [7:0] is the revision
        (`Revisions`_)
    * - 0x0004
@@ -498,10 +498,10 @@ Clk-domain registers take their reset values from ``rst_n`` and pclk-side
 registers from ``presetn``. The loop gains are applied as shifts, so the loop
 filter uses 2\ :sup:`-kp` and 2\ :sup:`-ki`.
 
-WINDOW, THRESHOLD, LOOP and the PLAN window are written only while RUN is 0,
-and in revision 3 WINDOW, THRESHOLD and LOOP only while every lane is idle as
-well (`Configuration writes`_). A refused write ends with ``apb_pslverr`` and
-is not carried out. Reads are served in any run state.
+The PLAN window is written only while RUN is 0, and WINDOW, THRESHOLD and LOOP
+only while RUN is 0 and every lane is idle (`Configuration writes`_). A refused
+write ends with ``apb_pslverr`` and is not carried out. Reads are served in any
+run state.
 
 STATUS
 ------
@@ -713,48 +713,43 @@ registers are used at different times in them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 13 22 29 16 20
+   :widths: 15 25 40 20
 
    * - Register
      - Used
-     - Effect of a write after RUN falls, if it were carried out
-     - Write refused in revisions 1 and 2
-     - Write refused in revision 3
+     - Effect of a write after RUN falls while a lane is busy, if it were
+       carried out
+     - Write refused
    * - WINDOW
      - When a window opens
      - None, since no window opens while RUN is 0
-     - RUN = 1
      - RUN = 1, or a lane busy
    * - THRESHOLD
      - In every cycle in which a window searches
      - Changes detection in a window that still searches, so a preamble can
        be missed and the window end with a record of status 1
-     - RUN = 1
      - RUN = 1, or a lane busy
    * - LOOP
      - For every point of a tracked burst
      - Changes the loop gains in the middle of a tracked burst and with them
        its record
-     - RUN = 1
      - RUN = 1, or a lane busy
    * - PLAN
      - By the scheduler, only while RUN is 1
      - None
      - RUN = 1
-     - RUN = 1
 
 A lane is busy while its idle flag, as the top registers it in the lane's port
-(``core_lane_idle``, the flag that the MBIST start rule reads), is low. In
-revision 3 a write to WINDOW, THRESHOLD or LOOP thus ends with
-``apb_pslverr`` and writes nothing while RUN is 1 or while any of the four
-flags is low. WINDOW takes the rule with the other two, although it carries no
-hazard, so that one rule covers the three configuration registers. PLAN writes
-keep the rule of RUN alone in every revision, because the scheduler reads the
-plan only while RUN is 1. The refusals that every clk-domain register and the
-PLAN window share (core reset, clear sweep, SRAM_LOCKED) stay as they are, and
-reads are served as before. The condition is formed in the clk domain from RUN
-and the four registered flags, in the cycle in which the clk side carries out
-the access. An accepted write therefore shows that every lane was idle two
+(``core_lane_idle``, the flag that the MBIST start rule reads), is low. A write
+to WINDOW, THRESHOLD or LOOP thus ends with ``apb_pslverr`` and writes nothing
+while RUN is 1 or while any of the four flags is low. WINDOW takes the rule
+with the other two, although it carries no hazard, so that one rule covers the
+three configuration registers. PLAN writes are refused for RUN alone, because
+the scheduler reads the plan only while RUN is 1. The refusals that every
+clk-domain register and the PLAN window share (core reset, clear sweep,
+SRAM_LOCKED) apply as well, and reads are served in any lane state. The
+condition is formed in the clk domain from RUN and the four registered flags,
+in the cycle in which the clk side carries out the access. An accepted write therefore shows that every lane was idle two
 cycles earlier.
 
 Lane idle flag
@@ -793,9 +788,8 @@ A stalled stream keeps the flag low. The top takes a record only while its
 record queue has room, so once 9 records wait on ``m_axis_tready`` (8 in the
 queue and 1 in the output stage), a lane that ends a burst or an empty window
 holds its record and its flag stays low until the stream moves again. A dump
-needs room in the stream for each packet in the same way. In revision 3,
-configuration writes are refused for as long as that lasts, where revisions 1
-and 2 accept them.
+needs room in the stream for each packet in the same way. Configuration writes
+are refused for as long as that lasts.
 
 A DUMP write lowers the flag of the dumped lane five cycles after it is carried
 out, well before the next access can be decided (below), so a configuration
@@ -803,9 +797,9 @@ write that follows a DUMP write is refused until that dump has ended. An MBIST
 start lowers every flag 21 cycles after the controller accepts it (17 cycles to
 the launch, then the port register, the lane's input register and the two flag
 registers). A configuration write decided before then, up to 20 cycles after
-the acceptance, is accepted in revision 3. The lanes take its value just
-before or in the first cycles of their memory test, when they have no window
-or burst, so it acts on nothing before the run has ended.
+the acceptance, is accepted. The lanes take its value just before or in the
+first cycles of their memory test, when they have no window or burst, so it
+acts on nothing before the run has ended.
 
 Window starts in flight
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -861,93 +855,103 @@ reset of the pclk side between the two accesses only lengthens the path,
 because the pclk side then waits for its settle count and for the acknowledge
 to fall before it sends a request.
 
-The revision 3 top carries an assertion (``config_write_after_starts``) that no
+The top carries an assertion (``config_write_after_starts``) that no
 configuration write is accepted in the cycle of a window start or in the six
 cycles after it, which needs N of at least 7 (``clk`` above half the ``pclk``
-frequency). The directed interlock phases of the revision 3 testbench print the
-shortest gap from RUN's fall to a decided configuration write, measured by a
-monitor beside the testbench (``make -f tools/interlock.mk interlock-rtl``, release
-1.5): 22 cycles at 140 MHz and 24 cycles at 150 MHz, on the RTL and on the
-routed netlists.
+frequency). A monitor beside the testbench measures the shortest gap from
+RUN's fall to a decided configuration write in the testbench's interlock
+phases (``make -f tools/interlock.mk interlock-rtl``). On the RTL and the
+routed netlists of revision 3 in release 1.5 it was 22 cycles at 140 MHz and
+24 cycles at 150 MHz.
 
 Software
 ^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-   :widths: 15 85
-
-   * - Revision
-     - After the CTRL write that clears ENABLE, before a write to WINDOW,
-       THRESHOLD or LOOP
-   * - 1 and 2
-     - Wait until every window and burst has ended, W + 2N + 64 ``clk``
-       cycles after the CTRL write has completed, where W is WINDOW and N the
-       longest payload of the plan in symbols. A write that comes earlier is
-       accepted and can act on a lane that is still busy.
-   * - 3
-     - Let the stream drain (``m_axis_tready`` high until the queued records
-       have left) and any dump finish (STATUS.DUMP_BUSY = 0), then write.
-       STATUS shows no lane state, so a write that ends with ``apb_pslverr``
-       while RUN is 0 is the sign that a lane is still busy. It has changed
-       nothing and is repeated until it is accepted. A lane whose input stops
-       inside a burst stays busy until the rest of its payload arrives, and
-       the write is refused until then.
-
-The wait of revisions 1 and 2 holds with a valid sample in every cycle, and
-gaps in ``sample_valid`` lengthen a burst by the cycles without a sample. It
-counts from RUN's fall, which comes before the CTRL write completes: 2 cycles
-for the last window start to reach the lane port, W cycles of window, 2N
-payload samples after a preamble that ends on the last searched sample, up to
-40 cycles by which the tracker follows the input (the acquisition bound of the
-Specification), 1 cycle in the lane's input register and about 16 cycles from
-there to the record, W + 2N + 59 cycles in all, rounded up.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Wait of revisions 1 and 2
-     - Cycles
-     - 140 MHz
-     - 150 MHz
-   * - WINDOW at its reset value (256), N = 4,095
-     - 8,510
-     - 60.8 us
-     - 56.7 us
-   * - WINDOW at its largest value (65,535), N = 4,095
-     - 73,789
-     - 527.0 us
-     - 491.9 us
+After the CTRL write that clears ENABLE, software lets the stream drain
+(``m_axis_tready`` high until the queued records have left) and any dump
+finish (STATUS.DUMP_BUSY = 0) before it writes WINDOW, THRESHOLD or LOOP.
+STATUS shows no lane state, so a write that ends with ``apb_pslverr`` while RUN
+is 0 is the sign that a lane is still busy. It has changed nothing and is
+repeated until it is accepted. A lane whose input stops inside a burst stays
+busy until the rest of its payload arrives, and the write is refused until
+then. Revisions 1 and 2 need a timed wait instead (`Revisions`_).
 
 Revisions
 ---------
 
-The revision is changed in metal alone, within one set of base layers
-(Specification, Spare cells and revision). The three revisions have the same
-ports and registers, and differ only where the table says.
+The revision counts changes made in metal alone within one set of base layers
+(Specification, Spare cells and revision). Revision 4 is the base that this
+chapter describes. Revision 1 is the base of releases 1.2 to 1.5, and
+revisions 2 and 3 are metal-only changes of it. Every revision has the same
+ports and registers, and they differ only where the tables say.
 
 .. list-table::
    :header-rows: 1
-   :widths: 12 16 16 56
+   :widths: 10 15 15 60
 
    * - Revision
      - ``ID``
      - ``IDCODE``
-     - Difference
+     - Content
    * - 1
      - 0x42444D01
      - 0x1BD01001
-     - The base
+     - Base of releases 1.2 to 1.5. Writes to WINDOW, THRESHOLD and LOOP
+       are refused only while RUN is 1.
    * - 2
      - 0x42444D02
      - 0x2BD01001
-     - Revision fields only
+     - Revision 1 with the revision fields changed in metal
    * - 3
      - 0x42444D03
      - 0x3BD01001
-     - Writes to WINDOW, THRESHOLD and LOOP also refused while a lane is busy
-       (`Configuration writes`_)
+     - Revision 2 with the configuration interlock added in metal. Writes
+       to WINDOW, THRESHOLD and LOOP are also refused while a lane is busy
+       (`Configuration writes`_).
+   * - 4
+     - 0x42444D04
+     - 0x4BD01001
+     - Base of its own, with the configuration interlock of revision 3 and
+       the five mends of the table below
+
+Revision 4 mends five faults that revisions 1 to 3 share. The chapter or
+section named beside each gives the rule that revision 4 follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Unit
+     - Fault in revisions 1 to 3
+     - Rule
+   * - Acquisition
+     - A peak on the last searched sample of a window
+     - Acquisition chapter
+   * - Acquisition
+     - The detector's re-arming between windows
+     - Acquisition chapter
+   * - Histogram
+     - A clear of bin 0 after every dump
+     - Tracking chapter
+   * - APB bridge and TAP
+     - The APB and TAP handshakes under a core reset and under ``presetn``
+     - `Resets`_
+   * - MBIST controller
+     - An MBIST start against a window start in flight
+     - `Start against a window start in flight`_
+
+Revisions 1 and 2 carry out a write to WINDOW, THRESHOLD or LOOP with RUN at 0
+whatever the lanes do, and the lanes take the value two cycles later, in the
+middle of a window or burst if one is in progress. Software for them waits
+after the CTRL write that clears ENABLE until every window and burst has
+ended, W + 2N + 64 ``clk`` cycles after that write has completed, where W is
+WINDOW and N the longest payload of the plan in symbols. The wait counts from
+RUN's fall with a valid sample in every cycle: 2 cycles for the last window
+start to reach the lane port, W cycles of window, 2N payload samples, up to 40
+cycles of acquisition, 1 cycle in the lane's input register and about 16 cycles
+to the record, W + 2N + 59 cycles in all, rounded up. Every cycle without a
+valid sample lengthens it by one. At WINDOW's reset value and N = 4,095 it
+comes to 8,510 cycles (60.8 us at 140 MHz).
 
 TAP
 ===
@@ -967,9 +971,8 @@ not in the table selects BYPASS.
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, captures 0x1BD01001 in revision 1, 0x2BD01001 in revision 2
-       and 0x3BD01001 in revision 3. [31:28] are the low four bits of the
-       revision in ``ID``
+     - 32 bits, captures 0x4BD01001. [31:28] are the low four bits of the
+       revision in ``ID`` (`Revisions`_)
    * - 0b1111
      - BYPASS
      - 1 bit, captures 0
@@ -1233,10 +1236,7 @@ Concurrent requests
    * - APB write of WINDOW, THRESHOLD or LOOP with RUN at 0 while a lane's
        idle flag is low because a window, burst, record or dump is still in
        progress
-     - Revisions 1 and 2 carry it out, and the lanes take the new value two
-       cycles later, in the middle of a window or burst if one is in
-       progress. Revision 3 answers ``apb_pslverr`` and writes nothing
-       (`Configuration writes`_).
+     - ``apb_pslverr``, and nothing is written (`Configuration writes`_).
    * - APB write of WINDOW, THRESHOLD or LOOP against a window start issued
        on the edge on which RUN falls
      - Cannot meet. The write is decided at least 20 cycles after RUN falls
@@ -1246,8 +1246,7 @@ Concurrent requests
        accepted
      - Carried out if decided up to 20 cycles after the acceptance, before
        the lanes' flags fall. Later, until the clear after the run has ended,
-       revisions 1 and 2 carry it out and revision 3 answers ``apb_pslverr``
-       (`Lane idle flag`_).
+       ``apb_pslverr`` (`Lane idle flag`_).
    * - APB access to a statistics word while a record updates the bank
      - The update ends first and the APB access is served next, before the
        bank takes another record. Neither sees a half-updated word.
@@ -1266,8 +1265,7 @@ Concurrent requests
        served as during a run. The Top Units chapter gives the rule.
    * - MBIST start answered 1 to 5 cycles after RUN falls, with a window
        start issued on the edge on which RUN falls
-     - Accepted, and launched into a lane whose window is open, in every
-       revision (`Start against a window start in flight`_).
+     - Given in `Start against a window start in flight`_.
    * - APB access to the PLAN or STATS windows during an MBIST run
      - ``apb_pslverr`` and no effect, until SRAM_LOCKED falls after the final
        clear.
@@ -1296,11 +1294,10 @@ Every lane port is in the ``clk`` domain and is registered on both sides, by a
 flop inside the lane and a flop in the top. The lane's ``rst_n`` comes from the
 top's reset synchronizer. The lane needs its configuration inputs stable while
 a window is open or a burst is tracked. The top changes them only after an
-accepted configuration write. In revisions 1 and 2 the write needs RUN at 0
-alone, which does not ensure that. In revision 3 it also needs every lane's
-idle flag high, so a lane's configuration inputs change only while it is idle,
-except in the MBIST case that `Lane idle flag`_ gives
-(`Configuration writes`_). The Tracking chapter describes the lane side of every port.
+accepted configuration write, which needs RUN at 0 and every lane's idle flag
+high, so a lane's configuration inputs change only while it is idle, except in
+the MBIST case that `Lane idle flag`_ gives (`Configuration writes`_). The
+Tracking chapter describes the lane side of every port.
 
 .. list-table::
    :header-rows: 1
@@ -1425,8 +1422,8 @@ except in the MBIST case that `Lane idle flag`_ gives
      - 1
      - Lane ready, with no window open or closing, no candidate peak in the
        acquisition pipeline, no burst tracked, no record pending or held and no
-       dump requested or in progress. Read by the MBIST start rule and, in
-       revision 3, by the configuration write rule
+       dump requested or in progress. Read by the MBIST start rule and by the
+       configuration write rule
    * - ``lane_ready``
      - out
      - 1

@@ -2,13 +2,12 @@
 Sign-off
 ========
 
-Both levels, ``bdm_lane`` and ``bdm_top``, and revisions 2 and 3 of the top,
-``bdm_top_rev2`` and ``bdm_top_rev3``, are signed off by the sign-off command,
-configured in ``signoff/`` with the specification's limits, and by a few
-scripts of the project's own for the targets that the command does not
-measure. Each of the four is signed off at both speed grades, 140 MHz and
-150 MHz, on one layout. The design is signed off when the command gives
-SIGNOFF PASS at all eight configurations and ``make own-checks`` passes.
+Both levels, ``bdm_lane`` and ``bdm_top``, are signed off by the sign-off
+command, configured in ``signoff/`` with the specification's limits, and by a
+few scripts of the project's own for the targets that the command does not
+measure. Each level is signed off at both speed grades, 140 MHz and 150 MHz,
+on one layout. The design is signed off when the command gives SIGNOFF PASS
+at all four configurations and ``make own-checks`` passes.
 
 What is measured where
 ======================
@@ -60,17 +59,6 @@ What is measured where
      - setup +0.15 ns at 140 MHz and +0.05 ns at 150 MHz, hold 0, 5.1 ns,
        0.7 ns, 0.225 ns
      - ``scripts/flat_timing.tcl`` on parasitics with the fill
-   * - Front-end layers of the base top's GDS and of each revision's, fill
-       included
-     - no difference
-     - ``own-frontend``, ``own-frontend-rev3``
-   * - Layers that revision 2 changes against the base, and revision 3
-       against revision 2
-     - the ECO's declared layers
-     - ``own-masks-rev2``, ``own-masks-rev3`` (``scripts/compare_layers.py``)
-   * - Revision 3's flat timing and timing with the fill
-     - as for the base
-     - ``own-flat-rev3-140/150``, ``own-fill-timing-rev3-140/150``
    * - Cells of the merged top GDS: each name once, with the same contents
        in every source
      - no repeated shape, no name with two contents
@@ -86,17 +74,10 @@ What is measured where
        area without spares, farthest register from a group
      - 1% to 3%; lane 364,723 um2, top 427,500 um2; 150 um
      - ``scripts/check_spares.tcl``
-   * - Revision 2 through APB and the TAP on the ECO's routed netlist
-     - ``ID`` 0x42444D02, ``IDCODE`` 0x2BD01001
-     - ``eco-gate`` in ``flow/eco.mk``
-   * - Revision 3 through APB and the TAP on its routed netlist
-     - ``ID`` 0x42444D03, ``IDCODE`` 0x3BD01001
-     - ``eco3-gate`` in ``flow/eco_interlock.mk``
    * - No configuration pin of a ready lane changes while its idle flag is
-       low, on revision 3's routed netlist at both grades' clocks
+       low, on the routed netlists of both levels at both grades' clocks
      - no change
-     - ``interlock-gate`` in ``tools/interlock.mk``, seen to fail on
-       revision 2's netlist (``interlock-gate-rev2``)
+     - ``interlock-gate`` in ``tools/interlock.mk``
    * - Port budgets, slew, capacitance, fanout, grid, antennas, DRC, LVS,
        equivalence, crossings, testbench and coverage
      - as configured
@@ -130,14 +111,6 @@ A 150 MHz configuration reads the same synthesized netlist, DEF and GDS as its
      - 140 MHz
      - ``signoff/bdm_top.limits.toml``
      - ``design.json``
-   * - ``bdm_top_rev2``
-     - 140 MHz
-     - ``signoff/bdm_top.limits.toml``
-     - ``build/eco/rev2/design.json``
-   * - ``bdm_top_rev3``
-     - 140 MHz
-     - ``signoff/bdm_top.limits.toml``
-     - ``build/eco/rev3/design.json``
    * - ``bdm_lane_150``
      - 150 MHz
      - ``signoff/bdm_lane_150.limits.toml``
@@ -146,14 +119,6 @@ A 150 MHz configuration reads the same synthesized netlist, DEF and GDS as its
      - 150 MHz
      - ``signoff/bdm_top_150.limits.toml``
      - ``designs/bdm_top_150.json``
-   * - ``bdm_top_rev2_150``
-     - 150 MHz
-     - ``signoff/bdm_top_150.limits.toml``
-     - ``build/eco/rev2/design_150.json``
-   * - ``bdm_top_rev3_150``
-     - 150 MHz
-     - ``signoff/bdm_top_150.limits.toml``
-     - ``build/eco/rev3/design_150.json``
 
 A 150 MHz limits file differs from its base only in the period of ``clk``
 (6.666 ns) and, at the top, in the throughput minimum of 300 Msym/s. The
@@ -163,12 +128,12 @@ the lane, 100.93 mW for the block and 30.11 mW for the top's own cells, and
 setup slack to +0.05 ns, against 18.4, 94.2, 28.1 mW and +0.15 ns at
 140 MHz. The area goals are the same at both grades. The 150 MHz tops count
 their lanes through the report of ``bdm_lane_150``, which must therefore run
-first. ``make signoff`` runs the two lane configurations beside the top's
-layout and revision ECOs, then ``bdm_top`` and ``bdm_top_rev2_150`` beside the
-own checks and the netlist runs, then ``bdm_top_rev2`` and ``bdm_top_150``,
-then ``bdm_top_rev3`` and ``bdm_top_rev3_150``, and the hand-off last. A top
-run takes up to about 10 GB; four side by side beside the own checks overran
-the machine's 47 GB and the kernel ended one.
+first. ``make signoff`` builds the lane from RTL to GDS, runs the two lane
+configurations beside the top's layout, then ``bdm_top`` and ``bdm_top_150``
+beside the own checks and the netlist runs (the shift test, the four-state
+runs, the random-start runs and ``interlock-gate``), and the hand-off last.
+A top run takes up to about 10 GB; four side by side beside the own checks
+overran the machine's 47 GB and the kernel ended one.
 
 Every functional and capture constraint file reads the period of ``clk`` from
 the variable ``CORE_PERIOD`` and takes 6.666 ns when it is not set, which is
@@ -205,12 +170,12 @@ set in its ``[decks]`` table, with the reason beside each setting.
      - no
      - A lane has no TopMetal2, which belongs to the top, so alone it reads
        0% against TM2.c. Its layers are judged in the top's GDS.
-   * - ``bdm_top``, ``bdm_top_rev2``, ``bdm_top_rev3``
+   * - ``bdm_top``
      - yes
      - yes
      - yes
      -
-   * - ``bdm_top_150``, ``bdm_top_rev2_150``, ``bdm_top_rev3_150``
+   * - ``bdm_top_150``
      - yes
      - no
      - yes
@@ -285,11 +250,11 @@ folder). The targets below it can be run alone.
    * - ``own-fill-timing-140``, ``own-fill-timing-150``
      - Flat timing, insertion, lane skew and clock slew on parasitics that
        count the metal fill, with the grade's setup target
-   * - ``own-frontend``
-     - Front-end layers of the base top's GDS against revision 2's
-   * - ``own-frontend-fail``
-     - The front-end comparison on a copy of the base's GDS with one fill
-       tile moved, which must fail
+   * - ``own-gds-cells``
+     - Cells of the merged top GDS against their sources
+   * - ``own-gds-cells-fail``
+     - The cell check on a copy of the lane's GDS with one shape of a
+       standard cell moved, which must fail
 
 The names without a grade run both grades.
 
@@ -575,15 +540,21 @@ within 150 um of a group's centre. It runs on the placed database and on the
 final one, which must hold every spare cell of the placed one in the same
 place and master.
 
-Front-end layers of revision 2
-==============================
+Checks of a metal-only change
+=============================
 
 ``[frozen]`` compares the database's instances and cannot see shapes that
-exist only in the GDS, such as the Activ and GatPoly fill. ``own-frontend``
-compares every front-end layer of the base top's GDS and revision 2's, NWell
-through GatPoly and Cont, fill included, and fails on any difference.
-``own-frontend-fail`` moves one fill tile in a copy of the base's GDS and
-passes only if the comparison then fails.
+exist only in the GDS, such as the Activ and GatPoly fill. The checks of a
+metal-only change against its base stand in ``flow/eco_checks.mk``.
+``own-frontend`` compares every front-end layer of the two GDS, NWell through
+GatPoly and Cont, fill included, and fails on any difference.
+``own-masks-rev2`` and ``own-masks-rev3`` compare the two GDS layer by layer
+(``scripts/compare_layers.py``), list the masks that change and fail on a
+layer outside the change's declared set. ``own-frontend-fail`` and
+``own-masks-fail`` move one fill tile in a copy of the base's GDS and pass
+only if the comparison then fails. These checks run with the ECO scripts of
+revisions 2 and 3 at commit 5393ed5 (Specification, Revisions 2 and 3), and
+``make signoff`` does not run them.
 
 Limits of the checks
 ====================
@@ -666,32 +637,19 @@ Each check was run once on a bad input and failed as follows.
    * - Spare coverage
      - Routed lane with the group ``spare_g5`` removed (``own-spares-fail``)
      - FAIL, a register 171.0 um from the nearest group
-   * - Front-end comparison
-     - A copy of the base's GDS with one fill tile moved
-       (``own-frontend-fail``)
-     - FAIL, the moved tile reported as a difference
-   * - Revision 2 on a netlist
-     - The base's routed netlist, which reads revision 1 (``eco-gate-base``)
-     - FAIL, ``ID`` read 0x42444D01 and ``IDCODE`` 0x1BD01001
-   * - Revision 3 on a netlist
-     - Revision 2's routed netlist (``eco3-gate``)
-     - FAIL, ``ID`` read 0x42444D02 and ``IDCODE`` 0x2BD01001
-   * - Masks by layer
-     - A copy of the base's GDS with one TopMetal2 fill tile moved by 1 um,
-       against revision 2's declared layers (``own-masks-fail``)
-     - FAIL, TopMetal2 fill outside the declared set
    * - Cells of the merged GDS
      - A copy of the lane's GDS with one Metal1 shape of ``sg13g2_inv_1``
        moved by 0.5 um (``own-gds-cells-fail``)
      - FAIL on ``sg13g2_inv_1`` alone, and the merge step stops on it
    * - Configuration pins against the idle flags
-     - Revision 2's routed netlist with the interlock phases
-       (``interlock-gate-rev2``)
+     - Revision 2's routed netlist, which has no interlock, with the
+       interlock phases (``interlock-gate-rev2`` at commit 5393ed5)
      - FAIL, pins of busy ready lanes change in the ``apb_map``, ``collide``
-       and ``dump`` runs at both clocks; in ``mbist_apb`` the writes that
-       revision 3 refuses meet lanes that MBIST holds not ready, which the
-       watch does not count, so that run must only report
+       and ``dump`` runs at both clocks; in ``mbist_apb`` the refused writes
+       meet lanes that MBIST holds not ready, which the watch does not count,
+       so that run must only report
    * - Configuration interlock, RTL
-     - The revision 3 RTL without the idle term (the ``[[fault]]`` of
-       ``bdm_top_rev3``)
+     - The RTL without the idle term
+       (``tests/faults/interlock_without_idle.patch``, a ``[[fault]]`` of
+       ``bdm_top`` and ``bdm_top_150``)
      - FAIL, the bench's ``apb_map`` run

@@ -652,9 +652,9 @@ Activ and GatPoly fill
 ----------------------
 
 Activ and GatPoly are not in the technology LEF, so their fill exists only in
-the GDS. One scripted step adds it to the streamed GDS of each level and of
-revisions 2 and 3, in the design's top cell, outside the outline of every cell
-instance. Its tiles and spacings follow the kit.
+the GDS. One scripted step adds it to the streamed GDS of each level, in the
+design's top cell, outside the outline of every cell instance. Its tiles and
+spacings follow the kit.
 
 .. list-table::
    :header-rows: 1
@@ -695,24 +695,21 @@ The following table shows where each kind of fill is held.
      - Not held
      - 1/22 and 5/22 in the top cell
 
-Revision ECO
-------------
+Fill in a metal-only change
+---------------------------
 
-The revision ECO works on the filled base. Before routing it removes the
-metal fill of the routing layers (Metal1 to TopMetal1) from a window 5 um
-round each touched net, its old wiring and every pin that it now has;
-TopMetal2 keeps the base's fill. After routing it removes fill that lies within 0.6 um of
-the new wires, with a 5 um window round each such wire. These windows are
-filled again on the ECO's first stream with the same settings, and the final
-stage runs again. The Activ and GatPoly step runs unchanged on the ECO's GDS.
-``[frozen]`` compares the database's instances and cannot see shapes that
-exist only in the GDS, so an own check compares every front-end layer (NWell
-to GatPoly and Cont, fill included) of the base's and revision 2's GDS and
-fails on any difference.
-
-Revision 3 clears and refills fill more narrowly, on its declared layers
-alone and along the route guides of its nets (`Configuration interlock`_),
-so that its masks differ from revision 2's only where its wires run.
+A metal-only change (`Metal-only changes`_) works on the filled base and
+routes its new wires on a declared set of layers. Before routing, it clears
+the metal fill of those layers over the route guides of the touched nets,
+grown by 1 um, and after routing also where fill lies within 0.6 um of a new
+wire. The same boxes are filled again on the change's first stream with the
+same settings, no other layer's fill changes, and the final stage runs again.
+The Activ and GatPoly step runs unchanged on the change's GDS. ``[frozen]``
+compares the database's instances and cannot see shapes that exist only in
+the GDS, so an own check compares every front-end layer (NWell to GatPoly and
+Cont, fill included) of the base's and the change's GDS and fails on any
+difference. A comparison by layer lists the masks that change and fails on a
+layer outside the declared set.
 
 Rule decks
 ----------
@@ -1292,9 +1289,10 @@ larger case.
 Spare cells and revision
 ========================
 
-From release 1.2 the block can take a fix in metal alone. Both levels carry
-groups of spare cells that are placed and connected with the base layers, and
-the revision number is built so that its bits can be changed by moving wires.
+The block can take a fix in metal alone within one set of base layers. Both
+levels carry groups of spare cells that are placed and connected with the base
+layers, and the revision number is built so that its bits can be changed by
+moving wires.
 
 Spare groups
 ------------
@@ -1399,6 +1397,9 @@ tie-low. For a bit going from 1 to 0, every load moves to a spare tie-low that
 stays within eight loads after the move. The wrapper's own cell is left in
 place with its output open.
 
+The base reads revision 4 (Interface chapter, Revisions), and a metal-only
+change of it takes the next number.
+
 Metal-only changes
 ------------------
 
@@ -1413,166 +1414,50 @@ A fix after the base layers are made follows these steps.
    change and picks unused spare cells (output open) nearest to their loads
    by query, and it moves pins only. A tie-low takes new loads only while it
    stays within eight, and a lane's spare flop needs its tile gate's enable
-   moved onto a tie-high as well. No cell is added, removed, resized or
-   moved, and the fill cells stay.
+   moved onto a tie-high as well. A new wire longer than 500 um between its
+   driver and its load gets pairs of spare inverters as repeaters. No cell
+   is added, removed, resized or moved, and the fill cells stay.
 3. The touched nets are routed incrementally and the layout is extracted.
    Only the metal and via layers may change. The base layers (active, poly,
    implants, contacts and the cells' placement) stay. Metal fill is cleared
-   round the touched nets and filled again (`Revision ECO`_).
+   along the touched nets and filled again (`Fill in a metal-only change`_).
+   Every other net whose wiring comes within 5 um of a touched net's route
+   guides is held as special wiring while the router runs and then given
+   back unchanged. The script fails on any other net rerouted, on any clock
+   net and on wiring outside the declared layers.
 4. The result has its own sign-off configuration with the same limits as the
    base level, a frozen table that starts from the base's final DEF and keeps
    ports, placement, base layers, clock tree, pins, pin order and outline,
    and goals of no cell added, removed or moved. Every sign-off check runs on
    it, and the gate-level runs read the routed netlist of the change.
 
-Release 1.2's ECO is of this kind. It changes the revision from 1 to 2 by
-moving bit 0 onto a spare tie-low and bit 1 onto a spare inverter, and it
-touches the top only.
+Revisions 2 and 3
+-----------------
 
-Configuration interlock
------------------------
+Revisions 2 and 3 are metal-only changes of the top of revision 1, the base of
+releases 1.2 to 1.5. Revision 2 changes only the revision fields, by moving
+the loads of bit 0 onto a spare tie-low and those of bit 1 onto a spare
+inverter. Revision 3 is a change of revision 2 that adds the configuration
+interlock (Interface chapter, Configuration writes). Five spare gates of the
+top (two NAND2 and three NOR2) join the four lanes' idle flags into the
+refusal term of the configuration registers, and bit 0 of the revision returns
+to the base's tie-high. Revision 2's script clears and refills the fill of
+every routing layer in a window 5 um round each touched net, so its masks
+differ from the base's in the fill of Metal5 and TopMetal1 as well. Revision 3
+follows `Fill in a metal-only change`_ on Metal1 to Metal5 and Via1 to Via4.
+The spare cells chosen, the masks that change and the timing of the new paths
+are given in the Release 1.5 run record.
 
-Release 1.5 changes the function of the top in metal alone, as revision 3.
-Revisions 1 and 2 refuse a write to THRESHOLD or LOOP only while RUN is 1,
-although clearing RUN leaves the windows and bursts in progress running, and a
-lane takes its configuration through its port registers with nothing to hold
-it. Revision 3 also refuses a write to WINDOW, THRESHOLD or LOOP while any
-lane's idle flag, as the top registers it for the MBIST start rule, is low.
-The Interface chapter gives the rule per register, every cause of the flag,
-the bound that makes a term for window starts in flight unnecessary, the MBIST
-case that revision 3 leaves open, and the note to software for each revision
-(Configuration writes, Running MBIST). The base layers, the lane, and the
-netlists of revisions 1 and 2 do not change.
-
-The RTL change is ``eco/revision_3.patch``: the refusal term in
-``bdm_core_regs``, the revision constant 3, the assertions
-``lane_config_held`` (each lane's configuration pins against its idle flag)
-and ``config_write_after_starts`` in the top, and the testbench copy's expected
-revision and directed interlock phases. The script ``flow/eco_interlock.tcl``
-works on revision 2's routed top and finds its nets by query. The existing
-refusal term of the configuration registers is the gate that joins the
-inverted RUN, the inverted write flag and the core-ready flag. Of the loads of
-its inverted output, the one that reaches the three configuration clock gates
-moves onto the new term, and the one that serves the plan window stays. No
-cell of the base combines the four idle flags, so the new term is built from
-five spare gates, each the free spare of its type nearest to the cells that it
-joins.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 18 22 60
-
-   * - Net
-     - Spare
-     - Function
-   * - ``revision_3_idle_01``
-     - NAND2
-     - not (idle 0 and idle 1)
-   * - ``revision_3_idle_23``
-     - NAND2
-     - not (idle 2 and idle 3)
-   * - ``revision_3_lanes_idle``
-     - NOR2
-     - every lane idle
-   * - ``revision_3_busy_write``
-     - NOR2
-     - a write while a lane is busy
-   * - ``revision_3_config_allowed``
-     - NOR2
-     - not (refused, or a write while a lane is busy), the new term that the
-       configuration clock gates and the access answer read
-
-A new wire longer than 500 um between its driver and its load would get pairs
-of spare inverters as repeaters. Bit 0 of the revision moves from revision 2's
-spare tie-low back onto the base's tie-high, whose net remained without loads,
-and bit 1 stays on its spare inverter. The script takes each bit's present
-value from the driver of its loads, since the wrapper's tie cells still read
-revision 1. The spare cells that the ECO chose (``make eco3`` on release 1.5's
-build, its report ``build/eco/rev3/eco_interlock.txt``), with each cell's distance
-from the centre of the cells that it joins:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Term
-     - Spare cell
-     - Distance (um)
-   * - ``revision_3_config_allowed``
-     - ``spare_g18_nor2_0``
-     - 51.1
-   * - ``revision_3_busy_write``
-     - ``spare_g18_nor2_1``
-     - 33.5
-   * - ``revision_3_lanes_idle``
-     - ``spare_g45_nor2_0``
-     - 77.9
-   * - ``revision_3_idle_01``
-     - ``spare_g44_nand2_1``
-     - 65.2
-   * - ``revision_3_idle_23``
-     - ``spare_g45_nand2_1``
-     - 55.1
-
-The idle-flag registers of the lane ports stand between x 850 and 1,146 um,
-close to the register logic at x 918 to 954 um, so the longest new wire runs
-269 um from driver to load and no repeater was needed.
-
-New wires are routed on Metal1 to Metal5 and Via1 to Via4 alone. Metal5 is in
-the set because the net of lane 0's idle flag ran on it in revision 2 and is
-rerouted with its new load. Before routing, metal fill is cleared on those
-layers over the route guides of the touched nets grown by 1 um, and after
-routing also where it lies within 0.6 um of a new wire. The same boxes are
-filled again on the ECO's stream, and no other layer's fill changes. Every other net whose wiring
-comes within 5 um of a touched net's guides is held as special wiring while
-the router runs, so that its repair passes cannot rip it up, and then given
-back unchanged. The script fails on any rerouted net outside its list, on any
-clock net, on wiring outside the declared layers and on any cell added,
-removed, resized or moved. An own per-layer comparison of revision 2's and
-revision 3's GDS, and of the base's and revision 2's, lists the masks that
-change and fails on a layer outside the declared set. The front-end
-comparison runs between the base and revision 3.
-
-The new paths run from the four idle-flag registers of the lane ports through
-the spares to the access answer and the configuration clock gates in
-``bdm_core_regs``. They are single-cycle ``clk`` paths and close at both
-grades with the release targets. Worst slack of any path through a new net, in
-function mode (``make eco3-paths``, hand-off parasitics and constraints):
-
-.. list-table::
-   :header-rows: 1
-
-   * - Grade
-     - Setup, slow corner (ns)
-     - Hold, fast corner (ns)
-   * - 140 MHz
-     - 2.674
-     - 0.546
-   * - 150 MHz
-     - 2.198
-     - 0.546
-
-The assertions run in every revision 3 RTL run. Sign-off's netlist runs of the
-testbench carry no assertion, so an own gate-level test
-(``make -f tools/interlock.mk interlock-gate``) watches the same lane pins against the idle flags on the
-routed revision 3 netlist at both clocks, and fails on revision 2's. The
-testbench cannot reach inside the design and already holds the twelve runs
-that sign-off allows, so the directed phases are folded into existing runs.
-They clear RUN while windows search and write THRESHOLD, clear it during
-tracking and write LOOP, hold ``m_axis_tready`` low, run a dump and run
-MBIST, and every record matches the model. The same phases on the base RTL and
-the revision 2 netlist show a record that differs from the model for
-THRESHOLD and for LOOP (``make -f tools/interlock.mk interlock-reason``), which is the reason for
-the change. ``make -f tools/interlock.mk interlock-inflight`` produces the MBIST case that revision 3
-leaves open.
-
-Revision 3 has its own sign-off configurations, ``bdm_top_rev3`` and
-``bdm_top_rev3_150``. They include the locked top limits, take the patched
-copy's synthesis for equivalence and its testbench, run the density rules (and
-the extra rules in the 140 MHz one), and carry a ``[frozen]`` table that
-starts from the base's final DEF, with revision 2's keep list and goals of no
-cell added, removed or moved. A ``[[fault]]`` that removes the idle term from
-the rule must fail the testbench. ``make signoff`` signs off all eight
-configurations, two top runs at a time.
+The patches (``eco/revision_2.patch``, ``eco/revision_3.patch``), the scripts
+(``flow/eco_revision.tcl``, ``flow/eco_interlock.tcl`` and the other
+``flow/eco_*.tcl``), their make files (``flow/eco.mk``,
+``flow/eco_interlock.mk``), the mask and front-end checks
+(``flow/eco_checks.mk``) and the record check of revision 3's reason run
+(``tests/interlock/hazard_records.py``) stay in the tree as the example of
+this procedure. They work on release 1.5's routed base and run at commit
+5393ed5, where ``make signoff`` builds both revisions and signs them off
+(``bdm_top_rev2``, ``bdm_top_rev3`` and their 150 MHz twins). The build of
+revision 4 does not run them.
 
 Sizes and margins
 =================

@@ -257,7 +257,7 @@ the ``pclk`` side. All other addresses reach the ``clk`` domain.
    * - 0x0000
      - ID
      - RO, pclk
-     - 0x42444D01
+     - 0x42444D04
      - [31:8] identification, [7:0] revision from ``bdm_revision``
    * - 0x0004
      - STATUS
@@ -365,8 +365,8 @@ in any of them.
    * - Write of PLAN
      - Run flag set
    * - Write of WINDOW, THRESHOLD or LOOP
-     - Run flag set, and in revision 3 also any lane's idle flag low
-       (Interface chapter, Configuration writes)
+     - Run flag set, or any lane's idle flag low (Interface chapter,
+       Configuration writes)
    * - Write of CTRL with ENABLE = 1
      - SRAM_LOCKED, and the reset and sweep cases above (ENABLE_REFUSED is set)
    * - Write of DUMP
@@ -500,7 +500,7 @@ BYPASS.
      - Data register
    * - 0b0001
      - IDCODE
-     - 32 bits, captures 0x1BD01001, with [31:28] from the low four bits of
+     - 32 bits, captures 0x4BD01001, with [31:28] from the low four bits of
        ``bdm_revision``. Selected after reset.
    * - 0b1111
      - BYPASS
@@ -550,6 +550,8 @@ Concurrent requests
        pause, up to 256 cycles with a plan of 256 entries due in consecutive
        cycles.
    * - APB plan write, or WINDOW, THRESHOLD or LOOP write, while running
+     - Refused with ``apb_pslverr``
+   * - WINDOW, THRESHOLD or LOOP write while stopped and a lane is not idle
      - Refused with ``apb_pslverr``
    * - APB access to PLAN or STATS during MBIST
      - Refused with ``apb_pslverr``, STATUS.SRAM_LOCKED = 1

@@ -390,13 +390,12 @@ where ``SRAM_MODELS`` are the kit's behavioural cores
 ``tests/models``. Misses that the bench has found stand in
 ``tb/pending`` until they are mended.
 
-Revision 3
-==========
+Configuration interlock
+=======================
 
-Revision 3's bench is a patched copy of the testbench (``eco/revision_3.patch``)
-that expects ``ID`` 0x42444D03 and ``IDCODE`` 0x3BD01001 and folds the
-configuration interlock's directed phases into four existing runs, so the
-bench keeps twelve runs:
+The directed phases of the configuration interlock (Interface chapter,
+Configuration writes) are folded into four existing runs, so the bench keeps
+twelve runs:
 
 .. list-table::
    :header-rows: 1
@@ -423,9 +422,10 @@ bench keeps twelve runs:
      - WINDOW, THRESHOLD and LOOP writes while MBIST runs, refused, then
        accepted after it.
 
-The bench cannot see the idle flags, so the exact rule is held by the patched
-top's assertions (``lane_config_held``, ``config_write_after_starts``) in every
-RTL run, and by own runs that reach inside the design (``tools/interlock.mk``):
+The bench cannot see the idle flags, so the exact rule is held by two
+assertions in the top (``lane_config_held``, each lane's configuration pins
+against its idle flag, and ``config_write_after_starts``) in every RTL run,
+and by own runs that reach inside the design (``tools/interlock.mk``):
 
 .. list-table::
    :header-rows: 1
@@ -434,31 +434,24 @@ RTL run, and by own runs that reach inside the design (``tools/interlock.mk``):
    * - Target
      - What it runs
    * - ``interlock-rtl``
-     - the four runs on the revision 3 RTL at 7.142 and 6.666 ns, with a
+     - the four runs on the RTL at 7.142 and 6.666 ns, with the assertions, a
        monitor of the gap from RUN's fall to the first decided configuration
        write and a watch of each lane's configuration pins against its idle
-       flag while it is ready
-   * - ``interlock-reason``
-     - the same runs on the base RTL and on revision 2's routed netlist; it
-       passes only when a record differs from the model for THRESHOLD and for
-       LOOP, which is the change's reason
-   * - ``interlock-gate``, ``interlock-gate-rev2``
-     - the pin watch on the routed revision 3 netlist at both clocks from a
-       random start, which must pass, and on revision 2's, which must fail
-       in each run that writes while a ready lane is busy (``apb_map``,
-       ``collide``, ``dump``); in ``mbist_apb`` the writes that revision 3
-       refuses meet lanes that MBIST holds not ready, which the watch does
-       not count
-   * - ``interlock-inflight``
-     - an own RTL test that issues a TAP MBIST start 0 to 11 cycles after
-       RUN's fall with a window start in RUN's last cycle, and reports what
-       the lane, the stream and the MBIST result do
+       flag while it is ready (``make bench``)
+   * - ``interlock-gate``
+     - the same runs and pin watch on the routed netlists of both levels at
+       both clocks from a random start (``make signoff``)
+
+The runs that showed the reason for the interlock (``interlock-reason``, on
+the RTL and netlists without it) and the MBIST start against a window start
+in flight on revision 3 (``interlock-inflight``) stay with the ECO scripts at
+commit 5393ed5 (Specification, Revisions 2 and 3).
 
 Limits
 ======
 
-Revision 3's phases use the short case of the test data, and the positions at
-which RUN is cleared and the 12 and 20 cycle bounds were measured on it. The
+The interlock phases use the short case of the test data, and the positions
+at which RUN is cleared and the 12 and 20 cycle bounds were measured on it. The
 sweep covers pclk offsets, not phases within a pclk period, and the dump and
 MBIST phases make a few writes each. The bench does not check the order of records of different lanes, which the
 Interface chapter leaves free. The two fixed latencies of the lane are left to
