@@ -224,6 +224,8 @@ def find_bursts(samples, search_mask, threshold, corr_symbols):
             bursts.append(dict(sample_index=peak + offset, mu=mu, freq=freq, phase=phase,
                                metric=int(metric[peak]), peak_index=peak))
             armed = False
-        elif not search_mask[n]:
+        # the start of the next window arms the unit even where the unsearched sample
+        # before that window has just confirmed a peak
+        if not search_mask[n]:
             armed = True
     return bursts

@@ -9,6 +9,7 @@ module bdm_acquisition #(
   input  logic [7:0]  sample_q,
   input  logic [8:0]  sample_count,
   input  logic        search,
+  input  logic        search_start,
   input  logic [15:0] cfg_threshold,
   output logic        acq_valid,
   output logic [8:0]  acq_sample,
@@ -57,6 +58,7 @@ module bdm_acquisition #(
   // sample tags, carried alongside the correlator and threshold stages
   logic       stage_valid [1:STAGES];
   logic       stage_search [1:STAGES];
+  logic       stage_start [1:STAGES];
   logic [8:0] stage_count [1:STAGES];
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -64,15 +66,18 @@ module bdm_acquisition #(
       for (int s = 1; s <= STAGES; s++) begin
         stage_valid[s] <= 1'b0;
         stage_search[s] <= 1'b0;
+        stage_start[s] <= 1'b0;
         stage_count[s] <= '0;
       end
     end else begin
       stage_valid[1] <= sample_valid;
       stage_search[1] <= search;
+      stage_start[1] <= search_start;
       stage_count[1] <= sample_count;
       for (int s = 2; s <= STAGES; s++) begin
         stage_valid[s] <= stage_valid[s-1];
         stage_search[s] <= stage_search[s-1];
+        stage_start[s] <= stage_start[s-1];
         stage_count[s] <= stage_count[s-1];
       end
     end
@@ -139,6 +144,7 @@ module bdm_acquisition #(
   logic [SUM_WIDTH-1:0]         peak_metric;
   logic [SUM_WIDTH-1:0]         before_metric;
   logic                         peak_above;
+  logic                         peak_rising;
   logic                         peak_search;
   logic [8:0]                   peak_count;
   logic signed [HALF_WIDTH-1:0] peak_sums [4];
@@ -154,9 +160,9 @@ module bdm_acquisition #(
       peak_metric <= '0;
       before_metric <= '0;
       peak_above <= 1'b0;
+      peak_rising <= 1'b0;
       peak_search <= 1'b0;
       peak_count <= '0;
-      armed <= 1'b1;
       for (int c = 0; c < 4; c++) begin
         peak_sums[c] <= '0;
       end
@@ -164,14 +170,22 @@ module bdm_acquisition #(
       peak_metric <= metric;
       before_metric <= peak_metric;
       peak_above <= above;
+      peak_rising <= metric > peak_metric;
       peak_search <= stage_search[STAGES];
       peak_count <= stage_count[STAGES];
       peak_sums <= held_sums[1];
-      if (confirm) begin
-        armed <= 1'b0;
-      end else if (!stage_search[STAGES]) begin
-        armed <= 1'b1;
-      end
+    end
+  end
+
+  // a window start reaches this stage together with the last sample before the window, so a
+  // confirmation in the same cycle is made by that sample and leaves the new window armed
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b1;
+    end else if (stage_start[STAGES]) begin
+      armed <= 1'b1;
+    end else if (confirm) begin
+      armed <= 1'b0;
     end
   end
 
@@ -208,12 +222,27 @@ module bdm_acquisition #(
     end
   end
 
-  assign acq_pending = busy || in_flight;
+  // a searched peak that only the next valid sample can still confirm or reject
+  logic candidate;
+
+  assign candidate = peak_search && peak_above && peak_rising && armed;
+  assign acq_pending = busy || in_flight || candidate;
 
   // the estimate leaves a fixed number of cycles after the sample that confirmed the peak
   estimate_latency : assert property (
     @(posedge clk) disable iff (!rst_n)
     acq_valid == $past(confirm, LATENCY - STAGES)
+  );
+
+  // a closing window must not end in the cycle of a confirmation
+  confirm_pending : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    confirm |-> acq_pending
+  );
+
+  start_arms : assert property (
+    @(posedge clk) disable iff (!rst_n)
+    stage_start[STAGES] |=> armed
   );
 
 endmodule

@@ -207,7 +207,9 @@ module bdm_histogram (
         send_left <= send_left - 2'd1;
         if (send_left == 2'd0) begin
           sending <= 1'b0;
-          packet_issued <= 1'b0;
+          // the last packet leaves packet_issued set until the next dump starts, so that no
+          // read or clear is issued in the cycle before dump_busy falls
+          packet_issued <= packet_bin == 8'hf0;
           captured <= '0;
           packet_bin <= packet_bin + 8'd16;
           final_word <= packet_bin == 8'hf0;
@@ -355,6 +357,10 @@ module bdm_histogram (
 
   point_writes_alternate: assert property (@(posedge clk) disable iff (!rst_n)
     !(point_valid && count_valid && point_slot[1] == count_bank));
+
+  // the read of bin 255 is the last bank access of a dump
+  dump_reads_end: assert property (@(posedge clk) disable iff (!rst_n)
+    dump_read |-> dump_busy && !final_word);
 
   // a simulation may start from any state, so the gate checks begin once the reset has acted
   bit checking = 1'b0;

@@ -212,6 +212,7 @@ module bdm_lane #(
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .search_start  (restart),
     .sample_valid  (sample_valid),
     .sample_i      (sample_i),
     .sample_q      (sample_q),

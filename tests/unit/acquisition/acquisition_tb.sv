@@ -13,6 +13,7 @@ module acquisition_tb #(
   logic [7:0]  sample_q;
   logic [8:0]  sample_count;
   logic        search;
+  logic        search_start;
   logic [15:0] cfg_threshold;
   logic        acq_valid;
   logic [8:0]  acq_sample;
@@ -31,6 +32,7 @@ module acquisition_tb #(
     .sample_q      (sample_q),
     .sample_count  (sample_count),
     .search        (search),
+    .search_start  (search_start),
     .cfg_threshold (cfg_threshold),
     .acq_valid     (acq_valid),
     .acq_sample    (acq_sample),
@@ -41,9 +43,9 @@ module acquisition_tb #(
     .acq_pending   (acq_pending)
   );
 
-  // stimulus word: search, valid, count[8:0], i[7:0], q[7:0]
+  // stimulus word: search start, search, valid, count[8:0], i[7:0], q[7:0]
   // result word: cycle[23:0], sample[8:0], mu[5:0], freq, phase, metric
-  logic [26:0]  stimulus [DEPTH];
+  logic [27:0]  stimulus [DEPTH];
   logic [86:0] expected [RESULTS];
   int           cycles;
   int           results;
@@ -74,14 +76,14 @@ module acquisition_tb #(
     cfg_threshold = 16'(threshold);
     running = 1'b0;
     rst_n = 1'b0;
-    {search, sample_valid, sample_count, sample_i, sample_q} = '0;
+    {search_start, search, sample_valid, sample_count, sample_i, sample_q} = '0;
     cycle = 0;
     found = 0;
     errors = 0;
     repeat (4) @(posedge clk);
     #1;
     rst_n = 1'b1;
-    {search, sample_valid, sample_count, sample_i, sample_q} = stimulus[0];
+    {search_start, search, sample_valid, sample_count, sample_i, sample_q} = stimulus[0];
     running = 1'b1;
   end
 
@@ -104,9 +106,9 @@ module acquisition_tb #(
         found++;
       end
       if (cycle + 1 < cycles) begin
-        {search, sample_valid, sample_count, sample_i, sample_q} <= stimulus[cycle + 1];
+        {search_start, search, sample_valid, sample_count, sample_i, sample_q} <= stimulus[cycle + 1];
       end else begin
-        {search, sample_valid, sample_count, sample_i, sample_q} <= '0;
+        {search_start, search, sample_valid, sample_count, sample_i, sample_q} <= '0;
       end
       cycle <= cycle + 1;
       if (cycle == cycles + LATENCY + 8) begin

@@ -67,8 +67,10 @@ def write_case(directory, name, corr_symbols, threshold, samples, cycles, mask, 
     os.makedirs(path, exist_ok=True)
     count = 0
     with open(os.path.join(path, "stimulus.hex"), "w") as handle:
-        for valid, i, q, search in cycles:
-            word = search << 26 | valid << 25 | (count % 512) << 16 | (i & 0xFF) << 8 | (q & 0xFF)
+        for number, (valid, i, q, search) in enumerate(cycles):
+            # a window start comes in the cycle before its first search cycle, as in the lane
+            start = int(not search and number + 1 < len(cycles) and cycles[number + 1][3] == 1)
+            word = start << 27 | search << 26 | valid << 25 | (count % 512) << 16 | (i & 0xFF) << 8 | (q & 0xFF)
             handle.write(f"{word:07x}\n")
             count += valid
     latencies = []
