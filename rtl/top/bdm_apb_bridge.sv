@@ -43,8 +43,6 @@ module bdm_apb_bridge (
       state <= IDLE;
       core_alive <= 1'b0;
       ack <= 1'b0;
-      resp_rdata <= '0;
-      resp_error <= 1'b0;
       access_req <= 1'b0;
       access_write <= 1'b0;
       access_addr <= '0;
@@ -69,8 +67,6 @@ module bdm_apb_bridge (
             state <= IDLE;
           end else if (access_done) begin
             access_req <= 1'b0;
-            resp_rdata <= access_rdata;
-            resp_error <= access_error;
             ack <= 1'b1;
             state <= ACKED;
           end
@@ -87,6 +83,15 @@ module bdm_apb_bridge (
           state <= IDLE;
         end
       endcase
+    end
+  end
+
+  // the response has no reset, so that a core reset leaves it as answered while the apb side's
+  // synchronized acknowledge still reads 1; it is loaded on the edge that raises ack
+  always_ff @(posedge clk) begin
+    if (state == BUSY && req_seen && access_done) begin
+      resp_rdata <= access_rdata;
+      resp_error <= access_error;
     end
   end
 

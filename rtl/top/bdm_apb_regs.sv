@@ -124,6 +124,16 @@ module bdm_apb_regs (
     end
   end
 
+  // the access held for the core side, without a reset: the core side can still take it for two
+  // clk edges after a pclk-side reset has dropped the request, so it must not change then
+  always_ff @(posedge pclk) begin
+    if (state == IDLE && access && (is_register || is_plan || is_stats)) begin
+      req_write <= pwrite;
+      req_addr <= paddr[15:2];
+      req_wdata <= pwdata;
+    end
+  end
+
   always_ff @(posedge pclk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
@@ -131,9 +141,6 @@ module bdm_apb_regs (
       pready <= 1'b0;
       pslverr <= 1'b0;
       req <= 1'b0;
-      req_write <= 1'b0;
-      req_addr <= '0;
-      req_wdata <= '0;
       enable_refused <= 1'b0;
     end else begin
       pready <= 1'b0;
@@ -143,9 +150,6 @@ module bdm_apb_regs (
         IDLE: begin
           if (access) begin
             if (is_register || is_plan || is_stats) begin
-              req_write <= pwrite;
-              req_addr <= paddr[15:2];
-              req_wdata <= pwdata;
               state <= REQUEST;
             end else begin
               pready <= 1'b1;

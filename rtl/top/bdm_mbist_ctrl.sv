@@ -6,6 +6,8 @@ module bdm_mbist_ctrl (
   output logic            start_ack,
   output logic            start_refused,
   input  logic            run,
+  input  logic            window_start,
+  input  logic            dump_pending,
   input  logic [3:0]      lane_idle,
   input  logic            apb_busy,
   input  logic            core_ready,
@@ -42,7 +44,10 @@ module bdm_mbist_ctrl (
 
   state_t     state;
   logic       start_seen;
+  logic [4:0] recent_starts;
   logic       allowed;
+  logic       released;
+  logic       restart;
   logic [3:0] settle;
   logic       settled;
   logic       engines_done;
@@ -61,26 +66,58 @@ module bdm_mbist_ctrl (
     .q     (start_seen)
   );
 
-  assign allowed = (state == IDLE) && !run && (&lane_idle) && !apb_busy && core_ready && stats_idle;
+  // A window start reaches core_lane_idle six cycles after the scheduler's pulse register, and a dump
+  // a few cycles after its request, so a start is also refused while a pulse of the last six cycles may
+  // still be on its way to a lane and from a dump's request to its end.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      recent_starts <= '0;
+    end else begin
+      recent_starts <= {recent_starts[3:0], window_start};
+    end
+  end
+
+  assign allowed = (state == IDLE) && !run && (&lane_idle) && !(window_start || (|recent_starts)) && !dump_pending
+                   && !apb_busy && core_ready && stats_idle;
   assign settled = (settle == 4'hF);
   assign engines_done = (&lane_bist_done) && !(|lane_bist_busy) && plan_bist_done && !plan_bist_busy && (&stats_bist_done) && !(|stats_bist_busy);
 
-  // start handshake with the tap, answer held while acknowledged
+  // first cycle after a core reset
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      released <= 1'b0;
+      restart <= 1'b0;
+    end else begin
+      released <= 1'b1;
+      restart <= !released;
+    end
+  end
+
+  // start handshake with the tap
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       start_ack <= 1'b0;
-      start_refused <= 1'b0;
     end else if (start_seen && !start_ack) begin
       start_ack <= 1'b1;
-      start_refused <= !allowed;
     end else if (!start_seen && start_ack) begin
       start_ack <= 1'b0;
     end
   end
 
+  // The answer holds through a core reset, since the tap can still take it under its synchronized
+  // acknowledge for two tck edges after the reset has cleared start_ack. It is set to a known value
+  // only once the reset has ended, when the tap has long seen the acknowledge fall.
+  always_ff @(posedge clk) begin
+    if (restart) begin
+      start_refused <= 1'b0;
+    end else if (start_seen && !start_ack) begin
+      start_refused <= !allowed;
+    end
+  end
+
   // the sequence holds still in idle once the settle count is full, and the pulses are low there
   assign sequence_clock_en = (state != IDLE) || !settled || (start_seen && !start_ack) || !rst_n;
-  assign result_clock_en = ((state == OPEN) && settled) || ((state == TEST) && settled && engines_done) || !rst_n;
+  assign result_clock_en = ((state == OPEN) && settled) || ((state == TEST) && settled && engines_done) || restart;
 
   bdm_clock_gate u_sequence_gate (
     .clk     (clk),
@@ -96,17 +133,16 @@ module bdm_mbist_ctrl (
     .gclk    (result_clk)
   );
 
-  // result, cleared on opening and taken at the end of the test
-  always_ff @(posedge result_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      pass <= 1'b0;
-      fail_map <= '0;
-    end else if (state == OPEN) begin
-      pass <= 1'b0;
-      fail_map <= '0;
-    end else begin
+  // Result, taken at the end of the test and cleared on opening. Like the start answer it holds
+  // through a core reset, because the tap and the pclk side take it under their synchronized done,
+  // and it is cleared in the first cycle after the reset.
+  always_ff @(posedge result_clk) begin
+    if (state == TEST) begin
       fail_map <= {stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]};
       pass <= !(|{stats_bist_fail, plan_bist_fail, lane_bist_fail[3], lane_bist_fail[2], lane_bist_fail[1], lane_bist_fail[0]});
+    end else begin
+      pass <= 1'b0;
+      fail_map <= '0;
     end
   end
 
@@ -199,8 +235,8 @@ module bdm_mbist_ctrl (
   sequence_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
     !rst_n |-> sequence_clock_en);
 
-  result_enable_in_reset: assert property (@(posedge clk) disable iff (!checking)
-    !rst_n |-> result_clock_en);
+  result_closed_in_reset: assert property (@(posedge clk) disable iff (!checking)
+    !rst_n |-> !result_clock_en);
 
   // at rest the sequencer is in idle with a full settle count and no start waiting
   sequence_held: assert property (@(posedge clk) disable iff (!rst_n || !checking)
@@ -214,7 +250,7 @@ module bdm_mbist_ctrl (
 
   result_held_between_marches: assert property (@(posedge clk) disable iff (!rst_n || !checking)
     $past(rst_n) && !$past((state == OPEN) && (settle == 4'hF)) && !$past((state == TEST) && (settle == 4'hF) && engines_done)
-      |-> $stable({pass, fail_map}));
+      && !$past(restart) |-> $stable({pass, fail_map}));
 
   // pass and the fail map cross to tck and pclk qualified by done, so they must be steady for
   // two periods of the slowest reader (tck at 25 MHz, 12 cycles) before done rises

@@ -817,6 +817,8 @@ module bdm_top (
     .start_ack       (mbist_start_ack),
     .start_refused   (mbist_start_refused),
     .run             (run),
+    .window_start    (|sched_win_start),
+    .dump_pending    (dump_request || dump_active),
     .lane_idle       (core_lane_idle),
     .apb_busy        (access_req),
     .core_ready      (core_ready),
@@ -873,5 +875,13 @@ module bdm_top (
     config_write |-> !(|sched_win_start) && !$past(|sched_win_start, 1) && !$past(|sched_win_start, 2)
       && !$past(|sched_win_start, 3) && !$past(|sched_win_start, 4) && !$past(|sched_win_start, 5)
       && !$past(|sched_win_start, 6));
+
+  // an MBIST start is accepted on the edge that raises SRAM_LOCKED, and only if no window start was
+  // issued in the cycle that decided it or the five before it and no dump was requested or running, so
+  // no window or dump reaches a lane under test
+  mbist_start_after_starts: assert property (@(posedge clk) disable iff (!core_rst_n)
+    $rose(sram_locked) |-> !$past(|sched_win_start, 1) && !$past(|sched_win_start, 2) && !$past(|sched_win_start, 3)
+      && !$past(|sched_win_start, 4) && !$past(|sched_win_start, 5) && !$past(|sched_win_start, 6)
+      && !$past(dump_request || dump_active, 1));
 
 endmodule

@@ -234,7 +234,7 @@ module bdm_four_state_zero_tb;
 
     // core ready after the clear sweep
     apb_read(16'h0000, data, error);
-    if (data !== 32'h4244_4D01 || error !== 1'b0) begin
+    if (data !== 32'h4244_4D04 || error !== 1'b0) begin
       $error("ID read %h, pslverr %b", data, error);
     end
     apb_read(16'h0004, data, error);
