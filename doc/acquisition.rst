@@ -89,9 +89,11 @@ A history register keeps the metric, the threshold result, the search level, the
 the half sums of the previous valid sample P, and the metric of the sample before it. When the next
 valid sample P+1 reaches the decision stage, P is confirmed if P was above threshold, ``search`` was
 high when P arrived, M(P) > M(P-1), M(P) >= M(P+1), the unit is armed and the estimator is idle.
-The unit is armed after reset. A confirmation disarms it, and it is armed again by the first valid
-sample that arrives with ``search`` low. A peak whose sample arrived while ``search`` was high is therefore reported even if
-the window closes before ``acq_valid``, and the lane ignores that estimate.
+The unit is armed after reset. Each window start arms it when the start reaches the decision stage,
+together with the last sample before the window, and a confirmation made by any later sample disarms
+it. Each window thus confirms at most one peak, and a window that has not yet found a burst can
+confirm one whatever the samples between windows. A peak whose sample arrived while ``search`` was
+high is confirmed even after ``search`` has fallen, and the closing window waits for it.
 
 The estimator takes no second peak while it is busy (16 cycles). The model has no such rule, so the
 two differ only when a window reopens within about 20 cycles of a confirmation.
@@ -160,8 +162,9 @@ therefore 22 or 23 cycles in steady input. When the input stops after the last p
 the estimates follow the first payload sample by 22 cycles, which the specification's 40-cycle bound
 allows because it does not count the cycles without a sample that follow the preamble.
 
-``acq_pending`` is high while the estimator is busy and while any sample that arrived with ``search``
-high is still on its way to the decision stage.
+``acq_pending`` is high while the estimator is busy, while any sample that arrived with ``search``
+high is still on its way to the decision stage, and while a searched candidate peak waits for the
+valid sample that decides it (P above threshold, M(P) > M(P-1), the unit armed).
 
 Verification
 ------------

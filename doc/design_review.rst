@@ -694,9 +694,10 @@ the case, or the later step that adds it. It records what covers a case, not a r
        cycles before the launch, so a refusal at the launch needs a new answer
        path in the TAP handshake, a base-layer change. Revision 4 closes it
        (Interface chapter, Revisions).
-     - ``make -f tools/interlock.mk interlock-inflight``, which produces the
-       case on the revision 3 RTL and reports what the lane and the MBIST
-       result do, with the ECO scripts at commit 5393ed5.
+     - Testbench run ``mbist_window``, which sweeps the start's answer
+       against a window start in RUN's last cycles and requires a refusal or
+       a correct record; ``make -f tools/interlock.mk interlock-inflight`` at
+       commit 5393ed5 produces the case on the revision 3 RTL.
 
 The review also recomputed the following and found them sound: the histogram
 read-modify-write at one point every two cycles, the depth of the burst

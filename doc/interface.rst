@@ -1030,14 +1030,16 @@ Running MBIST
 -------------
 
 Software stops the scheduler, waits for any dump and any burst in progress to
-end, and no less than the time that `Start against a window start in flight`_
-gives, then loads MBIST_START into the instruction register, shifts 1 into its
+end, then loads MBIST_START into the instruction register, shifts 1 into its
 data register and passes Update-DR. The start is accepted only if all of the
 following hold in the cycle in which the clk side sees the request:
 
 * the core is out of reset and the clear sweep after reset has ended,
 * the scheduler run flag is 0,
 * every lane's idle flag, as the top registers it, is high (`Lane idle flag`_),
+* no window start was issued in that cycle or in the five before it, and no
+  dump is requested or running
+  (`Start against a window start in flight`_),
 * neither statistics bank is updating a record or sweeping,
 * no APB access is being served on the clk side,
 * no MBIST run is active.
@@ -1058,65 +1060,14 @@ The burst plan must be written again before the scheduler is enabled.
 Start against a window start in flight
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The start rule reads the idle flags as the top registers them, six cycles
-behind a window start (`Window starts in flight`_), and a TAP request is not
-held back by the APB bridge. When the scheduler issues a window start on the
-edge on which RUN falls, a start request that the clk side answers in cycles 1
-to 5 after that edge sees RUN at 0 and every flag still high, and is accepted.
-In cycle 0 the access request of the CTRL write is still up, so a start is
-refused there. If the last window start came k cycles before RUN fell, the
-exposure is cycles 1 to 5 - k. The controller launches the run 17 cycles after
-it accepts the start, and the lane port registers the pulse onto ``bist_start``
-one cycle later, when the lane's window has been open for 16 to 20 cycles, in
-breach of the rule that a lane gets ``bist_start`` only while idle.
-
-The outcome, from the in-flight test on the revision 3 RTL at both clocks
-(``make -f tools/interlock.mk interlock-inflight``, window start in RUN's last
-cycle, lane 0):
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - Part
-     - Outcome
-   * - Start answer
-     - refused when decided in cycle 0 after RUN's fall, accepted in cycles 1
-       to 5, refused from cycle 6
-   * - Launch
-     - ``bist_start`` reaches the lane 19 cycles after the start is accepted,
-       with its window open
-   * - Acquisition
-     - keeps searching and finds the preamble in the same cycle as without
-       MBIST
-   * - Tracking and record
-     - the burst is tracked from the burst buffer while MBIST owns it, so the
-       points are the test's data; the lane posts a record of status 0 with
-       the right point count and a wrong error sum, frequency and phase, holds
-       it until the SRAMs are released, and the stream carries it 14 cycles
-       later
-   * - Statistics and histogram
-     - the statistics count the burst and its points; the histogram reads 0,
-       because its points went into banks under test and were cleared with
-       them
-   * - MBIST result
-     - pass, fail map 0
-   * - Afterwards
-     - the next bursts give the model's records again
-
-Revision 3 does not close this case. The controller gives its answer, accepted
-or refused, at the handshake, 17 cycles before the launch, so a refusal at the
-launch needs a new answer path in the TAP handshake, which is a base-layer
-change. The case is listed for the next base-layer revision. In every revision
-the test program must therefore pass the Update-DR of MBIST_START no sooner
-than 1 us after the CTRL write that clears ENABLE has completed. The exposure
-ends six cycles after RUN falls (42.9 ns at 140 MHz and 40.0 ns at 150 MHz),
-and RUN falls before that write completes on APB, so the rule leaves more than
-twenty times the exposure as margin for an APB master and a TAP controller
-that are not sequenced to the cycle. The in-flight test also passes a start
-as soon as the CTRL write has completed: it is decided 12 cycles after RUN's
-fall at 140 MHz and 13 at 150 MHz, and refused for every position of the last
-window start up to three cycles before the fall.
+The idle flags, as the top registers them, follow a window start by six cycles
+(`Window starts in flight`_) and a DUMP write by a few cycles, and a TAP
+request is not held back by the APB bridge. The start rule therefore also
+refuses a start that is decided in the cycle of a window start or in the five
+cycles after it, or while a dump is requested or running. A start that the clk
+side answers one to five cycles after RUN falls, with a window start issued on
+that edge or shortly before it, is refused, and no window or dump reaches a
+lane under test.
 
 Resets
 ======
@@ -1183,15 +1134,22 @@ registers and to the plan window end with ``apb_pslverr``. An access that starts
 before STATUS.CORE_READY reads 1 can still end with ``apb_pslverr``. All
 clk-domain registers, the record queue, LOST_RECORDS, FRAME and the MBIST state
 restart from their reset values. The scheduler stays stopped until ENABLE is
-written after the sweep.
+written after the sweep. The clk side's answers to the APB and TAP handshakes
+and the MBIST result hold through the reset and are cleared in the first
+cycle after it, so a reader that takes them under its synchronized
+acknowledge or done sees the answer of the access or run, never a cleared
+value, and STATUS and MBIST_STATUS never show done without the pass bit of the
+same run.
 
 After ``presetn`` is released, the pclk side waits until the acknowledge from
 the clk side is low before it sends a new request. An access that is already in
 progress when the pclk side leaves reset is wait-stated and then carried out
 normally. When ``presetn`` cuts off a request, the clk side drops it if it is
 still waiting there, and an access that the clk side has already carried out
-stays done. An interrupted write is therefore done in full or not at all, and
-the master must repeat it.
+stays done. The pclk side holds the address and data of a request through
+``presetn``, so the clk side never takes a partly cleared access. An
+interrupted write is therefore done in full or not at all, and the master must
+repeat it.
 
 After ``trst_n`` is released the TAP stays in Test-Logic-Reset for the first
 two ``tck`` rising edges, whatever ``tms`` is. An MBIST start request that was
@@ -1264,8 +1222,11 @@ Concurrent requests
      - Either the start is refused, or it is accepted and the access is then
        served as during a run. The Top Units chapter gives the rule.
    * - MBIST start answered 1 to 5 cycles after RUN falls, with a window
-       start issued on the edge on which RUN falls
-     - Given in `Start against a window start in flight`_.
+       start issued on the edge on which RUN falls or shortly before it
+     - Refused (`Start against a window start in flight`_).
+   * - MBIST start answered in the cycles after a DUMP write, before the
+       lane's idle flag has fallen
+     - Refused. A start is refused while a dump is requested or running.
    * - APB access to the PLAN or STATS windows during an MBIST run
      - ``apb_pslverr`` and no effect, until SRAM_LOCKED falls after the final
        clear.
@@ -1284,8 +1245,13 @@ Concurrent requests
    * - A window opens on a lane that is still tracking a burst
      - Given in the Tracking chapter.
    * - ``rst_n`` asserted during an APB access to the clk domain
-     - The access ends with ``apb_pslverr``. A plan write may or may not have
-       reached the macro.
+     - The access ends with ``apb_pslverr`` = 1 and read data 0, or, where
+       the clk side had answered before the reset, with that answer (the read
+       data, or ``apb_pslverr`` for a refused write). A cleared value is never
+       given as valid. A plan write may or may not have reached the macro.
+   * - ``rst_n`` asserted while the clk side answers an MBIST start
+     - The start reads refused, or the answer that the controller gave before
+       the reset. A start that was accepted has its run cut off by the reset.
 
 Lane interface
 ==============

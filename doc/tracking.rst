@@ -96,14 +96,14 @@ The window ends in one of three ways:
 - The acquisition block reports a peak (``acq_valid``). ``search`` falls in the next cycle and the
   burst is tracked with the window's slot and payload length.
 - The length runs out. ``search`` falls, and the window waits in a closing state for as long as
-  ``acq_pending`` is high, so that a peak whose last preamble sample was searched is still accepted.
+  ``acq_pending`` is high, so that a peak whose sample P was searched is still accepted.
   When ``acq_pending`` is low and no peak is reported, the window ends with a record of status 1.
 - Another ``win_start`` arrives. The open or closing window ends with a record of status 1, unless a
   peak is reported in the same cycle, and the new window opens. ``search`` stays high in that cycle, so
   its sample is searched by the window that ends.
 
-A peak reported while the previous burst is still tracked is ignored, and the window goes on
-searching. This never happens when every burst's preamble follows the previous burst's payload on the
+A peak reported while the previous burst is still tracked is ignored, and the acquisition block stays
+disarmed until the next window start, so that window finds no burst. This never happens when every burst's preamble follows the previous burst's payload on the
 same lane. A peak that is still in the acquisition pipeline when a new window opens is counted for the
 new window, so windows of one lane should start at least 40 cycles after the previous window has ended,
 not counting the cycles without a sample that follow the last preamble sample (see Acquisition latency
@@ -280,7 +280,9 @@ Dump
 After a ``dump_start`` the lane reads the slot's 256 bins in ascending order and clears each one.
 A bin takes a read followed by a masked write of zero, two cycles, and bins are read only while their
 bank is idle. A bank is busy from the acceptance of a peak for a slot in that bank until the burst's
-last point has been written back, so such a burst pauses the dump between two bins.
+last point has been written back, so such a burst pauses the dump between two bins. The read of bin
+255 is the dump's last bank access, so a point counted into a bin after that bin was read is kept for
+the next dump.
 
 Sixteen bins form a packet. When the sixteenth bin of a packet has been read, and a grant is present,
 ``dump_valid`` is high for exactly four consecutive cycles. Word *w* (0 to 3) holds bins
