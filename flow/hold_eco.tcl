@@ -47,6 +47,47 @@ foreach term [$block getBTerms] {
 # last setup misses are mended here on the extracted wires too. Row fill placed before routing is taken
 # out first and put back ahead of the router.
 remove_fillers
+
+# reset tree
+# The lane's rst_n reaches about 2,200 registers through a tree of up to 13 buffers, most of them
+# buf_1 and buf_2 at a fanout of up to 8, and its recovery paths were the lane's worst at 6.666 ns.
+# Setup repair stops short of them, so every buf_1 and buf_2 of that tree takes the cell that
+# RESET_TREE_CELL names, and the rows are legalized before the repair.
+if {[env_var_exists_and_non_empty RESET_TREE_CELL]} {
+  set reset_nets [list [[$block findBTerm rst_n] getNet]]
+  set reset_swapped 0
+  set reset_buffers 0
+  while {[llength $reset_nets] > 0} {
+    set next_nets {}
+    foreach net $reset_nets {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![string match sg13g2_buf_* $master]} {
+          continue
+        }
+        incr reset_buffers
+        if {$master in {sg13g2_buf_1 sg13g2_buf_2}} {
+          replace_cell $inst $::env(RESET_TREE_CELL)
+          incr reset_swapped
+        }
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next_nets [$output getNet]
+          }
+        }
+      }
+    }
+    set reset_nets $next_nets
+  }
+  puts "hold stage: reset tree, $reset_swapped of $reset_buffers buffers take $::env(RESET_TREE_CELL)"
+  log_cmd detailed_placement
+  report_worst_slack -max -digits 3
+}
+
 global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -verbose
 
