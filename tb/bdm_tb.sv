@@ -1506,6 +1506,621 @@ module bdm_tb;
     sweep_config_writes("tracking", REG_LOOP, TRACK_POSITION);
   endtask
 
+  // one record of a lane against its expected status and point count
+  function automatic void check_outcome(input string what, input int lane, input int index, input int status,
+                                        input int points);
+    logic [127:0] got;
+    if (index >= u_stream.records[lane].size()) begin
+      fail($sformatf("%s: lane %0d sent no record %0d, expected status %0d with %0d points", what, lane, index,
+                     status, points));
+      return;
+    end
+    got = u_stream.records[lane][index];
+    if (got[115:114] != 2'(status) || got[79:64] != 16'(points)) begin
+      fail($sformatf("%s: lane %0d record %0d has status %0d with %0d points, expected status %0d with %0d points",
+                     what, lane, index, got[115:114], got[79:64], status, points));
+    end
+  endfunction
+
+  // a dump of one slot with every count in bin 0
+  function automatic void check_bin0(input string what, input int lane, input int slot, input int count);
+    int wrong = 0;
+    if (u_stream.counts[lane][slot][0] != 16'(count)) begin
+      fail($sformatf("%s: lane %0d slot %0d bin 0 is %0d, expected %0d", what, lane, slot,
+                     u_stream.counts[lane][slot][0], count));
+    end
+    for (int b = 1; b < 256; b++) begin
+      if (u_stream.counts[lane][slot][b] == 16'd0) continue;
+      wrong++;
+      if (wrong <= 4) begin
+        fail($sformatf("%s: lane %0d slot %0d bin %0d is %0d, expected 0", what, lane, slot, b,
+                       u_stream.counts[lane][slot][b]));
+      end else begin
+        errors++;
+      end
+    end
+  endfunction
+
+  // a burst whose peak is the window's last searched sample
+  task automatic run_edge_peak();
+    start_up();
+    configure("edge_peak");
+    play(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_outcome("peak on the last searched sample, first payload sample after it", lane, 0, 0, 8);
+      check_outcome("peak on the last searched sample, last preamble sample after it", lane, 1, 0, 8);
+      check_outcome("peak one sample after the last searched sample", lane, 2, 1, 0);
+    end
+    check_records();
+    check_frame_numbers();
+    check_lost(0);
+    check_stats();
+  endtask
+
+  // a window after a burst whose samples stopped before its estimate
+  task automatic run_rearm();
+    start_up();
+    configure("rearm");
+    play(0);
+    for (int lane = 0; lane < 4; lane++) begin
+      check_outcome("burst A, then no samples", lane, 0, 0, 4);
+      check_outcome("burst B, in a window that opened without samples", lane, 1, 0, 16);
+      check_outcome("burst C, whose estimate meets the next window start", lane, 2, 0, 8);
+      check_outcome("burst D, in the window that opened on C's estimate", lane, 3, 0, 16);
+    end
+    check_records();
+    check_frame_numbers();
+    check_lost(0);
+    check_stats();
+  endtask
+
+  // the stall outlasts the burst that the stalled dump meets, which ends about 220 cycles after the event
+  localparam int BIN0_STALL = 400;
+
+  // bin 0 counts that arrive while a dump of their slot runs
+  task automatic run_dump_bin0();
+    int events [2];
+    int lanes [2];
+    int slots [2];
+    int first_points [2];
+    int later_points [2];
+    int other_points [2];
+    logic [127:0] record;
+    start_up();
+    configure("dump_bin0");
+
+    // the second dump, the stalled one, stands in the upper fields of the event words
+    for (int k = 0; k < 2; k++) begin
+      events[k] = (u_check.value(CFG_EVENT_CYCLE) >> (16 * k)) & 16'hFFFF;
+      lanes[k] = (u_check.value(CFG_EVENT_LANE) >> (2 * k)) & 3;
+      slots[k] = (u_check.value(CFG_EVENT_SLOT) >> (2 * k)) & 3;
+
+      // records 0 and 2 of the lane fill the dumped slot and record 1 the other slot of its bank
+      record = u_check.record(lanes[k], 0);
+      first_points[k] = int'(record[79:64]);
+      record = u_check.record(lanes[k], 1);
+      other_points[k] = int'(record[79:64]);
+      record = u_check.record(lanes[k], 2);
+      later_points[k] = int'(record[79:64]);
+      if (u_check.histogram[256 * (4 * lanes[k] + slots[k])] != 16'(first_points[k] + later_points[k])
+          || u_check.histogram[256 * (4 * lanes[k] + (slots[k] ^ 1))] != 16'(other_points[k])) begin
+        fail($sformatf("case dump_bin0: model bin 0 of lane %0d holds %0d in slot %0d and %0d in slot %0d, expected %0d and %0d",
+                       lanes[k], u_check.histogram[256 * (4 * lanes[k] + slots[k])], slots[k],
+                       u_check.histogram[256 * (4 * lanes[k] + (slots[k] ^ 1))], slots[k] ^ 1,
+                       first_points[k] + later_points[k], other_points[k]));
+      end
+    end
+
+    u_stream.stall_percent = 0;
+    u_source.play();
+
+    // the burst into bin 0 is counted after the dump has read bin 0
+    u_source.wait_position(events[0]);
+    start_dump(lanes[0], slots[0]);
+    wait_dump(lanes[0], slots[0], 16);
+    check_bin0("dump before the burst", lanes[0], slots[0], first_points[0]);
+    if (u_stream.records_inside_dump(lanes[0], slots[0]) == 0) fail("no record between the packets of the first dump");
+
+    // the same with the stream stalled from the first packet on
+    u_source.wait_position(events[1]);
+    start_dump(lanes[1], slots[1]);
+    wait_dump(lanes[1], slots[1], 1);
+    u_stream.force_stall = 1'b1;
+    u_source.wait_position(events[1] + BIN0_STALL);
+    if (u_stream.dump_packets[lanes[1]][slots[1]] >= 16) fail("the stalled dump ended during the stall");
+    u_stream.force_stall = 1'b0;
+    wait_dump(lanes[1], slots[1], 16);
+    check_bin0("stalled dump before the burst", lanes[1], slots[1], first_points[1]);
+    if (u_stream.records_inside_dump(lanes[1], slots[1]) == 0) fail("no record between the packets of the stalled dump");
+
+    u_source.wait_done();
+    wait_records(u_check.total_records());
+    clk_wait(200);
+    check_records();
+    check_frame_numbers();
+    check_lost(0);
+    check_stats();
+
+    // the burst's points are kept for the next dump, and the other slot of the bank keeps its own
+    for (int k = 0; k < 2; k++) begin
+      start_dump(lanes[k], slots[k]);
+      wait_dump(lanes[k], slots[k], 32);
+      check_bin0(k == 0 ? "dump after the burst" : "dump after the stalled dump", lanes[k], slots[k],
+                 later_points[k]);
+      start_dump(lanes[k], slots[k] ^ 1);
+      wait_dump(lanes[k], slots[k] ^ 1, 16);
+      check_bin0("other slot of the bank", lanes[k], slots[k] ^ 1, other_points[k]);
+    end
+  endtask
+
+  // core and apb resets against the answers of the clk-domain handshakes
+  localparam realtime COARSE_STEP_NS = 3.0;
+  localparam realtime FINE_STEP_NS = 1.5;
+  localparam logic [31:0] ANSWER_WINDOW = 32'h0000_1234;
+  localparam logic [31:0] PLAN_FIRST = 32'h1234_5678;
+  localparam logic [31:0] PLAN_OLD = 32'h5A5A_5A5A;
+  localparam logic [31:0] PLAN_NEW = 32'hA5A5_A5A5;
+
+  // fine steps around the window in which the answer crosses, coarse ones elsewhere
+  function automatic realtime next_delay(input realtime delay, input realtime fine_from, input realtime fine_to);
+    if (delay + COARSE_STEP_NS > fine_from && delay < fine_to) return delay + FINE_STEP_NS;
+    return delay + COARSE_STEP_NS;
+  endfunction
+
+  task automatic core_reset_after(input realtime delay);
+    #(delay);
+    rst_n = 1'b0;
+    #(CORE_RESET_NS);
+    rst_n = 1'b1;
+  endtask
+
+  // the core is back with its reset values, then WINDOW is set again, and RUN if asked
+  task automatic core_recover(input bit enable);
+    wait_status(ST_CORE_READY, 1'b1);
+    u_apb.expect_read(REG_ID, ID_VALUE);
+    u_apb.expect_read(REG_WINDOW, 32'h100);
+    u_apb.expect_read(REG_CTRL, 32'h0);
+    u_apb.write_ok(REG_WINDOW, ANSWER_WINDOW);
+    if (enable) begin
+      u_apb.write_ok(REG_CTRL, 32'h1);
+      wait_status(ST_RUN, 1'b1);
+    end
+  endtask
+
+  // a WINDOW access with rst_n asserted a delay after its setup edge
+  task automatic reset_in_access(input logic write, input realtime delay, output logic [31:0] data,
+                                 output logic error);
+    logic aborted;
+    fork
+      u_apb.transfer(write, REG_WINDOW, 32'h0000_0BAD, data, error, aborted);
+      begin
+        @(posedge apb_psel);
+        core_reset_after(delay);
+      end
+    join
+  endtask
+
+  // a read must end with pslverr and data 0, or with the value that the clk side gave before the reset;
+  // a write that RUN refuses must end with pslverr
+  task automatic sweep_access(input logic write);
+    logic [31:0] data;
+    logic error;
+    realtime length;
+    int points = 0;
+    int answered = 0;
+    string kind;
+    u_apb.read_ok(REG_WINDOW, data);
+    length = (u_apb.last_cycles + 1) * pclk_period;
+    for (realtime delay = 0.37; delay < length; delay = next_delay(delay, 95.0, 145.0)) begin
+      reset_in_access(write, delay, data, error);
+      points++;
+      if (!error) answered++;
+      if (write && !error) begin
+        fail($sformatf("refused WINDOW write with rst_n %0.2f ns after its setup edge ended with pslverr 0, expected 1", delay));
+      end
+      if (!write && (error ? data !== 32'h0 : data !== ANSWER_WINDOW)) begin
+        fail($sformatf("WINDOW read with rst_n %0.2f ns after its setup edge gave %h with pslverr %0d, expected 0 with pslverr 1 or %h with pslverr 0",
+                       delay, data, error, ANSWER_WINDOW));
+      end
+      core_recover(write);
+    end
+    kind = write ? "write with RUN set" : "read";
+    $display("reset_answer: WINDOW %s, rst_n at %0d points from 0 to %0.0f ns after the setup edge, %0d ended with pslverr 0",
+             kind, points, length, answered);
+  endtask
+
+  // MBIST_START with 1 and RUN set; rst_n a delay after the rising edge that enters update-dr
+  task automatic reset_in_start(input realtime delay, output logic [19:0] status);
+    logic [3:0] captured;
+    tap_reset();
+    u_tap.idle(3);
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.step(1'b1, 1'b0);
+    u_tap.step(1'b0, 1'b0);
+    u_tap.step(1'b0, 1'b0);
+    u_tap.step(1'b1, 1'b1);
+    fork
+      begin
+        u_tap.step(1'b1, 1'b0);
+        u_tap.step(1'b0, 1'b0);
+        u_tap.idle(4);
+      end
+      core_reset_after(tck_period + delay);
+    join
+    wait_status(ST_CORE_READY, 1'b1);
+    mbist_status(status);
+  endtask
+
+  task automatic sweep_start();
+    logic [19:0] status;
+    int points = 0;
+    for (realtime delay = -37.63; delay < 200.0; delay = next_delay(delay, 75.0, 160.0)) begin
+      reset_in_start(delay, status);
+      points++;
+      if (status !== 20'h00008) begin
+        fail($sformatf("MBIST_STATUS %h after a start with RUN set and rst_n %0.2f ns after update-dr, expected 00008 (refused)",
+                       status, delay));
+      end
+      u_apb.expect_read(REG_STATUS, 32'h0, 32'h8C);
+      core_recover(1'b1);
+    end
+    $display("reset_answer: MBIST start with RUN set, rst_n at %0d points from -38 to 200 ns after update-dr", points);
+  endtask
+
+  // STATUS is polled back to back through a passing run's result and a core reset
+  task automatic reset_after_pass(input realtime delay, inout int polls);
+    logic [31:0] data;
+    bit released = 1'b0;
+    bit ready = 1'b0;
+    mbist_start();
+    check_mbist_result();
+    fork
+      begin
+        while (!ready) begin
+          u_apb.start_now = 1'b1;
+          read_status(data);
+          polls++;
+          if (data[ST_MBIST_DONE] && !data[ST_MBIST_PASS]) begin
+            fail($sformatf("STATUS %h shows MBIST_DONE without MBIST_PASS, rst_n %0.2f ns into the polls", data,
+                           200.0 + delay));
+          end
+          if (released && data[ST_CORE_READY]) ready = 1'b1;
+        end
+      end
+      begin
+        core_reset_after(200.0 + delay);
+        released = 1'b1;
+      end
+    join
+    u_apb.expect_read(REG_STATUS, 32'h1, 32'h1D);
+  endtask
+
+  // presetn during a plan write whose address and data differ from CTRL's in many bits
+  task automatic apb_reset_in_write(input realtime delay, output logic [31:0] word, output logic aborted);
+    logic [31:0] unused;
+    logic error;
+    u_apb.write_ok(PLAN_BASE + 16'h8, PLAN_OLD);
+    fork
+      u_apb.transfer(1'b1, PLAN_BASE + 16'h8, PLAN_NEW, unused, error, aborted);
+      begin
+        @(posedge apb_psel);
+        #(delay);
+        presetn = 1'b0;
+        #(APB_RESET_NS);
+        presetn = 1'b1;
+      end
+    join
+    u_apb.read_ok(PLAN_BASE + 16'h8, word);
+    u_apb.expect_read(REG_CTRL, 32'h0);
+    u_apb.expect_read(PLAN_BASE, PLAN_FIRST);
+    u_apb.expect_read(REG_WINDOW, 32'h100);
+    u_apb.expect_read(REG_ID, ID_VALUE);
+  endtask
+
+  // core reset during the answer of an APB or TAP handshake
+  task automatic run_reset_answer();
+    logic [31:0] word;
+    logic aborted;
+    int points = 0;
+    int written = 0;
+    int polls = 0;
+    start_up();
+    u_tap.idle(2);
+    u_apb.write_ok(REG_WINDOW, ANSWER_WINDOW);
+    sweep_access(1'b0);
+    u_apb.write_ok(REG_CTRL, 32'h1);
+    wait_status(ST_RUN, 1'b1);
+    sweep_access(1'b1);
+    sweep_start();
+
+    // a passing run, then rst_n in each part of the STATUS poll
+    u_apb.write_ok(REG_CTRL, 32'h0);
+    for (int k = 0; k < 6; k++) reset_after_pass(0.37 + 10.0 * k, polls);
+    $display("reset_answer: rst_n after 6 passing MBIST runs, %0d STATUS polls", polls);
+
+    // apb reset alone in each part of a plan write
+    u_apb.write_ok(PLAN_BASE, PLAN_FIRST);
+    for (realtime delay = 0.37; delay < 220.0; delay += 2.0) begin
+      apb_reset_in_write(delay, word, aborted);
+      points++;
+      if (word === PLAN_NEW) written++;
+      if (!aborted && word !== PLAN_NEW) begin
+        fail($sformatf("plan word 2 is %h after a write of %h that presetn %0.2f ns after its setup edge did not cut off",
+                       word, PLAN_NEW, delay));
+      end else if (word !== PLAN_NEW && word !== PLAN_OLD) begin
+        fail($sformatf("plan word 2 is %h after presetn %0.2f ns into a write of %h over %h", word, delay, PLAN_NEW,
+                       PLAN_OLD));
+      end
+    end
+    $display("reset_answer: presetn at %0d points of a plan write, %0d carried out in full, none in part", points,
+             written);
+  endtask
+
+  // clean bursts against MBIST starts around RUN's fall
+  localparam int PREAMBLE_SYMBOLS = 24;
+  localparam int INFLIGHT_SYMBOLS = 16;
+  localparam int INFLIGHT_START = 8;
+  localparam int INFLIGHT_LEAD = 8;
+  localparam real INFLIGHT_AMPLITUDE = 60.0;
+  // error sum, frequency and phase that the reference model gives for the burst
+  localparam logic [63:0] INFLIGHT_WORD = 64'h0000_B539_0003_0015;
+  localparam real PI = 3.141592653589793;
+
+  realtime clk_rise = 0.0;
+  realtime pclk_rise = 0.0;
+  real clk_step = 7.142;
+
+  always @(posedge clk) clk_rise = $realtime;
+  always @(posedge pclk) pclk_rise = $realtime;
+
+  // raised cosine of roll-off 0.5, as the cases' bursts are shaped
+  function automatic real raised_cosine(input real t);
+    real x = t < 0.0 ? -t : t;
+    real nearest = $floor(x + 0.5);
+    if (x - nearest < 1.0e-9 && nearest - x < 1.0e-9) return nearest == 0.0 ? 1.0 : 0.0;
+    return $sin(PI * x) / (PI * x) * $cos(PI * 0.5 * x) / (1.0 - x * x);
+  endfunction
+
+  function automatic logic [7:0] to_sample(input real value);
+    int rounded = value < 0.0 ? -$rtoi(0.5 - value) : $rtoi(value + 0.5);
+    if (rounded > 127) rounded = 127;
+    if (rounded < -128) rounded = -128;
+    return 8'(rounded);
+  endfunction
+
+  // frame pulse in cycle 0, then one lane's preamble and 16 payload symbols from the start cycle plus
+  // the lead, without noise, frequency or timing offset; the payload continues the PRBS9 sequence
+  task automatic load_inflight_burst(input int lane);
+    logic [1:0] symbols [PREAMBLE_SYMBOLS + INFLIGHT_SYMBOLS];
+    logic [8:0] state = 9'h064;
+    logic [71:0] word;
+    int first = INFLIGHT_START + INFLIGHT_LEAD;
+    int count = 2 * (PREAMBLE_SYMBOLS + INFLIGHT_SYMBOLS);
+    foreach (symbols[n]) begin
+      for (int b = 0; b < 2; b++) begin
+        symbols[n][b] = state[8] ^ state[4];
+        state = {state[7:0], symbols[n][b]};
+      end
+    end
+    for (int k = 0; k < first + count + 24; k++) begin
+      word = '0;
+      if (k == 0) word[68] = 1'b1;
+      if (k >= first && k < first + count) begin
+        real i = 0.0;
+        real q = 0.0;
+        real time_value = real'(k - first) / 2.0;
+        foreach (symbols[n]) begin
+          real offset = time_value - real'(n);
+          if (offset >= -4.0 && offset <= 4.0) begin
+            i += (symbols[n][0] ? -1.0 : 1.0) * raised_cosine(offset);
+            q += (symbols[n][1] ? -1.0 : 1.0) * raised_cosine(offset);
+          end
+        end
+        word[64 + lane] = 1'b1;
+        word[32 + 8 * lane +: 8] = to_sample(INFLIGHT_AMPLITUDE * i);
+        word[8 * lane +: 8] = to_sample(INFLIGHT_AMPLITUDE * q);
+      end
+      u_source.samples[k] = word;
+    end
+    u_source.length = first + count + 24;
+  endtask
+
+  // the TAP passes MBIST_START with 1 into update-dr, and the tck low phase there is stretched so that
+  // the rising edge that raises the request comes at the given time
+  task automatic inflight_request(input realtime request);
+    realtime update;
+    real period = tck_period;
+    logic [3:0] captured;
+    update = u_tap.last_rise + period * $floor((request - period - u_tap.last_rise) / period);
+    if (update - 15.0 * period < $realtime) begin
+      fail($sformatf("no time to shift MBIST_START before %0.3f ns", request));
+      return;
+    end
+    #(update - 15.0 * period - $realtime + 1.0);
+    u_tap.shift_ir(IR_MBIST_START, captured);
+    u_tap.step(1'b1, 1'b0);
+    u_tap.step(1'b0, 1'b0);
+    u_tap.step(1'b0, 1'b0);
+    u_tap.step(1'b1, 1'b1);
+    u_tap.step(1'b1, 1'b0);
+    tck_period = 2.0 * (request - $realtime - period / 2.0);
+    fork
+      begin
+        @(negedge tck);
+        #1.0;
+        tck_period = period;
+      end
+      u_tap.step(1'b0, 1'b0);
+    join
+    u_tap.idle(4);
+  endtask
+
+  // One trial with a plan entry on the lane. The CTRL write that clears RUN is placed so that its request
+  // edge, three pclk edges after the setup edge, lies at least 0.7 ns from a clk edge. The clk edge that
+  // samples the request (the reference) then stands in the same place against RUN's fall in every trial,
+  // and the frame pulse and the start request are placed in clk periods from it.
+  task automatic inflight_trial(input int lane, input bit frame, input int frame_edge, input bit start,
+                                input int start_edge, input bit dump, output bit refused, output int records,
+                                output logic [127:0] record);
+    realtime ctrl_edge;
+    realtime reference;
+    realtime phase;
+    logic [19:0] status;
+    logic error;
+    refused = 1'b0;
+    record = '0;
+    u_stream.clear();
+    load_inflight_burst(lane);
+    u_apb.write_ok(PLAN_BASE, {2'(lane), 2'(lane), 12'(INFLIGHT_SYMBOLS), 16'(INFLIGHT_START)});
+    u_apb.write_ok(PLAN_BASE + 16'h4, 32'h0);
+    u_apb.write_ok(REG_CTRL, 32'h1);
+    wait_status(ST_RUN, 1'b1);
+    if (start) begin
+      tap_reset();
+      u_tap.idle(3);
+    end
+
+    ctrl_edge = pclk_rise + pclk_period;
+    while (ctrl_edge < $realtime + 1000.0) ctrl_edge += pclk_period;
+    forever begin
+      phase = ctrl_edge + 3.0 * pclk_period - clk_rise;
+      phase -= clk_step * $floor(phase / clk_step);
+      if (phase >= 0.7 && phase <= clk_step - 0.7) break;
+      ctrl_edge += pclk_period;
+    end
+    reference = ctrl_edge + 3.0 * pclk_period - phase + clk_step;
+
+    fork
+      begin
+        #(ctrl_edge - pclk_period / 2.0 - $realtime);
+        u_apb.write(REG_CTRL, 32'h0, error);
+        if (error) fail("CTRL write of 0 ended with pslverr");
+      end
+      if (frame) begin
+        #(reference + real'(frame_edge) * clk_step - clk_step / 2.0 - $realtime);
+        u_source.play();
+      end
+      if (start) inflight_request(reference + (real'(start_edge) + 0.5) * clk_step);
+    join
+
+    if (start) begin
+      mbist_status(status);
+      refused = status[3];
+      if (!refused) begin
+        wait_mbist_done(status);
+        if (status !== 20'h00006) fail($sformatf("MBIST status %h after an accepted start, expected 00006", status));
+        wait_status(ST_SRAM_LOCKED, 1'b0);
+      end
+    end
+    if (frame) begin
+      u_source.wait_done();
+      for (int k = 0; k < 1000 && u_stream.records[lane].size() == 0; k++) @(posedge clk);
+      clk_wait(50);
+    end
+    records = u_stream.records[lane].size();
+    if (records != 0) record = u_stream.records[lane][0];
+    for (int other = 0; other < 4; other++) begin
+      if (other != lane && u_stream.records[other].size() != 0) fail($sformatf("idle lane %0d sent a record", other));
+    end
+    if (dump) begin
+      start_dump(lane, lane);
+      wait_dump(lane, lane, 16);
+    end
+  endtask
+
+  // record fields that every lane must give for the burst: status, points, error sum, frequency, phase
+  function automatic logic [127:0] record_fields(input logic [127:0] record);
+    return record & {8'h0, 4'h0, 2'b11, 34'h0, 16'hFFFF, 64'hFFFF_FFFF_FFFF_FFFF};
+  endfunction
+
+  // MBIST start against a window start in flight
+  task automatic run_mbist_window();
+    logic [127:0] record;
+    logic [127:0] reference;
+    logic [15:0] burst_bins [256];
+    bit refused;
+    int records;
+    int accepted_edge = -7;
+    int last_frame = 0;
+    string answer;
+    int found = 0;
+    int burst_points = 0;
+    int trials = 0;
+    int refusals = 0;
+    int wrong = 0;
+    start_up();
+    u_tap.idle(2);
+    clk_step = 2.0 * real'($rtoi(clk_period * 500.0 + 0.5)) / 1000.0;
+
+    // with no window, the first start edge that is accepted is answered in the cycle after RUN's fall
+    for (int position = -6; position < 24 && accepted_edge < -6; position++) begin
+      inflight_trial(0, 1'b0, 0, 1'b1, position, 1'b0, refused, records, record);
+      if (!refused) accepted_edge = position;
+    end
+    if (accepted_edge < -6) fail("no start edge from -6 to 23 was accepted after RUN's fall");
+    if (accepted_edge == -6) fail("a start answered before RUN's fall was accepted");
+
+    // the last frame edge whose window start the scheduler still loads, on the edge on which RUN falls
+    for (int position = -24; position < 8; position++) begin
+      inflight_trial(0, 1'b1, position, 1'b0, 0, 1'b0, refused, records, record);
+      if (records == 0) break;
+      last_frame = position;
+      found++;
+    end
+    if (found == 0 || found == 32) fail($sformatf("no frame edge from -24 to 7 found RUN's last window start (%0d windows)", found));
+
+    // the calibration left counts in lane 0's slot 0
+    start_dump(0, 0);
+    wait_dump(0, 0, 16);
+    inflight_trial(0, 1'b1, last_frame, 1'b0, 0, 1'b1, refused, records, reference);
+    burst_bins = u_stream.counts[0][0];
+    foreach (burst_bins[b]) burst_points += int'(burst_bins[b]);
+    if (records != 1 || reference[115:114] != 2'd0 || reference[79:64] != 16'(INFLIGHT_SYMBOLS)
+        || reference[63:0] !== INFLIGHT_WORD || burst_points != INFLIGHT_SYMBOLS) begin
+      fail($sformatf("burst without MBIST gave %0d records, first %h, and %0d points in the dump, expected status 0, %0d points and word 1 %h",
+                     records, reference, burst_points, INFLIGHT_SYMBOLS, INFLIGHT_WORD));
+    end
+    $display("mbist_window: start edge %0d answered one cycle after RUN's fall, frame edge %0d loads the last window start, burst record %h",
+             accepted_edge, last_frame, reference);
+
+    // window start loaded on RUN's last edge or up to two before it, start answered from one cycle before
+    // RUN's fall to nine after it
+    for (int early = 0; early < 3; early++) begin
+      for (int position = accepted_edge - 2; position <= accepted_edge + 8; position++) begin
+        int lane = trials % 4;
+        int counted = 0;
+        int moved = 0;
+        int errors_before = errors;
+        int gap = position - accepted_edge + 1;
+        inflight_trial(lane, 1'b1, last_frame - early, 1'b1, position, 1'b1, refused, records, record);
+        trials++;
+        if (refused) refusals++;
+        foreach (burst_bins[b]) counted += int'(u_stream.counts[lane][lane][b]);
+        if (!refused && records != 0) begin
+          fail($sformatf("MBIST start answered %0d cycles after RUN's fall accepted with lane %0d's window start loaded %0d cycles before the fall, record %h",
+                         gap, lane, early, record));
+        end
+        if (refused && (records != 1 || record_fields(record) !== record_fields(reference)
+                        || record[119:116] !== 4'(lane << 2 | lane))) begin
+          fail($sformatf("lane %0d sent %0d records, first %h, expected %h in its own lane and slot (start %0d cycles after RUN's fall, window %0d before)",
+                         lane, records, record, reference, gap, early));
+        end
+        foreach (burst_bins[b]) if (u_stream.counts[lane][lane][b] !== burst_bins[b]) moved++;
+        if (records == 1 && moved != 0) begin
+          fail($sformatf("lane %0d dump holds %0d points, expected the burst's %0d in the bins that it gives without MBIST (start %0d cycles after RUN's fall, window %0d before)",
+                         lane, counted, INFLIGHT_SYMBOLS, gap, early));
+        end
+        if (records == 0 && counted != 0) fail($sformatf("lane %0d dump holds %0d points without a record", lane, counted));
+        if (errors != errors_before) wrong++;
+        answer = refused ? "refused" : "accepted";
+        $display("mbist_window: window start %0d cycles before RUN's fall, start answered %0d cycles after it: %s, %0d records, %0d points counted",
+                 early, gap, answer, records, counted);
+      end
+    end
+    $display("mbist_window: %0d starts, %0d refused, %0d accepted, %0d with a wrong outcome", trials, refusals,
+             trials - refusals, wrong);
+  endtask
+
   initial begin
     #(WATCHDOG_NS);
     $display("ERROR watchdog expired in run %s", test);
@@ -1532,6 +2147,11 @@ module bdm_tb;
       "mbist": run_mbist();
       "mbist_apb": run_mbist_apb();
       "tap": run_tap();
+      "edge_peak": run_edge_peak();
+      "rearm": run_rearm();
+      "dump_bin0": run_dump_bin0();
+      "reset_answer": run_reset_answer();
+      "mbist_window": run_mbist_window();
       default: fail($sformatf("unknown run %s", test));
     endcase
 

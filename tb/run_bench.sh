@@ -22,7 +22,7 @@ plusargs=$(python3 -c 'import json; print("\n".join(json.load(open("design.json"
 
 runs="$*"
 if [ -z "$runs" ]; then
-  runs=$(echo "$plusargs" | sed -n 's/.*+test=\([a-z_]*\).*+seed=\([0-9]*\).*/\1:\2/p; t; s/.*+test=\([a-z_]*\).*/\1/p')
+  runs=$(echo "$plusargs" | sed -n 's/.*+test=\([a-z0-9_]*\).*+seed=\([0-9]*\).*/\1:\2/p; t; s/.*+test=\([a-z0-9_]*\).*/\1/p')
 fi
 
 verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
@@ -50,7 +50,7 @@ for run in $runs; do
   case "$run" in *:*) seed=${run#*:} ;; esac
 
   # further plusargs of the run (a stuck cell, for example) come from its design.json entry
-  extra=$(echo "$plusargs" | grep -E "^\+test=$name( |\$)" | head -1 | sed 's/^+test=[a-z_]*//; s/+seed=[0-9]*//')
+  extra=$(echo "$plusargs" | grep -E "^\+test=$name( |\$)" | head -1 | sed 's/^+test=[a-z0-9_]*//; s/+seed=[0-9]*//')
   start=$(date +%s.%N)
   "$build/bdm_tb" +test="$name" +seed="$seed" $extra +period_ns="$period" > "$build.$name.$seed.log" 2>&1 || true
   end=$(date +%s.%N)

@@ -4,6 +4,7 @@
 Run from the repository root: PYTHONPATH=model python3 tests/gen_cases.py [case ...]
 """
 
+import math
 import os
 import re
 import sys
@@ -262,6 +263,162 @@ def case_short(rng):
     return stream, dict()
 
 
+# clean bursts for the window edge, re-arm and bin 0 cases: amplitude 60 with 0.3 LSB of noise
+CLEAN_AMPLITUDE = 60.0
+CLEAN_SNR_DB = 20.0 * math.log10(CLEAN_AMPLITUDE / 0.3)
+EDGE_WINDOW = 64
+EDGE_SYMBOLS = 8
+EDGE_SPACING = 300
+# a timing offset whose peak is the last preamble sample, so that the first payload sample
+# confirms it (sample offset 1, acq_mu 63), and one whose confirming sample is the last
+# preamble sample
+CONFIRM_PAYLOAD_TIMING = 0.985
+CONFIRM_PREAMBLE_TIMING = 0.2
+REARM_WINDOW = 400
+REARM_GAP = 400
+# payload symbols of 3 LSB on both axes derotate to about 6, inside bin 0
+BIN0_LEVEL = 3.0 / CLEAN_AMPLITUDE
+
+
+def clean_stream(rng, cycles):
+    stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS, snr_db=CLEAN_SNR_DB, amplitude=CLEAN_AMPLITUDE)
+    stream.add_frame(FRAME_PULSE)
+    return stream
+
+
+def peak_sample(timing):
+    """Burst sample of the correlation peak: the on-time sample of the last preamble symbol,
+    which is the last preamble sample for a timing offset of half a sample or more."""
+    return PREAMBLE_SAMPLES - 2 + (1 if timing >= 0.5 else 0)
+
+
+def clean_burst(rng, symbols, timing, offset=None, mu=None, payload_level=None):
+    """Samples of one clean burst whose estimate the model takes from the peak that timing gives.
+
+    Noise and phase are drawn again until the estimate also has the sample offset and acq_mu
+    asked for. payload_level replaces the random payload with symbols 1 + j of that level.
+    """
+    noise_rms = 10.0 ** (-CLEAN_SNR_DB / 20.0)
+    preamble = [complex(i, q) for i, q in acquisition.preamble_symbols(CORR_SYMBOLS)]
+    for _ in range(200):
+        if payload_level is None:
+            samples, _ = stimulus.burst(rng, CORR_SYMBOLS, symbols, phase=float(rng.uniform(0.0, 1.0)),
+                                        timing=timing, snr_db=CLEAN_SNR_DB, amplitude=CLEAN_AMPLITUDE)
+        else:
+            sent = np.array(preamble + [payload_level * (1 + 1j)] * symbols)
+            shaped = stimulus.shape(sent, 2 * len(sent), timing)
+            samples = stimulus.quantize(stimulus.channel(rng, shaped, 0.0, 0.0, noise_rms), CLEAN_AMPLITUDE)
+        found = acquisition.find_bursts(samples, [True] * len(samples), THRESHOLD, CORR_SYMBOLS)
+        if not found or found[0]["peak_index"] != peak_sample(timing):
+            continue
+        estimate = found[0]
+        if offset is not None and estimate["sample_index"] - estimate["peak_index"] != offset:
+            continue
+        if mu is not None and estimate["mu"] != mu:
+            continue
+        return samples
+    sys.exit(f"gen_cases: no clean burst with timing {timing}, offset {offset} and mu {mu}")
+
+
+def place(stream, lane, slot, start, first, symbols, samples):
+    """A plan entry of start cycle start and its burst from top port cycle first on."""
+    if first < 0 or first + len(samples) > stream.cycles:
+        raise ValueError("burst lies outside the stream")
+    for offset, (i, q) in enumerate(samples):
+        stream.lanes[lane][first + offset] = [1, i, q]
+    stream.plan.append(stimulus.plan_word(start, symbols, slot, lane))
+    stream.bursts.append(dict(lane=lane, slot=slot, frame=0, start=start, symbols=symbols, first=first,
+                              last=first + len(samples) - 1))
+    return first + len(samples)
+
+
+def case_edge_peak(rng):
+    # the pulse of an entry with start S reaches the lane's input register with the sample that left
+    # the top port in cycle f + S (f the frame pulse), and the window searches the samples of the next
+    # WINDOW cycles, so a burst whose first sample is at the port in cycle
+    # f + S + WINDOW - peak_sample(timing) has its peak P on the last searched sample, and one a cycle
+    # later has P on the first sample that is not searched
+    rounds = [
+        [(CONFIRM_PAYLOAD_TIMING, 1, 63, 0)] * 4,
+        [(CONFIRM_PREAMBLE_TIMING, 2, None, 0)] * 4,
+        [(CONFIRM_PAYLOAD_TIMING, 1, None, 1)] * 2 + [(CONFIRM_PREAMBLE_TIMING, 2, None, 1)] * 2,
+    ]
+    cycles = FRAME_PULSE + FIRST_START + len(rounds) * EDGE_SPACING + 100
+    stream = clean_stream(rng, cycles)
+    for number, lanes in enumerate(rounds):
+        for lane, (timing, offset, mu, late) in enumerate(lanes):
+            start = FIRST_START + number * EDGE_SPACING + lane
+            samples = clean_burst(rng, EDGE_SYMBOLS, timing, offset=offset, mu=mu)
+            first = FRAME_PULSE + start + EDGE_WINDOW + late - peak_sample(timing)
+            place(stream, lane, number, start, first, EDGE_SYMBOLS, samples)
+    stream.end_plan()
+    return stream, dict(window=EDGE_WINDOW)
+
+
+def case_rearm(rng):
+    # per lane: burst A, whose input stops for REARM_GAP cycles after its last sample, and burst B
+    # in a window that opens inside that gap; then burst C, whose window is ended by the next
+    # window's pulse in the cycle of C's estimate, and burst D in that next window
+    short_symbols = 4
+    symbols = 16
+    cycles = FRAME_PULSE + FIRST_START + 1500
+    stream = clean_stream(rng, cycles)
+    for lane in range(4):
+        timing = CONFIRM_PREAMBLE_TIMING if lane % 2 == 0 else CONFIRM_PAYLOAD_TIMING
+        peak = peak_sample(timing)
+
+        # window 1 opens 100 cycles before A's peak; the peak moves with the timing offset, so the
+        # lanes are two cycles apart to keep every start cycle of the plan its own
+        start = FIRST_START + 2 * lane
+        first = FRAME_PULSE + start + 100 - peak
+        end = place(stream, lane, 0, start, first, short_symbols, clean_burst(rng, short_symbols, timing))
+        stream.drop(lane, end, REARM_GAP)
+
+        # window 2 opens 300 cycles after A's last sample, and samples resume 100 cycles later
+        start = end - 1 + 300 - FRAME_PULSE
+        first = end + REARM_GAP + 50
+        place(stream, lane, 1, start, first, symbols, clean_burst(rng, symbols, timing))
+
+        # window 3 opens after window 2 would have run out, with samples between them, and window 4's
+        # pulse reaches the lane in the cycle of C's estimate, 22 cycles after the confirming sample P + 1
+        start += REARM_WINDOW + 100
+        first = FRAME_PULSE + start + 100 - peak
+        end = place(stream, lane, 2, start, first, EDGE_SYMBOLS, clean_burst(rng, EDGE_SYMBOLS, timing))
+        start = first + peak + 1 + 22 - FRAME_PULSE
+        first = end + 150
+        place(stream, lane, 3, start, first, symbols, clean_burst(rng, symbols, timing))
+    stream.plan.sort(key=lambda word: word & 0xFFFF)
+    stream.end_plan()
+    return stream, dict(window=REARM_WINDOW)
+
+
+def case_dump_bin0(rng):
+    # two lanes, each with 20 points in bin 0 of its dumped slot and 30 in bin 0 of the other slot
+    # of that bank, then a burst of 25 points into the dumped slot whose peak comes 150 cycles
+    # after the dump's event cycle; the first lane's dump runs free and the second one's stalls
+    dumped = [(2, 1), (1, 2)]
+    timing = 0.0
+    cycles = 2800
+    stream = clean_stream(rng, cycles)
+    start = FIRST_START
+    for lane, slot in dumped:
+        for target, symbols in ((slot, 20), (slot ^ 1, 30)):
+            samples = clean_burst(rng, symbols, timing, payload_level=BIN0_LEVEL)
+            end = place(stream, lane, target, start, FRAME_PULSE + start + LEAD, symbols, samples)
+            start = next_start(end)
+    events = [end + 200, end + 1400]
+    for (lane, slot), event in zip(dumped, events):
+        first = event + 150 - peak_sample(timing)
+        samples = clean_burst(rng, 25, timing, payload_level=BIN0_LEVEL)
+        place(stream, lane, slot, first - LEAD - FRAME_PULSE, first, 25, samples)
+    stream.plan.sort(key=lambda word: word & 0xFFFF)
+    stream.end_plan()
+
+    # the stalled dump's cycle, lane and slot sit above the first one's
+    return stream, dict(event_cycle=events[0] | events[1] << 16, event_lane=dumped[0][0] | dumped[1][0] << 2,
+                        event_slot=dumped[0][1] | dumped[1][1] << 2)
+
+
 CASE_LIST = [
     ("workload", case_workload, 11),
     ("drop", case_drop, 12),
@@ -269,6 +426,9 @@ CASE_LIST = [
     ("dump", case_dump, 14),
     ("short", case_short, 15),
     ("frames", case_frames, 16),
+    ("edge_peak", case_edge_peak, 17),
+    ("rearm", case_rearm, 18),
+    ("dump_bin0", case_dump_bin0, 19),
 ]
 
 
@@ -301,7 +461,8 @@ def sample_words(stream):
 def generate(name, builder, seed):
     rng = np.random.default_rng(seed)
     stream, event = builder(rng)
-    cfg = dict(corr_symbols=CORR_SYMBOLS, threshold=THRESHOLD, window=WINDOW, kp=KP, ki=KI)
+    window = event.get("window", WINDOW)
+    cfg = dict(corr_symbols=CORR_SYMBOLS, threshold=THRESHOLD, window=window, kp=KP, ki=KI)
     result = run_top(stream.lane_cycles(), stream.frame_sync_cycles(), stream.plan, cfg)
 
     # stream words with the frame number left at 0, which the bench masks
@@ -316,7 +477,7 @@ def generate(name, builder, seed):
     config = [0] * CONFIG_WORDS
     config[CFG_CYCLES] = stream.cycles
     config[CFG_PLAN_WORDS] = len(stream.plan)
-    config[CFG_WINDOW] = WINDOW
+    config[CFG_WINDOW] = window
     config[CFG_THRESHOLD] = cfg["threshold"]
     config[CFG_LOOP] = KI << 4 | KP
     config[CFG_SENT] = sum(b["symbols"] for b in stream.bursts)
