@@ -27,32 +27,12 @@ foreach inst [$block getInsts] {
   dict set routed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
 
-# port buffers
-# sign-off wants a buffer between every port and the logic, and the repairs below may take one out
-foreach term [$block getBTerms] {
-  set net [$term getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
-      $inst setDoNotTouch 1
-    }
-  }
-}
-
-# setup repair
-# the estimates of the earlier stages missed long data wires by up to 0.5 ns in a gated lane, so the
-# last setup misses are mended here on the extracted wires too. Row fill placed before routing is taken
-# out first and put back ahead of the router.
-remove_fillers
-
 # reset tree
 # The lane's rst_n reaches about 2,200 registers through a tree of up to 13 buffers, most of them
 # buf_1 and buf_2 at a fanout of up to 8, and its recovery paths were the lane's worst at 6.666 ns.
 # Setup repair stops short of them, so every buf_1 and buf_2 of that tree takes the cell that
-# RESET_TREE_CELL names, and the rows are legalized before the repair.
+# RESET_TREE_CELL names, and the rows are legalized before the repair. This runs ahead of the port
+# buffers' hold below, because holding a port buffer also holds the buffer tree behind it.
 if {[env_var_exists_and_non_empty RESET_TREE_CELL]} {
   set reset_nets [list [[$block findBTerm rst_n] getNet]]
   set reset_swapped 0
@@ -84,10 +64,32 @@ if {[env_var_exists_and_non_empty RESET_TREE_CELL]} {
     set reset_nets $next_nets
   }
   puts "hold stage: reset tree, $reset_swapped of $reset_buffers buffers take $::env(RESET_TREE_CELL)"
-  log_cmd detailed_placement
   report_worst_slack -max -digits 3
 }
 
+# port buffers
+# sign-off wants a buffer between every port and the logic, and the repairs below may take one out
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[string match sg13g2_buf* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
+  }
+}
+
+# setup repair
+# the estimates of the earlier stages missed long data wires by up to 0.5 ns in a gated lane, so the
+# last setup misses are mended here on the extracted wires too. Row fill placed before routing is taken
+# out first and put back ahead of the router.
+remove_fillers
+if {[env_var_exists_and_non_empty RESET_TREE_CELL]} {
+  log_cmd detailed_placement
+}
 global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -verbose
 
