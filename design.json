@@ -102,12 +102,7 @@
       "+test=reset_min +seed=2",
       "+test=mbist +stuck=u_scheduler.u_plan,200,31,0,u_lane2.*g_bank[1],77,31,0",
       "+test=mbist_apb",
-      "+test=tap",
-      "+test=edge_peak",
-      "+test=rearm",
-      "+test=dump_bin0",
-      "+test=reset_answer",
-      "+test=mbist_window"
+      "+test=tap"
     ]
   },
   "spec": "doc/specification.rst",

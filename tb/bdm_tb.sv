@@ -2137,15 +2137,30 @@ module bdm_tb;
 
     case (test)
       "workload": run_workload();
-      "drop": run_drop();
+      "drop": begin
+        run_drop();
+        run_edge_peak();
+      end
       "collide": run_collide();
-      "dump": run_dump();
-      "gaps": run_gaps();
+      "dump": begin
+        run_dump();
+        run_dump_bin0();
+      end
+      "gaps": begin
+        run_gaps();
+        run_rearm();
+      end
       "apb_map": run_apb_map();
-      "reset_each": run_reset_each();
+      "reset_each": begin
+        run_reset_each();
+        run_reset_answer();
+      end
       "reset_min": run_reset_min();
       "mbist": run_mbist();
-      "mbist_apb": run_mbist_apb();
+      "mbist_apb": begin
+        run_mbist_apb();
+        run_mbist_window();
+      end
       "tap": run_tap();
       "edge_peak": run_edge_peak();
       "rearm": run_rearm();
