@@ -860,9 +860,9 @@ configuration write is accepted in the cycle of a window start or in the six
 cycles after it, which needs N of at least 7 (``clk`` above half the ``pclk``
 frequency). A monitor beside the testbench measures the shortest gap from
 RUN's fall to a decided configuration write in the testbench's interlock
-phases (``make -f tools/interlock.mk interlock-rtl``). On the RTL and the
-routed netlists of revision 3 in release 1.5 it was 22 cycles at 140 MHz and
-24 cycles at 150 MHz.
+phases (``make -f tools/interlock.mk interlock-rtl``, and ``interlock-gate``
+on the routed netlists): 22 cycles at 140 MHz and 24 cycles at 150 MHz on the
+RTL of revision 4.
 
 Software
 ^^^^^^^^
