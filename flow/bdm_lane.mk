@@ -79,8 +79,10 @@ export POST_CTS_TCL = $(DESIGN_DIR)/bdm_lane.cts.tcl
 # 0.35 ns and a hold margin just under zero cost about 2,900 um2 more of upsizing and hold cells.
 export HOLD_SLACK_MARGIN = -0.1
 export SKIP_REPORT_METRICS = 1
-# the hold stage sizes the weakest buffers of the rst_n tree up to this cell (flow/hold_eco.tcl)
+# the hold stage sizes the weakest buffers of the rst_n tree up to this cell, and gives the single-drive
+# gates of the paths under this slack (ns, at 6.666 ns) double drive (flow/hold_eco.tcl)
 export RESET_TREE_CELL = sg13g2_buf_4
+export SETUP_SIZE_SLACK = 0.3
 
 # routing
 # the layer adjustments of the global router stand in FASTROUTE_TCL. Antennas are repaired after global

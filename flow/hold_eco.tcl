@@ -93,6 +93,42 @@ if {[env_var_exists_and_non_empty RESET_TREE_CELL]} {
 global_route -start_incremental
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -verbose
 
+# last setup paths
+# The repair above stops where it judges more area not worth the slack, and the lane's last paths then
+# keep too little for the fill's coupling. Where SETUP_SIZE_SLACK is set, each single-drive gate on the
+# paths under that slack (a path for each of up to 40 endpoints) takes the double-drive cell of the
+# same function.
+if {[env_var_exists_and_non_empty SETUP_SIZE_SLACK]} {
+  set sized [dict create]
+  set paths [find_timing_paths -path_delay max -group_path_count 40 -endpoint_path_count 1 \
+    -slack_max $::env(SETUP_SIZE_SLACK)]
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      set master [get_property $cell ref_name]
+      if {![regexp {^(sg13g2_[a-z0-9]+)_1$} $master -> function]} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {[string match sg13g2_*df* $master] || [$inst isDoNotTouch] || [dict exists $sized [get_full_name $cell]]} {
+        continue
+      }
+      if {[llength [get_lib_cells -quiet */${function}_2]] == 0} {
+        continue
+      }
+      replace_cell [get_full_name $cell] ${function}_2
+      dict set sized [get_full_name $cell] $master
+    }
+  }
+  puts "hold stage: [dict size $sized] gates on [llength $paths] paths under $::env(SETUP_SIZE_SLACK) ns take double drive"
+  log_cmd detailed_placement
+  report_worst_slack -max -digits 3
+}
+
 # hold repair
 # the margin is added to the clocks' hold uncertainty (0.05 ns in the flow constraints), and the repair
 # aims just under zero, because a positive -hold_margin also pads ends that already meet hold.
