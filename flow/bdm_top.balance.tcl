@@ -165,6 +165,55 @@ dict for {name gates} $moved {
 }
 estimate_parasitics -placement
 
+# long tree nets
+# the tree builder can stand two inverters of the core tree side by side and leave the second one a
+# long net: on one placement an inverter 23 um from its driver fed two inverters 405 and 780 um away,
+# whose far input then had 0.238 ns of transition at the slow corner after routing (limit 0.225 ns).
+# Such an inverter, the only load of its input net, is moved halfway from its driver to the middle of
+# its loads, which splits the wire between its input and output nets.
+set moved_drivers 0
+foreach net [$block getNets] {
+  if {![string match clknet_*_clock_core_root_net [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend loads [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![llength $loads]} {
+    continue
+  }
+  lassign [$driver getLocation] dx dy
+  set farthest 0
+  foreach load $loads {
+    lassign [$load getLocation] lx ly
+    set farthest [expr {max($farthest, abs($lx - $dx) + abs($ly - $dy))}]
+  }
+  set input [[$driver findITerm A] getNet]
+  if {$farthest <= 500 * $dbu || $input eq "NULL" || [llength [$input getITerms]] != 2} {
+    continue
+  }
+  set source [lindex [lmap iterm [$input getITerms] {expr {[$iterm isOutputSignal] ? [$iterm getInst] : [continue]}}] 0]
+  lassign [$source getLocation] sx sy
+  set cx [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 0}]] / double([llength $loads])}]
+  set cy [expr {[tcl::mathop::+ {*}[lmap load $loads {lindex [$load getLocation] 1}]] / double([llength $loads])}]
+  set x [expr {int(($sx + $cx) / 2.0)}]
+  set y [expr {int(($sy + $cy) / 2.0)}]
+  $driver setLocation $x $y
+  puts [format "clock balance: %s moved to %.1f %.1f, its loads up to %.1f um away" [$driver getName] \
+    [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [expr {$farthest / double($dbu)}]]
+  incr moved_drivers
+}
+if {$moved_drivers > 0} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # core registers to the lanes
 set core_offset [expr {[register_arrival clk - 0] - [clock_arrival clock_core_root/A slow]}]
 delay_root clock_core_root $core_offset $lane_mean
