@@ -601,7 +601,7 @@ values under its rule name.
      - 1 to 5 um (MFil.a1, MFil.a2)
      - 5 to 10 um (TM1Fil.a, TM1Fil.a1, TM2Fil.a, TM2Fil.a1)
    * - Space between tiles
-     - 0.5 um (MFil.b, 0.42 um)
+     - 0.42 um (MFil.b, 0.42 um)
      - 3 um (TM1Fil.b, TM2Fil.b, 3 um)
    * - Space to drawn metal
      - 0.6 um (MFil.c, 0.42 um)
