@@ -2028,6 +2028,48 @@ module bdm_tb;
     end
   endtask
 
+  // One trial with the scheduler stopped: a DUMP write of the lane's slot 1, placed as the CTRL write of
+  // inflight_trial, and a start request the given clk periods from the clk edge that samples its request.
+  task automatic dump_trial(input int lane, input int start_edge, output bit refused, output int packets);
+    realtime ctrl_edge;
+    realtime reference;
+    realtime phase;
+    logic [19:0] status;
+    logic error;
+    u_stream.clear();
+    tap_reset();
+    u_tap.idle(3);
+
+    ctrl_edge = pclk_rise + pclk_period;
+    while (ctrl_edge < $realtime + 1000.0) ctrl_edge += pclk_period;
+    forever begin
+      phase = ctrl_edge + 3.0 * pclk_period - clk_rise;
+      phase -= clk_step * $floor(phase / clk_step);
+      if (phase >= 0.7 && phase <= clk_step - 0.7) break;
+      ctrl_edge += pclk_period;
+    end
+    reference = ctrl_edge + 3.0 * pclk_period - phase + clk_step;
+
+    fork
+      begin
+        #(ctrl_edge - pclk_period / 2.0 - $realtime);
+        u_apb.write(REG_DUMP, 32'(1 << 4 | lane), error);
+        if (error) fail("DUMP write ended with pslverr");
+      end
+      inflight_request(reference + (real'(start_edge) + 0.5) * clk_step);
+    join
+
+    mbist_status(status);
+    refused = status[3];
+    if (!refused) begin
+      wait_mbist_done(status);
+      wait_status(ST_SRAM_LOCKED, 1'b0);
+    end
+    wait_dump(lane, 1, 16);
+    wait_status(ST_DUMP_BUSY, 1'b0);
+    packets = u_stream.dump_packets[lane][1];
+  endtask
+
   // record fields that every lane must give for the burst: status, points, error sum, frequency, phase
   function automatic logic [127:0] record_fields(input logic [127:0] record);
     return record & {8'h0, 4'h0, 2'b11, 34'h0, 16'hFFFF, 64'hFFFF_FFFF_FFFF_FFFF};
@@ -2119,6 +2161,20 @@ module bdm_tb;
     end
     $display("mbist_window: %0d starts, %0d refused, %0d accepted, %0d with a wrong outcome", trials, refusals,
              trials - refusals, wrong);
+
+    // a DUMP write lowers the lane's idle flag a few cycles after it is carried out, so starts answered in
+    // those cycles must be refused as well, and the dump must send all its packets
+    for (int position = accepted_edge; position <= accepted_edge + 8; position++) begin
+      int lane = position % 4;
+      int packets;
+      int gap = position - accepted_edge + 1;
+      dump_trial(lane, position, refused, packets);
+      if (!refused) fail($sformatf("MBIST start answered %0d cycles after a DUMP write of lane %0d accepted", gap, lane));
+      if (packets != 16) fail($sformatf("dump of lane %0d sent %0d packets beside a start %0d cycles after it", lane, packets, gap));
+      answer = refused ? "refused" : "accepted";
+      $display("mbist_window: start answered %0d cycles after a DUMP write of lane %0d: %s, %0d packets", gap, lane,
+               answer, packets);
+    end
   endtask
 
   initial begin
