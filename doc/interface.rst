@@ -937,7 +937,7 @@ section named beside each gives the rule that revision 4 follows.
      - The APB and TAP handshakes under a core reset and under ``presetn``
      - `Resets`_
    * - MBIST controller
-     - An MBIST start against a window start in flight
+     - An MBIST start against a window start or a DUMP write in flight
      - `Start against a window start in flight`_
 
 Revisions 1 and 2 carry out a write to WINDOW, THRESHOLD or LOOP with RUN at 0

@@ -527,7 +527,57 @@ run reaches global and detailed routing.
      - n/a
      - 0 (main, extra, density)
      - no cell added, removed or moved at revision 3
+   * - release 1.6, first layout of revision 4
+     - 4ff249f
+     - both
+     - make signoff stopped after the lane's runs: bdm_lane_150 setup +0.021 ns against the +0.05 ns goal (``rst_n`` recovery through a reset tree of up to 13 buffers, mostly ``buf_1`` and ``buf_2``), and the lane's record figures moved
+     - lane +0.497 / +0.021 (140 / 150 MHz)
+     - 0.000
+     - n/a
+     - 0
+     - 0 (lane)
+     - lane 377,710 (sign-off cell area)
+   * - release 1.6, reset tree sized to ``buf_4`` in the hold stage
+     - 5f57214
+     - both
+     - lane sign-off at 150 MHz +0.077 ns (slack, electrical); own checks failed on the lane's VSS drop (0.886% at 1.25 times the workload power, limit 0.75%) and on 150 MHz flat timing with the fill as grounded metal (+0.013 ns on the derotator, limit 0.05)
+     - lane +0.553 / +0.077
+     - 0.000
+     - lane +0.026
+     - 0
+     - n/a
+     - lane 380,581
+   * - release 1.6, lane straps every 30 um and its last paths sized
+     - da70304
+     - both
+     - SIGNOFF PASS at bdm_lane and bdm_lane_150 (signoff run --record); lane IR 0.303% on VSS; the top's flat clock transition 0.238 ns at one tree inverter's input (limit 0.225)
+     - lane +0.726 / +0.250
+     - 0.000
+     - lane +0.016
+     - 0
+     - 0 (lane)
+     - lane 379,357
+   * - release 1.6, long tree nets moved (top)
+     - 0030800
+     - bdm_top
+     - own checks pass (clock-path transition 0.205 ns); top sign-off failed on M2.j alone, global Metal2 density 34.74% (at least 35%)
+     - top +1.070 / +0.594
+     - 0.000
+     - top +0.025
+     - 0
+     - 1 (M2.j, density)
+     - top 432,032
+   * - release 1.6, clean make signoff and release runs
+     - c56c0bb, 40b06ce
+     - all four
+     - SIGNOFF PASS at all four in one clean run (67 min); own checks open on own-boundary (21 and 22 ps against 20); stopped at the hand-off's timing check (28 to 128 ps against 5), listed in 40b06ce, then make handoff ended open; release runs @@REL@@
+     - lane +0.726 / +0.250, top +1.108 / +0.632 (140 / 150 MHz)
+     - 0.000
+     - lane +0.016, top +0.024
+     - 0
+     - 0 (main, extra, density)
+     - lane 379,357, top 430,269
 
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_, `Release 1.6 <release_1_6.rst>`_.

@@ -95,7 +95,7 @@ def main():
                     f"runs in the checkout compare it. {GENERATED}")
             write(out_dir / f"{name}.txt", [head] + lines_of(report, keep_lock=False))
     elif args.mode == "release":
-        out = [f"Verdicts and figures of signoff run --release at all six configurations, run in the project's "
+        out = [f"Verdicts and figures of signoff run --release at all four configurations, run in the project's "
                f"checkout on the build of the clean make signoff of commit {args.commit} ({args.date}), each with "
                f"--out of its own. {GENERATED}"]
         for name in NAMES:
@@ -113,8 +113,8 @@ def main():
             sys.exit("signoff_excerpts: the log has no own checks summary")
         head = (f"Verdict lines of make own-checks (both grades), the shift tests, the four-state runs, the "
                 f"random-start netlist runs and make handoff in the clean make signoff of commit {args.commit} "
-                f"({args.date}), in the log's order. The FAIL lines are the checks that must fail "
-                f"(the -fail checks) and the base netlist's revision test. {GENERATED}")
+                f"({args.date}), in the log's order. The FAIL lines come from the checks that must fail "
+                f"(the -fail checks). {GENERATED}")
         write(out_dir / "own_checks.txt", [head] + kept)
     return 0
 
