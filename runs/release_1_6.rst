@@ -211,3 +211,12 @@ looked for in this release; the miss is listed in ``signoff/pending``
 Not run on this layout: the kit's rules on the flattened top (``make
 drc-flat``, ``make drc-flat-extra``), the timing record and the register power
 by group.
+
+Release runs
+============
+
+``signoff run --release`` at each configuration, in the project's checkout at
+c56c0bb on the build of the clean run, each with an ``--out`` of its own, the
+lanes beside the clean run's top runs and the tops beside the hand-off: SIGNOFF
+PASS at ``bdm_lane`` (31 checks), ``bdm_lane_150`` (31), ``bdm_top`` (32) and
+``bdm_top_150`` (32). The verdict lines are in ``runs/signoff/release.txt``.

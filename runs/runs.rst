@@ -570,7 +570,7 @@ run reaches global and detailed routing.
    * - release 1.6, clean make signoff and release runs
      - c56c0bb, 40b06ce
      - all four
-     - SIGNOFF PASS at all four in one clean run (67 min); own checks open on own-boundary (21 and 22 ps against 20); stopped at the hand-off's timing check (28 to 128 ps against 5), listed in 40b06ce, then make handoff ended open; release runs @@REL@@
+     - SIGNOFF PASS at all four in one clean run (67 min); own checks open on own-boundary (21 and 22 ps against 20); stopped at the hand-off's timing check (28 to 128 ps against 5), listed in 40b06ce, then make handoff ended open; release runs SIGNOFF PASS at all four (31/31/32/32)
      - lane +0.726 / +0.250, top +1.108 / +0.632 (140 / 150 MHz)
      - 0.000
      - lane +0.016, top +0.024

@@ -11,143 +11,166 @@ hardened once and placed four times in the top (`bdm_top`).
 
 <img src="doc/images/bdm_top_routed.png" alt="bdm_top routed, four lanes along the north edge" width="480">
 
-This is release 1.5, which adds revision 3 of the top, the configuration
-interlock, as a functional change made in metal alone on the spare cells that
-release 1.2 placed. In revisions 1 and 2 a THRESHOLD or LOOP write after RUN
-is cleared reaches a lane whose window or burst is still in progress; revision
-3 refuses a WINDOW, THRESHOLD or LOOP write while RUN is 1 or while any lane's
-idle flag is low. Five spare gates form the term on revision 2's routed top,
-and the base layers, the lane, the base RTL and revisions 1 and 2 do not
-change. The merged top GDS now holds each cell once. The rule is given in the
-[Interface chapter](doc/interface.rst), the change in the Spare cells and
-revision section of the [specification](doc/specification.rst), and its
-hand-off in the [Integration chapter](doc/integration.rst).
+This is release 1.6, revision 4 of the block, on new base layers. Its RTL
+holds the configuration interlock that revision 3 made in metal (a WINDOW,
+THRESHOLD or LOOP write is refused while RUN is 1 or while any lane's idle
+flag is low) and mends five functional faults of revisions 1 to 3: a burst
+whose peak is the window's last searched sample was lost; after a short burst
+whose samples stopped before its estimate, a lane missed every later burst
+until a sample arrived outside a window; points counted into bin 0 of a slot
+while a dump of that slot ran were cleared at the end of the dump; an APB
+access or TAP start whose answer met a core reset was handed a cleared answer
+as valid, and a request cut by `presetn` could be taken half cleared; and an
+MBIST start answered one to five cycles after RUN fell, or just after a DUMP
+write, was launched into a lane whose window or dump was starting. The rules
+are in the [Interface](doc/interface.rst), [Acquisition](doc/acquisition.rst)
+and [Tracking](doc/tracking.rst) chapters, and the revisions in the Interface
+chapter's Revisions section. Revisions 2 and 3 were metal-only changes of
+release 1.5's base layers; their ECO scripts and patches (`eco/`,
+`flow/eco.mk`, `flow/eco_interlock.mk`, `flow/eco_*.tcl`,
+`flow/eco_checks.mk`) stay in the tree outside the build and run at commit
+5393ed5.
 
-<img src="doc/images/bdm_top_rev3_change.png" alt="revision 3's rewired nets over the cells of their region" width="480">
+<img src="doc/images/bdm_lane_routed.png" alt="bdm_lane routed" width="240">
 
-Release 1.5 is signed off at both grades. One clean `make signoff` of commit
-5393ed5 (fresh clone, empty build folder) ended without error with SIGNOFF
-PASS at all eight configurations: `bdm_lane`, `bdm_lane_150`, `bdm_top`,
-`bdm_top_150`, `bdm_top_rev2`, `bdm_top_rev2_150`, `bdm_top_rev3` and
-`bdm_top_rev3_150`; the own checks at both grades, the reason run, the
-revision 3 gate-level run, the shift tests, the four-state and random-start
-netlist runs and the hand-off passed. `signoff run --release` passes at all eight configurations (31, 31, 31, 31, 32, 32, 33 and 33 checks). `signoff/pending` is empty.
-An earlier clean run of this release (commit fdfd44f) stopped in the own
-checks: revision 2's pin watch was required to fail in a run where the writes
-that revision 3 refuses meet lanes that MBIST holds not ready, which the watch
-does not count. The figures below come from the clean run of 5393ed5 (record
-in [runs/release_1_5.rst](runs/release_1_5.rst)); commits after 5393ed5
-change records, the sign-off excerpts and this README only.
+Release 1.6 is signed off at both grades on one layout. One clean `make
+signoff` of commit c56c0bb (fresh clone, empty build folder, 67 minutes at 8
+flow threads) gave SIGNOFF PASS at all four configurations, `bdm_lane`,
+`bdm_lane_150`, `bdm_top` and `bdm_top_150`, and passed the own checks at both
+grades, the shift tests, the four-state and random-start netlist runs, the
+interlock's gate-level run and the netlist MBIST runs, except two own checks
+that stay open in `signoff/pending`: the lane-boundary check, where one lane
+output differs by 21 and 22 ps between the lane's view and flat timing
+(limit 20 ps), and the hand-off timing check, where the top's hand-off set
+gives 28 to 128 ps more setup slack than sign-off on two paths (limit 5 ps).
+The hand-off check stopped that run; with the miss listed (commit 40b06ce),
+`make handoff` on the same build ended open. `signoff run --release` passes at
+all four configurations (31, 31, 32 and 32 checks). The figures below come from
+that clean run (record in [runs/release_1_6.rst](runs/release_1_6.rst)).
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
 specification's uncertainty unless a row says otherwise, from extracted
 parasitics. Power and IR figures rest on the kit's typical models and are
-estimates. Release 1.3's figures are those of its clean run (commit fbac117),
-release 1.4's those of the clean run of commit 1d1f437.
+estimates. Release 1.5's figures are those of its clean run (commit 5393ed5).
 
-| Target | Release 1.5 target, 140 / 150 MHz | Release 1.4, 140 / 150 MHz | Release 1.5 at 140 MHz | Release 1.5 at 150 MHz | Run |
+| Target | Release 1.6 target, 140 / 150 MHz | Release 1.5, 140 / 150 MHz | Release 1.6 at 140 MHz | Release 1.6 at 150 MHz | Run |
 |---|---|---|---|---|---|
-| Configuration write while a lane is busy | refused in revision 3; assertion silent in every revision 3 RTL run and in the own gate-level run; directed phases pass on revision 3 and show the hazard on the base and revision 2; the `[[fault]]` fails the bench | accepted | refused: 0 records differ in every phase on the revision 3 RTL and routed netlist, assertions and pin watch silent; the base RTL and revision 2 netlist give 12 differing records for THRESHOLD and 12 for LOOP; the fault fails `apb_map` | the same | revision 3 bench, `tools/interlock.mk`, `bdm_top_rev3` faults |
-| Revision 3 ECO | no cell added, removed or moved; `[frozen]` passes; front-end layers equal to the base's; changed layers against revision 2 within the declared set | | 0 added, removed, resized or moved; frozen passes; front-end equal; Metal2 to Metal5 and Via1 to Via4 change (declared Metal1 to Metal5 with their vias); 17 nets rerouted, no other | the same GDS | `bdm_top_rev3` sign-off, own masks and front-end checks |
-| New paths (idle flags to the access answer) | slack recorded, release targets met | | +2.674 ns setup, +0.546 ns hold | +2.198 ns setup, +0.546 ns hold | `make eco3-paths` |
-| Merged top GDS | each cell once; no name with two contents | shapes repeated for shared names | 0 repeated (16,677 shapes and placements removed from 201 cells, masks unchanged), no name with two contents | the same GDS | `own-gds-cells` |
-| Kit's main and extra rules, each GDS (lane, top, revisions 2 and 3) | no marker | 0 markers at the lane, the top and revision 2 | 0 markers at the lane (both configurations), the top and revisions 2 and 3 | the same GDS | sign-off `drc` |
-| Kit's density rules, top GDS with the lanes merged (and revisions 2 and 3) | no marker | 0 markers at the three tops | 0 markers at `bdm_top`, `bdm_top_rev2`, `bdm_top_rev3` | 0 markers at `bdm_top_150`, `bdm_top_rev2_150`, `bdm_top_rev3_150` | top sign-off `drc` |
-| Main and extra rules, top GDS with the lanes flattened in | no marker (record) | main tables: only the kit's own SRAM pin off-grid markers (5,632, inside its cells); density 0; extra rules 0 markers | not run again: the masks of the base are unchanged (XOR of the old and new merged GDS) | the same GDS | `make drc-flat`, `make drc-flat-extra` (release 1.4) |
-| Activ, global (top GDS, lanes merged) | 35% to 55% | 43.77% | 43.77% | the same GDS | `scripts/density.py` |
-| Supply segments and vias against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | worst 0.481 (top TopMetal2 beside a north tap), lane 0.103 | worst 0.481 (top TopMetal2 beside a north tap), lane 0.103 |  | own current-density check |
-| Clock nets' average current against the DC limit | every tree net | worst 0.125 (top), 0.156 (lane) | worst 0.125 (top), 0.156 (lane) |  | own current-density check |
-| Setup and hold with the fill (fill as grounded metal, flat), base and revision 3 | setup at least +0.15 / +0.05 ns, hold met, insertion, skew and clock-path transition as released | +0.606 / +0.130 ns setup, +0.020 ns hold; insertion 3.65 ns, skew 0.41 / 0.19 ns, transition 0.223 ns | +0.606 ns setup, +0.020 ns hold, transition 0.223 ns, at the base and at revision 3 | +0.130 ns setup, the rest as at 140 MHz | own fill timing |
-| Lane power, workload | at most 18.4 / 19.72 mW | 16.53 mW / 17.61 mW | 16.53 mW | 17.61 mW | lane sign-off |
-| Top power, workload | at most 94.2 / 100.93 mW | 84.75 mW / 90.38 mW | 84.75 mW | 90.38 mW | top sign-off |
-| Top's own power (less the macros) | at most 28.1 / 30.11 mW | 18.61 mW / 19.91 mW | 18.61 mW | 19.91 mW | top sign-off |
-| Core clock, lane, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.714 ns, +0.011 ns / +0.238 ns, +0.011 ns | +0.714 ns, +0.011 ns | +0.238 ns, +0.011 ns | lane sign-off |
-| Core clock, top, setup and hold, every top configuration (revision 3 included) | setup at least +0.15 / +0.05 ns, hold met | +1.066 ns, +0.024 ns / +0.590 ns, +0.024 ns | +1.066 ns at each; hold +0.024 ns at `bdm_top` and `bdm_top_rev2`, +0.023 ns at `bdm_top_rev3` | +0.590 ns at each; hold +0.024 ns at `bdm_top_150` and `bdm_top_rev2_150`, +0.023 ns at `bdm_top_rev3_150` | top sign-off |
-| Flat timing, both levels, every mode (sign-off extraction) | met at both grades | +0.714 ns setup, +0.011 ns hold (fast) / +0.238 ns setup, +0.011 ns hold (fast) | +0.714 ns setup, +0.011 ns hold (fast) | +0.238 ns setup, +0.011 ns hold (fast) | own flat timing |
-| Lane boundary, view against flat | within 20 ps, both corners | within 4 ps / within 4 ps | within 4 ps | within 4 ps | own boundary check |
+| The five faults of revisions 1 to 3 | each phase fails on the RTL before its mend and passes after | lost bursts, counts and answers | `edge_peak`, `rearm`, `dump_bin0`, `reset_answer`, `mbist_window` fail on 45b2bac and pass | the same | bench runs `drop`, `gaps`, `dump`, `reset_each`, `mbist_apb` |
+| MBIST start against a window start or DUMP write in flight | refused wherever a window or dump can reach the lane | accepted when answered 1 to 5 cycles after RUN's fall | 33 of 33 starts around RUN's fall and 9 of 9 after a DUMP write refused, records and dumps as without MBIST | the same, 33 and 9 refused | bench `mbist_apb` |
+| Configuration write while a lane is busy | refused; assertions and pin watch silent | refused at revision 3 | THRESHOLD 150 writes (96 refused), LOOP 103 (49), 0 records differ on the RTL and the routed netlists; the `[[fault]]` fails `apb_map` | THRESHOLD 143 (89), LOOP 99 (45), the same | `tools/interlock.mk`, `bdm_top` faults |
+| Kit's main and extra rules, each GDS | no marker | 0 markers at the lane, the top and revisions 2 and 3 | 0 markers at the lane and the top (both configurations) | the same GDS | sign-off `drc` |
+| Kit's density rules, top GDS with the lanes merged | no marker | 0 markers | 0 markers; Metal2 35.07% global, the layer nearest its limit | the same GDS | top sign-off `drc`, `scripts/density.py` |
+| Activ, global (top GDS, lanes merged) | 35% to 55% | 43.77% | 43.80% | the same GDS | `scripts/density.py` |
+| Supply segments, vias and clock nets against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | worst 0.481 (top), lane 0.103; clock nets 0.125 (top), 0.156 (lane) | worst 0.462 (top), lane 0.126, clock nets included |  | own current-density check |
+| Setup and hold with the fill (fill as grounded metal, flat) | setup at least +0.15 / +0.05 ns, hold met, insertion, skew and clock-path transition as released | +0.606 / +0.130 ns setup, +0.020 ns hold, transition 0.223 ns | +0.652 ns setup, +0.017 ns hold (fast); insertion 4.09 ns, skew 0.45 / 0.18 ns, transition 0.202 ns | +0.176 ns setup, the rest as at 140 MHz | own fill timing |
+| Lane power, workload | at most 18.4 / 19.72 mW | 16.53 mW / 17.61 mW | 17.78 mW | 18.95 mW | lane sign-off |
+| Top power, workload | at most 94.2 / 100.93 mW | 84.75 mW / 90.38 mW | 89.63 mW | 95.61 mW | top sign-off |
+| Top's own power (less the macros) | at most 28.1 / 30.11 mW | 18.61 mW / 19.91 mW | 18.51 mW | 19.80 mW | top sign-off |
+| Core clock, lane, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.714 ns, +0.011 ns / +0.238 ns, +0.011 ns | +0.726 ns, +0.016 ns | +0.250 ns, +0.016 ns | lane sign-off |
+| Core clock, top, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +1.066 ns, +0.024 ns / +0.590 ns, +0.024 ns | +1.108 ns, +0.024 ns | +0.632 ns, +0.024 ns | top sign-off |
+| Flat timing, both levels, every mode (sign-off extraction) | met at both grades | +0.714 ns setup, +0.011 ns hold (fast) / +0.238 ns, +0.011 ns | +0.809 ns setup, +0.017 ns hold (fast) | +0.333 ns setup, +0.017 ns hold (fast) | own flat timing |
+| Lane boundary, view against flat | within 20 ps, both corners | within 4 ps | within 16 ps but one lane output, u_lane2/bist_fail[1], 21 ps setup and 22 ps hold at the slow corner (open, signoff/pending) | the same | own boundary check |
 | Throughput | at least 280 / 300 Msym/s | 280.03 Msym/s / 300.03 Msym/s | 280.03 Msym/s | 300.03 Msym/s | bench `+test=workload` |
-| Lane standard-cell area, spares, fill and decap cells left out | at most 371,200 um2 | 363,718 um2 | 363,718 um2 | same layout | own spare check |
-| Top standard-cell area, spares, fill and decap cells left out | at most 427,500 um2 | 420,155 um2 | 420,155 um2 | same layout | own spare check |
-| Lane hold-buffer area | at most 6,350 um2 | 4,572 um2 | 4,572 um2 | same layout | own hold-buffer check |
-| Top hold-buffer area | at most 6,700 um2 | 5,726 um2 | 5,726 um2 | same layout | own hold-buffer check |
-| Spare-cell area | 1% to 3% of the level's cells | lane 10,692 um2 (2.86%), top 11,362 um2 (2.63%) | lane 10,692 um2 (2.86%), top 11,362 um2 (2.63%) | same layout | own spare check |
-| Registers farther than 150 um from a spare group | none | none (134.8 and 133.0 um at most) | none (134.8 and 133.0 um at most) | same layout | own spare check |
-| Static IR at 1.25 x the larger of workload and MBIST power, worst rail | lane 0.75%, top 1.25% | lane 0.524%, top 1.042% / lane 0.561%, top 1.125% | lane 0.524%, top 1.042% | lane 0.561%, top 1.125% | own IR check |
-| Clock insertion | at most 5.1 ns | 3.64 ns | 3.64 ns | the same | own flat timing |
-| Skew across the four lanes | at most 0.7 ns | 0.40 ns slow, 0.18 ns fast | 0.40 ns slow, 0.18 ns fast | the same | own flat timing |
-| Clock-path transition, slow and fast | at most 0.225 ns | 0.218 ns, 0.141 ns | 0.218 ns, 0.141 ns | the same | own flat timing |
-| Revision through APB and the TAP | 1 in the base, 2 and 3 after the ECOs, on RTL and routed netlists | 1 in the base, 2 after the ECO | 1, 2 and 3 | the same | bench and its revision copies, ECO gate-level runs |
-| Revision 2 ECO: cells added, removed or moved; front-end layers | none, frozen passing; front-end layers equal to the base's | none; 4 nets rerouted on Metal1 to Metal4 | unchanged; its masks against the base: Metal2 to Metal4 (drawn and fill), Via1 to Via3, and the fill of Metal5 and TopMetal1 | the same | `bdm_top_rev2` sign-off, own front-end and masks checks |
-| Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | unchanged / unchanged | unchanged | unchanged | sign-off goals |
-| Lane utilization, placed cells and macros over the lane's core, fill and decap cells left out | at most 53% | 48.8% | 48.8% | same layout | own floorplan check |
-| Scan chains | 20, within 5% | 903 or 904 flops, shift test passes | 903 or 904 flops, shift test passes | same layout | chain trace, shift test |
-| MBIST from the TAP | passes on the routed netlists | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit / pass at 6.666 ns, the same 15 faults | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 6.666 ns, the same 15 faults | hand-off netlist runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top and `bdm_top_rev2` 26 and 19 | lane 28 and 20, top, `bdm_top_rev2` and `bdm_top_rev3` 26 and 19 | the same | sign-off |
+| Lane standard-cell area, spares, fill and decap cells left out | at most 371,200 um2 | 363,718 um2 | 368,664 um2 | same layout | own spare check |
+| Top standard-cell area, spares, fill and decap cells left out | at most 427,500 um2 | 420,155 um2 | 418,907 um2 | same layout | own spare check |
+| Lane hold-buffer area | at most 6,350 um2 | 4,572 um2 | 5,400 um2 | same layout | own hold-buffer check |
+| Top hold-buffer area | at most 6,700 um2 | 5,726 um2 | 4,431 um2 | same layout | own hold-buffer check |
+| Spare-cell area | 1% to 3% of the level's cells | lane 10,692 um2 (2.86%), top 11,362 um2 (2.63%) | lane 10,692 um2 (2.82%), top 11,362 um2 (2.64%) | same layout | own spare check |
+| Registers farther than 150 um from a spare group | none | none (134.8 and 133.0 um at most) | none (136.3 and 133.5 um at most) | same layout | own spare check |
+| Static IR at 1.25 x the larger of workload and MBIST power, worst rail | lane 0.75%, top 1.25% | lane 0.524%, top 1.042% / lane 0.561%, top 1.125% | lane 0.303%, top 1.052% | lane 0.324%, top 1.125% | own IR check |
+| Clock insertion | at most 5.1 ns | 3.64 ns | 4.08 ns | the same | own flat timing |
+| Skew across the four lanes | at most 0.7 ns | 0.40 ns slow, 0.18 ns fast | 0.45 ns slow, 0.18 ns fast | the same | own flat timing |
+| Clock-path transition, slow and fast | at most 0.225 ns | 0.218 ns, 0.141 ns | 0.201 ns, 0.128 ns | the same | own flat timing |
+| Revision through APB and the TAP | 4 on RTL and routed netlists | 1, 2 and 3 | 4 (ID 0x42444D04, IDCODE 0x4BD01001) | the same | bench, hand-off netlist runs |
+| Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | unchanged | unchanged | unchanged | sign-off goals |
+| Lane utilization, placed cells and macros over the lane's core, fill and decap cells left out | at most 53% | 48.8% | 49.2% | same layout | own floorplan check |
+| Scan chains | 20, within 5% | 903 or 904 flops, shift test passes | 904 to 906 flops, shift test passes | same layout | chain trace, shift test |
+| MBIST from the TAP | passes on the routed netlists | pass; a stuck cell in any of the 15 macros sets only its bit | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 6.666 ns, the same 15 faults | hand-off netlist runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top 26 and 19 | lane 28 and 20, top 27 and 18 | the same | sign-off |
 
 Excerpts of the sign-off reports are in [runs/signoff](runs/signoff) and the
-run records in [runs/](runs/runs.rst): the release run with the change's
-reason run, the ECO's figures and the merged GDS in
-[runs/release_1_5.rst](runs/release_1_5.rst), and release 1.4's layout runs and
-release run in [runs/release_1_4_layout.rst](runs/release_1_4_layout.rst) and
-[runs/release_1_4.rst](runs/release_1_4.rst).
+run records in [runs/](runs/runs.rst): release 1.6's mends, layout runs and
+release run in [runs/release_1_6.rst](runs/release_1_6.rst), and release 1.5's
+in [runs/release_1_5.rst](runs/release_1_5.rst).
 
 ## What is closed and what is open
 
-Closed in release 1.5: revision 3 refuses configuration writes while a lane is
-busy. The reason run shows the hazard on the base RTL and on revision 2's
-routed netlist for THRESHOLD (a missed preamble) and for LOOP (changed loop
-figures), and the same phases match the model on revision 3's RTL and routed
-netlist at both grades. The rule is formed from the idle flags that the MBIST
-start rule reads, so a stalled stream, a running dump and MBIST keep writes
-refused, and the Interface chapter says so. No term for window starts in
-flight was needed: the first configuration write after RUN falls is decided
-22 cycles later at 140 MHz and 24 at 150 MHz (bound 20 and 22), and an
-assertion checks it. The ECO found its nets by query, used five spare gates
-within 78 um of the cells they join, returned revision bit 0 to the base's
-tie-high, rerouted only its own 17 nets (every other net within reach was held
-as special wiring while the router ran), kept new wires and fill changes to
-Metal1 to Metal5, and changed no cell. The merged top GDS holds each cell once,
-and an own check fails on a name that two sources give differently. Review
-rows 47 to 55 have their tests. `signoff/pending` is empty.
+Closed in release 1.6: the five faults above, each with a testbench phase that
+fails on the RTL before its mend and passes after it (`edge_peak` in the
+`drop` run, `rearm` in `gaps`, `dump_bin0` in `dump`, `reset_answer` in
+`reset_each`, `mbist_window` in `mbist_apb`; record in
+[runs/release_1_6.rst](runs/release_1_6.rst)). The MBIST start against a
+window start in flight, open in release 1.5 with a test program's rule, is
+closed: a start is also refused within six cycles of a window start and while
+a dump is requested or running, and an assertion checks it. The crossing
+entries for the APB and TAP handshakes hold as written, because the request
+and answer data leave the reset. The interlock runs on the base RTL with the
+same counts as revision 3 in release 1.5. `signoff/pending` lists the two
+open own checks below and no row of the sign-off command.
 
 Open:
 
-- A TAP MBIST start answered one to five cycles after RUN falls is accepted
-  and launches into a lane whose window opened meanwhile (the lane then posts
-  a wrong record and loses its histogram points; MBIST passes). Closing it
-  needs a new answer path in the TAP handshake, a base-layer change; the
-  Interface chapter gives the test program's rule (no MBIST start within 1 us
-  of clearing ENABLE), and the case is listed for the next base-layer
-  revision.
+- Lane boundary (`own-boundary-140`, `own-boundary-150`): `u_lane2/bist_fail[1]`
+  differs by +0.021 ns (setup) and -0.022 ns (hold) between the lane's view
+  and flat timing at the slow corner, against 20 ps; every other path across
+  the lane pins is within 16 ps. It met the limit on the layout before the
+  fill spacing changed.
+- Hand-off timing (`handoff-timing-140`, `handoff-timing-150`): the top's
+  hand-off set timed alone gives 28 ps (typical) and 128 ps (fast) more setup
+  slack than sign-off on `u_stream_port.m_axis_tdata[0]`, and 30 ps (slow,
+  shift) on `u_tap.fail_held[7]`, against 5 ps; the lane's sets and every hold
+  figure agree within 1 ps. The cause is not found yet.
+- Mutants that survive every run, within the bars but without a better test
+  yet: at the lane, a clock inverted at an SRAM's BIST clock pin and a march
+  state term; at the top, `point_last` of a lane's interpolator without reset,
+  the statistics' holdoff term, the MBIST controller's start synchronizer
+  without reset, a lane burst buffer's `flush_write` stuck at 1, and a lane
+  histogram's `dump_busy` stuck at 1 in the dump's read term.
+- Metal2 holds the least density margin of the top's layers: 35.07% global
+  against at least 35%.
+- The `presetn` part of `reset_answer` passes on the RTL before the mend as
+  well: in RTL simulation the clk side loads the whole request on one edge,
+  so the half-cleared request that the reset allowed does not show. That fault
+  was found by reading, and its mend rests on the reading.
+- An accepted MBIST start whose run is cut by a core reset leaves
+  MBIST_STATUS with neither busy, done nor refused, as any run cut by a reset
+  does; a test program must not wait for done across a core reset.
+- A write that `presetn` cuts after the clk side has carried it out is done,
+  and the master repeats it, so a DUMP write can start a second dump.
+- A searched candidate peak holds its window closing, and the lane's idle
+  flag low, until the next valid sample decides it; with the input stopped
+  right after such a peak, configuration writes and MBIST starts are refused
+  until a sample or a window start arrives.
+- The lane's clock power is 4.24 mW against 3.19 mW in release 1.5 (typical
+  models, estimate), from the tree that the tree builder made on the new
+  placement; total lane power stays within its target.
 - The bench checks the interlock's answers against each case's last record,
   since it cannot see the idle flags; the exact rule rests on the RTL
   assertions and the own pin watch, and sign-off's netlist runs carry neither.
 - The lane's own GDS still repeats the shapes of 36 SRAM logic cells that the
   kit's 1P and 2P SRAM files both give (equal contents); the top's merged GDS
   holds them once.
-- The kit's rules on the flattened top find the kit's own cells only: 5,632
-  `metal1_pin_Offgrid` markers on Metal1 pins inside its SRAM cells (release
-  1.4's flattened runs; the masks are unchanged since).
+- The kit's rules on the flattened top (`make drc-flat`, `make
+  drc-flat-extra`) were not run on release 1.6's layout; on release 1.4's
+  they found only the kit's own 5,632 `metal1_pin_Offgrid` markers inside its
+  SRAM cells. Sign-off's rule runs on each level pass.
 - make signoff needs about 27 GB at its peak; work beside it on the 47 GB
   machine can still end a run.
-- Margins that stay thin: with the fill taken as grounded metal the
-  clock-path transition holds 2 ps under its limit, and lane hold 11 ps at
-  the fast corner.
 - From release 1.1: in the lane the tree builder places each clock gate as a
   sink of the root's tree; the four-state run cannot show a dropped reset term
   of a gate; the kit's SRAM pins lie off the 5 nm grid. Capture mode's `rst_n`
   bound is held by flat slack alone.
 
-Release 1.5 is commit 5393ed5, release 1.4 commit 1d1f437, release 1.3 commit
-fbac117, release 1.2 commit 4c36a9b, release 1.1 commit 48ed820 and release
-1.0 commit 0be9f33. To rebuild release 1.4, check out commit 1d1f437 into an
-empty folder with an empty `build`, run `make signoff` (about 90 minutes and
-26 GB), then `signoff run --release` on its six configurations, each with an
-`--out` of its own and two at a time, as its README says; its record is
-[runs/release_1_4.rst](runs/release_1_4.rst). Earlier releases are rebuilt the
-same way from their commits.
+Release 1.6 is commit 40b06ce (the design and flow of c56c0bb with the two
+open rows), release 1.5 commit 5393ed5, release 1.4 commit 1d1f437, release
+1.3 commit fbac117, release 1.2 commit 4c36a9b, release 1.1 commit 48ed820 and
+release 1.0 commit 0be9f33. To rebuild release 1.5 and its revisions 2 and 3,
+check out commit 5393ed5 into an empty folder with an empty `build`, run `make
+signoff`, then `signoff run --release` on its eight configurations, as its
+README says; its record is [runs/release_1_5.rst](runs/release_1_5.rst).
+Earlier releases are rebuilt the same way from their commits.
 
 ## Use
 
@@ -159,21 +182,17 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | Command | What it does |
 |---|---|
 | `make test` | the landing checks: the 150 MHz files against their sources, lock, design and bench of both levels at both grades, coverage and mutants at both levels, the lane through placement with its gate, floorplan check, early sign-off and equivalence, and the top placed with its checks and early sign-off at both grades |
-| `make signoff` | both levels from the RTL to GDS, the revision 2 and 3 ECOs on the routed top, the sign-off of all eight configurations, the own checks at both grades, the shift test, the four-state runs, the random-start netlist runs, the interlock's reason run and pin watch, and the hand-off |
-| `signoff run signoff/bdm_lane.toml --release`, then the same for `bdm_lane_150`, `bdm_top`, `bdm_top_150`, `bdm_top_rev2`, `bdm_top_rev2_150`, `bdm_top_rev3` and `bdm_top_rev3_150` | the release bars at each configuration, on the build of `make signoff` |
-| `make eco` | the revision 2 ECO: the patched copy and its synthesis, the change on the routed top, its GDS, views and the gate-level run |
-| `make eco3` | the revision 3 ECO on revision 2's routed top: the patched copy and its synthesis, the change, its GDS, views, the new paths' slack and the gate-level run |
-| `make -f tools/interlock.mk interlock-rtl interlock-reason interlock-gate interlock-gate-rev2 interlock-inflight` | the interlock's directed phases on the revision 3 RTL, the reason run on the base RTL and revision 2's netlist, the pin watch on both netlists, and the MBIST start against a window start in flight |
+| `make signoff` | both levels from the RTL to GDS, the sign-off of all four configurations, the own checks at both grades, the shift test, the four-state runs, the random-start netlist runs, the interlock's gate-level run with its pin watch, and the hand-off |
+| `signoff run signoff/bdm_lane.toml --release`, then the same for `bdm_lane_150`, `bdm_top` and `bdm_top_150` | the release bars at each configuration, on the build of `make signoff` |
+| `make -f tools/interlock.mk interlock-rtl interlock-gate` | the interlock's directed phases with the gap monitor and pin watch on the RTL and on the routed netlists of both levels |
 | `make own-spares` | spare groups, spare area, area without spares and the farthest register from a group, at both levels |
-| `make bench` | testbench runs under sign-off at both levels, revision 3's bench copy at both grades, and the interlock RTL runs |
+| `make bench` | testbench runs under sign-off at both levels and both grades, and the interlock RTL runs |
 | `make flow-lane flow-top` | synthesis and placement of both levels with their checks |
 | `make backend-lane backend-top` | clock tree, routing, setup and hold repair after routing, row, metal and Activ fill, GDS and views of each level |
 | `make own-checks` | the project's own checks on the routed levels, at both grades where the clock matters |
 | `make own-boundary-140 own-boundary-150` | lane-boundary paths, flat against the lane's view |
 | `make own-em` | current density of both levels' supply wiring and clock-tree nets at 150 MHz against the technology LEF's DC limits |
 | `make own-fill-timing` | flat timing of both grades with the fill taken as grounded metal, against the release targets |
-| `make own-frontend own-frontend-rev3` | every layer below Metal1 of the base and each revision's GDS, fill included, compared |
-| `make own-masks-rev2 own-masks-rev3` | every layer of revision 2 against the base and of revision 3 against revision 2, compared, with the changed layers listed against each ECO's declared set |
 | `make own-gds-cells` | the cells of each merged top GDS against their sources |
 | `make drc-flat` | the kit's stand-alone DRC script (main tables, density, extra rules in one process that runs for hours) on the top's GDS with the lanes flattened in |
 | `make drc-flat-extra` | the kit's extra-rule deck on the flattened top in 24 grown windows side by side (`scripts/clip_drc.py`; about an hour at eight windows at a time) |
