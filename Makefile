@@ -127,7 +127,7 @@ handoff:
 	  $(call handoff_sdcs,bdm_top,$(TOP_VIEW_DIR)) \
 	  $(TOP_CHAIN_ORDER) $(HANDOFF_DIR)/bdm_top/
 	@failed=""; open=""; \
-	for check in handoff-sdc $(HANDOFF_TIMING_CHECKS); do \
+	for check in handoff-sdc $(HANDOFF_TIMING_CHECKS) handoff-timing-fail; do \
 	  if ! $(MAKE) --no-print-directory $$check; then \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then open="$$open $$check"; else failed="$$failed $$check"; fi; \
 	  fi; \
@@ -204,6 +204,26 @@ handoff-timing:
 	@failed=0; \
 	for check in $(HANDOFF_TIMING_CHECKS); do $(MAKE) --no-print-directory $$check || failed=1; done; \
 	exit $$failed
+
+# the check seen to fail: the top's set at the slow corner, its constraints copied with 0.8 ns of setup
+# uncertainty at one scan lockup latch, which sign-off's worst setup path does not pass, must fail at
+# that latch, since sign-off's setup counts the checks at latches
+HANDOFF_FAIL_DIR = $(HANDOFF_DIR)/timing_fail
+HANDOFF_FAIL_LATCH = scan_lockup_19_23
+.PHONY: handoff-timing-fail
+handoff-timing-fail:
+	mkdir -p $(HANDOFF_FAIL_DIR) $(HANDOFF_DIR)/timing
+	rm -f $(HANDOFF_FAIL_DIR)/check.txt $(HANDOFF_FAIL_DIR)/check.log
+	cp $(HANDOFF_DIR)/bdm_top/bdm_top.func.slow.140.sdc $(HANDOFF_FAIL_DIR)/bdm_top.func.slow.140.sdc
+	echo 'set_clock_uncertainty -setup 0.8 [get_pins $(HANDOFF_FAIL_LATCH)/GATE_N]' >> $(HANDOFF_FAIL_DIR)/bdm_top.func.slow.140.sdc
+	@$(subst $(HANDOFF_DIR)/bdm_top/bdm_top.func.slow.140.sdc,$(HANDOFF_FAIL_DIR)/bdm_top.func.slow.140.sdc,$(subst \
+	  $(HANDOFF_DIR)/timing/bdm_top.func.slow.140.log,$(HANDOFF_FAIL_DIR)/check.log,$(subst \
+	  $(HANDOFF_DIR)/timing_check.140.txt,$(HANDOFF_FAIL_DIR)/check.txt,$(call handoff_timing,bdm_top,func,slow,140)))) \
+	if grep -q '^FAIL .*setup/func/slow_1p08V_125C .* at $(HANDOFF_FAIL_LATCH)/D$$' $(HANDOFF_FAIL_DIR)/check.txt; then \
+	  echo "PASS  handoff-timing-fail  the set with a tightened latch check fails at $(HANDOFF_FAIL_LATCH)/D"; \
+	else \
+	  cat $(HANDOFF_FAIL_DIR)/check.txt; echo "FAIL  handoff-timing-fail  the set with a tightened latch check did not fail at $(HANDOFF_FAIL_LATCH)/D"; exit 1; \
+	fi
 
 $(HANDOFF_TIMING_CHECKS): handoff-timing-%:
 	mkdir -p $(HANDOFF_DIR)/timing

@@ -82,12 +82,13 @@ if {[catch {read_sdc $::env(HANDOFF_SDC)} message]} {
 
 # worst slack by check
 # outputs get a group of their own, and recovery and removal have theirs already, so the worst few ends
-# of each group hold the worst register and macro check.
+# of each group hold the worst register and macro check. Sign-off's setup and hold count the checks at
+# latches' data pins too (the scan lockup latches), which the timer names latch setup and latch hold.
 group_path -name handoff_outputs -to [all_outputs]
 foreach {side check} {max setup min hold} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 50 -endpoint_path_count 1] {
-    if {[$path_end is_output_delay] || [$path_end check_role] ne $check} {
+    if {[$path_end is_output_delay] || [$path_end check_role] ni [list $check "latch $check"]} {
       continue
     }
     set slack [sta::time_sta_ui [$path_end slack]]
