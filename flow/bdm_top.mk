@@ -83,6 +83,11 @@ export PRE_DETAIL_ROUTE_TCL = $(DESIGN_DIR)/fill_cells.tcl
 # hold repair after routing, then fill on its database
 include $(dir $(DESIGN_CONFIG))hold_stage.mk
 export HOLD_FLOW_SDC = $(TOP_FLOW_SDC)
+# Lane outputs routed over 0.8 mm at the top take a repeater beside the lane's pin in the hold stage
+# (see flow/hold_eco.tcl): without them the lane's view and flat timing differed by up to 6 ps on lane
+# outputs routed under 1 mm, and by 22 and 12 ps on two of 1.15 and 1.27 mm, against the 20 ps limit.
+export BLOCK_OUTPUT_WIRE = 800
+export BLOCK_OUTPUT_BUFFER = sg13g2_buf_8
 
 # GDS merge
 # the kit's SRAM layouts carry four bit-cell kit cells that are empty by design.

@@ -91,6 +91,57 @@ if {[env_var_exists_and_non_empty RESET_TREE_CELL]} {
   log_cmd detailed_placement
 }
 global_route -start_incremental
+
+# repeaters at the outputs of hardened blocks
+# A block's timing view gives its output's delay and transition for the whole net as one load. On a
+# long wire the view and the block's own netlist then give the far end different transitions, and the
+# setup and hold times of the register there differ with them: on one lane output with 1.15 mm of wire
+# straight to a port register, by 21 and 22 ps, over the lane boundary's 20 ps between the view and
+# flat timing. Where BLOCK_OUTPUT_WIRE is set, each block output net routed longer than that many
+# microns gets a buffer of BLOCK_OUTPUT_BUFFER beside the block's pin, so that the view sees a short
+# wire, and the buffer drives the rest. The buffers are held, so that the repairs below keep them.
+# The row fill is out by now, and the nets count as changed for the router.
+if {[env_var_exists_and_non_empty BLOCK_OUTPUT_WIRE]} {
+  set dbu [$block getDbUnitsPerMicron]
+  set limit [expr {$::env(BLOCK_OUTPUT_WIRE) * $dbu}]
+  set step [expr {5 * $dbu}]
+  set repeaters {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set wire [$net getWire]
+      if {$wire eq "NULL" || [odb::dbWire_getLength $wire] <= $limit} {
+        continue
+      }
+      # beside the pin, just outside the block's nearest edge
+      lassign [$iterm getAvgXY] - x y
+      set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $step}] $y] \
+                      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $step}] $y] \
+                      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $step}]] \
+                      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $step}]]]
+      lassign [lindex [lsort -real -index 0 $edges] 0] - bx by
+      set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+      set buffer [insert_buffer -net [get_nets -of_objects $pin] -buffer_cell $::env(BLOCK_OUTPUT_BUFFER) \
+        -location [list [expr {double($bx) / $dbu}] [expr {double($by) / $dbu}]] -buffer_name block_output]
+      lappend repeaters [get_full_name $buffer]
+    }
+  }
+  foreach name $repeaters {
+    [$block findInst $name] setDoNotTouch 1
+  }
+  puts "hold stage: [llength $repeaters] block outputs routed over $::env(BLOCK_OUTPUT_WIRE) um take a $::env(BLOCK_OUTPUT_BUFFER) beside the pin"
+  log_cmd detailed_placement
+  report_worst_slack -max -digits 3
+}
+
+# setup repair on the extracted wires
 log_cmd repair_timing -setup -setup_margin $::env(SETUP_ECO_MARGIN) -verbose
 
 # last setup paths
