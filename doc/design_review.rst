@@ -454,9 +454,12 @@ the case, or the later step that adds it. It records what covers a case, not a r
      - The own boundary check reports the worst boundary paths in each
        direction at both corners and both grades, with the slack that the
        top's view gives each path beside its flat slack, and fails where the
-       two differ by more than 20 ps. A gap is fixed in the view at its
-       cause. The top's flow reports flat boundary timing after the clock
-       tree and after routing.
+       two differ by more than 20 ps. A gap is fixed at its cause: in the
+       view, or in the top's layout where a lane output's long wire leaves
+       the view's single load short of the real line (the hold stage puts a
+       repeater beside each lane pin whose net runs over 0.8 mm). The top's
+       flow reports flat boundary timing after the clock tree and after
+       routing.
      - ``make own-boundary-140`` and ``own-boundary-150`` in the own
        checks. ``make own-boundary-fail``, which must fail on a lane view
        whose clock latency is shifted by 50 ps. The flat boundary report in

@@ -547,4 +547,6 @@ Hand-off views
 The hand-off check reads each level's set alone (netlist, Liberty, SPEF and
 SDC, and the lane's Liberty under the top) into a fresh timing session for
 each mode and corner, and compares its worst setup and hold slack with the
-sign-off run's, within 5 ps.
+sign-off run's, within 5 ps. Setup and hold include the checks at latches'
+data pins, as sign-off's do: the top's worst setup at the typical and fast
+corners, and in ``shift`` at the slow corner, is at a scan lockup latch.

@@ -648,6 +648,13 @@ Each check was run once on a bad input and failed as follows.
        and ``dump`` runs at both clocks; in ``mbist_apb`` the refused writes
        meet lanes that MBIST holds not ready, which the watch does not count,
        so that run must only report
+   * - Hand-off timing
+     - The top's set at the slow corner in ``func``, its constraints copied
+       with 0.8 ns of setup uncertainty at the scan lockup latch
+       ``scan_lockup_19_23`` (``handoff-timing-fail``, run by ``make
+       handoff``)
+     - FAIL, 135.5 ps from sign-off at the latch's data pin; the check
+       before it counted latches passed the same input
    * - Configuration interlock, RTL
      - The RTL without the idle term
        (``tests/faults/interlock_without_idle.patch``, a ``[[fault]]`` of

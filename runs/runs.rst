@@ -577,7 +577,36 @@ run reaches global and detailed routing.
      - 0
      - 0 (main, extra, density)
      - lane 379,357, top 430,269
-
+   * - release 1.6.1, hand-off timing check counts latch checks
+     - f47b766
+     - hand-off
+     - make handoff-timing-140/150 on the build of c56c0bb: every comparison within 0.8 ps (the typical, fast and shift items now at the lockup latch ``scan_lockup_19_23``); handoff-timing-fail fails at 140.7 ps, which the check before it passed
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.6.1, lane-output repeaters in the top's hold stage
+     - 9b88f02, 0c5782c
+     - bdm_top
+     - top from its floorplan (equal to release 1.6's up to routing); 46 repeaters; boundary check within 5 ps on the hold stage's database; SIGNOFF PASS at bdm_top and bdm_top_150 (signoff run --record, 31 each); own checks, netlist runs and make handoff pass (hand-off within 0.8 ps, handoff-timing-fail at 135.5 ps)
+     - top +1.108 / +0.632
+     - 0.000
+     - top +0.024
+     - 0
+     - 0 (main, extra, density)
+     - top 431,354
+   * - release 1.6.1, clean make signoff and release runs
+     - 0c5782c
+     - all four
+     - SIGNOFF PASS at all four in one clean run (70 min, status 0); own checks pass at both grades (boundary within 5 ps); shift, four-state, random-start, interlock and netlist MBIST runs pass; make handoff passes (within 0.8 ps); release runs SIGNOFF PASS at all four (31/31/32/32); CI passed in 959 s
+     - lane +0.726 / +0.250, top +1.108 / +0.632 (140 / 150 MHz)
+     - 0.000
+     - lane +0.016, top +0.024
+     - 0
+     - 0 (main, extra, density)
+     - lane 379,357, top 431,354
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_, `Release 1.6 <release_1_6.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_, `Release 1.6 <release_1_6.rst>`_, `Release 1.6.1 <release_1_6_1.rst>`_.
