@@ -72,10 +72,10 @@ bench:
 	$(SIGNOFF) run signoff/bdm_top_150.toml --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/bench_top_150
 	$(MAKE) -f tools/interlock.mk interlock-rtl
 
-# coverage and mutants at both levels
+# coverage, mutants and the planted faults at both levels
 mutants:
-	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_lane
-	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_top
+	$(SIGNOFF) run signoff/bdm_lane.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_lane
+	$(SIGNOFF) run signoff/bdm_top.toml --only lock,design,bench,coverage,mutants,faults -j $(SIGNOFF_JOBS) --out $(BUILD_DIR)/signoff/mutants_top
 
 # lane through placement, with its gate, floorplan check, early sign-off and equivalence
 flow-lane: synth-lane place-lane check-lane equiv-lane timing-lane

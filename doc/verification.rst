@@ -157,6 +157,29 @@ cases use WINDOW = 96, LOOP = 0x62 and the reset value of THRESHOLD.
        2 and 3 one whose last preamble on-time sample is the first sample
        searched, so that a window opened one cycle late misses it.
      - drop
+   * - last_pause
+     - 512 cycles of noise, so that every burst buffer word has been written,
+       then four rounds of bursts of 30 symbols on every lane, with timing
+       offsets of 0.3 to 0.45 sample. Every burst starts on an odd sample
+       (a noise sample ahead of the window is dropped where needed), and its
+       input pauses for 40 or 41 cycles before the last payload sample, so
+       that the buffer has read every earlier word and waits at the open one.
+       The pause puts that sample in an even cycle in rounds 1 and 3 and in
+       an odd cycle in rounds 2 and 4, so that it meets both phases of the
+       read toggle. In rounds 3 and 4 the input also stops for 6 cycles after
+       it. The case is drawn again until the last point of every burst
+       changes when its last sample is replaced by the sample 512 earlier,
+       the old content of its word.
+     - gaps
+   * - full_scale
+     - Two rounds of bursts of 40 symbols on every lane, without frequency
+       or timing offset. In the first the amplitude is 100 and the carrier
+       phase turns the preamble sum C onto a different axis on each lane, so
+       that the on-time samples clip at -128 or 127 and one part of C reaches
+       about 3,060. In the second the amplitude is 120 and C lies between the
+       axes, with a metric M of about 4,300. Both need the full 13 bits of C
+       and M (Acquisition unit, Fixed-point formats).
+     - drop
 
 Every file starts with a comment line that names its generator.
 ``$readmemh`` reads them.
@@ -236,15 +259,17 @@ Runs
        full-rate window for the power activity.
      - Review 1 and 2
    * - drop
-     - Case drop, then a core reset and case frames
+     - Case drop, then a core reset and case frames. Later in the run, case
+       full_scale.
      - Records and statistics equal the model, and the figure is below 280.
        In case frames, records (status 1 for the empty windows) and statistics
        equal the model, FRAME reads 2 and the records of frame n of every lane
-       carry frame number n.
+       carry frame number n. In case full_scale, records, statistics and every
+       used slot's histogram equal the model.
      - Review 2. Interface, burst plan: the end entry, a window opened at
        its start cycle in a later frame, an estimate that arrives after
        its window has closed, and entries due in consecutive cycles
-       (Top Units, Frame scheduler)
+       (Top Units, Frame scheduler). Acquisition unit, Fixed-point formats
    * - collide
      - Case workload with the stream stalled until 300 cycles after the second
        round has ended, so that eight records posted in two groups of four
@@ -268,12 +293,14 @@ Runs
      - Interface, concurrent requests: dump against counting in the same bank,
        dump packet and record both ready, DUMP write while busy. Review 15
    * - gaps
-     - Case gaps, stream stalled at random in 20% of cycles
+     - Case gaps, stream stalled at random in 20% of cycles. Later in the run,
+       case last_pause with the same stalls.
      - Records, statistics and every used slot's histogram equal the model.
        The lane's ``acquisition_latency`` assertion holds across the gap after
        the preamble.
      - Interface, concurrent requests: ``sample_valid`` drops. Specification,
-       Acquisition latency. Review 17
+       Acquisition latency. Review 17. Lane tracking, Burst buffer: the last
+       read of an odd-aligned burst against the write of its word
    * - apb_map
      - APB only
      - Reset values of every register, field widths of WINDOW, THRESHOLD and

@@ -85,6 +85,15 @@ fails = "bench:run/test=workload"
 patch = "tests/faults/estimator_extra_step.patch"
 fails = "bench:run/test=workload"
 
+# data path faults, each caught by one phase of a run
+[[fault]]
+patch = "tests/faults/burst_buffer_early_last_read.patch"
+fails = "bench:run/test=gaps"
+
+[[fault]]
+patch = "tests/faults/estimator_narrow_sum.patch"
+fails = "bench:run/test=drop"
+
 [[allow]]
 what = "unread_input"
 names = ["cfg_threshold[8]", "cfg_threshold[9]", "cfg_threshold[10]", "cfg_threshold[11]"]

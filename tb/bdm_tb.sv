@@ -1653,6 +1653,31 @@ module bdm_tb;
     end
   endtask
 
+  // odd-aligned bursts whose input pauses before the last payload sample, so that the buffer's
+  // reader waits at the open word when that sample arrives
+  task automatic run_last_pause();
+    start_up();
+    configure("last_pause");
+    play(20);
+    check_records();
+    check_frame_numbers();
+    check_lost(0);
+    check_stats();
+    check_histograms(u_check.used_slots());
+  endtask
+
+  // bursts near the input's full scale, whose preamble sums need every bit of their width
+  task automatic run_full_scale();
+    start_up();
+    configure("full_scale");
+    play(0);
+    check_records();
+    check_frame_numbers();
+    check_lost(0);
+    check_stats();
+    check_histograms(u_check.used_slots());
+  endtask
+
   // core and apb resets against the answers of the clk-domain handshakes
   localparam realtime COARSE_STEP_NS = 3.0;
   localparam realtime FINE_STEP_NS = 1.5;
@@ -2196,6 +2221,7 @@ module bdm_tb;
       "drop": begin
         run_drop();
         run_edge_peak();
+        run_full_scale();
       end
       "collide": run_collide();
       "dump": begin
@@ -2205,6 +2231,7 @@ module bdm_tb;
       "gaps": begin
         run_gaps();
         run_rearm();
+        run_last_pause();
       end
       "apb_map": run_apb_map();
       "reset_each": begin
@@ -2221,6 +2248,8 @@ module bdm_tb;
       "edge_peak": run_edge_peak();
       "rearm": run_rearm();
       "dump_bin0": run_dump_bin0();
+      "last_pause": run_last_pause();
+      "full_scale": run_full_scale();
       "reset_answer": run_reset_answer();
       "mbist_window": run_mbist_window();
       default: fail($sformatf("unknown run %s", test));

@@ -12,7 +12,9 @@ import sys
 import numpy as np
 
 from bdm_model import acquisition
+from bdm_model import lane as lane_model
 from bdm_model import stimulus
+from bdm_model import top
 from bdm_model.top import run_top
 
 CASES = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
@@ -419,6 +421,117 @@ def case_dump_bin0(rng):
                         event_slot=dumped[0][1] | dumped[1][1] << 2)
 
 
+# the burst buffer holds 512 samples, so a case that fills it once has a known old value in every word
+BUFFER_SAMPLES = 512
+# longer than the reader's lag behind the writer, which is about the estimator latency
+LAST_PAUSE = 40
+# a gap after the last payload sample, so that the buffer flushes the low half of the open word
+FLUSH_GAP = 6
+
+
+def lane_view(stream, lane, window):
+    """The lane's detection of each window in order (None for a miss), the port cycle of every
+    valid sample, and the lane model's inputs."""
+    windows = top.lane_windows(stream.frame_sync_cycles(), stream.plan, stream.cycles)[lane]
+    cycles = [(0, 0, 0)] * top.SAMPLE_PIPELINE + stream.lane_cycles()[lane]
+    cfg = dict(corr_symbols=CORR_SYMBOLS, threshold=THRESHOLD, window=window, kp=KP, ki=KI)
+    detections = [entry["detection"] for entry in lane_model.lane_bursts(cycles, windows, cfg)]
+    _, sample_cycles = lane_model.valid_samples(cycles)
+    return detections, [cycle - top.SAMPLE_PIPELINE for cycle in sample_cycles], (cycles, windows, cfg)
+
+
+def stale_changes_record(stream, lane, index, last):
+    """True when the lane's record of window index changes if valid sample last is replaced by the
+    one BUFFER_SAMPLES earlier, the old content of its buffer word."""
+    _, sample_cycles, (cycles, windows, cfg) = lane_view(stream, lane, WINDOW)
+    records, _ = lane_model.run_lane(cycles, windows, cfg)
+    stale = list(cycles)
+    old = stale[sample_cycles[last - BUFFER_SAMPLES] + top.SAMPLE_PIPELINE]
+    stale[sample_cycles[last] + top.SAMPLE_PIPELINE] = old
+    stale_records, _ = lane_model.run_lane(stale, windows, cfg)
+    return stale_records[index] != records[index]
+
+
+def pause_before_last(stream, lane, rounds, symbols):
+    """Makes each burst of the lane odd-aligned and holds its input before the last payload sample.
+    Returns False when a burst is missed or its last point does not depend on that sample."""
+    bursts = [burst for burst in stream.bursts if burst["lane"] == lane]
+    for index in range(rounds):
+        detections, sample_cycles, _ = lane_view(stream, lane, WINDOW)
+        if detections[index] is None:
+            return False
+
+        # one noise sample less ahead of the window moves the burst to an odd sample
+        if detections[index]["sample_index"] % 2 == 0:
+            stream.drop(lane, bursts[index]["first"] - LEAD - 2, 1)
+            detections, sample_cycles, _ = lane_view(stream, lane, WINDOW)
+            if detections[index] is None or detections[index]["sample_index"] % 2 == 0:
+                return False
+
+        last = detections[index]["sample_index"] + 2 * symbols - 1
+        if last < BUFFER_SAMPLES or not stale_changes_record(stream, lane, index, last):
+            return False
+
+        # alternate rounds put the last sample in an even and an odd cycle, so that it meets both
+        # phases of the reader's toggle, and the cut after the burst keeps later bursts in place
+        cycle = sample_cycles[last]
+        pause = LAST_PAUSE + (cycle + LAST_PAUSE + index) % 2
+        stream.hold(lane, cycle, pause)
+        gap = FLUSH_GAP if index >= rounds // 2 else 0
+        if gap:
+            stream.hold(lane, cycle + pause + 1, gap)
+        stream.cut(lane, cycle + pause + gap + 2, pause + gap)
+    return True
+
+
+def case_last_pause(rng):
+    # four rounds of odd-aligned bursts whose input pauses before the last payload sample, after
+    # 512 samples of noise; the last two rounds also stop for a few cycles after that sample
+    rounds = 4
+    symbols = 30
+    slack = LAST_PAUSE + FLUSH_GAP + 24
+    cycles = FRAME_PULSE + FIRST_START + BUFFER_SAMPLES \
+        + rounds * (PREAMBLE_SAMPLES + 2 * symbols + GUARD + slack) + 200
+    for _ in range(20):
+        stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS)
+        stream.add_frame(FRAME_PULSE)
+        start = FIRST_START + BUFFER_SAMPLES
+        for k in range(rounds):
+            for lane in range(4):
+                end = add(stream, rng, lane, (k + lane) % 4, start, symbols,
+                          timing=float(rng.uniform(0.3, 0.45)))
+            start = next_start(end, GUARD + slack)
+        stream.end_plan()
+        if all(pause_before_last(stream, lane, rounds, symbols) for lane in range(4)):
+            return stream, dict()
+    sys.exit("gen_cases: no last_pause stream whose last points depend on their last sample")
+
+
+# bursts near the input's full scale, as amplitude and carrier phase: with C on an axis the on-time
+# samples clip and one part of C reaches about 3,060, and with C between the axes at amplitude 120 the
+# metric reaches about 4,300, so both need every bit of their 13
+FULL_SCALE_ROUNDS = [(100.0, -0.125), (120.0, 0.0)]
+
+
+def case_full_scale(rng):
+    # each round turns C to the four axes or the four diagonals, one per lane; C lies at an
+    # eighth of a turn plus the carrier phase
+    symbols = 40
+    cycles = FRAME_PULSE + FIRST_START + len(FULL_SCALE_ROUNDS) * (PREAMBLE_SAMPLES + 2 * symbols + GUARD) + 200
+    stream = stimulus.Stream(rng, cycles, CORR_SYMBOLS)
+    stream.add_frame(FRAME_PULSE)
+    start = FIRST_START
+    for k, (amplitude, phase) in enumerate(FULL_SCALE_ROUNDS):
+        for lane in range(4):
+            samples, _ = stimulus.burst(rng, CORR_SYMBOLS, symbols, phase=phase + lane / 4.0,
+                                        amplitude=amplitude)
+            end = place(stream, lane, (k + lane) % 4, start + lane, FRAME_PULSE + start + LEAD, symbols,
+                        samples)
+        start = next_start(end)
+    stream.end_plan()
+    return stream, dict()
+
+
 CASE_LIST = [
     ("workload", case_workload, 11),
     ("drop", case_drop, 12),
@@ -429,6 +542,8 @@ CASE_LIST = [
     ("edge_peak", case_edge_peak, 17),
     ("rearm", case_rearm, 18),
     ("dump_bin0", case_dump_bin0, 19),
+    ("last_pause", case_last_pause, 20),
+    ("full_scale", case_full_scale, 21),
 ]
 
 
