@@ -68,8 +68,16 @@ puts [exec tclsh [file dirname [info script]]/../scripts/merge_view_checks.tcl \
 
 # abstract and netlist, once
 if {$corner eq "slow"} {
-  # a whole-layer blockage would cover the south-edge pins, so the edge keeps its detail
-  write_abstract_lef -edge_detail 10 $dir/bdm_lane.lef
+  # a whole-layer blockage would cover the south-edge pins, so a narrow band inside the outline keeps its
+  # detail. The top may draw only in that band, which holds every pin (at most 1 um deep), and the fill
+  # keeps back from the outline by the band and the kit's fill-to-metal spacing.
+  set fill_rules [open [file dirname [info script]]/metal_fill.json]
+  set text [read $fill_rules]
+  close $fill_rules
+  if {![regexp {"outline_band":\s*([0-9.]+)} $text -> band]} {
+    error "no outline_band in metal_fill.json"
+  }
+  write_abstract_lef -edge_detail $band $dir/bdm_lane.lef
   if {$routed} {
     write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $dir/bdm_lane.v
   }

@@ -48,5 +48,12 @@ write_timing_model -library_name bdm_top_$corner -cell_name bdm_top $dir/bdm_top
 # netlist and abstract, once
 if {$corner eq "slow"} {
   write_verilog -remove_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_decap_4 sg13g2_decap_8} $dir/bdm_top.v
-  write_abstract_lef -edge_detail 10 $dir/bdm_top.lef
+  # the chip may draw only in a narrow band inside the outline, which the fill keeps clear of
+  set fill_rules [open [file dirname [info script]]/metal_fill.json]
+  set text [read $fill_rules]
+  close $fill_rules
+  if {![regexp {"outline_band":\s*([0-9.]+)} $text -> band]} {
+    error "no outline_band in metal_fill.json"
+  }
+  write_abstract_lef -edge_detail $band $dir/bdm_top.lef
 }

@@ -112,12 +112,12 @@ def main():
             sys.exit(f"metal fill: {name} settings break the kit's fill rules or the clock spacing")
 
         # area open to fill
-        # the keep-back from the outline is wider than the kit's fill-to-drawn spacing on Metal1 to Metal5:
-        # the top's rail via stacks below the lanes reach up to 0.99 um into a lane's outline, and fill
-        # 0.42 um from the outline came 0.23 um from them
+        # each level's abstract leaves the other level a band of outline_band inside its outline, so the
+        # fill keeps back from the outline by that band and the kit's fill-to-drawn spacing
         outline_space = layer["outline_space"]
-        if outline_space < drawn_space:
-            sys.exit(f"metal fill: {name} keeps back less than the kit's fill-to-drawn spacing")
+        if outline_space < rules["outline_band"] + drawn_space:
+            sys.exit(f"metal fill: {name} keeps back less than the abstract's edge band and the kit's "
+                     "fill-to-drawn spacing")
         area = die.sized(-um(outline_space)) - macros
         if outside_blocks:
             area -= blocks.sized(um(outline_space))
