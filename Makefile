@@ -23,17 +23,18 @@ backend-lane: cts-lane route-lane hold-lane final-lane views-lane-final
 
 backend-top: cts-top route-top hold-top final-top views-top
 
-# every level from the RTL to GDS, the sign-off runs of both grades and the own checks; each make call
-# reads the views that the one before it wrote. Runs that read the same files go side by side: the
-# lane's two sign-off runs beside the top's layout, then the top's two beside the own checks. Four top
-# runs beside the own checks overran the machine's 47 GB (the kernel ended one run), so no more than two
-# go beside them.
+# every level from the RTL to GDS, the sign-off runs of both grades, the own checks and the kit's rules on
+# the top with the lanes flattened in; each make call reads the views that the one before it wrote.
+# Runs that read the same files go side by side: the lane's two sign-off runs beside the top's layout,
+# then the top's two beside the own checks. Four top runs beside the own checks overran the machine's
+# 47 GB (the kernel ended one run), so no more than two go beside them.
 signoff:
 	$(MAKE) flow-lane
 	$(MAKE) backend-lane
 	$(MAKE) -j 3 signoff-run-bdm_lane signoff-run-bdm_lane_150 top-layouts
 	$(MAKE) -j 3 signoff-run-bdm_top signoff-run-bdm_top_150 layout-checks
 	$(MAKE) handoff
+	$(MAKE) drc-windows
 
 signoff-run-%:
 	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS)

@@ -111,35 +111,32 @@ drc-flat:
 	counted=$$?; cat $(DRC_FLAT_DIR)/markers.txt; grep -E 'ERROR|Violated' $(DRC_FLAT_DIR)/run.log; \
 	echo "the kit's script ended with status $$status"; [ $$status -eq 0 ] && [ $$counted -eq 0 ]
 
-# the kit's extra rules (its maximal deck) on the flattened top GDS in windows side by side: the kit's
-# script runs that deck in one process, which took 2.6 hours on release 1.4's flattened top with one
-# core busy. Each window is grown by DRC_WINDOW_MARGIN um where it meets another, and answers for the
-# markers whose centre lies in its own part, so a marker that a cut makes beside itself is not counted
-# (scripts/clip_drc.py). The deck's distances on the layers that the block draws are 20 um at most
-# (LU.a; Slt.c sizes by 15 um); the larger ones concern pads, passivation, MIM and LBE, which the block
-# does not draw. The switches are the ones that the kit's script gives the deck.
-DRC_WINDOW_DIR = $(DRC_FLAT_DIR)/windows
-DRC_WINDOW_COLUMNS ?= 6
-DRC_WINDOW_ROWS ?= 4
+# the kit's main and extra rules on the flattened top GDS in windows side by side. The top's sign-off
+# judges each lane as a black box and the lane's sign-off sees no top wiring, so this is the run that
+# holds the lanes' fill against the top's wires. The kit's script runs every window as a design below
+# 1 mm2, in deep mode without tiles, and density is left to the top's sign-off. Each window is grown by
+# DRC_WINDOW_MARGIN um where it meets another, and answers for the markers whose centre lies in its own
+# part, so a marker that a cut makes beside itself is not counted (scripts/clip_drc.py). The decks'
+# distances on the layers that the block draws are 20 um at most (LU.a; Slt.c sizes by 15 um); the
+# larger ones concern pads, passivation, MIM and LBE, which the block does not draw. Markers that lie
+# in the kit's SRAM cells are listed and not counted, as the sign-off takes those cells as black boxes.
+DRC_WINDOW_DIR = $(BUILD_DIR)/drc_windows
+DRC_WINDOW_COLUMNS ?= 8
+DRC_WINDOW_ROWS ?= 5
 DRC_WINDOW_MARGIN ?= 30
-DRC_WINDOW_JOBS ?= 8
-KIT_DRC_DIR = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc
-KIT_EXTRA_SWITCHES = -rd threads=1 -rd drc_json_default=$(KIT_DRC_DIR)/rule_decks/sg13g2_tech_default.json \
-  -rd drc_json=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/python/sg13g2_pycell_lib/sg13g2_tech_mod.json \
-  -rd run_mode=deep -rd precheck_drc=false -rd disable_extra_rules=false -rd no_feol=true -rd no_beol=true \
-  -rd no_offgrid=false -rd no_angle=false -rd density_sanity=false -rd density=true -rd no_forbidden=true \
-  -rd no_pin=true -rd no_recommended=false -rd topcell=bdm_top -rd tables=sg13g2_maximal
-.PHONY: drc-flat-extra
-drc-flat-extra:
+DRC_WINDOW_JOBS ?= 12
+.PHONY: drc-windows
+drc-windows:
 	rm -rf $(DRC_WINDOW_DIR)
 	mkdir -p $(DRC_WINDOW_DIR)
-	test -f $(DRC_FLAT_DIR)/bdm_top_flat.gds || $(LAYOUT_PYTHON) scripts/flatten_blocks.py \
-	  $(TOP_DIR)/final/bdm_top.gds $(DRC_FLAT_DIR)/bdm_top_flat.gds --top bdm_top --cells bdm_lane
-	$(LAYOUT_PYTHON) scripts/clip_drc.py split $(DRC_FLAT_DIR)/bdm_top_flat.gds $(DRC_WINDOW_DIR) --top bdm_top \
+	$(LAYOUT_PYTHON) scripts/flatten_blocks.py $(TOP_DIR)/final/bdm_top.gds $(DRC_WINDOW_DIR)/bdm_top_flat.gds \
+	  --top bdm_top --cells bdm_lane
+	$(LAYOUT_PYTHON) scripts/clip_drc.py split $(DRC_WINDOW_DIR)/bdm_top_flat.gds $(DRC_WINDOW_DIR) --top bdm_top \
 	  --columns $(DRC_WINDOW_COLUMNS) --rows $(DRC_WINDOW_ROWS) --margin $(DRC_WINDOW_MARGIN)
+	rm -f $(DRC_WINDOW_DIR)/bdm_top_flat.gds
 	cut -d' ' -f1 $(DRC_WINDOW_DIR)/windows.txt | xargs -P $(DRC_WINDOW_JOBS) -I{} sh -c \
-	  'klayout -b -r $(KIT_DRC_DIR)/rule_decks/sg13g2_maximal.drc $(KIT_EXTRA_SWITCHES) \
-	   -rd input=$(DRC_WINDOW_DIR)/{}.gds -rd report=$(DRC_WINDOW_DIR)/{}.lyrdb -rd log=$(DRC_WINDOW_DIR)/{}.log \
-	   > $(DRC_WINDOW_DIR)/{}.out 2>&1 || echo "FAIL {}: the deck stopped with status $$?"'
-	$(LAYOUT_PYTHON) scripts/clip_drc.py count $(DRC_WINDOW_DIR) > $(DRC_WINDOW_DIR)/markers.txt; status=$$?; \
-	  cat $(DRC_WINDOW_DIR)/markers.txt; exit $$status
+	  'python3 $(KIT_DRC) --path=$(DRC_WINDOW_DIR)/{}.gds --topcell=bdm_top --run_dir=$(DRC_WINDOW_DIR)/{} \
+	   --no_density > $(DRC_WINDOW_DIR)/{}.out 2>&1; echo "{}: the kit'"'"'s script ended with status $$?"' \
+	  > $(DRC_WINDOW_DIR)/status.txt
+	$(LAYOUT_PYTHON) scripts/clip_drc.py count $(DRC_WINDOW_DIR) --exempt-cells 'RM_IHPSG13_*' \
+	  > $(DRC_WINDOW_DIR)/markers.txt; status=$$?; cat $(DRC_WINDOW_DIR)/markers.txt; exit $$status

@@ -5,14 +5,17 @@ split GDS OUT_DIR --top CELL --columns C --rows R --margin M
     and writes each as OUT_DIR/window_<c>_<r>.gds with the top cell's name. windows.txt lists each
     window's core (the part that it answers for) and its grown box, in um.
 
-count OUT_DIR
-    Reads OUT_DIR/window_<c>_<r>.lyrdb of every window in windows.txt and counts, per rule, the
-    markers whose box centre lies in the window's core. A marker within M of a cut stands beside
-    shapes that the cut made, and the window beside it answers for that place. Fails on a marker in a
-    core, a window without a report, an unreadable report or a marker without a box.
+count OUT_DIR [--exempt-cells PATTERN ...]
+    Reads the report of every window in windows.txt, OUT_DIR/window_<c>_<r>.lyrdb or the merged report
+    that the kit's script writes into OUT_DIR/window_<c>_<r>/, and counts, per rule, the markers whose
+    box centre lies in the window's core. A marker within M of a cut stands beside shapes that the cut
+    made, and the window beside it answers for that place. A marker found inside a cell whose name
+    matches an exempt pattern, on every path from the top, is listed apart and not counted. Fails on a
+    counted marker, a window without a report, an unreadable report or a marker without a box.
 """
 
 import argparse
+import fnmatch
 import sys
 from pathlib import Path
 
@@ -98,20 +101,41 @@ def placements(database, cell, top_name, depth=0):
     return found
 
 
+def window_report(out, name):
+    """The window's report: its own file, or the one merged report of the kit's script."""
+    single = out / f"{name}.lyrdb"
+    if single.is_file():
+        return single
+    merged = sorted((out / name).glob("*_full.lyrdb"))
+    return merged[0] if len(merged) == 1 else None
+
+
+def exempt(database, cell, patterns, depth=0):
+    """True when every path from the top cell down to this report cell passes an exempt cell."""
+    if any(fnmatch.fnmatch(cell.name(), pattern) for pattern in patterns):
+        return True
+    parents = [database.cell_by_id(reference.parent_cell_id) for reference in cell.each_reference()]
+    parents = [parent for parent in parents if parent is not None]
+    if not parents or depth > 32:
+        return False
+    return all(exempt(database, parent, patterns, depth + 1) for parent in parents)
+
+
 def count(args):
     out = Path(args.out_dir)
     listing = out / "windows.txt"
     if not listing.is_file():
         sys.exit(f"clip_drc: no {listing}")
     totals = {}
+    apart = {}
     failed = False
     windows = 0
     for line in listing.read_text().splitlines():
         words = line.split()
         name = words[0]
         left, bottom, right, top = (float(w) for w in words[2:6])
-        report = out / f"{name}.lyrdb"
-        if not report.is_file():
+        report = window_report(out, name)
+        if report is None:
             print(f"FAIL clip_drc: {name} has no report")
             failed = True
             continue
@@ -133,10 +157,15 @@ def count(args):
                 print(f"FAIL clip_drc: {name}: a marker of {rule} has no box in the top cell")
                 failed = True
                 continue
+            tally = apart if args.exempt_cells and exempt(database, cell, args.exempt_cells) else totals
             for trans in where:
                 centre = (trans * box).center()
                 if left <= centre.x < right and bottom <= centre.y < top:
-                    totals[rule] = totals.get(rule, 0) + 1
+                    tally[rule] = tally.get(rule, 0) + 1
+                    if tally is totals and totals[rule] <= 5:
+                        print(f"marker {rule} at ({centre.x:.3f}, {centre.y:.3f}) um in {name}")
+    for rule in sorted(apart):
+        print(f"{rule:40} {apart[rule]} inside the exempt cells, not counted")
     for rule in sorted(totals):
         print(f"{rule:40} {totals[rule]}")
     found = sum(totals.values())
@@ -158,6 +187,7 @@ def main():
     one.add_argument("--margin", type=float, required=True)
     two = sub.add_parser("count")
     two.add_argument("out_dir")
+    two.add_argument("--exempt-cells", nargs="*", default=[], help="cell name patterns whose own markers are not counted")
     args = parser.parse_args()
     return split(args) if args.command == "split" else count(args)
 
