@@ -128,6 +128,32 @@ dict for {gate times} $behind {
   }
   puts [format "clock balance: gate %s on %s, %d registers %.3f ns behind it" $gate [$best getName] [llength $times] $delay]
 }
+
+# tree cells left without loads
+# a leaf whose only loads were gates moved up their branches drives nothing, so it goes, and so does a
+# cell above it that this leaves without loads
+set removed 0
+set found 1
+while {$found} {
+  set found 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set output [$inst findITerm [expr {[string match sg13g2_inv* [[$inst getMaster] getName]] ? "Y" : "X"}]]
+    set net [$output getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+      continue
+    }
+    puts "clock balance: [$inst getName] drives no load and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set found 1
+    break
+  }
+}
+puts "clock balance: $removed tree cells without loads removed"
 estimate_parasitics -placement
 
 # edges at the moved gates
