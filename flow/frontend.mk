@@ -120,6 +120,10 @@ drc-flat:
 # distances on the layers that the block draws are 20 um at most (LU.a; Slt.c sizes by 15 um); the
 # larger ones concern pads, passivation, MIM and LBE, which the block does not draw. Markers that lie
 # in the kit's SRAM cells are listed and not counted, as the sign-off takes those cells as black boxes.
+# Each window runs on one thread: the kit's script hands its --density_thr count to every deck as the
+# thread count, by default all cores, and with twelve windows at 15 threads each the extra-rule deck
+# ended on signal 11 in two windows of one run and in one window of another, which left those
+# windows without a report.
 DRC_WINDOW_DIR = $(BUILD_DIR)/drc_windows
 DRC_WINDOW_COLUMNS ?= 8
 DRC_WINDOW_ROWS ?= 5
@@ -136,7 +140,7 @@ drc-windows:
 	rm -f $(DRC_WINDOW_DIR)/bdm_top_flat.gds
 	cut -d' ' -f1 $(DRC_WINDOW_DIR)/windows.txt | xargs -P $(DRC_WINDOW_JOBS) -I{} sh -c \
 	  'python3 $(KIT_DRC) --path=$(DRC_WINDOW_DIR)/{}.gds --topcell=bdm_top --run_dir=$(DRC_WINDOW_DIR)/{} \
-	   --no_density > $(DRC_WINDOW_DIR)/{}.out 2>&1; echo "{}: the kit'"'"'s script ended with status $$?"' \
+	   --no_density --density_thr=1 > $(DRC_WINDOW_DIR)/{}.out 2>&1; echo "{}: the kit'"'"'s script ended with status $$?"' \
 	  > $(DRC_WINDOW_DIR)/status.txt
 	$(LAYOUT_PYTHON) scripts/clip_drc.py count $(DRC_WINDOW_DIR) --exempt-cells 'RM_IHPSG13_*' \
 	  > $(DRC_WINDOW_DIR)/markers.txt; status=$$?; cat $(DRC_WINDOW_DIR)/markers.txt; exit $$status
