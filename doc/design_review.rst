@@ -554,16 +554,19 @@ the case, or the later step that adds it. It records what covers a case, not a r
        MFil.b. The top's sign-off checks a lane's drawn metal but not its
        fill, so these markers would first show in the chip's DRC.
      - serious
-     - Each level keeps its fill back from its own outline, and the top from
-       every lane outline, by 2 um on Metal1 to Metal5 and 3 um on TopMetal1
-       and TopMetal2. The plan's 0.42 um on Metal1 to Metal5 left lane fill
-       0.23 um from the top's rail via stacks, which reach 0.99 um into a
-       lane; the flattened run found it (327 MFil.c markers). The kit's main
-       and extra rules run once on the top's final GDS with the lanes
-       flattened in.
-     - The flattened runs (``make drc-flat`` for the main tables and density,
-       ``make drc-flat-extra`` for the extra rules in windows), with their
-       marker counts in the release 1.4 run record.
+     - Each level's abstract leaves the other level only a band of 1.2 um
+       inside its outline, and each level keeps its fill back from its own
+       outline, and the top from every lane outline, by that band and the
+       kit's fill-to-metal spacing: 2 um on Metal1 to Metal5 and 4.5 um on
+       TopMetal1 and TopMetal2. The plan's 0.42 um on Metal1 to Metal5 left
+       lane fill 0.23 um from the top's rail via stacks, which reach 0.99 um
+       into a lane; the flattened run found it (327 MFil.c markers). The
+       kit's main and extra rules run on the top's final GDS with the lanes
+       flattened in, as the last step of ``make signoff``.
+     - ``make drc-windows`` (main and extra rules in 40 windows of the
+       flattened top, in ``make signoff``), with its marker counts in the
+       release 1.6.2 run record; ``make drc-flat`` for the main tables and
+       density in one process.
    * - 47
      - The plan added a term for window starts in flight, but the top sees a
        start only in the scheduler's pulse register and the two port stages

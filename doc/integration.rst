@@ -288,24 +288,24 @@ cell. The Specification chapter gives the settings under Fill and tapeout
 rules.
 
 The chip's fill must keep out of the block's outline. The block keeps its own
-fill back from the outline by 2 um on Metal1 to Metal5 and 3 um on TopMetal1
+fill back from the outline by 2 um on Metal1 to Metal5 and 4.5 um on TopMetal1
 and TopMetal2, so chip fill that stops at the outline keeps the kit's
-fill-to-fill spacing. Where a pin or wire of the
-block reaches the outline, the chip's fill must keep the fill-to-drawn
-spacing from it. Each level's LEF obstructs every layer that its fill uses,
-Metal1 to TopMetal1 in the lane's abstract and Metal1 to TopMetal2 in the
-top's. Activ and GatPoly have no layer in the LEF, so the chip's front-end
-fill must take the outline as its keep-out.
+fill-to-fill spacing. Where a pin or wire of the block reaches the outline, the
+chip's fill must keep the fill-to-drawn spacing from it. The block's LEF
+obstructs every layer beyond a band of 1.2 um inside the outline, and gives the
+block's own shapes in that band, so chip wiring may enter the band to reach a
+pin and still keeps the kit's fill-to-drawn spacing from the block's fill. The
+lane's abstract does the same inside the top. Activ and GatPoly have no layer
+in the LEF, so the chip's front-end fill must take the outline as its keep-out.
 
 The kit's main and extra rules run on the GDS of each level. The density
 rules run on the top's GDS with the lanes merged, since a lane alone has no
-TopMetal2. The main and extra rules also run once on the top's final GDS with
-the lanes flattened into it, which checks the fill on both sides of every lane
-edge. On release 1.4's GDS that run found no marker in
-the block's drawing; its only markers are 5,632 Metal1 pins inside the kit's
-SRAM cells, off the 5 nm grid, which the chip's rule run will show too (the
-release 1.4 run record). The Sign-off chapter lists the decks of each
-configuration and how the flattened runs go.
+TopMetal2. The main and extra rules also run on the top's final GDS with the
+lanes flattened into it, which checks the fill on both sides of every lane
+edge. Their only markers outside the block's drawing are Metal1 pins inside
+the kit's SRAM cells, off the 5 nm grid, which the chip's rule run will show
+too. The Sign-off chapter lists the decks of each configuration and how the
+flattened run goes.
 
 The hand-off SPEF and Liberty views come from the sign-off extraction, which
 reads no fill. The block's timing with its fill, taken as grounded metal, is

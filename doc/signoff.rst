@@ -188,22 +188,21 @@ does at every release, so a release's extra rules are judged by the runs of
 ``make signoff``.
 
 The top's sign-off checks spacing to a lane's drawn metal but not to its
-fill. The kit's main and extra rules therefore also run once on the top's
-final GDS with the lanes flattened into its top cell
-(``scripts/flatten_blocks.py``). ``make drc-flat`` runs the kit's stand-alone
-DRC script (every main table and the density deck); that script runs the extra
-rules too, in one deep-mode process that keeps one core busy for hours on the
-flattened top. ``make drc-flat-extra`` runs the kit's extra-rule deck itself,
-with the switches that the kit's script gives it, on 24 windows of the
-flattened GDS side by side. ``scripts/clip_drc.py`` cuts the windows, each
-grown by 30 um where it meets another, and counts a marker only in the window
-whose own part holds the marker's centre, so that the markers which a cut
-makes beside itself are not counted; it fails on a counted marker or a
-window without a report. The deck's distances on the layers that the block
-draws are 20 um at most (LU.a; the slit rule Slt.c sizes by 15 um); its
-larger ones concern pads, passivation, MIM and LBE. The runs are a record of
-the fill on both sides of every lane edge, and their marker counts are in the
-release record.
+fill, and the lane's sees no top wiring. ``make drc-windows``, the last step of
+``make signoff``, therefore runs the kit's stand-alone DRC script, main and
+extra rules without density, on the top's final GDS with the lanes flattened
+into its top cell (``scripts/flatten_blocks.py``). ``scripts/clip_drc.py`` cuts
+the GDS into 40 windows (8 columns, 5 rows), each grown by 30 um where it meets
+another, so that each is below the script's 1 mm2 limit for tiles and runs in
+deep mode. Twelve windows run at a time, each on one thread. A marker counts only in the window
+whose own part holds its centre, so that the markers which a cut makes beside
+itself are not counted. Markers found inside the kit's SRAM cells are listed
+and not counted, as the sign-off takes those cells as black boxes. The step
+fails on a counted marker and on a window without the script's merged report.
+The decks' distances on the layers that the block draws are 20 um at most
+(LU.a; the slit rule Slt.c sizes by 15 um); their larger ones concern pads,
+passivation, MIM and LBE. ``make drc-flat`` runs the same script on the whole
+flattened top in one piece, which takes hours for the extra rules.
 
 Running the checks
 ==================
@@ -660,3 +659,18 @@ Each check was run once on a bad input and failed as follows.
        (``tests/faults/interlock_without_idle.patch``, a ``[[fault]]`` of
        ``bdm_top`` and ``bdm_top_150``)
      - FAIL, the bench's ``apb_map`` run
+   * - Flattened rule run (``make drc-windows``)
+     - Release 1.6.1's final top GDS (build of commit 73b8b2a), whose lane
+       abstract let the top route beside the lanes' fill; the 21 windows
+       that cover every lane's south edge
+     - FAIL, 10 markers: M4Fil.c 7 and M5Fil.c 3, each between the top's
+       wiring and a lane's fill 2 um inside its south edge, the first at
+       (1379.040, 417.817) um
+   * - Lane data path, bench
+     - The burst buffer's last read issued before the flush of its word, and
+       the estimator's sums narrowed to 12 bits
+       (``tests/faults/burst_buffer_early_last_read.patch`` and
+       ``estimator_narrow_sum.patch``, ``[[fault]]`` entries of ``bdm_lane``
+       and ``bdm_lane_150``)
+     - FAIL, the bench's ``gaps`` run (case ``last_pause``) and ``drop`` run
+       (case ``full_scale``)

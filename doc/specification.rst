@@ -615,7 +615,7 @@ values under its rule name.
    * - Keep-back from the level's outline and, at the top, from each lane
        outline
      - 2 um
-     - 3 um
+     - 4.5 um
    * - Space to each SRAM of the level, on every layer
      - 10 um
      - 10 um
@@ -629,18 +629,18 @@ kept 1 um off the clock wiring of the neighbouring layers, at a cost of 1 to
 (median). These figures come from the lane's slow-corner extraction with the
 fill taken as grounded metal.
 
-The kit sets no fill keep-back from an outline. The top's channel straps,
-however, run within 1.44 um of a lane's edge, and the top's sign-off checks
-spacing to a lane's drawn metal but not to its fill. Each level therefore
-keeps its fill back from its own outline, and the top keeps its fill back from
-every lane outline: 3 um on TopMetal1 and TopMetal2, the fill-to-drawn spacing,
-and 2 um on Metal1 to Metal5. The kit's fill-to-drawn spacing of 0.42 um was
-too little there: the top's rail via stacks below the lanes reach up to
-0.99 um into a lane's outline, and the flattened rule run found lane fill
-0.23 um from them (MFil.c, 327 markers on Metal3 to Metal5, release 1.4 layout
-runs). Lane fill on TopMetal1 stays at least 4.44 um from a strap, against the
-3 um of TM1Fil.c, and fill of the two levels facing each other across a lane
-edge stays 4 um apart on Metal1 to Metal5 and 6 um apart on TopMetal1, against
+The kit sets no fill keep-back from an outline, and neither level's sign-off
+holds one level's fill against the other's wiring: the top's run takes each
+lane as a black box, and the lane's run sees no top wiring. Each level's
+abstract therefore blocks every layer except a band of 1.2 um inside its
+outline (``outline_band``), where its own shapes are drawn in detail so that
+its pins, at most 1 um deep, can be reached. Each level keeps its fill back
+from its own outline, and the top keeps its fill back from every lane outline,
+by that band and the kit's fill-to-drawn spacing: 2 um on Metal1 to Metal5
+(1.2 um and MFil.c's 0.42 um) and 4.5 um on TopMetal1 and TopMetal2 (1.2 um and
+the 3 um of TM1Fil.c and TM2Fil.c). ``scripts/metal_fill.py`` stops on a
+smaller keep-back. Fill of the two levels facing each other across a lane edge
+stays 4 um apart on Metal1 to Metal5 and 9 um apart on TopMetal1, against
 MFil.b and TM1Fil.b. The top's TopMetal2 fill covers the lanes and keeps clear
 of every SRAM and its halo, the lanes' SRAMs included, which the top takes
 from the lane's own keep-out list.
@@ -718,15 +718,14 @@ The kit's main and extra rules run on every GDS in ``make signoff``, and its
 density rules on the top's GDS with the lanes merged. A 150 MHz top reads the
 GDS of its 140 MHz configuration, whose run holds the extra rules, so it runs
 the main and density rules only. The sign-off command's release run leaves the
-extra rules out for a block of over 10,000 cells. The kit's main and extra
-rules also run once on the top's final GDS with the lanes flattened into its
-top cell (``scripts/flatten_blocks.py``), as a record of the fill on both
-sides of each lane edge: the main tables and the density deck with the kit's
-stand-alone DRC script (``make drc-flat``), and the extra rules, which that
-script runs in one process for hours, in 24 windows side by side, each grown by
-30 um where it meets another and answering for the markers centred in its own
-part (``make drc-flat-extra``, ``scripts/clip_drc.py``). The Sign-off chapter
-lists the decks of each configuration.
+extra rules out for a block of over 10,000 cells. The top's run takes each lane
+as a black box and the lane's run sees no top wiring, so ``make signoff`` also
+runs the kit's stand-alone DRC script, main and extra rules, on the top's final
+GDS with the lanes flattened into its top cell (``make drc-windows``). The
+script runs on 40 windows side by side, each grown by 30 um where it meets
+another and answering for the markers centred in its own part
+(``scripts/clip_drc.py``). The Sign-off chapter lists the decks of each
+configuration.
 
 Timing with fill
 ----------------

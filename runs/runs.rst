@@ -607,6 +607,56 @@ run reaches global and detailed routing.
      - 0
      - 0 (main, extra, density)
      - lane 379,357, top 431,354
+   * - release 1.6.2, bench cases for two lane faults
+     - 3e67bd7
+     - bench
+     - cases ``last_pause`` (phase of ``gaps``) and ``full_scale`` (phase of ``drop``); the burst buffer's early last read fails ``gaps``, the 12-bit correlation sum fails ``drop``; both planted by the lane's sign-off
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - release 1.6.2, flattened rule run on release 1.6.1's GDS
+     - 73b8b2a
+     - bdm_top, lanes flattened in
+     - make signoff of 73b8b2a again (status 0, 110 min); the kit's main and extra rules in 21 of 40 windows: M4Fil.c 7, M5Fil.c 3 at the lanes' south edges
+     - top +1.108 / +0.632
+     - 0.000
+     - top +0.024
+     - 0
+     - 10 (M4Fil.c, M5Fil.c, flattened)
+     - top 431,354
+   * - release 1.6.2, abstract band, fill keep-back, flattened run in make signoff
+     - 991045f, 6e961d8
+     - all four
+     - clean make signoff: SIGNOFF PASS at all four (30/30/31/31); ended at the own current-density check on a clock tree inverter left without loads
+     - lane +0.726 / +0.250, top +1.079 / +0.603
+     - 0.000
+     - lane +0.016, top +0.024
+     - 0
+     - 0 (main, extra, density)
+     - lane 379,357, top 431,570
+   * - release 1.6.2, tree cells without loads removed
+     - 6d513f1
+     - bdm_top
+     - top from its clock tree stage (1 tree cell removed; 61 hold buffers in the hold stage); release runs SIGNOFF PASS at all four (31/31/32/32); own checks and hand-off pass
+     - top +1.062 / +0.586
+     - 0.000
+     - top +0.024
+     - 0
+     - 0 (main, extra, density)
+     - top 430,481
+   * - release 1.6.2, clean make signoff
+     - 6d513f1, 7646ca9
+     - all four
+     - SIGNOFF PASS at all four in one clean run (126 min); own checks, netlist runs and make handoff pass (within 1.0 ps); make drc-windows 0 markers in 38 windows, no report in 2 (the kit's deck crashed at 15 threads); 7646ca9 runs each window on one thread: 0 markers in 40 windows (82 min at 8 windows at a time); release runs SIGNOFF PASS at all four (31/31/32/32); CI passed on 7646ca9
+     - lane +0.726 / +0.250, top +1.062 / +0.586 (140 / 150 MHz)
+     - 0.000
+     - lane +0.016, top +0.024
+     - 0
+     - 0 (main, extra, density; flattened)
+     - lane 379,357, top 430,481
 Records: `Trial synthesis and correlator length <trial_synthesis.rst>`_,
 `Placement 2 <placement_2.rst>`_, `Lane route 1 <lane_route_1.rst>`_,
-`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_, `Release 1.6 <release_1_6.rst>`_, `Release 1.6.1 <release_1_6_1.rst>`_.
+`Lane route 2 <lane_route_2.rst>`_, `Top back end 1 <top_backend_1.rst>`_, `Lane route 3 <lane_route_3.rst>`_, `Top back end 2 <top_backend_2.rst>`_, `Top back end 3 <top_backend_3.rst>`_, `Closure 1 <closure_1.rst>`_, `Closures 2 and 3 <closure_2.rst>`_, `Release 1.0 <release_1_0.rst>`_, `Release 1.0 register power by group <power_estimate_1_0.rst>`_, `Release 1.1 <release_1_1.rst>`_, `Release 1.2 layout runs <release_1_2_layout.rst>`_, `Release 1.2 <release_1_2.rst>`_, `Release 1.2 closure runs <release_1_2_closure.rst>`_, `Release 1.3 timing record <release_1_3_timing.rst>`_, `Release 1.3 layout runs <release_1_3_layout.rst>`_, `Release 1.3 <release_1_3.rst>`_, `Release 1.3 current density <current_density_1_3.rst>`_, `Lane clock power, release 1.2 to 1.3 <clock_power_1_2_to_1_3.rst>`_, `Density record of release 1.3 <density_1_3.rst>`_, `Release 1.4 layout runs <release_1_4_layout.rst>`_, `Release 1.4 <release_1_4.rst>`_, `Release 1.5 <release_1_5.rst>`_, `Release 1.6 <release_1_6.rst>`_, `Release 1.6.1 <release_1_6_1.rst>`_, `Release 1.6.2 <release_1_6_2.rst>`_.

@@ -11,8 +11,8 @@ hardened once and placed four times in the top (`bdm_top`).
 
 <img src="doc/images/bdm_top_routed.png" alt="bdm_top routed, four lanes along the north edge" width="480">
 
-This is release 1.6.1: revision 4 of the block, as in release 1.6, with the
-top laid out again. Its RTL holds the configuration interlock that revision 3
+This is release 1.6.2: revision 4 of the block, as in releases 1.6 and 1.6.1,
+with the top laid out again. Its RTL holds the configuration interlock that revision 3
 made in metal (a WINDOW, THRESHOLD or LOOP write is refused while RUN is 1 or
 while any lane's idle flag is low) and mends five functional faults of revisions 1
 to 3: a burst whose peak is the window's last searched sample was lost; after
@@ -31,81 +31,99 @@ and patches (`eco/`, `flow/eco.mk`, `flow/eco_interlock.mk`, `flow/eco_*.tcl`,
 `flow/eco_checks.mk`) stay in the tree outside the build and run at commit
 5393ed5.
 
-Release 1.6.1 has release 1.6's RTL, testbench and lane layout. Its top
-layout differs in one step: the hold stage, which works on the routed
-database, puts a `sg13g2_buf_8` beside the lane's pin on each lane output
-routed over 0.8 mm at the top (46 nets), so that the lane's timing view
-drives a short wire. The hand-off timing check now counts the checks at
-latches' data pins, as sign-off does. Release 1.6 (commit 40b06ce) is not
-signed off: its clean run missed the lane-boundary check by 1 to 2 ps on one
-such net and stopped at the hand-off timing check, which skipped the scan
-lockup latch that holds the top's worst setup path at three corner and mode
-pairs (causes and runs in the [Release 1.6.1 record](runs/release_1_6_1.rst)).
+Release 1.6.2 has release 1.6's RTL. Its bench gains two cases, which catch
+two lane faults that every earlier run passed: a burst buffer whose last read
+of an odd-aligned burst meets the write of its word (case `last_pause`, in run
+`gaps`), and correlation sums one bit too narrow for bursts near full scale
+(case `full_scale`, in run `drop`). Each level's abstract now leaves the
+other level only a band of 1.2 um inside its outline, and the fill keeps back
+from the outline by that band and the kit's fill-to-metal spacing (4.5 um on
+TopMetal1 and TopMetal2). Release 1.6.1's top had routed Metal4 and Metal5
+into gaps of the lane's abstract beside the lanes' fill, which broke the
+kit's M4Fil.c and M5Fil.c rules at the lanes' south edges; the top's sign-off
+takes a lane as a black box and did not see it. `make signoff` now ends with
+the kit's main and extra rules on the top with the lanes flattened in (`make
+drc-windows`). Release 1.6.1 (commit 0c5782c) passed its sign-off but is
+not fit for tapeout on that account (the
+[Release 1.6.2 record](runs/release_1_6_2.rst)).
 
 <img src="doc/images/bdm_lane_routed.png" alt="bdm_lane routed" width="240">
 
-Release 1.6.1 is signed off at both grades on one layout. One clean `make
-signoff` of commit 0c5782c (fresh clone, empty build folder, 70 minutes at 8
-flow threads) ended without error: SIGNOFF PASS at all four configurations,
-`bdm_lane`, `bdm_lane_150`, `bdm_top` and `bdm_top_150`; the own checks at
-both grades, the lane-boundary check among them, passed, as did the shift
-tests, the four-state and random-start netlist runs, the interlock's
-gate-level run, the netlist MBIST runs and the hand-off with its timing
-check. Its GDS files equal those of the layout runs of 9b88f02 byte for byte,
-and its lane GDS equals release 1.6's. `signoff run --release` passes at all
-four configurations (31, 31, 32 and 32 checks). The figures below come from that
-clean run (the [Release 1.6.1 record](runs/release_1_6_1.rst)).
+Release 1.6.2 is signed off at both grades on one layout. One clean `make
+signoff` of commit 6d513f1 (fresh clone, empty build folder, 126 minutes at 8
+flow threads) gave SIGNOFF PASS at all four configurations, `bdm_lane`,
+`bdm_lane_150`, `bdm_top` and `bdm_top_150`; the own checks at both grades,
+the shift tests, the four-state and random-start netlist runs, the
+interlock's gate-level run, the netlist MBIST runs and the hand-off with its
+timing check passed. Its last step, `make drc-windows`, found no marker in 38
+of the 40 windows and failed on the other two, where the kit's extra-rule deck
+crashed (signal 11) with twelve windows at 15 threads each; commit 7646ca9
+runs each window on one thread, and its `make drc-windows` on that build
+found no marker in any of the 40 windows (96 `metal1_pin_Offgrid` inside the
+kit's SRAM cells, not counted). `signoff run --release` passes at all four
+configurations (31, 31, 32 and 32 checks, in the checkout at 6d513f1 on that
+build). The figures below come from that clean run (the
+[Release 1.6.2 record](runs/release_1_6_2.rst)).
 
 ## Targets and results
 
 Timing is at the slow corner (1.08 V, 125 C) with 5% derates and the
 specification's uncertainty unless a row says otherwise, from extracted
 parasitics. Power and IR figures rest on the kit's typical models and are
-estimates. Release 1.5's figures are those of its clean run (commit 5393ed5).
+estimates. Release 1.6.1's figures are those of its clean run (commit 0c5782c).
 
-| Target | Release 1.6 and 1.6.1 target, 140 / 150 MHz | Release 1.5, 140 / 150 MHz | Release 1.6.1 at 140 MHz | Release 1.6.1 at 150 MHz | Run |
+| Target | Release 1.6 to 1.6.2 target, 140 / 150 MHz | Release 1.6.1, 140 / 150 MHz | Release 1.6.2 at 140 MHz | Release 1.6.2 at 150 MHz | Run |
 |---|---|---|---|---|---|
-| The five faults of revisions 1 to 3 | each phase fails on the RTL before its mend and passes after | lost bursts, counts and answers | `edge_peak`, `rearm`, `dump_bin0`, `reset_answer`, `mbist_window` fail on 45b2bac and pass | the same | bench runs `drop`, `gaps`, `dump`, `reset_each`, `mbist_apb` |
-| MBIST start against a window start or DUMP write in flight | refused wherever a window or dump can reach the lane | accepted when answered 1 to 5 cycles after RUN's fall | 33 of 33 starts around RUN's fall and 9 of 9 after a DUMP write refused, records and dumps as without MBIST | the same, 33 and 9 refused | bench `mbist_apb` |
-| Configuration write while a lane is busy | refused; assertions and pin watch silent | refused at revision 3 | THRESHOLD 150 writes (96 refused), LOOP 103 (49), 0 records differ on the RTL and the routed netlists; the `[[fault]]` fails `apb_map` | THRESHOLD 143 (89), LOOP 99 (45), the same | `tools/interlock.mk`, `bdm_top` faults |
-| Kit's main and extra rules, each GDS | no marker | 0 markers at the lane, the top and revisions 2 and 3 | 0 markers at the lane and the top (both configurations) | the same GDS | sign-off `drc` |
-| Kit's density rules, top GDS with the lanes merged | no marker | 0 markers | 0 markers; Metal2 35.07% global, the layer nearest its limit | the same GDS | top sign-off `drc`, `scripts/density.py` |
-| Activ, global (top GDS, lanes merged) | 35% to 55% | 43.77% | 43.80% | the same GDS | `scripts/density.py` |
-| Supply segments, vias and clock nets against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | worst 0.481 (top), lane 0.103; clock nets 0.125 (top), 0.156 (lane) | worst 0.462 (top), lane 0.126, clock nets included |  | own current-density check |
-| Setup and hold with the fill (fill as grounded metal, flat) | setup at least +0.15 / +0.05 ns, hold met, insertion, skew and clock-path transition as released | +0.606 / +0.130 ns setup, +0.020 ns hold, transition 0.223 ns | +0.652 ns setup, +0.017 ns hold (fast); insertion 4.09 ns, skew 0.45 / 0.18 ns, transition 0.202 ns | +0.176 ns setup, the rest as at 140 MHz | own fill timing |
-| Lane power, workload | at most 18.4 / 19.72 mW | 16.53 mW / 17.61 mW | 17.78 mW | 18.95 mW | lane sign-off |
-| Top power, workload | at most 94.2 / 100.93 mW | 84.75 mW / 90.38 mW | 89.64 mW | 95.61 mW | top sign-off |
-| Top's own power (less the macros) | at most 28.1 / 30.11 mW | 18.61 mW / 19.91 mW | 18.52 mW | 19.81 mW | top sign-off |
-| Core clock, lane, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.714 ns, +0.011 ns / +0.238 ns, +0.011 ns | +0.726 ns, +0.016 ns | +0.250 ns, +0.016 ns | lane sign-off |
-| Core clock, top, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +1.066 ns, +0.024 ns / +0.590 ns, +0.024 ns | +1.108 ns, +0.024 ns | +0.632 ns, +0.024 ns | top sign-off |
-| Flat timing, both levels, every mode (sign-off extraction) | met at both grades | +0.714 ns setup, +0.011 ns hold (fast) / +0.238 ns, +0.011 ns | +0.809 ns setup, +0.017 ns hold (fast) | +0.333 ns setup, +0.017 ns hold (fast) | own flat timing |
-| Lane boundary, view against flat | within 20 ps, both corners | within 4 ps | within 5 ps (release 1.6: 21 and 22 ps on one lane output) | within 5 ps | own boundary check |
+| The five faults of revisions 1 to 3 | each phase fails on the RTL before its mend and passes after | `edge_peak`, `rearm`, `dump_bin0`, `reset_answer`, `mbist_window` fail on 45b2bac and pass | the phases pass; RTL and phases as in release 1.6.1 | the same | bench runs `drop`, `gaps`, `dump`, `reset_each`, `mbist_apb` |
+| Lane burst buffer's last read meeting its word's flush, and correlation sums one bit narrow (each planted as a one-line fault) | each planted fault fails a bench run | both passed every run | `last_pause` in `gaps` and `full_scale` in `drop` fail with the fault planted and pass without | the same | lane sign-off `faults`, bench |
+| MBIST start against a window start or DUMP write in flight | refused wherever a window or dump can reach the lane | 33 of 33 starts around RUN's fall and 9 of 9 after a DUMP write refused / 33 and 9 | 33 of 33 starts around RUN's fall and 9 of 9 after a DUMP write refused, records and dumps as without MBIST | the same, 33 and 9 refused | bench `mbist_apb` |
+| Configuration write while a lane is busy | refused; assertions and pin watch silent | THRESHOLD 150 writes (96 refused), LOOP 103 (49) / THRESHOLD 143 (89), LOOP 99 (45), 0 records differ | THRESHOLD 150 writes (96 refused), LOOP 103 (49), 0 records differ on the RTL and the routed netlists; the `[[fault]]` fails `apb_map` | THRESHOLD 143 (89), LOOP 99 (45), the same | `tools/interlock.mk`, `bdm_top` faults |
+| Kit's main and extra rules, each GDS | no marker | 0 markers at the lane and the top | 0 markers at the lane and the top (both configurations) | the same GDS | sign-off `drc` |
+| Kit's main and extra rules, top GDS with the lanes flattened in | no marker outside the kit's SRAM cells | M4Fil.c 7, M5Fil.c 3 at the lanes' south edges (21 of 40 windows run, build of 73b8b2a) | 0 markers in 40 windows; 96 `metal1_pin_Offgrid` inside the kit's SRAM cells, not counted (7646ca9 on the clean run's build) | the same GDS | `make drc-windows` |
+| Kit's density rules, top GDS with the lanes merged | no marker | 0 markers; Metal2 35.07% global | 0 markers; Metal2 35.08% global, the layer nearest its limit | the same GDS | top sign-off `drc`, `scripts/density.py` |
+| Activ, global (top GDS, lanes merged) | 35% to 55% | 43.80% | 43.80% | the same GDS | `scripts/density.py` |
+| Supply segments, vias and clock nets against the LEF's DC current density, 150 MHz, 1.25 x the larger power | every one within its limit | worst 0.462 (top), lane 0.126 | worst 0.495 (top), lane 0.126, clock nets included |  | own current-density check |
+| Setup and hold with the fill (fill as grounded metal, flat) | setup at least +0.15 / +0.05 ns, hold met, insertion, skew and clock-path transition as released | +0.652 / +0.176 ns setup, +0.017 ns hold; transition 0.202 ns | +0.652 ns setup, +0.017 ns hold (fast); insertion 4.09 ns, skew 0.42 / 0.16 ns, transition 0.200 ns | +0.176 ns setup, the rest as at 140 MHz | own fill timing |
+| Lane power, workload | at most 18.4 / 19.72 mW | 17.78 mW / 18.95 mW | 17.78 mW | 18.95 mW | lane sign-off |
+| Top power, workload | at most 94.2 / 100.93 mW | 89.64 mW / 95.61 mW | 89.52 mW | 95.49 mW | top sign-off |
+| Top's own power (less the macros) | at most 28.1 / 30.11 mW | 18.52 mW / 19.81 mW | 18.40 mW | 19.69 mW | top sign-off |
+| Core clock, lane, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +0.726 ns, +0.016 ns / +0.250 ns, +0.016 ns | +0.726 ns, +0.016 ns | +0.250 ns, +0.016 ns | lane sign-off |
+| Core clock, top, setup and hold | setup at least +0.15 / +0.05 ns, hold met | +1.108 ns, +0.024 ns / +0.632 ns, +0.024 ns | +1.062 ns, +0.024 ns | +0.586 ns, +0.024 ns | top sign-off |
+| Flat timing, both levels, every mode (sign-off extraction) | met at both grades | +0.809 ns setup, +0.017 ns hold (fast) / +0.333 ns, +0.017 ns | +0.809 ns setup, +0.017 ns hold (fast) | +0.333 ns setup, +0.017 ns hold (fast) | own flat timing |
+| Lane boundary, view against flat | within 20 ps, both corners | within 5 ps | within 5 ps | within 5 ps | own boundary check |
 | Throughput | at least 280 / 300 Msym/s | 280.03 Msym/s / 300.03 Msym/s | 280.03 Msym/s | 300.03 Msym/s | bench `+test=workload` |
-| Lane standard-cell area, spares, fill and decap cells left out | at most 371,200 um2 | 363,718 um2 | 368,664 um2 | same layout | own spare check |
-| Top standard-cell area, spares, fill and decap cells left out | at most 427,500 um2 | 420,155 um2 | 419,992 um2 | same layout | own spare check |
-| Lane hold-buffer area | at most 6,350 um2 | 4,572 um2 | 5,400 um2 | same layout | own hold-buffer check |
-| Top hold-buffer area | at most 6,700 um2 | 5,726 um2 | 4,431 um2 | same layout | own hold-buffer check |
-| Spare-cell area | 1% to 3% of the level's cells | lane 10,692 um2 (2.86%), top 11,362 um2 (2.63%) | lane 10,692 um2 (2.82%), top 11,362 um2 (2.63%) | same layout | own spare check |
-| Registers farther than 150 um from a spare group | none | none (134.8 and 133.0 um at most) | none (136.3 and 133.5 um at most) | same layout | own spare check |
-| Static IR at 1.25 x the larger of workload and MBIST power, worst rail | lane 0.75%, top 1.25% | lane 0.524%, top 1.042% / lane 0.561%, top 1.125% | lane 0.303%, top 1.052% | lane 0.324%, top 1.125% | own IR check |
-| Clock insertion | at most 5.1 ns | 3.64 ns | 4.09 ns | the same | own flat timing |
-| Skew across the four lanes | at most 0.7 ns | 0.40 ns slow, 0.18 ns fast | 0.45 ns slow, 0.18 ns fast | the same | own flat timing |
-| Clock-path transition, slow and fast | at most 0.225 ns | 0.218 ns, 0.141 ns | 0.201 ns, 0.128 ns | the same | own flat timing |
-| Revision through APB and the TAP | 4 on RTL and routed netlists | 1, 2 and 3 | 4 (ID 0x42444D04, IDCODE 0x4BD01001) | the same | bench, hand-off netlist runs |
+| Lane standard-cell area, spares, fill and decap cells left out | at most 371,200 um2 | 368,664 um2 | 368,664 um2 | same layout | own spare check |
+| Top standard-cell area, spares, fill and decap cells left out | at most 427,500 um2 | 419,992 um2 | 419,119 um2 | same layout | own spare check |
+| Lane hold-buffer area | at most 6,350 um2 | 5,400 um2 | 5,400 um2 | same layout | own hold-buffer check |
+| Top hold-buffer area | at most 6,700 um2 | 4,431 um2 | 5,053 um2 | same layout | own hold-buffer check |
+| Spare-cell area | 1% to 3% of the level's cells | lane 10,692 um2 (2.82%), top 11,362 um2 (2.63%) | lane 10,692 um2 (2.82%), top 11,362 um2 (2.64%) | same layout | own spare check |
+| Registers farther than 150 um from a spare group | none | none (136.3 and 133.5 um at most) | none (136.3 and 133.5 um at most) | same layout | own spare check |
+| Static IR at 1.25 x the larger of workload and MBIST power, worst rail | lane 0.75%, top 1.25% | lane 0.303%, top 1.052% / lane 0.324%, top 1.125% | lane 0.303%, top 1.135% | lane 0.324%, top 1.219% | own IR check |
+| Clock insertion | at most 5.1 ns | 4.09 ns | 4.08 ns | the same | own flat timing |
+| Skew across the four lanes | at most 0.7 ns | 0.45 ns slow, 0.18 ns fast | 0.43 ns slow, 0.17 ns fast | the same | own flat timing |
+| Clock-path transition, slow and fast | at most 0.225 ns | 0.201 ns, 0.128 ns | 0.200 ns, 0.137 ns | the same | own flat timing |
+| Revision through APB and the TAP | 4 on RTL and routed netlists | 4 (ID 0x42444D04, IDCODE 0x4BD01001) | 4 (ID 0x42444D04, IDCODE 0x4BD01001) | the same | bench, hand-off netlist runs |
 | Outline, lane and top | at most 1,203,100 and 6,367,200 um2 | unchanged | unchanged | unchanged | sign-off goals |
-| Lane utilization, placed cells and macros over the lane's core, fill and decap cells left out | at most 53% | 48.8% | 49.2% | same layout | own floorplan check |
-| Scan chains | 20, within 5% | 903 or 904 flops, shift test passes | 904 to 906 flops, shift test passes | same layout | chain trace, shift test |
-| MBIST from the TAP | passes on the routed netlists | pass; a stuck cell in any of the 15 macros sets only its bit | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 6.666 ns, the same 15 faults | hand-off netlist runs |
-| Mutants | 26 of 30, 14 of 20 in control | lane 28 and 20, top 26 and 19 | lane 27 and 20, top 27 and 18 | the same | sign-off |
+| Lane utilization, placed cells and macros over the lane's core, fill and decap cells left out | at most 53% | 49.2% | 49.2% | same layout | own floorplan check |
+| Scan chains | 20, within 5% | 904 to 906 flops, shift test passes | 904 to 906 flops, shift test passes | same layout | chain trace, shift test |
+| MBIST from the TAP | passes on the routed netlists | pass at 7.142 and 6.666 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 7.142 ns; a stuck cell in any of the 15 macros sets only its bit | pass at 6.666 ns, the same 15 faults | hand-off netlist runs |
+| Mutants | 26 of 30, 14 of 20 in control | lane 27 and 20, top 27 and 18 | lane 28 and 20, top 27 and 18 | the same | sign-off |
 
 Excerpts of the sign-off reports are in [runs/signoff](runs/signoff) and the
-run records in [runs/](runs/runs.rst): release 1.6.1's causes, mends and runs
-in the [Release 1.6.1 record](runs/release_1_6_1.rst), release 1.6's mends,
+run records in [runs/](runs/runs.rst): release 1.6.2's causes, tests, mends
+and runs in the [Release 1.6.2 record](runs/release_1_6_2.rst), release
+1.6.1's in the [Release 1.6.1 record](runs/release_1_6_1.rst), release 1.6's mends,
 layout runs and release run in the [Release 1.6 record](runs/release_1_6.rst),
 and release 1.5's in the [Release 1.5 record](runs/release_1_5.rst).
 
 ## What is closed and what is open
 
+Closed in release 1.6.2: the M4Fil.c and M5Fil.c markers at the lanes' south
+edges of release 1.6.1's top, where the top's own shapes now reach at most
+0.94 um into a lane's outline and the kit's main and extra rules on the flattened top
+find no marker outside the kit's SRAM cells; and the two lane faults that
+passed every test, each now planted by the lane's sign-off and failing a
+bench run (`last_pause` in `gaps`, `full_scale` in `drop`).
 Closed in release 1.6.1: the lane-boundary check, where every path across
 the lane pins is now within 5 ps of flat timing (20 ps allowed), and the
 hand-off timing check, where each level's set timed alone agrees with
@@ -128,13 +146,19 @@ Open:
   yet: at the lane, a clock inverted at an SRAM's BIST clock pin, a march
   state term, and the correlator's `group_real` without reset (on the same RTL
   and draw, release 1.6's clean run proved that one equivalent, release
-  1.6.1's clean run let it survive, 27 of 30, and its release run set it
-  aside, 28 of 30); at the top, `point_last` of a lane's interpolator without reset,
+  1.6.1's clean run let it survive, 27 of 30, and release 1.6.2's clean run
+  set it aside by rule, 28 of 30); at the top, `point_last` of a lane's interpolator without reset,
   the statistics' holdoff term, the MBIST controller's start synchronizer
   without reset, a lane burst buffer's `flush_write` stuck at 1, and a lane
   histogram's `dump_busy` stuck at 1 in the dump's read term.
-- Metal2 holds the least density margin of the top's layers: 35.07% global
+- Metal2 holds the least density margin of the top's layers: 35.08% global
   against at least 35%.
+- The top's IR drop at 150 MHz, 1.25 times the larger power, is 1.219% on
+  VDD against 1.25% (typical models, estimate); release 1.6.1's was 1.125%.
+- The Verification chapter's table of cases has no rows for the cases
+  `edge_peak`, `rearm` and `dump_bin0`, which the bench runs as phases of
+  `drop`, `gaps` and `dump`; their content is given only by the bench and
+  `tests/gen_cases.py`.
 - The `presetn` part of `reset_answer` passes on the RTL before the mend as
   well: in RTL simulation the clk side loads the whole request on one edge,
   so the half-cleared request that the reset allowed does not show. That fault
@@ -157,10 +181,14 @@ Open:
 - The lane's own GDS still repeats the shapes of 36 SRAM logic cells that the
   kit's 1P and 2P SRAM files both give (equal contents); the top's merged GDS
   holds them once.
-- The kit's rules on the flattened top (`make drc-flat`, `make
-  drc-flat-extra`) were not run on the layouts of releases 1.6 and 1.6.1; on
-  release 1.4's they found only the kit's own 5,632 `metal1_pin_Offgrid`
-  markers inside its SRAM cells. Sign-off's rule runs on each level pass.
+- The kit's density rules on the flattened top (`make drc-flat`, one
+  process of hours) were last run on release 1.4's layout; `make
+  drc-windows` leaves density out, and the top's sign-off checks density
+  with the lanes merged.
+- The abstracts are written with the router's own option for the depth of
+  detail kept inside the outline (`flow/lane_views.tcl`,
+  `flow/top_views.tcl`), which other tools that read OpenROAD's commands may
+  lack.
 - make signoff needs about 27 GB at its peak; work beside it on the 47 GB
   machine can still end a run.
 - From release 1.1: in the lane the tree builder places each clock gate as a
@@ -168,7 +196,9 @@ Open:
   of a gate; the kit's SRAM pins lie off the 5 nm grid. Capture mode's `rst_n`
   bound is held by flat slack alone.
 
-Release 1.6.1 is commit 0c5782c (the commits after it change records and documents only). Release 1.6 is commit 40b06ce (the
+Release 1.6.2 is commit 7646ca9 (the commits after it change records and
+documents only). Release 1.6.1 is commit 0c5782c (its top GDS breaks M4Fil.c
+and M5Fil.c at the lanes' south edges, above). Release 1.6 is commit 40b06ce (the
 design and flow of c56c0bb with the two own checks open; not signed off),
 release 1.5 commit 5393ed5, release 1.4 commit 1d1f437, release
 1.3 commit fbac117, release 1.2 commit 4c36a9b, release 1.1 commit 48ed820 and
@@ -187,8 +217,8 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 
 | Command | What it does |
 |---|---|
-| `make test` | the landing checks: the 150 MHz files against their sources, lock, design and bench of both levels at both grades, coverage and mutants at both levels, the lane through placement with its gate, floorplan check, early sign-off and equivalence, and the top placed with its checks and early sign-off at both grades |
-| `make signoff` | both levels from the RTL to GDS, the sign-off of all four configurations, the own checks at both grades, the shift test, the four-state runs, the random-start netlist runs, the interlock's gate-level run with its pin watch, and the hand-off |
+| `make test` | the landing checks: the 150 MHz files against their sources, lock, design and bench of both levels at both grades, coverage, mutants and the planted faults at both levels, the lane through placement with its gate, floorplan check, early sign-off and equivalence, and the top placed with its checks and early sign-off at both grades |
+| `make signoff` | both levels from the RTL to GDS, the sign-off of all four configurations, the own checks at both grades, the shift test, the four-state runs, the random-start netlist runs, the interlock's gate-level run with its pin watch, the hand-off, and the kit's main and extra rules on the top with the lanes flattened in (`make drc-windows`) |
 | `signoff run signoff/bdm_lane.toml --release`, then the same for `bdm_lane_150`, `bdm_top` and `bdm_top_150` | the release bars at each configuration, on the build of `make signoff` |
 | `make -f tools/interlock.mk interlock-rtl interlock-gate` | the interlock's directed phases with the gap monitor and pin watch on the RTL and on the routed netlists of both levels |
 | `make own-spares` | spare groups, spare area, area without spares and the farthest register from a group, at both levels |
@@ -201,7 +231,7 @@ the IHP SG13G2 kit (`$PDK_ROOT`).
 | `make own-fill-timing` | flat timing of both grades with the fill taken as grounded metal, against the release targets |
 | `make own-gds-cells` | the cells of each merged top GDS against their sources |
 | `make drc-flat` | the kit's stand-alone DRC script (main tables, density, extra rules in one process that runs for hours) on the top's GDS with the lanes flattened in |
-| `make drc-flat-extra` | the kit's extra-rule deck on the flattened top in 24 grown windows side by side (`scripts/clip_drc.py`; about an hour at eight windows at a time) |
+| `make drc-windows` | the kit's stand-alone DRC script, main and extra rules, on the flattened top in 40 grown windows side by side (`scripts/clip_drc.py`), twelve at a time, each on one thread |
 | `make timing-record` | setup endpoints of both levels and the flat design at 6.666 ns, grouped by unit and cause |
 | `make handoff` | collects each level's GDS, LEF, Liberty per corner, netlist, SPEF per corner, SDC per mode, corner and grade, traced scan chain order and the netlist MBIST and TAP results at each grade's clock, checks that the SDCs stand alone, times each level's set alone against its sign-off, and shows that check failing on a set with one latch check tightened |
 | `make cases` | regenerates `tests/cases` from the reference model |
